@@ -1,0 +1,196 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their tests
+.. ============================================================================
+
+=====================
+Caxito-TPE plan review
+=====================
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work against the
+requirements alone. Each finding below was shown with a failing case, and the
+plan was changed for each. A second review of the plan, also by reading only,
+raised cases DR-14 to DR-18, and each of them also held for the plan. Tests
+are named by their bench run and case (run ``arrivals``, case
+``aba_state_gap0``), by a model in ``model/`` or by a flow check.
+
+2 Findings
+==========
+
+The table lists every finding with the change that answers it and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-01
+     - high
+     - Arrivals for messages A, B and A back to back. The second A skips its
+       read because A was in U, but by its update the first A has drained to
+       the SRAM and no stage holds A's word, so it updates from B's word. Each
+       bitmap bank has the same hole.
+     - Every SRAM reader takes the newest copy from a later stage, the
+       pending-write register or the SRAM, and an arrival that skips its read
+       captures the copy at the edge where it would have read.
+     - Pipeline model; runs ``arrivals``, cases ``aba_state_gap0`` to
+       ``aba_state_gap2`` and ``aba_bank_gap0`` to ``aba_bank_gap2``
+   * - DR-02
+     - high
+     - Two completions on one counter one or two cycles apart. The second
+       read of the counter precedes the first write-back, so an increment is
+       lost and a descriptor can be released twice.
+     - One read-modify-write slot for every counter change, with K2 feeding
+       K1 for the same counter.
+     - Pipeline model; run ``counters``, cases ``same_counter_gap1`` to
+       ``same_counter_gap3``, ``post_race_increment`` and
+       ``count_write_race_increment``
+   * - DR-03
+     - high
+     - Generation 7 completes, then 8. A late packet of 7 reopens the slot
+       and increments the counter again, or leaves a slot open for ever. A
+       count of 300 opens a message that can never complete.
+     - Serial-number generations, stale duplicates on a done slot, an
+       aborted completion when a newer generation meets an open slot, and
+       counts of 0 or above 256 rejected as errors.
+     - Protocol model; run ``arrivals``, cases ``stale_generation``,
+       ``generation_wrap``, ``abort`` and ``bad_count``
+   * - DR-04
+     - high
+     - Descriptors with thresholds 8 and then 4 on one counter. At a count of
+       4 the head (8) blocks the second one.
+     - Lists in threshold order, posting order among equal thresholds, and
+       the armed threshold always the smallest.
+     - Protocol model; run ``counters``, case ``thresholds_out_of_order``
+   * - DR-05
+     - high
+     - A descriptor posted after its count is met, or a COUNT write above the
+       armed threshold, is never released, because the compare followed only
+       increments.
+     - The compare follows every counter change, posts and configuration
+       writes included.
+     - Run ``counters``, cases ``post_after_threshold`` and
+       ``count_write_release``
+   * - DR-06
+     - high
+     - A slave held in reset by a synchronizer after ``hresetn`` rises
+       answers OKAY to the first transfer and loses it. A ready that stays
+       high in the cycle the core reset starts takes a transfer and drops it.
+     - ``hresetn`` is a timed synchronous input of the slave. The core's
+       readies are registers cleared by the same timed reset as the logic
+       behind them (see DR-16).
+     - Runs ``fabric_reset``, case ``first_access_after_hresetn``, and
+       ``core_reset``, case ``reset_falls_with_valid``
+   * - DR-07
+     - high
+     - A core reset during an AHB-Lite write leaves the fabric request
+       toggle set. After initialization the core performs the write that was
+       answered ERROR, and every later access is one response behind.
+     - The fabric side ends the access with ERROR, returns its handshake to
+       reset values and answers ERROR until the core is ready again.
+     - Run ``core_reset``, case ``core_reset_ahb_pending``
+   * - DR-08
+     - high
+     - A fabric reset while a counter read waits in a slice. The old response
+       returns after the reset and answers the next access.
+     - The core side marks the access abandoned, discards its response and
+       takes no request until then (see DR-17 for the realignment).
+     - Run ``fabric_reset``, case ``fabric_reset_read_held``
+   * - DR-09
+     - high
+     - A post whose threshold is met gets entry e during a release burst.
+       Its release read returns e's old descriptor before the post's write
+       lands.
+     - The newest-copy rule of DR-01 applies to the store.
+     - Pipeline model; run ``counters``, case ``post_met_during_burst``
+   * - DR-10
+     - high
+     - Merging ahead of the mid stations makes each slice's output ready
+       depend on all four valids, a combinational path up and down the spine
+       that leaves about 220 ps for two crossings and an arbiter.
+     - A station for each slice output at mid height, and the round-robin
+       merge between those stations and the south output registers.
+     - Flat timing of the completion and release paths in the four
+       contexts; run ``backpressure``, case ``merge_fairness``
+   * - DR-11
+     - medium
+     - The top's stations hold about 5,000 ``clk`` flops, which two chains of
+       at most 1,200 cannot hold.
+     - The chain count of each level follows from its counted flops.
+     - Scan shift simulation through every chain; floorplan and scan check in
+       CI
+   * - DR-12
+     - medium
+     - An outline that is only a multiple of rows and of the M5 and M7 pitches
+       puts mirrored copies 24 nm off the site and M1/M3 grid.
+     - Slice width a multiple of 1.728 um; slice origins on 1.728 um across
+       and 8.64 um up; height and channel chosen together.
+     - Floorplan and scan check in CI (outline and origins)
+   * - DR-13
+     - medium
+     - 708 SRAM inputs per slice need 55 ps of hold, more than a register's
+       clock-to-output at FF, so hold repair can add over a thousand cells to
+       an outline with no headroom.
+     - SRAM clock pins on an earlier branch; the outline is set at freeze
+       from the routed area of the first full pass.
+     - Hold at FF after the slice's clock tree, with the hold cell count in
+       the run record
+   * - DR-14
+     - high
+     - Counter 5 has count 9 and the list A(10), B(30). Post P(20) walks and
+       picks A as its predecessor. A completion raises the count to 10 and A
+       is released, so the link next[A] = P leaves P unreachable and never
+       released.
+     - While a post walks a counter's list, releases of that counter wait.
+       Other changes go on, and the compare is made again once the post is
+       linked.
+     - Protocol model; run ``counters``, case ``walk_against_release``
+   * - DR-15
+     - high
+     - An open message (generation 5, 3 of 10 packets) meets an arrival of
+       generation 6 with a count of 1. The arrival aborts one message and
+       completes another, but U passes one event to C.
+     - The arrival stays in U for a second cycle. The aborted event leaves
+       first, then the completion with its single increment.
+     - Protocol model; run ``arrivals``, case ``abort_single_packet``
+   * - DR-16
+     - high
+     - ``rst_n`` asserts asynchronously into registers that sample it
+       synchronously. Skew can clear part of a descriptor before its valid,
+       and a ready gated by ``rst_n`` at the pin can fall inside the
+       neighbour's setup window.
+     - The synchronized reset passes two more ``clk`` registers, so that it
+       also asserts on a clock edge and is timed. Readies and valids are
+       registers cleared by that reset.
+     - Setup and hold of the reset tree in sign-off timing; run
+       ``core_reset``, cases ``reset_falls_with_valid`` and
+       ``core_reset_mid_traffic``
+   * - DR-17
+     - high
+     - A COUNT write leaves both bridge toggles at 1. A fabric reset with
+       nothing outstanding drops the request toggle, which the core reads as
+       a new request, so it repeats the old write. With a one-cycle
+       ``hresetn`` an old response toggle still in flight answers the next
+       access.
+     - The fabric side holds a resync request until the core side has
+       discarded any outstanding access, realigned both toggles and
+       acknowledged. Core accesses wait until then.
+     - Run ``fabric_reset``, cases ``fabric_reset_toggle_alignment`` and
+       ``fabric_reset_mid_traffic``
+   * - DR-18
+     - medium
+     - Slice 0 holds 64 descriptors waiting on one counter. A 65th post to
+       slice 0 stops in the single mid station, and a post to slice 1 waits
+       behind it. If the peer's messages that would advance the counter
+       depend on that second post, the engine hangs.
+     - A credit rule for the user: at most 64 posted and unreleased
+       descriptors per slice, stated in the interface specification.
+     - Run ``credits``, case ``credit_rule``; the bench's own monitor of the
+       rule in every run

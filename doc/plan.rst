@@ -1,0 +1,448 @@
+.. ============================================================================
+.. plan.rst : specification, floorplan and clocking
+.. ============================================================================
+
+=============================
+Caxito-TPE specification
+=============================
+
+1 Design
+========
+
+Caxito-TPE is the triggered-send and reassembly engine of one 800 Gb/s NIC
+port, built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+Arrival events of a reliable unordered transport with packet spraying are
+scored per packet in a bitmap. A message that has received all its packets
+sends a completion event and increments its completion counter, and a counter
+that reaches a posted threshold releases the send descriptor waiting on it to
+the transmit scheduler. The ports, formats, registers and ordering rules are
+given in the interface specification (Caxito-TPE interface), which this
+document does not repeat.
+
+The engine has two levels. The partition ``tpe_slice`` is hardened once and
+placed four times (``u_slice0`` to ``u_slice3``). The top level ``tpe_top``
+holds the spine, the AHB-Lite slave and the bridge between the two clocks.
+Slice ``s`` owns the messages and counters whose IDs have ``s`` in bits 9:8,
+so a message only ever completes on a counter of its own slice.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Use
+   * - ``clk``
+     - core clock
+     - 1.25 ns
+     - every slice register, the spine, the core side of the bridge
+   * - ``hclk``
+     - fabric clock
+     - 2.5 ns, asynchronous to ``clk``
+     - AHB-Lite slave and the fabric side of the bridge
+   * - ``func``
+     - mode
+     - both clocks at speed
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+2.2 Resets
+----------
+
+Every register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. ``rst_n`` passes a two-flop reset synchronizer with
+asynchronous assertion and then two plain ``clk`` registers, so that the core
+reset both asserts and deasserts on ``clk`` edges and its whole tree is timed
+like data. Readies and valids of the core's ports are registers cleared by the
+same timed reset, so a port never takes a transfer while the logic behind it
+is in reset. With ``test_mode`` high the pin reaches the registers directly.
+
+``hresetn`` is synchronous to ``hclk`` and is a timed input of the AHB-Lite
+slave, which therefore answers in the first ``hclk`` cycle after the reset
+ends. The bridge carries each domain's reset state to the other through
+synchronizers. What a reset of each domain alone does is specified in the
+interface specification, section 9, and the bridge's realignment after a
+fabric reset in section 4.4 below.
+
+3 Slice
+=======
+
+3.1 Units
+---------
+
+Each slice holds seven SRAM macros behind the wrappers ``tpe_sram_256x64``
+(six ``fakeram_256x64``) and ``tpe_sram_64x256`` (one ``fakeram7_64x256``).
+The units are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Content
+   * - Event ingress
+     - ``tpe_slice_ingress``
+     - port register, field checks, ingress FIFO of 4
+   * - Scoreboard
+     - ``tpe_slice_scoreboard``
+     - four bitmap banks of 256 messages by 64 packets, the message state,
+       the one-cycle update loop
+   * - Counter table
+     - ``tpe_slice_counter``
+     - 256 counters and the read-modify-write slot for every counter change
+   * - Deferred-send store
+     - ``tpe_slice_defer``
+     - 64 descriptors, free list, threshold-ordered lists, release queue
+   * - Egress
+     - ``tpe_slice_egress``
+     - completion and release port registers
+   * - Configuration
+     - ``tpe_slice_cfg``
+     - counter access from the spine, slice status counters
+
+The bank count ``NUM_BANKS`` is the sizing parameter. It is 4 (256x64 banks)
+and may be 2 (two ``fakeram_256x128``), with the packet index split into bank
+and bit accordingly and no change to message size or rate.
+
+3.2 Arrival pipeline
+--------------------
+
+An arrival passes four stages. I is the port register with the field checks,
+backed by the ingress FIFO, which is bypassed when empty. R reads the message
+state and one bitmap bank word. U sets the bit, detects a duplicate,
+increments the received count and compares it with the expected count in one
+cycle. C is the completion port register in the egress. An arrival in U that
+addresses the same bank word or message as the arrival before it takes that
+arrival's result from the U register, so that the bit set, count and compare
+close in one cycle.
+
+Every macro is single-port, so each SRAM has one pending-write register with
+its address. A read takes the port first, and a pending write is written in
+the next cycle without a read of that SRAM. When a write would find the
+pending-write register still full, I holds for one cycle so that it drains.
+Every reader of every SRAM takes the newest copy of its word, from a later
+pipeline stage, the pending-write register or the SRAM, in that order. An
+arrival whose word is already held in U or in the pending-write register may
+skip its read, but it captures that copy at the edge where it would have read.
+A slice therefore accepts one arrival a cycle for packets of one message and
+one every two cycles for different messages. The engine's rate of one arrival
+a cycle rests on messages spread over four slices, with the ingress FIFOs
+absorbing bursts.
+
+A bank word whose valid bit in the message-state word is clear reads as zero,
+so opening a message clears no bitmap. An arrival that aborts an open message
+and completes a one-packet message stays in U for a second cycle, sending the
+aborted event first and then the completion.
+
+3.3 Counter slot
+----------------
+
+Every change to a counter word goes through one read-modify-write slot: K1
+reads the counter table and K2 computes the new word. K2 feeds K1 directly
+when the next change names the same counter, which is the counter's own
+one-cycle loop. The changes are a completion's increment, a post, a release
+and a configuration write of COUNT. K2 compares the count with the armed
+threshold after every change, and while the count is at or above it the head
+is released into the release queue and the next entry is armed, one release
+a cycle. Configuration requests cannot be starved by increments.
+
+3.4 Deferred-send store
+-----------------------
+
+The owning slice stores each posted 256-bit descriptor in a free store entry
+and links it into its counter's list in threshold order, with posting order
+among equal thresholds. The counter word holds the list's head and tail, and
+per-entry next pointers and thresholds are kept in registers. A post at or
+above the tail's threshold is appended at once, and other posts walk the list
+from the head. While a post walks a counter's list, releases of that counter
+wait, because a release that removes the walk's predecessor would otherwise
+leave the new entry unreachable. The compare is made again once the post is
+linked. The store's port serves release reads before post writes, and a full
+store holds ``post_ready`` low for its slice.
+
+4 Top
+=====
+
+4.1 Spine
+---------
+
+The spine has four parts: the south I/O registers, the stations at mid height
+between the slice pairs, the merge, and the configuration path. Inbound
+arrivals and posts are broadcast up the spine once, through one mid station
+each, with a valid bit per slice decoded from bits 9:8 of the message or
+counter ID. Each slice's completion and release outputs have their own station
+at mid height. Two 4-to-1 round-robin arbiters choose among these stations and
+load the south output registers, so the merge sits between two register
+stages and no grant reaches back into a slice. Every station is a two-entry
+skid buffer, so no ready signal crosses a boundary or the spine without a
+register.
+
+The modules of the top are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Content
+   * - ``tpe_top``
+     - integration, slice instances, reset distribution
+   * - ``tpe_io_south``
+     - registers of the four south-edge interfaces, placed at the pins
+   * - ``tpe_station``
+     - two-entry skid-buffer station, by width
+   * - ``tpe_dispatch``
+     - slice decode of arrivals and posts
+   * - ``tpe_merge``
+     - round-robin merge of completions and of releases
+   * - ``tpe_ahb_slave``
+     - AHB-Lite slave, fabric registers, wait states
+   * - ``tpe_cdc_bridge``
+     - request and response crossing between ``hclk`` and ``clk``
+   * - ``tpe_cfg``
+     - core-side register access to the slices, engine status counters
+   * - ``tpe_sync``, ``tpe_reset_sync``, ``tpe_clock_gate``
+     - synchronizer, reset synchronizer and ICG wrappers
+
+4.2 Latency
+-----------
+
+Latency is counted in ``clk`` edges from the edge that accepts the arrival at
+the south edge to the edge at which the output transfer completes. The table
+gives the planned stages for the far pair, which leaves two cycles of margin
+on the completion (bound 10) and four on the release (bound 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Completion path
+     - Release path
+   * - 0
+     - south input register
+     - south input register
+   * - 1
+     - mid station and dispatch
+     - mid station and dispatch
+   * - 2
+     - slice I
+     - slice I
+   * - 3
+     - R (SRAM read)
+     - R
+   * - 4
+     - U
+     - U
+   * - 5
+     - slice completion register C
+     - counter read K1
+   * - 6
+     - slice's mid station
+     - K2, release decision, store address
+   * - 7
+     - merge, south output register
+     - store read
+   * - 8
+     - transfer at the port
+     - slice release register
+   * - 9 to 11
+     -
+     - slice's mid station, merge and south output register, transfer
+
+4.3 Configuration path
+----------------------
+
+An AHB-Lite access to a core register crosses the bridge to ``tpe_cfg``,
+which either answers from its own status counters or makes one request on the
+addressed slice's ``cfg_`` port and waits for the slice's single response.
+Only one access is in flight at a time.
+
+4.4 Bridge and reset realignment
+--------------------------------
+
+Requests and responses cross between the clocks by a handshake whose control
+passes through ``tpe_sync`` while the data waits in held registers. After a
+core reset both sides start from reset values, and the fabric side answers
+core accesses with ERROR until it sees that the core is initialized. A fabric
+reset alone cannot simply clear the fabric side's handshake, because the core
+would read the change as a new request and repeat an old write. The fabric
+side therefore sets a resync request while ``hresetn`` is low and holds it
+until the core side acknowledges. The core side discards the response of any
+access still outstanding, returns its handshake to reset values and raises
+the acknowledge, which it drops when the request falls. Core accesses are held
+with wait states during the resync and then served.
+
+5 Floorplan
+===========
+
+5.1 Sizes
+---------
+
+A slice needs about 2,900 um2 of cells after scan and repair (24,000 cells at
+about 0.12 um2) and 5,770 um2 of macros (six 16.72 x 42 um and one 33.25 x
+46.8 um). At 53% utilization, counting cells and macros over the core, the
+slice needs about 16,400 um2. The slice width must be a multiple of 1.728 um,
+the least common multiple of the site width (0.054 um) and the vertical track
+pitches (M1 and M3 0.036 um, M5 0.048 um, M7 0.064 um), so that the mirrored
+copies stay on the site and track grid. Each slice origin in the top lies on
+multiples of 1.728 um across and 8.64 um up (rows of 0.27 um and the
+horizontal pitches), so the slice height and the channel between the pairs
+are chosen together. The sizes that follow are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - slice width
+     - 88.128 um
+     - 51 x 1.728 um
+   * - slice height
+     - 188.73 um
+     - 699 rows of 0.27 um
+   * - slice area
+     - 16,632 um2
+     - (2,900 + 5,770) / 16,632 = 52% at the estimate
+   * - spine width
+     - 48.384 um
+     - 28 x 1.728 um
+   * - channel between the pairs
+     - 9.99 um
+     - 188.73 + 9.99 = 198.72 um = 23 x 8.64 um
+   * - top outline
+     - 224.64 x 387.45 um
+     - two slices and the spine across, two slices and the channel up
+
+The outline is set at RTL freeze from the routed cell area of the first full
+pass, hold buffers and taps included, so that it gives 53%.
+
+5.2 Placement of the slices
+---------------------------
+
+The slices sit in two mirrored pairs on either side of a vertical spine, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Position
+   * - ``u_slice0``
+     - 0, 0
+     - R0
+     - south-west, near pair
+   * - ``u_slice1``
+     - 136.512, 0
+     - MY
+     - south-east, near pair
+   * - ``u_slice2``
+     - 0, 198.72
+     - R0
+     - north-west, far pair
+   * - ``u_slice3``
+     - 136.512, 198.72
+     - MY
+     - north-east, far pair
+
+The spine's foot holds the 712-pin field on M5 and M7 and ``tpe_io_south``.
+The mid station, the merge, ``tpe_cfg`` and the bridge's core side sit in the
+spine at the channel's height. The AHB-Lite pins enter at the east channel
+mouth and the test pins at the west channel mouth. No feedthroughs are
+planned.
+
+5.3 Inside a slice
+------------------
+
+The seven macros form a band about 38 um wide against the outer edge, with
+every macro's pin edge (M4) turned towards the spine. The store (33.25 um
+wide) fills the south end of the band. Above it sit three rows of two 256x64
+macros with a 4 um channel between them: the counter table beside bank 0, the
+message state beside bank 1, and bank 3 beside bank 2, with the banks in the
+inner column. The outer macros' pins rise to M5 in the channel and cross the
+inner macros on M6, which the macros leave free. The band is then about 181 um
+long. Macro halos are 2 um. The update loop sits beside the inner column at
+mid height, the port registers line the spine edge, and the post and release
+pins sit beside the store's row. Slices route M1 to M6, with power on M1, M2,
+M5 and M6 and pins on M6.
+
+6 Clock, power and test
+=======================
+
+6.1 Clock
+---------
+
+``clk`` enters at the spine's foot. A trunk runs up the spine to the south
+I/O registers, the mid station and the four slice clock pins at the middle of
+each slice's spine edge. Each slice pin is fed early by the slice's own
+insertion delay, so that spine registers and slice port registers meet within
+30 ps. ``hclk`` enters with AHB-Lite and clocks only the bridge's fabric side
+and the slave. ICG cells with a test enable, behind ``tpe_clock_gate``, gate
+every register bank of 32 bits or more that loads under an enable.
+
+The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate of their
+typical-only view, at every corner. That is more than a register's
+clock-to-output at FF, so each slice hangs its seven SRAM clock pins on a
+branch about 50 ps earlier than the registers that drive them, and delay
+cells make up the rest.
+
+6.2 Power
+---------
+
+Power reaches the top from an M9 bump grid of 40 um pitch, with VDD and VSS
+interleaved, given to sign-off as feed points. M8 and M9 form the mesh, and M7
+connects it to the slices' M6 straps and the spine's grid. The limit of 3%
+static drop per rail is shared as 1.0% inside a slice, from its M6 pins, and
+2.0% at the top, from the bumps to the slice pins, with each SRAM at 3 mW.
+
+6.3 Test
+--------
+
+Every register is on a scan chain except the reset-synchronizer flops. A
+chain holds one clock domain and at most 1,200 flops, so the chain count of
+each level follows from its counted flops. Each slice has five chains on its
+own ``scan_in`` and ``scan_out`` ports, which run straight to top ports, and
+the top adds five ``clk`` chains and one ``hclk`` chain. The kit's scan flops
+have only an inverted output, so chains may invert. The SRAMs are not scanned.
+
+7 Budgets
+=========
+
+The south-edge ports have 500 ps of input delay and 550 ps of output delay
+against the mean ``clk`` arrival, so their registers sit within about 30 um of
+their pins. AHB-Lite ports have 1.25 ns each way against ``hclk``. Slice ports
+are registered on both sides of the boundary. The slice keeps 40% of the
+period on each port path and the top 60%, so the slice is constrained with
+750 ps of input and output delay, and one set of slice budgets must hold in
+all four placed contexts, as flat timing shows. SLVT cells are at most 35% of
+the cells at each level.
+
+The figures that sign-off holds each level to are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells limit
+     - Top signal layer
+     - Static IR drop
+   * - ``tpe_slice``
+     - 48,000
+     - M6
+     - 1.0%
+   * - ``tpe_top``
+     - 28,000
+     - M7
+     - 2.0%
