@@ -241,6 +241,8 @@ class SerialNumbers(unittest.TestCase):
         arrive(engine, 0x007, 250, 1, 2)
         self.assertEqual(engine.slices[0].stale, 1)
         self.assertEqual(engine.slices[0].slots[7].gen, 2)
+        self.assertEqual(engine.outcomes["newer generation across the wrap"], 1)
+        self.assertEqual(engine.outcomes["older generation across the wrap"], 1)
 
     def test_difference_of_128_is_older(self):
         engine = Engine()

@@ -7,7 +7,7 @@ import argparse
 import bisect
 import os
 import sys
-from collections import namedtuple
+from collections import Counter as Tally, namedtuple
 
 # ============================================================================
 # Sizes and field positions
@@ -222,6 +222,7 @@ class Engine:
         self.releases = 0
         self.events = []
         self.released = []
+        self.outcomes = Tally()
 
         # Credit and ordering checks
         self.peak_store = [0] * NUM_SLICES
@@ -247,18 +248,25 @@ class Engine:
         slice_.arrivals += 1
         slot = slice_.slots[arrival.msg_id & 0xFF]
 
-        if self._field_error(arrival, slot):
+        error = self._field_error(arrival, slot)
+        if error:
             slice_.errors += 1
+            self.outcomes[error] += 1
             return
 
         if slot.state == IDLE:
+            self.outcomes["idle slot opened"] += 1
             self._open(slice_, slot, arrival)
             return
 
         order = compare_generation(arrival.gen, slot.gen)
+        if order != EQUAL and (arrival.gen < slot.gen) == (order == NEWER):
+            self.outcomes["%s generation across the wrap" % ("newer" if order == NEWER else "older")] += 1
+
         if slot.state == OPEN and order == EQUAL:
             if slot.bitmap >> arrival.pkt & 1:
                 slice_.duplicates += 1
+                self.outcomes["duplicate"] += 1
                 return
             slot.bitmap |= 1 << arrival.pkt
             slot.received += 1
@@ -268,22 +276,33 @@ class Engine:
 
         if order != NEWER:
             slice_.stale += 1
+            self.outcomes["stale on %s slot" % ("open" if slot.state == OPEN else "done")] += 1
             return
 
         if slot.state == OPEN:
             self._send_event(slice_, arrival.msg_id, slot, aborted=1)
             slice_.aborts += 1
+            self.outcomes["open message aborted"] += 1
+            if arrival.count == 1:
+                self.outcomes["abort and one-packet completion"] += 1
+        else:
+            self.outcomes["done slot reopened"] += 1
         self._open(slice_, slot, arrival)
 
     def _field_error(self, arrival, slot):
-        if arrival.count == 0 or arrival.count > MAX_PACKETS:
-            return True
+        if arrival.count == 0:
+            return "error: count 0"
+        if arrival.count > MAX_PACKETS:
+            return "error: count above 256"
         if arrival.pkt >= arrival.count:
-            return True
+            return "error: packet at or above count"
         if slot.state == OPEN and compare_generation(arrival.gen, slot.gen) == EQUAL:
-            if (arrival.count, arrival.ctr, arrival.tag) != (slot.expected, slot.ctr, slot.tag):
-                return True
-        return False
+            for name, value, expected in (("count", arrival.count, slot.expected),
+                                          ("ctr", arrival.ctr, slot.ctr),
+                                          ("tag", arrival.tag, slot.tag)):
+                if value != expected:
+                    return "error: %s differs from the open message" % name
+        return None
 
     def _open(self, slice_, slot, arrival):
         slot.state = OPEN
@@ -297,6 +316,7 @@ class Engine:
             self._complete(slice_, arrival.msg_id, slot)
 
     def _complete(self, slice_, msg_id, slot):
+        self.outcomes["message completed"] += 1
         slot.state = DONE
         self._send_event(slice_, msg_id, slot, aborted=0)
         self._increment(slice_, slot.ctr)
@@ -387,22 +407,25 @@ class Engine:
             self.hazards.append("record %d: traffic after a COUNT write without a drain"
                                 % self.records)
 
+    def apply(self, kind, arg, data):
+        self.records += 1
+        self._check_traffic_after_write(kind)
+        if kind == KIND_ARRIVAL:
+            self.arrival(data & ((1 << 128) - 1))
+        elif kind == KIND_POST:
+            self.post(data)
+        elif kind == KIND_DRAIN:
+            self.drain()
+        elif kind == KIND_WRITE:
+            self.write_count(arg & 0x3FF, data & 0x1FFFFF)
+        elif kind != KIND_END:
+            raise ValueError("record %d has unknown kind %d" % (self.records, kind))
+
     def run(self, records):
         for kind, arg, data in records:
-            self.records += 1
-            self._check_traffic_after_write(kind)
+            self.apply(kind, arg, data)
             if kind == KIND_END:
                 break
-            if kind == KIND_ARRIVAL:
-                self.arrival(data & ((1 << 128) - 1))
-            elif kind == KIND_POST:
-                self.post(data)
-            elif kind == KIND_DRAIN:
-                self.drain()
-            elif kind == KIND_WRITE:
-                self.write_count(arg & 0x3FF, data & 0x1FFFFF)
-            else:
-                raise ValueError("record %d has unknown kind %d" % (self.records, kind))
         if not self.drained:
             self.hazards.append("the stimulus does not end with a drain")
             self.drain()
@@ -528,6 +551,10 @@ def summarize(case):
              kinds.count(KIND_DRAIN), kinds.count(KIND_WRITE)))
     print("completions  %d (aborted %d)" % (engine.completions, aborted))
     print("releases     %d" % engine.releases)
+    print()
+    print("outcome                                          count")
+    for name in sorted(engine.outcomes):
+        print("%-45s %8d" % (name, engine.outcomes[name]))
     print()
     print("slice  arrivals  events  duplicates  stale  errors  aborts  store peak  store bound  stored")
     for slice_ in engine.slices:
