@@ -1,11 +1,6 @@
 // ============================================================================
 // tpe_slice_ingress.sv : arrival port register, field checks and FIFO
 // ============================================================================
-// The head of the queue (the FIFO's oldest entry, or the port register when
-// the FIFO is empty) drives ev_valid and the ev fields straight from
-// registers. ev_ready is combinational from the scoreboard, which issues its
-// SRAM reads in the same cycle, and an event leaves at each edge where both
-// are high.
 module tpe_slice_ingress
   import tpe_pkg::*;
 (
@@ -128,6 +123,10 @@ module tpe_slice_ingress
   // ==========================================================================
   // Head and field checks
   // ==========================================================================
+  // The head is the oldest FIFO entry, or the port register while the FIFO is
+  // empty, so ev_valid and the ev fields come from registers through one mux.
+  // ev_ready is combinational from the scoreboard, which reads its SRAMs in
+  // the same cycle, and the head leaves at each edge where both are high.
   logic [FIELD_W-1:0] head;
 
   assign head = fifo_empty ? port_data : fifo_data[read_ptr];

@@ -1,9 +1,6 @@
 // ============================================================================
 // tpe_slice_scoreboard.sv : message state, bitmap banks and update loop
 // ============================================================================
-// An event is taken from the ingress at each edge where ev_valid and ev_ready
-// are both high, and its SRAM reads are issued in that same cycle. ev_ready
-// is combinational from the ev fields and the pipeline state.
 module tpe_slice_scoreboard
   import tpe_pkg::*;
 (
@@ -111,6 +108,9 @@ module tpe_slice_scoreboard
   // ==========================================================================
   // Stage I: newest copy and read decisions
   // ==========================================================================
+  // An event is taken at each edge where ev_valid and ev_ready are both high,
+  // and its reads are issued in the cycle before that edge. ev_ready is
+  // combinational from the ev fields and the pipeline state.
   logic [7:0]          i_slot;
   logic [SELECT_W-1:0] i_bank;
   logic                i_fire;
@@ -330,7 +330,7 @@ module tpe_slice_scoreboard
   logic [WORD_W-1:0]  bit_mask;
   logic [NUM_BANKS-1:0] bank_mask;
 
-  // Newest copy: U, then the capture register, then the SRAM
+  // Newest copy from U, the capture register or the SRAM
   assign state_word  = r_state_from_u ? u_state : (r_state_held ? r_state_capture : state_rdata[STATE_W-1:0]);
   assign word_source = r_word_from_u ? u_word : (r_word_held ? r_word_capture : word_rdata[r_bank]);
 
@@ -522,6 +522,10 @@ module tpe_slice_scoreboard
   // Assertions
   // ==========================================================================
   // A pending write is never overwritten before it drains
-  assert property (@(posedge clk) disable iff (!rst_n) advance && write_back |-> !pw_state_full || state_drain);
+  assert property (@(posedge clk) disable iff (!rst_n) advance && r_may_write |-> !pw_state_full || state_drain);
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n) g_bank[bank].pending_load |-> !g_bank[bank].pending_full || g_bank[bank].word_drain);
+  end
 
 endmodule
