@@ -225,6 +225,7 @@ module tb;
   int   last_fire_cycle;
   logic held_valid;
   logic [63:0] held_data;
+  logic [63:0] seen_data [$];
 
   always @(posedge clk) begin
     cycle++;
@@ -254,6 +255,7 @@ module tb;
       held_data = cpl_data;
 
       if (cpl_valid && cpl_ready) begin
+        seen_data.push_back(cpl_data);
         seen_events++;
         last_event_cycle = cycle;
         if (cpl_increment) begin
@@ -670,6 +672,61 @@ module tb;
     ready_mode = 0;
   endtask
 
+  // ==========================================================================
+  // Project cases
+  // ==========================================================================
+  // Arrivals of one slice from a case file, checked against the bench's model
+  // and against the slice's share of the case's own expected events
+  logic [287:0] case_records [16384];
+  logic [63:0]  case_events  [4096];
+  string        cases_dir;
+
+  task automatic case_project(string name, int slice);
+    logic [63:0] reference [$];
+    int          sent;
+    fresh_case();
+    ready_mode = 1;
+    ready_percent = 70;
+    for (int index = 0; index < 16384; index++) begin
+      case_records[index] = 'x;
+    end
+    for (int index = 0; index < 4096; index++) begin
+      case_events[index] = 'x;
+    end
+    $readmemh({cases_dir, "/", name, ".stim.hex"}, case_records);
+    $readmemh({cases_dir, "/", name, ".cpl.hex"}, case_events);
+    sent = 0;
+    for (int index = 0; index < 16384 && !$isunknown(case_records[index][287:284]) && case_records[index][287:284] != 4'd0; index++) begin
+      if (case_records[index][287:284] == 4'd1 && case_records[index][9:8] == 2'(slice)) begin
+        queue_data.push_back(case_records[index][127:0]);
+        queue_gap.push_back(($urandom_range(3) == 0) ? $urandom_range(2) : 0);
+        sent++;
+      end
+    end
+    for (int index = 0; index < 4096 && !$isunknown(case_events[index]) && case_events[index] != '0; index++) begin
+      if (case_events[index][9:8] == 2'(slice)) begin
+        reference.push_back(case_events[index]);
+      end
+    end
+    seen_data.delete();
+    drain($sformatf("%s_slice%0d", name, slice));
+    if (sent == 0 || seen_data.size() != reference.size()) begin
+      $error("%s slice %0d: %0d arrivals gave %0d events, the case expects %0d",
+             name, slice, sent, seen_data.size(), reference.size());
+      errors++;
+    end else begin
+      for (int index = 0; index < reference.size(); index++) begin
+        if (seen_data[index] !== reference[index]) begin
+          $error("%s slice %0d: event %0d is %h, the case expects %h",
+                 name, slice, index, seen_data[index], reference[index]);
+          errors++;
+          break;
+        end
+      end
+    end
+    ready_mode = 0;
+  endtask
+
   // Reset while arrivals and events are in flight
   task automatic case_reset_mid_traffic();
     fresh_case();
@@ -723,6 +780,14 @@ module tb;
     case_rate("one_message", 1, 200, 2);
     case_rate("eight_messages", 8, 200, 1);
     case_reset_mid_traffic();
+
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases";
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      case_project("arrivals_mix", slice);
+      case_project("workload", slice);
+    end
 
     for (int round = 0; round < rounds; round++) begin
       case_random(round, 2 + (round % 4), 1500, round % 3);
