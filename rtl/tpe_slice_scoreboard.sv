@@ -96,8 +96,7 @@ module tpe_slice_scoreboard
   logic [7:0]          pw_word_addr [NUM_BANKS];
   logic [WORD_W-1:0]   pw_word_data [NUM_BANKS];
 
-  // SRAM ports
-  // The message-state word is written with its top bits zero
+  // SRAM ports, with the top bits of the message-state word always zero
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0]         state_rdata;
   // verilator lint_on UNUSEDSIGNAL
@@ -109,7 +108,7 @@ module tpe_slice_scoreboard
   // Stage I: newest copy and read decisions
   // ==========================================================================
   // An event is taken at each edge where ev_valid and ev_ready are both high,
-  // and its reads are issued in the cycle before that edge. ev_ready is
+  // and the SRAMs sample its reads at that same edge. ev_ready is
   // combinational from the ev fields and the pipeline state.
   logic [7:0]          i_slot;
   logic [SELECT_W-1:0] i_bank;
@@ -145,9 +144,9 @@ module tpe_slice_scoreboard
   // ==========================================================================
   // Message-state SRAM
   // ==========================================================================
-  logic       state_enable;
-  logic       state_write;
-  logic [7:0] state_addr;
+  logic        state_enable;
+  logic        state_write;
+  logic [7:0]  state_addr;
   logic [63:0] state_wdata;
 
   assign state_read  = i_fire && !i_state_skip;
