@@ -2,7 +2,7 @@
 # tools.mk : command lines of the synthesis, layout and equivalence tools
 # ============================================================================
 
-THREADS      ?= 4
+THREADS      := 4
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
