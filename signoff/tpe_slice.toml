@@ -24,3 +24,32 @@ sdc  = ["constraints/tpe_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tpe_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every slice port keeps 40% of the 1.25 ns period inside the slice and
+# leaves 60% to the top, in each of the four placed copies
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+# every port in scan shift, as at the top
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# clock driver, as at the top's pins
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# drivers and loads of the top's port registers
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

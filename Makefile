@@ -1,0 +1,154 @@
+# ============================================================================
+# Makefile : synthesis, checks and layout of the slice and the top
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: all synth-slice synth-top eqcheck-slice bench bench-slice bench-top \
+        early-slice early-top place-slice views-slice place-top FORCE
+
+all: place-slice place-top
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's inputs.sha is rewritten only when the hash of its settings and
+# input files changes, and the stage depends on it, so stages follow content
+# and not dates.
+# $(call hash_inputs,SETTINGS,FILES)
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# ----------------------------------------------------------------------------
+# Slice synthesis
+# ----------------------------------------------------------------------------
+SLICE_FILES := $(call design_files,tpe_slice)
+SLICE_SDC   := constraints/tpe_slice.func.sdc constraints/tpe_slice.shift.sdc constraints/tpe_slice.sdc
+SLICE_SYNTH := $(BUILD)/tpe_slice/synth
+
+$(SLICE_SYNTH)/inputs.sha: FORCE
+	$(call hash_inputs,$(SYNTH_SETTINGS),$(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl tools/units.awk)
+
+$(SLICE_SYNTH)/tpe_slice.v: $(SLICE_SYNTH)/inputs.sha
+	rm -rf $(SLICE_SYNTH)/stages
+	$(call synthesize,tpe_slice,$(SLICE_SYNTH),$(SLICE_FILES),constraints/tpe_slice.func.sdc,,)
+	cp $(SLICE_SDC) $(SLICE_SYNTH)/
+
+synth-slice: $(SLICE_SYNTH)/tpe_slice.v
+
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+# The slice is a black box, timed by its slow view once the slice's layout
+# has written one.
+TOP_FILES  := $(call design_files,tpe_top)
+TOP_SDC    := constraints/tpe_top.func.sdc constraints/tpe_top.shift.sdc constraints/tpe_top.sdc
+TOP_SYNTH  := $(BUILD)/tpe_top/synth
+SLICE_VIEW := $(wildcard $(BUILD)/tpe_slice/views/tpe_slice_SS.lib)
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call hash_inputs,$(SYNTH_SETTINGS),$(TOP_FILES) $(TOP_SDC) $(SLICE_VIEW) tools/synth.tcl tools/units.awk)
+
+$(TOP_SYNTH)/tpe_top.v: $(TOP_SYNTH)/inputs.sha
+	rm -rf $(TOP_SYNTH)/stages
+	$(call synthesize,tpe_top,$(TOP_SYNTH),$(TOP_FILES),constraints/tpe_top.func.sdc,tpe_slice,$(SLICE_VIEW))
+	cp $(TOP_SDC) $(TOP_SYNTH)/
+
+synth-top: $(TOP_SYNTH)/tpe_top.v
+
+# ----------------------------------------------------------------------------
+# Slice equivalence
+# ----------------------------------------------------------------------------
+# pass is written only when the checker exits with 0.
+SLICE_EQUIV := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/tpe_slice/eqcheck
+
+$(SLICE_EQUIV)/inputs.sha: $(SLICE_SYNTH)/tpe_slice.v FORCE
+	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_SYNTH)/tpe_slice.v tools/eqcheck.job tools/drop_outputs.py)
+
+$(SLICE_EQUIV)/pass: $(SLICE_EQUIV)/inputs.sha
+	rm -f $@
+	$(call equivalence,tpe_slice,$(SLICE_EQUIV),$(SLICE_SYNTH)/tpe_slice.v,$(SLICE_FILES),scan_out,$(SLICE_SYNTH)/stages)
+	touch $@
+
+eqcheck-slice: $(SLICE_EQUIV)/pass
+
+# ----------------------------------------------------------------------------
+# Sign-off checks
+# ----------------------------------------------------------------------------
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/tpe_slice.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/tpe_slice.bench
+
+bench-top:
+	signoff run signoff/tpe_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/tpe_top.bench
+
+# The slice is judged on its placed DEF once the flow places it, else on its
+# netlist. The top is judged on its netlist.
+SLICE_PLACED := $(BUILD)/tpe_slice/place/tpe_slice.def
+SLICE_EARLY  := $(if $(wildcard flow/tpe_slice/place.tcl),$(SLICE_PLACED),$(SLICE_SYNTH)/tpe_slice.v)
+
+early-slice: $(SLICE_EARLY)
+	signoff run signoff/tpe_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/tpe_slice.early
+
+early-top: $(TOP_SYNTH)/tpe_top.v
+	signoff run signoff/tpe_top.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/tpe_top.early
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Each stage script of flow/LEVEL opens the database of the stage before and
+# saves its own with a DEF, which stands for the stage here.
+# $(call stage,LEVEL,STAGE,INPUTS)
+define stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
+	$$(call hash_inputs,$$(LAYOUT_SETTINGS),$(3) $$(wildcard constraints/$(1).*sdc flow/common/*.tcl) flow/$(1)/config.tcl flow/$(1)/$(2).tcl)
+
+$(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log)
+endef
+
+SLICE_STAGES := $(BUILD)/tpe_slice
+TOP_STAGES   := $(BUILD)/tpe_top
+
+$(eval $(call stage,tpe_slice,floorplan,$(SLICE_SYNTH)/tpe_slice.v))
+$(eval $(call stage,tpe_slice,power,$(SLICE_STAGES)/floorplan/tpe_slice.def))
+$(eval $(call stage,tpe_slice,scan,$(SLICE_STAGES)/power/tpe_slice.def))
+$(eval $(call stage,tpe_slice,place,$(SLICE_STAGES)/scan/tpe_slice.def))
+
+place-slice: $(SLICE_PLACED)
+
+# Slice views for the top: the abstract with the slow view, then the typical
+# and fast views, one corner a session.
+SLICE_VIEWS := $(BUILD)/tpe_slice/views
+
+$(SLICE_VIEWS)/inputs.sha: $(SLICE_PLACED) FORCE
+	$(call hash_inputs,$(LAYOUT_SETTINGS),$(SLICE_PLACED) $(SLICE_SDC) $(wildcard flow/common/*.tcl) flow/tpe_slice/config.tcl flow/tpe_slice/views.tcl)
+
+$(SLICE_VIEWS)/tpe_slice_%.lib: $(SLICE_VIEWS)/inputs.sha
+	$(call layout,flow/tpe_slice/views.tcl,$(SLICE_VIEWS)/views_$*.log,VIEW_CORNER=$*)
+
+$(SLICE_VIEWS)/tpe_slice.lef: $(SLICE_VIEWS)/tpe_slice_SS.lib
+
+views-slice: $(SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tpe_slice_$(corner).lib)
+
+$(eval $(call stage,tpe_top,floorplan,$(TOP_SYNTH)/tpe_top.v $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib))
+$(eval $(call stage,tpe_top,power,$(TOP_STAGES)/floorplan/tpe_top.def))
+$(eval $(call stage,tpe_top,scan,$(TOP_STAGES)/power/tpe_top.def))
+$(eval $(call stage,tpe_top,place,$(TOP_STAGES)/scan/tpe_top.def))
+
+place-top: $(TOP_STAGES)/place/tpe_top.def
+
+FORCE:
