@@ -1,0 +1,147 @@
+# ============================================================================
+# config.tcl : settings of the top's physical flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+set design_name   tpe_top
+set build_dir     [env_or TOP_BUILD_DIR build/tpe_top]
+set netlist_file  [env_or TOP_NETLIST build/tpe_top/synth/tpe_top.v]
+set sdc_file      [env_or TOP_SDC constraints/tpe_top.func.sdc]
+set slice_views   [env_or SLICE_VIEWS build/tpe_slice/views]
+set thread_count  4
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set slice_master  tpe_slice
+
+# Flavors that the netlist and the repairs may use; signoff caps SLVT at 35%
+set cell_flavors  {R L SL}
+
+set cell_lefs  {}
+set cell_libs  {}
+foreach flavor $cell_flavors {
+  set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz
+                 OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz
+                 SEQ_%_SS_nldm_220123.lib} {
+    lappend cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+
+# The slice is a hardened block, read through its abstract and slow view
+set macro_lefs [list $slice_views/$slice_master.lef]
+set macro_libs [list $slice_views/${slice_master}_SS.lib]
+
+# Kit defaults that bar the weakest and fractional drives
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Slice origins step by 1.728 um across (site width and vertical pitches)
+# and 8.64 um up (row height and horizontal pitches), so that all four
+# copies, mirrored or not, stay on the site and track grid.
+set site_name     asap7sc7p5t
+set row_height    0.27
+set origin_step_x 1.728
+set origin_step_y 8.64
+set spine_steps   28
+
+# The plain channel between the pairs is the least one on the 8.64 um grid
+# that holds the channel mouths' pins.
+set channel_min   8.0
+set channel_max   12.0
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# Index from the instance name, column and pair from the index. East copies
+# are mirrored so that every slice's port edge faces the spine.
+set slice_pattern {^u_slice([0-9]+)$}
+set slice_places {
+  0 {west near R0}
+  1 {east near MY}
+  2 {west far  R0}
+  3 {east far  MY}
+}
+# The database's FIRM is written as FIXED in the DEF
+set slice_status  FIRM
+
+# Rows and cells keep this far from a slice
+set slice_halo    1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# South field: pins alternate between the two layers, each pin of a layer
+# on every second track of the upper one.
+set south_layers    {M5 M7}
+set south_order     {arr cpl post rel}
+set south_group_bits 8
+set pin_length      0.256
+set centre_ports    {clk rst_n}
+set centre_gap      0.512
+
+# East and west channel mouths, from south to north
+set mouth_layers    {M4 M6}
+set mouth_margin    1.0
+set east_ports {hclk hresetn ahb_sel ahb_trans ahb_write ahb_size ahb_addr ahb_wdata
+                ahb_ready ahb_readyout ahb_resp ahb_rdata}
+set west_ports {scan_en test_mode scan_in scan_out}
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+# The foot reaches this far up from the south edge, and the mid region this
+# far either side of the channel's centre line. Members are found by the
+# prefixes of their instance names.
+set foot_depth    30.0
+set mid_reach     45.0
+set foot_prefixes {u_io_south}
+set mid_prefixes  {u_arr_dispatch u_post_dispatch g_egress u_cpl_merge u_rel_merge
+                   u_cfg u_bridge u_ahb_slave}
+
+# ----------------------------------------------------------------------------
+# Power grid and taps
+# ----------------------------------------------------------------------------
+set power_net       VDD
+set ground_net      VSS
+set rail_width      0.018
+set m5_strap_width  0.12
+set m5_strap_pitch  5.4
+set m5_strap_offset 1.35
+set m6_strap_width  0.288
+set m6_strap_pitch  5.4
+set m6_strap_offset 1.35
+set m7_strap_width  0.544
+set m7_strap_pitch  10.8
+set m7_strap_offset 2.7
+set mesh_width      1.6
+set m8_strap_pitch  20.0
+set m9_strap_pitch  40.0
+set bump_pitch      40.0
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# Cut pitches that keep pdngen's via arrays within the kit's cut spacing
+set v6_cut_pitch    0.078
+set v8_cut_pitch    0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port   scan_en
+set unscanned_patterns {u_reset_sync.*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers     M2-M7
+set place_density     0.60
+set ocv_derate        0.05
