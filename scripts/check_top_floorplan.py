@@ -12,6 +12,8 @@ import os
 import re
 import sys
 
+# The slice check's readers are shared, and no bytecode is left beside them
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from check_floorplan import (CheckError, Report, boxes_overlap, check_scan, layer_number,
