@@ -1,0 +1,141 @@
+# ============================================================================
+# config.tcl : settings of the slice's physical flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+set design_name   tpe_slice
+set build_dir     [env_or SLICE_BUILD_DIR build/tpe_slice]
+set netlist_file  [env_or SLICE_NETLIST build/tpe_slice/synth/tpe_slice.v]
+set sdc_file      [env_or SLICE_SDC constraints/tpe_slice.func.sdc]
+set thread_count  4
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeram7_64x256}
+
+# Flavors that the netlist and the repairs may use; SLVT is capped at 35%
+set cell_flavors  {R L SL}
+
+set cell_lefs  {}
+set cell_libs  {}
+foreach flavor $cell_flavors {
+  set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz
+                 OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz
+                 SEQ_%_SS_nldm_220123.lib} {
+    lappend cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Kit defaults that bar the weakest and fractional drives
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The width steps by 1.728 um, the least common multiple of the site width
+# (0.054) and the vertical pitches of M1, M3, M5 and M7, so that the mirrored
+# copies at the top stay on the site and track grid.
+set site_name     asap7sc7p5t
+set width_step    1.728
+set row_height    0.27
+set width_steps   51
+set row_count     699
+
+# The rows stop one row short of the south and north edges, so that the
+# rails and strap ends stay inside the outline.
+set core_margin_rows 1
+
+# ----------------------------------------------------------------------------
+# Macro band
+# ----------------------------------------------------------------------------
+set macro_halo       2.0
+set column_channel   4.0
+set macro_orient     MY
+set macro_status     FIRM
+
+# Macro origins step by the M4 pitch so that the M4 pins land on tracks
+set macro_grid       0.048
+
+# Roles from the hierarchy names of the netlist
+set store_master     fakeram7_64x256
+set bank_pattern     {bank[^0-9]*([0-9]+)}
+set counter_pattern  {counter}
+set state_pattern    {state|msg}
+
+# Rows above the store, from south to north, outer column first
+set band_rows {
+  {counter bank0}
+  {state   bank1}
+  {bank3   bank2}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer      M6
+set pin_tracks     2
+set pin_group_gap  1.0
+
+# Four M7 pitches long, so that the top can land on a pin from M7
+set pin_length     0.256
+
+# Groups by anchor: south ones stack up from the south end, middle ones up
+# from the clock pin at mid height, north ones down from the north end
+set pin_groups {
+  {south  rel    {rel_valid rel_ready rel_data}}
+  {south  post   {post_valid post_ready post_data}}
+  {middle clock  {clk rst_n}}
+  {middle arr    {arr_valid arr_ready arr_data}}
+  {middle cpl    {cpl_valid cpl_ready cpl_data}}
+  {middle cfg    {cfg_req_valid cfg_req_write cfg_req_addr cfg_req_wdata
+                  cfg_rsp_valid cfg_rsp_rdata cfg_init_done}}
+  {north  test   {scan_en test_mode scan_in scan_out}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid and taps
+# ----------------------------------------------------------------------------
+set power_net       VDD
+set ground_net      VSS
+set rail_width      0.018
+
+# Most of the drop in dense logic is along the rails between M5 straps, so
+# the M5 pitch is half of the kit's usual one.
+set m5_strap_width  0.12
+set m5_strap_pitch  2.7
+set m5_strap_offset 0.675
+set m6_strap_width  0.288
+set m6_strap_pitch  5.4
+set m6_strap_offset 1.35
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set sram_power      0.003
+set supply_voltage  0.63
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port   scan_en
+set unscanned_patterns {*reset_sync*}
+set scan_stitch_script flow/tpe_slice/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers     M2-M6
+set port_buffer_cell  BUFx2_ASAP7_75t_R
+set place_density     0.60
