@@ -134,12 +134,12 @@ module tpe_ahb_slave
           end
         end
         PHASE_WAIT: begin
-          if (core_done) begin
-            phase        <= PHASE_IDLE;
-            ahb_readyout <= 1'b1;
-          end else if (core_down) begin
+          if (core_down) begin
             phase    <= PHASE_ERROR;
             ahb_resp <= 1'b1;
+          end else if (core_done) begin
+            phase        <= PHASE_IDLE;
+            ahb_readyout <= 1'b1;
           end
         end
         default: begin

@@ -71,10 +71,11 @@ module tpe_cdc_bridge
   // ==========================================================================
   // Fabric side: synchronizers
   // ==========================================================================
-  logic rsp_seen;
-  logic ack_seen;
-  logic ready_seen;
-  logic [1:0] settle;
+  logic       rsp_seen;
+  logic       rsp_level;
+  logic       ack_seen;
+  logic       ready_seen;
+  logic [2:0] settle;
 
   tpe_sync u_rsp_sync (
     .clk      (hclk),
@@ -97,28 +98,39 @@ module tpe_cdc_bridge
     .sync_out (ready_seen)
   );
 
-  // ready_seen holds its reset value until the synchronizer has refilled, so
-  // a low ready counts as the core being down only after two cycles.
+  // A core reset clears rsp_toggle and core_ready on the same clk edge. The
+  // response toggle takes one stage more, so the fabric side always sees the
+  // core down first and never takes the cleared toggle as a response.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      settle <= 2'b00;
+      rsp_level <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      rsp_level <= rsp_seen;
+    end
+  end
+
+  // ready_seen holds its reset value until the synchronizer has refilled,
+  // which takes three cycles when its first stage resolves late. A low ready
+  // counts as the core being down only after that.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
     end
   end
 
   assign fabric_core_ready = ready_seen;
-  assign fabric_core_down  = settle[1] && !ready_seen;
+  assign fabric_core_down  = settle[2] && !ready_seen;
 
   // ==========================================================================
   // Fabric side: handshake and resync
   // ==========================================================================
   logic waiting;
-  logic resync_drop;
 
-  assign fabric_done   = waiting && (rsp_seen == req_toggle);
+  assign fabric_done   = waiting && !fabric_core_down && (rsp_level == req_toggle);
   assign fabric_rdata  = core_result;
-  assign fabric_resync = resync_req || resync_drop;
+  assign fabric_resync = resync_req;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -137,17 +149,15 @@ module tpe_cdc_bridge
 
   // The request is held from the reset until the core side acknowledges, or
   // until the core is seen in reset, which realigns both sides by itself.
+  // Accesses may follow before the acknowledge falls: the core side takes
+  // none while it is high, and ack_seen restarts from 0 at every hresetn, so
+  // an acknowledge that is still high belongs to a core side that has taken
+  // nothing since it realigned.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      resync_req  <= 1'b1;
-      resync_drop <= 1'b0;
-    end else if (resync_req) begin
-      if (ack_seen || fabric_core_down) begin
-        resync_req  <= 1'b0;
-        resync_drop <= 1'b1;
-      end
-    end else if (resync_drop && !ack_seen) begin
-      resync_drop <= 1'b0;
+      resync_req <= 1'b1;
+    end else if (ack_seen || fabric_core_down) begin
+      resync_req <= 1'b0;
     end
   end
 
@@ -192,8 +202,8 @@ module tpe_cdc_bridge
   assign core_start = core_ready && !resync_seen && !resync_ack && !busy
                       && (req_level != req_taken);
 
-  // While the core initializes it follows the fabric's toggle, so a request
-  // left over from before a core reset is never served.
+  // A request that meets a core reset is dropped by the fabric side before
+  // the core is ready again, so requests are taken only while it is ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_taken  <= 1'b0;
@@ -212,11 +222,9 @@ module tpe_cdc_bridge
       if (!resync_seen) begin
         resync_ack <= 1'b0;
       end
-      if (!core_ready || core_start) begin
-        req_taken <= req_level;
-      end
       if (core_start) begin
-        busy <= 1'b1;
+        req_taken <= req_level;
+        busy      <= 1'b1;
       end else if (core_done) begin
         busy       <= 1'b0;
         rsp_toggle <= !rsp_toggle;

@@ -47,7 +47,8 @@ module tpe_top
   // Core reset
   // ==========================================================================
   // Two plain stages after the synchronizer make the reset assert on a clk
-  // edge as well, so the whole reset tree is timed.
+  // edge as well, so the whole reset tree is timed. The first stage samples
+  // the synchronizer's asynchronous assertion and the second resolves it.
   logic       reset_sync_n;
   logic [1:0] reset_stage;
   logic       core_rst_n;
@@ -60,11 +61,7 @@ module tpe_top
   );
 
   always_ff @(posedge clk) begin
-    if (!reset_sync_n) begin
-      reset_stage <= 2'b00;
-    end else begin
-      reset_stage <= {reset_stage[0], 1'b1};
-    end
+    reset_stage <= {reset_stage[0], reset_sync_n};
   end
 
   assign core_rst_n = test_mode ? rst_n : reset_stage[1];
