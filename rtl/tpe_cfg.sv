@@ -41,31 +41,54 @@ module tpe_cfg
   // ==========================================================================
   // Engine counters
   // ==========================================================================
+  // Each counter is split into halves. low_full marks the low half at all
+  // ones, so the high half steps in the same cycle as the low half wraps and
+  // neither carry chain is longer than 16 bits.
   logic [3:0]       count_step;
   logic [3:0][31:0] engine_count;
 
   assign count_step = {rel_sent, cpl_sent, post_taken, arr_taken};
 
   for (genvar k = 0; k < 4; k++) begin : g_count
-    logic        count_clk;
-    logic [31:0] value;
+    logic        low_clk;
+    logic        high_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
 
-    tpe_clock_gate u_gate (
+    tpe_clock_gate u_low_gate (
       .clk         (clk),
       .enable      (count_step[k] || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (count_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge count_clk) begin
+    tpe_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      ((count_step[k] && low_full) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!rst_n) begin
-        value <= '0;
+        low      <= '0;
+        low_full <= 1'b0;
       end else begin
-        value <= value + 32'd1;
+        low      <= low + 16'd1;
+        low_full <= (low == 16'hFFFE);
       end
     end
 
-    assign engine_count[k] = value;
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        high <= '0;
+      end else begin
+        high <= high + 16'd1;
+      end
+    end
+
+    assign engine_count[k] = {high, low};
   end
 
   // ==========================================================================
