@@ -61,6 +61,12 @@ module tpe_top_unit_tb;
   logic                 ahb_resp;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
 
+  // Another slave's wait states hold the bus's HREADY low
+  logic                 other_wait = 1'b0;
+  logic                 ahb_ready;
+
+  assign ahb_ready = ahb_readyout && !other_wait;
+
   tpe_top dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -84,7 +90,7 @@ module tpe_top_unit_tb;
     .ahb_write    (ahb_write),
     .ahb_size     (ahb_size),
     .ahb_wdata    (ahb_wdata),
-    .ahb_ready    (ahb_readyout),
+    .ahb_ready    (ahb_ready),
     .ahb_readyout (ahb_readyout),
     .ahb_rdata    (ahb_rdata),
     .ahb_resp     (ahb_resp),
@@ -662,6 +668,9 @@ module tpe_top_unit_tb;
     wait_engine_ready();
     @(negedge hclk);
     wait_core_ready();
+    if ($isunknown({arr_ready, post_ready, cpl_valid, rel_valid, ahb_readyout, ahb_resp})) begin
+      fail("a control output is unknown after reset");
+    end
   endtask
 
   task automatic test_spine();
@@ -822,6 +831,35 @@ module tpe_top_unit_tb;
     end
     model_count[300] = 32'h000A_BCDE;
     model_served[1] += 3;
+    check_all_served();
+
+    // An address phase seen while another slave holds HREADY low is taken
+    // only once HREADY rises
+    for (int round = 0; round < 4; round++) begin
+      int c;
+      c = $urandom_range(1023);
+      @(negedge hclk);
+      other_wait = 1'b1;
+      ahb_sel    = 1'b1;
+      ahb_trans  = 2'b10;
+      ahb_addr   = (round % 2 == 0) ? ADDR_ID : count_addr(c);
+      ahb_write  = 1'b0;
+      ahb_size   = 3'd2;
+      repeat (1 + $urandom_range(5)) begin
+        @(negedge hclk);
+        if (!ahb_readyout) begin
+          fail("the slave took an address phase while HREADY was low");
+        end
+      end
+      other_wait = 1'b0;
+      ahb_sel    = 1'b0;
+      ahb_trans  = 2'b00;
+      if (round % 2 == 0) begin
+        expect_read(ADDR_ID, ID_VALUE);
+      end else begin
+        check_count(c);
+      end
+    end
     check_all_served();
 
     check_engine_counters();
