@@ -142,9 +142,6 @@ module tpe_ahb_slave
             ahb_readyout <= 1'b1;
           end
         end
-        default: begin
-          phase <= PHASE_IDLE;
-        end
       endcase
     end
   end

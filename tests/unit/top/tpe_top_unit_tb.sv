@@ -710,6 +710,12 @@ module tpe_top_unit_tb;
     end
     check_engine_counters();
 
+    // Arrival and completion counters past the carry between their halves
+    while (arr_count < 32'h0001_0400) begin
+      repeat (1000) @(negedge clk);
+    end
+    check_engine_counters();
+
     // Latency through the spine alone, with a stand-in that answers at once.
     // The arrival is set up after a rising edge so that the scoreboard takes
     // it at the next falling edge.
