@@ -11,7 +11,7 @@ BUILD := build
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth-slice synth-top eqcheck-slice bench bench-slice bench-top \
+.PHONY: all synth-slice synth-top eqcheck-slice eqcheck-slice-placed bench bench-slice bench-top \
         early-slice early-top place-slice views-slice place-top FORCE
 
 all: place-slice place-top
@@ -52,7 +52,8 @@ synth-slice: $(SLICE_SYNTH)/tpe_slice.v
 # Top synthesis
 # ----------------------------------------------------------------------------
 # The slice is a black box, timed by its slow view once the slice's layout
-# has written one.
+# has written one. The view is looked for when make starts, so the first run
+# that writes it synthesizes the top without it, and the next run again.
 TOP_FILES  := $(call design_files,tpe_top)
 TOP_SDC    := constraints/tpe_top.func.sdc constraints/tpe_top.shift.sdc constraints/tpe_top.sdc
 TOP_SYNTH  := $(BUILD)/tpe_top/synth
@@ -71,8 +72,10 @@ synth-top: $(TOP_SYNTH)/tpe_top.v
 # ----------------------------------------------------------------------------
 # Slice equivalence
 # ----------------------------------------------------------------------------
-# pass is written only when the checker exits with 0.
-SLICE_EQUIV := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/tpe_slice/eqcheck
+# pass is written only when the checker exits with 0. The placed netlist is
+# the one that the place stage writes beside its DEF, with scan stitched.
+REAL_BUILD  := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
+SLICE_EQUIV := $(REAL_BUILD)/tpe_slice/eqcheck
 
 $(SLICE_EQUIV)/inputs.sha: $(SLICE_SYNTH)/tpe_slice.v FORCE
 	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_SYNTH)/tpe_slice.v tools/eqcheck.job tools/drop_outputs.py)
@@ -83,6 +86,19 @@ $(SLICE_EQUIV)/pass: $(SLICE_EQUIV)/inputs.sha
 	touch $@
 
 eqcheck-slice: $(SLICE_EQUIV)/pass
+
+SLICE_PLACED_NETLIST := $(BUILD)/tpe_slice/place/tpe_slice.v
+SLICE_PLACED_EQUIV   := $(REAL_BUILD)/tpe_slice/eqcheck_placed
+
+$(SLICE_PLACED_EQUIV)/inputs.sha: $(BUILD)/tpe_slice/place/tpe_slice.def FORCE
+	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_PLACED_NETLIST) tools/eqcheck.job tools/drop_outputs.py)
+
+$(SLICE_PLACED_EQUIV)/pass: $(SLICE_PLACED_EQUIV)/inputs.sha
+	rm -f $@
+	$(call equivalence,tpe_slice,$(SLICE_PLACED_EQUIV),$(SLICE_PLACED_NETLIST),$(SLICE_FILES),scan_out,$(SLICE_SYNTH)/stages)
+	touch $@
+
+eqcheck-slice-placed: $(SLICE_PLACED_EQUIV)/pass
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
@@ -126,7 +142,7 @@ TOP_STAGES   := $(BUILD)/tpe_top
 $(eval $(call stage,tpe_slice,floorplan,$(SLICE_SYNTH)/tpe_slice.v))
 $(eval $(call stage,tpe_slice,power,$(SLICE_STAGES)/floorplan/tpe_slice.def))
 $(eval $(call stage,tpe_slice,scan,$(SLICE_STAGES)/power/tpe_slice.def))
-$(eval $(call stage,tpe_slice,place,$(SLICE_STAGES)/scan/tpe_slice.def))
+$(eval $(call stage,tpe_slice,place,$(SLICE_STAGES)/scan/tpe_slice.def flow/tpe_slice/scan_stitch.tcl))
 
 place-slice: $(SLICE_PLACED)
 
@@ -150,5 +166,7 @@ $(eval $(call stage,tpe_top,scan,$(TOP_STAGES)/power/tpe_top.def))
 $(eval $(call stage,tpe_top,place,$(TOP_STAGES)/scan/tpe_top.def))
 
 place-top: $(TOP_STAGES)/place/tpe_top.def
+
+$(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
 
 FORCE:
