@@ -132,6 +132,10 @@ set supply_voltage  0.63
 set scan_enable_port   scan_en
 set unscanned_patterns {*reset_sync*}
 set scan_stitch_script flow/tpe_slice/scan_stitch.tcl
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_chains        5
+set scan_chain_limit   1200
 
 # ----------------------------------------------------------------------------
 # Placement
