@@ -3,7 +3,7 @@
 // ============================================================================
 `verilator_config
 
-// Shared package: each module uses only some of its sizes
+// Common package: each module uses only some of its sizes
 lint_off -rule UNUSEDPARAM -file "*rtl/tpe_pkg.sv"
 
 // Slice stand-in reads only the fields it echoes
