@@ -145,3 +145,14 @@ set unscanned_patterns {u_reset_sync.*}
 set signal_layers     M2-M7
 set place_density     0.60
 set ocv_derate        0.05
+
+# ----------------------------------------------------------------------------
+# Scan stitching and port buffers
+# ----------------------------------------------------------------------------
+# The top's own chains by clock, on scan_in and scan_out bits 20 to 25
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_chains       {clk {20 21 22 23 24} hclk {25}}
+set scan_chain_limit  1200
+set sync_first_stage  {*_sync.meta*}
+set port_buffer_cell  BUFx2_ASAP7_75t_R

@@ -1,0 +1,278 @@
+# ============================================================================
+# stitch.tcl : scan chains by location and port buffers
+# ============================================================================
+source flow/common/session.tcl
+source flow/tpe_top/config.tcl
+set_thread_count $thread_count
+
+open_stage place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# New buffers go into the spine rows, beside the pin that they serve
+set rows_box [odb::Rect]
+foreach row [$block getRows] {
+  $rows_box merge [$row getBBox]
+}
+set inset [expr {round(2.0 * $dbu)}]
+
+proc beside_pin {port} {
+  set box [[$::block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$::rows_box xMin] + $::inset), [$::rows_box xMax] - 2 * $::inset)}]
+  set y [expr {min(max($y, [$::rows_box yMin] + $::inset), [$::rows_box yMax] - 2 * $::inset)}]
+  return [list $x $y]
+}
+
+proc place_beside {inst port} {
+  $inst setLocation {*}[beside_pin $port]
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock
+# ----------------------------------------------------------------------------
+# Each chain holds one clock domain. A flop that no clock reaches, or two
+# clocks reach, stops the stage.
+set domain_of [dict create]
+foreach clock_name [dict keys $scan_chains] {
+  foreach inst [get_cells [all_registers -clock $clock_name -edge_triggered]] {
+    set name [get_full_name $inst]
+    if {[dict exists $domain_of $name]} {
+      error "register $name is clocked by [dict get $domain_of $name] and $clock_name"
+    }
+    dict set domain_of $name $clock_name
+  }
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $domain_of $name]} {
+    error "scan flop $name has no clock of its own chains"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend members [dict get $domain_of $name] [list $inst $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# A clock's flops are shared out by height, from the south. Each share is
+# cut into an even number of columns, walked away from the west mouth and
+# back in turn, so that a chain starts and ends on the share's edge nearest
+# the scan pins.
+set mouth_y [expr {([lindex [beside_pin "$scan_in_port\[0\]"] 1])}]
+
+proc column_count {share} {
+  set xs [lmap member $share {lindex $member 1}]
+  set ys [lmap member $share {lindex $member 2}]
+  set width  [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+  set columns [expr {2 * max(1, round(sqrt([llength $share] * $width / (2.0 * $height)) / 2))}]
+  return [expr {min($columns, 2 * max(1, [llength $share] / 2))}]
+}
+
+proc walk_share {share} {
+  set ys [lmap member $share {lindex $member 2}]
+  set low  [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set upward [expr {abs($low - $::mouth_y) <= abs($high - $::mouth_y)}]
+  set columns [column_count $share]
+  set by_x [lsort -integer -index 1 $share]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * [llength $by_x] / $columns}]
+    set last  [expr {($column + 1) * [llength $by_x] / $columns - 1}]
+    set cells [lsort -integer -index 2 [lrange $by_x $first $last]]
+    if {($column % 2 == 0) != $upward} {
+      set cells [lreverse $cells]
+    }
+    lappend order {*}$cells
+  }
+  return $order
+}
+
+# A synchronizer's first stage is followed by its own second stage, so that
+# its output feeds that flop alone and no chain ends on it.
+proc keep_pairs {chains} {
+  set by_name [dict create]
+  foreach chain $chains {
+    foreach member $chain {
+      dict set by_name [[lindex $member 0] getName] $member
+    }
+  }
+  dict for {name member} $by_name {
+    if {![string match $::sync_first_stage $name]} {
+      continue
+    }
+    set stem [regsub {\$.*$} [string map {.meta .sync_out} $name] {}]
+    set partners [lsearch -all -inline -glob [dict keys $by_name] "$stem\$*"]
+    if {[llength $partners] != 1} {
+      error "synchronizer stage $name has [llength $partners] second stages among the scan flops"
+    }
+    set partner [dict get $by_name [lindex $partners 0]]
+    set paired {}
+    foreach chain $chains {
+      set chain [lsearch -all -inline -not -exact $chain $partner]
+      set at [lsearch -exact $chain $member]
+      if {$at >= 0} {
+        set chain [linsert $chain [expr {$at + 1}] $partner]
+      }
+      lappend paired $chain
+    }
+    set chains $paired
+  }
+  return $chains
+}
+
+set chain_order [dict create]
+dict for {clock_name ports} $scan_chains {
+  set flops [lsort -integer -index 2 [dict get $members $clock_name]]
+  set count [llength $flops]
+  set share_size [expr {($count + [llength $ports] - 1) / [llength $ports]}]
+  set chains {}
+  foreach port $ports {
+    set first [expr {[llength $chains] * $share_size}]
+    lappend chains [walk_share [lrange $flops $first [expr {min($first + $share_size, $count) - 1}]]]
+  }
+  set chains [keep_pairs $chains]
+  foreach port $ports chain $chains {
+    if {[llength $chain] > $scan_chain_limit} {
+      error "chain $port holds [llength $chain] flops, over $scan_chain_limit"
+    }
+    if {[string match $sync_first_stage [[lindex $chain end 0] getName]]} {
+      error "chain $port ends on the synchronizer stage [[lindex $chain end 0] getName]"
+    }
+    dict set chain_order $port [list $clock_name $chain]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+# scan_in gets a port buffer, since it drove nothing when the netlist was
+# made. The RTL ties scan_out low through a port buffer, whose input moves
+# from the tie to the chain's last QN.
+set buffer_master [$db findMaster $port_buffer_cell]
+set ties {}
+dict for {port entry} $chain_order {
+  lassign $entry clock_name chain
+
+  set in_port "$scan_in_port\[$port\]"
+  set in_net [[$block findBTerm $in_port] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $previous
+  place_beside $buffer $in_port
+
+  set wire 0
+  lassign [beside_pin $in_port] last_x last_y
+  foreach member $chain {
+    lassign $member inst x y
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    lassign [list $x $y] last_x last_y
+  }
+
+  set out_port "$scan_out_port\[$port\]"
+  set out_net [[$block findBTerm $out_port] getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+    error "$out_port has no port buffer"
+  }
+  set out_input [$out_buffer findITerm A]
+  lappend ties [$out_input getNet]
+  $out_input disconnect
+  $out_input connect $previous
+  place_beside $out_buffer $out_port
+
+  puts [format "scan chain %d on %-4s %4d flops, %6.0f um between neighbours" $port $clock_name \
+          [llength $chain] [expr {$wire / double($dbu)}]]
+}
+
+# Ties left with no load go
+foreach net [lsort -unique $ties] {
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer and nothing else. The clocks get
+# their roots from the tree, and scan_en and test_mode hold one value in each
+# mode. Ports that meet logic, a slice pin or an inverter get a buffer here.
+set static_ports [list clk hclk $scan_enable_port test_mode]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$port in $static_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]} {
+      continue
+    }
+    lappend others $iterm
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  set index [incr buffered]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+                -buffer_name port_buffer_$index -net_name port_net_$index]
+  place_beside [$block findInst [get_full_name $buffer]] $port
+}
+puts "port buffers: $buffered added"
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+save_stage stitch
