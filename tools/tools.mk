@@ -86,3 +86,17 @@ define layout
 	$(3) laypnr -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 endef
 LAYOUT_SETTINGS = $(LAYOUT_VERSION) $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,FILELIST,TOP,LOG,OPTIONS)
+# Four-state runs. The simulator exits with 1 on an error or a failed
+# assertion, and the end of its log is shown then.
+define simulate
+	mkdir -p $(dir $(3))
+	poppy sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+endef
+
+# Gate netlists run on the kit's cell models without their timing
+SIM_NETLIST_OPTIONS := -nospecify
