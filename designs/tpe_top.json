@@ -76,7 +76,8 @@
   "model": "model/tpe_ref.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "tpe_slice"
   ],
   "platform": "asap7",
   "flow": {
