@@ -146,19 +146,52 @@ $(eval $(call stage,tpe_slice,place,$(SLICE_STAGES)/scan/tpe_slice.def flow/tpe_
 
 place-slice: $(SLICE_PLACED)
 
+# The back end times the slow and the fast corner together. The final stage
+# also writes the netlist and the SPEF beside its DEF.
+$(eval $(call stage,tpe_slice,cts,$(SLICE_PLACED) flow/tpe_slice/corners.tcl))
+$(eval $(call stage,tpe_slice,groute,$(SLICE_STAGES)/cts/tpe_slice.def flow/tpe_slice/corners.tcl))
+$(eval $(call stage,tpe_slice,route,$(SLICE_STAGES)/groute/tpe_slice.def flow/tpe_slice/corners.tcl))
+$(eval $(call stage,tpe_slice,final,$(SLICE_STAGES)/route/tpe_slice.def flow/tpe_slice/corners.tcl))
+
+SLICE_FINAL := $(SLICE_STAGES)/final/tpe_slice.def
+SLICE_GDS   := $(SLICE_STAGES)/final/tpe_slice.gds
+
+# KLayout merges the kit's cell layouts into the routed DEF. The SRAMs have
+# no layout in the kit and stay empty cells.
+$(SLICE_GDS): $(SLICE_FINAL) flow/tpe_slice/gds.py
+	klayout -zz -r flow/tpe_slice/gds.py -rd design=tpe_slice -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(KIT_LEFS)' \
+	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+	    -rd empty_cells='fakeram.*' 2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
+	test -s $@
+
+$(SLICE_STAGES)/final/tpe_slice.png: $(SLICE_FINAL) flow/tpe_slice/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/tpe_slice/final_picture.tcl \
+	    > $(@D)/picture.log 2>&1
+
+.PHONY: final-slice picture-slice signoff-slice
+
+final-slice: $(SLICE_GDS)
+
+picture-slice: $(SLICE_STAGES)/final/tpe_slice.png
+
 # Slice views for the top: the abstract with the slow view, then the typical
-# and fast views, one corner a session.
+# and fast views, one corner a session, all from the routed slice.
 SLICE_VIEWS := $(BUILD)/tpe_slice/views
 
-$(SLICE_VIEWS)/inputs.sha: $(SLICE_PLACED) FORCE
-	$(call hash_inputs,$(LAYOUT_SETTINGS),$(SLICE_PLACED) $(SLICE_SDC) $(wildcard flow/common/*.tcl) flow/tpe_slice/config.tcl flow/tpe_slice/views.tcl)
+$(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) FORCE
+	$(call hash_inputs,$(LAYOUT_SETTINGS),$(SLICE_FINAL) $(SLICE_SDC) $(wildcard flow/common/*.tcl) flow/tpe_slice/config.tcl flow/tpe_slice/views.tcl)
 
 $(SLICE_VIEWS)/tpe_slice_%.lib: $(SLICE_VIEWS)/inputs.sha
 	$(call layout,flow/tpe_slice/views.tcl,$(SLICE_VIEWS)/views_$*.log,VIEW_CORNER=$*)
 
 $(SLICE_VIEWS)/tpe_slice.lef: $(SLICE_VIEWS)/tpe_slice_SS.lib
 
-views-slice: $(SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tpe_slice_$(corner).lib)
+views-slice: $(SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tpe_slice_$(corner).lib) $(SLICE_GDS)
+
+# The whole sign-off run of the slice, every mode at the slow and fast corner
+signoff-slice: views-slice
+	signoff run signoff/tpe_slice.toml -j $(THREADS) --out $(BUILD)/signoff/tpe_slice
 
 $(eval $(call stage,tpe_top,floorplan,$(TOP_SYNTH)/tpe_top.v $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib))
 $(eval $(call stage,tpe_top,power,$(TOP_STAGES)/floorplan/tpe_top.def))

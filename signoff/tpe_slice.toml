@@ -53,3 +53,20 @@ driver = "BUFx4_ASAP7_75t_R"
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice holds no synchronizer or clock mux for test_mode to bypass; the port is kept so that every slice has the top's full test interface"

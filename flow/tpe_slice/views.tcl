@@ -18,7 +18,7 @@ foreach lib $cell_libs {
   }
 }
 
-open_stage place
+open_stage final
 
 set out [file join $build_dir views]
 file mkdir $out
@@ -26,20 +26,9 @@ file mkdir $out
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# The slice owns M1 to M6 over its whole area, but a placed slice has no
-# wires on M3 yet. A session-only obstruction on each of its layers marks
-# them in use, so the abstract blocks them all and leaves M7 to the top.
+# The routed slice has wires on M1 to M6 over its whole area, so the
+# abstract blocks every one of them and leaves M7 to the top.
 if {$corner eq "SS"} {
-  set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  set die   [$block getDieArea]
-  set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
-      continue
-    }
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-  }
   write_abstract_lef -bloat_occupied_layers [file join $out $design_name.lef]
 }
 
@@ -50,10 +39,12 @@ if {$corner eq "SS"} {
 # the SDC's driving cells, which would count into every arc. The top derates
 # the slice as one cell, so the view carries no derate of its own.
 set views_without_drivers 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 unset_timing_derate
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef [stage_file final spef]
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
   [file join $out ${design_name}_$corner.lib]

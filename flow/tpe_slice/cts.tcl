@@ -1,0 +1,216 @@
+# ============================================================================
+# cts.tcl : clock tree, SRAM clock branch and timing repair
+# ============================================================================
+source flow/common/session.tcl
+source flow/tpe_slice/config.tcl
+source flow/tpe_slice/corners.tcl
+set_thread_count $thread_count
+
+open_stage_corners place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Timing setup
+# ----------------------------------------------------------------------------
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, timed
+# apart from the registers that drive them. Their clock pins are taken off
+# the clock net here and hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    if {[$clock_pin getNet] ne [$block findNet clk]} {
+      error "[$inst getName] is not clocked by clk"
+    }
+    $clock_pin disconnect
+    lappend srams $inst
+  }
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM branch
+# ----------------------------------------------------------------------------
+# The branch starts at the clock port, so that it moves with the whole tree
+# and loads no part of it. Each row of the band has a root buffer at the
+# port, and each SRAM a buffer of its own beside its clock pin. The rows lie
+# at different distances from the port, so each row's two cell sizes are
+# chosen by timing every pair and keeping the one whose mean arrival is
+# nearest the register mean less the lead.
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc sram_pin {sram} {
+  return [get_pins [string map {\\ {}} [$sram getName]]/clk]
+}
+
+proc register_clock_mean {} {
+  set latencies {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+      lappend latencies [pin_arrival $pin]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc clock_buffer {name master input x y} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block [string map {clkbuf clk} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set rows [dict create]
+foreach sram $srams {
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  dict lappend rows [expr {$pin_y / $dbu}] [list $sram $pin_x $pin_y]
+}
+
+set port_box [[$block findBTerm clk] getBBox]
+set root_x [expr {[$port_box xMin] - round(2 * $macro_halo * $dbu)}]
+set row_index 0
+set row_cells {}
+dict for {row members} [lsort -stride 2 -integer -index 0 $rows] {
+  set feed [clock_buffer clkbuf_sram_row$row_index [lindex $sram_root_cells 0] \
+              [[$block findBTerm clk] getNet] $root_x [$port_box yMin]]
+  set leaves {}
+  foreach member $members {
+    lassign $member sram pin_x pin_y
+    set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]
+    set net [clock_buffer clkbuf_sram_$name [lindex $sram_clock_cells 0] $feed \
+               [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y - 135}]]
+    [$sram findITerm clk] connect $net
+    lappend leaves [$block findInst clkbuf_sram_$name]
+  }
+  lappend row_cells [list [$block findInst clkbuf_sram_row$row_index] $leaves [lmap member $members {lindex $member 0}]]
+  incr row_index
+}
+
+estimate_parasitics -placement
+set register_mean [register_clock_mean]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+foreach entry $row_cells {
+  lassign $entry root leaves members
+  set best {}
+  set best_miss 1e9
+  foreach root_cell $sram_root_cells {
+    foreach leaf_cell $sram_clock_cells {
+      $root swapMaster [$db findMaster $root_cell]
+      foreach leaf $leaves {
+        $leaf swapMaster [$db findMaster $leaf_cell]
+      }
+      estimate_parasitics -placement
+      set arrivals [lmap sram $members {pin_arrival [sram_pin $sram]}]
+      set miss [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_target)}]
+      if {$miss < $best_miss} {
+        set best [list $root_cell $leaf_cell]
+        set best_miss $miss
+      }
+    }
+  }
+  $root swapMaster [$db findMaster [lindex $best 0]]
+  foreach leaf $leaves {
+    $leaf swapMaster [$db findMaster [lindex $best 1]]
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+set latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+    lappend latencies [pin_arrival $pin]
+  }
+}
+set latencies [lsort -real $latencies]
+set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+puts [format "register clock %.1f to %.1f ps, mean %.1f ps" [lindex $latencies 0] [lindex $latencies end] $register_mean]
+foreach sram $srams {
+  set pin [sram_pin $sram]
+  puts [format "SRAM clock %-50s %6.1f ps, lead %5.1f ps" [get_full_name $pin] [pin_arrival $pin] \
+          [expr {$register_mean - [pin_arrival $pin]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The port delays count from the registers' mean clock arrival, which the
+# SDC finds once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Functional repair
+# ----------------------------------------------------------------------------
+proc cell_count {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+set before [cell_count]
+repair_timing -hold -hold_margin $cts_hold_margin
+set hold_cells [expr {[cell_count] - $before}]
+
+# ----------------------------------------------------------------------------
+# Shift repair
+# ----------------------------------------------------------------------------
+# The chains' QN to SI paths are timed only in scan shift. With scan_en held
+# at 1 the timer passes no edge through the clock gates, so the shift SDC is
+# read with the enable left free, which times every path of both modes for
+# hold at once.
+read_sdc $shift_sdc_file
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+set before [cell_count]
+repair_timing -hold -hold_margin $cts_hold_margin
+set shift_hold_cells [expr {[cell_count] - $before}]
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+read_sdc $sdc_file
+estimate_parasitics -placement
+puts "hold cells: $hold_cells in the functional mode, $shift_hold_cells in scan shift"
+report_clock_skew
+report_clock_skew -hold
+foreach corner $timing_corners {
+  report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+save_stage cts

@@ -1,0 +1,40 @@
+# ============================================================================
+# route.tcl : detailed route
+# ============================================================================
+source flow/common/session.tcl
+source flow/tpe_slice/config.tcl
+source flow/tpe_slice/corners.tcl
+set_thread_count $thread_count
+
+open_stage_corners groute
+
+set out [file join $build_dir route]
+file mkdir $out
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out/$design_name.spef
+read_spef $out/$design_name.spef
+foreach corner $timing_corners {
+  report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage route
