@@ -203,3 +203,92 @@ place-top: $(TOP_STAGES)/place/tpe_top.def
 $(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+# Checks that the sign-off command does not make: the four-state reset, scan
+# shift at both levels, flat timing, and the targets. Each level's netlist
+# and parasitics come from its newest stage database, unless SLICE_STAGE or
+# TOP_STAGE names one.
+CHECKS       := $(BUILD)/checks
+EXPORT       := $(CHECKS)/export
+STAGE_ORDER  := final finish route groute cts clock stitch place
+newest_stage  = $(firstword $(foreach stage,$(STAGE_ORDER),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
+SLICE_STAGE  ?= $(call newest_stage,tpe_slice)
+TOP_STAGE    ?= $(call newest_stage,tpe_top)
+EXPORTS      := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
+
+.PHONY: checks xprop scan-shift scan-shift-slice scan-shift-top flat-timing targets bus-plan
+
+checks: xprop scan-shift flat-timing targets
+
+# $(call export_level,LEVEL,STAGE)
+define export_level
+$(EXPORT)/$(1)/inputs.sha: FORCE
+	$$(call hash_inputs,$(2) $$(LAYOUT_SETTINGS),$(BUILD)/$(1)/$(2)/$(1).odb scripts/export_level.tcl)
+
+$(EXPORT)/$(1)/$(1).v: $(EXPORT)/$(1)/inputs.sha
+	$$(call layout,scripts/export_level.tcl,$(EXPORT)/$(1).log,EXPORT_LEVEL=$(1) EXPORT_STAGE=$(2) EXPORT_DIR=$$(@D))
+endef
+
+$(eval $(call export_level,tpe_slice,$(SLICE_STAGE)))
+$(eval $(call export_level,tpe_top,$(TOP_STAGE)))
+
+# Four-state reset of the top's RTL
+XPROP := $(CHECKS)/xprop
+
+xprop:
+	mkdir -p $(XPROP)
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(TOP_FILES) tb/xprop_tb.sv > $(XPROP)/files.f
+	$(call simulate,$(XPROP)/files.f,xprop_tb,$(XPROP)/sim.log)
+	grep 'XPROP outputs known' $(XPROP)/sim.log
+
+# Scan shift through every chain, each chain's length and inversion against
+# the stitched netlist and the stitching log
+SCAN := $(CHECKS)/scan
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(EXPORT)/tpe_slice/tpe_slice.v
+	python3 scripts/scan_shift.py prepare --level tpe_slice --netlist $< \
+	    --flow-log $(BUILD)/tpe_slice/place/place.log --out $(SCAN)/tpe_slice
+	$(call simulate,$(SCAN)/tpe_slice/files.f,scan_shift_tb,$(SCAN)/tpe_slice/sim.log,$(SIM_NETLIST_OPTIONS))
+	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_slice --log $(SCAN)/tpe_slice/sim.log
+
+scan-shift-top: $(EXPORTS)
+	python3 scripts/scan_shift.py prepare --level tpe_top --netlist $(EXPORT)/tpe_top/tpe_top.v \
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v \
+	    --flow-log $(BUILD)/tpe_top/stitch/stitch.log --out $(SCAN)/tpe_top
+	$(call simulate,$(SCAN)/tpe_top/files.f,scan_shift_tb,$(SCAN)/tpe_top/sim.log,$(SIM_NETLIST_OPTIONS))
+	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_top --log $(SCAN)/tpe_top/sim.log
+
+# Flat timing of the top with the four slices, one session for each mode
+# and corner. Each session writes its figures whatever its result, and the
+# target fails unless all four pass.
+FLAT      := $(CHECKS)/flat
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_FILES := $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
+
+$(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl FORCE
+	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D))
+
+flat-timing: $(FLAT_FILES)
+	@grep -H '^result' $^
+	@failed="$$(grep -L '^result PASS$$' $^)"; if [ -n "$$failed" ]; then echo "flat timing fails: $$failed"; exit 1; fi
+
+# Targets that the sign-off reports and the flat timing figures give
+targets: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
+	python3 scripts/check_targets.py --slice-def $(BUILD)/tpe_slice/$(SLICE_STAGE)/tpe_slice.def \
+	    --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def --lef-dir $(PLATFORM_DIR)/lef \
+	    --lef-dir $(SLICE_VIEWS) --signoff $(BUILD)/signoff --flat $(FLAT)
+
+# The bus plan's table, from the same runs and the bench's latency run, as
+# the full sign-off runs or the bench targets left it
+BENCH_LATENCY_LOG ?= $(firstword $(wildcard $(foreach run,tpe_top tpe_top.bench tpe_slice tpe_slice.bench,\
+                       $(BUILD)/signoff/$(run)/bench/run.test=latency.log)))
+
+bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
+	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
+	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst

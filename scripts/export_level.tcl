@@ -1,0 +1,52 @@
+# ============================================================================
+# export_level.tcl : netlist and parasitics of one level's stage
+# ============================================================================
+source flow/common/session.tcl
+
+set level [env_or EXPORT_LEVEL tpe_slice]
+if {$level ni {tpe_slice tpe_top}} {
+  error "EXPORT_LEVEL is $level, not tpe_slice or tpe_top"
+}
+source flow/$level/config.tcl
+set_thread_count $thread_count
+
+set stage [env_or EXPORT_STAGE place]
+set out   [env_or EXPORT_DIR build/checks/export/$level]
+file mkdir $out
+
+open_stage $stage
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# Taps and fillers have no logic and no model
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $out $level.v]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# A routed stage is extracted from its wires. Before routing the wires are
+# estimated from the placement, and the note beside them says which.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    set routed 1
+    break
+  }
+}
+
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef [file join $out $level.spef]
+  set kind extracted
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement -spef_file [file join $out $level.spef]
+  set kind estimated
+}
+
+set note [open [file join $out parasitics.txt] w]
+puts $note "stage $stage"
+puts $note "parasitics $kind"
+close $note
+puts "$level: netlist of stage $stage, parasitics $kind"
