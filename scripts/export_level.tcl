@@ -45,8 +45,23 @@ if {$routed} {
   set kind estimated
 }
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Once a tree is built the clock port drives buffers only, and no register
+# or clock gate sits on its net.
+set tree built
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isSequential]} {
+    set tree none
+    break
+  }
+}
+
 set note [open [file join $out parasitics.txt] w]
 puts $note "stage $stage"
 puts $note "parasitics $kind"
+puts $note "tree $tree"
 close $note
-puts "$level: netlist of stage $stage, parasitics $kind"
+puts "$level: netlist of stage $stage, parasitics $kind, clock tree $tree"

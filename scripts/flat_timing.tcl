@@ -45,21 +45,29 @@ foreach lib $macro_libs {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-set stages [dict create]
-set kinds  [dict create]
-set routed 1
+# Clocks are propagated once both levels have their trees, and the run is
+# judged only on extracted parasitics with propagated clocks.
+set stages    [dict create]
+set kinds     [dict create]
+set extracted 1
+set trees     1
 foreach level {tpe_top tpe_slice} {
   set note [read_text [file join $inputs $level parasitics.txt]]
-  if {![regexp {stage (\S+)} $note -> stage] || ![regexp {parasitics (\S+)} $note -> kind]} {
-    error "[file join $inputs $level parasitics.txt] names no stage or no parasitics"
+  if {![regexp {stage (\S+)} $note -> stage] || ![regexp {parasitics (\S+)} $note -> kind] ||
+      ![regexp {tree (\S+)} $note -> tree]} {
+    error "[file join $inputs $level parasitics.txt] names no stage, parasitics or tree"
   }
   dict set stages $level $stage
   dict set kinds $level $kind
   if {$kind ne "extracted"} {
-    set routed 0
+    set extracted 0
+  }
+  if {$tree ne "built"} {
+    set trees 0
   }
 }
-set kind [expr {$routed ? "extracted" : "estimated"}]
+set kind   [expr {$extracted ? "extracted" : "estimated"}]
+set clocks [expr {$trees ? "propagated" : "ideal"}]
 
 read_verilog [file join $inputs tpe_top tpe_top.v]
 read_verilog [file join $inputs tpe_slice tpe_slice.v]
@@ -81,11 +89,11 @@ proc read_parasitics {} {
 }
 
 read_parasitics
-if {$routed} {
+if {$trees} {
   set clock_tree_built 1
 }
 read_sdc constraints/tpe_top.$mode.sdc
-if {$routed} {
+if {$trees} {
   set_propagated_clock [all_clocks]
 }
 read_parasitics
@@ -446,8 +454,11 @@ foreach kind {arr post} {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-if {!$routed} {
-  lappend failures "not judged: parasitics are placement estimates and clocks are ideal"
+if {!$extracted} {
+  lappend failures "not judged: some parasitics are placement estimates"
+}
+if {!$trees} {
+  lappend failures "not judged: clocks are ideal, since a level has no clock tree"
 }
 set result [expr {[llength $failures] ? "FAIL" : "PASS"}]
 
@@ -457,11 +468,7 @@ puts $report ""
 dict for {level stage} $stages {
   puts $report "$level: stage $stage, parasitics [dict get $kinds $level]"
 }
-if {$routed} {
-  puts $report "parasitics: extracted from the routed stages, clocks propagated"
-} else {
-  puts $report "parasitics: estimated from the placement, clocks ideal"
-}
+puts $report "clocks: $clocks"
 puts $report [string trim $annotation]
 puts $report ""
 puts $report [format "%-26s %10.1f ps" "worst setup slack" $setup_wns]
@@ -513,7 +520,7 @@ dict for {level stage} $stages {
   puts $handle "parasitics.$level [dict get $kinds $level]"
 }
 puts $handle "parasitics $kind"
-puts $handle "clocks [expr {$routed ? {propagated} : {ideal}}]"
+puts $handle "clocks $clocks"
 foreach {name value} $figures {
   puts $handle "$name [expr {$value eq {} ? {none} : [format %.2f $value]}]"
 }

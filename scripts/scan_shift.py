@@ -87,14 +87,12 @@ def scan_targets(graph, net, out_ports):
     return found
 
 
-def trace_module(module, graph, chain_count, slice_chains, first_chain=0, count_only=None):
+def trace_module(module, graph, chain_count, slice_chains):
     """Follows each scan_in bit to a scan_out bit. Returns {chain: (flops, parity)}."""
     out_ports = {graph.find(port_bit(module, "scan_out", chain)): chain for chain in range(chain_count)}
     chains = {}
     on_chain = {}
-    for chain in range(first_chain, chain_count):
-        if count_only is not None and chain not in count_only:
-            continue
+    for chain in range(chain_count):
         flops = []
         parity = 0
         net = graph.find(port_bit(module, "scan_in", chain))
