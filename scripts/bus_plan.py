@@ -293,7 +293,7 @@ def write_doc(path, header, rows, sources):
         text = handle.read()
     if text.count(BEGIN) != 1 or text.count(END) != 1:
         raise PlanError(f"{path} lacks its generated markers")
-    lines = [BEGIN, "", "The buses are listed below, one row for each slice, and the sources of "
+    lines = [BEGIN, "", "The buses are listed below, one row for each slice, and the sources of",
              "their figures follow the table."]
     lines += [""] + list_table(header, rows) + [""]
     lines += ["The figures of the table come from these sources:", ""]

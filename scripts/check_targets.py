@@ -223,9 +223,11 @@ def check_skew(report, flat_dir):
             if value == "none":
                 report.item(f"boundary skew {run} {name}", False, "no figure")
                 continue
+            insertion = ", ".join(f"{float(side):.1f} ps in the {where}" if side != "none"
+                                  else f"none in the {where}"
+                                  for side, where in ((slice_side, "slice"), (spine_side, "spine")))
             report.item(f"boundary skew {run} {name}", float(value) <= SKEW_MAX_PS,
-                        f"{float(value):.1f} ps between facing registers, insertion "
-                        f"{slice_side} ps in the slice and {spine_side} ps in the spine "
+                        f"{float(value):.1f} ps between facing registers, insertion {insertion} "
                         f"(at most {SKEW_MAX_PS:g})")
 
 
