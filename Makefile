@@ -274,8 +274,8 @@ $(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl FORCE
 	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D))
 
 flat-timing: $(FLAT_FILES)
-	@grep -H '^result' $^
-	@failed="$$(grep -L '^result PASS$$' $^)"; if [ -n "$$failed" ]; then echo "flat timing fails: $$failed"; exit 1; fi
+	@for figures in $^; do grep -H '^result' $$figures || echo "$$figures: no result"; done
+	@for figures in $^; do grep -q '^result PASS$$' $$figures || exit 1; done
 
 # Targets that the sign-off reports and the flat timing figures give
 targets: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
