@@ -272,19 +272,15 @@ module tpe_slice_defer
   // Store port
   // ==========================================================================
   logic         landing;
-  logic         landing_bypass;
-  logic         bypass;
   logic         write_post;
   logic         sram_enable;
   logic [5:0]   sram_addr;
-  logic [255:0] sram_rdata;
 
   // A read is issued only when the egress has room for it at the next edge
   assign queue_pop  = (queue_fill != 7'd0) && ((2'(landing) + release_held) <= 2'd1);
-  assign bypass     = post_held && (post_entry == queue_head);
   assign write_post = post_held && !queue_pop;
 
-  assign sram_enable = (queue_pop && !bypass) || write_post;
+  assign sram_enable = queue_pop || write_post;
   assign sram_addr   = queue_pop ? queue_head : post_entry;
 
   tpe_sram_64x256 u_store (
@@ -293,23 +289,24 @@ module tpe_slice_defer
     .write  (write_post),
     .addr   (sram_addr),
     .wdata  (post_word),
-    .rdata  (sram_rdata)
+    .rdata  (release_data)
   );
 
-  // A release of an entry still waiting to be written takes the post
-  // register, which cannot be loaded again before that edge
   assign release_load = landing;
-  assign release_data = landing_bypass ? post_word : sram_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landing        <= 1'b0;
-      landing_bypass <= 1'b0;
+      landing <= 1'b0;
     end else begin
-      landing        <= queue_pop;
-      landing_bypass <= queue_pop && bypass;
+      landing <= queue_pop;
     end
   end
+
+  // The egress room rule allows at most two reads in a row, and a post takes
+  // at least four cycles from its accept to its own release read, so its
+  // write always lands first and no read needs the post register's copy
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(queue_pop && post_held && (post_entry == queue_head)));
 
   // ==========================================================================
   // Free list and post readiness
@@ -325,7 +322,7 @@ module tpe_slice_defer
   end
 
   assign free_next      = (free & ~(accept ? alloc_onehot : '0)) | freed;
-  assign post_held_next = accept || (post_held && !write_post && !(queue_pop && bypass));
+  assign post_held_next = accept || (post_held && !write_post);
   assign post_busy_next = accept || ((post_state != POST_IDLE) && !post_finish);
 
   always_ff @(posedge clk) begin
