@@ -173,8 +173,11 @@ module tpe_slice
   logic [19:0] slot_post_threshold;
   logic        slot_post_taken;
   logic        slot_post_resolve;
-  logic [1:0]  slot_post_outcome;
+  logic        slot_post_first;
+  logic        slot_post_at_head;
+  logic        slot_post_at_tail;
   logic [5:0]  slot_post_head;
+  logic [19:0] slot_post_head_threshold;
   logic [5:0]  slot_post_tail;
   logic        walk_active;
   logic [7:0]  walk_ctr;
@@ -210,8 +213,11 @@ module tpe_slice
     .post_threshold      (slot_post_threshold),
     .post_taken          (slot_post_taken),
     .post_resolve        (slot_post_resolve),
-    .post_outcome        (slot_post_outcome),
+    .post_first          (slot_post_first),
+    .post_at_head        (slot_post_at_head),
+    .post_at_tail        (slot_post_at_tail),
     .post_head           (slot_post_head),
+    .post_head_threshold (slot_post_head_threshold),
     .post_tail           (slot_post_tail),
     .walk_active         (walk_active),
     .walk_ctr            (walk_ctr),
@@ -248,8 +254,11 @@ module tpe_slice
     .slot_post_threshold (slot_post_threshold),
     .slot_post_taken     (slot_post_taken),
     .slot_post_resolve   (slot_post_resolve),
-    .slot_post_outcome   (slot_post_outcome),
+    .slot_post_first     (slot_post_first),
+    .slot_post_at_head   (slot_post_at_head),
+    .slot_post_at_tail   (slot_post_at_tail),
     .slot_post_head      (slot_post_head),
+    .slot_post_head_threshold (slot_post_head_threshold),
     .slot_post_tail      (slot_post_tail),
     .walk_active         (walk_active),
     .walk_ctr            (walk_ctr),

@@ -75,9 +75,13 @@ module tpe_slice_cfg
 
   assign stat_event = {stat_abort, stat_error, stat_stale, stat_duplicate};
 
+  // Each counter counts in two halves, and the upper half steps on the event
+  // after the lower one reached all ones, so no carry crosses 32 bits
   for (genvar index = 0; index < 4; index++) begin : g_status
     logic        status_clk;
-    logic [31:0] status_value;
+    logic [15:0] status_low;
+    logic [15:0] status_high;
+    logic        low_full;
 
     tpe_clock_gate u_status_gate (
       .clk         (clk),
@@ -88,13 +92,19 @@ module tpe_slice_cfg
 
     always_ff @(posedge status_clk) begin
       if (!rst_n) begin
-        status_value <= 32'd0;
+        status_low  <= 16'd0;
+        status_high <= 16'd0;
+        low_full    <= 1'b0;
       end else begin
-        status_value <= status_value + 32'd1;
+        status_low <= status_low + 16'd1;
+        low_full   <= (status_low == 16'hFFFE);
+        if (low_full) begin
+          status_high <= status_high + 16'd1;
+        end
       end
     end
 
-    assign stat_count[index] = status_value;
+    assign stat_count[index] = {status_high, status_low};
   end
 
   // ==========================================================================

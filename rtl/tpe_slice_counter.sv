@@ -21,8 +21,11 @@ module tpe_slice_counter
   input  logic [19:0] post_threshold,
   output logic        post_taken,
   output logic        post_resolve,
-  output logic [1:0]  post_outcome,
+  output logic        post_first,
+  output logic        post_at_head,
+  output logic        post_at_tail,
   output logic [5:0]  post_head,
+  output logic [19:0] post_head_threshold,
   output logic [5:0]  post_tail,
 
   // Walk lock and the compare after a link
@@ -61,12 +64,6 @@ module tpe_slice_counter
   localparam logic [2:0] OP_RELEASE = 3'd2;
   localparam logic [2:0] OP_POST    = 3'd3;
   localparam logic [2:0] OP_READ    = 3'd4;
-
-  // Post outcomes, shared with the store
-  localparam logic [1:0] LINK_FIRST = 2'd0;
-  localparam logic [1:0] LINK_TAIL  = 2'd1;
-  localparam logic [1:0] LINK_HEAD  = 2'd2;
-  localparam logic [1:0] LINK_WALK  = 2'd3;
 
   localparam int INC_DEPTH = 4;
 
@@ -129,6 +126,7 @@ module tpe_slice_counter
   // ==========================================================================
   // K1 holds the operation whose word the counter table reads in this cycle
   logic        k1_valid;
+  logic        k1_update;
   logic [2:0]  k1_op;
   logic [7:0]  k1_ctr;
   logic        k1_from_result;
@@ -151,9 +149,11 @@ module tpe_slice_counter
   logic        pending_lost;
   logic [63:0] new_word;
 
-  assign update       = k1_valid && (k1_op != OP_READ);
-  assign result_moves = update && result_present && (result_ctr != k1_ctr);
-  assign pending_lost = result_moves && pending_dirty && (pending_ctr != k1_ctr);
+  // K1's source flags already tell whether its counter is the one in the
+  // result or the pending register
+  assign update       = k1_valid && k1_update;
+  assign result_moves = update && result_present && !k1_from_result;
+  assign pending_lost = result_moves && pending_dirty && !k1_from_pending;
 
   // ==========================================================================
   // Newest copy after this edge
@@ -289,32 +289,28 @@ module tpe_slice_counter
   logic [63:0] sram_rdata;
   logic        write_pending;
   logic        write_result;
+  logic [7:0]  write_addr;
 
-  // Reads first, then the older dirty word
+  // Reads first, then the older dirty word. The write word does not wait
+  // for the read decision, since a read ignores it.
   assign write_pending = init_done && !issue_read && pending_dirty;
   assign write_result  = init_done && !issue_read && !pending_dirty && result_dirty;
 
   always_comb begin
-    sram_enable = 1'b1;
-    sram_write  = 1'b1;
-    sram_addr   = init_addr;
-    sram_wdata  = 64'd0;
-    if (init_done) begin
-      if (issue_read) begin
-        sram_write = 1'b0;
-        sram_addr  = issue_ctr;
-      end else if (write_pending) begin
-        sram_addr  = pending_ctr;
-        sram_wdata = pending_word;
-      end else if (write_result) begin
-        sram_addr  = result_ctr;
-        sram_wdata = result_word;
-      end else begin
-        sram_enable = 1'b0;
-        sram_write  = 1'b0;
-      end
+    write_addr = result_ctr;
+    sram_wdata = result_word;
+    if (!init_done) begin
+      write_addr = init_addr;
+      sram_wdata = 64'd0;
+    end else if (pending_dirty) begin
+      write_addr = pending_ctr;
+      sram_wdata = pending_word;
     end
   end
+
+  assign sram_enable = !init_done || issue_read || pending_dirty || result_dirty;
+  assign sram_write  = !issue_read;
+  assign sram_addr   = issue_read ? issue_ctr : write_addr;
 
   tpe_sram_256x64 u_table (
     .clk    (clk),
@@ -338,6 +334,7 @@ module tpe_slice_counter
 
   always_ff @(posedge clk) begin
     if (issue) begin
+      k1_update       <= (issue_op != OP_READ);
       k1_op           <= issue_op;
       k1_ctr          <= issue_ctr;
       k1_from_result  <= issue_hit_result;
@@ -360,6 +357,7 @@ module tpe_slice_counter
   logic        new_overflow;
   logic        may_release;
   logic        release_now;
+  logic        count_met;
 
   always_comb begin
     if (k1_from_result) begin
@@ -397,9 +395,21 @@ module tpe_slice_counter
   end
 
   // Release of the head; a post only links, and its result is compared in
-  // the next cycle like any other
+  // the next cycle like any other. The increment's compare runs beside its
+  // adder: count + 1 reaches the threshold when count already does or when
+  // it is one below. A saturated count is above every threshold.
+  always_comb begin
+    if (k1_op == OP_WRITE) begin
+      count_met = (cfg_wdata[19:0] >= threshold);
+    end else if (k1_op == OP_INC) begin
+      count_met = (count >= threshold) || ((count + 20'd1) == threshold);
+    end else begin
+      count_met = (count >= threshold);
+    end
+  end
+
   assign may_release = (k1_op == OP_INC) || (k1_op == OP_WRITE) || (k1_op == OP_RELEASE);
-  assign release_now = k1_valid && may_release && armed && !lock && (new_count >= threshold);
+  assign release_now = k1_valid && may_release && armed && !lock && count_met;
 
   assign release_valid = release_now;
   assign release_entry = head;
@@ -407,21 +417,17 @@ module tpe_slice_counter
   // Place of a post in the list
   assign lookup_head  = head;
   assign lookup_tail  = tail;
-  assign post_head    = head;
-  assign post_tail    = tail;
+  assign post_head           = head;
+  assign post_head_threshold = threshold;
+  assign post_tail           = tail;
   assign post_resolve = k1_valid && (k1_op == OP_POST);
 
-  always_comb begin
-    if (!armed) begin
-      post_outcome = LINK_FIRST;
-    end else if (post_threshold >= tail_threshold) begin
-      post_outcome = LINK_TAIL;
-    end else if (post_threshold < threshold) begin
-      post_outcome = LINK_HEAD;
-    end else begin
-      post_outcome = LINK_WALK;
-    end
-  end
+  // A list's thresholds never fall from head to tail, so a post below the
+  // head is never at the tail, and only the tail case waits for the lookup.
+  // A post in none of the three walks.
+  assign post_first   = !armed;
+  assign post_at_head = armed && (post_threshold < threshold);
+  assign post_at_tail = armed && !post_at_head && (post_threshold >= tail_threshold);
 
   // New word
   always_comb begin
@@ -438,23 +444,17 @@ module tpe_slice_counter
       end
     end
     if (k1_op == OP_POST) begin
-      case (post_outcome)
-        LINK_FIRST: begin
-          new_word[CW_ARMED_BIT]     = 1'b1;
-          new_word[CW_THR_LSB +: 20] = post_threshold;
-          new_word[CW_HEAD_LSB +: 6] = post_entry;
-          new_word[CW_TAIL_LSB +: 6] = post_entry;
-        end
-        LINK_TAIL: begin
-          new_word[CW_TAIL_LSB +: 6] = post_entry;
-        end
-        LINK_HEAD: begin
-          new_word[CW_THR_LSB +: 20] = post_threshold;
-          new_word[CW_HEAD_LSB +: 6] = post_entry;
-        end
-        default: begin
-        end
-      endcase
+      if (post_first) begin
+        new_word[CW_ARMED_BIT]     = 1'b1;
+        new_word[CW_THR_LSB +: 20] = post_threshold;
+        new_word[CW_HEAD_LSB +: 6] = post_entry;
+        new_word[CW_TAIL_LSB +: 6] = post_entry;
+      end else if (post_at_head) begin
+        new_word[CW_THR_LSB +: 20] = post_threshold;
+        new_word[CW_HEAD_LSB +: 6] = post_entry;
+      end else if (post_at_tail) begin
+        new_word[CW_TAIL_LSB +: 6] = post_entry;
+      end
     end
   end
 

@@ -109,8 +109,11 @@ module tb;
     logic [19:0]  slot_post_threshold;
     logic         slot_post_taken;
     logic         slot_post_resolve;
-    logic [1:0]   slot_post_outcome;
+    logic         slot_post_first;
+    logic         slot_post_at_head;
+    logic         slot_post_at_tail;
     logic [5:0]   slot_post_head;
+    logic [19:0]  slot_post_head_threshold;
     logic [5:0]   slot_post_tail;
     logic         walk_active;
     logic [7:0]   walk_ctr;
@@ -184,8 +187,11 @@ module tb;
       .post_threshold      (slot_post_threshold),
       .post_taken          (slot_post_taken),
       .post_resolve        (slot_post_resolve),
-      .post_outcome        (slot_post_outcome),
+      .post_first          (slot_post_first),
+      .post_at_head        (slot_post_at_head),
+      .post_at_tail        (slot_post_at_tail),
       .post_head           (slot_post_head),
+      .post_head_threshold (slot_post_head_threshold),
       .post_tail           (slot_post_tail),
       .walk_active         (walk_active),
       .walk_ctr            (walk_ctr),
@@ -222,8 +228,11 @@ module tb;
       .slot_post_threshold (slot_post_threshold),
       .slot_post_taken     (slot_post_taken),
       .slot_post_resolve   (slot_post_resolve),
-      .slot_post_outcome   (slot_post_outcome),
+      .slot_post_first     (slot_post_first),
+      .slot_post_at_head   (slot_post_at_head),
+      .slot_post_at_tail   (slot_post_at_tail),
       .slot_post_head      (slot_post_head),
+      .slot_post_head_threshold (slot_post_head_threshold),
       .slot_post_tail      (slot_post_tail),
       .walk_active         (walk_active),
       .walk_ctr            (walk_ctr),
@@ -375,11 +384,11 @@ module tb;
   always @(negedge clk) begin
     if (rst_n) begin
       if (cpl_held && (!cpl_valid || (cpl_data != cpl_held_data))) begin
-        $display("ERROR cycle %0d: completion changed before its transfer", cycle);
+        $display("ERROR cycle %0d: completion changed start_value its transfer", cycle);
         errors++;
       end
       if (rel_held && (!rel_valid || (rel_data != rel_held_data))) begin
-        $display("ERROR cycle %0d: release changed before its transfer", cycle);
+        $display("ERROR cycle %0d: release changed start_value its transfer", cycle);
         errors++;
       end
       cpl_held      = cpl_valid && !cpl_ready;
@@ -1062,6 +1071,22 @@ module tb;
     check_counter(120);
   endtask
 
+  // The lower half of a status counter carries into the upper half
+  task automatic case_status_carry();
+    logic [31:0] rdata;
+    logic [31:0] start_value;
+    cfg_access(1'b0, {1'b1, 7'd0, 2'd1}, '0, start_value);
+    stat_pulse[1] = 1'b1;
+    ticks(65537);
+    stat_pulse[1] = 1'b0;
+    tick();
+    cfg_access(1'b0, {1'b1, 7'd0, 2'd1}, '0, rdata);
+    if (rdata != start_value + 32'd65537) begin
+      $display("ERROR status_carry: STALE reads %h after %h and 65537 events", rdata, start_value);
+      errors++;
+    end
+  endtask
+
   task automatic case_random(int round, int posts, int counters);
     int          ctr;
     int          id;
@@ -1131,7 +1156,15 @@ module tb;
         cover_read_refused++;
       end
       if (g_units.u_counter.post_resolve) begin
-        cover_outcome[g_units.u_counter.post_outcome]++;
+        if (g_units.u_counter.post_first) begin
+          cover_outcome[0]++;
+        end else if (g_units.u_counter.post_at_tail) begin
+          cover_outcome[1]++;
+        end else if (g_units.u_counter.post_at_head) begin
+          cover_outcome[2]++;
+        end else begin
+          cover_outcome[3]++;
+        end
       end
       walk_length = g_units.walk_active ? walk_length + 1 : 0;
       if (walk_length > cover_walk_longest) begin
@@ -1199,6 +1232,10 @@ module tb;
     case_cfg_bound();
     $display("status at cycle %0d", cycle);
     case_status();
+    if (!WHOLE) begin
+      $display("status_carry at cycle %0d", cycle);
+      case_status_carry();
+    end
     for (int round = 0; round < rounds; round++) begin
       case_random(round, 60, 2 + (round % 4));
     end
@@ -1226,7 +1263,7 @@ module tb;
   end
 
   initial begin
-    repeat (400000) @(posedge clk);
+    repeat (500000) @(posedge clk);
     $error("FAIL unit slice: watchdog at cycle %0d", cycle);
     $finish;
   end
