@@ -188,7 +188,7 @@ module tpe_slice_counter
                        && result_word[CW_ARMED_BIT]
                        && (result_word[CW_COUNT_LSB +: 20] >= result_word[CW_THR_LSB +: 20])
                        && !(walk_active && (walk_ctr == result_ctr))
-                       && !(update && (k1_ctr == result_ctr));
+                       && !(update && k1_from_result);
 
   // Sources in priority order
   assign request[0]     = continue_valid;

@@ -13,7 +13,8 @@ module tb;
   // registers on both sides
   localparam int CFG_BOUND = 72;
 
-  // A descriptor posted this long ago must already be in its list
+  // A descriptor posted this long before another one's threshold was met
+  // must already be in its list
   localparam int LINK_WINDOW = 160;
 
   // ==========================================================================
@@ -215,40 +216,40 @@ module tb;
     );
 
     tpe_slice_defer u_defer (
-      .clk                 (clk),
-      .rst_n               (slice_rst_n),
-      .scan_en             (1'b0),
-      .initialized         (initialized),
-      .post_valid          (post_valid),
-      .post_ready          (post_ready),
-      .post_data           (post_data),
-      .slot_post_valid     (slot_post_valid),
-      .slot_post_ctr       (slot_post_ctr),
-      .slot_post_entry     (slot_post_entry),
-      .slot_post_threshold (slot_post_threshold),
-      .slot_post_taken     (slot_post_taken),
-      .slot_post_resolve   (slot_post_resolve),
-      .slot_post_first     (slot_post_first),
-      .slot_post_at_head   (slot_post_at_head),
-      .slot_post_at_tail   (slot_post_at_tail),
-      .slot_post_head      (slot_post_head),
+      .clk                      (clk),
+      .rst_n                    (slice_rst_n),
+      .scan_en                  (1'b0),
+      .initialized              (initialized),
+      .post_valid               (post_valid),
+      .post_ready               (post_ready),
+      .post_data                (post_data),
+      .slot_post_valid          (slot_post_valid),
+      .slot_post_ctr            (slot_post_ctr),
+      .slot_post_entry          (slot_post_entry),
+      .slot_post_threshold      (slot_post_threshold),
+      .slot_post_taken          (slot_post_taken),
+      .slot_post_resolve        (slot_post_resolve),
+      .slot_post_first          (slot_post_first),
+      .slot_post_at_head        (slot_post_at_head),
+      .slot_post_at_tail        (slot_post_at_tail),
+      .slot_post_head           (slot_post_head),
       .slot_post_head_threshold (slot_post_head_threshold),
-      .slot_post_tail      (slot_post_tail),
-      .walk_active         (walk_active),
-      .walk_ctr            (walk_ctr),
-      .recheck_valid       (recheck_valid),
-      .recheck_ctr         (recheck_ctr),
-      .recheck_taken       (recheck_taken),
-      .lookup_head         (lookup_head),
-      .lookup_tail         (lookup_tail),
-      .head_next           (head_next),
-      .head_next_threshold (head_next_threshold),
-      .tail_threshold      (tail_threshold),
-      .release_valid       (release_valid),
-      .release_entry       (release_entry),
-      .release_held        (release_held),
-      .release_load        (release_load),
-      .release_data        (release_data)
+      .slot_post_tail           (slot_post_tail),
+      .walk_active              (walk_active),
+      .walk_ctr                 (walk_ctr),
+      .recheck_valid            (recheck_valid),
+      .recheck_ctr              (recheck_ctr),
+      .recheck_taken            (recheck_taken),
+      .lookup_head              (lookup_head),
+      .lookup_tail              (lookup_tail),
+      .head_next                (head_next),
+      .head_next_threshold      (head_next_threshold),
+      .tail_threshold           (tail_threshold),
+      .release_valid            (release_valid),
+      .release_entry            (release_entry),
+      .release_held             (release_held),
+      .release_load             (release_load),
+      .release_data             (release_data)
     );
 
     tpe_slice_cfg u_cfg (
@@ -283,6 +284,7 @@ module tb;
     int           order;
     int           id;
     int           accepted;
+    int           met;
     logic [255:0] data;
   } pending_t;
 
@@ -315,6 +317,7 @@ module tb;
     entry.order     = post_sequence;
     entry.id        = int'(data[61:30]);
     entry.accepted  = cycle + 1;
+    entry.met       = -1;
     entry.data      = data;
     post_sequence++;
     outstanding++;
@@ -326,6 +329,16 @@ module tb;
       end
     end
     pending[ctr].insert(place, entry);
+    model_met(ctr);
+  endfunction
+
+  // Notes when each descriptor's threshold is first met
+  function automatic void model_met(int ctr);
+    for (int index = 0; index < pending[ctr].size(); index++) begin
+      if ((pending[ctr][index].met < 0) && (pending[ctr][index].threshold <= count_model[ctr])) begin
+        pending[ctr][index].met = cycle + 1;
+      end
+    end
   endfunction
 
   function automatic void model_increment(int ctr);
@@ -334,6 +347,7 @@ module tb;
     end else begin
       count_model[ctr]++;
     end
+    model_met(ctr);
   endfunction
 
   function automatic void model_release(logic [255:0] data);
@@ -359,7 +373,7 @@ module tb;
       errors++;
     end
     for (int index = 0; index < found; index++) begin
-      if (pending[ctr][index].accepted + LINK_WINDOW < cycle) begin
+      if (pending[ctr][index].accepted + LINK_WINDOW < pending[ctr][found].met) begin
         $display("ERROR cycle %0d: id %0d on counter %0d released ahead of id %0d",
                  cycle, pending[ctr][found].id, ctr, pending[ctr][index].id);
         errors++;
@@ -627,6 +641,7 @@ module tb;
     logic [31:0] rdata;
     count_model[ctr]    = value;
     overflow_model[ctr] = overflow;
+    model_met(ctr);
     cfg_access(1'b1, {1'b0, 8'(ctr), 1'b0}, {11'd0, overflow, 20'(value)}, rdata);
     if (rdata != 32'd0) begin
       $display("ERROR cycle %0d: write response %h", cycle, rdata);
@@ -966,6 +981,34 @@ module tb;
     end
   endtask
 
+  // Past the credit rule: 64 releases wait behind a held release port, two
+  // of them in the egress, and two more posts take the entries those freed,
+  // so the release queue holds all 64 entries
+  task automatic case_queue_full();
+    int ids [$];
+    int id;
+    for (int number = 0; number < 64; number++) begin
+      post(96 + (number % 2), 500, 0, id);
+    end
+    drain();
+    rel_mode = 2;
+    write_count(96, 500);
+    write_count(97, 500);
+    ticks(100);
+    post(96, 0, 0, id);
+    post(97, 0, 0, id);
+    ticks(100);
+    rel_mode = 0;
+    drain();
+    if (outstanding != 0 || released_ids[96].size() != 33 || released_ids[97].size() != 33) begin
+      $display("ERROR queue_full: %0d left, %0d and %0d released",
+               outstanding, released_ids[96].size(), released_ids[97].size());
+      errors++;
+    end
+    check_counter(96);
+    check_counter(97);
+  endtask
+
   // Release and completion ports held off for hundreds of cycles
   task automatic case_backpressure();
     int ids [$];
@@ -1226,6 +1269,8 @@ module tb;
     case_burst_met();
     $display("full_store at cycle %0d", cycle);
     case_full_store();
+    $display("queue_full at cycle %0d", cycle);
+    case_queue_full();
     $display("backpressure at cycle %0d", cycle);
     case_backpressure();
     $display("cfg_bound at cycle %0d", cycle);
