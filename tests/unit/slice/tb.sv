@@ -1236,6 +1236,10 @@ module tb;
     end
 
     ticks(6);
+    if ($isunknown({arr_ready, post_ready, cpl_valid, rel_valid, cfg_rsp_valid, cfg_init_done})) begin
+      $display("ERROR a control output is unknown in reset");
+      errors++;
+    end
     rst_n = 1'b1;
     while (!cfg_init_done) begin
       tick();
