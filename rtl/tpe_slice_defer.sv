@@ -78,9 +78,9 @@ module tpe_slice_defer
   // ==========================================================================
   // Allocation
   // ==========================================================================
-  // The lowest free entry is chosen a cycle ahead. Two accepts are never on
-  // adjacent edges and entries are only taken by an accept, so the choice is
-  // still free when it is used.
+  // The lowest free entry is chosen a cycle ahead. An entry is only taken in
+  // the cycle after an accept, and accepts are at least three edges apart,
+  // so the choice is still free when it is taken.
   logic [GROUPS-1:0] group_free;
   logic [2:0]        group_lowest [GROUPS];
   logic [2:0]        lowest_group;
