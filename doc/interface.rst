@@ -493,14 +493,18 @@ slice also holds posts to the other slices. The user must therefore keep at
 most 64 descriptors posted and not yet released for each slice, counting posts
 by ``counter_id[9:8]`` and releases by the same field of ``rel_data``. Within
 that rule every post is accepted, after at most the time that the slice takes
-to link the posts ahead of it.
+to link the posts ahead of it. A slice takes one post at a time: its post
+input is held from the edge that accepts a post until the post is linked,
+which takes 3 cycles for an append and one more cycle for each entry that the
+post walks past.
 
 7.4 Release order
 -----------------
 
 A counter's descriptors leave in threshold order, with posting order among
 equal thresholds. Releases of different counters, and of different slices,
-leave in any order.
+leave in any order. A burst on one counter releases one descriptor every two
+cycles, and bursts on different counters of a slice one a cycle.
 
 8 Registers
 ===========
@@ -602,9 +606,12 @@ descriptors.
 ----------------------------
 
 The top turns a core register access into at most one request on a slice's
-``cfg_`` port at a time. ``cfg_req_addr`` selects a slice register as below,
-and the slice answers with one ``cfg_rsp_valid`` pulse after any number of
-cycles.
+``cfg_`` port at a time, and only once every slice has raised
+``cfg_init_done``. ``cfg_req_addr`` selects a slice register as below, and the
+slice answers with one ``cfg_rsp_valid`` pulse within 72 cycles, because the
+counter slot serves a configuration access after at most one release burst
+and one compare. A write to a read-only slice register changes nothing and
+answers with read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +660,10 @@ The core keeps its engine state and its traffic goes on.
 The bridge then realigns its two sides. Until the core side has discarded any
 access that was outstanding at the reset and has acknowledged the realignment,
 STATUS.RESYNC reads 1 and core register accesses are held with wait states,
-then served. A response of an access made before the reset never answers an
+then served. STATUS.CORE_READY reads 0 for the first 3 ``hclk`` cycles after
+``hresetn`` rises while its synchronizer refills, and RESYNC reads 1 over the
+same cycles. When the core is in reset during a resync, the resync ends and a
+core access is answered with ERROR, so that the bus is never held. A response of an access made before the reset never answers an
 access made after it, and no access made before the reset is performed after
 it.
 
@@ -691,8 +701,8 @@ resource.
        whose write is still pending returns the posted descriptor
    * - completion merge
      - events of several slices
-     - round-robin among slices with an event waiting; order between slices
-       free
+     - round-robin among slices with an event waiting, starting at slice 0
+       after reset; order between slices free
    * - release merge
      - releases of several slices
      - as for completions
