@@ -140,6 +140,17 @@ one every two cycles for different messages. The engine's rate of one arrival
 a cycle rests on messages spread over four slices, with the ingress FIFOs
 absorbing bursts.
 
+The skip and hold rules are settled as follows. An arrival in I skips its read
+of an SRAM when the arrival in R has the same word, and takes U's result in
+the next cycle. It also skips when that SRAM's pending-write register holds
+its word, and copies the word into a capture register at that edge. I holds
+when the arrival in R may write an SRAM whose pending-write register is full
+and that I must read. This is decided before the outcome is known, so a
+duplicate or stale arrival in R can also hold I for one cycle. An arrival
+stalled in R by back-pressure copies its read data into the capture register
+in its first stalled cycle. U keeps the word after every arrival, dropped ones
+included, for the U to U loop.
+
 A bank word whose valid bit in the message-state word is clear reads as zero,
 so opening a message clears no bitmap. An arrival that aborts an open message
 and completes a one-packet message stays in U for a second cycle, sending the
@@ -155,7 +166,13 @@ one-cycle loop. The changes are a completion's increment, a post, a release
 and a configuration write of COUNT. K2 compares the count with the armed
 threshold after every change, and while the count is at or above it the head
 is released into the release queue and the next entry is armed, one release
-a cycle. Configuration requests cannot be starved by increments.
+a cycle. The slot serves, in order of priority, a repeated release, the
+compare after a walk, a configuration access, and then posts and increments
+in turn. A configuration access is therefore served after at most one release
+burst (64 releases) and one compare, within 72 cycles of its request. The
+increment queue between the completion register and the slot holds 4, and
+the scoreboard is held only when that queue or the completion register is
+full. A burst on one counter releases one descriptor every two cycles.
 
 3.4 Deferred-send store
 -----------------------
@@ -170,6 +187,16 @@ wait, because a release that removes the walk's predecessor would otherwise
 leave the new entry unreachable. The compare is made again once the post is
 linked. The store's port serves release reads before post writes, and a full
 store holds ``post_ready`` low for its slice.
+
+A slice links one post at a time, so its post input is held from an accept
+until that post is linked. Each store entry keeps its successor's index and
+threshold in registers, and the tail keeps its own threshold there. A post
+takes at least 5 cycles from its accept to its own release read, and the
+store port takes at most 2 reads in 3 cycles, so a post's store write always
+lands before any read of its entry. The store therefore needs no bypass from
+its pending-write register, and an assertion holds the design to that rule.
+The release queue holds at most 62 entries within the credit rule of the
+interface specification.
 
 4 Top
 =====
@@ -265,7 +292,9 @@ on the completion (bound 10) and four on the release (bound 15).
 An AHB-Lite access to a core register crosses the bridge to ``tpe_cfg``,
 which either answers from its own status counters or makes one request on the
 addressed slice's ``cfg_`` port and waits for the slice's single response.
-Only one access is in flight at a time.
+Only one access is in flight at a time, and none reaches a slice before every
+slice has initialized. Arrival bits 127:59 and completion bit 63 are not
+carried up the spine.
 
 4.4 Bridge and reset realignment
 --------------------------------
@@ -281,6 +310,12 @@ until the core side acknowledges. The core side discards the response of any
 access still outstanding, returns its handshake to reset values and raises
 the acknowledge, which it drops when the request falls. Core accesses are held
 with wait states during the resync and then served.
+
+The request toggle passes one synchronizer stage more than the resync
+request, and the response toggle one more than the core's ready flag, so each
+side sees a reset of the other before it sees a cleared toggle. For 3 ``hclk``
+cycles after ``hresetn`` rises the fabric side ignores a low core ready flag,
+because its synchronizer is still refilling.
 
 5 Floorplan
 ===========
@@ -360,8 +395,10 @@ listed below.
 The spine's foot holds the 712-pin field on M5 and M7 and ``tpe_io_south``.
 The mid station, the merge, ``tpe_cfg`` and the bridge's core side sit in the
 spine at the channel's height. The AHB-Lite pins enter at the east channel
-mouth and the test pins at the west channel mouth. No feedthroughs are
-planned.
+mouth and the test pins at the west channel mouth, on M4 and M6 in port
+order. The channel is the smallest step of the 8.64 um grid that is at least
+8 um wide, and it must stay under 12 um. Channels have no rows, so they stay
+plain. Slices have a 1.08 um halo at the top. No feedthroughs are planned.
 
 5.3 Inside a slice
 ------------------
@@ -376,7 +413,16 @@ inner macros on M6, which the macros leave free. The band is then about 181 um
 long. Macro halos are 2 um. The update loop sits beside the inner column at
 mid height, the port registers line the spine edge, and the post and release
 pins sit beside the store's row. Slices route M1 to M6, with power on M1, M2,
-M5 and M6 and pins on M6.
+M5 and M6 and pins on M6. Signal wires use M2 to M6, and M1 only reaches cell
+pins.
+
+Along the spine edge the pins run, from south to north, release and post
+(1 to 86 um), ``clk`` and ``rst_n`` near mid height, arrivals, completions
+and configuration (up to 143 um), and the test pins at the north end. Pins sit
+on every second M6 track clear of the straps. The M5 straps have a pitch of
+2.7 um and the M6 straps 5.4 um, and the slice's supply pins are its M6 straps
+alone. The core stops one row short of the south and north edges, so that
+rails and strap ends stay inside the outline.
 
 6 Clock, power and test
 =======================
