@@ -201,6 +201,55 @@ $(eval $(call stage,tpe_top,place,$(TOP_STAGES)/scan/tpe_top.def))
 place-top: $(TOP_STAGES)/place/tpe_top.def
 
 $(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
+$(eval $(call stage,tpe_top,clock,$(TOP_STAGES)/stitch/tpe_top.def flow/tpe_top/stages.tcl))
+$(eval $(call stage,tpe_top,route,$(TOP_STAGES)/clock/tpe_top.def flow/tpe_top/stages.tcl))
+$(eval $(call stage,tpe_top,final,$(TOP_STAGES)/route/tpe_top.def flow/tpe_top/stages.tcl))
+
+TOP_FINAL := $(TOP_STAGES)/final/tpe_top.def
+TOP_GDS   := $(TOP_STAGES)/final/tpe_top.gds
+
+# KLayout merges the kit's cells and the slice's own layout into the routed
+# top. The SRAMs have no layout in the kit and stay empty cells.
+$(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/tpe_top/gds.py
+	klayout -zz -r flow/tpe_top/gds.py -rd design=tpe_top -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files='$(KIT_LEFS) $(SLICE_VIEWS)/tpe_slice.lef' \
+	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+	    -rd block_gds=$(SLICE_GDS) -rd empty_cells='fakeram.*' \
+	    2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
+	test -s $@
+
+$(TOP_STAGES)/final/tpe_top.png: $(TOP_FINAL) flow/tpe_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/tpe_top/picture.tcl \
+	    > $(@D)/picture.log 2>&1
+
+# Hand-off views: the abstract, netlist and constraints with the slow view,
+# then the typical and fast views, one corner a session
+TOP_VIEWS := $(BUILD)/tpe_top/views
+
+$(TOP_VIEWS)/inputs.sha: $(TOP_FINAL) FORCE
+	$(call hash_inputs,$(LAYOUT_SETTINGS),$(TOP_FINAL) $(TOP_SDC) $(wildcard flow/common/*.tcl) flow/tpe_top/config.tcl flow/tpe_top/stages.tcl flow/tpe_top/views.tcl)
+
+$(TOP_VIEWS)/tpe_top_%.lib: $(TOP_VIEWS)/inputs.sha
+	$(call layout,flow/tpe_top/views.tcl,$(TOP_VIEWS)/views_$*.log,VIEW_CORNER=$*)
+
+$(TOP_VIEWS)/tpe_top.lef $(TOP_VIEWS)/tpe_top.v $(TOP_VIEWS)/tpe_top.sdc: $(TOP_VIEWS)/tpe_top_SS.lib
+
+$(TOP_VIEWS)/tpe_top.spef: $(TOP_FINAL)
+	mkdir -p $(@D)
+	cp $(TOP_STAGES)/final/tpe_top.spef $@
+
+.PHONY: final-top picture-top views-top signoff-top
+
+final-top: $(TOP_GDS)
+
+picture-top: $(TOP_STAGES)/final/tpe_top.png
+
+views-top: $(foreach view,lef v sdc spef,$(TOP_VIEWS)/tpe_top.$(view)) \
+           $(foreach corner,SS TT FF,$(TOP_VIEWS)/tpe_top_$(corner).lib)
+
+signoff-top: $(TOP_GDS) views-top
+	signoff run signoff/tpe_top.toml -j $(THREADS) --out $(BUILD)/signoff/tpe_top
 
 FORCE:
 

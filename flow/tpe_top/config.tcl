@@ -156,3 +156,49 @@ set scan_chains       {clk {20 21 22 23 24} hclk {25}}
 set scan_chain_limit  1200
 set sync_first_stage  {*_sync.meta*}
 set port_buffer_cell  BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# SLVT buffers without the weakest drives keep the insertion delay, and with
+# it the derated part of the skew, short. Wires are estimated on M5, where
+# the trunks are routed.
+set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer  M5
+set clock_max_skew    20
+set clock_cluster     {20 30}
+
+# Early slice pins get delay buffers until they are within the window
+set slice_delay_cell   BUFx4_ASAP7_75t_SL
+set slice_delay_window 10
+set slice_delay_most   3
+set hold_margin       10
+
+# The kit's delay cells are barred with the other weak drives. Freed for
+# hold repair, each stands for several buffers at the south input ports.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The platform holds back a quarter of each layer for detailed routing. The
+# vertical layers keep their whole capacity, because every wire between the
+# foot and the spine above crosses the foot's top edge, which a quarter less
+# leaves short by about 1%.
+set route_adjustment  {M2 0.25 M3 0.0 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
+set route_seed        1
+
+# ----------------------------------------------------------------------------
+# Fill and extraction
+# ----------------------------------------------------------------------------
+# Each flavor's gaps take fill of the same implant. The spine's rows are
+# four fifths empty, and decaps fill them with a tenth of the instances that
+# plain fillers need.
+set filler_cells {}
+foreach flavor $cell_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+set rc_rules          $platform_dir/rcx_patterns.rules

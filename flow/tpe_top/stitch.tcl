@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/tpe_top/config.tcl
+source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
 
 open_stage place
@@ -16,25 +17,28 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# New buffers go into the spine rows, beside the pin that they serve
-set rows_box [odb::Rect]
-foreach row [$block getRows] {
-  $rows_box merge [$row getBBox]
-}
-set inset [expr {round(2.0 * $dbu)}]
-
-proc beside_pin {port} {
+proc pin_centre {port} {
   set box [[$::block findBTerm $port] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x [expr {min(max($x, [$::rows_box xMin] + $::inset), [$::rows_box xMax] - 2 * $::inset)}]
-  set y [expr {min(max($y, [$::rows_box yMin] + $::inset), [$::rows_box yMax] - 2 * $::inset)}]
-  return [list $x $y]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc place_beside {inst port} {
-  $inst setLocation {*}[beside_pin $port]
+# A new buffer is placed on the pin that it serves, and joins the region of
+# that pin's cell, since the legalizer moves other cells out of a region.
+proc place_with {inst iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[[$iterm getInst] getBBox] ll] x y
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set own [$inst getGroup]
+  if {$own ne "NULL" && $own ne ""} {
+    $own removeInst $inst
+  }
+  set group [[$iterm getInst] getGroup]
+  if {$group ne "NULL" && $group ne ""} {
+    $group addInst $inst
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -73,7 +77,7 @@ foreach inst [$block getInsts] {
 # cut into an even number of columns, walked away from the west mouth and
 # back in turn, so that a chain starts and ends on the share's edge nearest
 # the scan pins.
-set mouth_y [expr {([lindex [beside_pin "$scan_in_port\[0\]"] 1])}]
+set mouth_y [lindex [pin_centre "$scan_in_port\[0\]"] 1]
 
 proc column_count {share} {
   set xs [lmap member $share {lindex $member 1}]
@@ -176,10 +180,10 @@ dict for {port entry} $chain_order {
   set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $previous
-  place_beside $buffer $in_port
+  place_with $buffer [[lindex $chain 0 0] findITerm SI]
 
   set wire 0
-  lassign [beside_pin $in_port] last_x last_y
+  lassign [pin_centre $in_port] last_x last_y
   foreach member $chain {
     lassign $member inst x y
     set scan_input [$inst findITerm SI]
@@ -205,7 +209,7 @@ dict for {port entry} $chain_order {
   lappend ties [$out_input getNet]
   $out_input disconnect
   $out_input connect $previous
-  place_beside $out_buffer $out_port
+  place_with $out_buffer [[lindex $chain end 0] findITerm QN]
 
   puts [format "scan chain %d on %-4s %4d flops, %6.0f um between neighbours" $port $clock_name \
           [llength $chain] [expr {$wire / double($dbu)}]]
@@ -258,7 +262,7 @@ foreach bterm [$block getBTerms] {
   set index [incr buffered]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
                 -buffer_name port_buffer_$index -net_name port_net_$index]
-  place_beside [$block findInst [get_full_name $buffer]] $port
+  place_with [$block findInst [get_full_name $buffer]] [lindex $others 0]
 }
 puts "port buffers: $buffered added"
 
@@ -267,7 +271,9 @@ puts "port buffers: $buffered added"
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+join_port_paths
 detailed_placement
+improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement

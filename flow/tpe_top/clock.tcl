@@ -1,0 +1,101 @@
+# ============================================================================
+# clock.tcl : clock trees and timing repair at SS and FF
+# ============================================================================
+source flow/common/session.tcl
+source flow/tpe_top/config.tcl
+source flow/tpe_top/stages.tcl
+set_thread_count $thread_count
+
+open_corners stitch
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# clk runs from its pin at the spine's foot to the south registers, the mid
+# station and the four slice pins. Each slice pin is reached earlier by the
+# tree inside the slice, which its view gives as insertion delay.
+lassign $clock_cluster cluster_size cluster_diameter
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -max_skew $clock_max_skew
+report_cts
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+read_built_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice pins
+# ----------------------------------------------------------------------------
+# The builder leaves a far slice's pin up to 30 ps early against its spine
+# registers. Buffers ahead of an early pin delay it while that brings the
+# worst corner nearer, and are kept out of later repairs.
+proc slice_apart {slice registers} {
+  return [lmap corner $::timing_corners {dict get [slice_clock_offset $slice $corner $registers] apart}]
+}
+
+proc worst_apart {offsets} {
+  return [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+}
+
+set registers [top_clock_pins]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach slice [slice_names] {
+  set pin [get_pins $slice/clk]
+  set location [lmap value [lrange [[[ord::get_db_block] findITerm "$slice/clk"] getAvgXY] 1 2] {
+    expr {$value / double($dbu)}}]
+  for {set count 0} {$count < $slice_delay_most} {incr count} {
+    set offsets [slice_apart $slice $registers]
+    if {[tcl::mathfunc::min {*}$offsets] > -$slice_delay_window} {
+      break
+    }
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $slice_delay_cell -location $location \
+                  -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay]
+    estimate_parasitics -placement
+    set trial [slice_apart $slice $registers]
+    if {[worst_apart $trial] >= [worst_apart $offsets]} {
+      remove_buffers [list $buffer]
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch $buffer
+    puts [format "%s: clock pin from %s to %s ps apart with [get_full_name $buffer]" $slice \
+            [join [lmap value $offsets {format %+.1f $value}] /] [join [lmap value $trial {format %+.1f $value}] /]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_port_paths
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set out [file join $build_dir clock]
+file mkdir $out
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -include_internal_latency -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.rpt
+report_slice_clocks $out/clocks.txt
+
+save_stage clock

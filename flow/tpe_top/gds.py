@@ -1,0 +1,71 @@
+# ============================================================================
+# gds.py : top layout merged with cell, SRAM and slice layouts
+# ============================================================================
+# Run as klayout -zz -r gds.py -rd NAME=VALUE for: design, def_file, gds_file,
+# tech_file, lef_files, cell_gds, block_gds and empty_cells.
+import re
+
+import pya
+
+# ----------------------------------------------------------------------------
+# Routed top
+# ----------------------------------------------------------------------------
+# The technology file names its LEF files relative to the DEF's folder, so
+# they are given here by their full paths, or the vias would be lost.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lef_files.split()
+lefdef.read_lef_with_def = False
+options.lefdef_config = lefdef
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    raise RuntimeError(f"no cell {design} in {def_file}")
+
+# ----------------------------------------------------------------------------
+# Cell and block layouts
+# ----------------------------------------------------------------------------
+# Cells from the LEF hold abstracts only. Every cell that a layout file
+# draws is emptied and filled from that file. The kit ships no layout of the
+# SRAM macros, which stay empty here as in the slices.
+allowed = re.compile(empty_cells) if empty_cells else None
+drawn = set()
+for path in cell_gds.split() + block_gds.split():
+    library = pya.Layout()
+    library.read(path)
+    drawn.update(cell.name for cell in library.each_cell())
+
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and (
+            cell.name in drawn or (allowed and allowed.fullmatch(cell.name))):
+        cell.clear()
+
+for path in cell_gds.split():
+    layout.read(path)
+
+# A slice's layout holds its own copies of the kit cells, which replace the
+# identical ones already read rather than adding their shapes twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in block_gds.split():
+    layout.read(path, block_options)
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+missing = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
+        missing.append(cell.name)
+if missing:
+    raise RuntimeError(f"cells with no layout: {', '.join(sorted(missing))}")
+
+save_options = pya.SaveLayoutOptions()
+save_options.select_cell(top.cell_index())
+layout.write(gds_file, save_options)
+print(f"wrote {gds_file}: {len(top.called_cells()) + 1} cells")

@@ -1,0 +1,55 @@
+# ============================================================================
+# route.tcl : global route, repair and detailed route
+# ============================================================================
+source flow/common/session.tcl
+source flow/tpe_top/config.tcl
+source flow/tpe_top/stages.tcl
+set_thread_count $thread_count
+
+open_corners clock
+
+read_built_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+set out [file join $build_dir route]
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Setup and hold only: a design repair on routes buffers the nets that run
+# over the slices for edge rates that no limit asks for, thousands of them.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_port_paths
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out/route_drc.rpt -or_seed $route_seed -verbose 1
+
+check_antennas -report_file $out/antennas.rpt
+
+save_stage route

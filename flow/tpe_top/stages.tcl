@@ -1,0 +1,246 @@
+# ============================================================================
+# stages.tcl : corners, port paths and clock report of later stages
+# ============================================================================
+# From the clock tree on, setup is repaired at SS and hold at FF in one
+# session. Each corner reads its own cell libraries and its own slice view.
+set timing_corners {SS FF}
+
+proc corner_libs {corner} {
+  set libs {}
+  foreach lib $::cell_libs {
+    lappend libs [string map [list _SS_ _${corner}_] $lib]
+  }
+  lappend libs [file join $::slice_views ${::slice_master}_$corner.lib]
+  foreach lib $libs {
+    if {![file exists $lib]} {
+      error "no $corner view $lib"
+    }
+  }
+  return $libs
+}
+
+proc open_corners {stage} {
+  set database [stage_file $stage odb]
+  if {![file exists $database]} {
+    error "no database of stage $stage at $database"
+  }
+  define_corners {*}$::timing_corners
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach corner $::timing_corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+}
+
+# After the tree every clock is propagated, and port budgets count from
+# each clock's mean arrival at its registers.
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Port paths
+# ----------------------------------------------------------------------------
+# The legalizer keeps cells of no region out of a region's box. Buffers,
+# inverters and hold cells between a pin at a region and its register join
+# that register's region, or the foot's output inverters and port buffers
+# stand in a row above the box, and each output bit crosses its edge twice.
+proc pin_regions {bterm} {
+  set box [$bterm getBBox]
+  set found {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$box yMax] >= [$boundary yMin] && [$box yMin] <= [$boundary yMax]
+          && [$box xMax] >= [$boundary xMin] && [$box xMin] <= [$boundary xMax]} {
+        lappend found [$region getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc join_port_paths {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [pin_regions $bterm]] == 0} {
+      continue
+    }
+    set path {}
+    set groups {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0 && [llength $path] < 12} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set group [$inst getGroup]
+        if {$group ne "NULL" && $group ne ""} {
+          if {$group ni $groups} {
+            lappend groups $group
+          }
+          continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [llength [$inst getITerms]] > 4} {
+          set groups {}
+          set nets {}
+          break
+        }
+        lappend path $inst
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL"} {
+            lappend nets $other_net
+          }
+        }
+      }
+    }
+    if {[llength $groups] == 1 && [llength $nets] == 0
+        && [[[lindex $groups 0] getRegion] getName] in [pin_regions $bterm]} {
+      foreach inst $path {
+        [lindex $groups 0] addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "port paths: $joined cells joined their register's region"
+}
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+# A slice's port registers are taken at its pin's arrival plus the clock
+# tree inside it, as its view gives that for the corner.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in $corner"
+  }
+  return [list $early $late]
+}
+
+# The view gives the tree inside the slice as a table over the slew at its
+# clock pin: the min path leads to the SRAMs' early branch, the max path to
+# the registers.
+proc view_table {text start name} {
+  set pattern "timing_type : $name;"
+  append pattern {\s*cell_rise\(([a-z_0-9]+)\) \{\s*values\("([^"]+)"}
+  if {![regexp -start $start $pattern $text -> template values]} {
+    error "the view of $::slice_master gives no $name on clk"
+  }
+  set pattern "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\""
+  if {![regexp $pattern $text -> index]} {
+    error "the view of $::slice_master has no template $template"
+  }
+  return [list [split $index ,] [split $values ,]]
+}
+
+proc interpolate {table slew} {
+  lassign $table index values
+  set last [expr {[llength $index] - 1}]
+  for {set at 0} {$at < $last - 1 && $slew > [lindex $index [expr {$at + 1}]]} {incr at} {}
+  set low [lindex $index $at]
+  set high [lindex $index [expr {$at + 1}]]
+  set share [expr {($slew - $low) / double($high - $low)}]
+  return [expr {[lindex $values $at] + $share * ([lindex $values [expr {$at + 1}]] - [lindex $values $at])}]
+}
+
+proc slice_insertion {corner slew} {
+  set view [open [file join $::slice_views ${::slice_master}_$corner.lib]]
+  set text [read $view]
+  close $view
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "the $corner view of $::slice_master has no clk pin"
+  }
+  set times {}
+  foreach side {min max} {
+    lappend times [interpolate [view_table $text $start ${side}_clock_tree_path] $slew]
+  }
+  return $times
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  set low  1e9
+  set high -1e9
+  foreach pin $pins {
+    lassign [clock_arrival $pin $corner] early late
+    set sum  [expr {$sum + ($early + $late) / 2.0}]
+    set low  [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+  }
+  return [list [expr {$sum / max([llength $pins], 1)}] $low $high]
+}
+
+proc top_clock_pins {} {
+  set registers [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      dict set registers [get_full_name [$pin instance]] $pin
+    }
+  }
+  return $registers
+}
+
+proc slice_names {} {
+  return [lsort [lmap cell [get_cells -filter "ref_name == $::slice_master" *] {get_full_name $cell}]]
+}
+
+# The spine registers of a slice are those that drive its inputs or take its
+# outputs. Its port registers are reached at its pin's arrival plus the tree
+# inside it up to its registers.
+proc slice_clock_offset {slice corner registers} {
+  set inputs  [get_pins -of_objects [get_cells $slice] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
+  set neighbours [dict create]
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      dict set neighbours $name [dict get $registers $name]
+    }
+  }
+  lassign [mean_arrival [dict values $neighbours] $corner] spine spine_low spine_high
+  set pin [get_pins $slice/clk]
+  lassign [clock_arrival $pin $corner] pin_early pin_late
+  set slew [get_property $pin slew_max_rise]
+  lassign [slice_insertion $corner $slew] sram_branch inside
+  set arrival [expr {($pin_early + $pin_late) / 2.0}]
+  return [dict create pin $arrival slew $slew inside $inside ports [expr {$arrival + $inside}] \
+            count [dict size $neighbours] spine $spine low $spine_low high $spine_high \
+            apart [expr {$arrival + $inside - $spine}]]
+}
+
+proc report_slice_clocks {path} {
+  set report [open $path w]
+  set registers [top_clock_pins]
+  foreach corner $::timing_corners {
+    lassign [mean_arrival [dict values $registers] $corner] mean low high
+    puts $report [format "%s clk at %d top registers: mean %.1f ps, from %.1f to %.1f ps" \
+                    $corner [dict size $registers] $mean $low $high]
+    foreach slice [slice_names] {
+      set offset [slice_clock_offset $slice $corner $registers]
+      puts $report [format "%s %s pin %.1f ps (slew %.1f), registers inside %.1f ps, port registers %.1f ps, %d spine registers %.1f ps (%.1f to %.1f), apart %+.1f ps" \
+                      $corner $slice {*}[dict values [dict filter $offset key pin slew inside ports count spine low high apart]]]
+    }
+  }
+  close $report
+  set report [open $path]
+  puts [read $report]
+  close $report
+}
