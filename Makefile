@@ -341,3 +341,21 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The bench on both levels, the slice through placement with its equivalence
+# and floorplan checks, and the early constraint checks of both levels.
+.PHONY: ci ci-bench floorplan-check-slice
+
+ci: ci-bench place-slice floorplan-check-slice eqcheck-slice-placed early-slice early-top
+
+ci-bench:
+	signoff run signoff/tpe_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top.ci
+	signoff run signoff/tpe_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice.ci
+
+CI_CHECKS := lock,design,bench
+
+floorplan-check-slice: $(SLICE_PLACED)
+	python3 scripts/check_floorplan.py $(SLICE_PLACED) --chains
