@@ -165,8 +165,11 @@ def rail_drops(path):
         value = re.match(r"([-0-9.eE+]+) %", item.get("text", ""))
         if match and value:
             drops[match.group(1)] = float(value.group(1))
-    figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
-    if figure is None:
+    # The report's own figures are plain numbers, a check's carry their value
+    figure = report.get("figures", {}).get("ir_drop_pct", check.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if not isinstance(figure, (int, float)):
         raise CheckError(f"{path} gives no figure ir_drop_pct")
     missing = [rail for rail in RAILS if rail not in drops]
     if missing:
