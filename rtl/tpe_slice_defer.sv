@@ -363,7 +363,7 @@ module tpe_slice_defer
   // The egress room rule allows at most two reads in a row, and a post takes
   // at least five cycles from its accept to its own release read, so its
   // write always lands first and no read needs the post register's copy
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(queue_pop && post_held && (post_slot_entry == queue_head)));
 
   // ==========================================================================

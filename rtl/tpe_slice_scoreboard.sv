@@ -521,10 +521,10 @@ module tpe_slice_scoreboard
   // Assertions
   // ==========================================================================
   // A pending write is never overwritten before it drains
-  assert property (@(posedge clk) disable iff (!rst_n) advance && r_may_write |-> !pw_state_full || state_drain);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance && r_may_write |-> !pw_state_full || state_drain);
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (!rst_n) g_bank[bank].pending_load |-> !g_bank[bank].pending_full || g_bank[bank].word_drain);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) g_bank[bank].pending_load |-> !g_bank[bank].pending_full || g_bank[bank].word_drain);
   end
 
 endmodule
