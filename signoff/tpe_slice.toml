@@ -70,3 +70,23 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice holds no synchronizer or clock mux for test_mode to bypass; the port is kept so that every slice has the top's full test interface"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "arr_data[59]", "arr_data[60]", "arr_data[61]", "arr_data[62]", "arr_data[63]", "arr_data[64]", "arr_data[65]", "arr_data[66]",
+  "arr_data[67]", "arr_data[68]", "arr_data[69]", "arr_data[70]", "arr_data[71]", "arr_data[72]", "arr_data[73]", "arr_data[74]",
+  "arr_data[75]", "arr_data[76]", "arr_data[77]", "arr_data[78]", "arr_data[79]", "arr_data[80]", "arr_data[81]", "arr_data[82]",
+  "arr_data[83]", "arr_data[84]", "arr_data[85]", "arr_data[86]", "arr_data[87]", "arr_data[88]", "arr_data[89]", "arr_data[90]",
+  "arr_data[91]", "arr_data[92]", "arr_data[93]", "arr_data[94]", "arr_data[95]", "arr_data[96]", "arr_data[97]", "arr_data[98]",
+  "arr_data[99]", "arr_data[100]", "arr_data[101]", "arr_data[102]", "arr_data[103]", "arr_data[104]", "arr_data[105]", "arr_data[106]",
+  "arr_data[107]", "arr_data[108]", "arr_data[109]", "arr_data[110]", "arr_data[111]", "arr_data[112]", "arr_data[113]", "arr_data[114]",
+  "arr_data[115]", "arr_data[116]", "arr_data[117]", "arr_data[118]", "arr_data[119]", "arr_data[120]", "arr_data[121]", "arr_data[122]",
+  "arr_data[123]", "arr_data[124]", "arr_data[125]", "arr_data[126]", "arr_data[127]",
+]
+reason = "arrival bits 127 to 59 are not used and are ignored (Caxito-TPE interface, section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "a COUNT write sets only the count and the overflow bit, bits 20 to 0 (Caxito-TPE interface, section 8.2)"

@@ -148,39 +148,42 @@ set place_density     0.60
 # Back end
 # ----------------------------------------------------------------------------
 # Repairs and reports look at the slow and the fast corner together
-set timing_corners {SS FF}
-set shift_sdc_file [env_or SLICE_SHIFT_SDC constraints/tpe_slice.shift.sdc]
+set timing_corners      {SS FF}
+set shift_sdc_file      [env_or SLICE_SHIFT_SDC constraints/tpe_slice.shift.sdc]
 
-# Clock tree
-set clock_layer        M5
-set clock_root_cell    BUFx12_ASAP7_75t_L
-set clock_tree_cells   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_span 20
+# Clock tree. Its wires are estimated on M5 (19 ohm/um), where the router
+# lays much of the trunks, in place of the platform's 51 ohm/um.
+set clock_layer         M5
+set clock_root_cell     BUFx12_ASAP7_75t_L
+set clock_tree_cells    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_cluster_size  24
+set clock_cluster_span  20
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
 # apart from the tree and leads the registers by about 50 ps at SS. The
 # sizes of its root and leaf buffers are chosen from these lists.
-set sram_clock_lead    50
-set sram_root_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sram_clock_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set sram_clock_lead     50
+set sram_root_cells     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
-# Repair margins after the tree, in ps
-set cts_setup_margin   20
-set cts_hold_margin    15
+# Repair margins after the tree (ps)
+set cts_setup_margin    20
+set cts_hold_margin     15
 
-# Global route: a quarter of each layer's tracks is left to the detailed
+# Global route. A share of each layer's tracks is left to the detailed
 # router, and the stage stops when setup misses by more than the limit (ps).
-set route_adjustment   0.25
+set route_adjustment    0.10
+set route_rounds        100
 set groute_setup_margin 10
 set groute_hold_margin  10
 set groute_slack_limit  -10
 
-# Detailed route and fill
-set route_iterations   64
+# Detailed route and extraction
+set route_iterations    64
+set rc_rules            $platform_dir/rcx_patterns.rules
+
 # Gaps take fillers of their neighbours' threshold voltage
 set filler_cells {}
 foreach flavor $cell_flavors {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-set rc_rules           $platform_dir/rcx_patterns.rules

@@ -26,7 +26,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, timed
 # apart from the registers that drive them. Their clock pins are taken off
-# the clock net here and hung on the register tree once it stands.
+# the clock net here and hung on a branch of their own once the register
+# tree stands.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -62,14 +63,18 @@ proc sram_pin {sram} {
   return [get_pins [string map {\\ {}} [$sram getName]]/clk]
 }
 
-proc register_clock_mean {} {
+proc register_latencies {} {
   set latencies {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
       lappend latencies [pin_arrival $pin]
     }
   }
-  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  return [lsort -real $latencies]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc clock_buffer {name master input x y} {
@@ -91,6 +96,7 @@ foreach sram $srams {
 
 set port_box [[$block findBTerm clk] getBBox]
 set root_x [expr {[$port_box xMin] - round(2 * $macro_halo * $dbu)}]
+set half_row [expr {round($row_height * $dbu / 2)}]
 set row_index 0
 set row_cells {}
 dict for {row members} [lsort -stride 2 -integer -index 0 $rows] {
@@ -101,7 +107,7 @@ dict for {row members} [lsort -stride 2 -integer -index 0 $rows] {
     lassign $member sram pin_x pin_y
     set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]
     set net [clock_buffer clkbuf_sram_$name [lindex $sram_clock_cells 0] $feed \
-               [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y - 135}]]
+               [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y - $half_row}]]
     [$sram findITerm clk] connect $net
     lappend leaves [$block findInst clkbuf_sram_$name]
   }
@@ -110,7 +116,7 @@ dict for {row members} [lsort -stride 2 -integer -index 0 $rows] {
 }
 
 estimate_parasitics -placement
-set register_mean [register_clock_mean]
+set register_mean [mean [register_latencies]]
 set sram_target [expr {$register_mean - $sram_clock_lead}]
 foreach entry $row_cells {
   lassign $entry root leaves members
@@ -123,8 +129,7 @@ foreach entry $row_cells {
         $leaf swapMaster [$db findMaster $leaf_cell]
       }
       estimate_parasitics -placement
-      set arrivals [lmap sram $members {pin_arrival [sram_pin $sram]}]
-      set miss [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_target)}]
+      set miss [expr {abs([mean [lmap sram $members {pin_arrival [sram_pin $sram]}]] - $sram_target)}]
       if {$miss < $best_miss} {
         set best [list $root_cell $leaf_cell]
         set best_miss $miss
@@ -143,14 +148,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
-set latencies {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
-    lappend latencies [pin_arrival $pin]
-  }
-}
-set latencies [lsort -real $latencies]
-set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set latencies [register_latencies]
+set register_mean [mean $latencies]
 puts [format "register clock %.1f to %.1f ps, mean %.1f ps" [lindex $latencies 0] [lindex $latencies end] $register_mean]
 foreach sram $srams {
   set pin [sram_pin $sram]
@@ -183,10 +182,10 @@ set hold_cells [expr {[cell_count] - $before}]
 # ----------------------------------------------------------------------------
 # Shift repair
 # ----------------------------------------------------------------------------
-# The chains' QN to SI paths are timed only in scan shift. With scan_en held
-# at 1 the timer passes no edge through the clock gates, so the shift SDC is
-# read with the enable left free, which times every path of both modes for
-# hold at once.
+# With scan_en held at 1 the timer passes no edge through the clock gates,
+# which leaves the chains behind them untimed in scan shift. The shift SDC is
+# therefore read with the enable left free, which times every path of both
+# modes for hold at once.
 read_sdc $shift_sdc_file
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement

@@ -27,7 +27,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # Without -allow_congestion an overflow stops the stage. The router writes
 # its congestion report only where gcells overflow.
 file delete $out/congestion.rpt $out/congestion_repaired.rpt
-global_route -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations $route_rounds -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -39,7 +39,6 @@ proc cell_count {} {
   return [llength [[ord::get_db_block] getInsts]]
 }
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
 set before [cell_count]
@@ -47,7 +46,12 @@ repair_timing -hold -hold_margin $groute_hold_margin
 set hold_cells [expr {[cell_count] - $before}]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+
+# An incremental route of the repaired nets left a few gcells over their
+# adjusted capacity beside the post and release logic. A full route of the
+# repaired placement, with the router's rounds not cut short, clears them.
+global_route -congestion_iterations $route_rounds \
+  -congestion_report_file $out/congestion_repaired.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Report
