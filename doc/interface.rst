@@ -520,7 +520,10 @@ wait state. Registers marked core are read or written in the ``clk`` domain,
 and the slave inserts wait states until the core answers. A core register
 access is answered with ERROR while STATUS.CORE_READY is 0. BURST and PROT
 signals are not present, and every transfer type other than NONSEQ and SEQ is
-idle.
+idle. While no transfer is in its data phase, and from the second ``hclk``
+edge that samples ``hresetn`` low, the slave drives ``ahb_readyout`` high with
+OKAY. An ERROR response may follow wait states, when the core is lost while
+the access waits on it.
 
 8.2 Register map
 ----------------
@@ -598,7 +601,9 @@ The registers are listed below by byte address.
      - core
      - bits 19:0 armed threshold, bit 31 armed
 
-Every status counter is 32 bits wide, wraps, and is cleared by the core reset.
+Bits that the table does not name read 0, and the write data bits above bit
+20 of COUNT are ignored. Every status counter is 32 bits wide, wraps, and is
+cleared by the core reset.
 A write of COUNT is a counter change as in section 7.1, so it can release
 descriptors.
 
@@ -640,13 +645,14 @@ rest of the engine's state. ``rst_n`` must stay low for at least 4 cycles.
 
 After ``rst_n`` rises, every slice clears its message-state and counter-table
 SRAMs in 256 cycles. ``arr_ready`` and ``post_ready`` rise when all four slices
-have finished, at most 300 cycles after ``rst_n`` rises, and the first transfer
-may take place at that edge. Every message slot is then idle, every counter
+have finished, at most 300 cycles after ``rst_n`` rises, both at the same
+edge, and the first transfer may take place at that edge. Every message slot is then idle, every counter
 zero and unarmed, and every store entry free.
 
 The fabric side sees the core reset through a synchronizer. STATUS.CORE_READY
-falls, an access that was waiting on the core ends with ERROR, and core
-accesses are answered with ERROR until STATUS.CORE_READY is 1 again. Fabric
+falls at most 12 ``clk`` and 4 ``hclk`` cycles after ``rst_n`` falls, an access
+that was waiting on the core ends with ERROR, and core accesses are answered
+with ERROR until STATUS.CORE_READY is 1 again. Fabric
 registers answer normally throughout.
 
 9.2 Fabric reset alone
@@ -702,7 +708,8 @@ resource.
    * - completion merge
      - events of several slices
      - round-robin among slices with an event waiting, starting at slice 0
-       after reset; order between slices free
+       after reset, so a waiting slice is passed by at most 3 transfers of
+       other slices; order between slices free
    * - release merge
      - releases of several slices
      - as for completions
@@ -735,7 +742,9 @@ ready held high and no other traffic.
      - 15 cycles
 
 A slice accepts one arrival a cycle for packets of one message and one every
-two cycles for different messages. With messages spread over the four slices,
+two cycles for different messages. N arrivals of one message are therefore
+accepted within N + 16 cycles, and N arrivals of different messages of one
+slice within 2N + 16 cycles, while the outputs are ready. With messages spread over the four slices,
 the engine accepts at least 0.95 arrival events a cycle while its outputs are
 ready.
 
