@@ -156,6 +156,7 @@ set scan_chains       {clk {20 21 22 23 24} hclk {25}}
 set scan_chain_limit  1200
 set sync_first_stage  {*_sync.meta*}
 set port_buffer_cell  BUFx2_ASAP7_75t_R
+set control_buffer_cell BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree

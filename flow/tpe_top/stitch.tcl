@@ -267,6 +267,37 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $buffered added"
 
 # ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Design repair leaves the nets of ports under case analysis alone, so a
+# test control that runs from the west mouth to the slices unbuffered gets a
+# buffer at its pin and one beside each slice pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach port [list $scan_enable_port test_mode] {
+  set net [[$block findBTerm $port] getNet]
+  set slice_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend slice_pins $iterm
+    }
+  }
+  if {[llength $slice_pins] == 0} {
+    continue
+  }
+  foreach iterm $slice_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $control_buffer_cell \
+                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                  -buffer_name ${port}_slice_buffer -net_name ${port}_slice]
+  }
+  set root [insert_buffer -net $port -buffer_cell $control_buffer_cell \
+              -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  place_with [$block findInst [get_full_name $root]] [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+  puts "$port: buffers at its pin and at [llength $slice_pins] slice pins"
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
