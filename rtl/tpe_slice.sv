@@ -179,6 +179,7 @@ module tpe_slice
   logic [5:0]  slot_post_head;
   logic [19:0] slot_post_head_threshold;
   logic [5:0]  slot_post_tail;
+  logic        slot_post_retry;
   logic        walk_active;
   logic [7:0]  walk_ctr;
   logic        recheck_valid;
@@ -219,6 +220,7 @@ module tpe_slice
     .post_head           (slot_post_head),
     .post_head_threshold (slot_post_head_threshold),
     .post_tail           (slot_post_tail),
+    .post_retry          (slot_post_retry),
     .walk_active         (walk_active),
     .walk_ctr            (walk_ctr),
     .recheck_valid       (recheck_valid),
@@ -260,6 +262,7 @@ module tpe_slice
     .slot_post_head           (slot_post_head),
     .slot_post_head_threshold (slot_post_head_threshold),
     .slot_post_tail           (slot_post_tail),
+    .slot_post_retry          (slot_post_retry),
     .walk_active              (walk_active),
     .walk_ctr                 (walk_ctr),
     .recheck_valid            (recheck_valid),

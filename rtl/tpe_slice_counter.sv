@@ -27,6 +27,7 @@ module tpe_slice_counter
   output logic [5:0]  post_head,
   output logic [19:0] post_head_threshold,
   output logic [5:0]  post_tail,
+  output logic        post_retry,
 
   // Walk lock and the compare after a link
   input  logic        walk_active,
@@ -131,6 +132,7 @@ module tpe_slice_counter
   logic [7:0]  k1_ctr;
   logic        k1_from_result;
   logic        k1_from_pending;
+  logic        k1_repeat;
 
   // The result register holds the newest word, the pending register the one
   // before it, always of another counter; each is dirty until written back
@@ -172,6 +174,8 @@ module tpe_slice_counter
   // Requests
   // ==========================================================================
   logic       continue_valid;
+  logic       post_behind_release;
+  logic       post_ahead;
   logic       post_turn;
   logic [4:0] request;
   logic [7:0] request_ctr [5];
@@ -190,6 +194,17 @@ module tpe_slice_counter
                        && !(walk_active && (walk_ctr == result_ctr))
                        && !(update && k1_from_result);
 
+  // A post must not start a walk inside a release burst of its own counter,
+  // because the walk would hold the rest of the burst. It waits while K1
+  // holds a repeated release of its counter, and it goes ahead of the next
+  // one once the head's threshold is above its own, so that it joins at the
+  // head in threshold order.
+  assign post_behind_release = k1_valid && k1_repeat && (k1_ctr == post_ctr);
+
+  assign post_ahead = continue_valid
+                   && (post_ctr == result_ctr)
+                   && (post_threshold < result_word[CW_THR_LSB +: 20]);
+
   // Sources in priority order
   assign request[0]     = continue_valid;
   assign request_ctr[0] = result_ctr;
@@ -203,7 +218,7 @@ module tpe_slice_counter
   assign request_ctr[2] = cfg_ctr;
   assign request_op[2]  = cfg_write ? OP_WRITE : OP_READ;
 
-  assign request[3]     = post_valid;
+  assign request[3]     = post_valid && !post_behind_release;
   assign request_ctr[3] = post_ctr;
   assign request_op[3]  = OP_POST;
 
@@ -221,11 +236,14 @@ module tpe_slice_counter
                            && (request_hit_result[source] || request_hit_pending[source] || read_allowed);
   end
 
-  // Posts and increments take turns below the other sources
+  // Posts and increments take turns below the other sources, except a post
+  // that joins a burst at the head
   always_comb begin
     grant = 5'd0;
     if (init_done) begin
-      if (eligible[0]) begin
+      if (request[3] && post_ahead) begin
+        grant[3] = 1'b1;
+      end else if (eligible[0]) begin
         grant[0] = 1'b1;
       end else if (eligible[1]) begin
         grant[1] = 1'b1;
@@ -339,8 +357,14 @@ module tpe_slice_counter
       k1_ctr          <= issue_ctr;
       k1_from_result  <= issue_hit_result;
       k1_from_pending <= issue_hit_pending && !issue_hit_result;
+      k1_repeat       <= grant[0];
     end
   end
+
+  // A post sent ahead of a repeated release finds its word where the
+  // release would have, so it never needs a read of its own
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   !(grant[3] && post_ahead) || request_hit_result[3] || request_hit_pending[3]);
 
   // ==========================================================================
   // K2
@@ -353,6 +377,8 @@ module tpe_slice_counter
   logic [5:0]  head;
   logic [5:0]  tail;
   logic        lock;
+  logic [19:0] carry;
+  logic [19:0] count_plus_one;
   logic [19:0] new_count;
   logic        new_overflow;
   logic        may_release;
@@ -378,6 +404,16 @@ module tpe_slice_counter
 
   assign lock = walk_active && (walk_ctr == k1_ctr);
 
+  // Count plus one, with each carry as its own AND tree, so that the
+  // increment's compare does not wait on a ripple chain
+  assign carry[0] = 1'b1;
+
+  for (genvar bit_index = 1; bit_index < 20; bit_index++) begin : g_carry
+    assign carry[bit_index] = &count[bit_index-1:0];
+  end
+
+  assign count_plus_one = count ^ carry;
+
   // Count
   always_comb begin
     new_count    = count;
@@ -386,7 +422,7 @@ module tpe_slice_counter
       if (count == COUNT_MAX) begin
         new_overflow = 1'b1;
       end else begin
-        new_count = count + 20'd1;
+        new_count = count_plus_one;
       end
     end else if (k1_op == OP_WRITE) begin
       new_count    = cfg_wdata[19:0];
@@ -402,7 +438,7 @@ module tpe_slice_counter
     if (k1_op == OP_WRITE) begin
       count_met = (cfg_wdata[19:0] >= threshold);
     end else if (k1_op == OP_INC) begin
-      count_met = (count >= threshold) || ((count + 20'd1) == threshold);
+      count_met = (count >= threshold) || (count_plus_one == threshold);
     end else begin
       count_met = (count >= threshold);
     end
@@ -428,6 +464,11 @@ module tpe_slice_counter
   assign post_first   = !armed;
   assign post_at_head = armed && (post_threshold < threshold);
   assign post_at_tail = armed && !post_at_head && (post_threshold >= tail_threshold);
+
+  // A post that would walk while the head is due goes back to wait, since
+  // the first release of a burst leaves a cycle in which the post can take
+  // the slot before the repeated release asks for it
+  assign post_retry = armed && (count >= threshold);
 
   // New word
   always_comb begin

@@ -27,6 +27,7 @@ module tpe_slice_defer
   input  logic [5:0]   slot_post_head,
   input  logic [19:0]  slot_post_head_threshold,
   input  logic [5:0]   slot_post_tail,
+  input  logic         slot_post_retry,
 
   // Walk lock and the compare after a link
   output logic         walk_active,
@@ -205,7 +206,10 @@ module tpe_slice_defer
           end
         end
         POST_SLOT: begin
-          if (slot_post_resolve) begin
+          // A walk into a burst of its own counter is sent back to wait
+          if (walk_start && slot_post_retry) begin
+            post_state <= POST_ISSUE;
+          end else if (slot_post_resolve) begin
             post_state <= walk_start ? POST_WALK : POST_IDLE;
           end
         end

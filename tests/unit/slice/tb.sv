@@ -116,6 +116,7 @@ module tb;
     logic [5:0]   slot_post_head;
     logic [19:0]  slot_post_head_threshold;
     logic [5:0]   slot_post_tail;
+    logic         slot_post_retry;
     logic         walk_active;
     logic [7:0]   walk_ctr;
     logic         recheck_valid;
@@ -194,6 +195,7 @@ module tb;
       .post_head           (slot_post_head),
       .post_head_threshold (slot_post_head_threshold),
       .post_tail           (slot_post_tail),
+      .post_retry          (slot_post_retry),
       .walk_active         (walk_active),
       .walk_ctr            (walk_ctr),
       .recheck_valid       (recheck_valid),
@@ -235,6 +237,7 @@ module tb;
       .slot_post_head           (slot_post_head),
       .slot_post_head_threshold (slot_post_head_threshold),
       .slot_post_tail           (slot_post_tail),
+      .slot_post_retry          (slot_post_retry),
       .walk_active              (walk_active),
       .walk_ctr                 (walk_ctr),
       .recheck_valid            (recheck_valid),
@@ -292,6 +295,7 @@ module tb;
   int           count_model [256];
   bit           overflow_model [256];
   int           released_ids [256][$];
+  int           release_cycles [256][$];
   int           post_sequence = 0;
   int           outstanding = 0;
   int           next_id = 1;
@@ -380,6 +384,7 @@ module tb;
       end
     end
     released_ids[ctr].push_back(pending[ctr][found].id);
+    release_cycles[ctr].push_back(cycle);
     pending[ctr].delete(found);
     outstanding--;
     released_total++;
@@ -398,11 +403,11 @@ module tb;
   always @(negedge clk) begin
     if (rst_n) begin
       if (cpl_held && (!cpl_valid || (cpl_data != cpl_held_data))) begin
-        $display("ERROR cycle %0d: completion changed start_value its transfer", cycle);
+        $display("ERROR cycle %0d: completion changed before its transfer", cycle);
         errors++;
       end
       if (rel_held && (!rel_valid || (rel_data != rel_held_data))) begin
-        $display("ERROR cycle %0d: release changed start_value its transfer", cycle);
+        $display("ERROR cycle %0d: release changed before its transfer", cycle);
         errors++;
       end
       cpl_held      = cpl_valid && !cpl_ready;
@@ -939,6 +944,66 @@ module tb;
     end
   endtask
 
+  // A long burst on one counter, started by a count write, while more posts
+  // of that counter arrive at a swept offset and land in the middle of the
+  // list. With walk_first, one post walks most of the list as the write
+  // arrives and another waits behind it for the compare after the walk.
+  // The burst must keep one release every two cycles, with two more for
+  // each post that joins it and for one post sent back.
+  task automatic case_burst_rate(bit walk_first);
+    localparam int LENGTH = 40;
+    int by_threshold [LENGTH + 1];
+    int expected [$];
+    int id;
+    int walker;
+    int late;
+    int ctr;
+    int span;
+    int span_max;
+    int releases;
+    span_max = 0;
+    releases = walk_first ? LENGTH + 2 : LENGTH + 1;
+    for (int offset = 0; offset < 10; offset++) begin
+      ctr = (walk_first ? 210 : 200) + offset;
+      for (int number = 0; number < LENGTH; number++) begin
+        post(ctr, 1 + (number * 7) % LENGTH, 0, id);
+        by_threshold[1 + (number * 7) % LENGTH] = id;
+      end
+      drain();
+      if (walk_first) begin
+        post(ctr, LENGTH - 1, 0, walker);
+        ticks(10 + offset);
+      end
+      post(ctr, LENGTH / 2, walk_first ? 0 : offset, late);
+      write_count(ctr, LENGTH);
+      drain();
+
+      expected = {};
+      for (int threshold = 1; threshold <= LENGTH; threshold++) begin
+        expected.push_back(by_threshold[threshold]);
+        if (threshold == LENGTH / 2) begin
+          expected.push_back(late);
+        end
+        if (walk_first && (threshold == LENGTH - 1)) begin
+          expected.push_back(walker);
+        end
+      end
+      expect_order("release_burst", ctr, expected);
+      check_counter(ctr);
+
+      span = release_cycles[ctr][$] - release_cycles[ctr][0] + 1;
+      if (span > span_max) begin
+        span_max = span;
+      end
+      if (span > 2 * releases + 6) begin
+        $display("ERROR release_burst: %0d releases of counter %0d took %0d cycles with the post at offset %0d",
+                 releases, ctr, span, offset);
+        errors++;
+      end
+    end
+    $display("release burst: longest %0d cycles for %0d releases", span_max, releases);
+  endtask
+
   // A full store holds post_ready low until a release read frees an entry
   task automatic case_full_store();
     int id;
@@ -1174,6 +1239,9 @@ module tb;
   int cover_read_refused = 0;
   int cover_outcome [4] = '{0, 0, 0, 0};
   int cover_walk_longest = 0;
+  int cover_post_behind = 0;
+  int cover_post_ahead = 0;
+  int cover_post_retry = 0;
 
   if (!WHOLE) begin : g_cover
     int walk_length = 0;
@@ -1208,6 +1276,15 @@ module tb;
         end else begin
           cover_outcome[3]++;
         end
+      end
+      if (g_units.u_counter.post_valid && g_units.u_counter.post_behind_release) begin
+        cover_post_behind++;
+      end
+      if (g_units.u_counter.grant[3] && g_units.u_counter.post_ahead) begin
+        cover_post_ahead++;
+      end
+      if (g_units.u_defer.walk_start && g_units.u_counter.post_retry) begin
+        cover_post_retry++;
       end
       walk_length = g_units.walk_active ? walk_length + 1 : 0;
       if (walk_length > cover_walk_longest) begin
@@ -1271,6 +1348,9 @@ module tb;
     case_walk_release();
     $display("burst_met at cycle %0d", cycle);
     case_burst_met();
+    $display("burst_rate at cycle %0d", cycle);
+    case_burst_rate(1'b0);
+    case_burst_rate(1'b1);
     $display("full_store at cycle %0d", cycle);
     case_full_store();
     $display("queue_full at cycle %0d", cycle);
@@ -1296,6 +1376,8 @@ module tb;
                cover_continue, cover_read_refused, cover_lock_held);
       $display("COVER posts first %0d, at the tail %0d, at the head %0d, walking %0d, longest walk %0d",
                cover_outcome[0], cover_outcome[1], cover_outcome[2], cover_outcome[3], cover_walk_longest);
+      $display("COVER cycles of a post behind a repeated release %0d, posts ahead of one %0d, sent back %0d",
+               cover_post_behind, cover_post_ahead, cover_post_retry);
     end
     if (expected_cpl.size() != 0) begin
       $display("ERROR %0d completions never left", expected_cpl.size());
