@@ -496,7 +496,8 @@ that rule every post is accepted, after at most the time that the slice takes
 to link the posts ahead of it. A slice takes one post at a time: its post
 input is held from the edge that accepts a post until the post is linked,
 which takes 3 cycles for an append and one more cycle for each entry that the
-post walks past.
+post walks past. A post to a counter whose release burst is in progress waits
+until the burst has passed its threshold.
 
 7.4 Release order
 -----------------
@@ -504,7 +505,8 @@ post walks past.
 A counter's descriptors leave in threshold order, with posting order among
 equal thresholds. Releases of different counters, and of different slices,
 leave in any order. A burst on one counter releases one descriptor every two
-cycles, and bursts on different counters of a slice one a cycle.
+cycles, plus 2 cycles for each post that joins it or is sent back, and bursts
+on different counters of a slice one a cycle.
 
 8 Registers
 ===========

@@ -168,7 +168,11 @@ threshold after every change, and while the count is at or above it the head
 is released into the release queue and the next entry is armed, one release
 a cycle. The slot serves, in order of priority, a repeated release, the
 compare after a walk, a configuration access, and then posts and increments
-in turn. A configuration access is therefore served after at most one release
+in turn. A post waits while K1 holds a repeated release of its own counter.
+It goes ahead of that release and joins at the head when its threshold is
+below the head's, which keeps threshold order without a walk, and a post that
+would walk while its counter's head is due is sent back to wait. A
+configuration access is therefore served after at most one release
 burst (64 releases) and one compare, within 72 cycles of its request. The
 increment queue between the completion register and the slot holds 4, and
 the scoreboard is held only when that queue or the completion register is
