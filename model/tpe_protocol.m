@@ -227,6 +227,7 @@ procedure open_slot(s : Slot; g : Gen; p : Packet; n : CountField);
 begin
   if slots[s].state != Idle then
     assert newer(g, slots[s].gen) "slot reopened by an equal or older generation";
+    cover g < slots[s].gen "generation wraps";
   end;
   if ends_owed[s] != 0 then
     error "message replaced before its event was sent";
@@ -261,6 +262,7 @@ begin
     if !(WALK_HOLDS_RELEASE & counters[c].walking) then
       counters[c].again := true;
     end;
+    cover counters[c].walking "release waits for a walk";
   end;
 end;
 
@@ -342,6 +344,7 @@ ruleset s : Slot; g : Gen; p : Packet; n : CountField; c : Ctr do
         if ABORT_EVENT_FIRST | n > 1 then
           send_event(s, true, c);
         end;
+        cover n = 1 "one arrival aborts and completes";
         open_slot(s, g, p, n);
       else
         return;
@@ -568,6 +571,8 @@ begin
       store[walker.prev].next := e;
       store[e].state := Linked;
     end;
+    cover !isundefined(walker.prev) "walk links between two entries";
+    cover isundefined(walker.prev) "walk links at the head";
     link_msg := e;
     undefine walker;
     walker.active := false;
