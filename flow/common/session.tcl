@@ -39,4 +39,5 @@ proc save_stage {stage} {
   file mkdir [file join $::build_dir $stage]
   write_db [stage_file $stage odb]
   write_def [stage_file $stage def]
+  write_verilog [stage_file $stage v]
 }
