@@ -477,7 +477,9 @@ the next, one release a cycle.
 
 A post is stored in a free store entry of the slice named by
 ``counter_id[9:8]`` and linked into the counter's list in threshold order.
-Among equal thresholds the earlier post stays ahead. A descriptor whose
+Among equal thresholds the earlier post stays ahead. A post below the head's
+threshold joins at the head and a post at or above the tail's at the tail, and
+only a post between the two walks the list. A descriptor whose
 threshold is already met when it is posted is released at once. While a post
 walks a counter's list to find its place, releases of that counter wait, other
 changes go on, and the compare is made again once the post is linked. Each

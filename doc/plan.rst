@@ -496,3 +496,62 @@ The figures that sign-off holds each level to are listed below.
      - 28,000
      - M7
      - 2.0%
+
+8 Model checking
+================
+
+Two Murphi models check the rules of sections 3.2 to 3.4 before and beside
+the RTL, and ``make model`` runs them outside CI. The protocol model passes
+completions, posts and releases between agents as messages, so that a message
+which a state does not expect is an error, and runs the list walk as single
+steps between other changes. The pipeline model steps the slice cycle by
+cycle with the message state, one bitmap bank, the counter table and the store,
+their pending-write registers and only the bypasses and holds of this
+specification. Both check ownership of store entries, data against a shadow
+copy of every table, release order and deadlock, and each also runs with one
+rule removed to show the counterexample that the rule prevents. Their sizes
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Left out
+   * - protocol
+     - 2 message slots, 2-bit generations, messages of 1 or 2 packets,
+       2 counters saturating at 2, thresholds 1 and 2, 3 store entries
+     - overflow bit, tags, status counters, field errors other than the count
+   * - pipeline
+     - 2 slots, 1 bank of 2 bits, 2 counters, thresholds 1 and 2, 2 store
+       entries, 4 arrivals, 3 posts and 1 COUNT write a run
+     - back-pressure, generations and aborts, the ingress FIFO, configuration
+       reads, walks (2 entries never walk)
+
+No liveness property is checked, because the checker's liveness search did
+not finish at these sizes. A quiet-state invariant (no armed counter left with
+its threshold met) and a bound of 4 cycles on every wait stand in for it.
+
+The models settled the following rules, which sections 3.2 to 3.4 now state.
+
+* Threshold order holds among the descriptors in a counter's list when a
+  release is made. A post joins that order at its own counter change, so a
+  post still on its way may leave after a higher-threshold descriptor that was
+  already due.
+* A release decided before a walk began is checked again when it is issued,
+  so the hold during a walk also covers it.
+* A walk always ends with a link change in the counter slot, wherever the
+  post is placed, and that change ends the hold and repeats the compare.
+* A post below the head's threshold joins at the head at once, as a post at or
+  above the tail's joins at the tail. Only posts between head and tail walk.
+* I skips its read when its word is in R, in U or in the pending-write
+  register, and with these skips no read needs a compare with the
+  pending-write register afterwards.
+* An entry is freed by its release read, so within the credit rule a post
+  always finds a free entry.
+
+Each counterexample is a case of the bench's run ``model_cases``, named in the
+models' own notes in ``model/``. The store's forward from its pending-write
+register is not reached at the pipeline model's size, so the argument of
+section 3.4 rests on the RTL's assertion and the bench case
+``post_met_during_burst``.
