@@ -54,7 +54,8 @@ module tpe_top_tb;
   localparam int READY_TOGGLE = 3;
 
   // Counterexample cases of the protocol models, by short name
-  string model_case_names [$];
+  string model_case_names [$] = '{"walk_release", "walk_lost", "recompare", "abort_single", "slot_pending",
+                                  "slot_u", "counter_pending", "counter_k2", "store_pending"};
 
   // ==========================================================================
   // Clocks
@@ -3175,6 +3176,302 @@ module tpe_top_tb;
     // ========================================================================
     // Run: model cases
     // ========================================================================
+    // Releases of one counter since a log position, exactly these and in order
+    task automatic expect_releases(input int counter_id, input int log_start, input int indices [$]);
+      int seen;
+      seen = 0;
+      for (int i = log_start; i < rel_log.size(); i++) begin
+        if (int'(rel_log[i][9:0]) != counter_id)
+          continue;
+        if (seen >= indices.size())
+          fail($sformatf("counter %0d released threshold %0d beyond the %0d expected", counter_id,
+                         rel_log[i][29:10], indices.size()));
+        else if (rel_log[i] !== desc_data[indices[seen]])
+          fail($sformatf("counter %0d release %0d has threshold %0d, expected post %0d with threshold %0d",
+                         counter_id, seen, rel_log[i][29:10], indices[seen], desc_data[indices[seen]][29:10]));
+        seen++;
+      end
+      if (seen < indices.size())
+        fail($sformatf("counter %0d released %0d of %0d expected posts", counter_id, seen, indices.size()));
+    endtask
+
+    // The head meets its threshold while a post walks past it
+    task automatic case_model_walk_release();
+      begin_case("model_walk_release");
+      for (int offset = 0; offset < 16; offset++) begin
+        int counter_id;
+        int first;
+        int log_start;
+        int expected [$];
+        counter_id = counter_of(offset % NUM_SLICES, 20 + offset);
+        first      = desc_count;
+        send_post(descriptor(counter_id, 2), 0);
+        send_post(descriptor(counter_id, 4), 0);
+        drain();
+        log_start = rel_log.size();
+        send_post(descriptor(counter_id, 3), offset % 8);
+        complete_on(counter_id, (offset < 8) ? 0 : offset - 8);
+        complete_on(counter_id, 0);
+        drain();
+        expected.push_back(first);
+        expect_releases(counter_id, log_start, expected);
+        check_counter_registers(counter_id);
+
+        // The walker sits between the two it walked past
+        count_write(counter_id, 4);
+        expected.push_back(first + 2);
+        expected.push_back(first + 1);
+        expect_releases(counter_id, log_start, expected);
+
+        // The model's own trace, a post below a head that is met meanwhile
+        first = desc_count;
+        send_post(descriptor(counter_id, 6), 0);
+        drain();
+        log_start = rel_log.size();
+        complete_on(counter_id, 0);
+        complete_on(counter_id, 0);
+        send_post(descriptor(counter_id, 5), offset);
+        drain();
+        expected.delete();
+        expected.push_back(first);
+        expected.push_back(first + 1);
+        if (rel_log.size() - log_start == 2 && rel_log[log_start + 1] === desc_data[first])
+          expected.reverse();
+        expect_releases(counter_id, log_start, expected);
+        check_counter_registers(counter_id);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // A post walks past equal thresholds that a burst releases under it
+    task automatic case_model_walk_lost();
+      begin_case("model_walk_lost");
+      for (int offset = 0; offset < 24; offset++) begin
+        int counter_id;
+        int first;
+        int log_start;
+        int expected [$];
+        int equal;
+        counter_id = counter_of(offset % NUM_SLICES, 50 + offset);
+        equal      = 1 + offset % 3;
+        first      = desc_count;
+        for (int i = 0; i < equal; i++)
+          send_post(descriptor(counter_id, 1), 0);
+        send_post(descriptor(counter_id, 4), 0);
+        drain();
+        log_start = rel_log.size();
+        send_post(descriptor(counter_id, 1), offset / 3);
+        complete_on(counter_id, 0);
+        drain();
+
+        // Posting order among equal thresholds puts the walker last
+        for (int i = 0; i < equal; i++)
+          expected.push_back(first + i);
+        expected.push_back(first + equal + 1);
+        expect_releases(counter_id, log_start, expected);
+        check_counter_registers(counter_id);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // A post that becomes the head of a met list is released once linked
+    task automatic case_model_recompare();
+      begin_case("model_recompare");
+      for (int offset = 0; offset < 12; offset++) begin
+        int counter_id;
+        int first;
+        int log_start;
+        int expected [$];
+        counter_id = counter_of(offset % NUM_SLICES, 80 + offset);
+        first      = desc_count;
+        send_post(descriptor(counter_id, 2), 0);
+        drain();
+        log_start = rel_log.size();
+        complete_on(counter_id, (offset < 6) ? offset : 0);
+        if (offset >= 6)
+          drain();
+        send_post(descriptor(counter_id, 1), (offset < 6) ? 0 : offset - 6);
+        drain();
+        expected.push_back(first + 1);
+        expect_releases(counter_id, log_start, expected);
+        check_counter_registers(counter_id);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // An abort and a one-packet completion from one arrival
+    task automatic case_model_abort_single();
+      begin_case("model_abort_single");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          int msg;
+          int gen;
+          int aborted_ctr;
+          int single_ctr;
+          msg         = s * MSG_SLOTS + 40 + gap;
+          gen         = below(256);
+          aborted_ctr = 110 + gap;
+          single_ctr  = 120 + gap;
+          send_post(descriptor(counter_of(s, aborted_ctr), 1), 0);
+          send_post(descriptor(counter_of(s, single_ctr), 1), 0);
+          send_post(descriptor(counter_of(s, single_ctr), 2), 0);
+          drain();
+          send_arrival(arrival(msg, gen, 1, 2, aborted_ctr, 16'h4A00 + gap), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 1, single_ctr, 16'h4B00 + gap), gap);
+          send_arrival(arrival(msg, gen + 1, 0, 1, single_ctr, 16'h4B00 + gap), gap);
+          drain();
+        end
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // A slot word read while its last update waits in the pending-write register
+    task automatic case_model_slot_pending();
+      begin_case("model_slot_pending");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int gap = 0; gap < 5; gap++) begin
+          int msg_a;
+          int msg_b;
+          int gen;
+          int pkt;
+          msg_a = s * MSG_SLOTS + 50 + gap;
+          msg_b = s * MSG_SLOTS + 60 + gap;
+          gen   = below(256);
+          pkt   = 64 * (gap % 4);
+
+          // A, A
+          send_arrival(arrival(msg_a, gen, pkt, 256, 5, 16'h5A00), 0);
+          send_arrival(arrival(msg_a, gen, pkt, 256, 5, 16'h5A00), gap);
+          send_arrival(arrival(msg_a, gen, pkt + 1, 256, 5, 16'h5A00), gap);
+
+          // A, B, A
+          send_arrival(arrival(msg_b, gen, 0, 1, 6, 16'h5B00), 0);
+          send_arrival(arrival(msg_a, gen, pkt + 1, 256, 5, 16'h5A00), gap);
+          send_arrival(arrival(msg_b, gen + 1, 0, 2, 6, 16'h5B01), 0);
+          send_arrival(arrival(msg_a, gen, pkt + 2, 256, 5, 16'h5A00), gap);
+          send_arrival(arrival(msg_b, gen + 1, 1, 2, 6, 16'h5B01), 0);
+          send_arrival(arrival(msg_a, gen + 1, 0, 1, 7, 16'h5A01), gap);
+          send_arrival(arrival(msg_b, gen + 1, 1, 2, 6, 16'h5B01), 0);
+          send_arrival(arrival(msg_a, gen + 1, 0, 1, 7, 16'h5A01), gap);
+
+          // A word written by each arrival in turn
+          drain();
+          send_arrival(arrival(msg_b, gen + 2, 2, 3, 6, 16'h5B02), 0);
+          send_arrival(arrival(msg_b, gen + 2, 0, 3, 6, 16'h5B02), gap);
+          send_arrival(arrival(msg_b, gen + 2, 1, 3, 6, 16'h5B02), gap);
+          send_arrival(arrival(msg_b, gen + 3, 0, 1, 6, 16'h5B03), gap);
+          send_arrival(arrival(msg_b, gen + 3, 0, 1, 6, 16'h5B03), gap);
+        end
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // Back-to-back arrivals on one slot word through the U register
+    task automatic case_model_slot_u();
+      begin_case("model_slot_u");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          int msg;
+          int gen;
+          int pkt;
+          msg = s * MSG_SLOTS + 70 + bank;
+          gen = below(256);
+          pkt = 64 * bank + 62;
+          send_arrival(arrival(msg, gen, pkt, 256, 8, 16'h6000 + bank), 0);
+          send_arrival(arrival(msg, gen, pkt, 256, 8, 16'h6000 + bank), 0);
+          send_arrival(arrival(msg, gen, pkt + 1, 256, 8, 16'h6000 + bank), 0);
+          send_arrival(arrival(msg, gen, pkt + 1, 256, 8, 16'h6000 + bank), 0);
+          send_arrival(arrival(msg, gen + 1, 1, 2, 9, 16'h6100 + bank), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 2, 9, 16'h6100 + bank), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 2, 9, 16'h6100 + bank), 0);
+          send_arrival(arrival(msg, gen + 2, 0, 1, 9, 16'h6200 + bank), 0);
+        end
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // Counter words X, Y, X through the pending-write register
+    task automatic case_model_counter_pending();
+      begin_case("model_counter_pending");
+      for (int k = 0; k < 12; k++) begin
+        int s;
+        int first_id;
+        int second_id;
+        s         = k % NUM_SLICES;
+        first_id  = counter_of(s, 140 + k);
+        second_id = counter_of(s, 160 + k);
+        send_post(descriptor(first_id, 2), 0);
+        send_post(descriptor(first_id, 1), 0);
+        send_post(descriptor(second_id, 1), 0);
+        complete_on(first_id, k / 4);
+        complete_on(second_id, k % 4);
+        complete_on(first_id, k % 3);
+        drain();
+        check_counter_registers(first_id);
+        check_counter_registers(second_id);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // Changes of one counter on consecutive cycles, through K2 to K1
+    task automatic case_model_counter_k2();
+      begin_case("model_counter_k2");
+      for (int k = 0; k < 12; k++) begin
+        int counter_id;
+        counter_id = counter_of(k % NUM_SLICES, 180 + k);
+        send_post(descriptor(counter_id, 1), 0);
+        send_post(descriptor(counter_id, 3), 0);
+        complete_on(counter_id, k);
+        send_post(descriptor(counter_id, 2), 0);
+        complete_on(counter_id, 0);
+        complete_on(counter_id, 0);
+        send_post(descriptor(counter_id, 3), 0);
+        drain();
+        check_counter_registers(counter_id);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // Posts met at once while a burst holds the store port with release reads
+    task automatic case_model_store_pending();
+      begin_case("model_store_pending");
+      for (int k = 0; k < 12; k++) begin
+        int bursting;
+        int other;
+        bursting = counter_of(k % NUM_SLICES, 200 + k);
+        other    = counter_of(k % NUM_SLICES, 220 + k);
+        for (int i = 0; i < 24; i++)
+          send_post(descriptor(bursting, 1), 0);
+        drain();
+        complete_on(bursting, 0);
+        send_post(descriptor(other, 0), 3 * k);
+        send_post(descriptor(other, 0), 0);
+        send_post(descriptor(bursting, 1), 0);
+        drain();
+        check_counter_registers(bursting);
+        check_counter_registers(other);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic run_model_cases();
       if (model_case_names.size() == 0) begin
         case_name = "model_cases";
@@ -3182,8 +3479,20 @@ module tpe_top_tb;
         $display("CASE model_cases FAIL %s", case_reason);
         return;
       end
-      foreach (model_case_names[i])
-        case_from_file({"model_", model_case_names[i]});
+      foreach (model_case_names[i]) begin
+        case (model_case_names[i])
+          "walk_release":    case_model_walk_release();
+          "walk_lost":       case_model_walk_lost();
+          "recompare":       case_model_recompare();
+          "abort_single":    case_model_abort_single();
+          "slot_pending":    case_model_slot_pending();
+          "slot_u":          case_model_slot_u();
+          "counter_pending": case_model_counter_pending();
+          "counter_k2":      case_model_counter_k2();
+          "store_pending":   case_model_store_pending();
+          default:           case_from_file({"model_", model_case_names[i]});
+        endcase
+      end
     endtask
 
     // ========================================================================
