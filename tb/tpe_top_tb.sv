@@ -3278,24 +3278,41 @@ module tpe_top_tb;
       end_case();
     endtask
 
-    // A post that becomes the head of a met list is released once linked
+    // Releases held by a walk are decided again once the walker is linked
     task automatic case_model_recompare();
       begin_case("model_recompare");
-      for (int offset = 0; offset < 12; offset++) begin
+      for (int offset = 0; offset < 24; offset++) begin
         int counter_id;
         int first;
         int log_start;
         int expected [$];
+        int equal;
         counter_id = counter_of(offset % NUM_SLICES, 80 + offset);
+        equal      = 1 + offset % 4;
         first      = desc_count;
-        send_post(descriptor(counter_id, 2), 0);
+        for (int i = 0; i < equal; i++)
+          send_post(descriptor(counter_id, 1), 0);
+        send_post(descriptor(counter_id, 5), 0);
         drain();
         log_start = rel_log.size();
-        complete_on(counter_id, (offset < 6) ? offset : 0);
-        if (offset >= 6)
-          drain();
-        send_post(descriptor(counter_id, 1), (offset < 6) ? 0 : offset - 6);
+        send_post(descriptor(counter_id, 2), offset / 4);
+        complete_on(counter_id, 0);
         drain();
+        for (int i = 0; i < equal; i++)
+          expected.push_back(first + i);
+        expect_releases(counter_id, log_start, expected);
+        check_counter_registers(counter_id);
+
+        // A post below the head of a met list leaves once linked
+        count_write(counter_id, 5);
+        first = desc_count;
+        send_post(descriptor(counter_id, 7), 0);
+        drain();
+        log_start = rel_log.size();
+        complete_on(counter_id, offset % 6);
+        send_post(descriptor(counter_id, 6), 0);
+        drain();
+        expected.delete();
         expected.push_back(first + 1);
         expect_releases(counter_id, log_start, expected);
         check_counter_registers(counter_id);
@@ -3448,23 +3465,32 @@ module tpe_top_tb;
       end_case();
     endtask
 
-    // Posts met at once while a burst holds the store port with release reads
+    // Posts met at once while bursts hold the store port with release reads
     task automatic case_model_store_pending();
       begin_case("model_store_pending");
       for (int k = 0; k < 12; k++) begin
-        int bursting;
+        int s;
         int other;
-        bursting = counter_of(k % NUM_SLICES, 200 + k);
-        other    = counter_of(k % NUM_SLICES, 220 + k);
-        for (int i = 0; i < 24; i++)
-          send_post(descriptor(bursting, 1), 0);
+        s     = k % NUM_SLICES;
+        other = counter_of(s, 220 + k);
+        for (int c = 0; c < 3; c++)
+          for (int i = 0; i < 16; i++)
+            send_post(descriptor(counter_of(s, 200 + 3 * k + c), 1), 0);
         drain();
-        complete_on(bursting, 0);
-        send_post(descriptor(other, 0), 3 * k);
-        send_post(descriptor(other, 0), 0);
-        send_post(descriptor(bursting, 1), 0);
+
+        // Release reads back to back once the port opens, in every other round
+        rel_ready_mode = (k % 2 == 0) ? READY_LOW : READY_ALWAYS;
+        for (int c = 0; c < 3; c++)
+          complete_on(counter_of(s, 200 + 3 * k + c), 0);
+        if (k % 2 == 0) begin
+          wait_accepted();
+          wait_cycles(150);
+          rel_ready_mode = READY_ALWAYS;
+        end
+        for (int i = 0; i < 4; i++)
+          send_post(descriptor(other, 0), (i == 0) ? 2 * k : 0);
+        send_post(descriptor(other, 1), 0);
         drain();
-        check_counter_registers(bursting);
         check_counter_registers(other);
       end
       finish_checks();
