@@ -10,7 +10,12 @@ open_stage scan
 # ----------------------------------------------------------------------------
 # Timing setup
 # ----------------------------------------------------------------------------
-read_sdc $sdc_file
+# A constraint that matches nothing, or an endpoint left untimed, stops the
+# flow here rather than passing as a warning.
+tee -variable sdc_messages [list read_sdc $sdc_file]
+if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $sdc_messages warning]} {
+  error "constraints: $warning"
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -49,6 +54,15 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+tee -variable setup_messages {check_setup -verbose}
+if {[string trim $setup_messages] ne ""} {
+  error "unconstrained or unclocked timing points:\n$setup_messages"
+}
+
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
