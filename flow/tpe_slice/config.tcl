@@ -166,20 +166,23 @@ set sram_clock_lead     50
 set sram_root_cells     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_clock_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
-# Repair margins after the tree (ps)
+# Repair margins after the tree (ps), and the share of each slew and load
+# limit (%) that repairs keep in hand for the sign-off extraction
 set cts_setup_margin    20
 set cts_hold_margin     15
+set slew_margin         10
 
 # Global route. A share of each layer's tracks is left to the detailed
 # router, and the stage stops when setup misses by more than the limit (ps).
 set route_adjustment    0.10
 set route_rounds        100
 set groute_setup_margin 10
-set groute_hold_margin  10
+set groute_hold_margin  15
 set groute_slack_limit  -10
 
 # Detailed route and extraction
 set route_iterations    64
+set route_hold_margin   5
 set rc_rules            $platform_dir/rcx_patterns.rules
 
 # Gaps take fillers of their neighbours' threshold voltage

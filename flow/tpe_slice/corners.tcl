@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl : slow and fast corners of the back-end stages
+# corners.tcl : corners and modes of the back-end stages
 # ============================================================================
 
 # Opens a stage's database with each corner's cell views. The SRAMs have a
@@ -20,4 +20,13 @@ proc open_stage_corners {stage} {
     }
   }
   read_db $database
+}
+
+# Reads the scan shift SDC with scan_en left free. Held at 1, the enable
+# lets the timer pass no edge through the clock gates, and held at either
+# value it hides the slew of its own buffer tree. Free, it times every path
+# of both modes for hold and every net for slew.
+proc read_enable_free_sdc {} {
+  read_sdc $::shift_sdc_file
+  unset_case_analysis [get_ports $::scan_enable_port]
 }

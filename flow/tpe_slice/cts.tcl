@@ -182,13 +182,9 @@ set hold_cells [expr {[cell_count] - $before}]
 # ----------------------------------------------------------------------------
 # Shift repair
 # ----------------------------------------------------------------------------
-# With scan_en held at 1 the timer passes no edge through the clock gates,
-# which leaves the chains behind them untimed in scan shift. The shift SDC is
-# therefore read with the enable left free, which times every path of both
-# modes for hold at once.
-read_sdc $shift_sdc_file
-unset_case_analysis [get_ports $scan_enable_port]
+read_enable_free_sdc
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set before [cell_count]
 repair_timing -hold -hold_margin $cts_hold_margin
 set shift_hold_cells [expr {[cell_count] - $before}]

@@ -51,7 +51,6 @@ read_spef $out/$design_name.spef
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 1 > $out/timing_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 set slacks {}
 foreach corner $timing_corners {
@@ -65,6 +64,19 @@ foreach corner $timing_corners {
     lappend slacks [list $corner $label $value]
   }
 }
+
+# The limits are read with scan_en free, since a held enable hides the slew
+# of its buffer tree
+read_enable_free_sdc
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set limit_violations 0
+set handle [open $out/electrical.rpt]
+foreach line [split [read $handle] \n] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    incr limit_violations
+  }
+}
+close $handle
 
 # ----------------------------------------------------------------------------
 # Cells and area
@@ -118,6 +130,7 @@ puts $summary [format "%-26s %10.1f um2" "core area" $core_area]
 puts $summary [format "%-26s %10.1f %%" "utilization" $utilization]
 puts $summary [format "%-26s %10d" "router violations" $route_violations]
 puts $summary [format "%-26s %10d" "antenna violations" $antenna_violations]
+puts $summary [format "%-26s %10d" "slew and load violations" $limit_violations]
 close $summary
 set handle [open $out/summary.txt]
 puts [read $handle]

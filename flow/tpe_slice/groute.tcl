@@ -39,11 +39,22 @@ proc cell_count {} {
   return [llength [[ord::get_db_block] getInsts]]
 }
 
-repair_design
+read_enable_free_sdc
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+read_sdc $sdc_file
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin
 set before [cell_count]
 repair_timing -hold -hold_margin $groute_hold_margin
 set hold_cells [expr {[cell_count] - $before}]
+
+read_enable_free_sdc
+estimate_parasitics -global_routing
+set before [cell_count]
+repair_timing -hold -hold_margin $groute_hold_margin
+set shift_hold_cells [expr {[cell_count] - $before}]
 detailed_placement
 check_placement -verbose
 
@@ -56,8 +67,9 @@ global_route -congestion_iterations $route_rounds \
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+read_sdc $sdc_file
 estimate_parasitics -global_routing
-puts "hold cells at global route: $hold_cells"
+puts "hold cells at global route: $hold_cells in the functional mode, $shift_hold_cells in scan shift"
 foreach corner $timing_corners {
   report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
 }

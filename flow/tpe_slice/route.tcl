@@ -25,11 +25,44 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # ----------------------------------------------------------------------------
-# Timing on extracted wires
+# Hold on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out/$design_name.spef
-read_spef $out/$design_name.spef
+# The global routes foretell hold at FF a few ps too well. Where the
+# extracted wires miss the margin, the hold repair pads those ends and many
+# that meet it narrowly, so it runs only then, followed by one more round
+# of placement, routing and extraction.
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::out/$::design_name.spef
+  read_spef $::out/$::design_name.spef
+}
+
+proc cell_count {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+
+extract_wires
+read_enable_free_sdc
+set worst_hold [sta::worst_slack -min]
+set hold_cells 0
+if {$worst_hold < $route_hold_margin} {
+  set before [cell_count]
+  repair_timing -hold -hold_margin $route_hold_margin
+  set hold_cells [expr {[cell_count] - $before}]
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  extract_wires
+}
+puts [format "worst hold on extracted wires %.1f ps, %d hold cells added" $worst_hold $hold_cells]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+read_sdc $sdc_file
 foreach corner $timing_corners {
   report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
 }
