@@ -110,6 +110,7 @@ module tpe_top_tb;
   logic              drive_cpl_ready  = 1'b0;
   logic              drive_rel_ready  = 1'b0;
   logic              drive_hresetn    = 1'b0;
+  logic              drive_test_mode  = 1'b0;
   logic              drive_ahb_sel    = 1'b0;
   logic [15:0]       drive_ahb_addr   = '0;
   logic [1:0]        drive_ahb_trans  = TRANS_IDLE;
@@ -255,6 +256,7 @@ module tpe_top_tb;
   longint       first_rel_cycle     = -1;
   longint       last_rel_cycle      = -1;
   logic [255:0] rel_log         [$];
+  longint       rel_log_cycle   [$];
   int           cpl_log_slice   [$];
   int           rel_log_slice   [$];
 
@@ -284,6 +286,7 @@ module tpe_top_tb;
   int                post_gap_left              = -1;
   bit                post_offering              = 1'b0;
   bit                post_hold                  = 1'b0;
+  bit                credit_overrun             = 1'b0;
   longint            post_accepted              = 0;
   longint            post_last_accept_cycle     = 0;
 
@@ -656,7 +659,7 @@ module tpe_top_tb;
       outstanding[s].push_back(index);
       model_posts++;
       mark_touched(counter_id);
-      if (outstanding[s].size() > CREDITS)
+      if (outstanding[s].size() > CREDITS && !credit_overrun)
         fail($sformatf("the testbench holds %0d unreleased posts on slice %0d, above the credit of %0d",
                        outstanding[s].size(), s, CREDITS));
       if (word[29:10] <= counter_count[counter_id])
@@ -847,6 +850,7 @@ module tpe_top_tb;
       counter_id = int'(rel_data[9:0]);
       threshold  = rel_data[29:10];
       rel_log.push_back(rel_data);
+      rel_log_cycle.push_back(cycle);
       rel_log_slice.push_back(s);
       if (first_rel_cycle < 0)
         first_rel_cycle = cycle;
@@ -954,7 +958,7 @@ module tpe_top_tb;
         if (post_queue_data.size() > 0 && !post_hold) begin
           if (post_gap_left < 0)
             post_gap_left = post_queue_gap[0];
-          if (post_gap_left == 0 && outstanding[int'(post_queue_data[0][9:8])].size() < CREDITS) begin
+          if (post_gap_left == 0 && (credit_overrun || outstanding[int'(post_queue_data[0][9:8])].size() < CREDITS)) begin
             drive_post_valid = 1'b1;
             drive_post_data  = post_queue_data.pop_front();
             void'(post_queue_gap.pop_front());
@@ -1369,6 +1373,7 @@ module tpe_top_tb;
       fair_rel       = 1'b0;
       arr_hold       = 1'b0;
       post_hold      = 1'b0;
+      credit_overrun = 1'b0;
       file_mode      = 1'b0;
       ahb_pipeline   = 1'b1;
       flush_stimulus();
@@ -1392,6 +1397,7 @@ module tpe_top_tb;
       end
       touched_counters.delete();
       rel_log.delete();
+      rel_log_cycle.delete();
       rel_log_slice.delete();
       cpl_log_slice.delete();
       arr_log_time.delete();
@@ -2001,6 +2007,106 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // Messages of one slice interleaved over every bitmap bank
+    task automatic case_bank_spread();
+      begin_case("bank_spread");
+      for (int round = 0; round < 2 * NUM_SLICES; round++) begin
+        int     s;
+        int     base;
+        int     messages;
+        int     low;
+        int     high;
+        int     gen [5];
+        int     stream [$];
+        int     sent_items [$];
+        int     sent;
+        longint span;
+
+        // Five messages over all banks, then three crowded into two banks
+        s        = round % NUM_SLICES;
+        base     = s * MSG_SLOTS + ((round < NUM_SLICES) ? 160 : 170);
+        messages = (round < NUM_SLICES) ? 5 : 3;
+        low      = (round < NUM_SLICES) ? 0 : 64 * (round % 3);
+        high     = (round < NUM_SLICES) ? 256 : low + 128;
+
+        // Forty packets of each message in one shuffled stream
+        for (int m = 0; m < messages; m++) begin
+          int pick [$];
+          gen[m] = below(256);
+          for (int p = low; p < high; p++)
+            pick.push_back(p);
+          for (int i = 0; i < 40; i++) begin
+            int j;
+            j = i + below(high - low - i);
+            stream.push_back(256 * m + pick[j]);
+            pick[j] = pick[i];
+          end
+        end
+        for (int i = stream.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j         = below(i + 1);
+          swap      = stream[i];
+          stream[i] = stream[j];
+          stream[j] = swap;
+        end
+
+        // Packets repeated at once or later
+        drain();
+        arr_window_start = -1;
+        sent = 0;
+        foreach (stream[i]) begin
+          int item;
+          item = stream[i];
+          if (below(6) == 0 && sent_items.size() > 0)
+            item = sent_items[below(sent_items.size())];
+          else
+            sent_items.push_back(item);
+          for (int copy = 0; copy < ((below(8) == 0) ? 2 : 1); copy++) begin
+            send_arrival(arrival(base + item / 256, gen[item / 256], item % 256, 256,
+                                 10 + item / 256, 16'hD000 + item / 256), 0);
+            sent++;
+          end
+        end
+        wait_accepted();
+        span = arr_last_accept_cycle - arr_window_start + 1;
+        if (span > 2 * sent + 16)
+          fail($sformatf("slice %0d took %0d cycles for %0d arrivals of %0d messages", s, span, sent, messages));
+
+        // A newer generation ends each message
+        for (int m = 0; m < messages; m++)
+          send_arrival(arrival(base + m, gen[m] + 1, 0, 1, 10 + m, 16'hD100 + m), 0);
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    // Three long messages of a slice with field errors between their packets
+    task automatic case_crowded_slots();
+      begin_case("crowded_slots");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int gens [3];
+        for (int k = 0; k < 3; k++)
+          gens[k] = below(256);
+        for (int i = 0; i < 2500; i++) begin
+          int k;
+          int gap;
+          k   = below(3);
+          gap = (below(5) == 0) ? 1 : 0;
+          if (below(60) == 0)
+            gens[k] = gens[k] + 1;
+          if (below(4) == 0)
+            send_arrival(arrival(s * MSG_SLOTS + 200 + k, gens[k], 130 + below(120), 128, 3 + k, 16'hE000 + k), gap);
+          else
+            send_arrival(arrival(s * MSG_SLOTS + 200 + k, gens[k], below(128), 128, 3 + k, 16'hE000 + k), gap);
+        end
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic case_from_file(input string name);
       begin_case(name);
       run_case_file(name);
@@ -2020,6 +2126,8 @@ module tpe_top_tb;
       case_bad_count();
       case_field_errors();
       case_same_word_back_to_back();
+      case_bank_spread();
+      case_crowded_slots();
       case_from_file("arrivals_mix");
     endtask
 
@@ -2407,6 +2515,63 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // Register reads between the releases of a burst
+    task automatic case_read_during_burst();
+      begin_case("read_during_burst");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int     bursting;
+        int     other;
+        int     ids [$];
+        int     log_start;
+        longint previous;
+        bursting = counter_of(s, 130);
+        other    = counter_of(s, 131 + s);
+        count_write(other, 32'h321);
+        for (int i = 0; i < 60; i++)
+          send_post(descriptor(bursting, 1), 0);
+        drain();
+        log_start = rel_log.size();
+        for (int r = 0; r < 12; r++) begin
+          ids.push_back(ahb_issue(count_addr(bursting), 1'b0, '0));
+          ids.push_back(ahb_issue(threshold_addr(bursting), 1'b0, '0));
+          ids.push_back(ahb_issue(count_addr(other), 1'b0, '0));
+        end
+        complete_on(bursting, 2 * s);
+        ahb_wait(ids[ids.size() - 1]);
+        drain();
+
+        // Each read returns the word between two changes
+        foreach (ids[i]) begin
+          int          slot;
+          logic [31:0] data;
+          slot = ids[i] % AHB_SLOTS;
+          data = ahb_data_out[slot];
+          if (ahb_outcome[slot] != AHB_OKAY)
+            fail($sformatf("read %0d during the burst answered %s", i, outcome_name(ahb_outcome[slot])));
+          else if (i % 3 == 0 && data !== 32'h0 && data !== 32'h1)
+            fail($sformatf("COUNT[%0d] reads 0x%h during its burst", bursting, data));
+          else if (i % 3 == 1 && data !== 32'h0 && data !== 32'h8000_0001)
+            fail($sformatf("THRESHOLD[%0d] reads 0x%h during its burst", bursting, data));
+          else if (i % 3 == 2 && data !== 32'h321)
+            fail($sformatf("COUNT[%0d] reads 0x%h during the burst of another counter", other, data));
+        end
+
+        // Reads never slow the burst below one release every two cycles
+        previous = -1;
+        for (int i = log_start; i < rel_log.size(); i++) begin
+          if (int'(rel_log[i][9:0]) != bursting)
+            continue;
+          if (previous >= 0 && rel_log_cycle[i] - previous > 2)
+            fail($sformatf("counter %0d released %0d cycles after its previous release, during reads",
+                           bursting, rel_log_cycle[i] - previous));
+          previous = rel_log_cycle[i];
+        end
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic run_counters();
       for (int spacing = 1; spacing <= 3; spacing++)
         case_same_counter(spacing);
@@ -2419,6 +2584,7 @@ module tpe_top_tb;
       case_walk_against_release();
       case_full_store();
       case_release_burst();
+      case_read_during_burst();
       case_from_file("counters_mix");
     endtask
 
@@ -2744,11 +2910,57 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // In test mode the core reset reaches its registers from the pin
+    task automatic case_test_mode_reset();
+      begin_case("test_mode_reset");
+      for (int k = 0; k < 3; k++) begin
+        int edges;
+
+        // A completion and a release wait at closed ports
+        cpl_ready_mode = READY_LOW;
+        rel_ready_mode = READY_LOW;
+        send_post(descriptor(counter_of(k, 7), 0), 0);
+        complete_on(counter_of(k + 1, 7), 0);
+        wait_accepted();
+        wait_cycles(40);
+        if (cpl_valid !== 1'b1 || rel_valid !== 1'b1)
+          fail("no completion and release waiting before the reset");
+
+        // Both valids fall at the first edge that samples rst_n low
+        drive_test_mode = 1'b1;
+        wait_cycles(2);
+        fork
+          core_reset_pulse(5 + k);
+        join_none
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        @(negedge clk);
+        if (cpl_valid !== 1'b0 || rel_valid !== 1'b0)
+          fail($sformatf("cpl_valid %b rel_valid %b after the first edge of the core reset in test mode",
+                         cpl_valid, rel_valid));
+        wait_engine_up();
+        drive_test_mode = 1'b0;
+        cpl_ready_mode  = READY_ALWAYS;
+        rel_ready_mode  = READY_ALWAYS;
+        wait_core_ready();
+
+        // Fresh engine after the reset
+        replay_after_reset(128, 4);
+        queue_traffic(24, 6, 1);
+        drain();
+        check_status_registers();
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic run_core_reset();
       case_core_reset_mid_traffic();
       case_reset_falls_with_valid();
       case_core_reset_ahb_pending();
       case_first_transfer_after_reset();
+      case_test_mode_reset();
     endtask
 
     // ========================================================================
@@ -3118,10 +3330,25 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // Status counters past the carry between their 16-bit halves
+    task automatic case_status_wrap();
+      int gen;
+      begin_case("status_wrap");
+      gen = below(256);
+      send_arrival(arrival(30, gen, 0, 2, 1, 16'h7A00), 0);
+      for (int i = 0; i < 65536 + 5; i++)
+        send_arrival(arrival(30, gen - 1, 0, 2, 1, 16'h7A00), 0);
+      send_arrival(arrival(30, gen, 1, 2, 1, 16'h7A00), 0);
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic run_registers();
       case_register_map();
       case_error_responses();
       case_status_counters();
+      case_status_wrap();
     endtask
 
     // ========================================================================
@@ -3171,6 +3398,46 @@ module tpe_top_tb;
       finish_checks();
       run_own_file();
       end_case();
+    endtask
+
+    // A post beyond the credit waits at its full slice and holds the posts behind it
+    task automatic case_credit_overrun();
+      int     waiting_post;
+      int     held_counter;
+      int     log_start;
+      begin_case("credit_overrun");
+      for (int i = 0; i < CREDITS; i++)
+        send_post(descriptor(counter_of(0, 40 + i % 8), 500 + i), 0);
+      wait_accepted();
+      drain();
+
+      // The testbench breaks the credit rule on purpose here
+      credit_overrun = 1'b1;
+      waiting_post   = counter_of(0, 48);
+      held_counter   = counter_of(1, 48);
+      log_start      = rel_log.size();
+      send_post(descriptor(waiting_post, 0), 0);
+      for (int i = 0; i < 6; i++)
+        send_post(descriptor(held_counter, 0), 0);
+      wait_cycles(200);
+      for (int i = log_start; i < rel_log.size(); i++)
+        fail($sformatf("release %h left while the post ahead of it waited at the full slice 0", rel_log[i][63:0]));
+
+      // One entry freed lets the waiting post in, and the rest behind it
+      count_write_now(counter_of(0, 40), 500);
+      wait_accepted();
+      drain();
+      credit_overrun = 1'b0;
+      for (int c = 40; c < 48; c++)
+        count_write(counter_of(0, c), 600);
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
+    task automatic run_credits();
+      case_credit_rule();
+      case_credit_overrun();
     endtask
 
     // ========================================================================
@@ -3541,7 +3808,7 @@ module tpe_top_tb;
         "core_reset":   run_core_reset();
         "fabric_reset": run_fabric_reset();
         "registers":    run_registers();
-        "credits":      case_credit_rule();
+        "credits":      run_credits();
         "model_cases":  run_model_cases();
         default: begin
           fail($sformatf("unknown test %s", test_name));
@@ -3753,6 +4020,7 @@ module tpe_top_tb;
     post_data  = drive_post_data;
     cpl_ready  = drive_cpl_ready;
     rel_ready  = drive_rel_ready;
+    test_mode  = drive_test_mode;
   end
 
   always @(posedge hclk) begin : fabric_domain
