@@ -646,6 +646,8 @@ From the fourth rising edge of ``clk`` after ``rst_n`` falls until the end of
 initialization, ``arr_ready`` and ``post_ready`` are low and ``cpl_valid`` and
 ``rel_valid`` are low. Transfers completed before that edge are lost with the
 rest of the engine's state. ``rst_n`` must stay low for at least 4 cycles.
+After power-up the ports carry no defined value until that fourth edge, so
+the user takes no transfer and reads no output before it.
 
 After ``rst_n`` rises, every slice clears its message-state and counter-table
 SRAMs in 256 cycles. ``arr_ready`` and ``post_ready`` rise when all four slices
