@@ -811,7 +811,7 @@ module tpe_top_tb;
       int          s;
       logic [63:0] expected;
       longint      cause;
-      if (!(reset_seen && cpl_valid === 1'b1 && cpl_ready === 1'b1))
+      if (!(engine_up && cpl_valid === 1'b1 && cpl_ready === 1'b1))
         return;
       s = int'(cpl_data[9:8]);
       cpl_log_slice.push_back(s);
@@ -844,7 +844,7 @@ module tpe_top_tb;
       logic [19:0] threshold;
       int          found;
       int          index;
-      if (!(reset_seen && rel_valid === 1'b1 && rel_ready === 1'b1))
+      if (!(engine_up && rel_valid === 1'b1 && rel_ready === 1'b1))
         return;
       s          = int'(rel_data[9:8]);
       counter_id = int'(rel_data[9:0]);
