@@ -90,3 +90,16 @@ reason = "arrival bits 127 to 59 are not used and are ignored (Caxito-TPE interf
 what   = "unread_input"
 names  = ["cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
 reason = "a COUNT write sets only the count and the overflow bit, bits 20 to 0 (Caxito-TPE interface, section 8.2)"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "tpe_slice_defer"
+text   = ["end else if (slot_post_resolve) begin"]
+reason = "the post enters K1 at the edge that grants it, so it always resolves in the first cycle of POST_SLOT and the state never waits there"
+
+[[coverage.exclude]]
+module = "tpe_slice_defer"
+text   = ["if (!queue_full) begin"]
+reason = "the release queue is full only with all 64 store entries released and none read out, but the first release is read into the empty egress at once, and the credit rule keeps every other posted descriptor of the slice within the same 64 (Caxito-TPE interface, section 7.3)"
