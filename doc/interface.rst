@@ -499,7 +499,8 @@ to link the posts ahead of it. A slice takes one post at a time: its post
 input is held from the edge that accepts a post until the post is linked,
 which takes 3 cycles for an append and one more cycle for each entry that the
 post walks past. A post to a counter whose release burst is in progress waits
-until the burst has passed its threshold.
+until the burst has passed its threshold. A post beyond the credit is not lost:
+it waits at its full slice, holding the posts behind it, until an entry frees.
 
 7.4 Release order
 -----------------
@@ -762,4 +763,6 @@ are 1 and each ``scan_in`` bit shifts into its chain. Chains 0 to 19 belong to
 the slices (chains ``5s`` to ``5s+4`` to slice ``s``), chains 20 to 24 are the
 top's ``clk`` chains and chain 25 the top's ``hclk`` chain. Chains may invert,
 since the kit's scan flops have only an inverted output. With ``test_mode``
-high, both resets reach their registers directly from the pins.
+high, both resets reach their registers directly from the pins, so
+``cpl_valid`` and ``rel_valid`` are low from the first ``clk`` edge that
+samples ``rst_n`` low.
