@@ -345,8 +345,9 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench on both levels, the slice through placement with its equivalence
-# and floorplan checks, and the early constraint checks of both levels.
+# The bench with its coverage and mutants on both levels, the slice through
+# placement with its equivalence and floorplan checks, and the early
+# constraint checks of both levels.
 .PHONY: ci ci-bench floorplan-check-slice
 
 ci: ci-bench place-slice floorplan-check-slice eqcheck-slice-placed early-slice early-top
@@ -355,7 +356,7 @@ ci-bench:
 	signoff run signoff/tpe_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top.ci
 	signoff run signoff/tpe_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice.ci
 
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 floorplan-check-slice: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py $(SLICE_PLACED) --chains
