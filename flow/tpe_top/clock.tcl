@@ -79,7 +79,6 @@ foreach slice [slice_names] {
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-join_port_paths
 detailed_placement
 check_placement -verbose
 

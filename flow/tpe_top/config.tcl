@@ -176,6 +176,11 @@ set slice_delay_window 10
 set slice_delay_most   3
 set hold_margin       10
 
+# On global routes hold is repaired to a smaller margin: extracted hold came
+# within 2 ps of sign-off's, and the full margin there cost 4,800 hold cells
+# at the foot's top edge, where detailed routing then left shorts.
+set route_hold_margin 4
+
 # The kit's delay cells are barred with the other weak drives. Freed for
 # hold repair, each stands for several buffers at the south input ports.
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -186,9 +191,11 @@ set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # The platform holds back a quarter of each layer for detailed routing. The
 # vertical layers keep their whole capacity, because every wire between the
 # foot and the spine above crosses the foot's top edge, which a quarter less
-# leaves short by about 1%.
+# leaves short by about 1%. Holding back less on the horizontal layers too
+# left detailed routing with violations it could not clear.
 set route_adjustment  {M2 0.25 M3 0.0 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
 set route_seed        1
+set route_calls_most  6
 
 # ----------------------------------------------------------------------------
 # Fill and extraction

@@ -32,6 +32,9 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+if {$route_violations > 0} {
+  error "the route left $route_violations violations"
+}
 
 save_stage final
 
@@ -102,6 +105,15 @@ foreach row [$block getRows] {
 }
 set used [expr {[dict get $areas cells] + [dict get $areas taps]}]
 
+# The south registers stay within the foot's depth of their pins
+set far_south 0
+foreach inst [$block getInsts] {
+  if {[string match "$foot_prefixes.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+      && [[$inst getBBox] yMax] > round($foot_depth * $dbu)} {
+    incr far_south
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
@@ -121,6 +133,7 @@ puts $summary [format "%-30s %10.1f um2" "core area" $core_area]
 puts $summary [format "%-30s %10.1f %%" "utilization" \
                  [expr {100.0 * ($used + [dict get $areas slices]) / $core_area}]]
 puts $summary [format "%-30s %10.1f %%" "spine row utilization" [expr {100.0 * $used / $row_area}]]
+puts $summary [format "%-30s %10d" "south registers past [format %g $foot_depth] um" $far_south]
 puts $summary [format "%-30s %10d" "router violations" $route_violations]
 puts $summary [format "%-30s %10d" "antenna violations" $antenna_violations]
 close $summary

@@ -3,6 +3,7 @@
 # ============================================================================
 # Run as klayout -zz -r gds.py -rd NAME=VALUE for: design, def_file, gds_file,
 # tech_file, lef_files, cell_gds, block_gds and empty_cells.
+import os
 import re
 
 import pya
@@ -10,13 +11,14 @@ import pya
 # ----------------------------------------------------------------------------
 # Routed top
 # ----------------------------------------------------------------------------
-# The technology file names its LEF files relative to the DEF's folder, so
-# they are given here by their full paths, or the vias would be lost.
+# The reader takes LEF files relative to the DEF's folder, so they are given
+# here by their full paths. Otherwise the vias are lost, and a slice becomes
+# an empty macro of no size, which puts its mirrored copies a width off.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lef_files.split()
+lefdef.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 

@@ -11,6 +11,7 @@ open_corners clock
 read_built_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers
 
 set out [file join $build_dir route]
@@ -34,8 +35,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-join_port_paths
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 check_placement -verbose
@@ -48,7 +48,27 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $out/route_drc.rpt -or_seed $route_seed -verbose 1
+# A call that stops with violations left goes on from its wires in the next
+proc route_violations {report} {
+  set count 0
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+for {set call 1} {$call <= $route_calls_most} {incr call} {
+  detailed_route -output_drc $out/route_drc.rpt -or_seed $route_seed -verbose 1
+  set violations [route_violations $out/route_drc.rpt]
+  puts "detailed route call $call: $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 check_antennas -report_file $out/antennas.rpt
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# stages.tcl : corners, port paths and clock report of later stages
+# stages.tcl : corners and clock report of the later top stages
 # ============================================================================
 # From the clock tree on, setup is repaired at SS and hold at FF in one
 # session. Each corner reads its own cell libraries and its own slice view.
@@ -43,81 +43,6 @@ proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::sdc_file
   set_propagated_clock [all_clocks]
-}
-
-# ----------------------------------------------------------------------------
-# Port paths
-# ----------------------------------------------------------------------------
-# The legalizer keeps cells of no region out of a region's box. Buffers,
-# inverters and hold cells between a pin at a region and its register join
-# that register's region, or the foot's output inverters and port buffers
-# stand in a row above the box, and each output bit crosses its edge twice.
-proc pin_regions {bterm} {
-  set box [$bterm getBBox]
-  set found {}
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach boundary [$region getBoundaries] {
-      if {[$box yMax] >= [$boundary yMin] && [$box yMin] <= [$boundary yMax]
-          && [$box xMax] >= [$boundary xMin] && [$box xMin] <= [$boundary xMax]} {
-        lappend found [$region getName]
-      }
-    }
-  }
-  return $found
-}
-
-proc join_port_paths {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [pin_regions $bterm]] == 0} {
-      continue
-    }
-    set path {}
-    set groups {}
-    set nets [list $net]
-    set seen [dict create]
-    while {[llength $nets] > 0 && [llength $path] < 12} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        set group [$inst getGroup]
-        if {$group ne "NULL" && $group ne ""} {
-          if {$group ni $groups} {
-            lappend groups $group
-          }
-          continue
-        }
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential] || [llength [$inst getITerms]] > 4} {
-          set groups {}
-          set nets {}
-          break
-        }
-        lappend path $inst
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL"} {
-            lappend nets $other_net
-          }
-        }
-      }
-    }
-    if {[llength $groups] == 1 && [llength $nets] == 0
-        && [[[lindex $groups 0] getRegion] getName] in [pin_regions $bterm]} {
-      foreach inst $path {
-        [lindex $groups 0] addInst $inst
-        incr joined
-      }
-    }
-  }
-  puts "port paths: $joined cells joined their register's region"
 }
 
 # ----------------------------------------------------------------------------

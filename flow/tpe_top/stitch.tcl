@@ -3,7 +3,6 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/tpe_top/config.tcl
-source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
 
 open_stage place
@@ -22,23 +21,31 @@ proc pin_centre {port} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A new buffer is placed on the pin that it serves, and joins the region of
-# that pin's cell, since the legalizer moves other cells out of a region.
+# A new buffer is placed on the pin that it serves. Where the pin is a port
+# in a channel mouth, the buffer goes to the nearest spine row, so that its
+# long wire runs up the spine and not over a slice.
+set rows_box [odb::Rect]
+foreach row [$block getRows] {
+  $rows_box merge [$row getBBox]
+}
+
+proc place_buffer {inst x y} {
+  set x [expr {min(max($x, [$::rows_box xMin]), [$::rows_box xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$::rows_box yMin]), [$::rows_box yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc place_with {inst iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[[$iterm getInst] getBBox] ll] x y
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set own [$inst getGroup]
-  if {$own ne "NULL" && $own ne ""} {
-    $own removeInst $inst
-  }
-  set group [[$iterm getInst] getGroup]
-  if {$group ne "NULL" && $group ne ""} {
-    $group addInst $inst
-  }
+  place_buffer $inst $x $y
+}
+
+proc place_at_port {inst port} {
+  place_buffer $inst {*}[pin_centre $port]
 }
 
 # ----------------------------------------------------------------------------
@@ -180,7 +187,7 @@ dict for {port entry} $chain_order {
   set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $previous
-  place_with $buffer [[lindex $chain 0 0] findITerm SI]
+  place_at_port $buffer $in_port
 
   set wire 0
   lassign [pin_centre $in_port] last_x last_y
@@ -209,7 +216,7 @@ dict for {port entry} $chain_order {
   lappend ties [$out_input getNet]
   $out_input disconnect
   $out_input connect $previous
-  place_with $out_buffer [[lindex $chain end 0] findITerm QN]
+  place_at_port $out_buffer $out_port
 
   puts [format "scan chain %d on %-4s %4d flops, %6.0f um between neighbours" $port $clock_name \
           [llength $chain] [expr {$wire / double($dbu)}]]
@@ -239,7 +246,8 @@ foreach net [lsort -unique $ties] {
 # ----------------------------------------------------------------------------
 # Every port that switches meets a buffer and nothing else. The clocks get
 # their roots from the tree, and scan_en and test_mode hold one value in each
-# mode. Ports that meet logic, a slice pin or an inverter get a buffer here.
+# mode. A buffer or an inverter serves, and ports that meet logic or a slice
+# pin get a buffer here.
 set static_ports [list clk hclk $scan_enable_port test_mode]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -251,7 +259,7 @@ foreach bterm [$block getBTerms] {
   set others {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]} {
+    if {![$master isBlock] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
       continue
     }
     lappend others $iterm
@@ -293,8 +301,45 @@ foreach port [list $scan_enable_port test_mode] {
   }
   set root [insert_buffer -net $port -buffer_cell $control_buffer_cell \
               -buffer_name ${port}_buffer -net_name ${port}_buffered]
-  place_with [$block findInst [get_full_name $root]] [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+  place_at_port [$block findInst [get_full_name $root]] $port
   puts "$port: buffers at its pin and at [llength $slice_pins] slice pins"
+}
+
+# Later setup repair takes out buffers that do not pay for themselves, port
+# buffers too, so every buffer on a port's net is kept as it is.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers: $kept kept from repair"
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The regions have put the south registers at their pins and the stations at
+# mid height. The legalizer keeps every other cell out of a region's box, so
+# port buffers, hold cells and repairs would stand in a wall along the foot's
+# top edge, where all wires between the foot and the spine cross. The
+# regions are released here, and later steps move the placed cells only to
+# legalize.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------
@@ -302,7 +347,6 @@ foreach port [list $scan_enable_port test_mode] {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-join_port_paths
 detailed_placement
 improve_placement
 check_placement -verbose
