@@ -48,11 +48,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 # ----------------------------------------------------------------------------
 # The width steps by 1.728 um, the least common multiple of the site width
 # (0.054) and the vertical pitches of M1, M3, M5 and M7, so that the mirrored
-# copies at the top stay on the site and track grid.
+# copies at the top stay on the site and track grid. The outline is frozen at
+# 52 steps: the first routed pass needed 8,998 um2 of cells, taps and macros,
+# which 52 steps by 697 core rows hold at 53%.
 set site_name     asap7sc7p5t
 set width_step    1.728
 set row_height    0.27
-set width_steps   51
+set width_steps   52
 set row_count     699
 
 # The rows stop one row short of the south and north edges, so that the
