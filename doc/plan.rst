@@ -345,14 +345,14 @@ are chosen together. The sizes that follow are listed below.
      - Value
      - Derivation
    * - slice width
-     - 88.128 um
-     - 51 x 1.728 um
+     - 89.856 um
+     - 52 x 1.728 um, set at RTL freeze (section 5.4)
    * - slice height
      - 188.73 um
      - 699 rows of 0.27 um
    * - slice area
-     - 16,632 um2
-     - (2,900 + 5,770) / 16,632 = 52% at the estimate
+     - 16,958 um2
+     - core of 697 rows, 16,910 um2, at 53% from the first routed pass
    * - spine width
      - 48.384 um
      - 28 x 1.728 um
@@ -360,11 +360,11 @@ are chosen together. The sizes that follow are listed below.
      - 9.99 um
      - 188.73 + 9.99 = 198.72 um = 23 x 8.64 um
    * - top outline
-     - 224.64 x 387.45 um
+     - 228.096 x 387.45 um (88,376 um2)
      - two slices and the spine across, two slices and the channel up
 
 The outline is set at RTL freeze from the routed cell area of the first full
-pass, hold buffers and taps included, so that it gives 53%.
+pass, hold buffers and taps included, so that it gives 53% (section 5.4).
 
 5.2 Placement of the slices
 ---------------------------
@@ -384,7 +384,7 @@ listed below.
      - R0
      - south-west, near pair
    * - ``u_slice1``
-     - 136.512, 0
+     - 138.24, 0
      - MY
      - south-east, near pair
    * - ``u_slice2``
@@ -392,7 +392,7 @@ listed below.
      - R0
      - north-west, far pair
    * - ``u_slice3``
-     - 136.512, 198.72
+     - 138.24, 198.72
      - MY
      - north-east, far pair
 
@@ -427,6 +427,19 @@ on every second M6 track clear of the straps. The M5 straps have a pitch of
 2.7 um and the M6 straps 5.4 um, and the slice's supply pins are its M6 straps
 alone. The core stops one row short of the south and north edges, so that
 rails and strap ends stay inside the outline.
+
+5.4 RTL freeze and outline
+--------------------------
+
+The RTL is frozen from commit 79ac86f on. From then on an RTL change needs a
+reason from a sign-off report, a review or a failing test, and the change and
+its reason are recorded in ``runs/``. The first full pass of the frozen RTL
+routed 3,175 um2 of cells (1,419 hold buffers among them) and 54 um2 of taps
+beside 5,770 um2 of macros, which the first outline of 51 width steps held at
+54.3%. At 697 core rows of 188.19 um, 53% needs a core 90.2 um wide, so the
+outline grows by one step to 52 steps (89.856 um). The routed slice on that
+outline reaches 53.1%, and its die is 16,958 um2. The top's die follows at
+228.096 x 387.45 um (88,376 um2), with the channel unchanged.
 
 6 Clock, power and test
 =======================
