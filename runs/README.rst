@@ -1,0 +1,91 @@
+.. ============================================================================
+.. README.rst : table of the layout and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Table
+=======
+
+Every run that decided something is listed below, failed ones included. Setup
+is the worst slack at SS in the functional mode, hold the worst slack over
+all corners, overflow the global route's, and DRC the router's violations
+with the sign-off deck's counted markers. Slack before a clock tree is taken
+with ideal clocks, and hold is then not judged. Each run's record gives its
+report lines, cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, utilization
+     - Record
+   * - slice placement 1
+     - 556bfdb
+     - global placement
+     - +56.8 ps
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 16,585 um2 core, 53.7%
+     - ``sizing.rst``
+   * - top placement 1
+     - 80a0c20
+     - global placement
+     - +250.3 ps
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 87,037 um2 die, 80.2% with the slices
+     - ``sizing.rst``
+   * - slice pass 1
+     - 9da80d3
+     - sign-off, FAIL
+     - +49.7 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 0, 0
+     - 16,632 um2 die, 54.8%
+     - ``slice_pass1.rst``
+   * - slice pass 2
+     - 03a1526
+     - sign-off, FAIL
+     - +68.6 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 0, 0
+     - 16,632 um2 die, 54.8%
+     - ``slice_pass2.rst``
+   * - slice pass 3 and 4
+     - 448c5e7
+     - sign-off, PASS
+     - +75.6 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0, 0
+     - 16,632 um2 die, 54.3%
+     - ``slice_pass3.rst``
+   * - slice on the frozen outline
+     - fa5efc6
+     - sign-off, PASS
+     - +84.5 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0, 0
+     - 16,958 um2 die, 53.1%
+     - ``slice_freeze.rst``
