@@ -360,3 +360,17 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 floorplan-check-slice: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py $(SLICE_PLACED) --chains
+
+# ----------------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------------
+# The top's whole run reads the slice's, so the levels run in order, and the
+# project's own checks follow on the final layouts of both.
+.PHONY: handoff signoff
+
+handoff: views-slice views-top picture-slice picture-top
+
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) checks bus-plan
