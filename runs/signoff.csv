@@ -2,15 +2,15 @@ name,figure,value
 tpe_slice,bench_arrival_rate,1
 tpe_slice,bench_completion_latency_cycles,8
 tpe_slice,bench_release_latency_cycles,12
-tpe_slice,cell_area_um2,3175
-tpe_slice,core_area_um2,16584.8
-tpe_slice,die_area_um2,16632.4
+tpe_slice,cell_area_um2,3155.08
+tpe_slice,core_area_um2,16910
+tpe_slice,die_area_um2,16958.5
 tpe_slice,excepted_endpoints,0
 tpe_slice,exceptions,2
-tpe_slice,hold_slack_ns,0.008945
+tpe_slice,hold_slack_ns,0.00848
 tpe_slice,period_ns,1.25
-tpe_slice,power_mw,38.5832
-tpe_slice,setup_slack_ns,0.07559
+tpe_slice,power_mw,38.6173
+tpe_slice,setup_slack_ns,0.084496
 tpe_slice,synth_cells,15914
 tpe_slice,timed_endpoints,20374
-tpe_slice,wire_length_um,195438
+tpe_slice,wire_length_um,196377
