@@ -89,3 +89,13 @@ report lines, cause and fix.
      - 0, 0
      - 16,958 um2 die, 53.1%
      - ``slice_freeze.rst``
+   * - top pass 1
+     - 9ea4cca
+     - sign-off, FAIL
+     - +220.1 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die, 80.8% with the slices
+     - ``top_pass1.rst``
