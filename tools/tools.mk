@@ -76,6 +76,7 @@ define equivalence
 	cd $(2) && eqcheck --config job.yaml
 endef
 EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(THREADS) $(CELL_LIBS_SS) $(SRAM_LIBS)
+EQUIV_FILES    = tools/eqcheck.job tools/drop_outputs.py
 
 # ----------------------------------------------------------------------------
 # Layout
