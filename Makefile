@@ -11,7 +11,7 @@ BUILD := build
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth-slice synth-top eqcheck-slice eqcheck-slice-placed bench bench-slice bench-top \
+.PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed bench bench-slice bench-top \
         early-slice early-top place-slice views-slice place-top FORCE
 
 all: place-slice place-top
@@ -75,30 +75,30 @@ synth-top: $(TOP_SYNTH)/tpe_top.v
 # pass is written only when the checker exits with 0. The placed netlist is
 # the one that the place stage writes beside its DEF, with scan stitched.
 REAL_BUILD  := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
-SLICE_EQUIV := $(REAL_BUILD)/tpe_slice/eqcheck
+SLICE_EQUIV := $(REAL_BUILD)/tpe_slice/equiv
 
 $(SLICE_EQUIV)/inputs.sha: $(SLICE_SYNTH)/tpe_slice.v FORCE
-	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_SYNTH)/tpe_slice.v tools/eqcheck.job tools/drop_outputs.py)
+	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_SYNTH)/tpe_slice.v $(EQUIV_FILES))
 
 $(SLICE_EQUIV)/pass: $(SLICE_EQUIV)/inputs.sha
 	rm -f $@
 	$(call equivalence,tpe_slice,$(SLICE_EQUIV),$(SLICE_SYNTH)/tpe_slice.v,$(SLICE_FILES),scan_out,$(SLICE_SYNTH)/stages)
 	touch $@
 
-eqcheck-slice: $(SLICE_EQUIV)/pass
+equiv-slice: $(SLICE_EQUIV)/pass
 
 SLICE_PLACED_NETLIST := $(BUILD)/tpe_slice/place/tpe_slice.v
-SLICE_PLACED_EQUIV   := $(REAL_BUILD)/tpe_slice/eqcheck_placed
+SLICE_PLACED_EQUIV   := $(REAL_BUILD)/tpe_slice/equiv_placed
 
 $(SLICE_PLACED_EQUIV)/inputs.sha: $(BUILD)/tpe_slice/place/tpe_slice.def FORCE
-	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_PLACED_NETLIST) tools/eqcheck.job tools/drop_outputs.py)
+	$(call hash_inputs,$(EQUIV_SETTINGS),$(SLICE_FILES) $(SLICE_PLACED_NETLIST) $(EQUIV_FILES))
 
 $(SLICE_PLACED_EQUIV)/pass: $(SLICE_PLACED_EQUIV)/inputs.sha
 	rm -f $@
 	$(call equivalence,tpe_slice,$(SLICE_PLACED_EQUIV),$(SLICE_PLACED_NETLIST),$(SLICE_FILES),scan_out,$(SLICE_SYNTH)/stages)
 	touch $@
 
-eqcheck-slice-placed: $(SLICE_PLACED_EQUIV)/pass
+equiv-slice-placed: $(SLICE_PLACED_EQUIV)/pass
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
@@ -350,7 +350,7 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 # constraint checks of both levels.
 .PHONY: ci ci-bench floorplan-check-slice
 
-ci: ci-bench place-slice floorplan-check-slice eqcheck-slice-placed early-slice early-top
+ci: ci-bench place-slice floorplan-check-slice equiv-slice-placed early-slice early-top
 
 ci-bench:
 	signoff run signoff/tpe_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top.ci
