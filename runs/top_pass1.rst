@@ -15,8 +15,9 @@ layout and the hand-off views, on the slice's frozen outline (89.856 um,
 top die 228.096 x 387.45 um). The sign-off command then ran every check on
 it. All timing, logic and layout checks passed. The run failed on the
 static drop of VSS, on the slices' levels check and on the missing record
-row. A partial run with the corrected VDD feed points then passed levels,
-and the second whole run is made with ``--record``.
+row. A partial run with the corrected VDD feed points then passed levels.
+The second whole run, made with ``--record``, ended ``SIGNOFF OPEN`` with 28
+checks passed and only the VSS drop open.
 
 2 Causes and fixes
 ==================
@@ -83,12 +84,14 @@ pin's arrival plus the tree inside it from its timing view.
 
    * - Figure
      - Value
-   * - setup slack, SS (clk, hclk)
-     - +220.1 ps, +616.7 ps
-   * - hold slack, worst corner
-     - +6.0 ps
-   * - top register clock latency, SS (mean, range)
-     - 347.0 ps, 319.5 to 375.8 ps
+   * - setup slack, SS, func and shift
+     - +220.1 ps, +245.0 ps (TNS 0)
+   * - hold slack, FF, func and shift
+     - +6.0 ps, +6.0 ps
+   * - top register clock latency, SS, and skew
+     - 357.1 ps, 13.1 ps
+   * - port registers from the mean arrival, worst corner
+     - 3.4 ps (at most 62.5 ps)
    * - slice port registers against their spine registers, SS
      - -0.7, -2.6, -0.1, +0.3 ps (``u_slice0`` to ``u_slice3``)
    * - the same, FF
@@ -106,7 +109,7 @@ pin's arrival plus the tree inside it from its timing view.
    * - static drop, VDD and VSS
      - 1.26%, 3.68%
 
-The report's last lines of the whole run were these::
+The last lines of the first whole run were these::
 
     PASS  drc          3 of 3 items passed, 1982 s
     FAIL  levels       0 of 1 items passed, 0 s
@@ -115,13 +118,15 @@ The report's last lines of the whole run were these::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL tpe_top (not signed off): 27 passed; failed: ir, levels, record
 
-and of the partial run that followed::
+and of the second::
 
-    PASS  power        4 of 4 items passed, 108 s
-            note: each tpe_slice counts with the 38.62 mW of its own run
-    FAIL  ir           1 of 2 items passed, 232 s
+    OPEN  ir           1 of 2 items passed, 509 s
             fail drop/VSS: 3.6763 % (at most 2), 25.7 mV at port_buffer_24911701 (136.161, 0)
+    PASS  mutants      2 of 2 items passed, 1694 s
+    PASS  drc          3 of 3 items passed, 2238 s
     PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN tpe_top (not signed off): 28 passed; open: ir
 
 4 Open and unchecked
 ====================
@@ -129,8 +134,8 @@ and of the partial run that followed::
 The VSS drop stays open in ``signoff/pending``. The lowest row of VSS
 bumps lies 33.7 um from the south edge, so the foot's ground current runs
 that far along the M9 straps, and the bump lattice needs a VSS row nearer
-that edge. The levels check of the whole run found no slice report, since
-the slice's own run was rewriting it at the time. The power of each slice
+that edge. The first whole run found no slice report for the levels check,
+since the slice's own run was rewriting it at the time. The power of each slice
 is its own run's, in which every SRAM is taken at 3 mW, so power and drop
 are estimates. The slices are timed by their Liberty views; flat timing of
 the top with the four slices and the scan shift simulation are separate
