@@ -89,9 +89,9 @@ report lines, cause and fix.
      - 0, 0
      - 16,958 um2 die, 53.1%
      - ``slice_freeze.rst``
-   * - top pass 1
+   * - top pass 1 and 2
      - 9ea4cca
-     - sign-off, FAIL
+     - sign-off, FAIL, then OPEN
      - +220.1 ps
      - 0
      - +6.0 ps
