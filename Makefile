@@ -201,7 +201,13 @@ $(eval $(call stage,tpe_top,place,$(TOP_STAGES)/scan/tpe_top.def))
 place-top: $(TOP_STAGES)/place/tpe_top.def
 
 $(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
-$(eval $(call stage,tpe_top,clock,$(TOP_STAGES)/stitch/tpe_top.def flow/tpe_top/stages.tcl))
+# The routed slice's port registers, whose clock the top's tree balances
+SLICE_PORTS := $(TOP_STAGES)/slice_ports
+
+$(SLICE_PORTS)/%.txt: $(SLICE_FINAL) $(SLICE_SDC) flow/tpe_top/slice_ports.tcl flow/tpe_top/config.tcl
+	$(call layout,flow/tpe_top/slice_ports.tcl,$(SLICE_PORTS)/slice_ports_$*.log,SLICE_CORNER=$*)
+
+$(eval $(call stage,tpe_top,clock,$(TOP_STAGES)/stitch/tpe_top.def flow/tpe_top/stages.tcl $(SLICE_PORTS)/SS.txt $(SLICE_PORTS)/FF.txt))
 $(eval $(call stage,tpe_top,route,$(TOP_STAGES)/clock/tpe_top.def flow/tpe_top/stages.tcl))
 $(eval $(call stage,tpe_top,final,$(TOP_STAGES)/route/tpe_top.def flow/tpe_top/stages.tcl))
 

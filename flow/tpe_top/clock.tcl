@@ -36,8 +36,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Slice pins
 # ----------------------------------------------------------------------------
-# The builder leaves a far slice's pin up to 30 ps early against its spine
-# registers. Buffers ahead of an early pin delay it while that brings the
+# The builder balances each slice pin with the view's insertion, which runs
+# to the slice's latest register. Its port registers come up to 30 ps
+# earlier, so buffers ahead of an early pin delay it while that brings the
 # worst corner nearer, and are kept out of later repairs.
 proc slice_apart {slice registers} {
   return [lmap corner $::timing_corners {dict get [slice_clock_offset $slice $corner $registers] apart}]

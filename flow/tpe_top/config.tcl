@@ -34,7 +34,10 @@ foreach flavor $cell_flavors {
   }
 }
 
-# The slice is a hardened block, read through its abstract and slow view
+# The slice is a hardened block, read through its abstract and slow view.
+# Its routed database, SRAMs and constraints give its port registers' clock.
+set slice_srams   {fakeram_256x64 fakeram7_64x256}
+set slice_sdc     constraints/tpe_slice.func.sdc
 set macro_lefs [list $slice_views/$slice_master.lef]
 set macro_libs [list $slice_views/${slice_master}_SS.lib]
 

@@ -99,6 +99,19 @@ proc slice_insertion {corner slew} {
   return $times
 }
 
+# The port registers' own insertion, measured on the routed slice, stands in
+# for the view's latest register where it is there
+proc port_insertion {corner slew} {
+  set measured [file join $::build_dir slice_ports $corner.txt]
+  if {[file exists $measured]} {
+    set handle [open $measured]
+    lassign [read $handle] name value
+    close $handle
+    return $value
+  }
+  return [lindex [slice_insertion $corner $slew] 1]
+}
+
 proc mean_arrival {pins corner} {
   set sum 0.0
   set low  1e9
@@ -128,7 +141,7 @@ proc slice_names {} {
 
 # The spine registers of a slice are those that drive its inputs or take its
 # outputs. Its port registers are reached at its pin's arrival plus the tree
-# inside it up to its registers.
+# inside it up to them.
 proc slice_clock_offset {slice corner registers} {
   set inputs  [get_pins -of_objects [get_cells $slice] -filter "direction == input"]
   set outputs [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
@@ -144,7 +157,7 @@ proc slice_clock_offset {slice corner registers} {
   set pin [get_pins $slice/clk]
   lassign [clock_arrival $pin $corner] pin_early pin_late
   set slew [get_property $pin slew_max_rise]
-  lassign [slice_insertion $corner $slew] sram_branch inside
+  set inside [port_insertion $corner $slew]
   set arrival [expr {($pin_early + $pin_late) / 2.0}]
   return [dict create pin $arrival slew $slew inside $inside ports [expr {$arrival + $inside}] \
             count [dict size $neighbours] spine $spine low $spine_low high $spine_high \
