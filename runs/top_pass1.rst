@@ -17,7 +17,10 @@ it. All timing, logic and layout checks passed. The run failed on the
 static drop of VSS, on the slices' levels check and on the missing record
 row. A partial run with the corrected VDD feed points then passed levels.
 The second whole run, made with ``--record``, ended ``SIGNOFF OPEN`` with 28
-checks passed and only the VSS drop open.
+checks passed and only the VSS drop open. The flat timing of the top with
+its four slices then found the slices' port registers early against the
+spine, so the clock tree was balanced again and the third whole run, also
+with ``--record``, gave the same verdict on the new layout.
 
 2 Causes and fixes
 ==================
@@ -46,6 +49,15 @@ The KLayout merge read the slice's LEF from a relative path, which it takes
 from the DEF's folder, made the slice an empty macro, and put the mirrored
 slices a slice width off. The LEF files are now given by full paths.
 
+The flat timing gave 34.5 ps at SS between the slices' port registers and
+the spine registers that face them (at most 30 ps), and -2.1 ps of hold at
+FF from ``scan_in[22]``. The tree had balanced each slice pin with the
+view's insertion, which runs to the slice's latest register, while its port
+registers come 29 ps earlier at SS and 16 ps at FF. Their insertion is now
+measured on the routed slice, and one delay buffer ahead of each slice pin
+brings them within 7.4 ps of their spine registers. Flat timing then gives
+18.4 ps at SS and +8.3 ps of hold at FF.
+
 The sign-off's drop check found the lowest VDD feed points 0.475 um below
 the end of their M9 straps. They are taken at 14.6 um, on the straps,
 inside the bumps' 16 um.
@@ -70,14 +82,21 @@ The figures before and after these changes are listed below.
    * - ports without a buffer
      - 2
      - 0
+   * - boundary skew in flat timing, SS
+     - 34.5 ps
+     - 18.4 ps
+   * - flat hold, FF
+     - -2.1 ps
+     - +8.3 ps
 
 3 Results
 =========
 
-The main figures of the routed top are listed below. Slack, skew, drop and
-power are the sign-off command's; the slice offsets come from the final
-stage's extraction, with each slice's port registers taken at its clock
-pin's arrival plus the tree inside it from its timing view.
+The main figures of the routed top in the third whole run are listed
+below. Slack, skew, drop and power are the sign-off command's. The slice
+offsets come from the final stage's extraction, with each slice's port
+registers taken at its clock pin's arrival plus their insertion measured on
+the routed slice (158.6 ps at SS, 94.7 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -85,29 +104,29 @@ pin's arrival plus the tree inside it from its timing view.
    * - Figure
      - Value
    * - setup slack, SS, func and shift
-     - +220.1 ps, +245.0 ps (TNS 0)
+     - +217.8 ps, +234.3 ps (TNS 0)
    * - hold slack, FF, func and shift
-     - +6.0 ps, +6.0 ps
+     - +5.5 ps, +5.5 ps
    * - top register clock latency, SS, and skew
-     - 357.1 ps, 13.1 ps
+     - 357.4 ps, 12.4 ps
    * - port registers from the mean arrival, worst corner
-     - 3.4 ps (at most 62.5 ps)
+     - 3.3 ps (at most 62.5 ps)
    * - slice port registers against their spine registers, SS
-     - -0.7, -2.6, -0.1, +0.3 ps (``u_slice0`` to ``u_slice3``)
+     - -3.4, -4.6, -3.5, -3.4 ps (``u_slice0`` to ``u_slice3``)
    * - the same, FF
-     - -5.7, -7.9, -5.8, -5.3 ps
+     - -5.7, -7.4, -6.4, -6.3 ps
    * - global route overflow
      - 0
    * - router violations, DRC markers judged
      - 0, 0
    * - cells (hold cells, clock buffers)
-     - 25,273 (6,304, 346)
+     - 23,202 (4,254, 346)
    * - cell area, utilization with the slices
-     - 3,432.3 um2, 80.8%
+     - 3,297.6 um2, 80.6%
    * - power, TT, with the slices
-     - 156.5 mW
+     - 156.6 mW
    * - static drop, VDD and VSS
-     - 1.26%, 3.68%
+     - 1.23%, 3.67%
 
 The last lines of the first whole run were these::
 
@@ -118,12 +137,12 @@ The last lines of the first whole run were these::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL tpe_top (not signed off): 27 passed; failed: ir, levels, record
 
-and of the second::
+and of the third::
 
-    OPEN  ir           1 of 2 items passed, 509 s
-            fail drop/VSS: 3.6763 % (at most 2), 25.7 mV at port_buffer_24911701 (136.161, 0)
-    PASS  mutants      2 of 2 items passed, 1694 s
-    PASS  drc          3 of 3 items passed, 2238 s
+    OPEN  ir           1 of 2 items passed, 653 s
+            fail drop/VSS: 3.671 % (at most 2), 25.7 mV at port_buffer_24911701 (136.161, 0)
+    PASS  mutants      2 of 2 items passed, 1606 s
+    PASS  drc          3 of 3 items passed, 2033 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF OPEN tpe_top (not signed off): 28 passed; open: ir
@@ -137,8 +156,8 @@ that far along the M9 straps, and the bump lattice needs a VSS row nearer
 that edge. The first whole run found no slice report for the levels check,
 since the slice's own run was rewriting it at the time. The power of each slice
 is its own run's, in which every SRAM is taken at 3 mW, so power and drop
-are estimates. The slices are timed by their Liberty views; flat timing of
-the top with the four slices and the scan shift simulation are separate
-checks and were not part of this run. The kit has no antenna rules and no
+are estimates. The sign-off command times the slices by their Liberty
+views; the flat timing above is the project's own check, and the scan shift
+simulation was not run on this layout. The kit has no antenna rules and no
 layout of the SRAMs, which are empty cells in the merged GDS. The DRC deck
 ran on 180 of the die's 897 windows.
