@@ -158,8 +158,8 @@ SLICE_GDS   := $(SLICE_STAGES)/final/tpe_slice.gds
 
 # KLayout merges the kit's cell layouts into the routed DEF. The SRAMs have
 # no layout in the kit and stay empty cells.
-$(SLICE_GDS): $(SLICE_FINAL) flow/tpe_slice/gds.py
-	klayout -zz -r flow/tpe_slice/gds.py -rd design=tpe_slice -rd def_file=$< -rd gds_file=$@ \
+$(SLICE_GDS): $(SLICE_FINAL) flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design=tpe_slice -rd def_file=$< -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(KIT_LEFS)' \
 	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
 	    -rd empty_cells='fakeram.*' 2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
@@ -216,8 +216,8 @@ TOP_GDS   := $(TOP_STAGES)/final/tpe_top.gds
 
 # KLayout merges the kit's cells and the slice's own layout into the routed
 # top. The SRAMs have no layout in the kit and stay empty cells.
-$(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/tpe_top/gds.py
-	klayout -zz -r flow/tpe_top/gds.py -rd design=tpe_top -rd def_file=$< -rd gds_file=$@ \
+$(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design=tpe_top -rd def_file=$< -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files='$(KIT_LEFS) $(SLICE_VIEWS)/tpe_slice.lef' \
 	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \

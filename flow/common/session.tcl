@@ -41,3 +41,7 @@ proc save_stage {stage} {
   write_def [stage_file $stage def]
   write_verilog [stage_file $stage v]
 }
+
+proc cell_count {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}

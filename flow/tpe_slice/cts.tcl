@@ -169,10 +169,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Functional repair
 # ----------------------------------------------------------------------------
-proc cell_count {} {
-  return [llength [[ord::get_db_block] getInsts]]
-}
-
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set before [cell_count]

@@ -35,10 +35,6 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-proc cell_count {} {
-  return [llength [[ord::get_db_block] getInsts]]
-}
-
 read_enable_free_sdc
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

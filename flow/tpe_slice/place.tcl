@@ -2,6 +2,7 @@
 # place.tcl : timing-driven placement and repair
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/scan.tcl
 source flow/tpe_slice/config.tcl
 set_thread_count $thread_count
 

@@ -37,10 +37,6 @@ proc extract_wires {} {
   read_spef $::out/$::design_name.spef
 }
 
-proc cell_count {} {
-  return [llength [[ord::get_db_block] getInsts]]
-}
-
 extract_wires
 read_enable_free_sdc
 set worst_hold [sta::worst_slack -min]

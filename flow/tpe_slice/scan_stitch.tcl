@@ -108,21 +108,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last_place [list $x $y]
   }
 
-  set out_port "$scan_out_port\[$chain\]"
-  set out_net [[$block findBTerm $out_port] getNet]
-  set out_buffer ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set out_buffer [$iterm getInst]
-    }
-  }
-  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
-    error "$out_port has no port buffer"
-  }
-  set out_input [$out_buffer findITerm A]
-  set tie_net [$out_input getNet]
-  $out_input disconnect
-  $out_input connect $previous
+  lassign [connect_scan_output $block "$scan_out_port\[$chain\]" $previous] out_buffer tie_net
   lappend ties $tie_net
 
   puts [format "scan chain %d: %d flops, %.0f um between neighbours" $chain [llength $order] $total_wire]
@@ -133,20 +119,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Tie cells
 # ----------------------------------------------------------------------------
 # The ties of scan_out drive nothing now
-foreach net [lsort -unique $ties] {
-  set drivers {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach driver $drivers {
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-  }
-}
+remove_unloaded_ties $ties

@@ -2,6 +2,7 @@
 # final.tcl : fill, checks, final database and parasitics
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/route.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
@@ -14,24 +15,9 @@ set out   [file join $build_dir final]
 file mkdir $out
 
 # ----------------------------------------------------------------------------
-# Fill
+# Fill and checks
 # ----------------------------------------------------------------------------
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-set antenna_violations [check_antennas -report_file $out/antenna.rpt]
-set route_violations 0
-set handle [open [file join $build_dir route route_drc.rpt]]
-foreach line [split [read $handle] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr route_violations
-  }
-}
-close $handle
+lassign [fill_and_count_violations $out] antenna_violations route_violations
 if {$route_violations > 0} {
   error "the route left $route_violations violations"
 }

@@ -2,6 +2,7 @@
 # route.tcl : global route, repair and detailed route
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/route.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
@@ -49,18 +50,6 @@ report_worst_slack -min -digits 1
 # Detailed route
 # ----------------------------------------------------------------------------
 # A call that stops with violations left goes on from its wires in the next
-proc route_violations {report} {
-  set count 0
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $handle
-  return $count
-}
-
 for {set call 1} {$call <= $route_calls_most} {incr call} {
   detailed_route -output_drc $out/route_drc.rpt -or_seed $route_seed -verbose 1
   set violations [route_violations $out/route_drc.rpt]

@@ -2,6 +2,7 @@
 # stitch.tcl : scan chains by location and port buffers
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/scan.tcl
 source flow/tpe_top/config.tcl
 set_thread_count $thread_count
 
@@ -202,20 +203,8 @@ dict for {port entry} $chain_order {
   }
 
   set out_port "$scan_out_port\[$port\]"
-  set out_net [[$block findBTerm $out_port] getNet]
-  set out_buffer ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set out_buffer [$iterm getInst]
-    }
-  }
-  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
-    error "$out_port has no port buffer"
-  }
-  set out_input [$out_buffer findITerm A]
-  lappend ties [$out_input getNet]
-  $out_input disconnect
-  $out_input connect $previous
+  lassign [connect_scan_output $block $out_port $previous] out_buffer tie_net
+  lappend ties $tie_net
   place_at_port $out_buffer $out_port
 
   puts [format "scan chain %d on %-4s %4d flops, %6.0f um between neighbours" $port $clock_name \
@@ -223,23 +212,7 @@ dict for {port entry} $chain_order {
 }
 
 # Ties left with no load go
-foreach net [lsort -unique $ties] {
-  set drivers {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach driver $drivers {
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-  }
-}
+remove_unloaded_ties $ties
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -1,19 +1,23 @@
 # ============================================================================
-# gds.py : top layout merged with cell, SRAM and slice layouts
+# gds.py : a routed DEF merged with cell, SRAM and block layouts
 # ============================================================================
 # Run as klayout -zz -r gds.py -rd NAME=VALUE for: design, def_file, gds_file,
-# tech_file, lef_files, cell_gds, block_gds and empty_cells.
+# tech_file, lef_files, cell_gds and empty_cells, and at the top block_gds,
+# the hardened slice's layout.
 import os
 import re
 
 import pya
 
+block_gds = globals().get("block_gds", "")
+
 # ----------------------------------------------------------------------------
-# Routed top
+# Routed design
 # ----------------------------------------------------------------------------
 # The reader takes LEF files relative to the DEF's folder, so they are given
-# here by their full paths. Otherwise the vias are lost, and a slice becomes
-# an empty macro of no size, which puts its mirrored copies a width off.
+# here by their full paths. Otherwise the vias are lost, and at the top a
+# slice becomes an empty macro of no size, which puts its mirrored copies a
+# width off.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -33,7 +37,7 @@ if top is None:
 # ----------------------------------------------------------------------------
 # Cells from the LEF hold abstracts only. Every cell that a layout file
 # draws is emptied and filled from that file. The kit ships no layout of the
-# SRAM macros, which stay empty here as in the slices.
+# SRAM macros, which stay empty cells.
 allowed = re.compile(empty_cells) if empty_cells else None
 drawn = set()
 for path in cell_gds.split() + block_gds.split():

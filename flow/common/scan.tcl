@@ -1,0 +1,131 @@
+# ============================================================================
+# scan.tcl : scan swap and chain ends, the same at both levels
+# ============================================================================
+# Each level's config.tcl gives unscanned_patterns, the registers that stay
+# off the chains.
+
+proc unscanned {name} {
+  foreach pattern $::unscanned_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each DFFHQNx<n> becomes the SDFHx<n> of its own flavor, with the same
+# clock, data and output, and keeps its twin's placement group. SI reads the
+# flop's own QN until the chains are stitched, so that no input floats
+# meanwhile. SE joins the net of the scan enable port. Any other register
+# that is not unscanned stops the stage.
+proc swap_scan_flops {block scan_enable_port} {
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+  if {$scan_enable eq "NULL" || $scan_enable eq ""} {
+    error "port $scan_enable_port drives no net"
+  }
+  set swapped 0
+  set kept    {}
+  set plain   {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set name [$inst getName]
+    if {![$master isCore] || ![$master isSequential] || [regexp {^(ICG|SDF)} $master_name]} {
+      continue
+    }
+    if {[unscanned $name]} {
+      lappend kept "$name ($master_name)"
+      continue
+    }
+    if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor]} {
+      lappend plain "$name ($master_name)"
+      continue
+    }
+
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    if {$scan_master eq "NULL" || $scan_master eq ""} {
+      error "no scan twin for $name ($master_name)"
+    }
+
+    set nets [dict create]
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    if {[dict get $nets QN] eq "NULL"} {
+      set loop_net [odb::dbNet_create $block "${name}_scan_loop"]
+      [$inst findITerm QN] connect $loop_net
+      dict set nets QN $loop_net
+    }
+
+    $inst rename "${name}_plain"
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach pin {CLK D QN} {
+      [$scan_inst findITerm $pin] connect [dict get $nets $pin]
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    [$scan_inst findITerm SI] connect [dict get $nets QN]
+
+    set group [$inst getGroup]
+    if {$group ne "NULL" && $group ne ""} {
+      $group addInst $scan_inst
+    }
+    odb::dbInst_destroy $inst
+    incr swapped
+  }
+
+  global_connect
+
+  puts "scan swap: $swapped flops swapped, [llength $kept] kept unscanned"
+  foreach name $kept {
+    puts "  unscanned $name"
+  }
+  if {[llength $plain] > 0} {
+    error "[llength $plain] registers with no scan twin, such as [join [lrange $plain 0 4] {, }]"
+  }
+  return $swapped
+}
+
+# The RTL ties each scan output low through a port buffer. The buffer's
+# input moves to the chain's last net, and the tie's net is returned.
+proc connect_scan_output {block out_port last_net} {
+  set out_net [[$block findBTerm $out_port] getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+    error "$out_port has no port buffer"
+  }
+  set out_input [$out_buffer findITerm A]
+  set tie_net [$out_input getNet]
+  $out_input disconnect
+  $out_input connect $last_net
+  return [list $out_buffer $tie_net]
+}
+
+# Tie cells whose nets drive nothing once the chains are stitched go.
+proc remove_unloaded_ties {ties} {
+  set removed 0
+  foreach net [lsort -unique $ties] {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
