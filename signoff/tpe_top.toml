@@ -114,51 +114,52 @@ reason = "the result register loads before the response toggle changes and holds
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Feed points on the M9 straps under the bumps, as the power grid stage
-# writes them: VDD on a 40 um lattice and VSS on the same lattice moved half
-# a pitch both ways. The lowest VDD row lies 0.475 um below the end of its
-# straps, inside the bumps' 16 um, so its points are taken at 14.6 um on the
-# straps. Each slice counts with its own run's power, in which every SRAM is
-# taken at 3 mW.
+# Feed points as the power grid stage writes them: each bump stands over a
+# crossing of an M9 strap and an M8 strap of its own net, and each rail's
+# bumps form a 40 um lattice whose lowest row lies next to the south edge
+# (VDD from 15 um, VSS from 5 um). Each slice counts with its own run's
+# power, in which every SRAM is taken at 3 mW.
 [power]
 sources.VDD = [
-  ["M9", 14.048, 14.6], ["M9", 14.048, 53.725], ["M9", 14.048, 93.725],
-  ["M9", 14.048, 133.725], ["M9", 14.048, 173.725], ["M9", 14.048, 213.725],
-  ["M9", 14.048, 253.725], ["M9", 14.048, 293.725], ["M9", 14.048, 333.725],
-  ["M9", 14.048, 373.725], ["M9", 54.048, 14.6], ["M9", 54.048, 53.725],
-  ["M9", 54.048, 93.725], ["M9", 54.048, 133.725], ["M9", 54.048, 173.725],
-  ["M9", 54.048, 213.725], ["M9", 54.048, 253.725], ["M9", 54.048, 293.725],
-  ["M9", 54.048, 333.725], ["M9", 54.048, 373.725], ["M9", 94.048, 14.6],
-  ["M9", 94.048, 53.725], ["M9", 94.048, 93.725], ["M9", 94.048, 133.725],
-  ["M9", 94.048, 173.725], ["M9", 94.048, 213.725], ["M9", 94.048, 253.725],
-  ["M9", 94.048, 293.725], ["M9", 94.048, 333.725], ["M9", 94.048, 373.725],
-  ["M9", 134.048, 14.6], ["M9", 134.048, 53.725], ["M9", 134.048, 93.725],
-  ["M9", 134.048, 133.725], ["M9", 134.048, 173.725], ["M9", 134.048, 213.725],
-  ["M9", 134.048, 253.725], ["M9", 134.048, 293.725], ["M9", 134.048, 333.725],
-  ["M9", 134.048, 373.725], ["M9", 174.048, 14.6], ["M9", 174.048, 53.725],
-  ["M9", 174.048, 93.725], ["M9", 174.048, 133.725], ["M9", 174.048, 173.725],
-  ["M9", 174.048, 213.725], ["M9", 174.048, 253.725], ["M9", 174.048, 293.725],
-  ["M9", 174.048, 333.725], ["M9", 174.048, 373.725], ["M9", 214.048, 14.6],
-  ["M9", 214.048, 53.725], ["M9", 214.048, 93.725], ["M9", 214.048, 133.725],
-  ["M9", 214.048, 173.725], ["M9", 214.048, 213.725], ["M9", 214.048, 253.725],
-  ["M9", 214.048, 293.725], ["M9", 214.048, 333.725], ["M9", 214.048, 373.725],
+  ["M9", 14.048, 15.000], ["M9", 14.048, 55.000], ["M9", 14.048, 95.000],
+  ["M9", 14.048, 135.000], ["M9", 14.048, 175.000], ["M9", 14.048, 215.000],
+  ["M9", 14.048, 255.000], ["M9", 14.048, 295.000], ["M9", 14.048, 335.000],
+  ["M9", 14.048, 375.000], ["M9", 54.048, 15.000], ["M9", 54.048, 55.000],
+  ["M9", 54.048, 95.000], ["M9", 54.048, 135.000], ["M9", 54.048, 175.000],
+  ["M9", 54.048, 215.000], ["M9", 54.048, 255.000], ["M9", 54.048, 295.000],
+  ["M9", 54.048, 335.000], ["M9", 54.048, 375.000], ["M9", 94.048, 15.000],
+  ["M9", 94.048, 55.000], ["M9", 94.048, 95.000], ["M9", 94.048, 135.000],
+  ["M9", 94.048, 175.000], ["M9", 94.048, 215.000], ["M9", 94.048, 255.000],
+  ["M9", 94.048, 295.000], ["M9", 94.048, 335.000], ["M9", 94.048, 375.000],
+  ["M9", 134.048, 15.000], ["M9", 134.048, 55.000], ["M9", 134.048, 95.000],
+  ["M9", 134.048, 135.000], ["M9", 134.048, 175.000], ["M9", 134.048, 215.000],
+  ["M9", 134.048, 255.000], ["M9", 134.048, 295.000], ["M9", 134.048, 335.000],
+  ["M9", 134.048, 375.000], ["M9", 174.048, 15.000], ["M9", 174.048, 55.000],
+  ["M9", 174.048, 95.000], ["M9", 174.048, 135.000], ["M9", 174.048, 175.000],
+  ["M9", 174.048, 215.000], ["M9", 174.048, 255.000], ["M9", 174.048, 295.000],
+  ["M9", 174.048, 335.000], ["M9", 174.048, 375.000], ["M9", 214.048, 15.000],
+  ["M9", 214.048, 55.000], ["M9", 214.048, 95.000], ["M9", 214.048, 135.000],
+  ["M9", 214.048, 175.000], ["M9", 214.048, 215.000], ["M9", 214.048, 255.000],
+  ["M9", 214.048, 295.000], ["M9", 214.048, 335.000], ["M9", 214.048, 375.000],
 ]
 sources.VSS = [
-  ["M9", 34.048, 33.725], ["M9", 34.048, 73.725], ["M9", 34.048, 113.725],
-  ["M9", 34.048, 153.725], ["M9", 34.048, 193.725], ["M9", 34.048, 233.725],
-  ["M9", 34.048, 273.725], ["M9", 34.048, 313.725], ["M9", 34.048, 353.725],
-  ["M9", 74.048, 33.725], ["M9", 74.048, 73.725], ["M9", 74.048, 113.725],
-  ["M9", 74.048, 153.725], ["M9", 74.048, 193.725], ["M9", 74.048, 233.725],
-  ["M9", 74.048, 273.725], ["M9", 74.048, 313.725], ["M9", 74.048, 353.725],
-  ["M9", 114.048, 33.725], ["M9", 114.048, 73.725], ["M9", 114.048, 113.725],
-  ["M9", 114.048, 153.725], ["M9", 114.048, 193.725], ["M9", 114.048, 233.725],
-  ["M9", 114.048, 273.725], ["M9", 114.048, 313.725], ["M9", 114.048, 353.725],
-  ["M9", 154.048, 33.725], ["M9", 154.048, 73.725], ["M9", 154.048, 113.725],
-  ["M9", 154.048, 153.725], ["M9", 154.048, 193.725], ["M9", 154.048, 233.725],
-  ["M9", 154.048, 273.725], ["M9", 154.048, 313.725], ["M9", 154.048, 353.725],
-  ["M9", 194.048, 33.725], ["M9", 194.048, 73.725], ["M9", 194.048, 113.725],
-  ["M9", 194.048, 153.725], ["M9", 194.048, 193.725], ["M9", 194.048, 233.725],
-  ["M9", 194.048, 273.725], ["M9", 194.048, 313.725], ["M9", 194.048, 353.725],
+  ["M9", 34.048, 5.000], ["M9", 34.048, 45.000], ["M9", 34.048, 85.000],
+  ["M9", 34.048, 125.000], ["M9", 34.048, 165.000], ["M9", 34.048, 205.000],
+  ["M9", 34.048, 245.000], ["M9", 34.048, 285.000], ["M9", 34.048, 325.000],
+  ["M9", 34.048, 365.000], ["M9", 74.048, 5.000], ["M9", 74.048, 45.000],
+  ["M9", 74.048, 85.000], ["M9", 74.048, 125.000], ["M9", 74.048, 165.000],
+  ["M9", 74.048, 205.000], ["M9", 74.048, 245.000], ["M9", 74.048, 285.000],
+  ["M9", 74.048, 325.000], ["M9", 74.048, 365.000], ["M9", 114.048, 5.000],
+  ["M9", 114.048, 45.000], ["M9", 114.048, 85.000], ["M9", 114.048, 125.000],
+  ["M9", 114.048, 165.000], ["M9", 114.048, 205.000], ["M9", 114.048, 245.000],
+  ["M9", 114.048, 285.000], ["M9", 114.048, 325.000], ["M9", 114.048, 365.000],
+  ["M9", 154.048, 5.000], ["M9", 154.048, 45.000], ["M9", 154.048, 85.000],
+  ["M9", 154.048, 125.000], ["M9", 154.048, 165.000], ["M9", 154.048, 205.000],
+  ["M9", 154.048, 245.000], ["M9", 154.048, 285.000], ["M9", 154.048, 325.000],
+  ["M9", 154.048, 365.000], ["M9", 194.048, 5.000], ["M9", 194.048, 45.000],
+  ["M9", 194.048, 85.000], ["M9", 194.048, 125.000], ["M9", 194.048, 165.000],
+  ["M9", 194.048, 205.000], ["M9", 194.048, 245.000], ["M9", 194.048, 285.000],
+  ["M9", 194.048, 325.000], ["M9", 194.048, 365.000],
 ]
 
 # ----------------------------------------------------------------------------

@@ -71,34 +71,80 @@ check_power_grid -net $ground_net -floorplanning
 # ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
-# VDD bumps sit on a 40 um lattice and VSS bumps on the same lattice moved
-# half a pitch both ways, each on an M9 strap of its own net. They are
-# written as sign-off's power sources.
-set m9 [$tech findLayer M9]
-set columns [dict create $power_net {} $ground_net {}]
-foreach net_name [list $power_net $ground_net] {
-  foreach swire [[$block findNet $net_name] getSWires] {
+# Each bump stands over a crossing of an M9 strap and an M8 strap of its own
+# net, where the via array between them takes its current straight down.
+# Each rail's bumps form a 40 um lattice: every M9 strap of the net, and
+# every second M8 strap of the net from the lowest, so that the lowest row
+# of each rail lies next to the south edge. Since pdngen alternates the
+# nets' straps, the two lattices stand 20 um apart east to west and 10 um
+# apart north to south. The crossings are sign-off's power sources.
+# The centre lines of a net's straps on one layer, in um, and the span
+# along them that every strap covers
+proc strap_centres {net_name layer_name direction} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set centres {}
+  set starts  {}
+  set ends    {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
-        dict lappend columns $net_name [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box getTechLayer] ne $layer || [$box isVia]} {
+        continue
+      }
+      if {$direction eq "vertical" && [$box getDY] > [$box getDX]} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend starts [$box yMin]
+        lappend ends [$box yMax]
+      } elseif {$direction eq "horizontal" && [$box getDX] > [$box getDY]} {
+        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend starts [$box xMin]
+        lappend ends [$box xMax]
       }
     }
   }
+  set centres [lsort -integer -unique $centres]
+  if {[llength $centres] < 2} {
+    error "fewer than two $direction $layer_name straps of $net_name"
+  }
+  return [list [lmap centre $centres {expr {$centre / double($dbu)}}] \
+               [expr {[tcl::mathfunc::max {*}$starts] / double($dbu)}] \
+               [expr {[tcl::mathfunc::min {*}$ends] / double($dbu)}]]
 }
 
-set die_height [expr {[$die dy] / double($dbu)}]
-set bump_y0    [expr {fmod($die_height, $bump_pitch) / 2.0}]
-set sources    [dict create]
-foreach net_name [list $power_net $ground_net] shift [list 0.0 [expr {$bump_pitch / 2.0}]] {
-  set points {}
-  foreach column [lsort -integer -unique [dict get $columns $net_name]] {
-    for {set y [expr {$bump_y0 + $shift}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      lappend points [format {["M9", %.3f, %.3f]} [expr {$column / double($dbu)}] $y]
+# Every STEP-th of the sorted centres, which must then stand PITCH apart
+proc lattice_lines {centres pitch what} {
+  set step [expr {round($pitch / ([lindex $centres 1] - [lindex $centres 0]))}]
+  set lines {}
+  for {set index 0} {$index < [llength $centres]} {incr index $step} {
+    lappend lines [lindex $centres $index]
+  }
+  foreach low [lrange $lines 0 end-1] high [lrange $lines 1 end] {
+    if {abs($high - $low - $pitch) > 0.01} {
+      error "$what stand [format %.3f [expr {$high - $low}]] um apart, not $pitch"
     }
   }
-  if {[llength $points] == 0} {
-    error "no M9 strap of $net_name for its bumps"
+  return $lines
+}
+
+set sources [dict create]
+foreach net_name [list $power_net $ground_net] {
+  # Only the M8 straps that lie under the whole length of the M9 straps
+  lassign [strap_centres $net_name M9 vertical] m9_centres m9_low m9_high
+  lassign [strap_centres $net_name M8 horizontal] m8_centres
+  set half [expr {$mesh_width / 2.0}]
+  set crossed [lmap y $m8_centres {
+    expr {$y - $half >= $m9_low && $y + $half <= $m9_high ? $y : [continue]}
+  }]
+  set columns [lattice_lines $m9_centres $bump_pitch "$net_name M9 straps"]
+  set rows    [lattice_lines $crossed $bump_pitch "$net_name M8 rows"]
+  set points {}
+  foreach x $columns {
+    foreach y $rows {
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    }
   }
+  puts [format "bumps %-4s columns %s rows %s" $net_name \
+          [join [lmap x $columns {format %.3f $x}] ,] [join [lmap y $rows {format %.3f $y}] ,]]
   dict set sources $net_name $points
 }
 
