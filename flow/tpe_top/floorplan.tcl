@@ -294,7 +294,8 @@ foreach {name prefixes bottom top} $regions {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
+    # The database escapes the brackets of generate blocks: g_egress\[0\]
+    set inst_name [string map {\\ {}} [$inst getName]]
     foreach prefix $prefixes {
       if {[string first "$prefix." $inst_name] == 0 || [string first "$prefix\[" $inst_name] == 0} {
         $group addInst $inst
