@@ -189,9 +189,13 @@ $(SLICE_VIEWS)/tpe_slice.lef: $(SLICE_VIEWS)/tpe_slice_SS.lib
 
 views-slice: $(SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tpe_slice_$(corner).lib) $(SLICE_GDS)
 
-# The whole sign-off run of the slice, every mode at the slow and fast corner
+# The whole sign-off run of the slice, every mode at the slow and fast corner.
+# After a change that moves the main figures, SIGNOFF_ARGS=--record writes
+# them to runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
+
 signoff-slice: views-slice
-	signoff run signoff/tpe_slice.toml -j $(THREADS) --out $(BUILD)/signoff/tpe_slice
+	signoff run signoff/tpe_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_slice
 
 $(eval $(call stage,tpe_top,floorplan,$(TOP_SYNTH)/tpe_top.v $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib))
 $(eval $(call stage,tpe_top,power,$(TOP_STAGES)/floorplan/tpe_top.def))
@@ -255,7 +259,7 @@ views-top: $(foreach view,lef v sdc spef,$(TOP_VIEWS)/tpe_top.$(view)) \
            $(foreach corner,SS TT FF,$(TOP_VIEWS)/tpe_top_$(corner).lib)
 
 signoff-top: $(TOP_GDS) views-top
-	signoff run signoff/tpe_top.toml -j $(THREADS) --out $(BUILD)/signoff/tpe_top
+	signoff run signoff/tpe_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top
 
 FORCE:
 
