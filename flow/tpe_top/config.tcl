@@ -103,11 +103,13 @@ set west_ports {scan_en test_mode scan_in scan_out}
 # ----------------------------------------------------------------------------
 # The foot reaches this far up from the south edge, and the mid region this
 # far either side of the channel's centre line. Members are found by the
-# prefixes of their instance names.
+# prefixes of their instance names. The egress stations (g_egress) join no
+# region and stay beside their slice's output pins: held at mid height, the
+# south pair's 320-bit outputs overflowed the global route.
 set foot_depth    30.0
 set mid_reach     45.0
 set foot_prefixes {u_io_south}
-set mid_prefixes  {u_arr_dispatch u_post_dispatch g_egress u_cpl_merge u_rel_merge
+set mid_prefixes  {u_arr_dispatch u_post_dispatch u_cpl_merge u_rel_merge
                    u_cfg u_bridge u_ahb_slave}
 
 # ----------------------------------------------------------------------------
