@@ -2,9 +2,9 @@
 .. design_review.rst : plan review findings and their tests
 .. ============================================================================
 
-=====================
+======================
 Caxito-TPE plan review
-=====================
+======================
 
 1 Scope
 =======
@@ -12,7 +12,9 @@ Caxito-TPE plan review
 The implementation plan was reviewed before design work against the
 requirements alone. Each finding below was shown with a failing case, and the
 plan was changed for each. A second review of the plan, also by reading only,
-raised cases DR-14 to DR-18, and each of them also held for the plan. Tests
+raised cases DR-14 to DR-18, and each of them also held for the plan. The
+later change that leaves the egress stations to the placer instead of the
+mid region had the same review, which raised DR-19 to DR-25. Tests
 are named by their bench run and case (run ``arrivals``, case
 ``aba_state_gap0``), by a model in ``model/`` or by a flow check.
 
@@ -115,8 +117,9 @@ or run that covers it.
      - Merging ahead of the mid stations makes each slice's output ready
        depend on all four valids, a combinational path up and down the spine
        that leaves about 220 ps for two crossings and an arbiter.
-     - A station for each slice output at mid height, and the round-robin
-       merge between those stations and the south output registers.
+     - A station for each slice output, and the round-robin merge between
+       those stations and the south output registers. The stations were
+       planned at mid height and are left to the placer since DR-19.
      - Flat timing of the completion and release paths in the four
        contexts; run ``backpressure``, case ``merge_fairness``
    * - DR-11
@@ -194,3 +197,61 @@ or run that covers it.
        descriptors per slice, stated in the interface specification.
      - Run ``credits``, case ``credit_rule``; the bench's own monitor of the
        rule in every run
+   * - DR-19
+     - medium
+     - The release stations cannot stand beside their pins, because the foot
+       (0 to 30 um) and mid regions keep other cells out and hold most of
+       the release pins' height. The near pair's release bits cross the
+       foot's top edge twice (about 870 of its 2,605 crossings, which use
+       about 84% of the spine's vertical tracks there), and the far pair's
+       cross the mid region's top edge twice.
+     - Not made. The routed top has no overflow and no router violations,
+       so this is lost headroom. Putting the near release stations into a
+       deeper foot and the far ones into the mid region is left open.
+     - Top sign-off ``routing`` and ``drc``; global route overflow in the
+       run record of top pass 2
+   * - DR-20
+     - low
+     - The completion stations stand 41 to 70 um south of their pins, not
+       beside them, and no check holds their place.
+     - The specification states where the placer puts them (section 5.2)
+       and that they belong to no region.
+     - Top sign-off ``slack``; flat timing of every slice port
+   * - DR-21
+     - low
+     - Synthesis folds each merge's data select into the south output
+       station, so only the arbiters stand at mid height, and the reason
+       given for the change counted one slice's outputs (320 bits) where
+       the near pair has 640.
+     - Sections 4.1 and 5.2 and the bus plan describe the arbiters and the
+       select as built, and the reason counts both slices.
+     - Top netlist; run record of top pass 2
+   * - DR-22
+     - low
+     - DR-10's fix still places the stations at mid height, and this table
+       had no rows for the change.
+     - DR-10 and this table are brought up to date.
+     - None needed
+   * - DR-23
+     - low
+     - Section 6.1 leaves the egress stations, 2,576 of the top's 4,747
+       ``clk`` registers, out of the trunk's loads.
+     - Section 6.1 names them and their bands.
+     - Top sign-off ``clocks``; flat timing of the boundary registers
+   * - DR-24
+     - low
+     - The latency table puts the release transfer at edge 11, but the bench
+       measures 12 cycles. The release decision is written into the release
+       queue, which is read in the next cycle.
+     - The table lists the queue read, and the release margin is three
+       cycles.
+     - Run ``latency``
+   * - DR-25
+     - low
+     - The build folder held stages of the mid-region trial beside the final
+       stage of the earlier layout, so the change's figures could not be
+       reproduced from it, and the scan shift simulation had not run on the
+       layout.
+     - The whole sign-off pass ran from a clean checkout, with the scan shift
+       simulation on its final netlists.
+     - ``make signoff`` (run record of top pass 2)

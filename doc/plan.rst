@@ -208,14 +208,17 @@ interface specification.
 4.1 Spine
 ---------
 
-The spine has four parts: the south I/O registers, the stations at mid height
-between the slice pairs, the merge, and the configuration path. Inbound
-arrivals and posts are broadcast up the spine once, through one mid station
-each, with a valid bit per slice decoded from bits 9:8 of the message or
-counter ID. Each slice's completion and release outputs have their own station
-at mid height. Two 4-to-1 round-robin arbiters choose among these stations and
-load the south output registers, so the merge sits between two register
-stages and no grant reaches back into a slice. Every station is a two-entry
+The spine has four parts: the south I/O registers, the stations, the merge,
+and the configuration path. Inbound arrivals and posts are broadcast up the
+spine once, through one mid station each at the channel's height, with a
+valid bit per slice decoded from bits 9:8 of the message or counter ID. Each
+slice's completion and release outputs have their own egress station, which
+the placer puts between the slice's output pins and the south edge (section
+5.2). Two 4-to-1 round-robin arbiters at mid height choose among these
+stations and load the south output registers, so the merge sits between two
+register stages and no grant reaches back into a slice. Synthesis folds each
+merge's data select into the south output station, so only the arbiters
+stand at mid height. Every station is a two-entry
 skid buffer, so no ready signal crosses a boundary or the spine without a
 register.
 
@@ -250,8 +253,8 @@ The modules of the top are listed below.
 
 Latency is counted in ``clk`` edges from the edge that accepts the arrival at
 the south edge to the edge at which the output transfer completes. The table
-gives the planned stages for the far pair, which leaves two cycles of margin
-on the completion (bound 10) and four on the release (bound 15).
+gives the stages for the far pair, which leaves two cycles of margin on the
+completion (bound 10) and three on the release (bound 15).
 
 .. list-table::
    :header-rows: 1
@@ -278,17 +281,20 @@ on the completion (bound 10) and four on the release (bound 15).
      - slice completion register C
      - counter read K1
    * - 6
-     - slice's mid station
-     - K2, release decision, store address
+     - slice's egress station
+     - K2, release decision into the release queue
    * - 7
      - merge, south output register
-     - store read
+     - queue read, store address
    * - 8
      - transfer at the port
-     - slice release register
-   * - 9 to 11
+     - store read
+   * - 9
      -
-     - slice's mid station, merge and south output register, transfer
+     - slice release register
+   * - 10 to 12
+     -
+     - slice's egress station, merge and south output register, transfer
 
 4.3 Configuration path
 ----------------------
@@ -397,8 +403,18 @@ listed below.
      - north-east, far pair
 
 The spine's foot holds the 712-pin field on M5 and M7 and ``tpe_io_south``.
-The mid station, the merge, ``tpe_cfg`` and the bridge's core side sit in the
-spine at the channel's height. The AHB-Lite pins enter at the east channel
+The mid stations, the merge's arbiters, ``tpe_cfg`` and the bridge's core
+side sit in the spine at the channel's height. The egress stations belong to
+no region and are left to the placer. Both pairs stand upright, so the
+release pins lie at the south end of every slice and the completion pins
+above its middle (section 5.3). The placer puts the near pair's stations
+between 32 and 146 um and the far pair's between 239 and 277 um, up to 70 um
+south of their completion pins, since the foot and mid regions keep other
+cells out. Held at mid height, the stations would carry the near pair's 640
+output bits up the spine and all four stations' outputs down again to the
+south output stations. That layout left the top's global route short of
+tracks at the mid region's floor (142% of capacity, 7.2% of the die over
+100%). The AHB-Lite pins enter at the east channel
 mouth and the test pins at the west channel mouth, on M4 and M6 in port
 order. The channel is the smallest step of the 8.64 um grid that is at least
 8 um wide, and it must stay under 12 um. Channels have no rows, so they stay
@@ -448,8 +464,9 @@ outline reaches 53.1%, and its die is 16,958 um2. The top's die follows at
 ---------
 
 ``clk`` enters at the spine's foot. A trunk runs up the spine to the south
-I/O registers, the mid station and the four slice clock pins at the middle of
-each slice's spine edge. Each slice pin is fed early by the slice's own
+I/O registers, the egress stations (2,576 of the top's 4,747 ``clk``
+registers, in bands at 32 to 146 um and 239 to 277 um), the mid stations and
+the four slice clock pins at the middle of each slice's spine edge. Each slice pin is fed early by the slice's own
 insertion delay, so that spine registers and slice port registers meet within
 30 ps. ``hclk`` enters with AHB-Lite and clocks only the bridge's fabric side
 and the slave. ICG cells with a test enable, behind ``tpe_clock_gate``, gate
