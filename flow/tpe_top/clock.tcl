@@ -39,7 +39,11 @@ estimate_parasitics -placement
 # The builder balances each slice pin with the view's insertion, which runs
 # to the slice's latest register. Its port registers come up to 30 ps
 # earlier, so buffers ahead of an early pin delay it while that brings the
-# worst corner nearer, and are kept out of later repairs.
+# worst corner nearer, and are kept out of later repairs. A buffer that
+# would make the port registers later than the spine's mean at any corner
+# is taken back: the routed tree reaches the slice pins 3 to 5 ps later than
+# this estimate, and the spine registers that face a slice reach further
+# early than late.
 proc slice_apart {slice registers} {
   return [lmap corner $::timing_corners {dict get [slice_clock_offset $slice $corner $registers] apart}]
 }
@@ -63,7 +67,7 @@ foreach slice [slice_names] {
                   -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay]
     estimate_parasitics -placement
     set trial [slice_apart $slice $registers]
-    if {[worst_apart $trial] >= [worst_apart $offsets]} {
+    if {[tcl::mathfunc::max {*}$trial] > 0.0 || [worst_apart $trial] >= [worst_apart $offsets]} {
       remove_buffers [list $buffer]
       estimate_parasitics -placement
       break
