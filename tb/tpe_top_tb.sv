@@ -2572,6 +2572,39 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // Completions on two other counters while one counter releases a burst
+    task automatic case_increments_during_burst();
+      begin_case("increments_during_burst");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int bursting;
+        int first;
+        int last;
+        int span;
+        bursting = counter_of(s, 140);
+        for (int i = 0; i < CREDITS; i++)
+          send_post(descriptor(bursting, 1), 0);
+        drain();
+
+        // Single-packet messages back to back. The counters alternate so that
+        // every increment after the first reads the counter table.
+        first = arr_log_time.size() + 16;
+        complete_on(bursting, 0);
+        for (int m = 0; m < 55; m++)
+          complete_on(counter_of(s, 141 + m % 2), 0);
+        wait_accepted();
+
+        // Rate once the stations and the ingress FIFO have filled
+        last = arr_log_time.size() - 1;
+        span = int'((arr_log_time[last] - arr_log_time[first]) / clk_period_ns);
+        if (span > 2 * (last - first) + 16)
+          fail($sformatf("slice %0d took %0d cycles for %0d arrivals of different messages during a burst",
+                         s, span, last - first));
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic run_counters();
       for (int spacing = 1; spacing <= 3; spacing++)
         case_same_counter(spacing);
@@ -2585,6 +2618,7 @@ module tpe_top_tb;
       case_full_store();
       case_release_burst();
       case_read_during_burst();
+      case_increments_during_burst();
       case_from_file("counters_mix");
     endtask
 
