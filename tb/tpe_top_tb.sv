@@ -2955,12 +2955,67 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // The core reset reaches the bridge at the last clk edge before hresetn is
+    // first sampled high, or one cycle earlier. The acknowledge that the core
+    // side raised while hresetn was low is then cleared before the fabric side
+    // can take it, so RESYNC must hold until the core is seen down, after the
+    // three cycles in which a low ready is ignored.
+    task automatic case_core_reset_during_resync();
+      realtime clk_time;
+      real     slip;
+      begin_case("core_reset_during_resync");
+
+      // hclk edges half-way between clk edges
+      @(posedge clk);
+      clk_time = $realtime;
+      @(posedge hclk);
+      slip = 0.5 * clk_period_ns - ($realtime - clk_time);
+      while (slip < 0.0)
+        slip += clk_period_ns;
+      hclk_slip_ns = slip;
+      hclk_slips++;
+      repeat (2)
+        @(posedge hclk);
+
+      for (int k = 0; k < 4; k++) begin
+        int          ids [5];
+        logic [31:0] expected;
+
+        // STATUS read in each of the first five cycles
+        fabric_reset_begin(2 + k % 3);
+        foreach (ids[i])
+          ids[i] = ahb_issue(ADDR_STATUS, 1'b0, '0);
+        while (hreset_pending > 1)
+          @(negedge hclk);
+
+        // Core registers reset at the third clk edge after rst_n falls
+        repeat (1 - k % 2)
+          @(posedge clk);
+        fork
+          core_reset_pulse(6);
+        join_none
+        ahb_wait(ids[4]);
+        foreach (ids[i]) begin
+          expected = (i < 4) ? 32'h2 : 32'h0;
+          if (ahb_outcome[ids[i] % AHB_SLOTS] != AHB_OKAY || ahb_data_out[ids[i] % AHB_SLOTS] !== expected)
+            fail($sformatf("STATUS in cycle %0d after the fabric reset answered %s with 0x%h, expected 0x%h", i + 1,
+                           outcome_name(ahb_outcome[ids[i] % AHB_SLOTS]), ahb_data_out[ids[i] % AHB_SLOTS], expected));
+        end
+        wait_engine_up();
+        wait_core_ready();
+      end
+      finish_checks();
+      run_own_file();
+      end_case();
+    endtask
+
     task automatic run_core_reset();
       case_core_reset_mid_traffic();
       case_reset_falls_with_valid();
       case_core_reset_ahb_pending();
       case_first_transfer_after_reset();
       case_test_mode_reset();
+      case_core_reset_during_resync();
     endtask
 
     // ========================================================================
