@@ -676,7 +676,10 @@ STATUS.RESYNC reads 1 and core register accesses are held with wait states,
 then served. STATUS.CORE_READY reads 0 for the first 3 ``hclk`` cycles after
 ``hresetn`` rises while its synchronizer refills, and RESYNC reads 1 over the
 same cycles. When the core is in reset during a resync, the resync ends and a
-core access is answered with ERROR, so that the bus is never held. A response of an access made before the reset never answers an
+core access is answered with ERROR, so that the bus is never held. When a core
+reset acts before ``hresetn`` rises, the core side cannot acknowledge, so
+RESYNC reads 1 for the first 4 ``hclk`` cycles and ends when the fabric side
+sees the core in reset. A response of an access made before the reset never answers an
 access made after it, and no access made before the reset is performed after
 it.
 
@@ -751,7 +754,9 @@ ready held high and no other traffic.
 A slice accepts one arrival a cycle for packets of one message and one every
 two cycles for different messages. N arrivals of one message are therefore
 accepted within N + 16 cycles, and N arrivals of different messages of one
-slice within 2N + 16 cycles, while the outputs are ready. With messages spread over the four slices,
+slice within 2N + 16 cycles, while the outputs are ready. The rate holds over
+any part of a stream, once the input buffers are full, whatever the slice's
+counters are doing, including a release burst. With messages spread over the four slices,
 the engine accepts at least 0.95 arrival events a cycle while its outputs are
 ready.
 
