@@ -32,4 +32,4 @@ foreach {control visible} {
   lappend options -display_option [list $control $visible]
 }
 
-save_image -resolution 0.25 {*}$options [file normalize [stage_file $stage png]]
+save_image -resolution 0.5 {*}$options [file normalize [stage_file $stage png]]
