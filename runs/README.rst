@@ -99,3 +99,53 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die, 80.8% with the slices
      - ``top_pass1.rst``
+   * - top bump lattices (``ir`` check alone)
+     - a772761
+     - sign-off ``ir``, PASS
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - VSS drop 3.67% to 1.20%
+     - ``top_pass2.rst``
+   * - top with the egress stations at mid height
+     - 014b14e
+     - global route, FAIL
+     - +117.8 ps (estimate)
+     - 0
+     - +10.0 ps (estimate)
+     - 2 edges, 142% at the tightest
+     - not run
+     - 88,376 um2 die
+     - ``top_pass2.rst``
+   * - slice, clean pass
+     - a772761
+     - sign-off, PASS
+     - +84.5 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0, 0
+     - 16,958 um2 die, 53.1%
+     - ``top_pass2.rst``
+   * - top, clean pass, first build
+     - e6836c2
+     - sign-off, PASS; targets FAIL
+     - +202.5 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die
+     - ``top_pass2.rst``
+   * - top, clean pass, final
+     - e162071
+     - sign-off, PASS; targets PASS
+     - +207.2 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die, 80.6% with the slices
+     - ``top_pass2.rst``

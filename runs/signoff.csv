@@ -17,16 +17,16 @@ tpe_slice,wire_length_um,196377
 tpe_top,bench_arrival_rate,1
 tpe_top,bench_completion_latency_cycles,8
 tpe_top,bench_release_latency_cycles,12
-tpe_top,cell_area_um2,3297.63
+tpe_top,cell_area_um2,3269.01
 tpe_top,core_area_um2,17909.5
 tpe_top,die_area_um2,88375.8
 tpe_top,excepted_endpoints,1292
 tpe_top,exceptions,8
-tpe_top,hold_slack_ns,0.005494
+tpe_top,hold_slack_ns,0.008903
 tpe_top,max_delays_ns,1.25
 tpe_top,period_ns,1.25
-tpe_top,power_mw,156.552
-tpe_top,setup_slack_ns,0.217827
-tpe_top,synth_cells,12185
+tpe_top,power_mw,156.311
+tpe_top,setup_slack_ns,0.207217
+tpe_top,synth_cells,12182
 tpe_top,timed_endpoints,23150
-tpe_top,wire_length_um,505013
+tpe_top,wire_length_um,498719
