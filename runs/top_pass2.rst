@@ -174,7 +174,10 @@ costs routing headroom but no overflow. The sign-off command drew the same
 mutants in both runs, and one survived at each level (the slice's
 ``k1_from_pending`` term of ``pending_lost`` and the bridge's reset of
 ``resync_ack``). Two bench cases that catch them were added after these runs
-and are judged by CI, not by these whole runs. The power and drop take each
+(``increments_during_burst`` and ``core_reset_during_resync``), and partial
+runs of ``bench``, ``coverage`` and ``mutants`` at commit 250905d then
+caught 30 of 30 at each level with 100% of lines and branches. The whole
+runs were not repeated with that bench. The power and drop take each
 SRAM at 3 mW from its typical-only view and are estimates. The kit has no
 antenna rules and no layout of the SRAMs, which are empty cells in the
 merged GDS, and the DRC deck ran on 180 of the top's 897 windows. The top's
