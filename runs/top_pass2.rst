@@ -140,8 +140,10 @@ checks then passed, as listed below.
 
 The flat WNS at SS lies on no boundary or merge path, which keep at least
 +258 ps, and is 16 ps below the slice's own run. The flat report does not
-name that path, and 72 drivers in the flat run carry no extracted
-parasitics. The last lines of the slice's and the final top's runs were
+name that path. The 72 drivers that the flat run finds without parasitics
+are 18 in each slice copy, all with no load: eight unused SRAM read bits,
+nine unused carry outputs of full adders, and one inverter (``rebuffer1028``)
+that timing repair left driving nothing. The last lines of the slice's and the final top's runs were
 these::
 
     PASS  drc          3 of 3 items passed, 1213 s
