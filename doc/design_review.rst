@@ -206,8 +206,10 @@ or run that covers it.
        about 84% of the spine's vertical tracks there), and the far pair's
        cross the mid region's top edge twice.
      - Not made. The routed top has no overflow and no router violations,
-       so this is lost headroom. Putting the near release stations into a
-       deeper foot and the far ones into the mid region is left open.
+       so this is lost headroom. A trial with the near release stations in
+       a foot of 45 um and the far ones in the mid region cut the global
+       route's wire by 7% and its tightest area from 123% to 116%, but let
+       749 of the 1,284 south registers rise above 30 um.
      - Top sign-off ``routing`` and ``drc``; global route overflow in the
        run record of top pass 2
    * - DR-20

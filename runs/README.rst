@@ -149,3 +149,13 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die, 80.6% with the slices
      - ``top_pass2.rst``
+   * - top with the release stations in the regions (trial)
+     - b7baa67
+     - detailed route
+     - +150.0 ps (estimate)
+     - 0
+     - +8.9 ps (estimate)
+     - 0, 116% at the tightest
+     - 0, not run
+     - 88,376 um2 die
+     - ``top_pass2.rst``

@@ -168,7 +168,20 @@ The targets check (``make targets``) ended::
     PASS  boundary skew func_SS u_slice2     25.0 ps between facing registers, insertion 358.4 ps in the slice, 352.3 ps in the spine (at most 30)
     TARGETS PASS: 0 failed
 
-5 Open and unchecked
+5 Release stations in the regions
+=================================
+
+The review of the change (DR-19) proposed to hold the near pair's release
+stations in the foot, deepened from 30 to 45 um, and the far pair's in the
+mid region. A trial of that floorplan on the final top's inputs reached
+detailed routing with no violations, and its global route read 497,732 um
+of wire and 116% at the tightest area (0.4% of the die over 100%), against
+536,654 um and 123% (0.7%). Setup at the route stage was +150.0 ps against
++134.7 ps. The deeper foot, however, let 749 of the 1,284 south registers
+stand more than 30 um from the south edge, where the floorplan keeps them
+at their pins, so the trial was not kept and DR-19 stays open.
+
+6 Open and unchecked
 ====================
 
 The release stations still cross the foot's top edge twice (DR-19), which
