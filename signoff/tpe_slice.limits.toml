@@ -32,3 +32,9 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 89.856 x 188.73 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 16958
+max    = 16959

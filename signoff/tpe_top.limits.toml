@@ -93,3 +93,10 @@ max    = 10
 [[goal]]
 figure = "bench_release_latency_cycles"
 max    = 15
+
+# outline fixed at RTL freeze: 228.096 x 387.45 um, from the slice outline,
+# the 48.384 um spine and the 9.99 um channel
+[[goal]]
+figure = "die_area_um2"
+min    = 88375
+max    = 88376
