@@ -229,9 +229,13 @@ $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/common/gds.py
 	    2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
 	test -s $@
 
-$(TOP_STAGES)/final/tpe_top.png: $(TOP_FINAL) flow/tpe_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/tpe_top/picture.tcl \
-	    > $(@D)/picture.log 2>&1
+# The final picture comes from the merged GDS, so that the slices' SRAMs and
+# cells show, with the M8 and M9 mesh left out.
+$(TOP_STAGES)/final/tpe_top.png: $(TOP_GDS) flow/common/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_picture.py -rd design=tpe_top \
+	    -rd gds_file=$< -rd picture_file=$@ -rd lef_files='$(filter %fakeram_256x64.lef %fakeram7_64x256.lef,$(KIT_LEFS))' \
+	    -rd empty_cells='fakeram.*' -rd frames='u_slice0 u_slice1 u_slice2 u_slice3' > $(@D)/picture.log 2>&1
+	test -s $@
 
 # Hand-off views: the abstract, netlist and constraints with the slow view,
 # then the typical and fast views, one corner a session
