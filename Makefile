@@ -378,13 +378,19 @@ floorplan-check-slice: $(SLICE_PLACED)
 # ----------------------------------------------------------------------------
 # Hand-off and sign-off
 # ----------------------------------------------------------------------------
-# The top's whole run reads the slice's, so the levels run in order, and the
-# project's own checks follow on the final layouts of both.
-.PHONY: handoff signoff
+# The top's whole run reads the slice's report, so it waits for it, but the
+# top's layout runs beside the slice's sign-off. Make looks for the slice's
+# timing view when it starts, so the top is synthesized by a make that
+# starts after the view is written. The project's own checks follow on the
+# final layouts of both levels.
+.PHONY: handoff signoff layout-top
 
 handoff: views-slice views-top picture-slice picture-top
 
+layout-top: $(TOP_GDS) views-top
+
 signoff:
-	$(MAKE) signoff-slice
+	$(MAKE) views-slice
+	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan
