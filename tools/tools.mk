@@ -99,5 +99,13 @@ define simulate
 	poppy sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 endef
 
+# $(call simulate_status,FILELIST,TOP,LOG,OPTIONS)
+# The same run for a test that expects a failure: the exit status goes to
+# LOG.status and the recipe goes on, so that a judge can read both.
+define simulate_status
+	mkdir -p $(dir $(3))
+	poppy sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 && echo 0 > $(3).status || echo $$? > $(3).status
+endef
+
 # Gate netlists run on the kit's cell models without their timing
 SIM_NETLIST_OPTIONS := -nospecify
