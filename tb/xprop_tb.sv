@@ -144,6 +144,42 @@ module xprop_tb;
     end
   end
 
+`ifdef XPROP_NETLIST
+  // ==========================================================================
+  // Slice boundaries
+  // ==========================================================================
+  // Each slice is hardened on its own, so the netlist run also judges the
+  // control outputs of every slice instance. With idle inputs an unknown
+  // there need not reach the top's ports.
+  localparam int SLICES = 4;
+
+  wire [5:0] slice_controls [SLICES];
+  assign slice_controls[0] = {dut.u_slice0.arr_ready, dut.u_slice0.post_ready, dut.u_slice0.cpl_valid,
+                              dut.u_slice0.rel_valid, dut.u_slice0.cfg_rsp_valid, dut.u_slice0.cfg_init_done};
+  assign slice_controls[1] = {dut.u_slice1.arr_ready, dut.u_slice1.post_ready, dut.u_slice1.cpl_valid,
+                              dut.u_slice1.rel_valid, dut.u_slice1.cfg_rsp_valid, dut.u_slice1.cfg_init_done};
+  assign slice_controls[2] = {dut.u_slice2.arr_ready, dut.u_slice2.post_ready, dut.u_slice2.cpl_valid,
+                              dut.u_slice2.rel_valid, dut.u_slice2.cfg_rsp_valid, dut.u_slice2.cfg_init_done};
+  assign slice_controls[3] = {dut.u_slice3.arr_ready, dut.u_slice3.post_ready, dut.u_slice3.cpl_valid,
+                              dut.u_slice3.rel_valid, dut.u_slice3.cfg_rsp_valid, dut.u_slice3.cfg_init_done};
+
+  int slice_unknowns = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && hresetn) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if ($isunknown(slice_controls[slice])) begin
+          slice_unknowns <= slice_unknowns + 1;
+          $error("XPROP clk cycle %0d: u_slice%0d arr_ready %b post_ready %b cpl_valid %b rel_valid %b cfg_rsp_valid %b cfg_init_done %b",
+                 core_cycles, slice, slice_controls[slice][5], slice_controls[slice][4],
+                 slice_controls[slice][3], slice_controls[slice][2], slice_controls[slice][1],
+                 slice_controls[slice][0]);
+        end
+      end
+    end
+  end
+`endif
+
   // ==========================================================================
   // End
   // ==========================================================================
@@ -160,6 +196,9 @@ module xprop_tb;
   initial begin
     wait (core_cycles == CHECK_CYCLES);
     @(negedge clk);
+`ifdef XPROP_NETLIST
+    unknowns += slice_unknowns;
+`endif
     if (!ready_seen) begin
       $error("XPROP the engine never became ready in %0d cycles", CHECK_CYCLES);
     end
