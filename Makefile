@@ -266,10 +266,10 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-# Checks that the sign-off command does not make: the four-state reset, scan
-# shift at both levels, flat timing, and the targets. Each level's netlist
-# and parasitics come from its newest stage database, unless SLICE_STAGE or
-# TOP_STAGE names one.
+# Checks that the sign-off command does not make: the four-state reset of
+# the RTL and of the final netlists, scan shift at both levels, flat timing,
+# and the targets. Each level's netlist and parasitics come from its newest
+# stage database, unless SLICE_STAGE or TOP_STAGE names one.
 CHECKS       := $(BUILD)/checks
 EXPORT       := $(CHECKS)/export
 STAGE_ORDER  := final finish route groute cts clock stitch place
@@ -278,9 +278,10 @@ SLICE_STAGE  ?= $(call newest_stage,tpe_slice)
 TOP_STAGE    ?= $(call newest_stage,tpe_top)
 EXPORTS      := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
-.PHONY: checks xprop scan-shift scan-shift-slice scan-shift-top flat-timing targets bus-plan
+.PHONY: checks xprop xprop-netlist xprop-netlist-test scan-shift scan-shift-slice scan-shift-top \
+        flat-timing targets bus-plan
 
-checks: xprop scan-shift flat-timing targets
+checks: xprop xprop-netlist xprop-netlist-test scan-shift flat-timing targets
 
 # $(call export_level,LEVEL,STAGE)
 define export_level
@@ -302,6 +303,30 @@ xprop:
 	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(TOP_FILES) tb/xprop_tb.sv > $(XPROP)/files.f
 	$(call simulate,$(XPROP)/files.f,xprop_tb,$(XPROP)/sim.log)
 	grep 'XPROP outputs known' $(XPROP)/sim.log
+
+# The same reset on the final netlists: the top's, with the slice netlist in
+# its four instances, on the kit's cell models and the SRAM models. The
+# testbench's netlist variant also judges each slice instance's controls.
+XPROP_NETLIST := $(CHECKS)/xprop_netlist
+
+xprop-netlist: $(EXPORTS)
+	python3 scripts/xprop_netlist.py prepare --netlist $(EXPORT)/tpe_top/tpe_top.v \
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --out $(XPROP_NETLIST)
+	$(call simulate,$(XPROP_NETLIST)/files.f,xprop_tb,$(XPROP_NETLIST)/sim.log,$(SIM_NETLIST_OPTIONS))
+	grep 'XPROP outputs known' $(XPROP_NETLIST)/sim.log
+
+# The check's own test: in a copy of one level's netlist, the flop that
+# drives one control output keeps its power-up unknown, and the same run
+# must fail on that output. One cut for each clock and level.
+XPROP_CUTS := tpe_top.cpl_valid tpe_top.ahb_readyout tpe_slice.arr_ready
+
+xprop-netlist-test: $(XPROP_CUTS:%=$(XPROP_NETLIST)/cut/%/judge.txt)
+
+$(XPROP_NETLIST)/cut/%/judge.txt: $(EXPORTS) scripts/xprop_netlist.py tb/xprop_tb.sv FORCE
+	python3 scripts/xprop_netlist.py prepare --netlist $(EXPORT)/tpe_top/tpe_top.v \
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --cut $* --out $(@D)
+	$(call simulate_status,$(@D)/files.f,xprop_tb,$(@D)/sim.log,$(SIM_NETLIST_OPTIONS))
+	python3 scripts/xprop_netlist.py judge --log $(@D)/sim.log --port $(lastword $(subst ., ,$*)) | tee $@
 
 # Scan shift through every chain, each chain's length and inversion against
 # the stitched netlist and the stitching log
