@@ -66,8 +66,8 @@ foreach level {tpe_top tpe_slice} {
     set trees 0
   }
 }
-set kind   [expr {$extracted ? "extracted" : "estimated"}]
-set clocks [expr {$trees ? "propagated" : "ideal"}]
+set parasitics [expr {$extracted ? "extracted" : "estimated"}]
+set clocks     [expr {$trees ? "propagated" : "ideal"}]
 
 read_verilog [file join $inputs tpe_top tpe_top.v]
 read_verilog [file join $inputs tpe_slice tpe_slice.v]
@@ -519,7 +519,7 @@ dict for {level stage} $stages {
   puts $handle "stage.$level $stage"
   puts $handle "parasitics.$level [dict get $kinds $level]"
 }
-puts $handle "parasitics $kind"
+puts $handle "parasitics $parasitics"
 puts $handle "clocks $clocks"
 foreach {name value} $figures {
   puts $handle "$name [expr {$value eq {} ? {none} : [format %.2f $value]}]"
