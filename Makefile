@@ -323,13 +323,13 @@ scan-shift-top: $(EXPORTS)
 	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_top --log $(SCAN)/tpe_top/sim.log
 
 # Flat timing of the top with the four slices, one session for each mode
-# and corner. Each session writes its figures whatever its result, and the
-# target fails unless all four pass.
+# and corner. Each run writes its figures and the slack of each slice
+# port group whatever its result, and the target fails unless all four pass.
 FLAT      := $(CHECKS)/flat
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
 
-$(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl FORCE
+$(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl scripts/slice_budgets.tcl FORCE
 	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D))
 
 flat-timing: $(FLAT_FILES)

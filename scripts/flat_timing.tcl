@@ -531,3 +531,8 @@ puts "flat timing $run: $result"
 foreach failure $failures {
   puts "  miss: $failure"
 }
+
+# ----------------------------------------------------------------------------
+# Slice port groups
+# ----------------------------------------------------------------------------
+source scripts/slice_budgets.tcl
