@@ -17,7 +17,7 @@ set port_groups {
   reset {^rst_n$}
   clock {^clk$}
 }
-set bit_states {timed tied case constant unloaded clock untimed}
+set bit_states {timed tied case constant unused unloaded clock untimed}
 
 # Setup at the slow corner, hold at the fast one
 if {$corner eq "SS"} {
@@ -89,7 +89,8 @@ proc constant_source {driver} {
 # State of one slice pin
 # ----------------------------------------------------------------------------
 # A pin without a timed path must have a reason: it is the clock, its driver
-# is held at a constant, or nothing on the far side loads it.
+# is held at a constant, or nothing loads it, in the slice (unused) or at the
+# top (unloaded).
 proc bit_state {pin} {
   if {[llength [get_property $pin clocks]]} {
     return clock
@@ -123,7 +124,7 @@ proc bit_state {pin} {
     }
   }
   if {![llength $loads]} {
-    return unloaded
+    return [expr {[get_property $pin direction] eq "input" ? "unused" : "unloaded"}]
   }
   return untimed
 }
@@ -186,7 +187,7 @@ foreach slice $slices {
         }
         set worst [format %.2f $worst]
       }
-      lappend group_lines [format "group %-9s %-5s %-6s %4d %4d %4d %4d %4d %4d %4d %4d %6d %9s" \
+      lappend group_lines [format "group %-9s %-5s %-6s %4d %4d %4d %4d %4d %4d %4d %4d %4d %6d %9s" \
                              $slice $group $direction [llength [dict get $members $key]] \
                              {*}[dict values $counts] [dict size $endpoints] $worst]
     }
@@ -212,7 +213,7 @@ foreach name {clk_period input_budget output_budget} {
   puts $handle "$name [dict get $budgets $name]"
 }
 puts $handle "setup_uncertainty $uncertainty"
-puts $handle [format "# %-9s %-5s %-6s %4s %4s %4s %4s %4s %4s %4s %4s %6s %9s" slice group \
+puts $handle [format "# %-9s %-5s %-6s %4s %4s %4s %4s %4s %4s %4s %4s %4s %6s %9s" slice group \
                 direction bits {*}$bit_states endpoints worst_ps]
 foreach line $group_lines {
   puts $handle $line
