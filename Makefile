@@ -278,7 +278,8 @@ SLICE_STAGE  ?= $(call newest_stage,tpe_slice)
 TOP_STAGE    ?= $(call newest_stage,tpe_top)
 EXPORTS      := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
-.PHONY: checks xprop scan-shift scan-shift-slice scan-shift-top flat-timing targets bus-plan
+.PHONY: checks xprop scan-shift scan-shift-slice scan-shift-top flat-timing targets bus-plan \
+        slice-budgets
 
 checks: xprop scan-shift flat-timing targets
 
@@ -352,6 +353,11 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst
 
+# The slice budgets table, and whether the one set holds at all four slices
+slice-budgets: $(FLAT_FILES)
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --build $(BUILD) \
+	    --doc doc/slice_budgets.rst
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -383,4 +389,4 @@ handoff: views-slice views-top picture-slice picture-top
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan
+	$(MAKE) checks bus-plan slice-budgets

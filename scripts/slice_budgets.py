@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+# ============================================================================
+# slice_budgets.py : slice budgets table from the flat timing runs
+# ============================================================================
+"""Usage: slice_budgets.py --flat DIR --constraints DIR --build DIR --doc FILE
+
+Writes the slice budgets document from the four flat timing runs and the
+slice's constraints, and exits 1 unless the one set of budgets holds in all
+four placed contexts. A missing run, an unparsed line or a run timed with
+other budgets fails with nothing written. A negative slack or a pin left
+untimed without a reason is written into the verdict, which then fails.
+"""
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+# ----------------------------------------------------------------------------
+# Runs and groups
+# ----------------------------------------------------------------------------
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+MODES = [("func", "Functional mode"), ("shift", "Scan shift")]
+CORNERS = [("SS", "setup"), ("FF", "hold")]
+
+# Key, name and the row's label
+GROUPS = [
+    ("arr", "arrivals", "arrivals (``arr_*``)"),
+    ("post", "posts", "posts (``post_*``)"),
+    ("cpl", "completions", "completions (``cpl_*``)"),
+    ("rel", "releases", "releases (``rel_*``)"),
+    ("cfg", "configuration", "configuration (``cfg_*``)"),
+    ("test", "scan and test", "scan and test"),
+    ("reset", "reset", "reset (``rst_n``)"),
+    ("clock", "clock", "clock (``clk``)"),
+]
+GROUP_KEYS = [key for key, _, _ in GROUPS]
+GROUP_NAMES = {key: name for key, name, _ in GROUPS}
+DIRECTIONS = ["input", "output"]
+STATES = ["timed", "tied", "case", "constant", "unused", "unloaded", "clock", "untimed"]
+
+# Why a pin has no timed path, as the document says it
+REASONS = {
+    "tied": "tied off at the top",
+    "case": "held by case analysis",
+    "constant": "held constant by logic",
+    "unused": "not loaded inside the slice",
+    "unloaded": "not loaded at the top",
+    "clock": "clock, no data path",
+}
+
+HEADER_KEYS = ["run", "commit", "check", "clk_period", "input_budget", "output_budget",
+               "setup_uncertainty"]
+
+
+class BudgetError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+def read_text(path):
+    if not os.path.isfile(path):
+        raise BudgetError(f"no {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def read_constraints(directory):
+    common = read_text(os.path.join(directory, "tpe_slice.sdc"))
+    found = {}
+    for name, pattern in (("setup_uncertainty", r"set_clock_uncertainty -setup +([0-9.]+)"),
+                          ("input_min", r"set_input_delay .*-min +([0-9.]+)"),
+                          ("output_min", r"set_output_delay .*-min +([0-9.]+)")):
+        match = re.search(pattern, common)
+        if not match:
+            raise BudgetError(f"tpe_slice.sdc gives no {name}")
+        found[name] = float(match.group(1))
+
+    budgets = {}
+    for mode, _ in MODES:
+        text = read_text(os.path.join(directory, f"tpe_slice.{mode}.sdc"))
+        values = dict(found)
+        for name in ("clk_period", "input_budget", "output_budget"):
+            match = re.search(rf"^set {name} +([0-9.]+)\s*$", text, re.M)
+            if not match:
+                raise BudgetError(f"tpe_slice.{mode}.sdc sets no {name}")
+            values[name] = float(match.group(1))
+        budgets[mode] = values
+    return budgets
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def read_run(directory, run):
+    path = os.path.join(directory, run, "budgets.txt")
+    text = read_text(path)
+    header = {}
+    groups = {}
+    bits = []
+    ended = False
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        where = f"{path} line {number}"
+        if not fields or fields[0].startswith("#"):
+            continue
+        if ended:
+            raise BudgetError(f"{where}: text after the end line")
+        if fields == ["end"]:
+            ended = True
+        elif fields[0] in HEADER_KEYS and len(fields) == 2:
+            header[fields[0]] = fields[1]
+        elif fields[0] == "group" and len(fields) == 6 + len(STATES) + 1:
+            slice_name, group, direction = fields[1:4]
+            if slice_name not in SLICES or group not in GROUP_KEYS or direction not in DIRECTIONS:
+                raise BudgetError(f"{where}: unknown slice, group or direction")
+            try:
+                total = int(fields[4])
+                counts = dict(zip(STATES, (int(value) for value in fields[5:5 + len(STATES)])))
+                endpoints = int(fields[5 + len(STATES)])
+                worst = None if fields[-1] == "none" else float(fields[-1])
+            except ValueError:
+                raise BudgetError(f"{where}: unparsed figures") from None
+            if sum(counts.values()) != total:
+                raise BudgetError(f"{where}: pin states do not add up to {total}")
+            if (counts["timed"] > 0) != (endpoints > 0) or (endpoints > 0) != (worst is not None):
+                raise BudgetError(f"{where}: timed pins, endpoints and worst slack disagree")
+            key = (slice_name, group, direction)
+            if key in groups:
+                raise BudgetError(f"{where}: {' '.join(key)} given twice")
+            groups[key] = {"bits": total, "counts": counts, "endpoints": endpoints, "worst": worst}
+        elif fields[0] == "bit" and len(fields) == 4 and fields[3] in STATES[1:]:
+            bits.append(tuple(fields[1:]))
+        else:
+            raise BudgetError(f"{where}: unparsed line: {line.strip()}")
+    if not ended:
+        raise BudgetError(f"{path} is cut short, with no end line")
+    missing = [key for key in HEADER_KEYS if key not in header]
+    if missing:
+        raise BudgetError(f"{path} gives no {', '.join(missing)}")
+    if header["run"] != run:
+        raise BudgetError(f"{path} is of run {header['run']}, not {run}")
+    return {"header": header, "groups": groups, "bits": bits,
+            "figures": read_figures(os.path.join(directory, run, "figures.txt"))}
+
+
+def read_figures(path):
+    figures = {}
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if len(fields) == 2:
+            figures[fields[0]] = fields[1]
+    return figures
+
+
+def check_run(run, data, budgets, expected_check):
+    header = data["header"]
+    if header["check"] != expected_check:
+        raise BudgetError(f"run {run} judged {header['check']}, not {expected_check}")
+    for name in ("clk_period", "input_budget", "output_budget", "setup_uncertainty"):
+        if abs(float(header[name]) - budgets[name]) > 1e-6:
+            raise BudgetError(f"run {run} was timed with {name} {header[name]}, but the "
+                              f"constraints now give {budgets[name]:g}: rerun the flat timing")
+    figures = data["figures"]
+    for level in ("tpe_top", "tpe_slice"):
+        if figures.get(f"parasitics.{level}") != "extracted":
+            raise BudgetError(f"run {run} has {figures.get(f'parasitics.{level}', 'no')} "
+                              f"parasitics for {level}, and is judged only on extracted ones")
+    if figures.get("clocks") != "propagated":
+        raise BudgetError(f"run {run} has {figures.get('clocks', 'unknown')} clocks, and is "
+                          f"judged only with propagated ones")
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+def number(value):
+    return f"{value:,.0f}" if value == int(value) else f"{value:,.1f}"
+
+
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines
+
+
+def untimed_text(entry):
+    counts = {state: count for state, count in entry["counts"].items() if count}
+    if len(counts) == 1:
+        return f"not timed: {REASONS[next(iter(counts))]}"
+    return "not timed: " + ", ".join(f"{count} {REASONS[state]}" for state, count in counts.items())
+
+
+def cell(entry):
+    if entry["worst"] is None:
+        return untimed_text(entry)
+    return f"{entry['worst']:.1f} ({entry['endpoints']})"
+
+
+def bus_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def ranges(slices):
+    indices = sorted(SLICES.index(name) for name in slices)
+    if len(indices) == len(SLICES):
+        return "every slice"
+    return ", ".join(f"``{SLICES[index]}``" for index in indices)
+
+
+def mode_section(number_text, title, mode, budgets, runs):
+    values = budgets[mode]
+    period = values["clk_period"]
+    rows = []
+    for group, _, label in GROUPS:
+        for direction in DIRECTIONS:
+            keys = [(name, group, direction) for name in SLICES]
+            present = [key in runs[f"{mode}_{corner}"]["groups"] for key in keys for corner, _ in CORNERS]
+            if not any(present):
+                continue
+            if not all(present):
+                raise BudgetError(f"{mode}: {group} {direction} is missing from some runs")
+            if group == "clock":
+                delay, inside = "none", "none"
+            else:
+                side = "input" if direction == "input" else "output"
+                maximum = values[f"{side}_budget"]
+                minimum = values[f"{side}_min"]
+                delay = f"{number(maximum)} / {number(minimum)}"
+                inside = f"{number(period - maximum)} ({100.0 * (period - maximum) / period:.0f}%)"
+            row = [label, direction, delay, inside]
+            for corner, _ in CORNERS:
+                groups = runs[f"{mode}_{corner}"]["groups"]
+                row += [cell(groups[key]) for key in keys]
+            rows.append(row)
+    if not rows:
+        raise BudgetError(f"the {mode} runs give no groups")
+
+    header = ["Group", "Direction", "Delay max / min (ps)", "Left inside the slice (ps)"]
+    for corner, check in CORNERS:
+        header += [f"{check.capitalize()} {corner} ``{name}`` (ps)" for name in SLICES]
+
+    # Pins without a timed path, by bus and reason over the four slices
+    untimed = {}
+    for corner, _ in CORNERS:
+        for slice_name, port, state in runs[f"{mode}_{corner}"]["bits"]:
+            if state == "clock":
+                continue
+            entry = untimed.setdefault((bus_name(port), state), {"ports": set(), "slices": set()})
+            entry["ports"].add(port)
+            entry["slices"].add(slice_name)
+
+    lines = [f"{number_text} {title}", "=" * len(f"{number_text} {title}"), ""]
+    lines += wrap(f"The {title.lower()} budgets are {number(values['input_budget'])} ps of input "
+                  f"delay and {number(values['output_budget'])} ps of output delay in a "
+                  f"{number(period)} ps period, with {minimum_text(values)}. "
+                  f"Each group is listed below with its worst slack in each placement and, in "
+                  f"parentheses, the number of endpoints judged.")
+    lines += [""] + list_table(header, rows) + [""]
+    if untimed:
+        lines += wrap("The data and test pins below have no timed path and are left out of the "
+                      "slacks above.")
+        lines.append("")
+        for (bus, state), entry in sorted(untimed.items()):
+            ports = sorted(entry["ports"])
+            name = f"``{bus}`` ({len(ports)} bits)" if len(ports) > 1 else f"``{ports[0]}``"
+            lines += wrap(f"{name}: {REASONS[state]}, in {ranges(entry['slices'])}", bullet=True)
+        lines.append("")
+    return lines, rows
+
+
+def minimum_text(values):
+    if values["input_min"] == values["output_min"]:
+        return f"a minimum delay of {number(values['input_min'])} ps each way"
+    return (f"minimum delays of {number(values['input_min'])} ps in and "
+            f"{number(values['output_min'])} ps out")
+
+
+def wrap(text, bullet=False):
+    return textwrap.wrap(text, width=78, initial_indent="* " if bullet else "",
+                         subsequent_indent="  " if bullet else "",
+                         break_on_hyphens=False, break_long_words=False)
+
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+def verdict(runs):
+    slacks = []
+    faults = []
+    for run, data in runs.items():
+        for (slice_name, group, direction), entry in data["groups"].items():
+            if entry["counts"]["untimed"]:
+                faults.append(f"{entry['counts']['untimed']} {group} {direction} pins of "
+                              f"{slice_name} in {run} have no timed path and no reason")
+            if entry["worst"] is not None:
+                slacks.append((entry["worst"], run, slice_name, GROUP_NAMES[group], direction))
+    if not slacks:
+        raise BudgetError("the runs give no timed group")
+    negative = sorted(item for item in slacks if item[0] < 0)
+    worst = min(slacks)
+    where = f"``{worst[2]}``, {worst[3]}, {worst[4]}, run {worst[1]}"
+    if negative or faults:
+        text = (f"The one set of slice budgets does not hold in all four placed contexts. "
+                f"{len(negative)} of the {len(slacks)} group slacks are negative, the worst "
+                f"being {worst[0]:.1f} ps ({where})")
+        text += f", and {len(faults)} groups have untimed pins without a reason." if faults else "."
+        return False, text, [f"{item[1]} {item[2]} {item[3]} {item[4]}: {item[0]:.1f} ps"
+                             for item in negative] + faults
+    text = (f"The one set of slice budgets holds in all four placed contexts. Each of the "
+            f"{len(slacks)} group slacks of the two modes is 0 ps or more, the least being "
+            f"{worst[0]:.1f} ps ({where}).")
+    return True, text, []
+
+
+# ----------------------------------------------------------------------------
+# Document
+# ----------------------------------------------------------------------------
+def commit_of(runs):
+    commits = sorted({data["header"]["commit"] for data in runs.values()})
+    if len(commits) == 1:
+        return f"commit {commits[0]}"
+    return "commits " + ", ".join(f"{data['header']['commit']} ({run})" for run, data in runs.items())
+
+
+def build_doc(args, budgets, runs):
+    build = os.path.realpath(args.build)
+    source = f"from the flat timing runs of build {build} at {commit_of(runs)}"
+    banner = [".. " + "=" * 76,
+              ".. slice_budgets.rst : slice port budgets in the four placements",
+              ".. " + "=" * 76]
+    banner += [".. " + line for line in textwrap.wrap(
+        f"Generated by scripts/slice_budgets.py {source}. Edit the script, not this file.",
+        width=75)]
+    title = "Caxito-TPE slice budgets"
+    lines = banner + ["", "=" * len(title), title, "=" * len(title), ""]
+
+    func = budgets["func"]
+    figures = runs["func_SS"]["figures"]
+    stages = ", ".join(f"``{level}`` at stage {figures.get('stage.' + level, 'unknown')}"
+                       for level in ("tpe_top", "tpe_slice"))
+    lines += ["1 Design", "========", ""]
+    lines += wrap(
+        f"The slice ``tpe_slice`` is hardened once and placed four times, as ``u_slice0`` to "
+        f"``u_slice3``, so one set of port budgets must hold at every placement. Every slice "
+        f"port is registered on both sides of the boundary, and the functional budgets follow "
+        f"the split of the period in Caxito-TPE specification, section 7 Budgets, where the "
+        f"top takes 60% of each port path and the slice 40%. The slice is therefore "
+        f"constrained with {number(func['input_budget'])} ps of input delay and "
+        f"{number(func['output_budget'])} ps of output delay against the mean ``clk`` arrival "
+        f"in a {number(func['clk_period'])} ps period. The slice's "
+        f"{number(func['setup_uncertainty'])} ps of setup uncertainty comes out of the part "
+        f"left inside it.")
+    lines.append("")
+    lines += wrap(
+        f"Each flat timing run reads the top's netlist with four copies of the slice's "
+        f"netlist, each with its own extracted parasitics ({stages}), with propagated clocks. "
+        f"For each slice and port group, inputs and outputs apart, it takes the worst slack "
+        f"of every path through that group's pins of that slice, setup at SS and hold at FF. "
+        f"The groups are those of the slice's pin plan, with the reset and the clock apart. "
+        f"Every figure below is {source}.")
+    lines.append("")
+
+    all_rows = {}
+    for index, (mode, title_text) in enumerate(MODES, 2):
+        section, rows = mode_section(str(index), title_text, mode, budgets, runs)
+        lines += section
+        all_rows[mode] = rows
+
+    holds, text, details = verdict(runs)
+    heading = f"{len(MODES) + 2} Verdict"
+    lines += [heading, "=" * len(heading), ""] + wrap(text) + [""]
+    for detail in details:
+        lines += wrap(detail, bullet=True)
+    if details:
+        lines.append("")
+    return "\n".join(lines).rstrip() + "\n", holds, text, details, all_rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--flat", required=True)
+    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--doc", required=True)
+    args = parser.parse_args()
+    try:
+        budgets = read_constraints(args.constraints)
+        runs = {}
+        for mode, _ in MODES:
+            for corner, check in CORNERS:
+                run = f"{mode}_{corner}"
+                runs[run] = read_run(args.flat, run)
+                check_run(run, runs[run], budgets[mode], check)
+        text, holds, statement, details, _ = build_doc(args, budgets, runs)
+    except BudgetError as error:
+        print(f"slice budgets FAIL: {error}", file=sys.stderr)
+        return 1
+    with open(args.doc, "w") as handle:
+        handle.write(text)
+    print(f"slice budgets {'PASS' if holds else 'FAIL'}: {statement}")
+    for detail in details:
+        print(f"  {detail}")
+    print(f"written to {args.doc}")
+    return 0 if holds else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
