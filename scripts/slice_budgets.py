@@ -206,7 +206,7 @@ def bus_name(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def ranges(slices):
+def slice_list(slices):
     indices = sorted(SLICES.index(name) for name in slices)
     if len(indices) == len(SLICES):
         return "every slice"
@@ -228,9 +228,8 @@ def mode_section(number_text, title, mode, budgets, runs):
             if group == "clock":
                 delay, inside = "none", "none"
             else:
-                side = "input" if direction == "input" else "output"
-                maximum = values[f"{side}_budget"]
-                minimum = values[f"{side}_min"]
+                maximum = values[f"{direction}_budget"]
+                minimum = values[f"{direction}_min"]
                 delay = f"{number(maximum)} / {number(minimum)}"
                 inside = f"{number(period - maximum)} ({100.0 * (period - maximum) / period:.0f}%)"
             row = [label, direction, delay, inside]
@@ -269,7 +268,7 @@ def mode_section(number_text, title, mode, budgets, runs):
         for (bus, state), entry in sorted(untimed.items()):
             ports = sorted(entry["ports"])
             name = f"``{bus}`` ({len(ports)} bits)" if len(ports) > 1 else f"``{ports[0]}``"
-            lines += wrap(f"{name}: {REASONS[state]}, in {ranges(entry['slices'])}", bullet=True)
+            lines += wrap(f"{name}: {REASONS[state]}, in {slice_list(entry['slices'])}", bullet=True)
         lines.append("")
     return lines, rows
 
@@ -290,14 +289,52 @@ def wrap(text, bullet=False):
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-def verdict(runs):
+def arrivals(runs, budgets):
+    """Latest boundary arrival at SS in each mode against the part it may use."""
+    statements = []
+    misses = []
+    for mode, title in MODES:
+        run = f"{mode}_SS"
+        figures = runs[run]["figures"]
+        values = budgets[mode]
+        limits = {"in": values["input_budget"],
+                  "out": values["clk_period"] - values["output_budget"] - values["setup_uncertainty"]}
+        latest = {}
+        for side, limit in limits.items():
+            found = []
+            for name in SLICES:
+                try:
+                    arrival = float(figures[f"{name}.{side}.arrival_ps"])
+                    recorded = float(figures[f"{name}.{side}.budget_ps"])
+                except (KeyError, ValueError):
+                    raise BudgetError(f"run {run} gives no {side}put arrival or limit for {name}") from None
+                if abs(recorded - limit) > 0.01:
+                    raise BudgetError(f"run {run} judged {name}'s {side}put arrival against "
+                                      f"{recorded:g} ps, but the constraints now give {limit:g} ps")
+                found.append((arrival, name))
+            latest[side] = max(found)
+            if latest[side][0] > limit:
+                misses.append(f"{run} ``{latest[side][1]}``: {side}put arrival "
+                              f"{latest[side][0]:.1f} ps against {number(limit)} ps")
+        statements.append(
+            f"In {title.lower()} at SS, the latest arrival at a slice input is "
+            f"{latest['in'][0]:.1f} ps (``{latest['in'][1]}``) against {number(limits['in'])} ps "
+            f"of input delay, and the latest slice output leaves its driver at "
+            f"{latest['out'][0]:.1f} ps (``{latest['out'][1]}``) against the "
+            f"{number(limits['out'])} ps that the output delay and the setup uncertainty leave "
+            f"inside the slice.")
+    return statements, misses
+
+
+def verdict(runs, budgets):
     slacks = []
     faults = []
     for run, data in runs.items():
         for (slice_name, group, direction), entry in data["groups"].items():
             if entry["counts"]["untimed"]:
-                faults.append(f"{entry['counts']['untimed']} {group} {direction} pins of "
-                              f"{slice_name} in {run} have no timed path and no reason")
+                faults.append(f"{run} ``{slice_name}``: {entry['counts']['untimed']} "
+                              f"{GROUP_NAMES[group]} {direction} pins have no timed path and "
+                              f"no reason")
             if entry["worst"] is not None:
                 slacks.append((entry["worst"], run, slice_name, GROUP_NAMES[group], direction))
     if not slacks:
@@ -305,17 +342,26 @@ def verdict(runs):
     negative = sorted(item for item in slacks if item[0] < 0)
     worst = min(slacks)
     where = f"``{worst[2]}``, {worst[3]}, {worst[4]}, run {worst[1]}"
-    if negative or faults:
-        text = (f"The one set of slice budgets does not hold in all four placed contexts. "
-                f"{len(negative)} of the {len(slacks)} group slacks are negative, the worst "
-                f"being {worst[0]:.1f} ps ({where})")
-        text += f", and {len(faults)} groups have untimed pins without a reason." if faults else "."
-        return False, text, [f"{item[1]} {item[2]} {item[3]} {item[4]}: {item[0]:.1f} ps"
-                             for item in negative] + faults
-    text = (f"The one set of slice budgets holds in all four placed contexts. Each of the "
-            f"{len(slacks)} group slacks of the two modes is 0 ps or more, the least being "
-            f"{worst[0]:.1f} ps ({where}).")
-    return True, text, []
+    statements, misses = arrivals(runs, budgets)
+
+    holds = not (negative or faults or misses)
+    if holds:
+        text = "The one set of slice budgets holds in all four placed contexts. "
+    else:
+        text = "The one set of slice budgets does not hold in all four placed contexts. "
+    if negative:
+        verb = "is" if len(negative) == 1 else "are"
+        text += (f"{len(negative)} of the {len(slacks)} group slacks of the two modes {verb} "
+                 f"negative, the worst being {worst[0]:.1f} ps ({where}). ")
+    else:
+        text += (f"Each of the {len(slacks)} group slacks of the two modes is 0 ps or more, "
+                 f"the least being {worst[0]:.1f} ps ({where}). ")
+    if faults:
+        text += f"{len(faults)} groups have pins without a timed path or a reason. "
+    text += " ".join(statements)
+    details = [f"{item[1]} ``{item[2]}``, {item[3]}, {item[4]}: {item[0]:.1f} ps"
+               for item in negative] + faults + misses
+    return holds, text, details
 
 
 # ----------------------------------------------------------------------------
@@ -362,24 +408,25 @@ def build_doc(args, budgets, runs):
         f"netlist, each with its own extracted parasitics ({stages}), with propagated clocks. "
         f"For each slice and port group, inputs and outputs apart, it takes the worst slack "
         f"of every path through that group's pins of that slice, setup at SS and hold at FF. "
+        f"It also takes the latest arrival at each slice's input pins and at its output "
+        f"drivers, counted from the mean ``clk`` arrival at the slice's port registers, "
+        f"against which the budgets are set. "
         f"The groups are those of the slice's pin plan, with the reset and the clock apart. "
         f"Every figure below is {source}.")
     lines.append("")
 
-    all_rows = {}
     for index, (mode, title_text) in enumerate(MODES, 2):
-        section, rows = mode_section(str(index), title_text, mode, budgets, runs)
+        section, _ = mode_section(str(index), title_text, mode, budgets, runs)
         lines += section
-        all_rows[mode] = rows
 
-    holds, text, details = verdict(runs)
+    holds, text, details = verdict(runs, budgets)
     heading = f"{len(MODES) + 2} Verdict"
     lines += [heading, "=" * len(heading), ""] + wrap(text) + [""]
     for detail in details:
         lines += wrap(detail, bullet=True)
     if details:
         lines.append("")
-    return "\n".join(lines).rstrip() + "\n", holds, text, details, all_rows
+    return "\n".join(lines).rstrip() + "\n", holds, text, details
 
 
 def main():
@@ -397,7 +444,7 @@ def main():
                 run = f"{mode}_{corner}"
                 runs[run] = read_run(args.flat, run)
                 check_run(run, runs[run], budgets[mode], check)
-        text, holds, statement, details, _ = build_doc(args, budgets, runs)
+        text, holds, statement, details = build_doc(args, budgets, runs)
     except BudgetError as error:
         print(f"slice budgets FAIL: {error}", file=sys.stderr)
         return 1
