@@ -283,7 +283,7 @@ TOP_STAGE    ?= $(call newest_stage,tpe_top)
 EXPORTS      := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
 .PHONY: checks xprop xprop-netlist xprop-netlist-test scan-shift scan-shift-slice scan-shift-top \
-        flat-timing targets bus-plan
+        flat-timing targets bus-plan slice-budgets
 
 checks: xprop xprop-netlist xprop-netlist-test scan-shift flat-timing targets
 
@@ -352,13 +352,13 @@ scan-shift-top: $(EXPORTS)
 	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_top --log $(SCAN)/tpe_top/sim.log
 
 # Flat timing of the top with the four slices, one session for each mode
-# and corner. Each session writes its figures whatever its result, and the
-# target fails unless all four pass.
+# and corner. Each run writes its figures and the slack of each slice
+# port group whatever its result, and the target fails unless all four pass.
 FLAT      := $(CHECKS)/flat
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
 
-$(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl FORCE
+$(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl scripts/slice_budgets.tcl FORCE
 	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D))
 
 flat-timing: $(FLAT_FILES)
@@ -380,6 +380,11 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst
+
+# The slice budgets table, and whether the one set holds at all four slices
+slice-budgets: $(FLAT_FILES)
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --build $(BUILD) \
+	    --doc doc/slice_budgets.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -418,4 +423,4 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan
+	$(MAKE) checks bus-plan slice-budgets
