@@ -356,6 +356,17 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst
 
+# The integration datasheet's south pin table, from the final layout as the
+# last layout run left it, or from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
+SOUTH_PINS_DEF    ?= $(TOP_FINAL)
+SOUTH_PINS_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: south-pins
+
+south-pins:
+	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
+	    --out doc/south_pins.rst
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
