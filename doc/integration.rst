@@ -1,0 +1,728 @@
+.. ============================================================================
+.. integration.rst : datasheet for the chip integrator
+.. ============================================================================
+
+==================================
+Caxito-TPE integration datasheet
+==================================
+
+1 Design
+========
+
+Caxito-TPE is the triggered-send and reassembly engine of one 800 Gb/s NIC
+port. It is delivered as the hard block ``tpe_top`` in ASAP7, closed for
+800 MHz at the slow corner (SS, 0.63 V, 100 C). The block holds the spine,
+an AHB-Lite slave on the 400 MHz fabric clock, and four placements of the
+hardened partition ``tpe_slice``. Both levels sign off, and the RTL is
+frozen. Ports, data formats, registers, resets and ordering are given in
+the interface specification (Caxito-TPE interface), and the design itself
+in the specification (Caxito-TPE specification). This datasheet gives what
+is needed to place, supply, clock, constrain and test the block.
+
+Figures measured on a layout are given in tables whose introducing sentence
+names the clean pass, or in a sentence that names it. That pass started from
+a clean checkout with an empty build folder, with the top at commit e162071
+and the slice's inputs unchanged since its frozen outline. It is recorded in
+the run record "Top sign-off, pass 2", section 4, and its build folder is
+``/var/cache/caxito/clean_build``. Where a figure was read from that build
+folder rather than from the run record, the table says so. Figures that rest
+on the SRAMs' typical-only views are estimates (section 9).
+
+2 Deliverables
+==============
+
+``make handoff`` collects the views of each level, ``tpe_slice`` and
+``tpe_top``, in a folder of its own under ``build/handoff``. The target is
+being brought to this form now, so the file names may still change, but
+each folder is to hold the views listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - routed layout merged with the kit's cell layouts (the top also with
+       the slice's GDS), SRAMs as empty cells
+     - 
+   * - abstract LEF
+     - outline, pins and routing blockages
+     - 
+   * - Liberty
+     - timing model written from the routed layout and its parasitics
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - netlist
+     - Verilog of the routed layout, without fillers and taps
+     - 
+   * - SPEF
+     - parasitics of the routed layout, extracted with the kit's RC rules
+     - one set for every corner
+   * - SDC
+     - written by the layout tool from the mode's constraints
+     - ``func`` and ``shift``, one file each
+   * - manifest
+     - every file of the folder with its kind, corner or mode, the flow
+       stage that wrote it, and the commit
+     - 
+
+The corners' voltages and temperatures are those of the slice's Liberty
+views in the clean pass's build folder. The views of each level are read
+back once, together, into a new timing run, so that a set of views that
+does not load fails the target.
+
+3 Outline and pins
+==================
+
+3.1 Outline and slices
+----------------------
+
+The top is 228.096 um wide and 387.45 um high (88,376 um2). Two mirrored
+pairs of slices stand either side of a vertical spine 48.384 um wide, with
+a plain channel of 9.99 um between the near and the far pair. Each slice
+is 89.856 x 188.73 um and keeps a halo of 1.08 um. The slice instances are
+listed below. MY is written as FN in the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Position
+   * - ``u_slice0``
+     - 0, 0
+     - R0
+     - south-west, near pair
+   * - ``u_slice1``
+     - 138.24, 0
+     - MY
+     - south-east, near pair
+   * - ``u_slice2``
+     - 0, 198.72
+     - R0
+     - north-west, far pair
+   * - ``u_slice3``
+     - 138.24, 198.72
+     - MY
+     - north-east, far pair
+
+The top routes signals on M2 to M7, and M7 crosses the slices, which keep
+M1 to M6. M8 and M9 carry only the supply mesh (section 4). The channels
+have no rows and hold no cells.
+
+3.2 Pins
+--------
+
+Every signal pin of the top lies on the south edge or in one of the two
+channel mouths, as listed below. Pins in a mouth follow port order from
+south to north, spread evenly between 1 um above the near pair and 1 um
+below the far pair, and alternate between the two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Layers
+     - Place
+   * - south
+     - ``arr_*``, ``cpl_*``, ``post_*``, ``rel_*`` (712 pins), ``clk``,
+       ``rst_n``
+     - M5 and M7 alternating, ``clk`` and ``rst_n`` on M7
+     - the spine's foot, ``clk`` and ``rst_n`` at its centre line
+       (section 3.3)
+   * - east
+     - ``hclk``, ``hresetn``, ``ahb_sel``, ``ahb_trans``, ``ahb_write``,
+       ``ahb_size``, ``ahb_addr``, ``ahb_wdata``, ``ahb_ready``,
+       ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata`` (92 pins)
+     - M4 and M6
+     - east channel mouth
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in[25:0]``, ``scan_out[25:0]``
+       (54 pins)
+     - M4 and M6
+     - west channel mouth
+
+The pin spans read from the routed top of the clean pass (its DEF in the
+build folder) are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Span (um)
+   * - south
+     - 714
+     - x from 91.024 to 137.004
+   * - east
+     - 92
+     - y from 189.756 to 197.648
+   * - west
+     - 54
+     - y from 189.804 to 197.648
+
+The top's abstract LEF in the clean pass's build folder gives VDD and VSS
+as the ends of the M8 straps at its east and west edges. The block is fed from above through the bump
+lattices of section 4, which the abstract does not show.
+
+Inside the top each slice has its pins on M6 along its spine edge, on every
+second M6 track clear of the straps, and its supply pins are its own M6
+straps. The slice's pin groups, read from the routed slice of the clean
+pass (its DEF in the build folder, slice coordinates with R0), are listed
+below from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - y span (um)
+   * - ``rel_*``
+     - 258
+     - 1.040 to 42.832
+   * - ``post_*``
+     - 258
+     - 43.984 to 85.840
+   * - ``clk``, ``rst_n``
+     - 2
+     - 94.416, 94.544
+   * - ``arr_*``
+     - 130
+     - 95.696 to 116.688
+   * - ``cpl_*``
+     - 66
+     - 118.416 to 128.976
+   * - ``cfg_*``
+     - 78
+     - 130.128 to 142.800
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 12
+     - 186.192 to 187.600
+
+3.3 South pin field
+-------------------
+
+The south field follows the NIC pipeline's order. Byte groups run from west
+to east, each holding one byte of every interface that is that wide, in the
+order arrivals, completions, posts and releases, with each interface's
+valid and ready ahead of its byte 0. Each pair of pins takes two M7 tracks
+(0.128 um), one pin on M7 and the next on M5. The field is split at the
+spine's centre line for ``clk`` and ``rst_n``, which falls inside byte
+group 11. Arrival bits 127 to 59 are not read and completion bit 63 is 0
+(Caxito-TPE interface, section 5), but every bit has its pin.
+
+The table below is generated by ``scripts/south_pins.py`` (``make
+south-pins``) from a routed top, and the generator fails when a south port
+is missing or the pins are out of order.
+
+.. include:: south_pins.rst
+
+4 Power
+=======
+
+The block is supplied from bumps over an M8 and M9 mesh. Both mesh layers
+have straps 1.6 um wide that alternate between VDD and VSS. The M8 straps
+run east to west every 10 um from 5 um above the south edge (VSS first),
+so each net has one every 20 um. The M9 straps run south to north every
+20 um from 14.048 um (VDD first), so each net has one every 40 um. M7
+straps 0.544 um wide, one pair every 10.8 um, connect the mesh to the
+slices' M6 straps and to the spine's own grid of M1 and M2 rails and M5 and
+M6 straps.
+
+Each bump stands over a crossing of an M9 strap and an M8 strap of its own
+net, so that the via array between them takes its current straight down.
+Each net's bumps form a lattice of 40 um pitch whose lowest row lies next
+to the south edge. The static drop analysis takes these bumps as its feed
+points, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 60 (6 by 10)
+     - 14.048 to 214.048, every 40
+     - 15 to 375, every 40
+   * - VSS
+     - 50 (5 by 10)
+     - 34.048 to 194.048, every 40
+     - 5 to 365, every 40
+
+The limit of 3% static drop per rail is split between the levels, with
+1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
+to the slice pins. The drops and the power of the clean pass are listed
+below. The power comes from the sign-off reports in its build folder, at
+TT on the bench's workload run, and counts each SRAM at 3 mW. The same
+reports place the top's worst drop on both rails at a port buffer on the
+south edge, near the east end of the pin field. All of these figures are
+estimates, because the SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice (limit 1.0%)
+     - Top (limit 2.0%)
+     - Sum (limit 3%)
+   * - static drop, VDD
+     - 0.18% (1.28 mV)
+     - 1.62% (11.4 mV)
+     - 1.80%
+   * - static drop, VSS
+     - 0.25% (1.74 mV)
+     - 1.25% (8.73 mV)
+     - 1.50%
+   * - power, TT
+     - 38.62 mW
+     - 156.3 mW, the four slices included
+     - 
+
+5 Clocks
+========
+
+The block has two clocks, asynchronous to each other. Both run at 10 ns
+in scan shift (section 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Loads
+   * - ``clk``
+     - 1.25 ns
+     - south edge, at the spine's centre line
+     - every slice register, the spine, the core side of the bridge
+   * - ``hclk``
+     - 2.5 ns
+     - east channel mouth, first pin from the south
+     - the AHB-Lite slave and the fabric side of the bridge
+
+The ``clk`` tree runs from its pin up the spine to the south I/O registers,
+the egress stations, the mid stations and the four slice clock pins, which
+sit near the middle of each slice's spine edge. Each slice's own tree
+reaches its port registers a known time after its clock pin, which the
+slice's Liberty view gives as its clock insertion delay. The top therefore
+feeds each slice pin early by that delay, so that the slice's port
+registers and the spine registers that face them are clocked within 30 ps
+of each other. The tree builder balances each slice pin against the view's
+insertion delay, which runs to the slice's latest register. The port
+registers come up to 30 ps earlier than that, so the clock stage then puts
+delay buffers, at most three, ahead of a slice pin whose port registers are
+more than 10 ps early. It keeps a buffer only while the buffer brings the
+worst corner nearer and leaves the port registers no later than the spine's
+mean at every corner.
+
+The clock arrivals of the clean pass are listed below. They were read from
+the final stage's clock report and the flat timing runs in its build
+folder, and every slice pin carries one delay buffer. A negative offset
+means that the slice's port registers are clocked before the spine's
+registers that face them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Pin arrival, SS
+     - Port registers, SS
+     - Facing spine registers, SS
+     - Offset, SS and FF
+     - Worst facing pair, flat, SS and FF
+   * - ``u_slice0``
+     - 192.4 ps
+     - 351.0 ps
+     - 354.2 ps
+     - -3.1 ps, -7.3 ps
+     - 15.7 ps, 11.7 ps
+   * - ``u_slice1``
+     - 192.4 ps
+     - 351.0 ps
+     - 353.4 ps
+     - -2.4 ps, -5.9 ps
+     - 18.0 ps, 11.6 ps
+   * - ``u_slice2``
+     - 190.8 ps
+     - 349.4 ps
+     - 352.3 ps
+     - -2.9 ps, -9.0 ps
+     - 25.0 ps, 13.0 ps
+   * - ``u_slice3``
+     - 190.7 ps
+     - 349.3 ps
+     - 350.8 ps
+     - -1.5 ps, -8.1 ps
+     - 21.2 ps, 13.0 ps
+
+The limit on the boundary skew is 30 ps between facing registers, and the
+worst pair of the flat runs is the boundary skew that the targets check
+reports. The insertion delays of the clean pass, from the same reports and
+the top's sign-off, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - slice port registers after the slice's clock pin (mean)
+     - 158.6 ps
+     - 94.7 ps
+   * - ``clk`` at the top's 4,747 registers (mean)
+     - 352.9 ps
+     - 231.1 ps
+   * - ``hclk`` at the top's registers (mean)
+     - 126.3 ps
+     - 78.3 ps
+
+Inside each slice the seven SRAM clock pins hang on a branch that leads
+the registers by about 50 ps, because the SRAM inputs need 55 ps of hold
+with the derate of their typical-only view (section 9).
+
+6 Resets
+========
+
+Every register resets synchronously, since no ASAP7 scan flop has an
+asynchronous reset. Each clock domain has its own reset. The register-level
+behaviour, with the bridge's realignment after a fabric reset, is given in
+the interface specification (Caxito-TPE interface, section 9).
+
+6.1 Core reset
+--------------
+
+``rst_n`` is active low and may fall at any time. It passes a two-flop
+reset synchronizer with asynchronous assertion and then two plain ``clk``
+registers, so that the core reset both asserts and deasserts on ``clk``
+edges and its tree is timed like data. The sequence is as follows.
+
+#. ``rst_n`` falls and is held low for at least 4 ``clk`` cycles.
+#. From the fourth rising edge of ``clk`` after it falls, ``arr_ready``,
+   ``post_ready``, ``cpl_valid`` and ``rel_valid`` are low. Transfers
+   completed before that edge are lost. After power-up the ports have no
+   defined value before that edge.
+#. ``rst_n`` rises. Every slice clears its message-state and counter SRAMs
+   in 256 cycles.
+#. ``arr_ready`` and ``post_ready`` rise together at most 300 cycles after
+   ``rst_n`` rises, and the first transfer may take place at that edge.
+
+A core reset alone clears the whole engine. The fabric side keeps working:
+STATUS.CORE_READY falls within 12 ``clk`` and 4 ``hclk`` cycles after
+``rst_n`` falls, an access that was waiting on the core ends with ERROR,
+and core registers answer ERROR until STATUS.CORE_READY is 1 again. Fabric
+registers answer normally throughout.
+
+6.2 Fabric reset
+----------------
+
+``hresetn`` is active low and synchronous to ``hclk``. It is a timed input
+of the AHB-Lite slave with the same budget as the AHB-Lite ports. The
+sequence is as follows.
+
+#. ``hresetn`` is sampled low at a rising edge of ``hclk``. The slave
+   returns to idle in the same cycle with ``ahb_readyout`` high.
+#. ``hresetn`` rises. The slave answers a transfer in the first ``hclk``
+   cycle after it rises.
+#. The bridge realigns its two sides. Until the core side has discarded
+   any access that was outstanding at the reset and acknowledged, 
+   STATUS.RESYNC reads 1 and core register accesses are held with wait
+   states, then served. STATUS.CORE_READY reads 0 for the first 3 ``hclk``
+   cycles after ``hresetn`` rises.
+
+A fabric reset alone leaves the core's state and traffic untouched. No
+access made before the reset is performed after it, and no response of
+such an access answers a later one.
+
+6.3 Resets in test mode
+-----------------------
+
+With ``test_mode`` high both resets reach their registers directly from
+the pins, bypassing the synchronizers, so ``cpl_valid`` and ``rel_valid``
+are low from the first ``clk`` edge that samples ``rst_n`` low.
+
+7 Test
+======
+
+Every register is on a scan chain except the reset synchronizer's flops,
+and the SRAMs are not scanned. A chain holds one clock domain and at most
+1,200 flops. Each slice has five chains on its own ``scan_in[4:0]`` and
+``scan_out[4:0]``, which run straight to top ports, and the top adds five
+``clk`` chains and one ``hclk`` chain. Since the kit's scan flops have only
+an inverted output, a chain may invert. The test ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - shift enable, 1 in shift and 0 in the functional mode
+   * - ``test_mode``
+     - 1
+     - 1 in shift, 0 in the functional mode, resets from the pins
+   * - ``scan_in``, ``scan_out``
+     - 26 each
+     - chain ``5s`` to ``5s+4`` in slice ``s``, chains 20 to 24 the top's
+       ``clk`` chains, chain 25 the top's ``hclk`` chain
+
+Both clocks shift at 100 MHz (10 ns). The chains traced in the netlists of
+the clean pass are listed below, from the scan shift check in its build
+folder, which shifted through all 26 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Inverting
+   * - slice chains 0 to 3 (top chains ``5s`` to ``5s+3``)
+     - ``clk``
+     - 904
+     - no
+   * - slice chain 4 (top chains ``5s+4``)
+     - ``clk``
+     - 901
+     - yes
+   * - top chains 20 to 24
+     - ``clk``
+     - 949
+     - yes
+   * - top chain 25
+     - ``hclk``
+     - 113
+     - yes
+
+The constraints time only the functional mode and shift (section 8), so a
+capture cycle with ``scan_en`` low and ``test_mode`` high is not timed.
+
+8 Constraints
+=============
+
+8.1 Modes and budgets
+---------------------
+
+Each level has one constraint set for each mode, and the two modes differ
+only in their periods, budgets and the values of ``scan_en`` and
+``test_mode``, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 1.25 ns
+     - 2.5 ns
+     - 0, 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, 1
+
+Every port's input and output delay is taken against the mean arrival of
+its clock at the block's registers, with a minimum of 0. The budgets are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` input, output
+     - ``shift`` input, output
+   * - ``arr_*``, ``post_*``, ``cpl_*``, ``rel_*``
+     - ``clk``
+     - 500 ps, 550 ps
+     - 3,000 ps, 3,000 ps
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1,250 ps, 1,250 ps
+     - 3,000 ps, 3,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[24:0]``, ``scan_out[24:0]``
+     - ``clk``
+     - 500 ps, 550 ps
+     - 3,000 ps, 3,000 ps
+   * - ``scan_in[25]``, ``scan_out[25]``
+     - ``hclk``
+     - 500 ps, 550 ps
+     - 3,000 ps, 3,000 ps
+   * - every slice port, ``rst_n`` included (slice constraints)
+     - ``clk``
+     - 750 ps, 750 ps
+     - 3,000 ps, 3,000 ps
+
+Both levels take 30 ps of setup and 8 ps of hold uncertainty on every
+clock. Inputs are driven by ``BUFx2_ASAP7_75t_R``, the clock pins by
+``BUFx4_ASAP7_75t_R``, and every output drives 5 fF. The slice's timing
+views are written without its drivers, so that the top's own cells drive
+the slice pins.
+
+8.2 Exceptions
+--------------
+
+The constraints hold the exceptions listed below and no others. There is
+no multicycle path, and the slice has no false path or delay bound, since
+every slice port is registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level, modes
+     - Reason
+   * - ``set_case_analysis`` of ``scan_en`` and ``test_mode`` to 0 or 1
+     - both levels, both modes
+     - both pins are static in each mode and select it
+   * - ``set_timing_derate`` -early 0.95, -late 1.05
+     - both levels, both modes
+     - on-chip variation of every cell and wire
+   * - ``set_timing_derate`` on the SRAM cells (``fakeram*``), delay
+       -early 0.90 and -late 1.10, checks 1.10 both ways
+     - both levels, both modes (at the top only where the slices are read
+       as netlists)
+     - the SRAM views are characterized at the typical corner only, so
+       they take 10% each way in place of the cells' 5%
+   * - ``set_max_delay`` 1,250 ps ``-ignore_clock_latency`` from ``rst_n``
+     - top, both modes
+     - ``rst_n`` asserts asynchronously into the reset synchronizer and,
+       in test mode, straight into the registers, so its delay is bounded
+       to one ``clk`` period
+   * - ``set_false_path -hold`` from ``rst_n``
+     - top, both modes
+     - the same paths have no clock to count a hold check from
+   * - ``set_max_delay`` 1,250 ps ``-ignore_clock_latency`` from ``clk``
+       to ``hclk`` and from ``hclk`` to ``clk``
+     - top, both modes
+     - the clocks are asynchronous, the bridge passes its handshake
+       through synchronizers and holds its data registers until the far
+       side has taken them, so each crossing is bounded to one ``clk``
+       period
+   * - ``set_false_path -hold`` from ``clk`` to ``hclk`` and from ``hclk``
+       to ``clk``
+     - top, both modes
+     - the same crossings have no hold relation
+
+The bound on ``rst_n`` holds in shift too, where it is far shorter than the
+period, so it sets the top's setup slack in that mode.
+
+8.3 Timing results
+------------------
+
+The worst slacks of the clean pass, from the sign-off of each level and
+from flat timing of the top with its four slices, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Flat
+   * - setup, ``func``, SS
+     - +84.5 ps
+     - +207.2 ps
+     - +68.6 ps
+   * - setup, ``shift``, SS
+     - +6.66 ns
+     - +222.9 ps
+     - +227.8 ps
+   * - hold, worst corner (FF)
+     - +8.5 ps
+     - +8.9 ps
+     - +7.9 ps
+   * - TNS, setup
+     - 0
+     - 0
+     - 0
+
+In the top's sign-off report of the clean pass, the worst ``shift`` setup
+path runs from ``rst_n`` to ``g_egress[2].u_cpl_station.out_valid``.
+
+9 SRAM views
+============
+
+The kit's SRAM macros (``fakeram_256x64`` and ``fakeram7_64x256``, seven in
+each slice) come with abstract views and typical-only timing and power, and
+with no layout. The figures and views listed below therefore rest on those
+views and must be made again once characterized SS, TT and FF views and
+layouts of the SRAMs are at hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What rests on the typical-only views
+     - To run again
+   * - SRAM paths in the slice
+     - setup and hold of every path into and out of an SRAM, with 10% of
+       derate each way in place of corner data
+     - the slice's sign-off, with the SRAM derate taken back to that of
+       the cells
+   * - SRAM input hold
+     - 55 ps of hold at every corner, met by the SRAM clock branch's lead
+       of about 50 ps and by delay cells
+     - the slice's clock tree and hold repair, if the real hold differs
+   * - slice timing views
+     - the slice's Liberty views at SS, TT and FF, and so the top's
+       sign-off, which reads them
+     - the slice's views and the top's sign-off
+   * - flat timing
+     - the flat runs, the boundary skew and the slice budget table
+     - the project's checks (``make checks``)
+   * - power and static drop
+     - each SRAM at 3 mW, the slice's power and both levels' drops
+     - the ``power`` and ``ir`` checks of both levels' sign-off
+   * - GDS
+     - the SRAMs are empty cells in both levels' GDS, so DRC and LVS do
+       not see inside them
+     - the GDS merge, DRC and LVS of both levels
+
+10 Slice budgets
+================
+
+The slice is constrained with 750 ps of input and output delay on every
+port in ``func``, against the mean ``clk`` arrival at its registers, and
+with 3,000 ps each way in ``shift`` at 10 ns, with a minimum of 0 in both.
+The slice thereby keeps 40% of the period on each port path and leaves 60%
+to the top. One set of budgets must hold in all four placed contexts. The
+table that follows gives the slack of each port group of each slice in the
+flat runs.
+
+.. include:: slice_budgets.rst
+
+11 Known weaknesses
+===================
+
+The weaknesses that remain after the clean pass are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - release stations kept from their pins
+     - about a third of the wires across the foot's top edge
+     - the foot and mid regions keep other cells out, so the near pair's
+       release bits cross that edge twice (Caxito-TPE plan review,
+       DR-19). The route has no overflow.
+   * - a repair inverter that drives nothing
+     - one in each slice copy (``rebuffer1028``)
+     - left by timing repair on the frozen slice. Flat timing lists its
+       output among the drivers with no parasitics.
+   * - SRAM views
+     - typical only
+     - the kit ships abstract SRAM views, so SRAM paths, power and drop
+       are estimates, and the SRAMs are empty cells in the GDS (section 9)
+
+The run record of the clean pass also notes that the kit has no antenna
+rules and that the DRC deck ran on 180 of the top's 897 windows.
