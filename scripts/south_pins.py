@@ -16,7 +16,7 @@ import re
 import sys
 import textwrap
 
-# The floorplan check's readers are shared, and no bytecode is left beside them
+# DEF readers of the floorplan check, with no bytecode left beside them
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
