@@ -164,8 +164,9 @@ build folder) are listed below.
      - y from 189.804 to 197.648
 
 The top's abstract LEF in the clean pass's build folder gives VDD and VSS
-as the ends of the M8 straps at its east and west edges. The block is fed from above through the bump
-lattices of section 4, which the abstract does not show.
+as the ends of the M8 straps at its east and west edges. The block is fed
+from above through the bump lattices of section 4, which the abstract does
+not show.
 
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
@@ -307,15 +308,15 @@ in scan shift (section 7).
 The ``clk`` tree runs from its pin up the spine to the south I/O registers,
 the egress stations, the mid stations and the four slice clock pins, which
 sit near the middle of each slice's spine edge. Each slice's own tree
-reaches its port registers a known time after its clock pin, which the
-slice's Liberty view gives as its clock insertion delay. The top therefore
-feeds each slice pin early by that delay, so that the slice's port
-registers and the spine registers that face them are clocked within 30 ps
-of each other. The tree builder balances each slice pin against the view's
-insertion delay, which runs to the slice's latest register. The port
-registers come up to 30 ps earlier than that, so the clock stage then puts
-delay buffers, at most three, ahead of a slice pin whose port registers are
-more than 10 ps early. It keeps a buffer only while the buffer brings the
+reaches its registers some time after its clock pin, and the slice's
+Liberty view gives that insertion delay. The top therefore feeds each slice
+pin early by about that delay, so that the slice's port registers and the
+spine registers that face them are clocked within 30 ps of each other. The
+tree builder balances each slice pin against the view's insertion delay,
+which runs to the slice's latest register, while the port registers come
+up to 30 ps earlier. The clock stage then puts delay buffers, at most
+three, ahead of a slice pin whose port registers are more than 10 ps
+early. It keeps a buffer only while the buffer brings the
 worst corner nearer and leaves the port registers no later than the spine's
 mean at every corner.
 
@@ -410,8 +411,8 @@ edges and its tree is timed like data. The sequence is as follows.
 #. ``arr_ready`` and ``post_ready`` rise together at most 300 cycles after
    ``rst_n`` rises, and the first transfer may take place at that edge.
 
-A core reset alone clears the whole engine. The fabric side keeps working:
-STATUS.CORE_READY falls within 12 ``clk`` and 4 ``hclk`` cycles after
+A core reset alone clears the whole engine, while the fabric side keeps
+working. STATUS.CORE_READY falls within 12 ``clk`` and 4 ``hclk`` cycles after
 ``rst_n`` falls, an access that was waiting on the core ends with ERROR,
 and core registers answer ERROR until STATUS.CORE_READY is 1 again. Fabric
 registers answer normally throughout.
@@ -428,7 +429,7 @@ sequence is as follows.
 #. ``hresetn`` rises. The slave answers a transfer in the first ``hclk``
    cycle after it rises.
 #. The bridge realigns its two sides. Until the core side has discarded
-   any access that was outstanding at the reset and acknowledged, 
+   any access that was outstanding at the reset and acknowledged,
    STATUS.RESYNC reads 1 and core register accesses are held with wait
    states, then served. STATUS.CORE_READY reads 0 for the first 3 ``hclk``
    cycles after ``hresetn`` rises.
@@ -441,7 +442,7 @@ such an access answers a later one.
 -----------------------
 
 With ``test_mode`` high both resets reach their registers directly from
-the pins, bypassing the synchronizers, so ``cpl_valid`` and ``rel_valid``
+the pins, so ``cpl_valid`` and ``rel_valid``
 are low from the first ``clk`` edge that samples ``rst_n`` low.
 
 7 Test
@@ -555,6 +556,10 @@ listed below.
      - ``hclk``
      - 500 ps, 550 ps
      - 3,000 ps, 3,000 ps
+   * - ``rst_n``
+     - ``clk``
+     - no delay, bounded to 1,250 ps from the pin (section 8.2)
+     - as in ``func``
    * - every slice port, ``rst_n`` included (slice constraints)
      - ``clk``
      - 750 ps, 750 ps
@@ -665,8 +670,7 @@ layouts of the SRAMs are at hand.
    * - SRAM paths in the slice
      - setup and hold of every path into and out of an SRAM, with 10% of
        derate each way in place of corner data
-     - the slice's sign-off, with the SRAM derate taken back to that of
-       the cells
+     - the slice's sign-off, with the SRAM derate set for the new views
    * - SRAM input hold
      - 55 ps of hold at every corner, met by the SRAM clock branch's lead
        of about 50 ps and by delay cells
