@@ -1,4 +1,4 @@
-# ============================================================================
+# =====================================================================
 # Makefile : synthesis, checks and layout of the slice and the top
 # ============================================================================
 
@@ -385,6 +385,17 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 slice-budgets: $(FLAT_FILES)
 	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --build $(BUILD) \
 	    --doc doc/slice_budgets.rst
+=======
+# The integration datasheet's south pin table, from the final layout as the
+# last layout run left it, or from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
+SOUTH_PINS_DEF    ?= $(TOP_FINAL)
+SOUTH_PINS_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: south-pins
+
+south-pins:
+	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
+	    --out doc/south_pins.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -423,4 +434,4 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan slice-budgets
+	$(MAKE) checks bus-plan slice-budgets south-pins
