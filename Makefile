@@ -1,4 +1,4 @@
-# =====================================================================
+# ============================================================================
 # Makefile : synthesis, checks and layout of the slice and the top
 # ============================================================================
 
@@ -385,7 +385,7 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 slice-budgets: $(FLAT_FILES)
 	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --build $(BUILD) \
 	    --doc doc/slice_budgets.rst
-=======
+
 # The integration datasheet's south pin table, from the final layout as the
 # last layout run left it, or from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
 SOUTH_PINS_DEF    ?= $(TOP_FINAL)
