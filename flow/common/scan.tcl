@@ -129,3 +129,92 @@ proc remove_unloaded_ties {ties} {
   }
   return $removed
 }
+
+# Combinational cells whose outputs reach no cell input and no port go, and
+# then each driver that this leaves without a load, until none is left.
+# Cells without a signal output (taps, fillers), sequential cells, blocks and
+# cells marked do-not-touch stay.
+proc output_loaded {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc remove_unloaded_cells {block} {
+  set removed {}
+  set candidates [lmap inst [$block getInsts] {$inst getName}]
+  while {[llength $candidates] > 0} {
+    set next {}
+    foreach name $candidates {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {![$master isCore] || [$master isSequential] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set outputs {}
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          lappend outputs $iterm
+        } elseif {$net ne "NULL" && $net ne ""} {
+          lappend inputs $net
+        }
+      }
+      if {[llength $outputs] == 0} {
+        continue
+      }
+      set loaded 0
+      foreach iterm $outputs {
+        incr loaded [output_loaded $iterm]
+      }
+      if {$loaded > 0} {
+        continue
+      }
+
+      set output_nets {}
+      foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne ""} {
+          lappend output_nets $net
+        }
+      }
+      lappend removed "$name ([$master getName])"
+      odb::dbInst_destroy $inst
+      foreach net $output_nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      foreach net [lsort -unique $inputs] {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend next [[$iterm getInst] getName]
+          }
+        }
+      }
+    }
+    set candidates [lsort -unique $next]
+  }
+  puts "unloaded cells: [llength $removed] removed"
+  foreach name $removed {
+    puts "  removed $name"
+  }
+  return [llength $removed]
+}

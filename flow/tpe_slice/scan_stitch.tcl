@@ -120,3 +120,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # The ties of scan_out drive nothing now
 remove_unloaded_ties $ties
+
+# ----------------------------------------------------------------------------
+# Unloaded repair cells
+# ----------------------------------------------------------------------------
+# Timing-driven placement rebuffers each QN net while its own flop's SI still
+# reads it, and can leave that SI alone behind an inverter of the repair.
+# Stitching moves the SI to the chain and that inverter drives nothing, so it
+# is removed here, before the repairs and the legalization that follow.
+remove_unloaded_cells $block

@@ -214,6 +214,10 @@ dict for {port entry} $chain_order {
 # Ties left with no load go
 remove_unloaded_ties $ties
 
+# Placement's timing repair can leave an SI alone behind a repair inverter,
+# which drives nothing once the SI joins its chain
+remove_unloaded_cells $block
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
