@@ -163,10 +163,12 @@ def read_def(path):
             if int(width) > 0 and shape != "DRCFILL":
                 design["supply_layers"].add(layer)
 
+    # Connections come before the first option, where routed points begin
     design["nets"] = {}
     for statement in statements(text, "NETS"):
         match = re.match(r"- (\S+)", statement)
-        design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
     return design
 
 
@@ -328,7 +330,9 @@ def check_macros(report, design, masters, settings):
             intruders.append(name + " (unplaced)")
             continue
         box = placed_box(component, master, dbu)
-        area += (box[2] - box[0]) * (box[3] - box[1])
+        # Fillers and decaps of a routed DEF take no part in utilization
+        if master["class"] != "CORE SPACER":
+            area += (box[2] - box[0]) * (box[3] - box[1])
         if any(boxes_overlap(box, keepout) for keepout in keepouts):
             intruders.append(name)
     report.item("macro halos", not intruders,
