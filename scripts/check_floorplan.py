@@ -76,7 +76,8 @@ def read_lefs(lef_dir):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "class": None, "pins": {}, "pin_boxes": []}
+                masters[name] = {"size": None, "class": None, "pins": {}, "pin_boxes": [],
+                                 "outputs": set(), "inputs": set()}
             elif name is None:
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -95,6 +96,12 @@ def read_lefs(lef_dir):
             elif pin and words[0] == "RECT" and use not in ("POWER", "GROUND"):
                 masters[name]["pin_boxes"].append(tuple(float(value) for value in words[1:5]))
             elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                direction = masters[name]["pins"].get(pin, "INPUT")
+                if use not in ("POWER", "GROUND"):
+                    if direction == "OUTPUT":
+                        masters[name]["outputs"].add(pin)
+                    else:
+                        masters[name]["inputs"].add(pin)
                 pin = None
     return masters
 
@@ -491,6 +498,53 @@ def check_chains(report, design, flops, pin_net):
                 f"lengths {lengths} (at most {CHAIN_LENGTH}), {unchained} flops on no chain")
 
 
+# A cell is unloaded when none of its outputs reaches a port or a cell input.
+# Spare outputs of a cell that drives something, such as an SRAM's unused read
+# bits or a full adder's unused carry, are counted but pass.
+def unloaded_cells(design, masters):
+    loaded = set()
+    for connections in design["nets"].values():
+        has_load = False
+        for instance, pin in connections:
+            if instance == "PIN":
+                has_load = True
+            elif instance in design["components"]:
+                master = masters.get(design["components"][instance]["master"])
+                if master is None:
+                    raise CheckError(f"no LEF for {design['components'][instance]['master']} of {instance}")
+                if pin not in master["pins"]:
+                    raise CheckError(f"{instance} ({design['components'][instance]['master']}) has no pin {pin}")
+                if pin in master["inputs"]:
+                    has_load = True
+            elif instance != "*":
+                raise CheckError(f"net pin ( {instance} {pin} ) names no component")
+        if has_load:
+            loaded.update((instance, pin) for instance, pin in connections if instance != "PIN")
+
+    unloaded = []
+    spare = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise CheckError(f"no LEF for {component['master']} of {name}")
+        if not master["outputs"]:
+            continue
+        driving = [pin for pin in master["outputs"] if (name, pin) in loaded]
+        if driving:
+            spare += len(master["outputs"]) - len(driving)
+        else:
+            unloaded.append(f"{name} ({component['master']})")
+    return sorted(unloaded), spare
+
+
+def check_unloaded(report, design, masters, name="unloaded cells"):
+    unloaded, spare = unloaded_cells(design, masters)
+    detail = f"{len(unloaded)} cells drive nothing, {spare} spare outputs of loaded cells"
+    if unloaded:
+        detail += ": " + ", ".join(unloaded[:10]) + (" ..." if len(unloaded) > 10 else "")
+    report.item(name, not unloaded, detail)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -513,6 +567,7 @@ def main():
         check_utilization(report, design, settings, boxes, cell_area)
         check_pins(report, design)
         check_scan(report, design, masters, settings, options.chains)
+        check_unloaded(report, design, masters)
     except (CheckError, KeyError, ValueError, AttributeError) as error:
         report.item("input", False, str(error))
 

@@ -19,7 +19,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_floorplan import CheckError, placed_box, read_def, read_lefs
+from check_floorplan import CheckError, check_unloaded, placed_box, read_def, read_lefs
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -259,6 +259,8 @@ def main():
         check_utilization(report, slice_design, masters)
         check_channels(report, top_design, masters)
         check_slvt(report, slice_design, top_design)
+        check_unloaded(report, slice_design, masters, "slice unloaded cells")
+        check_unloaded(report, top_design, masters, "top unloaded cells")
     except (CheckError, KeyError, ValueError, TypeError) as error:
         report.item("layout input", False, str(error))
     check_ir(report, options.signoff)
