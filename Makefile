@@ -352,6 +352,17 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst
 
+# Hold cells of the routed slice by path class, mode and cause. The table
+# fails unless its classes hold every cell that the pattern names and the
+# stage summary counts.
+HOLD         := $(CHECKS)/hold
+HOLD_PATTERN ?= hold*
+
+.PHONY: hold-cells
+
+hold-cells:
+	$(call layout,scripts/hold_cells.tcl,$(HOLD)/hold_cells.log,HOLD_STAGE=$(SLICE_STAGE) HOLD_DIR=$(HOLD) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_THREADS=$(THREADS))
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
