@@ -397,6 +397,17 @@ south-pins:
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
 	    --out doc/south_pins.rst
 
+# Hold cells of the routed slice by path class, mode and cause. The table
+# fails unless its classes hold every cell that the pattern names and the
+# stage summary counts.
+HOLD         := $(CHECKS)/hold
+HOLD_PATTERN ?= hold*
+
+.PHONY: hold-cells
+
+hold-cells:
+	$(call layout,scripts/hold_cells.tcl,$(HOLD)/hold_cells.log,HOLD_STAGE=$(SLICE_STAGE) HOLD_DIR=$(HOLD) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_THREADS=$(THREADS))
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -434,4 +445,4 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan slice-budgets south-pins
+	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
