@@ -206,12 +206,20 @@ or run that covers it.
        about 84% of the spine's vertical tracks there), and the far pair's
        cross the mid region's top edge twice.
      - Not made. The routed top has no overflow and no router violations,
-       so this is lost headroom. A trial with the near release stations in
-       a foot of 45 um and the far ones in the mid region cut the global
-       route's wire by 7% and its tightest area from 123% to 116%, but let
-       749 of the 1,284 south registers rise above 30 um.
+       so this is lost headroom. Two other placements were tried and not
+       kept. Near release stations in a foot of 45 um and far ones in the
+       mid region cut the global route's wire by 7% and its tightest area
+       from 123% to 116%, but let 749 of the 1,284 south registers rise
+       above 30 um. Slice release pins moved above both regions (42 to
+       86 um from the slice's south end) cut the tightest area from 124% to
+       117 or 118% and the release crossings of the foot's top edge by a
+       third, but the boundary pair skew rose to 35 to 52 ps at global
+       route, because the top balances each slice's clock in steps of one
+       buffer, and with the posts at the north end their inputs missed the
+       750 ps budget.
      - Top sign-off ``routing`` and ``drc``; global route overflow in the
-       run record of top pass 2
+       run record of top pass 2; the release stations' third attempt in its
+       own run record
    * - DR-20
      - low
      - The completion stations stand 41 to 70 um south of their pins, not
