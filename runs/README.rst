@@ -159,3 +159,24 @@ report lines, cause and fix.
      - 0, not run
      - 88,376 um2 die
      - ``top_pass2.rst``
+   * - top with the slice's release pins above the regions (trial 1,
+       posts at the north end)
+     - 83b3289
+     - global route, FAIL
+     - +121.3 ps (estimate)
+     - 0
+     - not judged
+     - 0, 117% at the tightest
+     - not run
+     - 88,376 um2 die
+     - ``release_stations.rst``
+   * - top with the slice's post and release pins swapped (trial 2)
+     - 83b3289
+     - global route, FAIL
+     - +122.3 ps (estimate)
+     - 0
+     - not judged
+     - 0, 118% at the tightest
+     - not run
+     - 88,376 um2 die
+     - ``release_stations.rst``
