@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py : manifest of one level's hand-off views
+# ============================================================================
+"""Usage: handoff_manifest.py --level LEVEL --folder HANDOFF
+
+Writes HANDOFF/LEVEL/MANIFEST.csv with one row a view: its kind, corner,
+mode, the stage and build file it came from, its size and its sha256, and
+the commit of the tree that made it. A missing or empty view fails, and the
+file is rewritten only when its content changes.
+"""
+
+import argparse
+import csv
+import hashlib
+import io
+import os
+import subprocess
+import sys
+
+LEVELS = ("tpe_slice", "tpe_top")
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+MANIFEST = "MANIFEST.csv"
+COLUMNS = ("file", "kind", "corner", "mode", "stage", "source", "bytes", "sha256", "commit")
+
+
+class ManifestError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Views of a level
+# ----------------------------------------------------------------------------
+# Every view comes from the final stage. The layout, SPEF and the slice's
+# netlist are its own files. The abstract, Liberty, the top's netlist without
+# fill and the mode SDCs are written from its database, at SS where a corner
+# applies. The kit has one RC set, so the SPEF holds no corner.
+def expected_views(level):
+    """(file, kind, corner, mode, source) of each view, source under build/"""
+    netlist_folder = "final" if level == "tpe_slice" else "views"
+    views = [
+        (f"{level}.gds", "layout", "-", "-", f"{level}/final/{level}.gds"),
+        (f"{level}.lef", "abstract", "-", "-", f"{level}/views/{level}.lef"),
+    ]
+    for corner in CORNERS:
+        views.append((f"{level}_{corner}.lib", "timing", corner, "-", f"{level}/views/{level}_{corner}.lib"))
+    views.append((f"{level}.v", "netlist", "-", "-", f"{level}/{netlist_folder}/{level}.v"))
+    views.append((f"{level}.spef", "parasitics", "-", "-", f"{level}/final/{level}.spef"))
+    for mode in MODES:
+        views.append((f"{level}.{mode}.sdc", "constraints", "SS", mode, f"{level}/views/{level}.{mode}.sdc"))
+    return views
+
+
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# A tree with any change, untracked files included, is marked dirty
+def commit_of(root):
+    def git(*words):
+        result = subprocess.run(["git", "-C", root, *words], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise ManifestError(f"git {' '.join(words)} failed: {result.stderr.strip()}")
+        return result.stdout.strip()
+
+    head = git("rev-parse", "HEAD")
+    return f"{head}-dirty" if git("status", "--porcelain") else head
+
+
+def read_manifest(path):
+    """Rows of a written manifest, keyed by file name"""
+    if not os.path.isfile(path):
+        raise ManifestError(f"no manifest {path}")
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or tuple(rows[0].keys()) != COLUMNS:
+        raise ManifestError(f"{path} does not have the columns {','.join(COLUMNS)}")
+    return {row["file"]: row for row in rows}
+
+
+def manifest_text(level, folder, commit):
+    buffer = io.StringIO()
+    writer = csv.writer(buffer, lineterminator="\n")
+    writer.writerow(COLUMNS)
+    for name, kind, corner, mode, source in expected_views(level):
+        path = os.path.join(folder, level, name)
+        if not os.path.isfile(path):
+            raise ManifestError(f"no view {path}")
+        size = os.path.getsize(path)
+        if size == 0:
+            raise ManifestError(f"empty view {path}")
+        writer.writerow((name, kind, corner, mode, "final", source, size, sha256_of(path), commit))
+    return buffer.getvalue()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", required=True, choices=LEVELS)
+    parser.add_argument("--folder", required=True, help="hand-off folder that holds one folder a level")
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    try:
+        text = manifest_text(args.level, args.folder, commit_of(root))
+    except (ManifestError, OSError) as error:
+        print(f"handoff_manifest: {error}", file=sys.stderr)
+        return 1
+
+    path = os.path.join(args.folder, args.level, MANIFEST)
+    old = open(path).read() if os.path.isfile(path) else None
+    if text != old:
+        with open(path + ".new", "w") as handle:
+            handle.write(text)
+        os.replace(path + ".new", path)
+    print(text, end="")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
