@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_readback.py : read-back check of one level's hand-off views
+# ============================================================================
+"""Usage: handoff_readback.py --level LEVEL --folder HANDOFF --out DIR
+                           --lefs 'KIT LEFS' --libs 'KIT LIBERTY AT SS'
+                           [--threads N]
+
+Checks the level's views against its manifest, then reads them back in a
+fresh OpenROAD session for each mode and writes DIR/report.txt with the
+figures of every mode. Exits 0 only when every view is there, matches its
+manifest and loads without an error or an unexpected warning, every cell
+links, no loaded net lacks parasitics and each mode has timed paths.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from handoff_manifest import LEVELS, MANIFEST, MODES, ManifestError, expected_views, read_manifest, sha256_of
+
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_readback.tcl")
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+# Drivers whose net has no load carry no parasitics. The routed slice has 18
+# (8 read bits of the state SRAM, 9 carry outputs of adder cells and one
+# repair inverter), and the top has 4 (bit 63 of each slice's cpl_data). Any
+# more means a changed netlist or SPEF.
+UNANNOTATED_LIMIT = {"tpe_slice": 18, "tpe_top": 4}
+
+# The kit's own Liberty has arcs from output pins, which the timer skips.
+# Every other warning fails the read-back.
+ALLOWED_WARNINGS = (re.compile(r"\[WARNING STA-1212\] .*asap7sc7p5t_.*timing group from output port"),)
+
+PROBLEM = re.compile(r"\[ERROR|^Error|\berror\b|\[WARNING|^Warning", re.IGNORECASE)
+NO_PATH = 1e20
+
+SESSION_TIMEOUT_S = 900
+
+
+def check_views(level, folder):
+    """Problems with the folder's views against the manifest"""
+    problems = []
+    try:
+        rows = read_manifest(os.path.join(folder, level, MANIFEST))
+    except ManifestError as error:
+        return [str(error)]
+    for name, *_ in expected_views(level):
+        path = os.path.join(folder, level, name)
+        if name not in rows:
+            problems.append(f"{name} is not in the manifest")
+        if not os.path.isfile(path):
+            problems.append(f"missing view {path}")
+        elif os.path.getsize(path) == 0:
+            problems.append(f"empty view {path}")
+        elif name in rows and (str(os.path.getsize(path)) != rows[name]["bytes"]
+                               or sha256_of(path) != rows[name]["sha256"]):
+            problems.append(f"{path} differs from its manifest entry")
+    return problems
+
+
+def log_problems(log):
+    found = []
+    for line in log.splitlines():
+        if PROBLEM.search(line) and not any(pattern.search(line) for pattern in ALLOWED_WARNINGS):
+            found.append(line.strip())
+    return found
+
+
+def read_figures(path):
+    figures = {}
+    if not os.path.isfile(path):
+        return figures
+    for line in open(path):
+        key, _, value = line.strip().partition(" ")
+        if key in ("unlinked", "unannotated", "unannotated_loaded"):
+            figures.setdefault(key, []).append(value)
+        elif key:
+            figures[key] = value
+    return figures
+
+
+def run_mode(args, mode):
+    """Figures and problems of one mode's session"""
+    figures_path = os.path.join(args.out, f"{mode}.figures")
+    if os.path.exists(figures_path):
+        os.remove(figures_path)
+    environment = dict(os.environ, READBACK_LEVEL=args.level, READBACK_MODE=mode,
+                       READBACK_DIR=args.folder, READBACK_OUT=args.out,
+                       READBACK_LEFS=args.lefs, READBACK_LIBS=args.libs)
+    command = ["openroad", "-no_splash", "-threads", str(args.threads), "-exit", SCRIPT]
+    log_path = os.path.join(args.out, f"{mode}.log")
+    problems = []
+    try:
+        result = subprocess.run(command, env=environment, capture_output=True, text=True,
+                                timeout=SESSION_TIMEOUT_S)
+        log = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        log = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        code = None
+        problems.append(f"session timed out after {SESSION_TIMEOUT_S} s")
+    with open(log_path, "w") as handle:
+        handle.write(log)
+    if code not in (0, None):
+        problems.append(f"session exited with {code}")
+    problems += log_problems(log)
+
+    figures = read_figures(figures_path)
+    if not figures:
+        problems.append("session wrote no figures")
+        return figures, problems
+
+    for key in ("unlinked_cells", "unannotated_drivers", "partially_unannotated_drivers",
+                "unannotated_loaded_drivers", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
+        if key not in figures:
+            problems.append(f"no figure {key}")
+    if problems:
+        return figures, problems
+
+    if int(figures["unlinked_cells"]) > 0:
+        problems.append(f"{figures['unlinked_cells']} cells without a Liberty cell, such as "
+                        + ", ".join(figures.get("unlinked", [])[:3]))
+    if not figures.get("clocks"):
+        problems.append("the SDC creates no clock")
+    limit = UNANNOTATED_LIMIT[args.level]
+    if int(figures["unannotated_drivers"]) > limit:
+        problems.append(f"{figures['unannotated_drivers']} unannotated drivers, against at most {limit}")
+    if int(figures["partially_unannotated_drivers"]) > 0:
+        problems.append(f"{figures['partially_unannotated_drivers']} partially unannotated drivers")
+    if int(figures["unannotated_loaded_drivers"]) > 0:
+        problems.append(f"{figures['unannotated_loaded_drivers']} unannotated drivers with loads, such as "
+                        + ", ".join(figures.get("unannotated_loaded", [])[:3]))
+    for key in ("setup_wns_ps", "hold_wns_ps"):
+        if abs(float(figures[key])) >= NO_PATH:
+            problems.append(f"no timed path for {key}")
+    return figures, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", required=True, choices=LEVELS)
+    parser.add_argument("--folder", required=True, help="hand-off folder that holds one folder a level")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lefs", required=True, help="kit LEFs, technology first")
+    parser.add_argument("--libs", required=True, help="kit and SRAM Liberty at SS")
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+    args.folder = os.path.abspath(args.folder)
+    os.makedirs(args.out, exist_ok=True)
+
+    problems = [f"views: {problem}" for problem in check_views(args.level, args.folder)]
+    results = {}
+    if not any(problem.startswith("views: missing") or problem.startswith("views: no manifest")
+               for problem in problems):
+        for mode in MODES:
+            figures, found = run_mode(args, mode)
+            results[mode] = figures
+            problems += [f"{mode}: {problem}" for problem in found]
+
+    verdict = "FAIL" if problems else "PASS"
+    lines = [f"Read-back of {args.level} from {args.folder}", ""]
+    lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} "
+                 f"{'cells':>8} {'unlinked':>8} {'unannotated':>11}")
+    for mode in MODES:
+        figures = results.get(mode, {})
+        lines.append(f"{mode:<6} {'SS':<6} {figures.get('setup_wns_ps', '-'):>10} "
+                     f"{figures.get('setup_tns_ps', '-'):>10} {figures.get('hold_wns_ps', '-'):>10} "
+                     f"{figures.get('cells', '-'):>8} {figures.get('unlinked_cells', '-'):>8} "
+                     f"{figures.get('unannotated_drivers', '-'):>11}")
+    lines.append("")
+    lines.append("Slacks in ps. Unannotated drivers drive nets without a load, at most "
+                 f"{UNANNOTATED_LIMIT[args.level]} allowed.")
+    lines += [f"miss: {problem}" for problem in problems]
+    lines.append(f"result {verdict}")
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(args.out, "report.txt"), "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,148 @@
+# ============================================================================
+# handoff_readback.tcl : one mode of a level's hand-off views, read back
+# ============================================================================
+# Runs in plain OpenROAD at SS with the kit's views and the hand-off folder
+# only, as the receiving team would read them.
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+set level     [setting READBACK_LEVEL]
+set mode      [setting READBACK_MODE]
+set folder    [setting READBACK_DIR]
+set out       [setting READBACK_OUT]
+set kit_lefs  [setting READBACK_LEFS]
+set kit_libs  [setting READBACK_LIBS]
+if {$level ni {tpe_slice tpe_top}} {
+  error "READBACK_LEVEL is $level, not tpe_slice or tpe_top"
+}
+if {$mode ni {func shift}} {
+  error "READBACK_MODE is $mode, not func or shift"
+}
+
+proc view {owner name} {
+  set path [file join $::folder $owner $name]
+  if {![file isfile $path]} {
+    error "no view $path"
+  }
+  if {[file size $path] == 0} {
+    error "empty view $path"
+  }
+  return $path
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+foreach lef $kit_lefs {
+  read_lef $lef
+}
+read_lef [view $level $level.lef]
+if {$level eq "tpe_top"} {
+  read_lef [view tpe_slice tpe_slice.lef]
+}
+
+# ----------------------------------------------------------------------------
+# Timing views at SS
+# ----------------------------------------------------------------------------
+foreach lib $kit_libs {
+  read_liberty $lib
+}
+if {$level eq "tpe_top"} {
+  read_liberty [view tpe_slice tpe_slice_SS.lib]
+}
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and parasitics
+# ----------------------------------------------------------------------------
+read_verilog [view $level $level.v]
+link_design $level
+
+# The SPEF is read after the SDC, whose port loads are otherwise timed
+# without it
+read_sdc [view $level $level.$mode.sdc]
+read_spef [view $level $level.spef]
+
+# ----------------------------------------------------------------------------
+# Links and annotation
+# ----------------------------------------------------------------------------
+set cells [get_cells *]
+set unlinked {}
+foreach cell $cells {
+  if {[get_property $cell liberty_cell] eq ""} {
+    lappend unlinked [get_full_name $cell]
+  }
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no count of unannotated drivers in: $annotation"
+}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "no count of partially unannotated drivers in: $annotation"
+}
+
+# An unannotated driver whose net reaches no pin or port is left alone by the
+# extractor; one with a load is a miss.
+set drivers {}
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  lappend drivers $name
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    lappend loaded $name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+
+report_checks -path_delay max -format full_clock_expanded -digits 1 > [file join $out $mode.paths]
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> [file join $out $mode.paths]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+set figures [open [file join $out $mode.figures] w]
+puts $figures "level $level"
+puts $figures "mode $mode"
+puts $figures "corner SS"
+puts $figures "clocks [join $clocks ,]"
+puts $figures "cells [llength $cells]"
+puts $figures "unlinked_cells [llength $unlinked]"
+puts $figures "unannotated_drivers $unannotated"
+puts $figures "partially_unannotated_drivers $partial"
+puts $figures "unannotated_loaded_drivers [llength $loaded]"
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+foreach name [lrange $unlinked 0 9] {
+  puts $figures "unlinked $name"
+}
+foreach name $drivers {
+  puts $figures "unannotated $name"
+}
+foreach name $loaded {
+  puts $figures "unannotated_loaded $name"
+}
+close $figures
+puts "read-back of $level $mode written to $out"
