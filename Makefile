@@ -372,13 +372,95 @@ floorplan-check-slice: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py $(SLICE_PLACED) --chains
 
 # ----------------------------------------------------------------------------
-# Hand-off and sign-off
+# Hand-off
+# ----------------------------------------------------------------------------
+# Each level's views are copied to a folder of their own with a manifest and
+# are then read back at SS, in a fresh session for each mode. These sessions
+# are short and take HANDOFF_THREADS, which is left out of their stamps.
+HANDOFF         := $(BUILD)/handoff
+READBACK        := $(HANDOFF)/readback
+HANDOFF_THREADS ?= 2
+MODES           := func shift
+
+# Constraints of each mode as written by the layout tool from the final
+# database, with the mean clock arrivals resolved to reference pins
+$(SLICE_VIEWS)/sdc.sha: $(SLICE_FINAL) FORCE
+	$(call hash_inputs,$(LAYOUT_VERSION),$(SLICE_FINAL) $(SLICE_SDC) /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl flow/tpe_slice/mode_sdc.tcl)
+
+$(SLICE_VIEWS)/tpe_slice.%.sdc: private THREADS = $(HANDOFF_THREADS)
+$(SLICE_VIEWS)/tpe_slice.%.sdc: $(SLICE_VIEWS)/sdc.sha
+	$(call layout,flow/tpe_slice/mode_sdc.tcl,$(SLICE_VIEWS)/sdc_$*.log,SDC_MODE=$*)
+
+$(TOP_VIEWS)/sdc.sha: $(TOP_FINAL) FORCE
+	$(call hash_inputs,$(LAYOUT_VERSION),$(TOP_FINAL) $(TOP_SDC) $(SLICE_VIEWS)/tpe_slice_SS.lib /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_top/config.tcl flow/tpe_top/mode_sdc.tcl)
+
+$(TOP_VIEWS)/tpe_top.%.sdc: private THREADS = $(HANDOFF_THREADS)
+$(TOP_VIEWS)/tpe_top.%.sdc: $(TOP_VIEWS)/sdc.sha
+	$(call layout,flow/tpe_top/mode_sdc.tcl,$(TOP_VIEWS)/sdc_$*.log,SDC_MODE=$*)
+
+# The final stage writes its netlist and parasitics beside its DEF
+$(SLICE_STAGES)/final/tpe_slice.v $(SLICE_STAGES)/final/tpe_slice.spef: $(SLICE_FINAL)
+$(TOP_STAGES)/final/tpe_top.spef: $(TOP_FINAL)
+
+# The top's netlist is the one without fill, from its views
+SLICE_HANDOFF_SOURCES := $(SLICE_GDS) $(SLICE_VIEWS)/tpe_slice.lef \
+                         $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tpe_slice_$(corner).lib) \
+                         $(SLICE_STAGES)/final/tpe_slice.v $(SLICE_STAGES)/final/tpe_slice.spef \
+                         $(foreach mode,$(MODES),$(SLICE_VIEWS)/tpe_slice.$(mode).sdc)
+TOP_HANDOFF_SOURCES   := $(TOP_GDS) $(TOP_VIEWS)/tpe_top.lef \
+                         $(foreach corner,SS TT FF,$(TOP_VIEWS)/tpe_top_$(corner).lib) \
+                         $(TOP_VIEWS)/tpe_top.v $(TOP_STAGES)/final/tpe_top.spef \
+                         $(foreach mode,$(MODES),$(TOP_VIEWS)/tpe_top.$(mode).sdc)
+
+# $(call handoff_view,LEVEL,SOURCE)
+define handoff_view
+$(HANDOFF)/$(1)/$(notdir $(2)): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach source,$(SLICE_HANDOFF_SOURCES),$(eval $(call handoff_view,tpe_slice,$(source))))
+$(foreach source,$(TOP_HANDOFF_SOURCES),$(eval $(call handoff_view,tpe_top,$(source))))
+
+SLICE_HANDOFF := $(addprefix $(HANDOFF)/tpe_slice/,$(notdir $(SLICE_HANDOFF_SOURCES)))
+TOP_HANDOFF   := $(addprefix $(HANDOFF)/tpe_top/,$(notdir $(TOP_HANDOFF_SOURCES)))
+
+# The manifest is rewritten only when a view or the commit changes
+$(HANDOFF)/tpe_slice/MANIFEST.csv: $(SLICE_HANDOFF) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --level tpe_slice --folder $(HANDOFF) > /dev/null
+
+$(HANDOFF)/tpe_top/MANIFEST.csv: $(TOP_HANDOFF) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --level tpe_top --folder $(HANDOFF) > /dev/null
+
+# pass is written only when every view loads. The top also reads the
+# slice's abstract and SS view from the slice's folder.
+READBACK_FILES := scripts/handoff_readback.py scripts/handoff_readback.tcl scripts/handoff_manifest.py
+READBACK_KIT    = --lefs '$(KIT_LEFS)' --libs '$(CELL_LIBS_SS) $(SRAM_LIBS)'
+
+$(READBACK)/tpe_slice/pass: $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES)
+	rm -f $@
+	python3 scripts/handoff_readback.py --level tpe_slice --folder $(HANDOFF) --out $(@D) \
+	    --threads $(HANDOFF_THREADS) $(READBACK_KIT)
+	touch $@
+
+$(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES)
+	rm -f $@
+	python3 scripts/handoff_readback.py --level tpe_top --folder $(HANDOFF) --out $(@D) \
+	    --threads $(HANDOFF_THREADS) $(READBACK_KIT)
+	touch $@
+
+.PHONY: handoff readback
+
+readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
+
+handoff: views-slice views-top readback picture-slice picture-top
+
+# ----------------------------------------------------------------------------
+# Sign-off
 # ----------------------------------------------------------------------------
 # The top's whole run reads the slice's, so the levels run in order, and the
 # project's own checks follow on the final layouts of both.
-.PHONY: handoff signoff
-
-handoff: views-slice views-top picture-slice picture-top
+.PHONY: signoff
 
 signoff:
 	$(MAKE) signoff-slice
