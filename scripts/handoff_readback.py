@@ -80,7 +80,7 @@ def read_figures(path):
         return figures
     for line in open(path):
         key, _, value = line.strip().partition(" ")
-        if key in ("unlinked", "unannotated", "unannotated_loaded"):
+        if key in ("unlinked", "unreached", "unannotated", "unannotated_loaded"):
             figures.setdefault(key, []).append(value)
         elif key:
             figures[key] = value
@@ -119,7 +119,8 @@ def run_mode(args, mode):
         return figures, problems
 
     for key in ("unlinked_cells", "unannotated_drivers", "partially_unannotated_drivers",
-                "unannotated_loaded_drivers", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
+                "unannotated_loaded_drivers", "reference_pins", "unreached_reference_pins",
+                "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
         if key not in figures:
             problems.append(f"no figure {key}")
     if problems:
@@ -130,6 +131,9 @@ def run_mode(args, mode):
                         + ", ".join(figures.get("unlinked", [])[:3]))
     if not figures.get("clocks"):
         problems.append("the SDC creates no clock")
+    if int(figures["unreached_reference_pins"]) > 0:
+        problems.append(f"{figures['unreached_reference_pins']} of {figures['reference_pins']} reference pins "
+                        "of the port delays get no rising clock, such as " + ", ".join(figures.get("unreached", [])[:3]))
     limit = UNANNOTATED_LIMIT[args.level]
     if int(figures["unannotated_drivers"]) > limit:
         problems.append(f"{figures['unannotated_drivers']} unannotated drivers, against at most {limit}")

@@ -111,6 +111,28 @@ foreach line [split $annotation \n] {
 }
 
 # ----------------------------------------------------------------------------
+# Reference pins
+# ----------------------------------------------------------------------------
+# Port delays count from a register's clock arrival. A reference pin that
+# the rising edge of its clock does not reach leaves every port that names
+# it untimed, and the timer gives no warning for that.
+set handle [open [view $level $level.$mode.sdc]]
+set sdc_text [read $handle]
+close $handle
+set references [dict create]
+foreach {-> clock pin} [regexp -all -inline -- \
+    {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
+  dict set references $pin $clock
+}
+set unreached {}
+foreach pin [dict keys $references] {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) >= 1e20} {
+    lappend unreached $pin
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 set clocks [lmap clock [all_clocks] {get_name $clock}]
@@ -131,12 +153,17 @@ puts $figures "unlinked_cells [llength $unlinked]"
 puts $figures "unannotated_drivers $unannotated"
 puts $figures "partially_unannotated_drivers $partial"
 puts $figures "unannotated_loaded_drivers [llength $loaded]"
+puts $figures "reference_pins [dict size $references]"
+puts $figures "unreached_reference_pins [llength $unreached]"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 foreach name [lrange $unlinked 0 9] {
   puts $figures "unlinked $name"
+}
+foreach name $unreached {
+  puts $figures "unreached $name"
 }
 foreach name $drivers {
   puts $figures "unannotated $name"
