@@ -382,21 +382,26 @@ READBACK        := $(HANDOFF)/readback
 HANDOFF_THREADS ?= 2
 MODES           := func shift
 
-# Constraints of each mode as written by the layout tool from the final
-# database, with the mean clock arrivals resolved to reference pins
-$(SLICE_VIEWS)/sdc.sha: $(SLICE_FINAL) FORCE
-	$(call hash_inputs,$(LAYOUT_VERSION),$(SLICE_FINAL) $(SLICE_SDC) /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl flow/tpe_slice/mode_sdc.tcl)
+# Constraints of each mode as OpenROAD writes them from the final DEF, with
+# the mean clock arrivals resolved to reference pins
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
-$(SLICE_VIEWS)/tpe_slice.%.sdc: private THREADS = $(HANDOFF_THREADS)
+$(SLICE_VIEWS)/sdc.sha: $(SLICE_FINAL) FORCE
+	$(call hash_inputs,$(OPENROAD_VERSION),$(SLICE_FINAL) $(SLICE_STAGES)/final/tpe_slice.spef $(SLICE_SDC) \
+	    /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl flow/tpe_slice/mode_sdc.tcl)
+
 $(SLICE_VIEWS)/tpe_slice.%.sdc: $(SLICE_VIEWS)/sdc.sha
-	$(call layout,flow/tpe_slice/mode_sdc.tcl,$(SLICE_VIEWS)/sdc_$*.log,SDC_MODE=$*)
+	SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/tpe_slice/mode_sdc.tcl \
+	    > $(SLICE_VIEWS)/sdc_$*.log 2>&1
 
 $(TOP_VIEWS)/sdc.sha: $(TOP_FINAL) FORCE
-	$(call hash_inputs,$(LAYOUT_VERSION),$(TOP_FINAL) $(TOP_SDC) $(SLICE_VIEWS)/tpe_slice_SS.lib /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_top/config.tcl flow/tpe_top/mode_sdc.tcl)
+	$(call hash_inputs,$(OPENROAD_VERSION),$(TOP_FINAL) $(TOP_STAGES)/final/tpe_top.spef $(TOP_SDC) \
+	    $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib /opt/signoff/sdc.tcl \
+	    flow/common/session.tcl flow/tpe_top/config.tcl flow/tpe_top/mode_sdc.tcl)
 
-$(TOP_VIEWS)/tpe_top.%.sdc: private THREADS = $(HANDOFF_THREADS)
 $(TOP_VIEWS)/tpe_top.%.sdc: $(TOP_VIEWS)/sdc.sha
-	$(call layout,flow/tpe_top/mode_sdc.tcl,$(TOP_VIEWS)/sdc_$*.log,SDC_MODE=$*)
+	SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/tpe_top/mode_sdc.tcl \
+	    > $(TOP_VIEWS)/sdc_$*.log 2>&1
 
 # The final stage writes its netlist and parasitics beside its DEF
 $(SLICE_STAGES)/final/tpe_slice.v $(SLICE_STAGES)/final/tpe_slice.spef: $(SLICE_FINAL)

@@ -1,6 +1,10 @@
 # ============================================================================
 # mode_sdc.tcl : one mode's constraints as written for the routed top
 # ============================================================================
+# Runs in OpenROAD on the final DEF, as the timer of sign-off does. The port
+# budgets count from a register picked near the clock's mean arrival, and
+# the layout tool picked registers that the timer reaches only on the
+# falling edge in shift mode, which left the shift SDC's ports untimed.
 source flow/common/session.tcl
 source flow/tpe_top/config.tcl
 
@@ -9,19 +13,22 @@ if {$mode ni {func shift}} {
   error "SDC_MODE is $mode, not func or shift"
 }
 
-open_stage final
+read_kit
+read_def [stage_file final def]
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
-# The port budgets count from the clock's mean arrival on the routed tree, so
-# the parasitics are read before the SDC measures it, as in sign-off.
+# The parasitics are read before the SDC measures the mean arrival on the
+# routed tree, and again after it, whose port loads are otherwise timed
+# without them.
 source $platform_dir/setRC.tcl
 read_spef [stage_file final spef]
 
 set ::clock_tree_built 1
 read_sdc constraints/$design_name.$mode.sdc
 set_propagated_clock [all_clocks]
+read_spef [stage_file final spef]
 
 # ----------------------------------------------------------------------------
 # Written constraints
