@@ -104,7 +104,8 @@ def run_mode(args, mode):
         log = result.stdout + result.stderr
         code = result.returncode
     except subprocess.TimeoutExpired as expired:
-        log = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output = expired.stdout or b""
+        log = output.decode(errors="replace") if isinstance(output, bytes) else output
         code = None
         problems.append(f"session timed out after {SESSION_TIMEOUT_S} s")
     with open(log_path, "w") as handle:

@@ -119,13 +119,13 @@ foreach line [split $annotation \n] {
 set handle [open [view $level $level.$mode.sdc]]
 set sdc_text [read $handle]
 close $handle
-set references [dict create]
-foreach {-> clock pin} [regexp -all -inline -- \
-    {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
-  dict set references $pin $clock
+set references {}
+foreach {-> pin} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
+  lappend references $pin
 }
+set references [lsort -unique $references]
 set unreached {}
-foreach pin [dict keys $references] {
+foreach pin $references {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) >= 1e20} {
     lappend unreached $pin
@@ -153,7 +153,7 @@ puts $figures "unlinked_cells [llength $unlinked]"
 puts $figures "unannotated_drivers $unannotated"
 puts $figures "partially_unannotated_drivers $partial"
 puts $figures "unannotated_loaded_drivers [llength $loaded]"
-puts $figures "reference_pins [dict size $references]"
+puts $figures "reference_pins [llength $references]"
 puts $figures "unreached_reference_pins [llength $unreached]"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
