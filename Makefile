@@ -158,14 +158,20 @@ SLICE_GDS   := $(SLICE_STAGES)/final/tpe_slice.gds
 
 # KLayout merges the kit's cell layouts into the routed DEF. The SRAMs have
 # no layout in the kit and stay empty cells.
-$(SLICE_GDS): $(SLICE_FINAL) flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd design=tpe_slice -rd def_file=$< -rd gds_file=$@ \
+$(SLICE_STAGES)/final/gds.sha: $(SLICE_FINAL) FORCE
+	$(call hash_inputs,$(KIT_LEFS),$(SLICE_FINAL) flow/common/gds.py)
+
+$(SLICE_GDS): $(SLICE_STAGES)/final/gds.sha
+	klayout -zz -r flow/common/gds.py -rd design=tpe_slice -rd def_file=$(SLICE_FINAL) -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(KIT_LEFS)' \
 	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
 	    -rd empty_cells='fakeram.*' 2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
 	test -s $@
 
-$(SLICE_STAGES)/final/tpe_slice.png: $(SLICE_FINAL) flow/tpe_slice/final_picture.tcl
+$(SLICE_STAGES)/final/picture.sha: $(SLICE_FINAL) FORCE
+	$(call hash_inputs,,$(SLICE_FINAL) flow/tpe_slice/final_picture.tcl)
+
+$(SLICE_STAGES)/final/tpe_slice.png: $(SLICE_STAGES)/final/picture.sha
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/tpe_slice/final_picture.tcl \
 	    > $(@D)/picture.log 2>&1
 
@@ -220,8 +226,11 @@ TOP_GDS   := $(TOP_STAGES)/final/tpe_top.gds
 
 # KLayout merges the kit's cells and the slice's own layout into the routed
 # top. The SRAMs have no layout in the kit and stay empty cells.
-$(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd design=tpe_top -rd def_file=$< -rd gds_file=$@ \
+$(TOP_STAGES)/final/gds.sha: $(TOP_FINAL) $(SLICE_GDS) FORCE
+	$(call hash_inputs,$(KIT_LEFS),$(TOP_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)/tpe_slice.lef flow/common/gds.py)
+
+$(TOP_GDS): $(TOP_STAGES)/final/gds.sha
+	klayout -zz -r flow/common/gds.py -rd design=tpe_top -rd def_file=$(TOP_FINAL) -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files='$(KIT_LEFS) $(SLICE_VIEWS)/tpe_slice.lef' \
 	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
@@ -231,9 +240,12 @@ $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/common/gds.py
 
 # The final picture comes from the merged GDS, so that the slices' SRAMs and
 # cells show, with the M8 and M9 mesh left out.
-$(TOP_STAGES)/final/tpe_top.png: $(TOP_GDS) flow/common/gds_picture.py
+$(TOP_STAGES)/final/picture.sha: $(TOP_GDS) FORCE
+	$(call hash_inputs,,$(TOP_GDS) flow/common/gds_picture.py)
+
+$(TOP_STAGES)/final/tpe_top.png: $(TOP_STAGES)/final/picture.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_picture.py -rd design=tpe_top \
-	    -rd gds_file=$< -rd picture_file=$@ -rd lef_files='$(filter %fakeram_256x64.lef %fakeram7_64x256.lef,$(KIT_LEFS))' \
+	    -rd gds_file=$(TOP_GDS) -rd picture_file=$@ -rd lef_files='$(filter %fakeram_256x64.lef %fakeram7_64x256.lef,$(KIT_LEFS))' \
 	    -rd empty_cells='fakeram.*' -rd frames='u_slice0 u_slice1 u_slice2 u_slice3' > $(@D)/picture.log 2>&1
 	test -s $@
 
