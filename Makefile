@@ -456,19 +456,19 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
 $(SLICE_VIEWS)/sdc.sha: $(SLICE_FINAL) FORCE
 	$(call hash_inputs,$(OPENROAD_VERSION),$(SLICE_FINAL) $(SLICE_STAGES)/final/tpe_slice.spef $(SLICE_SDC) \
-	    /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl flow/tpe_slice/mode_sdc.tcl)
+	    /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl scripts/mode_sdc.tcl)
 
 $(SLICE_VIEWS)/tpe_slice.%.sdc: $(SLICE_VIEWS)/sdc.sha
-	SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/tpe_slice/mode_sdc.tcl \
+	SDC_LEVEL=tpe_slice SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
 	    > $(SLICE_VIEWS)/sdc_$*.log 2>&1
 
 $(TOP_VIEWS)/sdc.sha: $(TOP_FINAL) FORCE
 	$(call hash_inputs,$(OPENROAD_VERSION),$(TOP_FINAL) $(TOP_STAGES)/final/tpe_top.spef $(TOP_SDC) \
 	    $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib /opt/signoff/sdc.tcl \
-	    flow/common/session.tcl flow/tpe_top/config.tcl flow/tpe_top/mode_sdc.tcl)
+	    flow/common/session.tcl flow/tpe_top/config.tcl scripts/mode_sdc.tcl)
 
 $(TOP_VIEWS)/tpe_top.%.sdc: $(TOP_VIEWS)/sdc.sha
-	SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/tpe_top/mode_sdc.tcl \
+	SDC_LEVEL=tpe_top SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
 	    > $(TOP_VIEWS)/sdc_$*.log 2>&1
 
 # The final stage writes its netlist and parasitics beside its DEF

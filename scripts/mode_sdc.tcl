@@ -1,12 +1,17 @@
 # ============================================================================
-# mode_sdc.tcl : one mode's constraints as written for the routed slice
+# mode_sdc.tcl : one mode's constraints as written for a routed level
 # ============================================================================
 # Runs in OpenROAD on the final DEF, as the timer of sign-off does. The port
 # budgets count from a register picked near the clock's mean arrival, and
 # the layout tool picked registers that the timer reaches only on the
 # falling edge in shift mode, which left the shift SDC's ports untimed.
 source flow/common/session.tcl
-source flow/tpe_slice/config.tcl
+
+set level [env_or SDC_LEVEL ""]
+if {$level ni {tpe_slice tpe_top}} {
+  error "SDC_LEVEL is '$level', not tpe_slice or tpe_top"
+}
+source flow/$level/config.tcl
 
 set mode [env_or SDC_MODE func]
 if {$mode ni {func shift}} {
