@@ -29,11 +29,11 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_readb
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# Drivers whose net has no load carry no parasitics. The routed slice has 18
-# (8 read bits of the state SRAM, 9 carry outputs of adder cells and one
-# repair inverter), and the top has 4 (bit 63 of each slice's cpl_data). Any
-# more means a changed netlist or SPEF.
-UNANNOTATED_LIMIT = {"tpe_slice": 18, "tpe_top": 4}
+# Drivers whose net has no load carry no parasitics. The routed slice has 17
+# (8 read bits of the state SRAM and 9 carry outputs of adder cells), and the
+# top has 4 (bit 63 of each slice's cpl_data). Any more means a changed
+# netlist or SPEF.
+UNANNOTATED_LIMIT = {"tpe_slice": 17, "tpe_top": 4}
 
 # The kit's own Liberty has arcs from output pins, which the timer skips.
 # Every other warning fails the read-back.
