@@ -71,7 +71,10 @@ for index in top.called_cells():
 if missing:
     raise RuntimeError(f"cells with no layout: {', '.join(sorted(missing))}")
 
+# Without timestamps the same database always gives the same bytes, so the
+# hand-off GDS can be matched against the one that sign-off read.
 save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
 save_options.select_cell(top.cell_index())
 layout.write(gds_file, save_options)
 print(f"wrote {gds_file}: {len(top.called_cells()) + 1} cells")
