@@ -19,22 +19,20 @@ the interface specification (Caxito-TPE interface), and the design itself
 in the specification (Caxito-TPE specification). This datasheet gives what
 is needed to place, supply, clock, constrain and test the block.
 
-Figures measured on a layout are given in tables whose introducing sentence
-names the clean pass, or in a sentence that names it. That pass started from
-a clean checkout with an empty build folder, with the top at commit e162071
-and the slice's inputs unchanged since its frozen outline. It is recorded in
-the run record "Top sign-off, pass 2", section 4, and its build folder is
-``/var/cache/caxito/clean_build``. Where a figure was read from that build
-folder rather than from the run record, the table says so. Figures that rest
-on the SRAMs' typical-only views are estimates (section 9).
+Every figure measured on a layout comes from the release run of release
+1.0, ``make signoff`` and ``make handoff`` from a clean checkout of commit
+f10114b with an empty build folder, recorded in the run record "Release 1.0
+pass". Where a figure was read from that run's reports rather than from the
+record, the table says so. Figures that rest on the SRAMs' typical-only
+views are estimates (section 9).
 
 2 Deliverables
 ==============
 
 ``make handoff`` collects the views of each level, ``tpe_slice`` and
-``tpe_top``, in a folder of its own under ``build/handoff``. The target is
-being brought to this form now, so the file names may still change, but
-each folder is to hold the views listed below.
+``tpe_top``, in ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
+Each folder holds the views listed below, every file named after its level
+(``tpe_top.gds``, ``tpe_top_SS.lib``, ``tpe_top.func.sdc`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +57,55 @@ each folder is to hold the views listed below.
      - parasitics of the routed layout, extracted with the kit's RC rules
      - one set for every corner
    * - SDC
-     - written by the layout tool from the mode's constraints
+     - written by OpenROAD from the mode's constraints on the final layout,
+       with each clock's mean arrival resolved to a reference pin at SS; it
+       sources no file (times in ps, loads in fF)
      - ``func`` and ``shift``, one file each
    * - manifest
-     - every file of the folder with its kind, corner or mode, the flow
-       stage that wrote it, and the commit
+     - ``MANIFEST.csv``: every file of the folder with its kind, corner or
+       mode, the flow stage that wrote it, its size, SHA-256 and the commit
      - 
 
-The corners' voltages and temperatures are those of the slice's Liberty
-views in the clean pass's build folder. The views of each level are read
-back once, together, into a new timing run, so that a set of views that
-does not load fails the target.
+The corners' voltages and temperatures are those of the Liberty views.
+The views of each level are then read back in a fresh timing session for
+each mode (``make readback``), with the kit's LEF and Liberty and, for the
+top, the slice's hand-off views. The target fails on a view that is
+missing, differs from its manifest entry or does not load, on an unlinked
+cell, on any warning of the session and on drivers without parasitics
+beyond those that drive nothing. The read-back of the release run is listed
+below, at SS, from the flow's SPEF (sign-off extracts its own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup WNS
+     - Hold WNS
+     - Cells
+   * - ``tpe_slice``
+     - ``func``
+     - +51.9 ps
+     - +25.3 ps
+     - 19,094
+   * - ``tpe_slice``
+     - ``shift``
+     - +6,607.9 ps
+     - +22.6 ps
+     - 19,094
+   * - ``tpe_top``
+     - ``func``
+     - +159.5 ps
+     - +40.5 ps
+     - 24,404
+   * - ``tpe_top``
+     - ``shift``
+     - +159.3 ps
+     - +52.8 ps
+     - 24,404
+
+The GDS handed over is byte for byte the GDS that sign-off read (release
+run record, section 6).
 
 3 Outline and pins
 ==================
@@ -144,8 +180,8 @@ below the far pair, and alternate between the two layers.
      - M4 and M6
      - west channel mouth
 
-The pin spans read from the routed top of the clean pass (its DEF in the
-build folder) are listed below.
+The pin spans read from the routed top's DEF of the release run are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -163,15 +199,15 @@ build folder) are listed below.
      - 54
      - y from 189.804 to 197.648
 
-The top's abstract LEF in the clean pass's build folder gives VDD and VSS
+The top's abstract LEF gives VDD and VSS
 as the ends of the M8 straps at its east and west edges. The block is fed
 from above through the bump lattices of section 4, which the abstract does
 not show.
 
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
-straps. The slice's pin groups, read from the routed slice of the clean
-pass (its DEF in the build folder, slice coordinates with R0), are listed
+straps. The slice's pin groups, read from the routed slice's DEF (slice
+coordinates with R0), are listed
 below from south to north.
 
 .. list-table::
@@ -256,9 +292,9 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the clean pass are listed
-below. The power comes from the sign-off reports in its build folder, at
-TT on the bench's workload run, and counts each SRAM at 3 mW. The same
+to the slice pins. The drops and the power of the release run are listed
+below. The power comes from the sign-off reports, at TT on the bench's
+workload run, and counts each SRAM at 3 mW. The same
 reports place the top's worst drop on both rails at a port buffer on the
 south edge, near the east end of the pin field. All of these figures are
 estimates, because the SRAM views are typical only.
@@ -272,14 +308,14 @@ estimates, because the SRAM views are typical only.
      - Sum (limit 3%)
    * - static drop, VDD
      - 0.18% (1.28 mV)
-     - 1.62% (11.4 mV)
-     - 1.80%
+     - 1.88% (13.2 mV)
+     - 2.06%
    * - static drop, VSS
-     - 0.25% (1.74 mV)
-     - 1.25% (8.73 mV)
-     - 1.50%
+     - 0.24% (1.71 mV)
+     - 1.33% (9.32 mV)
+     - 1.58%
    * - power, TT
-     - 38.62 mW
+     - 38.61 mW
      - 156.3 mW, the four slices included
      - 
 
@@ -320,9 +356,10 @@ early. It keeps a buffer only while the buffer brings the
 worst corner nearer and leaves the port registers no later than the spine's
 mean at every corner.
 
-The clock arrivals of the clean pass are listed below. They were read from
-the final stage's clock report and the flat timing runs in its build
-folder, and every slice pin carries one delay buffer. A negative offset
+The clock arrivals of the release run are listed below. They were read
+from the final stage's clock report and the flat timing runs, and no slice
+pin carries a delay buffer, since one buffer (about 26 ps at SS) would have
+made the port registers later than the spine's mean. A negative offset
 means that the slice's port registers are clocked before the spine's
 registers that face them.
 
@@ -336,34 +373,34 @@ registers that face them.
      - Offset, SS and FF
      - Worst facing pair, flat, SS and FF
    * - ``u_slice0``
-     - 192.4 ps
-     - 351.0 ps
-     - 354.2 ps
-     - -3.1 ps, -7.3 ps
-     - 15.7 ps, 11.7 ps
+     - 143.5 ps
+     - 314.7 ps
+     - 333.3 ps
+     - -18.6 ps, -19.1 ps
+     - 23.5 ps, 26.0 ps
    * - ``u_slice1``
-     - 192.4 ps
-     - 351.0 ps
-     - 353.4 ps
-     - -2.4 ps, -5.9 ps
-     - 18.0 ps, 11.6 ps
+     - 143.7 ps
+     - 314.9 ps
+     - 333.0 ps
+     - -18.1 ps, -18.1 ps
+     - 23.0 ps, 25.7 ps
    * - ``u_slice2``
-     - 190.8 ps
-     - 349.4 ps
-     - 352.3 ps
-     - -2.9 ps, -9.0 ps
-     - 25.0 ps, 13.0 ps
+     - 142.7 ps
+     - 313.9 ps
+     - 332.6 ps
+     - -18.7 ps, -20.8 ps
+     - 23.8 ps, 26.0 ps
    * - ``u_slice3``
-     - 190.7 ps
-     - 349.3 ps
-     - 350.8 ps
-     - -1.5 ps, -8.1 ps
-     - 21.2 ps, 13.0 ps
+     - 142.7 ps
+     - 313.9 ps
+     - 332.8 ps
+     - -18.9 ps, -21.2 ps
+     - 23.8 ps, 26.1 ps
 
 The limit on the boundary skew is 30 ps between facing registers, and the
 worst pair of the flat runs is the boundary skew that the targets check
-reports. The insertion delays of the clean pass, from the same reports and
-the top's sign-off, are listed below.
+reports. Its margin is 3.9 ps at FF. The insertion delays of the release
+run, from the same reports and the top's sign-off, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -372,14 +409,14 @@ the top's sign-off, are listed below.
      - SS
      - FF
    * - slice port registers after the slice's clock pin (mean)
-     - 158.6 ps
-     - 94.7 ps
+     - 171.2 ps
+     - 101.7 ps
    * - ``clk`` at the top's 4,747 registers (mean)
-     - 352.9 ps
-     - 231.1 ps
+     - 332.5 ps
+     - 224.8 ps
    * - ``hclk`` at the top's registers (mean)
-     - 126.3 ps
-     - 78.3 ps
+     - 145.1 ps
+     - 91.0 ps
 
 Inside each slice the seven SRAM clock pins hang on a branch that leads
 the registers by about 50 ps, because the SRAM inputs need 55 ps of hold
@@ -472,9 +509,9 @@ an inverted output, a chain may invert. The test ports are listed below.
      - chain ``5s`` to ``5s+4`` in slice ``s``, chains 20 to 24 the top's
        ``clk`` chains, chain 25 the top's ``hclk`` chain
 
-Both clocks shift at 100 MHz (10 ns). The chains traced in the netlists of
-the clean pass are listed below, from the scan shift check in its build
-folder, which shifted through all 26 chains.
+Both clocks shift at 100 MHz (10 ns). The chains traced in the final
+netlists of the release run are listed below, from its scan shift check,
+which shifted through all 26 chains.
 
 .. list-table::
    :header-rows: 1
@@ -617,12 +654,13 @@ every slice port is registered on both sides of the boundary.
      - the same crossings have no hold relation
 
 The bound on ``rst_n`` holds in shift too, where it is far shorter than the
-period, so it sets the top's setup slack in that mode.
+period. In the release run it sets the top's worst setup slack in both
+modes.
 
 8.3 Timing results
 ------------------
 
-The worst slacks of the clean pass, from the sign-off of each level and
+The worst slacks of the release run, from the sign-off of each level and
 from flat timing of the top with its four slices, are listed below.
 
 .. list-table::
@@ -633,24 +671,29 @@ from flat timing of the top with its four slices, are listed below.
      - Top
      - Flat
    * - setup, ``func``, SS
-     - +84.5 ps
-     - +207.2 ps
-     - +68.6 ps
+     - +59.4 ps
+     - +164.8 ps
+     - +52.1 ps
    * - setup, ``shift``, SS
-     - +6.66 ns
-     - +222.9 ps
-     - +227.8 ps
-   * - hold, worst corner (FF)
-     - +8.5 ps
-     - +8.9 ps
-     - +7.9 ps
+     - +6.60 ns
+     - +164.6 ps
+     - +153.4 ps
+   * - hold, worst corner (FF), both modes
+     - +10.4 ps
+     - +9.6 ps
+     - +0.9 ps
    * - TNS, setup
      - 0
      - 0
      - 0
 
-In the top's sign-off report of the clean pass, the worst ``shift`` setup
-path runs from ``rst_n`` to ``g_egress[2].u_cpl_station.out_valid``.
+In the top's sign-off report the worst setup path of both modes runs from
+``rst_n`` to ``u_io_south.u_rel_station.in_ready``. The slice's worst
+``func`` path runs from a read bit of the counter table's SRAM to a clock
+gate's enable. The flat hold minimum lies on the south input
+``arr_data[9]``, whose minimum input delay of 0 counts in the flat run from
+the mean ``clk`` arrival over the slices' registers as well, 26.8 ps
+earlier at FF than the top's own mean that its sign-off uses (+9.6 ps).
 
 9 SRAM views
 ============
@@ -706,7 +749,8 @@ flat runs.
 11 Known weaknesses
 ===================
 
-The weaknesses that remain after the clean pass are listed below.
+The weaknesses that remain after the release run are listed below, as in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -718,15 +762,24 @@ The weaknesses that remain after the clean pass are listed below.
      - about a third of the wires across the foot's top edge
      - the foot and mid regions keep other cells out, so the near pair's
        release bits cross that edge twice (Caxito-TPE plan review,
-       DR-19). The route has no overflow.
-   * - a repair inverter that drives nothing
-     - one in each slice copy (``rebuffer1028``)
-     - left by timing repair on the frozen slice. Flat timing lists its
-       output among the drivers with no parasitics.
+       DR-19). The route has no overflow. Slice release pins moved above
+       the regions eased the tightest area but broke the boundary skew.
+   * - boundary skew margin
+     - 26.1 ps at FF against 30 ps
+     - the top delays a slice's clock pin only in steps of one buffer
+       (about 26 ps), so the slices run 18 to 21 ps early
+   * - top VDD drop
+     - 1.88% against the top's 2.0%
+     - the hold repair of this top (4,070 hold cells); an estimate
+   * - flat hold at FF
+     - +0.9 ps on a south input
+     - the flat run's reference for the south budgets is the mean over all
+       registers (section 8.3); the top's sign-off reads +9.6 ps
    * - SRAM views
      - typical only
      - the kit ships abstract SRAM views, so SRAM paths, power and drop
        are estimates, and the SRAMs are empty cells in the GDS (section 9)
 
-The run record of the clean pass also notes that the kit has no antenna
-rules and that the DRC deck ran on 180 of the top's 897 windows.
+The DRC deck (258 rules) ran on the sign-off command's sample of windows,
+36 of the slice's 171 and 180 of the top's 897, with the SRAMs as black
+boxes, and the kit has no antenna rules.

@@ -180,3 +180,33 @@ report lines, cause and fix.
      - not run
      - 88,376 um2 die
      - ``release_stations.rst``
+   * - release pass, first run, both levels (hand-off GDS merged again)
+     - 61e1142
+     - sign-off, PASS
+     - same as the release pass
+     - 0
+     - same
+     - 0
+     - 0, 0
+     - same
+     - ``release.rst``
+   * - release pass, slice
+     - f10114b
+     - sign-off, PASS, hand-off
+     - +59.4 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0, 0
+     - 16,958 um2 die, 53.1%
+     - ``release.rst``
+   * - release pass, top
+     - f10114b
+     - sign-off, PASS, hand-off
+     - +164.8 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die, 80.7% with the slices
+     - ``release.rst``
