@@ -770,7 +770,8 @@ the README.
        (about 26 ps), so the slices run 18 to 21 ps early
    * - top VDD drop
      - 1.88% against the top's 2.0%
-     - the hold repair of this top (4,070 hold cells); an estimate
+     - not analysed; the worst point is a port buffer on the south edge,
+       and this top holds 4,070 hold cells; an estimate
    * - flat hold at FF
      - +0.9 ps on a south input
      - the flat run's reference for the south budgets is the mean over all

@@ -385,8 +385,10 @@ itself seen to fail.
   them, because the top's clock stage keeps a slice delay buffer (about
   26 ps) only while the port registers stay no later than the spine's mean.
   The worst facing pair reads 26.1 ps at FF against 30 ps.
-- The top's VDD drop is 1.88% against its 2.0% share, up from 1.62% with
-  the larger hold repair of this top (4,070 hold cells). Both drops are
+- The top's VDD drop is 1.88% against its 2.0% share, up from 1.62% in the
+  earlier clean pass, with the total power unchanged. Its worst point is
+  still a port buffer on the south edge, and this top holds 283 more hold
+  cells (4,070). The rise was not analysed further. Both drops are
   estimates, since each SRAM is taken at 3 mW from its typical-only view.
 - SRAM paths, power and drop rest on typical-only views, and the SRAMs are
   empty cells in the GDS. The DRC deck ran on a sample of windows (section
