@@ -545,3 +545,5 @@ signoff:
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
+
+include eco/eco1.mk

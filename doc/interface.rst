@@ -427,7 +427,12 @@ passes the field checks of section 6.2 is given by the slot's state.
      - 
      - opens the message as from idle
    * - done
-     - equal or older
+     - equal
+     - 
+     - duplicate of a completed message, dropped, DUPLICATES counts it
+       (release 1.1; STALE counted it in release 1.0)
+   * - done
+     - older
      - 
      - stale, dropped, STALE counts it
 
@@ -547,7 +552,8 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504500
+     - 0x54504501 in release 1.1 (0x54504500 in release 1.0); bits 7:0
+       give the release's revision
    * - 0x0004
      - STATUS
      - RO
@@ -578,12 +584,14 @@ The registers are listed below by byte address.
      - DUPLICATES[s]
      - RO
      - core
-     - duplicate arrivals dropped by slice ``s``
+     - duplicate arrivals dropped by slice ``s``, resent packets of a
+       completed message included from release 1.1
    * - 0x0104 + 0x10·s
      - STALE[s]
      - RO
      - core
-     - stale arrivals dropped by slice ``s``
+     - stale arrivals dropped by slice ``s``; in release 1.0 this also
+       counted resent packets of a completed message
    * - 0x0108 + 0x10·s
      - ERRORS[s]
      - RO
@@ -771,3 +779,35 @@ since the kit's scan flops have only an inverted output. With ``test_mode``
 high, both resets reach their registers directly from the pins, so
 ``cpl_valid`` and ``rel_valid`` are low from the first ``clk`` edge that
 samples ``rst_n`` low.
+
+13 Revisions
+============
+
+Release 1.1 is release 1.0 with the two changes of function below. Both are
+taken by ECO on the routed layouts of release 1.0, so ports, timing budgets
+and every other behaviour are those of release 1.0. The ID register tells the
+releases apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Change
+     - Section
+   * - 1.0
+     - 0x54504500
+     - first release
+     - 
+   * - 1.1
+     - 0x54504501
+     - an arrival that passes the field checks and finds its slot done with
+       an equal generation is a resent packet of a completed message: it is
+       dropped and counted in DUPLICATES, no longer in STALE; a done slot
+       with an older generation stays stale
+     - 6.1, 8.2
+   * - 1.1
+     - 0x54504501
+     - bits 7:0 of ID give the release's revision, 0x00 in release 1.0 and
+       0x01 in release 1.1
+     - 8.2
