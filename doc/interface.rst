@@ -454,6 +454,8 @@ slot, when any of these hold:
 * the slot is open with an equal generation, and ``count``, ``ctr`` or
   ``tag`` differs from the open message's.
 
+On a done slot, ``count``, ``ctr`` and ``tag`` are not compared.
+
 The error checks come before the outcome table, so an error arrival is never
 counted as a duplicate or stale.
 
@@ -584,14 +586,16 @@ The registers are listed below by byte address.
      - DUPLICATES[s]
      - RO
      - core
-     - duplicate arrivals dropped by slice ``s``, resent packets of a
-       completed message included from release 1.1
+     - arrivals dropped by slice ``s`` as duplicates: on an open slot of
+       equal generation with the bit set, and from release 1.1 also on a
+       done slot of equal generation
    * - 0x0104 + 0x10·s
      - STALE[s]
      - RO
      - core
-     - stale arrivals dropped by slice ``s``; in release 1.0 this also
-       counted resent packets of a completed message
+     - arrivals dropped by slice ``s`` as stale: on an open or done slot of
+       older generation, and in release 1.0 also on a done slot of equal
+       generation
    * - 0x0108 + 0x10·s
      - ERRORS[s]
      - RO
@@ -802,9 +806,9 @@ releases apart.
    * - 1.1
      - 0x54504501
      - an arrival that passes the field checks and finds its slot done with
-       an equal generation is a resent packet of a completed message: it is
-       dropped and counted in DUPLICATES, no longer in STALE; a done slot
-       with an older generation stays stale
+       an equal generation is dropped and counted in DUPLICATES, no longer
+       in STALE, whatever its bit, ``count``, ``ctr`` and ``tag``; on a done
+       slot with an older generation it stays stale
      - 6.1, 8.2
    * - 1.1
      - 0x54504501

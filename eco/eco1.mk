@@ -51,3 +51,113 @@ $(ECO1_TOP_SYNTH)/inputs.sha: $(ECO1)/applied $(ECO1_SLICE_VIEWS)/tpe_slice_SS.l
 $(ECO1_TOP_SYNTH)/tpe_top.v: $(ECO1_TOP_SYNTH)/inputs.sha
 	rm -rf $(ECO1_TOP_SYNTH)/stages
 	$(call synthesize,tpe_top,$(ECO1_TOP_SYNTH),$(ECO1_TOP_FILES),constraints/tpe_top.func.sdc,tpe_slice,$(ECO1_SLICE_VIEWS)/tpe_slice_SS.lib)
+
+# ----------------------------------------------------------------------------
+# Patch plans
+# ----------------------------------------------------------------------------
+# Each level's routed 1.0 netlist is compared with the 1.1 netlist in the
+# functional mode. The 1.0 files are read, never rebuilt, from here on:
+# they are hashed, not named as prerequisites.
+ECO1_SLICE     := $(ECO1)/tpe_slice
+ECO1_TOP       := $(ECO1)/tpe_top
+ECO1_HOLD      := scan_en=0 test_mode=0
+ECO1_PATCH_LIBS = $(CELL_LIBS_SS) $(SRAM_LIBS)
+
+# $(call eco_patch,LEVEL,ROUTED_NETLIST,NEW_NETLIST,EXTRA_LIBS)
+define eco_patch
+$(ECO1)/$(1)/patch/inputs.sha: $(3) FORCE
+	$$(call hash_inputs,$$(ECO1_PATCH_LIBS) $(4) $$(ECO1_HOLD),$(2) $(3) $(4) scripts/eco_patch.py)
+
+$(ECO1)/$(1)/patch/patch.tcl: $(ECO1)/$(1)/patch/inputs.sha
+	python3 scripts/eco_patch.py --routed $(2) --new $(3) --liberty $$(ECO1_PATCH_LIBS) $(4) \
+	    --hold $$(ECO1_HOLD) --ignore 'scan_out*' --plan $$(@D)/plan.json --tcl $$@ | tee $$(@D)/patch.log
+endef
+
+$(eval $(call eco_patch,tpe_slice,$(SLICE_STAGES)/final/tpe_slice.v,$(ECO1_SLICE_SYNTH)/tpe_slice.v,))
+$(eval $(call eco_patch,tpe_top,$(TOP_STAGES)/final/tpe_top.v,$(ECO1_TOP_SYNTH)/tpe_top.v,$(ECO1_SLICE_VIEWS)/tpe_slice_SS.lib))
+
+# ----------------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------------
+# Each starts from the 1.0 final database of its level and writes the 1.1
+# final stage, then the comparison of the two DEFs.
+# $(call eco_stage,LEVEL,START_DIR,INPUTS,ENVIRONMENT)
+define eco_stage
+$(ECO1)/$(1)/final/inputs.sha: $(ECO1)/$(1)/patch/patch.tcl $(3) FORCE
+	$$(call hash_inputs,$$(LAYOUT_SETTINGS),$(ECO1)/$(1)/patch/patch.tcl $(2)/final/$(1).odb $(2)/final/$(1).def $(3) \
+	    $$(wildcard constraints/$(1).*sdc flow/common/*.tcl) flow/$(1)/config.tcl flow/$(1)/eco.tcl)
+
+$(ECO1)/$(1)/final/$(1).def: $(ECO1)/$(1)/final/inputs.sha
+	test -s $(2)/final/$(1).odb
+	$$(call layout,flow/$(1)/eco.tcl,$$(@D)/eco.log,$(4) ECO_START_DIR=$(2) ECO_PATCH=$(ECO1)/$(1)/patch/patch.tcl)
+	python3 scripts/eco_compare.py --start $(2)/final/$(1).def --result $$@ --plan $(ECO1)/$(1)/patch/plan.json \
+	    --touched $$(@D)/touched_nets.txt --out $$(@D)/compare.json | tee $$(@D)/compare.log
+endef
+
+$(eval $(call eco_stage,tpe_slice,$(SLICE_STAGES),flow/tpe_slice/corners.tcl,SLICE_BUILD_DIR=$(ECO1_SLICE)))
+$(eval $(call eco_stage,tpe_top,$(TOP_STAGES),flow/tpe_top/stages.tcl $(ECO1_SLICE_VIEWS)/tpe_slice.lef \
+    $(foreach corner,SS FF,$(ECO1_SLICE_VIEWS)/tpe_slice_$(corner).lib),TOP_BUILD_DIR=$(ECO1_TOP) SLICE_VIEWS=$(ECO1_SLICE_VIEWS)))
+
+ECO1_SLICE_FINAL := $(ECO1_SLICE)/final/tpe_slice.def
+ECO1_TOP_FINAL   := $(ECO1_TOP)/final/tpe_top.def
+ECO1_SLICE_GDS   := $(ECO1_SLICE)/final/tpe_slice.gds
+ECO1_TOP_GDS     := $(ECO1_TOP)/final/tpe_top.gds
+ECO1_TOP_VIEWS   := $(ECO1_TOP)/views
+
+# ----------------------------------------------------------------------------
+# Views and GDS of 1.1
+# ----------------------------------------------------------------------------
+# The 1.0 view scripts, pointed at the 1.1 build folders
+$(ECO1_SLICE_VIEWS)/inputs.sha: $(ECO1_SLICE_FINAL) FORCE
+	$(call hash_inputs,$(LAYOUT_SETTINGS),$(ECO1_SLICE_FINAL) $(SLICE_SDC) $(wildcard flow/common/*.tcl) flow/tpe_slice/config.tcl flow/tpe_slice/views.tcl)
+
+$(ECO1_SLICE_VIEWS)/tpe_slice_%.lib: $(ECO1_SLICE_VIEWS)/inputs.sha
+	$(call layout,flow/tpe_slice/views.tcl,$(ECO1_SLICE_VIEWS)/views_$*.log,VIEW_CORNER=$* SLICE_BUILD_DIR=$(ECO1_SLICE))
+
+$(ECO1_SLICE_VIEWS)/tpe_slice.lef: $(ECO1_SLICE_VIEWS)/tpe_slice_SS.lib
+
+$(ECO1_TOP_VIEWS)/inputs.sha: $(ECO1_TOP_FINAL) FORCE
+	$(call hash_inputs,$(LAYOUT_SETTINGS),$(ECO1_TOP_FINAL) $(TOP_SDC) $(wildcard flow/common/*.tcl) flow/tpe_top/config.tcl flow/tpe_top/stages.tcl flow/tpe_top/views.tcl)
+
+$(ECO1_TOP_VIEWS)/tpe_top_%.lib: $(ECO1_TOP_VIEWS)/inputs.sha
+	$(call layout,flow/tpe_top/views.tcl,$(ECO1_TOP_VIEWS)/views_$*.log,VIEW_CORNER=$* TOP_BUILD_DIR=$(ECO1_TOP) SLICE_VIEWS=$(ECO1_SLICE_VIEWS))
+
+$(ECO1_TOP_VIEWS)/tpe_top.lef $(ECO1_TOP_VIEWS)/tpe_top.v $(ECO1_TOP_VIEWS)/tpe_top.sdc: $(ECO1_TOP_VIEWS)/tpe_top_SS.lib
+
+$(ECO1_SLICE)/final/gds.sha: $(ECO1_SLICE_FINAL) FORCE
+	$(call hash_inputs,$(KIT_LEFS),$(ECO1_SLICE_FINAL) flow/common/gds.py)
+
+$(ECO1_SLICE_GDS): $(ECO1_SLICE)/final/gds.sha
+	klayout -zz -r flow/common/gds.py -rd design=tpe_slice -rd def_file=$(ECO1_SLICE_FINAL) -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(KIT_LEFS)' \
+	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+	    -rd empty_cells='fakeram.*' 2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
+	test -s $@
+
+$(ECO1_TOP)/final/gds.sha: $(ECO1_TOP_FINAL) $(ECO1_SLICE_GDS) FORCE
+	$(call hash_inputs,$(KIT_LEFS),$(ECO1_TOP_FINAL) $(ECO1_SLICE_GDS) $(ECO1_SLICE_VIEWS)/tpe_slice.lef flow/common/gds.py)
+
+$(ECO1_TOP_GDS): $(ECO1_TOP)/final/gds.sha
+	klayout -zz -r flow/common/gds.py -rd design=tpe_top -rd def_file=$(ECO1_TOP_FINAL) -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files='$(KIT_LEFS) $(ECO1_SLICE_VIEWS)/tpe_slice.lef' \
+	    -rd cell_gds='$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+	    -rd block_gds=$(ECO1_SLICE_GDS) -rd empty_cells='fakeram.*' \
+	    2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Layouts and sign-off of 1.1
+# ----------------------------------------------------------------------------
+.PHONY: eco1-slice eco1-top signoff-slice-eco1 signoff-top-eco1
+
+eco1-slice: $(ECO1_SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(ECO1_SLICE_VIEWS)/tpe_slice_$(corner).lib) $(ECO1_SLICE_GDS)
+
+eco1-top: $(ECO1_TOP_GDS) $(foreach view,lef v sdc,$(ECO1_TOP_VIEWS)/tpe_top.$(view)) \
+          $(foreach corner,SS TT FF,$(ECO1_TOP_VIEWS)/tpe_top_$(corner).lib)
+
+signoff-slice-eco1: eco1-slice
+	signoff run signoff/tpe_slice_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_slice_eco1
+
+signoff-top-eco1: eco1-top
+	signoff run signoff/tpe_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top_eco1

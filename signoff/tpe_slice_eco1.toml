@@ -6,8 +6,8 @@ design  = "designs/tpe_slice_eco1.json"
 
 [files]
 synth = "build/eco1/tpe_slice/synth/tpe_slice.v"
-def   = "build/eco1/tpe_slice/eco/tpe_slice.def"
-gds   = "build/eco1/tpe_slice/eco/tpe_slice.gds"
+def   = "build/eco1/tpe_slice/final/tpe_slice.def"
+gds   = "build/eco1/tpe_slice/final/tpe_slice.gds"
 
 # ----------------------------------------------------------------------------
 # ECO on release 1.0
@@ -15,7 +15,36 @@ gds   = "build/eco1/tpe_slice/eco/tpe_slice.gds"
 [frozen]
 start  = "build/tpe_slice/final/tpe_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is taken by a functional ECO on the routed release 1.0"
+except = [
+  # the two gates of the 1.0 duplicate and stale decode, which drive nothing once the patch feeds both registers
+  "u_scoreboard._4131_", "u_scoreboard._4132_",
+]
+reason = "release 1.1 is a functional ECO on the routed release 1.0, which removes two gates that drive nothing after the patch; the fillers that the new gates displace are not counted as placement changes"
+
+# The ECO's own goals, from its patch plan: six gates in, two out, nothing
+# resized or moved, and the 18 nets whose pins change plus the outputs of
+# the two removed gates
+[[goal]]
+figure = "cells_added"
+min    = 6
+max    = 6
+
+[[goal]]
+figure = "cells_removed"
+min    = 2
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 20
 
 [[macro]]
 name  = "fakeram_256x64"

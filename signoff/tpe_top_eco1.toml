@@ -6,8 +6,8 @@ design  = "designs/tpe_top_eco1.json"
 
 [files]
 synth = "build/eco1/tpe_top/synth/tpe_top.v"
-def   = "build/eco1/tpe_top/eco/tpe_top.def"
-gds   = "build/eco1/tpe_top/eco/tpe_top.gds"
+def   = "build/eco1/tpe_top/final/tpe_top.def"
+gds   = "build/eco1/tpe_top/final/tpe_top.gds"
 
 # ----------------------------------------------------------------------------
 # ECO on release 1.0
@@ -15,7 +15,36 @@ gds   = "build/eco1/tpe_top/eco/tpe_top.gds"
 [frozen]
 start  = "build/tpe_top/final/tpe_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is taken by a functional ECO on the routed release 1.0"
+except = [
+  # the gate of the 1.0 read data decode of ID bit 0, which drives nothing once the patch feeds the register
+  "u_ahb_slave._123_",
+]
+reason = "release 1.1 is a functional ECO on the routed release 1.0, which removes one gate that drives nothing after the patch; the fillers that the new gates displace are not counted as placement changes"
+
+# The ECO's own goals, from its patch plan: two gates in, one out, nothing
+# resized or moved, and the nine nets whose pins change plus the net of the
+# removed gate's output
+[[goal]]
+figure = "cells_added"
+min    = 2
+max    = 2
+
+[[goal]]
+figure = "cells_removed"
+min    = 1
+max    = 1
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 10
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -28,7 +57,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "tpe_slice"
 lef  = "build/eco1/tpe_slice/views/tpe_slice.lef"
-gds  = "build/eco1/tpe_slice/eco/tpe_slice.gds"
+gds  = "build/eco1/tpe_slice/final/tpe_slice.gds"
 lib  = { slow = "build/eco1/tpe_slice/views/tpe_slice_SS.lib", typical = "build/eco1/tpe_slice/views/tpe_slice_TT.lib", fast = "build/eco1/tpe_slice/views/tpe_slice_FF.lib" }
 
 [[mode]]
