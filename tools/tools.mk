@@ -58,9 +58,10 @@ SYNTH_SETTINGS = $(SYNTH_VERSION) $(THREADS) $(CELL_LIBS_SS) $(SRAM_LIBS) $(KIT_
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call equivalence,TOP,DIR,NETLIST,FILES,REMOVED_OUTPUTS,STAGES)
+# $(call equivalence,TOP,DIR,NETLIST,FILES,REMOVED_OUTPUTS,STAGES[,BLACKBOXES,CLOCKS])
 # The checker refuses paths through links and inputs in its own folder, so
-# DIR is a resolved path and the inputs go one folder below it.
+# DIR is a resolved path and the inputs go one folder below it. With more
+# than one clock the control rule is off, so crossings are not judged here.
 define equivalence
 	rm -rf $(2)/in
 	mkdir -p $(2)/in
@@ -68,14 +69,18 @@ define equivalence
 	python3 tools/drop_outputs.py $(1) '$(5)' $(3) $(2)/in/$(1).v
 	@echo "reference of $(1) from the RTL"
 	@gatesyn ref --top $(1) $(addprefix --lib ,$(CELL_LIBS_SS) $(SRAM_LIBS)) \
-	    $(addprefix --remove-port ,$(5)) --findings $(2)/in/ref.findings \
+	    $(addprefix --remove-port ,$(5)) $(addprefix --blackbox ,$(7)) --findings $(2)/in/ref.findings \
 	    -o $(2)/in/ref.v $(4) 2>&1 | tee $(2)/ref.log
 	@sed -e 's|@TOP@|$(1)|g' \
 	    -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS_SS) $(SRAM_LIBS),'$(lib)',)|" \
 	    -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(or $(8),clk),'$(clock)'))|" \
 	    tools/eqcheck.job > $(2)/job.yaml
+	$(if $(word 2,$(8)),echo 'control_rule: off' >> $(2)/job.yaml)
 	cd $(2) && eqcheck --config job.yaml
 endef
+comma := ,
+space := $(subst ,, )
 EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(THREADS) $(CELL_LIBS_SS) $(SRAM_LIBS)
 EQUIV_FILES    = tools/eqcheck.job tools/drop_outputs.py
 
