@@ -161,3 +161,46 @@ signoff-slice-eco1: eco1-slice
 
 signoff-top-eco1: eco1-top
 	signoff run signoff/tpe_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top_eco1
+
+# ----------------------------------------------------------------------------
+# Equivalence of the 1.1 netlists with the 1.1 RTL
+# ----------------------------------------------------------------------------
+# pass is written only when the checker exits with 0. The top's slices are
+# compared at their pins.
+ECO1_EQUIV := $(REAL_BUILD)/eco1/equiv
+
+$(ECO1_EQUIV)/tpe_slice/inputs.sha: $(ECO1_SLICE_FINAL) FORCE
+	$(call hash_inputs,$(EQUIV_SETTINGS),$(ECO1_SLICE_FILES) $(ECO1_SLICE)/final/tpe_slice.v $(EQUIV_FILES))
+
+$(ECO1_EQUIV)/tpe_slice/pass: $(ECO1_EQUIV)/tpe_slice/inputs.sha
+	rm -f $@
+	@echo "netlist: $(ECO1_SLICE)/final/tpe_slice.v"
+	$(call equivalence,tpe_slice,$(@D),$(ECO1_SLICE)/final/tpe_slice.v,$(ECO1_SLICE_FILES),scan_out,$(ECO1_SLICE_SYNTH)/stages)
+	touch $@
+
+$(ECO1_EQUIV)/tpe_top/inputs.sha: $(ECO1_TOP_VIEWS)/tpe_top.v FORCE
+	$(call hash_inputs,$(EQUIV_SETTINGS),$(ECO1_TOP_FILES) $(ECO1_TOP_VIEWS)/tpe_top.v $(EQUIV_FILES))
+
+$(ECO1_EQUIV)/tpe_top/pass: $(ECO1_EQUIV)/tpe_top/inputs.sha
+	rm -f $@
+	@echo "netlist: $(ECO1_TOP_VIEWS)/tpe_top.v"
+	$(call equivalence,tpe_top,$(@D),$(ECO1_TOP_VIEWS)/tpe_top.v,$(ECO1_TOP_FILES),scan_out,$(ECO1_TOP_SYNTH)/stages,tpe_slice,clk hclk)
+	touch $@
+
+.PHONY: equiv-eco1
+
+equiv-eco1: $(ECO1_EQUIV)/tpe_slice/pass $(ECO1_EQUIV)/tpe_top/pass
+
+# The same check on the 1.0 slice netlist must fail against the 1.1 RTL
+.PHONY: equiv-eco1-test
+
+$(ECO1_EQUIV)/test/pass: FORCE
+	rm -f $@
+	@echo "netlist: $(SLICE_STAGES)/final/tpe_slice.v"
+	$(call equivalence,tpe_slice,$(@D),$(SLICE_STAGES)/final/tpe_slice.v,$(ECO1_SLICE_FILES),scan_out,$(ECO1_SLICE_SYNTH)/stages)
+	touch $@
+
+equiv-eco1-test: $(ECO1_SLICE_SYNTH)/tpe_slice.v
+	if $(MAKE) --no-print-directory $(ECO1_EQUIV)/test/pass > $(ECO1_EQUIV)/test.log 2>&1; then \
+	  echo "the 1.0 slice netlist passed against the 1.1 RTL"; exit 1; fi
+	grep 'Verdict' $(ECO1_EQUIV)/test/eqcheck.log
