@@ -535,7 +535,8 @@ handoff: views-slice views-top readback picture-slice picture-top
 # top's layout runs beside the slice's sign-off. Make looks for the slice's
 # timing view when it starts, so the top is synthesized by a make that
 # starts after the view is written. The project's own checks follow on the
-# final layouts of both levels.
+# final layouts of both levels, and then the ECO of release 1.1 and its
+# sign-off and checks, in make calls of their own.
 .PHONY: signoff layout-top
 
 layout-top: $(TOP_GDS) views-top
@@ -545,5 +546,6 @@ signoff:
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
+	$(MAKE) eco1-signoff
 
 include eco/eco1.mk

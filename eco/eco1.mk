@@ -204,3 +204,24 @@ equiv-eco1-test: $(ECO1_SLICE_SYNTH)/tpe_slice.v
 	if $(MAKE) --no-print-directory $(ECO1_EQUIV)/test/pass > $(ECO1_EQUIV)/test.log 2>&1; then \
 	  echo "the 1.0 slice netlist passed against the 1.1 RTL"; exit 1; fi
 	grep 'Verdict' $(ECO1_EQUIV)/test/eqcheck.log
+
+# ----------------------------------------------------------------------------
+# Whole runs of 1.1
+# ----------------------------------------------------------------------------
+# Each step is a make call of its own, so that every 1.1 file is looked for
+# only once the steps before it are done. The release run of 1.1 builds the
+# 1.0 layouts that the ECO starts from, and signs off only 1.1.
+.PHONY: eco1-signoff eco1-release
+
+eco1-signoff:
+	$(MAKE) eco1-slice
+	$(MAKE) -j 2 signoff-slice-eco1 eco1-top
+	$(MAKE) signoff-top-eco1
+	$(MAKE) equiv-eco1 equiv-eco1-test
+	$(MAKE) checks RELEASE=1.1
+
+eco1-release:
+	$(MAKE) views-slice
+	$(MAKE) layout-top
+	$(MAKE) eco1-signoff
+	$(MAKE) handoff RELEASE=1.1
