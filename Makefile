@@ -284,41 +284,91 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Checks that the sign-off command does not make: the four-state reset of
 # the RTL and of the final netlists, scan shift at both levels, flat timing,
-# and the targets. Each level's netlist and parasitics come from its newest
-# stage database, unless SLICE_STAGE or TOP_STAGE names one.
-CHECKS       := $(BUILD)/checks
-EXPORT       := $(CHECKS)/export
-STAGE_ORDER  := final finish route groute cts clock stitch place
-newest_stage  = $(firstword $(foreach stage,$(STAGE_ORDER),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
-SLICE_STAGE  ?= $(call newest_stage,tpe_slice)
-TOP_STAGE    ?= $(call newest_stage,tpe_top)
-EXPORTS      := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
+# and the targets. RELEASE selects the layouts, views and sign-off runs that
+# they judge, and each of them can also be named on the command line.
+# Release 1.1 is an ECO on the routed 1.0 layouts, so its scan chains are
+# those of the 1.0 stitching logs.
+RELEASE ?= 1.0
+
+ifeq ($(RELEASE),1.0)
+RELEASE_DIR    := $(BUILD)
+LAYOUT_STAGE   := final
+SIGNOFF_SUFFIX :=
+RTL_PREFIX     :=
+RTL_DESIGN     := tpe_top
+else ifeq ($(RELEASE),1.1)
+RELEASE_DIR    := $(BUILD)/eco1
+LAYOUT_STAGE   := eco
+SIGNOFF_SUFFIX := _eco1
+RTL_PREFIX     := $(BUILD)/eco1/
+RTL_DESIGN     := tpe_top_eco1
+else
+$(error RELEASE is '$(RELEASE)', not 1.0 or 1.1)
+endif
+
+SLICE_LAYOUT_DIR := $(RELEASE_DIR)/tpe_slice/$(LAYOUT_STAGE)
+SLICE_DB         ?= $(SLICE_LAYOUT_DIR)/tpe_slice.odb
+SLICE_DEF        ?= $(SLICE_LAYOUT_DIR)/tpe_slice.def
+SLICE_VERILOG    ?= $(SLICE_LAYOUT_DIR)/tpe_slice.v
+SLICE_SPEF       ?= $(SLICE_LAYOUT_DIR)/tpe_slice.spef
+SLICE_LAYOUT     ?= $(SLICE_LAYOUT_DIR)/tpe_slice.gds
+SLICE_VIEW_DIR   ?= $(RELEASE_DIR)/tpe_slice/views
+SLICE_STITCH_LOG ?= $(BUILD)/tpe_slice/place/place.log
+SLICE_SIGNOFF    ?= $(BUILD)/signoff/tpe_slice$(SIGNOFF_SUFFIX)
+
+# The top's netlist is the one without fill, from its views
+TOP_LAYOUT_DIR   := $(RELEASE_DIR)/tpe_top/$(LAYOUT_STAGE)
+TOP_DB           ?= $(TOP_LAYOUT_DIR)/tpe_top.odb
+TOP_DEF          ?= $(TOP_LAYOUT_DIR)/tpe_top.def
+TOP_VERILOG      ?= $(RELEASE_DIR)/tpe_top/views/tpe_top.v
+TOP_SPEF         ?= $(TOP_LAYOUT_DIR)/tpe_top.spef
+TOP_LAYOUT       ?= $(TOP_LAYOUT_DIR)/tpe_top.gds
+TOP_VIEW_DIR     ?= $(RELEASE_DIR)/tpe_top/views
+TOP_STITCH_LOG   ?= $(BUILD)/tpe_top/stitch/stitch.log
+TOP_SIGNOFF      ?= $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
+
+CHECKS  ?= $(RELEASE_DIR)/checks
+EXPORT  := $(CHECKS)/export
+EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
+
+# Every check's log opens with the layouts and sign-off runs that it read
+DATABASE_LINES := 'database: $(SLICE_DB)' 'database: $(TOP_DB)'
+SIGNOFF_LINES  := 'signoff: $(SLICE_SIGNOFF)' 'signoff: $(TOP_SIGNOFF)'
+
+# $(call begin_log,LOG,LINES)
+define begin_log
+	mkdir -p $(dir $(1))
+	printf '%s\n' $(2) > $(1)
+endef
 
 .PHONY: checks xprop xprop-netlist xprop-netlist-test scan-shift scan-shift-slice scan-shift-top \
         flat-timing targets bus-plan slice-budgets
 
 checks: xprop xprop-netlist xprop-netlist-test scan-shift flat-timing targets
 
-# $(call export_level,LEVEL,STAGE)
+# Netlist and parasitics of each level's database. The top reads the
+# slice's abstract and slow view.
+# $(call export_level,LEVEL,DATABASE,INPUTS)
 define export_level
 $(EXPORT)/$(1)/inputs.sha: FORCE
-	$$(call hash_inputs,$(2) $$(LAYOUT_SETTINGS),$(BUILD)/$(1)/$(2)/$(1).odb scripts/export_level.tcl)
+	$$(call hash_inputs,$(2) $$(LAYOUT_SETTINGS),$(2) $(3) scripts/export_level.tcl)
 
 $(EXPORT)/$(1)/$(1).v: $(EXPORT)/$(1)/inputs.sha
-	$$(call layout,scripts/export_level.tcl,$(EXPORT)/$(1).log,EXPORT_LEVEL=$(1) EXPORT_STAGE=$(2) EXPORT_DIR=$$(@D))
+	$$(call layout,scripts/export_level.tcl,$(EXPORT)/$(1).log,EXPORT_LEVEL=$(1) EXPORT_DB=$(2) EXPORT_DIR=$$(@D) SLICE_VIEWS=$(SLICE_VIEW_DIR))
 endef
 
-$(eval $(call export_level,tpe_slice,$(SLICE_STAGE)))
-$(eval $(call export_level,tpe_top,$(TOP_STAGE)))
+$(eval $(call export_level,tpe_slice,$(SLICE_DB)))
+$(eval $(call export_level,tpe_top,$(TOP_DB),$(SLICE_VIEW_DIR)/tpe_slice.lef $(SLICE_VIEW_DIR)/tpe_slice_SS.lib))
 
-# Four-state reset of the top's RTL
+# Four-state reset of the top's RTL, from the release's own sources
 XPROP := $(CHECKS)/xprop
 
-xprop:
-	mkdir -p $(XPROP)
-	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(TOP_FILES) tb/xprop_tb.sv > $(XPROP)/files.f
+xprop: $(if $(RTL_PREFIX),$(RTL_PREFIX)applied)
+	$(call begin_log,$(XPROP)/check.log,'design: designs/$(RTL_DESIGN).json')
+	printf '%s\n' $(RTL_PREFIX)tb/cells/ICGx1_ASAP7_75t_R.sv $(RTL_PREFIX)rtl/macros/*.sv \
+	    $(call design_files,$(RTL_DESIGN)) $(RTL_PREFIX)tb/xprop_tb.sv > $(XPROP)/files.f
 	$(call simulate,$(XPROP)/files.f,xprop_tb,$(XPROP)/sim.log)
-	grep 'XPROP outputs known' $(XPROP)/sim.log
+	grep 'XPROP outputs known' $(XPROP)/sim.log | tee -a $(XPROP)/check.log
 
 # The same reset on the final netlists: the top's, with the slice netlist in
 # its four instances, on the kit's cell models and the SRAM models. The
@@ -326,10 +376,11 @@ xprop:
 XPROP_NETLIST := $(CHECKS)/xprop_netlist
 
 xprop-netlist: $(EXPORTS)
+	$(call begin_log,$(XPROP_NETLIST)/check.log,$(DATABASE_LINES))
 	python3 scripts/xprop_netlist.py prepare --netlist $(EXPORT)/tpe_top/tpe_top.v \
-	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --out $(XPROP_NETLIST)
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --out $(XPROP_NETLIST) | tee -a $(XPROP_NETLIST)/check.log
 	$(call simulate,$(XPROP_NETLIST)/files.f,xprop_tb,$(XPROP_NETLIST)/sim.log,$(SIM_NETLIST_OPTIONS))
-	grep 'XPROP outputs known' $(XPROP_NETLIST)/sim.log
+	grep 'XPROP outputs known' $(XPROP_NETLIST)/sim.log | tee -a $(XPROP_NETLIST)/check.log
 
 # The check's own test: in a copy of one level's netlist, the flop that
 # drives one control output keeps its power-up unknown, and the same run
@@ -339,8 +390,9 @@ XPROP_CUTS := tpe_top.cpl_valid tpe_top.ahb_readyout tpe_slice.arr_ready
 xprop-netlist-test: $(XPROP_CUTS:%=$(XPROP_NETLIST)/cut/%/judge.txt)
 
 $(XPROP_NETLIST)/cut/%/judge.txt: $(EXPORTS) scripts/xprop_netlist.py tb/xprop_tb.sv FORCE
+	$(call begin_log,$(@D)/check.log,$(DATABASE_LINES))
 	python3 scripts/xprop_netlist.py prepare --netlist $(EXPORT)/tpe_top/tpe_top.v \
-	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --cut $* --out $(@D)
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --cut $* --out $(@D) | tee -a $(@D)/check.log
 	$(call simulate_status,$(@D)/files.f,xprop_tb,$(@D)/sim.log,$(SIM_NETLIST_OPTIONS))
 	python3 scripts/xprop_netlist.py judge --log $(@D)/sim.log --port $(lastword $(subst ., ,$*)) | tee $@
 
@@ -351,17 +403,21 @@ SCAN := $(CHECKS)/scan
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice: $(EXPORT)/tpe_slice/tpe_slice.v
+	$(call begin_log,$(SCAN)/tpe_slice/check.log,'database: $(SLICE_DB)' 'stitching: $(SLICE_STITCH_LOG)')
 	python3 scripts/scan_shift.py prepare --level tpe_slice --netlist $< \
-	    --flow-log $(BUILD)/tpe_slice/place/place.log --out $(SCAN)/tpe_slice
+	    --flow-log $(SLICE_STITCH_LOG) --out $(SCAN)/tpe_slice | tee -a $(SCAN)/tpe_slice/check.log
 	$(call simulate,$(SCAN)/tpe_slice/files.f,scan_shift_tb,$(SCAN)/tpe_slice/sim.log,$(SIM_NETLIST_OPTIONS))
-	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_slice --log $(SCAN)/tpe_slice/sim.log
+	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_slice --log $(SCAN)/tpe_slice/sim.log \
+	    | tee -a $(SCAN)/tpe_slice/check.log
 
 scan-shift-top: $(EXPORTS)
+	$(call begin_log,$(SCAN)/tpe_top/check.log,$(DATABASE_LINES) 'stitching: $(TOP_STITCH_LOG)')
 	python3 scripts/scan_shift.py prepare --level tpe_top --netlist $(EXPORT)/tpe_top/tpe_top.v \
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v \
-	    --flow-log $(BUILD)/tpe_top/stitch/stitch.log --out $(SCAN)/tpe_top
+	    --flow-log $(TOP_STITCH_LOG) --out $(SCAN)/tpe_top | tee -a $(SCAN)/tpe_top/check.log
 	$(call simulate,$(SCAN)/tpe_top/files.f,scan_shift_tb,$(SCAN)/tpe_top/sim.log,$(SIM_NETLIST_OPTIONS))
-	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_top --log $(SCAN)/tpe_top/sim.log
+	python3 scripts/scan_shift.py judge --out $(SCAN)/tpe_top --log $(SCAN)/tpe_top/sim.log \
+	    | tee -a $(SCAN)/tpe_top/check.log
 
 # Flat timing of the top with the four slices, one session for each mode
 # and corner. Each run writes its figures and the slack of each slice
@@ -379,46 +435,55 @@ flat-timing: $(FLAT_FILES)
 
 # Targets that the sign-off reports and the flat timing figures give
 targets: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
-	python3 scripts/check_targets.py --slice-def $(BUILD)/tpe_slice/$(SLICE_STAGE)/tpe_slice.def \
-	    --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def --lef-dir $(PLATFORM_DIR)/lef \
-	    --lef-dir $(SLICE_VIEWS) --signoff $(BUILD)/signoff --flat $(FLAT)
+	$(call begin_log,$(CHECKS)/targets.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
+	python3 scripts/check_targets.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) \
+	    --lef-dir $(PLATFORM_DIR)/lef --lef-dir $(SLICE_VIEW_DIR) --slice-signoff $(SLICE_SIGNOFF) \
+	    --top-signoff $(TOP_SIGNOFF) --flat $(FLAT) | tee -a $(CHECKS)/targets.log
 
 # The bus plan's table, from the same runs and the bench's latency run, as
 # the full sign-off runs or the bench targets left it
-BENCH_LATENCY_LOG ?= $(firstword $(wildcard $(foreach run,tpe_top tpe_top.bench tpe_slice tpe_slice.bench,\
-                       $(BUILD)/signoff/$(run)/bench/run.test=latency.log)))
+BENCH_LATENCY_LOG ?= $(firstword $(wildcard $(foreach run,$(TOP_SIGNOFF) $(TOP_SIGNOFF).bench \
+                       $(SLICE_SIGNOFF) $(SLICE_SIGNOFF).bench,$(run)/bench/run.test=latency.log)))
 
 bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
+	$(call begin_log,$(CHECKS)/bus_plan.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
-	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(BUILD)/tpe_top/$(TOP_STAGE)/tpe_top.def \
-	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(TOP_DEF) \
+	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst 2>&1 \
+	    | tee -a $(CHECKS)/bus_plan.log
 
 # The slice budgets table, and whether the one set holds at all four slices
 slice-budgets: $(FLAT_FILES)
+	$(call begin_log,$(CHECKS)/slice_budgets.log,$(DATABASE_LINES))
 	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --build $(BUILD) \
-	    --doc doc/slice_budgets.rst
+	    --doc doc/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
 
-# The integration datasheet's south pin table, from the final layout as the
-# last layout run left it, or from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
-SOUTH_PINS_DEF    ?= $(TOP_FINAL)
+# The integration datasheet's south pin table, from the release's top, or
+# from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
+SOUTH_PINS_DEF    ?= $(TOP_DEF)
 SOUTH_PINS_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: south-pins
 
 south-pins:
+	$(call begin_log,$(CHECKS)/south_pins.log,'layout: $(SOUTH_PINS_DEF)')
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
-	    --out doc/south_pins.rst
+	    --out doc/south_pins.rst 2>&1 | tee -a $(CHECKS)/south_pins.log
 
 # Hold cells of the routed slice by path class, mode and cause. The table
 # fails unless its classes hold every cell that the pattern names and the
-# stage summary counts.
+# stage summary beside the database counts. Cells are dated by the netlists
+# of the 1.0 back-end stages.
 HOLD         := $(CHECKS)/hold
 HOLD_PATTERN ?= hold*
 
 .PHONY: hold-cells
 
+HOLD_SETTINGS = HOLD_DB=$(SLICE_DB) HOLD_STAGES=$(BUILD)/tpe_slice HOLD_DIR=$(HOLD) \
+                HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_THREADS=$(THREADS)
+
 hold-cells:
-	$(call layout,scripts/hold_cells.tcl,$(HOLD)/hold_cells.log,HOLD_STAGE=$(SLICE_STAGE) HOLD_DIR=$(HOLD) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_THREADS=$(THREADS))
+	$(call layout,scripts/hold_cells.tcl,$(HOLD)/hold_cells.log,$(HOLD_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -3,7 +3,7 @@
 # check_targets.py : targets that the sign-off command does not measure
 # ============================================================================
 """Usage: check_targets.py --slice-def DEF --top-def DEF [--lef-dir DIR ...]
-                        [--signoff DIR] [--flat DIR]
+                        [--slice-signoff DIR] [--top-signoff DIR] [--flat DIR]
 
 Prints each target with its figure and exits 0 only when every one holds.
 A missing file, report section or figure fails its target.
@@ -179,10 +179,10 @@ def rail_drops(path):
     return drops
 
 
-def check_ir(report, signoff_dir):
+def check_ir(report, slice_signoff, top_signoff):
     try:
-        slice_drops = rail_drops(os.path.join(signoff_dir, "tpe_slice", "report.json"))
-        top_drops = rail_drops(os.path.join(signoff_dir, "tpe_top", "report.json"))
+        slice_drops = rail_drops(os.path.join(slice_signoff, "report.json"))
+        top_drops = rail_drops(os.path.join(top_signoff, "report.json"))
     except (CheckError, ValueError) as error:
         report.item("static drop", False, str(error))
         return
@@ -239,7 +239,8 @@ def main():
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef-dir", action="append", help="kit and slice LEF folders (repeatable)")
-    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--slice-signoff", default="build/signoff/tpe_slice")
+    parser.add_argument("--top-signoff", default="build/signoff/tpe_top")
     parser.add_argument("--flat", default="build/checks/flat")
     options = parser.parse_args()
 
@@ -256,6 +257,7 @@ def main():
                     raise CheckError(f"no LEF for {component['master']} of {name}")
         print(f"slice: {options.slice_def}")
         print(f"top:   {options.top_def}")
+        print(f"sign-off: {options.slice_signoff}, {options.top_signoff}")
         check_utilization(report, slice_design, masters)
         check_channels(report, top_design, masters)
         check_slvt(report, slice_design, top_design)
@@ -263,7 +265,7 @@ def main():
         check_unloaded(report, top_design, masters, "top unloaded cells")
     except (CheckError, KeyError, ValueError, TypeError) as error:
         report.item("layout input", False, str(error))
-    check_ir(report, options.signoff)
+    check_ir(report, options.slice_signoff, options.top_signoff)
     check_skew(report, options.flat)
 
     print(f"TARGETS {'FAIL' if report.failed else 'PASS'}: {report.failed} failed")

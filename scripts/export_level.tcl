@@ -10,9 +10,17 @@ if {$level ni {tpe_slice tpe_top}} {
 source flow/$level/config.tcl
 set_thread_count $thread_count
 
-set stage [env_or EXPORT_STAGE place]
-set out   [env_or EXPORT_DIR build/checks/export/$level]
+# The stage is the folder that holds the database, and the layout's folder
+# the one above it
+set database [env_or EXPORT_DB $build_dir/final/$level.odb]
+if {[file tail $database] ne "$level.odb"} {
+  error "EXPORT_DB is $database, not a database of $level"
+}
+set stage     [file tail [file dirname $database]]
+set build_dir [file dirname [file dirname $database]]
+set out       [env_or EXPORT_DIR build/checks/export/$level]
 file mkdir $out
+puts "database: $database"
 
 open_stage $stage
 
@@ -60,6 +68,7 @@ foreach iterm [$clock_net getITerms] {
 }
 
 set note [open [file join $out parasitics.txt] w]
+puts $note "database $database"
 puts $note "stage $stage"
 puts $note "parasitics $kind"
 puts $note "tree $tree"

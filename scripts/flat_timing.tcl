@@ -28,6 +28,39 @@ proc read_text {path} {
 }
 
 # ----------------------------------------------------------------------------
+# Exported levels
+# ----------------------------------------------------------------------------
+# Each level's note names the database that its netlist and parasitics
+# came from
+set databases [dict create]
+set stages    [dict create]
+set kinds     [dict create]
+set extracted 1
+set trees     1
+foreach level {tpe_top tpe_slice} {
+  set note_file [file join $inputs $level parasitics.txt]
+  set note [read_text $note_file]
+  if {![regexp -line {^database (\S+)$} $note -> database] ||
+      ![regexp -line {^stage (\S+)$} $note -> stage] ||
+      ![regexp -line {^parasitics (\S+)$} $note -> kind] ||
+      ![regexp -line {^tree (\S+)$} $note -> tree]} {
+    error "$note_file names no database, stage, parasitics or tree"
+  }
+  puts "database: $database"
+  dict set databases $level $database
+  dict set stages $level $stage
+  dict set kinds $level $kind
+  if {$kind ne "extracted"} {
+    set extracted 0
+  }
+  if {$tree ne "built"} {
+    set trees 0
+  }
+}
+set parasitics [expr {$extracted ? "extracted" : "estimated"}]
+set clocks     [expr {$trees ? "propagated" : "ideal"}]
+
+# ----------------------------------------------------------------------------
 # Views of the corner
 # ----------------------------------------------------------------------------
 # One corner a session. The SRAM views exist at the typical corner only, and
@@ -47,28 +80,6 @@ foreach lib $macro_libs {
 # ----------------------------------------------------------------------------
 # Clocks are propagated once both levels have their trees, and the run is
 # judged only on extracted parasitics with propagated clocks.
-set stages    [dict create]
-set kinds     [dict create]
-set extracted 1
-set trees     1
-foreach level {tpe_top tpe_slice} {
-  set note [read_text [file join $inputs $level parasitics.txt]]
-  if {![regexp {stage (\S+)} $note -> stage] || ![regexp {parasitics (\S+)} $note -> kind] ||
-      ![regexp {tree (\S+)} $note -> tree]} {
-    error "[file join $inputs $level parasitics.txt] names no stage, parasitics or tree"
-  }
-  dict set stages $level $stage
-  dict set kinds $level $kind
-  if {$kind ne "extracted"} {
-    set extracted 0
-  }
-  if {$tree ne "built"} {
-    set trees 0
-  }
-}
-set parasitics [expr {$extracted ? "extracted" : "estimated"}]
-set clocks     [expr {$trees ? "propagated" : "ideal"}]
-
 read_verilog [file join $inputs tpe_top tpe_top.v]
 read_verilog [file join $inputs tpe_slice tpe_slice.v]
 link_design tpe_top
@@ -466,7 +477,7 @@ set report [open [file join $out report.txt] w]
 puts $report "Flat timing, mode $mode, corner $corner"
 puts $report ""
 dict for {level stage} $stages {
-  puts $report "$level: stage $stage, parasitics [dict get $kinds $level]"
+  puts $report "$level: [dict get $databases $level], stage $stage, parasitics [dict get $kinds $level]"
 }
 puts $report "clocks: $clocks"
 puts $report [string trim $annotation]
@@ -516,6 +527,7 @@ close $report
 set handle [open [file join $out figures.txt] w]
 puts $handle "run $run"
 dict for {level stage} $stages {
+  puts $handle "database.$level [dict get $databases $level]"
   puts $handle "stage.$level $stage"
   puts $handle "parasitics.$level [dict get $kinds $level]"
 }

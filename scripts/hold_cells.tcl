@@ -6,10 +6,21 @@ source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count [env_or HOLD_THREADS 2]
 
-set stage   [env_or HOLD_STAGE final]
-set pattern [env_or HOLD_PATTERN hold*]
-set out     [env_or HOLD_DIR build/checks/hold]
+# The database's folder names its stage. The earlier back-end stages, whose
+# netlists date each cell, are those of the release 1.0 layout, on which
+# later releases are taken by ECO.
+set database [env_or HOLD_DB build/tpe_slice/final/tpe_slice.odb]
+if {[file tail $database] ne "$design_name.odb"} {
+  error "HOLD_DB is $database, not a database of $design_name"
+}
+set stage     [file tail [file dirname $database]]
+set build_dir [file dirname [file dirname $database]]
+set summary   [env_or HOLD_SUMMARY [file join [file dirname $database] summary.txt]]
+set history   [env_or HOLD_STAGES build/tpe_slice]
+set pattern   [env_or HOLD_PATTERN hold*]
+set out       [env_or HOLD_DIR build/checks/hold]
 file mkdir $out
+puts "database: $database"
 
 # Endpoints whose slack without their chain stays under the repair margin
 # (ps) count as served by the chain
@@ -172,7 +183,7 @@ proc chain_exits {members} {
 # A cell belongs to the first stage whose netlist holds it
 set stage_of [dict create]
 foreach earlier {cts groute route} {
-  set netlist [stage_file $earlier v]
+  set netlist [file join $history $earlier $design_name.v]
   if {![file exists $netlist]} {
     error "no netlist of stage $earlier at $netlist"
   }
@@ -549,7 +560,6 @@ if {$cell_total != [dict size $chain_cells]} {
 if {$chain_total != [dict size $chains]} {
   lappend problems "classes hold $chain_total chains of [dict size $chains]"
 }
-set summary [file join $build_dir $stage summary.txt]
 if {![file exists $summary]} {
   lappend problems "no stage summary at $summary"
 } else {
