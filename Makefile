@@ -452,11 +452,15 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst 2>&1 \
 	    | tee -a $(CHECKS)/bus_plan.log
 
-# The slice budgets table, and whether the one set holds at all four slices
+# The slice budgets table, and whether the one set holds at all four slices.
+# The table names the run and the commit at which the flat timing ran.
+RUN_NAME   ?= release $(RELEASE) run
+RUN_COMMIT ?= $(shell git rev-parse --short=12 HEAD)
+
 slice-budgets: $(FLAT_FILES)
 	$(call begin_log,$(CHECKS)/slice_budgets.log,$(DATABASE_LINES))
-	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --build $(BUILD) \
-	    --doc doc/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --run '$(RUN_NAME)' \
+	    --commit $(RUN_COMMIT) --doc doc/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
 
 # The integration datasheet's south pin table, from the release's top, or
 # from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT

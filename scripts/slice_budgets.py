@@ -2,12 +2,14 @@
 # ============================================================================
 # slice_budgets.py : slice budgets table from the flat timing runs
 # ============================================================================
-"""Usage: slice_budgets.py --flat DIR --constraints DIR --build DIR --doc FILE
+"""Usage: slice_budgets.py --flat DIR --constraints DIR --run NAME --commit SHA
+                        --doc FILE
 
 Writes the slice budgets document from the four flat timing runs and the
 slice's constraints, and exits 1 unless the one set of budgets holds in all
-four placed contexts. A missing run, an unparsed line or a run timed with
-other budgets fails with nothing written. A negative slack or a pin left
+four placed contexts. The document names the run and the commit. A missing
+run, an unparsed line, a run timed at another commit or with other budgets
+fails with nothing written. A negative slack or a pin left
 untimed without a reason is written into the verdict, which then fails.
 """
 
@@ -156,10 +158,14 @@ def read_figures(path):
     return figures
 
 
-def check_run(run, data, budgets, expected_check):
+def check_run(run, data, budgets, expected_check, commit):
     header = data["header"]
     if header["check"] != expected_check:
         raise BudgetError(f"run {run} judged {header['check']}, not {expected_check}")
+    # Either may be the shorter form of the same commit
+    recorded = header["commit"].split("+")[0]
+    if not commit or not (recorded.startswith(commit) or commit.startswith(recorded)):
+        raise BudgetError(f"run {run} was timed at commit {header['commit']}, not {commit}")
     for name in ("clk_period", "input_budget", "output_budget", "setup_uncertainty"):
         if abs(float(header[name]) - budgets[name]) > 1e-6:
             raise BudgetError(f"run {run} was timed with {name} {header[name]}, but the "
@@ -367,16 +373,10 @@ def verdict(runs, budgets):
 # ----------------------------------------------------------------------------
 # Document
 # ----------------------------------------------------------------------------
-def commit_of(runs):
-    commits = sorted({data["header"]["commit"] for data in runs.values()})
-    if len(commits) == 1:
-        return f"commit {commits[0]}"
-    return "commits " + ", ".join(f"{data['header']['commit']} ({run})" for run, data in runs.items())
-
-
 def build_doc(args, budgets, runs):
-    build = os.path.realpath(args.build)
-    source = f"from the flat timing runs of build {build} at {commit_of(runs)}"
+    changes = any("+" in data["header"]["commit"] for data in runs.values())
+    source = (f"from the flat timing of the {args.run} at commit {args.commit}"
+              f"{' with uncommitted changes' if changes else ''}")
     banner = [".. " + "=" * 76,
               ".. slice_budgets.rst : slice port budgets in the four placements",
               ".. " + "=" * 76]
@@ -433,7 +433,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--constraints", required=True)
-    parser.add_argument("--build", required=True)
+    parser.add_argument("--run", required=True, help="name of the run, such as 'release 1.0 run'")
+    parser.add_argument("--commit", required=True, help="commit at which the flat timing ran")
     parser.add_argument("--doc", required=True)
     args = parser.parse_args()
     try:
@@ -443,7 +444,7 @@ def main():
             for corner, check in CORNERS:
                 run = f"{mode}_{corner}"
                 runs[run] = read_run(args.flat, run)
-                check_run(run, runs[run], budgets[mode], check)
+                check_run(run, runs[run], budgets[mode], check, args.commit)
         text, holds, statement, details = build_doc(args, budgets, runs)
     except BudgetError as error:
         print(f"slice budgets FAIL: {error}", file=sys.stderr)
