@@ -514,45 +514,48 @@ floorplan-check-slice: $(SLICE_PLACED)
 # Each level's views are copied to a folder of their own with a manifest and
 # are then read back at SS, in a fresh session for each mode. These sessions
 # are short and take HANDOFF_THREADS, which is left out of their stamps.
-HANDOFF         := $(BUILD)/handoff
+# RELEASE selects the layouts and views, as for the checks.
+HANDOFF         ?= $(RELEASE_DIR)/handoff
 READBACK        := $(HANDOFF)/readback
 HANDOFF_THREADS ?= 2
 MODES           := func shift
 
-# Constraints of each mode as OpenROAD writes them from the final DEF, with
+# Constraints of each mode as OpenROAD writes them from the routed DEF, with
 # the mean clock arrivals resolved to reference pins
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
-$(SLICE_VIEWS)/sdc.sha: $(SLICE_FINAL) FORCE
-	$(call hash_inputs,$(OPENROAD_VERSION),$(SLICE_FINAL) $(SLICE_STAGES)/final/tpe_slice.spef $(SLICE_SDC) \
+$(SLICE_VIEW_DIR)/sdc.sha: $(SLICE_DEF) FORCE
+	$(call hash_inputs,$(OPENROAD_VERSION),$(SLICE_DEF) $(SLICE_SPEF) $(SLICE_SDC) \
 	    /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl scripts/mode_sdc.tcl)
 
-$(SLICE_VIEWS)/tpe_slice.%.sdc: $(SLICE_VIEWS)/sdc.sha
-	SDC_LEVEL=tpe_slice SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
-	    > $(SLICE_VIEWS)/sdc_$*.log 2>&1
+$(SLICE_VIEW_DIR)/tpe_slice.%.sdc: $(SLICE_VIEW_DIR)/sdc.sha
+	SDC_LEVEL=tpe_slice SDC_MODE=$* SDC_DEF=$(SLICE_DEF) SDC_SPEF=$(SLICE_SPEF) SDC_DIR=$(SLICE_VIEW_DIR) \
+	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
+	    > $(SLICE_VIEW_DIR)/sdc_$*.log 2>&1
 
-$(TOP_VIEWS)/sdc.sha: $(TOP_FINAL) FORCE
-	$(call hash_inputs,$(OPENROAD_VERSION),$(TOP_FINAL) $(TOP_STAGES)/final/tpe_top.spef $(TOP_SDC) \
-	    $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib /opt/signoff/sdc.tcl \
+$(TOP_VIEW_DIR)/sdc.sha: $(TOP_DEF) FORCE
+	$(call hash_inputs,$(OPENROAD_VERSION),$(TOP_DEF) $(TOP_SPEF) $(TOP_SDC) \
+	    $(SLICE_VIEW_DIR)/tpe_slice.lef $(SLICE_VIEW_DIR)/tpe_slice_SS.lib /opt/signoff/sdc.tcl \
 	    flow/common/session.tcl flow/tpe_top/config.tcl scripts/mode_sdc.tcl)
 
-$(TOP_VIEWS)/tpe_top.%.sdc: $(TOP_VIEWS)/sdc.sha
-	SDC_LEVEL=tpe_top SDC_MODE=$* openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
-	    > $(TOP_VIEWS)/sdc_$*.log 2>&1
+$(TOP_VIEW_DIR)/tpe_top.%.sdc: $(TOP_VIEW_DIR)/sdc.sha
+	SDC_LEVEL=tpe_top SDC_MODE=$* SDC_DEF=$(TOP_DEF) SDC_SPEF=$(TOP_SPEF) SDC_DIR=$(TOP_VIEW_DIR) \
+	    SLICE_VIEWS=$(SLICE_VIEW_DIR) \
+	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
+	    > $(TOP_VIEW_DIR)/sdc_$*.log 2>&1
 
-# The final stage writes its netlist and parasitics beside its DEF
-$(SLICE_STAGES)/final/tpe_slice.v $(SLICE_STAGES)/final/tpe_slice.spef: $(SLICE_FINAL)
-$(TOP_STAGES)/final/tpe_top.spef: $(TOP_FINAL)
+# The routed stage writes its netlist and parasitics beside its DEF
+$(SLICE_VERILOG) $(SLICE_SPEF): $(SLICE_DEF)
+$(TOP_SPEF): $(TOP_DEF)
 
-# The top's netlist is the one without fill, from its views
-SLICE_HANDOFF_SOURCES := $(SLICE_GDS) $(SLICE_VIEWS)/tpe_slice.lef \
-                         $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tpe_slice_$(corner).lib) \
-                         $(SLICE_STAGES)/final/tpe_slice.v $(SLICE_STAGES)/final/tpe_slice.spef \
-                         $(foreach mode,$(MODES),$(SLICE_VIEWS)/tpe_slice.$(mode).sdc)
-TOP_HANDOFF_SOURCES   := $(TOP_GDS) $(TOP_VIEWS)/tpe_top.lef \
-                         $(foreach corner,SS TT FF,$(TOP_VIEWS)/tpe_top_$(corner).lib) \
-                         $(TOP_VIEWS)/tpe_top.v $(TOP_STAGES)/final/tpe_top.spef \
-                         $(foreach mode,$(MODES),$(TOP_VIEWS)/tpe_top.$(mode).sdc)
+SLICE_HANDOFF_SOURCES := $(SLICE_LAYOUT) $(SLICE_VIEW_DIR)/tpe_slice.lef \
+                         $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/tpe_slice_$(corner).lib) \
+                         $(SLICE_VERILOG) $(SLICE_SPEF) \
+                         $(foreach mode,$(MODES),$(SLICE_VIEW_DIR)/tpe_slice.$(mode).sdc)
+TOP_HANDOFF_SOURCES   := $(TOP_LAYOUT) $(TOP_VIEW_DIR)/tpe_top.lef \
+                         $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/tpe_top_$(corner).lib) \
+                         $(TOP_VERILOG) $(TOP_SPEF) \
+                         $(foreach mode,$(MODES),$(TOP_VIEW_DIR)/tpe_top.$(mode).sdc)
 
 # $(call handoff_view,LEVEL,SOURCE)
 define handoff_view
@@ -567,12 +570,15 @@ $(foreach source,$(TOP_HANDOFF_SOURCES),$(eval $(call handoff_view,tpe_top,$(sou
 SLICE_HANDOFF := $(addprefix $(HANDOFF)/tpe_slice/,$(notdir $(SLICE_HANDOFF_SOURCES)))
 TOP_HANDOFF   := $(addprefix $(HANDOFF)/tpe_top/,$(notdir $(TOP_HANDOFF_SOURCES)))
 
-# The manifest is rewritten only when a view or the commit changes
+# The manifest is rewritten only when a view or the commit changes. It
+# names each view's build file and takes the stage from the layout's.
 $(HANDOFF)/tpe_slice/MANIFEST.csv: $(SLICE_HANDOFF) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --level tpe_slice --folder $(HANDOFF) > /dev/null
+	python3 scripts/handoff_manifest.py --level tpe_slice --folder $(HANDOFF) --build $(BUILD) \
+	    $(addprefix --source ,$(SLICE_HANDOFF_SOURCES)) > /dev/null
 
 $(HANDOFF)/tpe_top/MANIFEST.csv: $(TOP_HANDOFF) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --level tpe_top --folder $(HANDOFF) > /dev/null
+	python3 scripts/handoff_manifest.py --level tpe_top --folder $(HANDOFF) --build $(BUILD) \
+	    $(addprefix --source ,$(TOP_HANDOFF_SOURCES)) > /dev/null
 
 # pass is written only when every view loads. The top also reads the
 # slice's abstract and SS view from the slice's folder.
@@ -595,7 +601,13 @@ $(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/M
 
 readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
 
+# Release 1.0 makes its views and pictures here. Those of 1.1 come with its
+# ECO, and a missing one stops the hand-off.
+ifeq ($(RELEASE),1.0)
 handoff: views-slice views-top readback picture-slice picture-top
+else
+handoff: readback
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off

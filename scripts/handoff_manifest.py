@@ -2,11 +2,14 @@
 # ============================================================================
 # handoff_manifest.py : manifest of one level's hand-off views
 # ============================================================================
-"""Usage: handoff_manifest.py --level LEVEL --folder HANDOFF
+"""Usage: handoff_manifest.py --level LEVEL --folder HANDOFF [--build DIR]
+                           [--source FILE ...]
 
 Writes HANDOFF/LEVEL/MANIFEST.csv with one row a view: its kind, corner,
 mode, the stage and build file it came from, its size and its sha256, and
-the commit of the tree that made it. A missing or empty view fails, and the
+the commit of the tree that made it. Each --source names the build file of
+the view of the same name, in place of the final stage's, and the stage is
+the folder of the layout's source. A missing or empty view fails, and the
 file is rewritten only when its content changes.
 """
 
@@ -32,10 +35,11 @@ class ManifestError(Exception):
 # ----------------------------------------------------------------------------
 # Views of a level
 # ----------------------------------------------------------------------------
-# Every view comes from the final stage. The layout, SPEF and the slice's
-# netlist are its own files. The abstract, Liberty, the top's netlist without
-# fill and the mode SDCs are written from its database, at SS where a corner
-# applies. The kit has one RC set, so the SPEF holds no corner.
+# Every view comes from the routed stage, the final one unless the sources
+# name another. The layout, SPEF and the slice's netlist are its own files.
+# The abstract, Liberty, the top's netlist without fill and the mode SDCs are
+# written from its database, at SS where a corner applies. The kit has one RC
+# set, so the SPEF holds no corner.
 def expected_views(level):
     """(file, kind, corner, mode, source) of each view, source under build/"""
     netlist_folder = "final" if level == "tpe_slice" else "views"
@@ -83,18 +87,37 @@ def read_manifest(path):
     return {row["file"]: row for row in rows}
 
 
-def manifest_text(level, folder, commit):
+def given_sources(level, build, paths):
+    """Sources under build/ by view name, from the build files given"""
+    names = [view[0] for view in expected_views(level)]
+    sources = {}
+    for path in paths:
+        name = os.path.basename(path)
+        if name not in names:
+            raise ManifestError(f"{path} is no view of {level}")
+        relative = os.path.relpath(path, build)
+        if relative.startswith(".."):
+            raise ManifestError(f"{path} is not in the build folder {build}")
+        sources[name] = relative
+    return sources
+
+
+def manifest_text(level, folder, commit, sources=None):
+    views = expected_views(level)
+    layout = (sources or {}).get(views[0][0], views[0][4])
+    stage = os.path.basename(os.path.dirname(layout))
     buffer = io.StringIO()
     writer = csv.writer(buffer, lineterminator="\n")
     writer.writerow(COLUMNS)
-    for name, kind, corner, mode, source in expected_views(level):
+    for name, kind, corner, mode, source in views:
         path = os.path.join(folder, level, name)
         if not os.path.isfile(path):
             raise ManifestError(f"no view {path}")
         size = os.path.getsize(path)
         if size == 0:
             raise ManifestError(f"empty view {path}")
-        writer.writerow((name, kind, corner, mode, "final", source, size, sha256_of(path), commit))
+        source = (sources or {}).get(name, source)
+        writer.writerow((name, kind, corner, mode, stage, source, size, sha256_of(path), commit))
     return buffer.getvalue()
 
 
@@ -102,11 +125,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=LEVELS)
     parser.add_argument("--folder", required=True, help="hand-off folder that holds one folder a level")
+    parser.add_argument("--build", default="build", help="build folder that the sources are named in")
+    parser.add_argument("--source", action="append", default=[], help="build file of a view (repeatable)")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     try:
-        text = manifest_text(args.level, args.folder, commit_of(root))
+        sources = given_sources(args.level, args.build, args.source)
+        text = manifest_text(args.level, args.folder, commit_of(root), sources)
     except (ManifestError, OSError) as error:
         print(f"handoff_manifest: {error}", file=sys.stderr)
         return 1

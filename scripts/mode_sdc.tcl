@@ -1,7 +1,7 @@
 # ============================================================================
 # mode_sdc.tcl : one mode's constraints as written for a routed level
 # ============================================================================
-# Runs in OpenROAD on the final DEF, as the timer of sign-off does. The port
+# Runs in OpenROAD on the routed DEF, as the timer of sign-off does. The port
 # budgets count from a register picked near the clock's mean arrival, and
 # the layout tool picked registers that the timer reaches only on the
 # falling edge in shift mode, which left the shift SDC's ports untimed.
@@ -18,8 +18,16 @@ if {$mode ni {func shift}} {
   error "SDC_MODE is $mode, not func or shift"
 }
 
+# The routed layout is the final stage's unless SDC_DEF and SDC_SPEF name
+# another, and the SDC goes to the level's views unless SDC_DIR names a folder
+set def_file  [env_or SDC_DEF [stage_file final def]]
+set spef_file [env_or SDC_SPEF [stage_file final spef]]
+set out       [env_or SDC_DIR [file join $build_dir views]]
+puts "layout: $def_file"
+puts "parasitics: $spef_file"
+
 read_kit
-read_def [stage_file final def]
+read_def $def_file
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -28,16 +36,15 @@ read_def [stage_file final def]
 # routed tree, and again after it, whose port loads are otherwise timed
 # without them.
 source $platform_dir/setRC.tcl
-read_spef [stage_file final spef]
+read_spef $spef_file
 
 set ::clock_tree_built 1
 read_sdc constraints/$design_name.$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef [stage_file final spef]
+read_spef $spef_file
 
 # ----------------------------------------------------------------------------
 # Written constraints
 # ----------------------------------------------------------------------------
-set out [file join $build_dir views]
 file mkdir $out
 write_sdc -no_timestamp [file join $out $design_name.$mode.sdc]
