@@ -480,14 +480,31 @@ south-pins:
 # of the 1.0 back-end stages.
 HOLD         := $(CHECKS)/hold
 HOLD_PATTERN ?= hold*
+HOLD_CLASSES ?=
 
-.PHONY: hold-cells
+.PHONY: hold-cells hold-cells-test
 
 HOLD_SETTINGS = HOLD_DB=$(SLICE_DB) HOLD_STAGES=$(BUILD)/tpe_slice HOLD_DIR=$(HOLD) \
-                HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_THREADS=$(THREADS)
+                HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_CLASSES='$(HOLD_CLASSES)' HOLD_THREADS=$(THREADS)
 
 hold-cells:
 	$(call layout,scripts/hold_cells.tcl,$(HOLD)/hold_cells.log,$(HOLD_SETTINGS))
+
+# The table's own test: with input_to_flop left out of the table's classes,
+# the totals must miss its cells, and the run must fail with that message.
+HOLD_TEST         := $(HOLD)/test
+HOLD_TEST_CLASSES := scan_shift flop_to_flop flop_to_sram sram_to_flop to_output other
+
+hold-cells-test:
+	mkdir -p $(HOLD_TEST)
+	$(MAKE) --no-print-directory hold-cells HOLD=$(HOLD_TEST) HOLD_CLASSES='$(HOLD_TEST_CLASSES)' \
+	    > $(HOLD_TEST)/make.log 2>&1 && echo 0 > $(HOLD_TEST)/status || echo $$? > $(HOLD_TEST)/status
+	status=$$(cat $(HOLD_TEST)/status); \
+	message=$$(grep -m 1 -o 'hold cell classes: classes hold [0-9]* cells, the chains [0-9]*' \
+	           $(HOLD_TEST)/make.log || true); \
+	printf '%s\n' 'database: $(SLICE_DB)' "status $$status" "message $${message:-none}" \
+	    | tee $(HOLD_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -480,7 +480,10 @@ proc median {values} {
   return [expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
 }
 
-set classes {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop to_output other}
+# The table's own test leaves a class out through HOLD_CLASSES, and the
+# totals below must then miss that class's cells
+set classes [env_or HOLD_CLASSES {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop
+                                  to_output other}]
 set groups [dict create]
 foreach row $chain_rows {
   dict lappend groups [list [dict get $row class] [dict get $row mode]] $row
