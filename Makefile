@@ -288,7 +288,7 @@ FORCE:
 # they judge, and each of them can also be named on the command line.
 # Release 1.1 is an ECO on the routed 1.0 layouts, so its scan chains are
 # those of the 1.0 stitching logs.
-RELEASE ?= 1.0
+RELEASE := 1.0
 
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR    := $(BUILD)
@@ -307,27 +307,27 @@ $(error RELEASE is '$(RELEASE)', not 1.0 or 1.1)
 endif
 
 SLICE_LAYOUT_DIR := $(RELEASE_DIR)/tpe_slice/$(LAYOUT_STAGE)
-SLICE_DB         ?= $(SLICE_LAYOUT_DIR)/tpe_slice.odb
-SLICE_DEF        ?= $(SLICE_LAYOUT_DIR)/tpe_slice.def
-SLICE_VERILOG    ?= $(SLICE_LAYOUT_DIR)/tpe_slice.v
-SLICE_SPEF       ?= $(SLICE_LAYOUT_DIR)/tpe_slice.spef
-SLICE_LAYOUT     ?= $(SLICE_LAYOUT_DIR)/tpe_slice.gds
-SLICE_VIEW_DIR   ?= $(RELEASE_DIR)/tpe_slice/views
-SLICE_STITCH_LOG ?= $(BUILD)/tpe_slice/place/place.log
-SLICE_SIGNOFF    ?= $(BUILD)/signoff/tpe_slice$(SIGNOFF_SUFFIX)
+SLICE_DB         := $(SLICE_LAYOUT_DIR)/tpe_slice.odb
+SLICE_DEF        := $(SLICE_LAYOUT_DIR)/tpe_slice.def
+SLICE_VERILOG    := $(SLICE_LAYOUT_DIR)/tpe_slice.v
+SLICE_SPEF       := $(SLICE_LAYOUT_DIR)/tpe_slice.spef
+SLICE_LAYOUT     := $(SLICE_LAYOUT_DIR)/tpe_slice.gds
+SLICE_VIEW_DIR   := $(RELEASE_DIR)/tpe_slice/views
+SLICE_STITCH_LOG := $(BUILD)/tpe_slice/place/place.log
+SLICE_SIGNOFF    := $(BUILD)/signoff/tpe_slice$(SIGNOFF_SUFFIX)
 
 # The top's netlist is the one without fill, from its views
 TOP_LAYOUT_DIR   := $(RELEASE_DIR)/tpe_top/$(LAYOUT_STAGE)
-TOP_DB           ?= $(TOP_LAYOUT_DIR)/tpe_top.odb
-TOP_DEF          ?= $(TOP_LAYOUT_DIR)/tpe_top.def
-TOP_VERILOG      ?= $(RELEASE_DIR)/tpe_top/views/tpe_top.v
-TOP_SPEF         ?= $(TOP_LAYOUT_DIR)/tpe_top.spef
-TOP_LAYOUT       ?= $(TOP_LAYOUT_DIR)/tpe_top.gds
-TOP_VIEW_DIR     ?= $(RELEASE_DIR)/tpe_top/views
-TOP_STITCH_LOG   ?= $(BUILD)/tpe_top/stitch/stitch.log
-TOP_SIGNOFF      ?= $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
+TOP_DB           := $(TOP_LAYOUT_DIR)/tpe_top.odb
+TOP_DEF          := $(TOP_LAYOUT_DIR)/tpe_top.def
+TOP_VERILOG      := $(RELEASE_DIR)/tpe_top/views/tpe_top.v
+TOP_SPEF         := $(TOP_LAYOUT_DIR)/tpe_top.spef
+TOP_LAYOUT       := $(TOP_LAYOUT_DIR)/tpe_top.gds
+TOP_VIEW_DIR     := $(RELEASE_DIR)/tpe_top/views
+TOP_STITCH_LOG   := $(BUILD)/tpe_top/stitch/stitch.log
+TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 
-CHECKS  ?= $(RELEASE_DIR)/checks
+CHECKS  := $(RELEASE_DIR)/checks
 EXPORT  := $(CHECKS)/export
 EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
@@ -532,7 +532,7 @@ floorplan-check-slice: $(SLICE_PLACED)
 # are then read back at SS, in a fresh session for each mode. These sessions
 # are short and take HANDOFF_THREADS, which is left out of their stamps.
 # RELEASE selects the layouts and views, as for the checks.
-HANDOFF         ?= $(RELEASE_DIR)/handoff
+HANDOFF         := $(RELEASE_DIR)/handoff
 READBACK        := $(HANDOFF)/readback
 HANDOFF_THREADS ?= 2
 MODES           := func shift
