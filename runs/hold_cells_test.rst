@@ -46,12 +46,13 @@ The table's totals with and without the class are listed below.
 
 The 422 cells and 257 chains that the totals miss are those of the two
 ``input_to_flop`` rows (functional and shift). The table's last lines and
-the error were these::
+the script's error message were these::
 
     problem classes hold 645 cells, the chains 1067
     problem classes hold 589 chains of 846
     result FAIL
-    Error: hold_cells.tcl, 598 hold cell classes: classes hold 645 cells, the chains 1067; classes hold 589 chains of 846
+
+    hold cell classes: classes hold 645 cells, the chains 1067; classes hold 589 chains of 846
 
 With every class restored in the test's settings, the table passed and
 ``make hold-cells-test`` failed, as it must.
