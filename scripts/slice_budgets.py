@@ -9,8 +9,8 @@ Writes the slice budgets document from the four flat timing runs and the
 slice's constraints, and exits 1 unless the one set of budgets holds in all
 four placed contexts. The document names the run and the commit. A missing
 run, an unparsed line, a run timed at another commit or with other budgets
-fails with nothing written. A negative slack or a pin left
-untimed without a reason is written into the verdict, which then fails.
+fails with nothing written. A negative slack or a pin left untimed without a
+reason is written into the verdict, which then fails.
 """
 
 import argparse
