@@ -298,7 +298,7 @@ RTL_PREFIX     :=
 RTL_DESIGN     := tpe_top
 else ifeq ($(RELEASE),1.1)
 RELEASE_DIR    := $(BUILD)/eco1
-LAYOUT_STAGE   := eco
+LAYOUT_STAGE   := final
 SIGNOFF_SUFFIX := _eco1
 RTL_PREFIX     := $(BUILD)/eco1/
 RTL_DESIGN     := tpe_top_eco1
@@ -328,6 +328,10 @@ TOP_STITCH_LOG   := $(BUILD)/tpe_top/stitch/stitch.log
 TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 
 CHECKS  := $(RELEASE_DIR)/checks
+
+# The generated tables of the datasheet are release 1.0's. Those of 1.1 go
+# to its checks folder.
+DOC_DIR := $(if $(filter 1.0,$(RELEASE)),doc,$(CHECKS))
 EXPORT  := $(CHECKS)/export
 EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
@@ -449,7 +453,7 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	$(call begin_log,$(CHECKS)/bus_plan.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(TOP_DEF) \
-	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc doc/bus_plan.rst 2>&1 \
+	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc $(DOC_DIR)/bus_plan.rst 2>&1 \
 	    | tee -a $(CHECKS)/bus_plan.log
 
 # The slice budgets table, and whether the one set holds at all four slices.
@@ -460,7 +464,7 @@ RUN_COMMIT ?= $(shell git rev-parse --short=12 HEAD)
 slice-budgets: $(FLAT_FILES)
 	$(call begin_log,$(CHECKS)/slice_budgets.log,$(DATABASE_LINES))
 	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --run '$(RUN_NAME)' \
-	    --commit $(RUN_COMMIT) --doc doc/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
+	    --commit $(RUN_COMMIT) --doc $(DOC_DIR)/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
 
 # The integration datasheet's south pin table, from the release's top, or
 # from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
@@ -472,7 +476,7 @@ SOUTH_PINS_COMMIT ?= $(shell git rev-parse --short HEAD)
 south-pins:
 	$(call begin_log,$(CHECKS)/south_pins.log,'layout: $(SOUTH_PINS_DEF)')
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
-	    --out doc/south_pins.rst 2>&1 | tee -a $(CHECKS)/south_pins.log
+	    --out $(DOC_DIR)/south_pins.rst 2>&1 | tee -a $(CHECKS)/south_pins.log
 
 # Hold cells of the routed slice by path class, mode and cause. The table
 # fails unless its classes hold every cell that the pattern names and the

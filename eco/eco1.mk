@@ -218,7 +218,7 @@ eco1-signoff:
 	$(MAKE) -j 2 signoff-slice-eco1 eco1-top
 	$(MAKE) signoff-top-eco1
 	$(MAKE) equiv-eco1 equiv-eco1-test
-	$(MAKE) checks RELEASE=1.1
+	$(MAKE) checks slice-budgets hold-cells RELEASE=1.1
 
 eco1-release:
 	$(MAKE) views-slice

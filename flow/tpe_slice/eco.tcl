@@ -84,6 +84,13 @@ foreach corner $timing_corners {
   puts $summary [format "%-26s %10.1f ps" "worst setup slack $corner" [sta::worst_slack -max -corner $corner]]
   puts $summary [format "%-26s %10.1f ps" "worst hold slack $corner" [sta::worst_slack -min -corner $corner]]
 }
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+  }
+}
+puts $summary [format "%-26s %10d" "hold buffers" $hold_count]
 puts $summary [format "%-26s %10d" "cells added" [llength $::eco_new_cells]]
 puts $summary [format "%-26s %10d" "cells removed" [llength $::eco_removed]]
 puts $summary [format "%-26s %10d" "fillers displaced" $displaced_count]
