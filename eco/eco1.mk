@@ -6,7 +6,7 @@
 # under $(ECO1), so that nothing of 1.1 is read by 1.0's stages.
 
 ECO1         := $(BUILD)/eco1
-ECO1_PATCHES := eco/eco1_rtl.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_COPIED  := rtl tb model tests
 ECO1_SOURCES  = $(shell find $(ECO1_COPIED) -type f ! -name '*.pyc' | sort)
 
@@ -15,6 +15,9 @@ ECO1_SOURCES  = $(shell find $(ECO1_COPIED) -type f ! -name '*.pyc' | sort)
 # ----------------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------------
+# The 1.1 model passes its unit tests before its generator writes the 1.1
+# case files, which stand beside those of 1.0 in the copy under names of
+# their own (r11_*).
 $(ECO1)/source.sha: FORCE
 	$(call hash_inputs,,$(ECO1_PATCHES) $(ECO1_SOURCES))
 
@@ -23,6 +26,8 @@ $(ECO1)/applied: $(ECO1)/source.sha
 	cp -r $(ECO1_COPIED) $(ECO1)/
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --no-backup-if-mismatch -s < $$patch; done
 	cd $(ECO1) && diff -ru $(addprefix $(CURDIR)/,rtl) rtl > rtl.diff || test $$? -eq 1
+	cd $(ECO1)/model && python3 -m unittest -q test_tpe_ref 2> ../model_tests.log || { cat ../model_tests.log; exit 1; }
+	python3 $(ECO1)/model/gen_cases.py > $(ECO1)/cases.log
 	touch $@
 
 eco1-source: $(ECO1)/applied
