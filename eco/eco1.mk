@@ -56,3 +56,58 @@ $(ECO1_TOP_SYNTH)/inputs.sha: $(ECO1)/applied $(ECO1_SLICE_VIEWS)/tpe_slice_SS.l
 $(ECO1_TOP_SYNTH)/tpe_top.v: $(ECO1_TOP_SYNTH)/inputs.sha
 	rm -rf $(ECO1_TOP_SYNTH)/stages
 	$(call synthesize,tpe_top,$(ECO1_TOP_SYNTH),$(ECO1_TOP_FILES),constraints/tpe_top.func.sdc,tpe_slice,$(ECO1_SLICE_VIEWS)/tpe_slice_SS.lib)
+
+# ----------------------------------------------------------------------------
+# Bench of 1.1 on the RTL of 1.0
+# ----------------------------------------------------------------------------
+# Each case that the 1.1 bench adds runs alone in the simulator on the RTL
+# of 1.0, where it must fail with the word of its entry (run:case:word) in
+# its first failure, so that it fails on the change itself and not only on
+# the ID. ECO1_BASE_FILES and ECO1_ON_10 can point the check at the RTL of
+# 1.1, where it must fail.
+ECO1_NEW_CASES  := resend:resend_done:DUPLICATES \
+                   resend:done_equal_bit_clear:DUPLICATES \
+                   resend:resend_older:DUPLICATES \
+                   resend:resend_pipeline:DUPLICATES \
+                   resend:resend_between:DUPLICATES \
+                   resend:resend_stall_capture:DUPLICATES \
+                   resend:resend_abort_complete:DUPLICATES \
+                   resend:resend_reopen:DUPLICATES \
+                   resend:resend_generation_wrap:DUPLICATES \
+                   resend:resend_banks:DUPLICATES \
+                   resend:resend_status_read:resends \
+                   resend:resend_bad_count:DUPLICATES \
+                   resend:id_revision:ID \
+                   resend_mix:resend_mix:0x0100 \
+                   resend_mix:resend_mix_held:0x0100
+ECO1_BASE_FILES ?= $(TOP_FILES)
+ECO1_ON_10      ?= $(ECO1)/bench_on_1.0
+ECO1_ON_10_RUNS := $(foreach entry,$(ECO1_NEW_CASES),$(ECO1_ON_10)/$(word 2,$(subst :, ,$(entry))).txt)
+
+# $(call eco1_entry,CASE) gives the run, the case and the word
+eco1_entry = $(subst :, ,$(foreach entry,$(ECO1_NEW_CASES),$(if $(filter $(1),$(word 2,$(subst :, ,$(entry)))),$(entry))))
+
+.PHONY: eco1-bench-on-1.0
+
+$(ECO1_ON_10)/files.f: $(ECO1)/applied FORCE
+	mkdir -p $(@D)
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(ECO1_BASE_FILES) $(ECO1)/tb/tpe_top_tb.sv > $@
+
+# Verdicts: FAIL as expected, FAIL-ELSEWHERE, PASS, or NO-RESULT when the
+# run gave no line for the case
+$(ECO1_ON_10)/%.txt: $(ECO1_ON_10)/files.f FORCE
+	$(call simulate_status,$<,tpe_top_tb,$(@D)/$*.log,+test=$(word 1,$(call eco1_entry,$*)) +case=$*)
+	line=$$(grep -m1 '^CASE $* ' $(@D)/$*.log || true); \
+	reason=$${line#CASE $* FAIL }; \
+	if [ -z "$$line" ]; then verdict=NO-RESULT; reason="exit $$(cat $(@D)/$*.log.status)"; \
+	elif [ "$$line" = "CASE $* PASS" ]; then verdict=PASS; reason=; \
+	elif [[ "$$reason" == *"$(word 3,$(call eco1_entry,$*))"* ]]; then verdict=FAIL; \
+	else verdict=FAIL-ELSEWHERE; fi; \
+	printf '%-22s %-15s %s\n' '$*' "$$verdict" "$$reason" > $@
+
+# One simulation at a time, since each takes several threads
+.NOTPARALLEL: eco1-bench-on-1.0
+
+eco1-bench-on-1.0: $(ECO1_ON_10_RUNS)
+	cat $^ | tee $(ECO1_ON_10)/summary.txt
+	awk '$$2 != "FAIL" { bad = 1 } END { exit bad }' $(ECO1_ON_10)/summary.txt

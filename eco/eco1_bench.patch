@@ -279,19 +279,20 @@
          return addresses
 --- a/tb/tpe_top_tb.sv
 +++ b/tb/tpe_top_tb.sv
-@@ -27,6 +27,11 @@
+@@ -27,6 +27,12 @@
    localparam int     CHECKED_LIMIT  = 32;
    localparam longint RUN_LIMIT      = 2_000_000;
    localparam real    HCLK_HALF_NS   = 1.25;
 +  localparam int     RESEND_STREAM  = 320;
 +  localparam int     SETTLE_CYCLES  = 16;
++  localparam int     FILL_EVENTS    = 6;
 +
 +  // Release 1.1 case files, which the patched generator writes at build time
 +  localparam string  CASE_BASE      = "build/eco1/tests/cases/r11_";
  
    localparam logic [15:0] ADDR_ID          = 16'h0000;
    localparam logic [15:0] ADDR_STATUS      = 16'h0004;
-@@ -36,7 +41,7 @@
+@@ -36,7 +42,7 @@
    localparam logic [15:0] ADDR_RELEASES    = 16'h001C;
    localparam logic [15:0] ADDR_SLICE_BASE  = 16'h0100;
    localparam logic [15:0] ADDR_COUNT_BASE  = 16'h2000;
@@ -300,19 +301,21 @@
  
    localparam logic [1:0] TRANS_IDLE   = 2'b00;
    localparam logic [1:0] TRANS_BUSY   = 2'b01;
-@@ -57,6 +62,11 @@
+@@ -57,6 +63,13 @@
    string model_case_names [$] = '{"walk_release", "walk_lost", "recompare", "abort_single", "slot_pending",
                                    "slot_u", "counter_pending", "counter_k2", "store_pending"};
  
 +  // Cases of release 1.1's change of function
-+  string resend_case_names [$] = '{"resend_done", "resend_older", "resend_pipeline", "resend_abort_complete",
-+                                   "resend_reopen", "resend_status_read", "resend_bad_count", "id_revision"};
-+  string resend_mix_names  [$] = '{"resend_mix"};
++  string resend_case_names [$] = '{"resend_done", "done_equal_bit_clear", "resend_older", "resend_pipeline",
++                                   "resend_between", "resend_stall_capture", "resend_abort_complete",
++                                   "resend_reopen", "resend_generation_wrap", "resend_banks",
++                                   "resend_status_read", "resend_bad_count", "id_revision"};
++  string resend_mix_names  [$] = '{"resend_mix", "resend_mix_held"};
 +
    // ==========================================================================
    // Clocks
    // ==========================================================================
-@@ -167,6 +177,7 @@
+@@ -167,6 +180,7 @@
    bit    bench_failed = 1'b0;
    int    cases_passed = 0;
    bit    ahb_stuck    = 1'b0;
@@ -320,7 +323,7 @@
  
    // ==========================================================================
    // Reference state
-@@ -358,6 +369,7 @@
+@@ -358,6 +372,7 @@
    // ==========================================================================
    real arrival_rate      = 0.0;
    bit  workload_done     = 1'b0;
@@ -328,7 +331,7 @@
    int  worst_cpl_latency = -1;
    int  worst_rel_latency = -1;
  
-@@ -632,7 +644,9 @@
+@@ -632,7 +647,9 @@
            end
          end
          default: begin
@@ -339,7 +342,7 @@
              model_open(s, slot, gen, pkt, count, ctr, tag);
            else
              model_stale[s]++;
-@@ -1439,7 +1453,7 @@
+@@ -1439,7 +1456,7 @@
      endfunction
  
      function automatic bit case_file_exists(input string name);
@@ -348,7 +351,7 @@
      endfunction
  
      task automatic run_case_file(input string name);
-@@ -1448,7 +1462,7 @@
+@@ -1448,7 +1465,7 @@
        int    cpl_records;
        int    rel_records;
        int    regs_records;
@@ -357,7 +360,7 @@
        stim_records = count_records({base, ".stim.hex"});
        cpl_records  = count_records({base, ".cpl.hex"});
        rel_records  = count_records({base, ".rel.hex"});
-@@ -1571,7 +1585,7 @@
+@@ -1571,7 +1588,7 @@
        valid_before    = arr_valid_cycles;
        workload_done   = 1'b0;
        if (!case_file_exists("workload")) begin
@@ -366,7 +369,7 @@
        end else begin
          fork
            begin
-@@ -1699,7 +1713,7 @@
+@@ -1699,7 +1716,7 @@
            send_arrival(arrival(base + 31, gen_b, 0, 1, 8, 16'h3131), gap);
            send_arrival(arrival(base + 30, gen_a + 1, 0, 1, 9, 16'h3232), gap);
  
@@ -375,7 +378,7 @@
            send_arrival(arrival(base + 40, gen_a, 0, 1, 7, 16'h4040), 0);
            send_arrival(arrival(base + 41, gen_b, 0, 1, 7, 16'h4141), gap);
            send_arrival(arrival(base + 40, gen_a, 0, 1, 7, 16'h4040), gap);
-@@ -3878,6 +3892,387 @@
+@@ -3878,6 +3895,556 @@
      endtask
  
      // ========================================================================
@@ -391,6 +394,18 @@
 +      read_expect(slice_addr(s, 0), duplicates, $sformatf("DUPLICATES[%0d]", s));
 +      read_expect(slice_addr(s, 1), stale, $sformatf("STALE[%0d]", s));
 +      read_expect(slice_addr(s, 2), errors, $sformatf("ERRORS[%0d]", s));
++    endtask
++
++    // With cpl_ready low, one-packet messages on spare slots fill the
++    // completion path down to the slice's egress, so that the next event
++    // holds U
++    task automatic fill_completion_path(input int s, input int first_slot);
++      drain();
++      cpl_ready_mode = READY_LOW;
++      for (int i = 0; i < FILL_EVENTS; i++)
++        send_arrival(arrival(s * MSG_SLOTS + first_slot + i, 1, 0, 1, 27, 16'hF000 + i), 0);
++      wait_accepted();
++      wait_cycles(20);
 +    endtask
 +
 +    task automatic case_resend_done();
@@ -505,8 +520,8 @@
 +          duplicates += 6;
 +        end
 +
-+        // Held in U behind a closed completion port
-+        cpl_ready_mode = READY_LOW;
++        // Held in U behind a full completion path
++        fill_completion_path(s, 208);
 +        for (int i = 0; i < 3; i++)
 +          send_arrival(arrival(base + 70, 5, 0, 1, 12, 16'h5400), 0);
 +        send_arrival(arrival(base + 71, 6, 1, 2, 12, 16'h5500), 0);
@@ -525,7 +540,7 @@
 +    task automatic case_resend_abort_complete();
 +      begin_case("resend_abort_complete");
 +      for (int s = 0; s < NUM_SLICES; s++) begin
-+        for (int gap = 0; gap < 3; gap++) begin
++        for (int gap = 0; gap < 4; gap++) begin
 +          int msg;
 +          int gen;
 +          msg = s * MSG_SLOTS + 80 + gap;
@@ -537,7 +552,7 @@
 +          send_arrival(arrival(msg, gen + 1, 0, 1, 14, 16'h8100), 0);
 +          send_arrival(arrival(msg, gen, 2, 3, 13, 16'h8000), gap);
 +        end
-+        expect_tallies(s, 6, 3, 0);
++        expect_tallies(s, 8, 4, 0);
 +      end
 +      finish_checks();
 +      end_case();
@@ -676,16 +691,147 @@
 +      end_case();
 +    endtask
 +
++    // A done slot's packet bit is clear, in a written bank word and in one
++    // never written, and the slot is left as it was
++    task automatic case_done_equal_bit_clear();
++      begin_case("done_equal_bit_clear");
++      for (int s = 0; s < NUM_SLICES; s++) begin
++        for (int round = 0; round < 2; round++) begin
++          int msg;
++          int gap;
++          msg = s * MSG_SLOTS + 96 + round;
++          gap = 2 * round;
++          send_arrival(arrival(msg, 3, 0, 2, 20, 16'h6001), 0);
++          send_arrival(arrival(msg, 3, 1, 2, 20, 16'h6001), 0);
++          send_arrival(arrival(msg, 3, 3, 4, 20, 16'h6001), gap);
++          send_arrival(arrival(msg, 3, 200, 256, 20, 16'h6001), gap);
++          send_arrival(arrival(msg, 3, 0, 2, 20, 16'h6001), gap);
++          send_arrival(arrival(msg, 3, 3, 4, 20, 16'h6001), 0);
++          send_arrival(arrival(msg, 4, 0, 1, 21, 16'h6002), gap);
++        end
++        expect_tallies(s, 8, 0, 0);
++      end
++      finish_checks();
++      end_case();
++    endtask
++
++    // Two messages of a slice interleaved, each resend taking the other's
++    // pending write or the SRAM
++    task automatic case_resend_between();
++      begin_case("resend_between");
++      for (int s = 0; s < NUM_SLICES; s++) begin
++        int msg_a;
++        int msg_b;
++        int gen;
++        msg_a = s * MSG_SLOTS + 34;
++        msg_b = s * MSG_SLOTS + 35;
++        gen   = below(256);
++        send_arrival(arrival(msg_a, gen, 0, 2, 22, 16'h6A00), 0);
++        send_arrival(arrival(msg_b, gen, 0, 3, 23, 16'h6B00), 0);
++        send_arrival(arrival(msg_a, gen, 1, 2, 22, 16'h6A00), 0);
++        send_arrival(arrival(msg_b, gen, 1, 3, 23, 16'h6B00), 0);
++        send_arrival(arrival(msg_a, gen, 1, 2, 22, 16'h6A00), 0);
++        send_arrival(arrival(msg_b, gen, 2, 3, 23, 16'h6B00), 0);
++        send_arrival(arrival(msg_a, gen, 0, 2, 22, 16'h6A00), 0);
++        send_arrival(arrival(msg_b, gen, 2, 3, 23, 16'h6B00), 0);
++        expect_tallies(s, 3, 0, 0);
++      end
++      finish_checks();
++      end_case();
++    endtask
++
++    // A resend read from the SRAM stalls in R behind another message's
++    // event, and is judged from the word captured in its first stalled cycle
++    task automatic case_resend_stall_capture();
++      begin_case("resend_stall_capture");
++      for (int s = 0; s < NUM_SLICES; s++) begin
++        for (int round = 0; round < 4; round++) begin
++          int msg_a;
++          int msg_b;
++          msg_a = s * MSG_SLOTS + 36 + 2 * round;
++          msg_b = msg_a + 1;
++          send_arrival(arrival(msg_a, 9, 0, 1, 24, 16'h6C00), 0);
++          fill_completion_path(s, 200 + 8 * round);
++          send_arrival(arrival(msg_b, 9, 0, 1, 24, 16'h6D00), 0);
++          send_arrival(arrival(msg_a, 9, 0, 1, 24, 16'h6C00), 0);
++          send_arrival(arrival(msg_a, 8, 0, 1, 24, 16'h6C00), 0);
++          wait_cycles(12 + 4 * round);
++          cpl_ready_mode = READY_ALWAYS;
++        end
++        expect_tallies(s, 4, 4, 0);
++      end
++      finish_checks();
++      end_case();
++    endtask
++
++    // One-packet messages across the generation wrap, back to back and one
++    // cycle apart
++    task automatic case_resend_generation_wrap();
++      int gens [8] = '{255, 255, 0, 255, 0, 128, 127, 127};
++      begin_case("resend_generation_wrap");
++      for (int s = 0; s < NUM_SLICES; s++) begin
++        for (int gap = 0; gap < 2; gap++)
++          foreach (gens[i])
++            send_arrival(arrival(s * MSG_SLOTS + 112 + gap, gens[i], 0, 1, 25, 16'h7000 + i), gap);
++        expect_tallies(s, 6, 4, 0);
++      end
++      finish_checks();
++      end_case();
++    endtask
++
++    // Resends into all four bank words of a finished 200-packet message
++    task automatic case_resend_banks();
++      int resent [4] = '{199, 0, 64, 130};
++      begin_case("resend_banks");
++      for (int s = 0; s < NUM_SLICES; s++) begin
++        for (int gap = 0; gap < 3; gap++) begin
++          int msg;
++          int gen;
++          msg = s * MSG_SLOTS + 128 + gap;
++          gen = below(256);
++          for (int p = 0; p < 200; p++)
++            send_arrival(arrival(msg, gen, p, 200, 26, 16'h7100), 0);
++          foreach (resent[i])
++            send_arrival(arrival(msg, gen, resent[i], 200, 26, 16'h7100), gap);
++        end
++        expect_tallies(s, 12, 0, 0);
++      end
++      finish_checks();
++      end_case();
++    endtask
++
++    // The model-driven mix again, its completions taken at random
++    task automatic case_resend_mix_held();
++      begin_case("resend_mix_held");
++      cpl_ready_mode    = READY_RANDOM;
++      cpl_ready_percent = 40;
++      run_case_file("resend_mix");
++      end_case();
++    endtask
++
++    // Every ID read answers OKAY with the release's value
++    task automatic expect_id_reads(input int ids [$], input string what);
++      foreach (ids[i])
++        if (ahb_outcome[ids[i] % AHB_SLOTS] != AHB_OKAY || ahb_data_out[ids[i] % AHB_SLOTS] !== ID_VALUE)
++          fail($sformatf("ID %s (read %0d) answered %s with 0x%h, expected 0x%h", what, i,
++                         outcome_name(ahb_outcome[ids[i] % AHB_SLOTS]), ahb_data_out[ids[i] % AHB_SLOTS], ID_VALUE));
++    endtask
++
 +    task automatic case_id_revision();
 +      begin_case("id_revision");
 +      for (int k = 0; k < 3; k++) begin
-+        int ids [3];
++        int ids [$];
++        int errors [$];
 +
-+        // In the core reset, then in initialization
++        // As the core reset falls, while it is held, then in initialization
 +        fork
 +          core_reset_pulse(20 + 10 * k);
 +        join_none
 +        wait (rst_n === 1'b0);
++        for (int i = 0; i < 4; i++)
++          ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
++        ahb_wait(ids[$]);
++        expect_id_reads(ids, "as the core reset falls");
 +        wait_cycles(6);
 +        read_expect(ADDR_ID, ID_VALUE, "ID in the core reset");
 +        wait (rst_n === 1'b1);
@@ -695,20 +841,40 @@
 +        wait_engine_up();
 +        wait_core_ready();
 +
++        // Behind ERROR responses of core registers
++        ids.delete();
++        errors.push_back(ahb_issue(count_addr(counter_of(k, 3)), 1'b0, '0, 3'd1));
++        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
++        errors.push_back(ahb_issue(count_addr(counter_of(k, 3)) + 16'd2, 1'b1, '0));
++        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0, 3'd2, TRANS_SEQ));
++        ahb_wait(ids[$]);
++        foreach (errors[i])
++          if (ahb_outcome[errors[i] % AHB_SLOTS] != AHB_ERROR)
++            fail($sformatf("bad core access %0d answered %s, expected ERROR", i,
++                           outcome_name(ahb_outcome[errors[i] % AHB_SLOTS])));
++        expect_id_reads(ids, "behind an ERROR");
++
 +        // First transfers after a fabric reset
++        ids.delete();
 +        fabric_reset_begin(1 + k);
-+        ids[0] = ahb_issue(ADDR_ID, 1'b0, '0);
-+        ids[1] = ahb_issue(ADDR_STATUS, 1'b0, '0);
-+        ids[2] = ahb_issue(ADDR_ID, 1'b0, '0, 3'd2, TRANS_SEQ);
++        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
++        void'(ahb_issue(ADDR_STATUS, 1'b0, '0));
++        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0, 3'd2, TRANS_SEQ));
 +        fabric_reset_end();
-+        ahb_wait(ids[2]);
-+        foreach (ids[i]) begin
-+          if (i == 1)
-+            continue;
-+          if (ahb_outcome[ids[i] % AHB_SLOTS] != AHB_OKAY || ahb_data_out[ids[i] % AHB_SLOTS] !== ID_VALUE)
-+            fail($sformatf("ID in transfer %0d after the fabric reset answered %s with 0x%h, expected 0x%h", i,
-+                           outcome_name(ahb_outcome[ids[i] % AHB_SLOTS]), ahb_data_out[ids[i] % AHB_SLOTS], ID_VALUE));
-+        end
++        ahb_wait(ids[$]);
++        expect_id_reads(ids, "after the fabric reset");
++        wait_core_ready();
++
++        // After a fabric reset that cuts a core access, while RESYNC is set
++        ids.delete();
++        void'(ahb_issue(count_addr(counter_of(k, 4)), 1'b0, '0));
++        repeat (2 + k)
++          @(negedge hclk);
++        fabric_reset_begin(1);
++        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
++        fabric_reset_end();
++        ahb_wait(ids[$]);
++        expect_id_reads(ids, "after a fabric reset that cut a core access");
 +        wait_core_ready();
 +      end
 +      finish_checks();
@@ -717,15 +883,21 @@
 +
 +    task automatic run_named_case(input string name);
 +      case (name)
-+        "resend_done":           case_resend_done();
-+        "resend_older":          case_resend_older();
-+        "resend_pipeline":       case_resend_pipeline();
-+        "resend_abort_complete": case_resend_abort_complete();
-+        "resend_reopen":         case_resend_reopen();
-+        "resend_status_read":    case_resend_status_read();
-+        "resend_bad_count":      case_resend_bad_count();
-+        "id_revision":           case_id_revision();
-+        default:                 case_from_file(name);
++        "resend_done":            case_resend_done();
++        "done_equal_bit_clear":   case_done_equal_bit_clear();
++        "resend_older":           case_resend_older();
++        "resend_pipeline":        case_resend_pipeline();
++        "resend_between":         case_resend_between();
++        "resend_stall_capture":   case_resend_stall_capture();
++        "resend_abort_complete":  case_resend_abort_complete();
++        "resend_reopen":          case_resend_reopen();
++        "resend_generation_wrap": case_resend_generation_wrap();
++        "resend_banks":           case_resend_banks();
++        "resend_status_read":     case_resend_status_read();
++        "resend_bad_count":       case_resend_bad_count();
++        "id_revision":            case_id_revision();
++        "resend_mix_held":        case_resend_mix_held();
++        default:                  case_from_file(name);
 +      endcase
 +    endtask
 +
@@ -763,7 +935,7 @@
      // Main sequence
      // ========================================================================
      task automatic main();
-@@ -3886,6 +4281,7 @@
+@@ -3886,6 +4453,7 @@
          test_name = "workload";
        if ($value$plusargs("seed=%d", seed))
          rng_state = rng_state ^ 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
@@ -771,7 +943,7 @@
        model_reset();
  
        case (test_name)
-@@ -3899,6 +4295,8 @@
+@@ -3899,6 +4467,8 @@
          "registers":    run_registers();
          "credits":      run_credits();
          "model_cases":  run_model_cases();
@@ -780,3 +952,25 @@
          default: begin
            fail($sformatf("unknown test %s", test_name));
            $display("CASE %s FAIL %s", test_name, case_reason);
+--- a/tests/unit/scoreboard/tb.sv
++++ b/tests/unit/scoreboard/tb.sv
+@@ -195,6 +195,8 @@
+           model_event(msg, slot, 1'b0);
+         end
+       end
++    end else if (slot_state[slot] == DONE && equal) begin
++      model_duplicates++;
+     end else if (!newer) begin
+       model_stale++;
+     end else begin
+--- a/tests/unit/top/tpe_top_unit_tb.sv
++++ b/tests/unit/top/tpe_top_unit_tb.sv
+@@ -405,7 +405,7 @@
+   localparam logic [15:0] ADDR_POSTS     = 16'h0014;
+   localparam logic [15:0] ADDR_CPLS      = 16'h0018;
+   localparam logic [15:0] ADDR_RELEASES  = 16'h001C;
+-  localparam logic [31:0] ID_VALUE       = 32'h5450_4500;
++  localparam logic [31:0] ID_VALUE       = 32'h5450_4501;
+ 
+   function automatic logic [15:0] slice_status_addr(input int s, input int k);
+     return 16'(16'h0100 + 16 * s + 4 * k);
