@@ -423,16 +423,18 @@ hold-cells:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench with its coverage and mutants on both levels, the slice through
-# placement with its equivalence and floorplan checks, and the early
-# constraint checks of both levels.
+# The bench with its coverage and mutants on both levels of release 1.0 and
+# of release 1.1, the slice through placement with its equivalence and
+# floorplan checks, and the early constraint checks of both levels.
 .PHONY: ci ci-bench floorplan-check-slice
 
 ci: ci-bench place-slice floorplan-check-slice equiv-slice-placed early-slice early-top
 
-ci-bench:
+ci-bench: eco1-source
 	signoff run signoff/tpe_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top.ci
 	signoff run signoff/tpe_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice.ci
+	signoff run signoff/tpe_top_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top_eco1.ci
+	signoff run signoff/tpe_slice_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice_eco1.ci
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
