@@ -426,15 +426,19 @@ hold-cells:
 # The bench with its coverage and mutants on both levels of release 1.0 and
 # of release 1.1, the slice through placement with its equivalence and
 # floorplan checks, and the early constraint checks of both levels.
-.PHONY: ci ci-bench floorplan-check-slice
+.PHONY: ci ci-bench ci-bench-eco1-top ci-bench-eco1-slice floorplan-check-slice
 
 ci: ci-bench place-slice floorplan-check-slice equiv-slice-placed early-slice early-top
 
+# The two levels of release 1.1 run side by side, each on its own threads,
+# to halve the time that they add.
 ci-bench: eco1-source
 	signoff run signoff/tpe_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top.ci
 	signoff run signoff/tpe_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice.ci
-	signoff run signoff/tpe_top_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top_eco1.ci
-	signoff run signoff/tpe_slice_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice_eco1.ci
+	$(MAKE) -j 2 --output-sync=target ci-bench-eco1-top ci-bench-eco1-slice
+
+ci-bench-eco1-top ci-bench-eco1-slice: ci-bench-eco1-%:
+	signoff run signoff/tpe_$*_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_$*_eco1.ci
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
