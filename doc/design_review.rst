@@ -14,9 +14,12 @@ requirements alone. Each finding below was shown with a failing case, and the
 plan was changed for each. A second review of the plan, also by reading only,
 raised cases DR-14 to DR-18, and each of them also held for the plan. The
 later change that leaves the egress stations to the placer instead of the
-mid region had the same review, which raised DR-19 to DR-25. Tests
-are named by their bench run and case (run ``arrivals``, case
-``aba_state_gap0``), by a model in ``model/`` or by a flow check.
+mid region had the same review, which raised DR-19 to DR-25. The plan of
+release 1.1's ECO was reviewed in the same way and raised ECO-01 to ECO-05,
+and the change itself was then read against the specification and worked
+through the RTL, which raised ECO-06 to ECO-08. Tests are named by their
+bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
+``model/`` or by a flow check.
 
 2 Findings
 ==========
@@ -265,3 +268,76 @@ or run that covers it.
      - The whole sign-off pass ran from a clean checkout, with the scan shift
        simulation on its final netlists.
      - ``make signoff`` (run record of top pass 2)
+   * - ECO-01
+     - high
+     - An incremental route of the changed nets also moves neighbouring wires
+       and clock trunks, so the count of rerouted nets runs past its goal and
+       the 26.1 ps boundary skew margin can be spent.
+     - The changed nets are routed with every other wire loaded, tried first
+       on a copy. Nets that only gain or lose a pin keep their wires. Every
+       other net whose wire moves is counted, and the boundary skew is
+       checked again.
+     - ECO run record (nets rerouted against the plan); ``make targets`` on
+       release 1.1 (boundary skew)
+   * - ECO-02
+     - high
+     - The bench checks ID 0x54504500 and counts resent packets of finished
+       messages as stale, so 1.0's cases fail on 1.1, and regenerating them
+       in place breaks 1.0's bench.
+     - The 1.1 bench is a patched copy that runs 1.0's cases with 1.1's
+       expectations from cases of its own names. 1.0's bench stays.
+     - Both benches in CI; ``make eco1-bench-on-1.0`` (each new case fails on
+       the 1.0 RTL)
+   * - ECO-03
+     - high
+     - The project's checks pick the newest stage from a fixed list and read
+       1.0's sign-off folders, so they judge 1.0's layouts and pass.
+     - Each check takes its release's databases and sign-off folders as
+       settings (``RELEASE``) and logs what it read.
+     - Check logs of the 1.1 release run naming the 1.1 databases
+   * - ECO-04
+     - high
+     - From an empty build, a later make call re-synthesizes the top once the
+       slice views exist, and 1.1's slice views written over 1.0's change
+       what the 1.0 configurations sign off.
+     - ``make signoff`` runs 1.0, then the ECO and 1.1's sign-offs in make
+       calls of their own, with every 1.1 file under ``build/eco1``.
+     - Release run from a clean checkout with verdicts of both releases
+   * - ECO-05
+     - medium
+     - Timing repair resizes and legalization moves cells, and new cells
+       displace fillers, so ``[frozen]`` placement fails on cells that the
+       plan did not list.
+     - No cell is resized or moved, and new cells take filler runs. Removed
+       cells are listed under ``except`` with the reason. The sign-off
+       command does not count displaced fillers as placement changes and
+       refuses them in ``except``, so they are listed in the ECO run record.
+     - The frozen check of both 1.1 configurations
+   * - ECO-06
+     - medium
+     - No stimulus sends an arrival that finds its slot done with an equal
+       generation and its bit clear, so a change that counted only such
+       arrivals with the bit set (``duplicate = !field_error && !is_idle &&
+       gen_equal && bit_set``) would pass the bench. Slot 0x160 done with
+       gen 3 and count 2, then gen 3, pkt 3, count 4: 1.1 counts a
+       duplicate, that change nothing.
+     - A directed case. No RTL change.
+     - Run ``resend``, case ``done_equal_bit_clear``
+   * - ECO-07
+     - medium
+     - The 1.1 copy carried only the RTL patch, so its bench, model and cases
+       kept 1.0's expectations, and every run of both 1.1 configurations
+       ended in BENCH FAIL (``ID (0x0000) reads 0x54504501, expected
+       0x54504500``).
+     - The bench patch joins the copy, with the bench's slice model, the
+       reference model, its generated cases and the unit benches.
+     - The bench runs of both 1.1 configurations
+   * - ECO-08
+     - low
+     - Sections 8.2 and 13 named the counters by intent. A resend of a
+       completed gen 10 message after gen 11 reopened the slot is counted
+       stale in 1.1, and an arrival on a done slot of equal generation with
+       another ``ctr`` or ``tag`` is no resend, yet is counted a duplicate.
+     - Sections 8.2 and 13 name the counters by slot state and generation,
+       and section 6.2 says that a done slot's fields are not compared.
+     - Run ``resend``, cases ``resend_reopen`` and ``resend_bad_count``
