@@ -151,10 +151,22 @@ $(ECO1_TOP_GDS): $(ECO1_TOP)/final/gds.sha
 	    2>&1 | grep -v 'DEF UNITS does not match' | tee $(@D)/gds.log
 	test -s $@
 
+# The top's picture, from the merged GDS as for 1.0
+$(ECO1_TOP)/final/picture.sha: $(ECO1_TOP_GDS) FORCE
+	$(call hash_inputs,,$(ECO1_TOP_GDS) flow/common/gds_picture.py)
+
+$(ECO1_TOP)/final/tpe_top.png: $(ECO1_TOP)/final/picture.sha
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_picture.py -rd design=tpe_top \
+	    -rd gds_file=$(ECO1_TOP_GDS) -rd picture_file=$@ -rd lef_files='$(filter %fakeram_256x64.lef %fakeram7_64x256.lef,$(KIT_LEFS))' \
+	    -rd empty_cells='fakeram.*' -rd frames='u_slice0 u_slice1 u_slice2 u_slice3' > $(@D)/picture.log 2>&1
+	test -s $@
+
 # ----------------------------------------------------------------------------
 # Layouts and sign-off of 1.1
 # ----------------------------------------------------------------------------
-.PHONY: eco1-slice eco1-top signoff-slice-eco1 signoff-top-eco1
+.PHONY: eco1-slice eco1-top eco1-picture signoff-slice-eco1 signoff-top-eco1
+
+eco1-picture: $(ECO1_TOP)/final/tpe_top.png
 
 eco1-slice: $(ECO1_SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(ECO1_SLICE_VIEWS)/tpe_slice_$(corner).lib) $(ECO1_SLICE_GDS)
 
@@ -222,14 +234,14 @@ eco1-signoff:
 	$(MAKE) eco1-slice
 	$(MAKE) -j 2 signoff-slice-eco1 eco1-top
 	$(MAKE) signoff-top-eco1
-	$(MAKE) equiv-eco1 equiv-eco1-test
+	$(MAKE) equiv-eco1 equiv-eco1-test eco1-bench-on-1.0
 	$(MAKE) checks slice-budgets hold-cells RELEASE=1.1
 
 eco1-release:
 	$(MAKE) views-slice
 	$(MAKE) layout-top
 	$(MAKE) eco1-signoff
-	$(MAKE) handoff RELEASE=1.1
+	$(MAKE) handoff eco1-picture RELEASE=1.1
 
 # ----------------------------------------------------------------------------
 # Bench of 1.1 on the RTL of 1.0
