@@ -220,7 +220,7 @@ $(ECO1_EQUIV)/test/pass: FORCE
 equiv-eco1-test: $(ECO1_SLICE_SYNTH)/tpe_slice.v
 	if $(MAKE) --no-print-directory $(ECO1_EQUIV)/test/pass > $(ECO1_EQUIV)/test.log 2>&1; then \
 	  echo "the 1.0 slice netlist passed against the 1.1 RTL"; exit 1; fi
-	grep 'Verdict' $(ECO1_EQUIV)/test/eqcheck.log
+	tail -n 3 $(ECO1_EQUIV)/test.log
 
 # ----------------------------------------------------------------------------
 # Whole runs of 1.1
