@@ -29,8 +29,13 @@ views are estimates (section 9).
 2 Deliverables
 ==============
 
-``make handoff`` collects the views of each level, ``tpe_slice`` and
-``tpe_top``, in ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
+Release 1.1 changes two functions by ECO (Caxito-TPE interface, section 13)
+and keeps the outline, pins, clock tree, placement and budgets of release
+1.0, so this datasheet holds for both releases. Its figures are those of
+release 1.0. ``make handoff`` collects the views of each level, ``tpe_slice``
+and ``tpe_top``, in ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``,
+and ``make handoff RELEASE=1.1`` those of release 1.1 in
+``build/eco1/handoff``.
 Each folder holds the views listed below, every file named after its level
 (``tpe_top.gds``, ``tpe_top_SS.lib``, ``tpe_top.func.sdc`` and so on).
 

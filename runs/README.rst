@@ -210,3 +210,64 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die, 80.7% with the slices
      - ``release.rst``
+   * - hold cell table without one class (own test)
+     - fadbbac
+     - hold cell table, FAIL as it should
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``hold_cells_test.rst``
+   * - release 1.1 bench, both levels, and its cases on the 1.0 RTL
+     - 01414b3
+     - bench, coverage, mutants; 15 of 15 new cases fail on 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco1_bench.rst``
+   * - ECO 1 slice, first try on a copy (every touched wire destroyed)
+     - before 6a3c3a6
+     - ECO stage
+     - +40.9 ps (layout tool)
+     - 0
+     - +9.1 ps
+     - 0
+     - 0, not run
+     - 16,958 um2 die
+     - ``eco1.rst``
+   * - ECO 1 top, first try on a copy (wires of the removed gate's inputs
+       destroyed)
+     - before 6a3c3a6
+     - ECO stage
+     - +194.0 ps (layout tool)
+     - 0
+     - +9.7 ps
+     - 0
+     - 0, not run
+     - 88,376 um2 die; 5 other nets moved
+     - ``eco1.rst``
+   * - release 1.1 run, slice ECO (release 1.0 signed off in the same run)
+     - 43c0332
+     - sign-off, PASS, hand-off
+     - +50.3 ps
+     - 0
+     - +10.6 ps
+     - 0
+     - 0, 0
+     - 16,958 um2 die, 53.1%
+     - ``eco1.rst``
+   * - release 1.1 run, top ECO
+     - 43c0332
+     - sign-off, PASS, hand-off
+     - +164.8 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die, 80.7% with the slices
+     - ``eco1.rst``

@@ -30,9 +30,10 @@ Two runs are added. ``+test=resend`` holds the directed cases and
 2 Cases
 =======
 
-The new cases are listed below with the finding or review case of
-"Release 1.1 change of function: review findings" that each covers, and with
-the first failure that each gives on the RTL of release 1.0. Every case
+The new cases are listed below with the finding of the review table
+(Caxito-TPE plan review, section 2) or the hazard of the change that each
+covers, and with the first failure that each gives on the RTL of release
+1.0. Every case
 passes on the RTL of release 1.1, in the bench runs of both 1.1
 configurations and in the simulator's four-state runs.
 
@@ -47,7 +48,7 @@ configurations and in the simulator's four-state runs.
      - every packet of a finished message again, resends with another count,
        ctr or tag, a one-packet message three more times, both bank words of
        a 66-packet message
-     - ECO-08 (b), review case 9
+     - ECO-08 (b), field checks on a done slot
      - DUPLICATES[0] reads 0x00, expected 0x0c
    * - ``done_equal_bit_clear``
      - a done slot (gen 3, count 2) gets pkt 3 of count 4 and pkt 200 of
@@ -64,66 +65,66 @@ configurations and in the simulator's four-state runs.
      - resends 0 to 3 cycles behind the arrival that finishes the message,
        with another message between, and held in U behind a full completion
        path
-     - review cases 1 to 4
+     - completion in the same or the cycle before (U, pending write, U to U)
      - DUPLICATES[0] reads 0x00, expected 0x1c
    * - ``resend_between``
      - two messages interleaved, A0 B0 A1 B1 A1 B2 A0 B2
-     - review case 6
+     - two messages in turn on the state SRAM
      - DUPLICATES[0] reads 0x00, expected 0x03
    * - ``resend_stall_capture``
      - a resend read from the SRAM stalls in R behind another message's
        event, with an older generation behind it
-     - review case 5
+     - state word captured in a stall
      - DUPLICATES[0] reads 0x00, expected 0x04
    * - ``resend_abort_complete``
      - one arrival aborts and completes, then is sent again 0 to 3 cycles
        later, then the aborted generation
-     - review case 7
+     - abort and completion from one arrival
      - DUPLICATES[0] reads 0x00, expected 0x08
    * - ``resend_reopen``
      - a done slot reopened by a newer generation, then the old and the new
        generation on the open and the done slot
-     - ECO-08 (a), review case 8
+     - ECO-08 (a), done slot reopened
      - DUPLICATES[0] reads 0x01, expected 0x05
    * - ``resend_generation_wrap``
      - one-packet messages at generations 255, 255, 0, 255, 0, 128, 127,
        127, back to back and one cycle apart
-     - review case 10
+     - generation wrap
      - DUPLICATES[0] reads 0x00, expected 0x06
    * - ``resend_banks``
      - a finished 200-packet message sent again into all four bank words
-     - review case 11
+     - every bank word
      - DUPLICATES[0] reads 0x00, expected 0x0c
    * - ``resend_status_read``
      - 320 arrivals on a done slot, one in eight older, while DUPLICATES and
        STALE are read in turn
-     - review cases 13 and 14
+     - status counter read while it counts
      - STALE[0] reads 58 during resends, outside 4 to 9
    * - ``resend_bad_count``
      - six field errors on a done slot with an equal generation among three
        resends
-     - review case 9
+     - field checks first on a done slot
      - DUPLICATES[0] reads 0x00, expected 0x03
    * - ``id_revision``
      - ID as the core reset falls, while it is held, in initialization,
        behind ERROR responses, after fabric resets and after one that cuts a
        core access
-     - review case 15
+     - ID before the core is ready and after a fabric reset
      - ID as the core reset falls answered 0x54504500
    * - ``resend_mix``
      - the random case file of the 1.1 model
-     - ECO-07, review case 12
+     - ECO-07, random mix
      - DUPLICATES[0] of the case file reads 0x11, expected 0x113
    * - ``resend_mix_held``
      - the same file with cpl_ready high in 40% of the cycles
-     - review case 12
+     - random mix
      - DUPLICATES[0] of the case file reads 0x11, expected 0x113
 
 ECO-07 is answered by the patch as a whole. Every new case checks its slice's
 DUPLICATES, STALE and ERRORS against counts worked out by hand before the
 closing checks read the ID, and ``resend_status_read`` fails unless some read
-lands while the count moves. ECO-08 asks for new wording of sections 6.2, 8.2
-and 13 of the interface specification, which the bench does not change.
+lands while the count moves. ECO-08 is also answered by the wording of
+sections 6.2, 8.2 and 13 of the interface specification.
 
 The cases were also seen to fail on two wrong versions of the 1.1 RTL. The
 alternative duplicate term of ECO-06, which counts only a done slot with its
