@@ -115,3 +115,8 @@ endef
 
 # Gate netlists run on the kit's cell models without their timing
 SIM_NETLIST_OPTIONS := -nospecify
+
+# $(call equivalence_differs,LOG)
+# Prints the verdict of a run that must find a difference, and fails unless
+# the checker gave that verdict: a pass, no answer or a crash all fail.
+equivalence_differs = grep -m 1 'Verdict: NOT-EQUIVALENT' $(1)
