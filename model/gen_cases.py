@@ -11,7 +11,7 @@ import tempfile
 
 import tpe_ref
 from tpe_ref import (Engine, encode_arrival, encode_descriptor, COUNT_MAX,
-                     IDLE, OPEN, KIND_ARRIVAL, KIND_POST, KIND_DRAIN, KIND_WRITE, KIND_END)
+                     IDLE, OPEN, DONE, KIND_ARRIVAL, KIND_POST, KIND_DRAIN, KIND_WRITE, KIND_END)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -142,8 +142,9 @@ class Case:
         contents = {}
         for suffix, lines in (("stim", stimulus), ("cpl", expected["cpl"]),
                               ("rel", expected["rel"]), ("regs", expected["regs"])):
-            header = "// %s.%s.hex written by %s (seed %d)" % (self.name, suffix, COMMAND, self.seed)
-            contents["%s.%s.hex" % (self.name, suffix)] = "\n".join([header] + lines) + "\n"
+            name = "%s.%s.hex" % (self.name, suffix)
+            header = "// %s written by %s (seed %d)" % (name, COMMAND, self.seed)
+            contents[name] = "\n".join([header] + lines) + "\n"
         return contents
 
 
@@ -387,7 +388,8 @@ MIX_COUNTERS = 2
 MIX_STEPS    = 1400
 MIX_LEAST    = 5
 MIX_OUTCOMES = ("idle slot opened", "duplicate", "stale on open slot", "stale on done slot",
-                "open message aborted", "abort and one-packet completion", "done slot reopened",
+                "duplicate on done slot", "open message aborted", "abort and one-packet completion",
+                "done slot reopened",
                 "newer generation across the wrap", "older generation across the wrap",
                 "error: count 0", "error: count above 256", "error: packet at or above count",
                 "error: count differs from the open message", "error: ctr differs from the open message",
@@ -640,10 +642,113 @@ def make_counters_mix():
 
 
 # ============================================================================
+# resend_mix
+# ============================================================================
+
+RESEND_SLOTS    = 6
+RESEND_COUNTERS = 3
+RESEND_SEGMENTS = 3
+RESEND_STEPS    = 500
+RESEND_LEAST    = 20
+RESEND_OUTCOMES = ("duplicate on done slot", "stale on done slot", "duplicate", "stale on open slot",
+                   "done slot reopened", "open message aborted", "abort and one-packet completion",
+                   "error: count 0", "error: count above 256", "error: packet at or above count")
+
+
+def resend_gap(rng):
+    return rng.weighted([(55, 0), (20, 1), (15, 2), (10, 3)])
+
+
+def resend_copy(case, msg_id, slot):
+    # A resent packet of the finished message, now and then with other fields
+    rng = case.rng
+    if rng.chance(80):
+        return encode_arrival(msg_id, slot.gen, rng.below(slot.expected), slot.expected, slot.ctr, slot.tag)
+    count = rng.between(1, 256)
+    return encode_arrival(msg_id, slot.gen, rng.below(count), count, rng.below(256), rng.bits(16))
+
+
+def resend_step(case, msg_id, counters):
+    rng = case.rng
+    slot = case.engine.slices[msg_id >> 8].slots[msg_id & 0xFF]
+    newer = (slot.gen + rng.choice([1, 1, 2, 127])) % 256
+    older = (slot.gen - rng.choice([1, 2, 128])) % 256
+
+    if slot.state == IDLE:
+        return [mix_open(case, msg_id, rng.below(256), rng.choice(counters))]
+
+    if slot.state == OPEN:
+        action = rng.weighted([(60, "next"), (12, "duplicate"), (8, "older"), (12, "newer"), (8, "error")])
+        if action == "next":
+            missing = [pkt for pkt in range(slot.expected) if not slot.bitmap >> pkt & 1]
+            return [encode_arrival(msg_id, slot.gen, rng.choice(missing), slot.expected, slot.ctr, slot.tag)]
+        if action == "duplicate":
+            bits = [pkt for pkt in range(slot.expected) if slot.bitmap >> pkt & 1]
+            return [encode_arrival(msg_id, slot.gen, rng.choice(bits), slot.expected, slot.ctr, slot.tag)]
+        if action == "older":
+            return [encode_arrival(msg_id, older, 0, slot.expected, slot.ctr, slot.tag)]
+        if action == "newer":
+            return [mix_open(case, msg_id, newer, rng.choice(counters))]
+        return [mix_error(case, msg_id, slot, counters)]
+
+    action = rng.weighted([(35, "resend"), (15, "burst"), (12, "older"), (25, "newer"), (13, "error")])
+    if action == "resend":
+        return [resend_copy(case, msg_id, slot)]
+    if action == "burst":
+        return [resend_copy(case, msg_id, slot) for _ in range(rng.between(2, 5))]
+    if action == "older":
+        return [encode_arrival(msg_id, older, 0, 1, slot.ctr, slot.tag)]
+    if action == "newer":
+        return [mix_open(case, msg_id, newer, rng.choice(counters))]
+    kind = rng.weighted([(1, "zero"), (1, "large"), (1, "packet")])
+    if kind == "zero":
+        return [encode_arrival(msg_id, slot.gen, 0, 0, slot.ctr, slot.tag)]
+    if kind == "large":
+        return [encode_arrival(msg_id, slot.gen, rng.below(256), rng.between(257, 511), slot.ctr, slot.tag)]
+    return [encode_arrival(msg_id, slot.gen, rng.between(slot.expected, 255), slot.expected, slot.ctr, slot.tag)]
+
+
+def make_resend_mix():
+    case = Case("resend_mix", 4, store_limit=64)
+    rng = case.rng
+    msg_ids = [[index << 8 | low for low in rng.sample(range(256), RESEND_SLOTS)] for index in range(4)]
+    counters = [rng.sample(range(256), RESEND_COUNTERS) for _ in range(4)]
+
+    for segment in range(RESEND_SEGMENTS):
+        # Posts of a segment of their own, met by the completions that follow
+        for index in range(4):
+            for ctr in counters[index]:
+                count = case.counter(index << 8 | ctr).count
+                for _ in range(2):
+                    case.post(index << 8 | ctr, count + rng.between(1, 12))
+        case.drain()
+
+        # Arrivals, with a completed message often resent right behind the
+        # arrival that completed it
+        for _ in range(RESEND_STEPS):
+            index = rng.below(4)
+            msg_id = rng.choice(msg_ids[index])
+            for data in resend_step(case, msg_id, counters[index]):
+                slot = case.engine.slices[index].slots[msg_id & 0xFF]
+                before = (slot.state, slot.gen)
+                case.arrival(data, gap=resend_gap(rng))
+                finished = slot.state == DONE and before != (DONE, slot.gen)
+                if finished and rng.chance(60):
+                    for _ in range(rng.between(1, 3)):
+                        case.arrival(resend_copy(case, msg_id, slot), gap=resend_gap(rng))
+        case.drain()
+
+    missing = [name for name in RESEND_OUTCOMES if case.engine.outcomes[name] < RESEND_LEAST]
+    if missing:
+        raise SystemExit("resend_mix: fewer than %d arrivals of: %s" % (RESEND_LEAST, ", ".join(missing)))
+    return case
+
+
+# ============================================================================
 # Writing and checking
 # ============================================================================
 
-CASES = (make_workload, make_arrivals_mix, make_counters_mix)
+CASES = (make_workload, make_arrivals_mix, make_counters_mix, make_resend_mix)
 
 
 def write_cases(folder):

@@ -101,13 +101,43 @@ class OutcomeTable(unittest.TestCase):
         self.assertEqual((self.slot.state, self.slot.gen, self.slot.received), (OPEN, 5, 1))
         self.assertEqual(self.slice.aborts, 0)
 
-    def test_done_equal_or_older_is_stale(self):
+    def test_done_equal_is_duplicate(self):
         complete_one(self.engine, self.msg_id, 4, 0)
+        before = self.slot.word()
         self.assertEqual(complete_one(self.engine, self.msg_id, 4, 0), [])
-        self.assertEqual(arrive(self.engine, self.msg_id, 3, 0, 1), [])
-        self.assertEqual(self.slot.state, DONE)
-        self.assertEqual(self.slice.stale, 2)
+        self.assertEqual(self.slot.word(), before)
+        self.assertEqual((self.slice.duplicates, self.slice.stale), (1, 0))
         self.assertEqual(self.slice.counters[0].count, 1)
+
+    def test_done_equal_with_other_fields_is_duplicate(self):
+        arrive(self.engine, self.msg_id, 4, 1, 2, ctr=3, tag=0x44)
+        arrive(self.engine, self.msg_id, 4, 0, 2, ctr=3, tag=0x44)
+        before = self.slot.word()
+        self.assertEqual(arrive(self.engine, self.msg_id, 4, 5, 9, ctr=8, tag=0x99), [])
+        self.assertEqual(arrive(self.engine, self.msg_id, 4, 0, 1, ctr=3, tag=0x44), [])
+        self.assertEqual(self.slot.word(), before)
+        self.assertEqual((self.slice.duplicates, self.slice.stale, self.slice.errors), (2, 0, 0))
+        self.assertEqual(self.slice.counters[3].count, 1)
+
+    def test_done_older_is_stale(self):
+        complete_one(self.engine, self.msg_id, 4, 0)
+        self.assertEqual(arrive(self.engine, self.msg_id, 3, 0, 1), [])
+        self.assertEqual(arrive(self.engine, self.msg_id, 4 + 128, 0, 1), [])
+        self.assertEqual(self.slot.state, DONE)
+        self.assertEqual((self.slice.stale, self.slice.duplicates), (2, 0))
+        self.assertEqual(self.slice.counters[0].count, 1)
+
+    def test_reopened_slot_resends(self):
+        complete_one(self.engine, self.msg_id, 4, 0)
+        arrive(self.engine, self.msg_id, 5, 0, 2, ctr=1)
+        arrive(self.engine, self.msg_id, 4, 0, 1)
+        arrive(self.engine, self.msg_id, 5, 0, 2, ctr=1)
+        self.assertEqual((self.slice.stale, self.slice.duplicates), (1, 1))
+        arrive(self.engine, self.msg_id, 5, 1, 2, ctr=1)
+        arrive(self.engine, self.msg_id, 5, 1, 2, ctr=1)
+        arrive(self.engine, self.msg_id, 4, 0, 1)
+        self.assertEqual((self.slice.stale, self.slice.duplicates), (2, 2))
+        self.assertEqual(self.engine.outcomes["duplicate on done slot"], 1)
 
     def test_completion_fields(self):
         events = arrive(self.engine, 0x3FF, 200, 0, 1, ctr=0xAB, tag=0xCAFE)
@@ -208,7 +238,14 @@ class FieldErrors(unittest.TestCase):
         self.assertEqual(events[0]["aborted"], 1)
         complete_one(self.engine, 0x2C1, 1, 0)
         arrive(self.engine, 0x2C1, 1, 0, 3, ctr=4, tag=4)
-        self.assertEqual((self.slice.errors, self.slice.stale), (0, 2))
+        self.assertEqual((self.slice.errors, self.slice.stale, self.slice.duplicates), (0, 1, 1))
+
+    def test_error_comes_before_duplicate_on_done(self):
+        complete_one(self.engine, self.msg_id, 3, 1)
+        self.assertError(3, 0, 0)
+        self.assertError(3, 0, 257)
+        self.assertError(3, 2, 2)
+        self.assertEqual((self.slice.errors, self.slice.duplicates, self.slice.stale), (3, 0, 0))
 
     def test_errors_are_still_arrivals(self):
         self.assertError(3, 0, 0)
@@ -423,10 +460,15 @@ class Registers(unittest.TestCase):
 
     def test_after_initialization(self):
         engine = Engine()
-        self.assertEqual(engine.read(0x0000), 0x54504500)
+        self.assertEqual(engine.read(0x0000), 0x54504501)
         self.assertEqual(engine.read(0x0004), 0x1)
         for address in (0x0010, 0x0014, 0x0018, 0x001C, 0x0100, 0x013C, 0x2000, 0x3FFC):
             self.assertEqual(engine.read(address), 0)
+
+    def test_case_files_leave_the_revision(self):
+        engine = Engine()
+        self.assertEqual(tpe_ref.case_file_value(0x0000, engine.read(0x0000)), 0x54504500)
+        self.assertEqual(tpe_ref.case_file_value(0x0004, 0x1FF), 0x1FF)
 
     def test_unmapped_and_read_only(self):
         engine = Engine()

@@ -45,7 +45,13 @@ ADDR_COMPLETIONS = 0x0018
 ADDR_RELEASES    = 0x001C
 ADDR_SLICE_BASE  = 0x0100
 ADDR_COUNT_BASE  = 0x2000
-ID_VALUE         = 0x54504500
+# ID: bits 31:8 name the engine and bits 7:0 give its revision, which a
+# metal-only revision may change. Case files leave the revision byte at 0
+# (ID_REVISION_MASK): the bench takes it from the design file.
+ID_NAME          = 0x545045
+ID_REVISION      = 0x01
+ID_REVISION_MASK = 0xFF
+ID_VALUE         = ID_NAME << 8 | ID_REVISION
 STATUS_READY     = 0x1
 
 SLICE_STATUS_NAMES = ("DUPLICATES", "STALE", "ERRORS", "ABORTS")
@@ -274,6 +280,12 @@ class Engine:
                 self._complete(slice_, arrival.msg_id, slot)
             return
 
+        # A resent packet of a completed message, whatever its other fields
+        if slot.state == DONE and order == EQUAL:
+            slice_.duplicates += 1
+            self.outcomes["duplicate on done slot"] += 1
+            return
+
         if order != NEWER:
             slice_.stale += 1
             self.outcomes["stale on %s slot" % ("open" if slot.state == OPEN else "done")] += 1
@@ -464,10 +476,13 @@ class Engine:
         return self.slices[counter_id >> 8].counters[counter_id & 0xFF]
 
     def register_addresses(self, counter_ids):
-        addresses = [ADDR_ID, ADDR_STATUS, ADDR_ARRIVALS, ADDR_POSTS,
-                     ADDR_COMPLETIONS, ADDR_RELEASES]
+        # The slice status counters, which release 1.1 changed, come first, so
+        # that a miscount is the first difference that a case file shows
+        addresses = []
         for index in range(NUM_SLICES):
             addresses += [slice_status_address(index, which) for which in range(4)]
+        addresses += [ADDR_ID, ADDR_STATUS, ADDR_ARRIVALS, ADDR_POSTS,
+                      ADDR_COMPLETIONS, ADDR_RELEASES]
         for counter_id in sorted(counter_ids):
             addresses += [count_address(counter_id), threshold_address(counter_id)]
         return addresses
@@ -512,12 +527,19 @@ def touched_counters(records):
     return counter_ids
 
 
+def case_file_value(address, value):
+    # The ID's revision byte is left to the bench
+    if address == ADDR_ID:
+        return value & ~ID_REVISION_MASK & 0xFFFFFFFF
+    return value
+
+
 def expected_outputs(engine, records):
     counter_ids = touched_counters(records)
     for index in range(NUM_SLICES):
         counter_ids.add(index << 8)
         counter_ids.add(index << 8 | 0xFF)
-    registers = [(address, engine.read(address))
+    registers = [(address, case_file_value(address, engine.read(address)))
                  for address in engine.register_addresses(counter_ids)]
     return {"cpl": ["%016x" % word for word in engine.events],
             "rel": ["%064x" % word for word in engine.released],

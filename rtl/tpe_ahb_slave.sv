@@ -34,7 +34,7 @@ module tpe_ahb_slave
   input  logic                  resync
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5450_4500;
+  localparam logic [31:0] ID_VALUE = 32'h5450_4501;
   localparam int          ENGINE   = NUM_SLICES;
 
   // ==========================================================================

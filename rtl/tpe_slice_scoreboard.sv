@@ -393,8 +393,8 @@ module tpe_slice_scoreboard
   assign opens       = !field_error && (is_idle || gen_newer);
   assign aborts      = !field_error && is_open && gen_newer;
   assign adds        = !field_error && is_open && gen_equal && !bit_set;
-  assign duplicate   = !field_error && is_open && gen_equal && bit_set;
-  assign stale       = !field_error && !is_idle && !gen_newer && !(is_open && gen_equal);
+  assign duplicate   = !field_error && ((is_open && gen_equal && bit_set) || (is_done && gen_equal));
+  assign stale       = !field_error && !is_idle && !gen_newer && !gen_equal;
   assign completes   = (opens && single_packet) || (adds && last_packet);
   assign write_back  = opens || adds;
 

@@ -27,6 +27,17 @@ module tpe_top_tb;
   localparam int     CHECKED_LIMIT  = 32;
   localparam longint RUN_LIMIT      = 2_000_000;
   localparam real    HCLK_HALF_NS   = 1.25;
+  localparam int     RESEND_STREAM  = 320;
+  localparam int     SETTLE_CYCLES  = 16;
+  localparam int     FILL_EVENTS    = 6;
+
+  // Case files that the model writes (model/gen_cases.py). An ECO's design
+  // file may hand the bench its patched copy's folder as TPE_CASES.
+`ifdef TPE_CASES
+  localparam string  CASE_BASE      = `TPE_CASES;
+`else
+  localparam string  CASE_BASE      = "tests/cases/";
+`endif
 
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
@@ -36,7 +47,12 @@ module tpe_top_tb;
   localparam logic [15:0] ADDR_RELEASES    = 16'h001C;
   localparam logic [15:0] ADDR_SLICE_BASE  = 16'h0100;
   localparam logic [15:0] ADDR_COUNT_BASE  = 16'h2000;
-  localparam logic [31:0] ID_VALUE         = 32'h5450_4500;
+  // ID: bits 31:8 name the engine and are checked exactly. Bits 7:0 are the
+  // design's revision, which the design file hands to the bench as the
+  // define TPE_REVISION, so that a metal-only revision changes no bench file.
+  localparam logic [23:0] ID_NAME          = 24'h54_5045;
+  localparam logic [7:0]  ID_REVISION      = 8'(`TPE_REVISION);
+  localparam logic [31:0] ID_VALUE         = {ID_NAME, ID_REVISION};
 
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
   localparam logic [1:0] TRANS_BUSY   = 2'b01;
@@ -56,6 +72,13 @@ module tpe_top_tb;
   // Counterexample cases of the protocol models, by short name
   string model_case_names [$] = '{"walk_release", "walk_lost", "recompare", "abort_single", "slot_pending",
                                   "slot_u", "counter_pending", "counter_k2", "store_pending"};
+
+  // Cases of release 1.1's change of function
+  string resend_case_names [$] = '{"resend_done", "done_equal_bit_clear", "resend_older", "resend_pipeline",
+                                   "resend_between", "resend_stall_capture", "resend_abort_complete",
+                                   "resend_reopen", "resend_generation_wrap", "resend_banks",
+                                   "resend_status_read", "resend_bad_count", "id_revision"};
+  string resend_mix_names  [$] = '{"resend_mix", "resend_mix_held"};
 
   // ==========================================================================
   // Clocks
@@ -167,6 +190,7 @@ module tpe_top_tb;
   bit    bench_failed = 1'b0;
   int    cases_passed = 0;
   bit    ahb_stuck    = 1'b0;
+  string case_only    = "";
 
   // ==========================================================================
   // Reference state
@@ -358,6 +382,7 @@ module tpe_top_tb;
   // ==========================================================================
   real arrival_rate      = 0.0;
   bit  workload_done     = 1'b0;
+  bit  resend_streaming  = 1'b0;
   int  worst_cpl_latency = -1;
   int  worst_rel_latency = -1;
 
@@ -632,7 +657,9 @@ module tpe_top_tb;
           end
         end
         default: begin
-          if (distance != 8'd0 && distance < 8'd128)
+          if (distance == 8'd0)
+            model_duplicates[s]++;
+          else if (distance < 8'd128)
             model_open(s, slot, gen, pkt, count, ctr, tag);
           else
             model_stale[s]++;
@@ -1439,7 +1466,7 @@ module tpe_top_tb;
     endfunction
 
     function automatic bit case_file_exists(input string name);
-      return count_records({"tests/cases/", name, ".stim.hex"}) >= 0;
+      return count_records({CASE_BASE, name, ".stim.hex"}) >= 0;
     endfunction
 
     task automatic run_case_file(input string name);
@@ -1448,7 +1475,7 @@ module tpe_top_tb;
       int    cpl_records;
       int    rel_records;
       int    regs_records;
-      base         = {"tests/cases/", name};
+      base         = {CASE_BASE, name};
       stim_records = count_records({base, ".stim.hex"});
       cpl_records  = count_records({base, ".cpl.hex"});
       rel_records  = count_records({base, ".rel.hex"});
@@ -1525,8 +1552,15 @@ module tpe_top_tb;
       end
       foreach (file_rel_seen[i])
         fail($sformatf("release %h is not in the case file", file_rel_seen[i][63:0]));
-      for (int i = 0; i < regs_records; i++)
-        read_expect(regs_memory[i][47:32], regs_memory[i][31:0], $sformatf("register of %s", name));
+      // Case files leave the ID's revision byte at 0 for the design file's
+      for (int i = 0; i < regs_records; i++) begin
+        if (regs_memory[i][47:32] != ADDR_ID)
+          read_expect(regs_memory[i][47:32], regs_memory[i][31:0], $sformatf("register of %s", name));
+        else if (regs_memory[i][7:0] != 8'h00 || regs_memory[i][31:8] != ID_NAME)
+          fail($sformatf("case file %s.regs.hex gives ID 0x%h, expected 0x%h00", name, regs_memory[i][31:0], ID_NAME));
+        else
+          read_expect(ADDR_ID, {regs_memory[i][31:8], ID_REVISION}, $sformatf("ID of %s", name));
+      end
       file_mode = 1'b0;
     endtask
 
@@ -1571,7 +1605,7 @@ module tpe_top_tb;
       valid_before    = arr_valid_cycles;
       workload_done   = 1'b0;
       if (!case_file_exists("workload")) begin
-        fail("tests/cases/workload.stim.hex is missing");
+        fail({CASE_BASE, "workload.stim.hex is missing"});
       end else begin
         fork
           begin
@@ -1699,7 +1733,7 @@ module tpe_top_tb;
           send_arrival(arrival(base + 31, gen_b, 0, 1, 8, 16'h3131), gap);
           send_arrival(arrival(base + 30, gen_a + 1, 0, 1, 9, 16'h3232), gap);
 
-          // Stale after done
+          // Resend after done
           send_arrival(arrival(base + 40, gen_a, 0, 1, 7, 16'h4040), 0);
           send_arrival(arrival(base + 41, gen_b, 0, 1, 7, 16'h4141), gap);
           send_arrival(arrival(base + 40, gen_a, 0, 1, 7, 16'h4040), gap);
@@ -3878,6 +3912,556 @@ module tpe_top_tb;
     endtask
 
     // ========================================================================
+    // Run: resend
+    // ========================================================================
+    // Slice tallies against counts worked out by hand, read ahead of the
+    // closing checks so that a miscount is the first failure of its case
+    task automatic expect_tallies(input int s, input int duplicates, input int stale, input int errors);
+      drain();
+      if (model_duplicates[s] != duplicates || model_stale[s] != stale || model_errors[s] != errors)
+        fail($sformatf("bench tallies of slice %0d are %0d %0d %0d, expected %0d %0d %0d", s, model_duplicates[s],
+                       model_stale[s], model_errors[s], duplicates, stale, errors));
+      read_expect(slice_addr(s, 0), duplicates, $sformatf("DUPLICATES[%0d]", s));
+      read_expect(slice_addr(s, 1), stale, $sformatf("STALE[%0d]", s));
+      read_expect(slice_addr(s, 2), errors, $sformatf("ERRORS[%0d]", s));
+    endtask
+
+    // With cpl_ready low, one-packet messages on spare slots fill the
+    // completion path down to the slice's egress, so that the next event
+    // holds U
+    task automatic fill_completion_path(input int s, input int first_slot);
+      drain();
+      cpl_ready_mode = READY_LOW;
+      for (int i = 0; i < FILL_EVENTS; i++)
+        send_arrival(arrival(s * MSG_SLOTS + first_slot + i, 1, 0, 1, 27, 16'hF000 + i), 0);
+      wait_accepted();
+      wait_cycles(20);
+    endtask
+
+    task automatic case_resend_done();
+      begin_case("resend_done");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int base;
+        int gen;
+        int duplicates;
+        base       = s * MSG_SLOTS;
+        gen        = below(256);
+        duplicates = 0;
+        send_post(descriptor(counter_of(s, 2), 2), 0);
+
+        // Every packet of a finished message again
+        send_message(base + 30, gen, 4, 2, 16'h3000 + s, 0);
+        for (int p = 0; p < 4; p++) begin
+          send_arrival(arrival(base + 30, gen, p, 4, 2, 16'h3000 + s), p);
+          duplicates++;
+        end
+
+        // Other fields are no error on a done slot
+        send_arrival(arrival(base + 30, gen, 9, 10, 7, 16'h3100), 0);
+        send_arrival(arrival(base + 30, gen, 255, 256, 2, 16'h3000 + s), 1);
+        send_arrival(arrival(base + 30, gen, 0, 1, 200, 16'hFFFF), 0);
+        duplicates += 3;
+
+        // One-packet message
+        send_arrival(arrival(base + 31, gen + 7, 0, 1, 3, 16'h3200), 0);
+        for (int i = 0; i < 3; i++) begin
+          send_arrival(arrival(base + 31, gen + 7, 0, 1, 3, 16'h3200), 2 * i);
+          duplicates++;
+        end
+
+        // Message over two bank words
+        send_message(base + 32, gen + 100, 66, 4, 16'h3300, 0);
+        send_arrival(arrival(base + 32, gen + 100, 65, 66, 4, 16'h3300), 0);
+        send_arrival(arrival(base + 32, gen + 100, 0, 66, 4, 16'h3300), 0);
+        duplicates += 2;
+        expect_tallies(s, duplicates, 0, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    task automatic case_resend_older();
+      begin_case("resend_older");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int base;
+        int gen;
+        int stale;
+        base  = s * MSG_SLOTS;
+        gen   = below(256);
+        stale = 0;
+
+        // Both ends of the older range
+        send_arrival(arrival(base + 40, gen, 0, 1, 5, 16'h4000), 0);
+        send_arrival(arrival(base + 40, gen - 1, 0, 1, 5, 16'h4000), 0);
+        send_arrival(arrival(base + 40, gen - 127, 0, 1, 5, 16'h4000), 1);
+        send_arrival(arrival(base + 40, gen + 128, 0, 1, 5, 16'h4000), 2);
+        send_arrival(arrival(base + 40, gen - 2, 0, 3, 6, 16'h4001), 0);
+        stale += 4;
+
+        // Right behind the last packet
+        for (int gap = 0; gap < 3; gap++) begin
+          send_arrival(arrival(base + 41 + gap, gen, 1, 2, 5, 16'h4100), 0);
+          send_arrival(arrival(base + 41 + gap, gen, 0, 2, 5, 16'h4100), 0);
+          send_arrival(arrival(base + 41 + gap, gen - 1, 0, 2, 5, 16'h4100), gap);
+          send_arrival(arrival(base + 41 + gap, gen + 200, 1, 2, 5, 16'h4100), 0);
+          stale += 2;
+        end
+
+        // The one resend, which release 1.0 counted as stale
+        send_arrival(arrival(base + 40, gen, 0, 1, 5, 16'h4000), 0);
+        expect_tallies(s, 1, stale, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // Resends while the finishing arrival is in U (back to back), in the
+    // pending write (one cycle apart) or just written (two and three)
+    task automatic case_resend_pipeline();
+      begin_case("resend_pipeline");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int base;
+        int duplicates;
+        base       = s * MSG_SLOTS;
+        duplicates = 0;
+        for (int gap = 0; gap < 4; gap++) begin
+          int gen;
+          int msg;
+          gen = below(256);
+          msg = base + 50 + 4 * gap;
+
+          // Opened and finished by one arrival
+          send_arrival(arrival(msg, gen, 0, 1, 9, 16'h5000 + gap), 0);
+          send_arrival(arrival(msg, gen, 0, 1, 9, 16'h5000 + gap), gap);
+          send_arrival(arrival(msg, gen, 0, 1, 9, 16'h5000 + gap), 0);
+
+          // Finished by its last packet
+          send_arrival(arrival(msg + 1, gen, 2, 3, 10, 16'h5100 + gap), 0);
+          send_arrival(arrival(msg + 1, gen, 0, 3, 10, 16'h5100 + gap), 0);
+          send_arrival(arrival(msg + 1, gen, 1, 3, 10, 16'h5100 + gap), 0);
+          send_arrival(arrival(msg + 1, gen, 1, 3, 10, 16'h5100 + gap), gap);
+          send_arrival(arrival(msg + 1, gen, 2, 3, 10, 16'h5100 + gap), 0);
+
+          // Another message of the slice between
+          send_arrival(arrival(msg + 2, gen, 0, 1, 11, 16'h5200 + gap), 0);
+          send_arrival(arrival(msg + 3, gen, 0, 1, 11, 16'h5300 + gap), 0);
+          send_arrival(arrival(msg + 2, gen, 0, 1, 11, 16'h5200 + gap), gap);
+          send_arrival(arrival(msg + 3, gen, 0, 1, 11, 16'h5300 + gap), 0);
+          duplicates += 6;
+        end
+
+        // Held in U behind a full completion path
+        fill_completion_path(s, 208);
+        for (int i = 0; i < 3; i++)
+          send_arrival(arrival(base + 70, 5, 0, 1, 12, 16'h5400), 0);
+        send_arrival(arrival(base + 71, 6, 1, 2, 12, 16'h5500), 0);
+        for (int i = 0; i < 3; i++)
+          send_arrival(arrival(base + 71, 6, i % 2, 2, 12, 16'h5500), 0);
+        wait_cycles(40);
+        cpl_ready_mode = READY_ALWAYS;
+        duplicates += 4;
+        expect_tallies(s, duplicates, 0, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // An abort and a completion from one arrival, then that arrival again
+    task automatic case_resend_abort_complete();
+      begin_case("resend_abort_complete");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int gap = 0; gap < 4; gap++) begin
+          int msg;
+          int gen;
+          msg = s * MSG_SLOTS + 80 + gap;
+          gen = below(256);
+          send_arrival(arrival(msg, gen, 0, 3, 13, 16'h8000), 0);
+          send_arrival(arrival(msg, gen, 1, 3, 13, 16'h8000), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 1, 14, 16'h8100), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 1, 14, 16'h8100), gap);
+          send_arrival(arrival(msg, gen + 1, 0, 1, 14, 16'h8100), 0);
+          send_arrival(arrival(msg, gen, 2, 3, 13, 16'h8000), gap);
+        end
+        expect_tallies(s, 8, 4, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    task automatic case_resend_reopen();
+      begin_case("resend_reopen");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int msg;
+        int gen;
+        int gap;
+        msg = s * MSG_SLOTS + 90;
+        gen = below(256);
+        gap = s % 3;
+
+        // Finished, resent, reopened by a newer generation
+        send_arrival(arrival(msg, gen, 0, 2, 15, 16'h9000), 0);
+        send_arrival(arrival(msg, gen, 1, 2, 15, 16'h9000), 0);
+        send_arrival(arrival(msg, gen, 0, 2, 15, 16'h9000), gap);
+        send_arrival(arrival(msg, gen + 1, 0, 3, 16, 16'h9001), 0);
+
+        // Old and new generation on the open slot, then on the done slot
+        send_arrival(arrival(msg, gen, 1, 2, 15, 16'h9000), gap);
+        send_arrival(arrival(msg, gen + 1, 0, 3, 16, 16'h9001), 0);
+        send_arrival(arrival(msg, gen + 1, 1, 3, 16, 16'h9001), gap);
+        send_arrival(arrival(msg, gen + 1, 2, 3, 16, 16'h9001), 0);
+        send_arrival(arrival(msg, gen + 1, 2, 3, 16, 16'h9001), 0);
+        send_arrival(arrival(msg, gen, 0, 2, 15, 16'h9000), gap);
+        send_arrival(arrival(msg, gen + 1, 1, 3, 16, 16'h9001), 0);
+
+        // Reopened and finished by one arrival
+        send_arrival(arrival(msg, gen + 2, 0, 1, 17, 16'h9002), 0);
+        send_arrival(arrival(msg, gen + 1, 0, 3, 16, 16'h9001), 0);
+        send_arrival(arrival(msg, gen + 2, 0, 1, 17, 16'h9002), gap);
+        send_arrival(arrival(msg, gen, 1, 2, 15, 16'h9000), 0);
+        expect_tallies(s, 5, 4, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // DUPLICATES and STALE of a slice read in turn while a stream counts.
+    // Each read lies between the bench's tally SETTLE_CYCLES before its
+    // issue and the tally at its answer.
+    task automatic status_reads(input int s, output logic [31:0] seen [2][$]);
+      int which;
+      which = 0;
+      while (resend_streaming) begin
+        logic [31:0] lower;
+        logic [31:0] upper;
+        logic [31:0] data;
+        int          outcome;
+        string       name;
+        name  = (which == 0) ? "DUPLICATES" : "STALE";
+        lower = (which == 0) ? model_duplicates[s] : model_stale[s];
+        wait_cycles(SETTLE_CYCLES);
+        bus_read(slice_addr(s, which), data, outcome);
+        upper = (which == 0) ? model_duplicates[s] : model_stale[s];
+        if (outcome != AHB_OKAY)
+          fail($sformatf("%s[%0d] read during resends answered %s", name, s, outcome_name(outcome)));
+        else if (data < lower || data > upper)
+          fail($sformatf("%s[%0d] reads %0d during resends, outside %0d to %0d", name, s, data, lower, upper));
+        else if (seen[which].size() > 0 && data < seen[which][$])
+          fail($sformatf("%s[%0d] reads %0d after %0d", name, s, data, seen[which][$]));
+        seen[which].push_back(data);
+        which = 1 - which;
+      end
+    endtask
+
+    task automatic case_resend_status_read();
+      begin_case("resend_status_read");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int          base;
+        int          gen;
+        logic [31:0] seen [2][$];
+        int          totals [2];
+        base = s * MSG_SLOTS;
+        gen  = below(256);
+        send_arrival(arrival(base + 100, gen, 0, 1, 18, 16'hA000), 0);
+        drain();
+
+        // Resends one a cycle, every eighth of an older generation
+        for (int i = 0; i < RESEND_STREAM; i++)
+          send_arrival(arrival(base + 100, (i % 8 == 7) ? gen - 1 : gen, 0, 1, 18, 16'hA000), 0);
+        resend_streaming = 1'b1;
+        fork
+          begin
+            wait_accepted();
+            resend_streaming = 1'b0;
+          end
+          status_reads(s, seen);
+        join
+        totals[0] = RESEND_STREAM - RESEND_STREAM / 8;
+        totals[1] = RESEND_STREAM / 8;
+        expect_tallies(s, totals[0], totals[1], 0);
+
+        // Some read of each landed while its count was moving
+        for (int which = 0; which < 2; which++) begin
+          int moving;
+          moving = 0;
+          foreach (seen[which][i])
+            if (seen[which][i] > 0 && seen[which][i] < totals[which])
+              moving++;
+          if (moving == 0)
+            fail($sformatf("no read of slice %0d status counter %0d landed while the resends counted", s, which));
+        end
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    task automatic case_resend_bad_count();
+      begin_case("resend_bad_count");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int msg;
+        int gen;
+        int gap;
+        msg = s * MSG_SLOTS + 110;
+        gen = below(256);
+        gap = s % 3;
+        send_message(msg, gen, 4, 19, 16'hB000, 0);
+
+        // Errors with the done generation, among resends
+        send_arrival(arrival(msg, gen, 0, 0, 19, 16'hB000), 0);
+        send_arrival(arrival(msg, gen, 1, 4, 19, 16'hB000), gap);
+        send_arrival(arrival(msg, gen, 0, 257, 19, 16'hB000), 0);
+        send_arrival(arrival(msg, gen, 3, 511, 19, 16'hB000), 0);
+        send_arrival(arrival(msg, gen, 4, 4, 19, 16'hB000), gap);
+        send_arrival(arrival(msg, gen, 200, 100, 19, 16'hB000), 0);
+        send_arrival(arrival(msg, gen, 2, 4, 19, 16'hB000), 0);
+        send_arrival(arrival(msg, gen - 1, 0, 0, 19, 16'hB000), gap);
+        send_arrival(arrival(msg, gen, 3, 4, 19, 16'hB000), 0);
+        expect_tallies(s, 3, 0, 6);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // A done slot's packet bit is clear, in a written bank word and in one
+    // never written, and the slot is left as it was
+    task automatic case_done_equal_bit_clear();
+      begin_case("done_equal_bit_clear");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int round = 0; round < 2; round++) begin
+          int msg;
+          int gap;
+          msg = s * MSG_SLOTS + 96 + round;
+          gap = 2 * round;
+          send_arrival(arrival(msg, 3, 0, 2, 20, 16'h6001), 0);
+          send_arrival(arrival(msg, 3, 1, 2, 20, 16'h6001), 0);
+          send_arrival(arrival(msg, 3, 3, 4, 20, 16'h6001), gap);
+          send_arrival(arrival(msg, 3, 200, 256, 20, 16'h6001), gap);
+          send_arrival(arrival(msg, 3, 0, 2, 20, 16'h6001), gap);
+          send_arrival(arrival(msg, 3, 3, 4, 20, 16'h6001), 0);
+          send_arrival(arrival(msg, 4, 0, 1, 21, 16'h6002), gap);
+        end
+        expect_tallies(s, 8, 0, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // Two messages of a slice interleaved, each resend taking the other's
+    // pending write or the SRAM
+    task automatic case_resend_between();
+      begin_case("resend_between");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int msg_a;
+        int msg_b;
+        int gen;
+        msg_a = s * MSG_SLOTS + 34;
+        msg_b = s * MSG_SLOTS + 35;
+        gen   = below(256);
+        send_arrival(arrival(msg_a, gen, 0, 2, 22, 16'h6A00), 0);
+        send_arrival(arrival(msg_b, gen, 0, 3, 23, 16'h6B00), 0);
+        send_arrival(arrival(msg_a, gen, 1, 2, 22, 16'h6A00), 0);
+        send_arrival(arrival(msg_b, gen, 1, 3, 23, 16'h6B00), 0);
+        send_arrival(arrival(msg_a, gen, 1, 2, 22, 16'h6A00), 0);
+        send_arrival(arrival(msg_b, gen, 2, 3, 23, 16'h6B00), 0);
+        send_arrival(arrival(msg_a, gen, 0, 2, 22, 16'h6A00), 0);
+        send_arrival(arrival(msg_b, gen, 2, 3, 23, 16'h6B00), 0);
+        expect_tallies(s, 3, 0, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // A resend read from the SRAM stalls in R behind another message's
+    // event, and is judged from the word captured in its first stalled cycle
+    task automatic case_resend_stall_capture();
+      begin_case("resend_stall_capture");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int round = 0; round < 4; round++) begin
+          int msg_a;
+          int msg_b;
+          msg_a = s * MSG_SLOTS + 36 + 2 * round;
+          msg_b = msg_a + 1;
+          send_arrival(arrival(msg_a, 9, 0, 1, 24, 16'h6C00), 0);
+          fill_completion_path(s, 200 + 8 * round);
+          send_arrival(arrival(msg_b, 9, 0, 1, 24, 16'h6D00), 0);
+          send_arrival(arrival(msg_a, 9, 0, 1, 24, 16'h6C00), 0);
+          send_arrival(arrival(msg_a, 8, 0, 1, 24, 16'h6C00), 0);
+          wait_cycles(12 + 4 * round);
+          cpl_ready_mode = READY_ALWAYS;
+        end
+        expect_tallies(s, 4, 4, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // One-packet messages across the generation wrap, back to back and one
+    // cycle apart
+    task automatic case_resend_generation_wrap();
+      int gens [8] = '{255, 255, 0, 255, 0, 128, 127, 127};
+      begin_case("resend_generation_wrap");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int gap = 0; gap < 2; gap++)
+          foreach (gens[i])
+            send_arrival(arrival(s * MSG_SLOTS + 112 + gap, gens[i], 0, 1, 25, 16'h7000 + i), gap);
+        expect_tallies(s, 6, 4, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // Resends into all four bank words of a finished 200-packet message
+    task automatic case_resend_banks();
+      int resent [4] = '{199, 0, 64, 130};
+      begin_case("resend_banks");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          int msg;
+          int gen;
+          msg = s * MSG_SLOTS + 128 + gap;
+          gen = below(256);
+          for (int p = 0; p < 200; p++)
+            send_arrival(arrival(msg, gen, p, 200, 26, 16'h7100), 0);
+          foreach (resent[i])
+            send_arrival(arrival(msg, gen, resent[i], 200, 26, 16'h7100), gap);
+        end
+        expect_tallies(s, 12, 0, 0);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // The model-driven mix again, its completions taken at random
+    task automatic case_resend_mix_held();
+      begin_case("resend_mix_held");
+      cpl_ready_mode    = READY_RANDOM;
+      cpl_ready_percent = 40;
+      run_case_file("resend_mix");
+      end_case();
+    endtask
+
+    // Every ID read answers OKAY with the release's value
+    task automatic expect_id_reads(input int ids [$], input string what);
+      foreach (ids[i])
+        if (ahb_outcome[ids[i] % AHB_SLOTS] != AHB_OKAY || ahb_data_out[ids[i] % AHB_SLOTS] !== ID_VALUE)
+          fail($sformatf("ID %s (read %0d) answered %s with 0x%h, expected 0x%h", what, i,
+                         outcome_name(ahb_outcome[ids[i] % AHB_SLOTS]), ahb_data_out[ids[i] % AHB_SLOTS], ID_VALUE));
+    endtask
+
+    task automatic case_id_revision();
+      begin_case("id_revision");
+      for (int k = 0; k < 3; k++) begin
+        int ids [$];
+        int errors [$];
+
+        // As the core reset falls, while it is held, then in initialization
+        fork
+          core_reset_pulse(20 + 10 * k);
+        join_none
+        wait (rst_n === 1'b0);
+        for (int i = 0; i < 4; i++)
+          ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
+        ahb_wait(ids[$]);
+        expect_id_reads(ids, "as the core reset falls");
+        wait_cycles(6);
+        read_expect(ADDR_ID, ID_VALUE, "ID in the core reset");
+        wait (rst_n === 1'b1);
+        read_expect(ADDR_ID, ID_VALUE, "ID before the core is ready");
+        if (engine_up)
+          fail("the core was ready before the ID read that was to precede it");
+        wait_engine_up();
+        wait_core_ready();
+
+        // Behind ERROR responses of core registers
+        ids.delete();
+        errors.push_back(ahb_issue(count_addr(counter_of(k, 3)), 1'b0, '0, 3'd1));
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
+        errors.push_back(ahb_issue(count_addr(counter_of(k, 3)) + 16'd2, 1'b1, '0));
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0, 3'd2, TRANS_SEQ));
+        ahb_wait(ids[$]);
+        foreach (errors[i])
+          if (ahb_outcome[errors[i] % AHB_SLOTS] != AHB_ERROR)
+            fail($sformatf("bad core access %0d answered %s, expected ERROR", i,
+                           outcome_name(ahb_outcome[errors[i] % AHB_SLOTS])));
+        expect_id_reads(ids, "behind an ERROR");
+
+        // First transfers after a fabric reset
+        ids.delete();
+        fabric_reset_begin(1 + k);
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
+        void'(ahb_issue(ADDR_STATUS, 1'b0, '0));
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0, 3'd2, TRANS_SEQ));
+        fabric_reset_end();
+        ahb_wait(ids[$]);
+        expect_id_reads(ids, "after the fabric reset");
+        wait_core_ready();
+
+        // After a fabric reset that cuts a core access, while RESYNC is set
+        ids.delete();
+        void'(ahb_issue(count_addr(counter_of(k, 4)), 1'b0, '0));
+        repeat (2 + k)
+          @(negedge hclk);
+        fabric_reset_begin(1);
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
+        fabric_reset_end();
+        ahb_wait(ids[$]);
+        expect_id_reads(ids, "after a fabric reset that cut a core access");
+        wait_core_ready();
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    task automatic run_named_case(input string name);
+      case (name)
+        "resend_done":            case_resend_done();
+        "done_equal_bit_clear":   case_done_equal_bit_clear();
+        "resend_older":           case_resend_older();
+        "resend_pipeline":        case_resend_pipeline();
+        "resend_between":         case_resend_between();
+        "resend_stall_capture":   case_resend_stall_capture();
+        "resend_abort_complete":  case_resend_abort_complete();
+        "resend_reopen":          case_resend_reopen();
+        "resend_generation_wrap": case_resend_generation_wrap();
+        "resend_banks":           case_resend_banks();
+        "resend_status_read":     case_resend_status_read();
+        "resend_bad_count":       case_resend_bad_count();
+        "id_revision":            case_id_revision();
+        "resend_mix_held":        case_resend_mix_held();
+        default:                  case_from_file(name);
+      endcase
+    endtask
+
+    // +case=NAME runs one case of the list alone
+    function automatic bit case_wanted(input string name);
+      return case_only == "" || case_only == name;
+    endfunction
+
+    task automatic run_listed(input string names [$]);
+      int wanted;
+      wanted = 0;
+      foreach (names[i])
+        if (case_wanted(names[i]))
+          wanted++;
+      if (wanted == 0) begin
+        case_name = case_only;
+        fail($sformatf("test %s has no case %s", test_name, case_only));
+        $display("CASE %s FAIL %s", case_only, case_reason);
+        return;
+      end
+      foreach (names[i])
+        if (case_wanted(names[i]))
+          run_named_case(names[i]);
+    endtask
+
+    task automatic run_resend();
+      run_listed(resend_case_names);
+    endtask
+
+    task automatic run_resend_mix();
+      run_listed(resend_mix_names);
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     task automatic main();
@@ -3886,6 +4470,7 @@ module tpe_top_tb;
         test_name = "workload";
       if ($value$plusargs("seed=%d", seed))
         rng_state = rng_state ^ 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+      void'($value$plusargs("case=%s", case_only));
       model_reset();
 
       case (test_name)
@@ -3899,6 +4484,8 @@ module tpe_top_tb;
         "registers":    run_registers();
         "credits":      run_credits();
         "model_cases":  run_model_cases();
+        "resend":       run_resend();
+        "resend_mix":   run_resend_mix();
         default: begin
           fail($sformatf("unknown test %s", test_name));
           $display("CASE %s FAIL %s", test_name, case_reason);

@@ -195,6 +195,8 @@ module tb;
           model_event(msg, slot, 1'b0);
         end
       end
+    end else if (slot_state[slot] == DONE && equal) begin
+      model_duplicates++;
     end else if (!newer) begin
       model_stale++;
     end else begin

@@ -405,7 +405,9 @@ module tpe_top_unit_tb;
   localparam logic [15:0] ADDR_POSTS     = 16'h0014;
   localparam logic [15:0] ADDR_CPLS      = 16'h0018;
   localparam logic [15:0] ADDR_RELEASES  = 16'h001C;
-  localparam logic [31:0] ID_VALUE       = 32'h5450_4500;
+  // ID bits 31:8 are checked exactly, bits 7:0 against the revision that the
+  // design file gives (the define TPE_REVISION)
+  localparam logic [31:0] ID_VALUE       = {24'h54_5045, 8'(`TPE_REVISION)};
 
   function automatic logic [15:0] slice_status_addr(input int s, input int k);
     return 16'(16'h0100 + 16 * s + 4 * k);
