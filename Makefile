@@ -100,6 +100,26 @@ $(SLICE_PLACED_EQUIV)/pass: $(SLICE_PLACED_EQUIV)/inputs.sha
 
 equiv-slice-placed: $(SLICE_PLACED_EQUIV)/pass
 
+# The equivalence check's own test: a copy of the placed slice netlist with
+# one gate's function changed must be found to differ from the RTL. A run
+# that ends without that verdict fails the test, as does a pass.
+EQUIV_TEST := $(REAL_BUILD)/tpe_slice/equiv_test
+
+.PHONY: equiv-test
+
+$(EQUIV_TEST)/run/pass: FORCE
+	rm -f $@
+	@echo "netlist: $(EQUIV_TEST)/planted.v"
+	$(call equivalence,tpe_slice,$(@D),$(EQUIV_TEST)/planted.v,$(SLICE_FILES),scan_out,$(SLICE_SYNTH)/stages)
+	touch $@
+
+equiv-test: $(BUILD)/tpe_slice/place/tpe_slice.def
+	mkdir -p $(EQUIV_TEST)
+	python3 scripts/plant_difference.py $(SLICE_PLACED_NETLIST) $(EQUIV_TEST)/planted.v | tee $(EQUIV_TEST)/plant.log
+	if $(MAKE) --no-print-directory $(EQUIV_TEST)/run/pass > $(EQUIV_TEST)/run.log 2>&1; then \
+	  echo "the planted difference passed"; exit 1; fi
+	$(call equivalence_differs,$(EQUIV_TEST)/run.log) | tee $(EQUIV_TEST)/judge.txt
+
 # ----------------------------------------------------------------------------
 # Sign-off checks
 # ----------------------------------------------------------------------------
@@ -110,6 +130,57 @@ bench-slice:
 
 bench-top:
 	signoff run signoff/tpe_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/tpe_top.bench
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+# Each unit bench of tests/unit runs in the simulator from the project's
+# root. A run passes when the simulator exits with 0 and the bench's pass
+# line is in its log. The top's bench takes the revision that the top's
+# design file hands the bench.
+UNIT     := $(BUILD)/unit
+REVISION := $(shell python3 -c 'import json; print(json.load(open("designs/tpe_top.json"))["bench"]["defines"]["TPE_REVISION"])')
+UNIT_TOP_TESTS := spine registers core_reset fabric_reset
+UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%)
+
+# $(call unit_run,NAME,FILELIST_OPTION,TOP,OPTIONS,PASS_LINE)
+define unit_run
+$(UNIT)/$(1).txt: FORCE
+	mkdir -p $$(@D)
+	echo '$(2)' > $$(@D)/$(1).f
+	$$(call simulate_status,$$(@D)/$(1).f,$(3),$$(@D)/$(1).log,$(4))
+	if [ "$$$$(cat $$(@D)/$(1).log.status)" = 0 ] && grep -q '^$(5)' $$(@D)/$(1).log; then verdict=PASS; \
+	else verdict=FAIL; fi; \
+	printf '%-22s %-5s exit %s\n' '$(1)' "$$$$verdict" "$$$$(cat $$(@D)/$(1).log.status)" > $$@
+endef
+
+$(eval $(call unit_run,scoreboard,-F tests/unit/scoreboard/files.f,tb,,PASS unit scoreboard))
+$(eval $(call unit_run,slice_units,-F tests/unit/slice/files.f,tb,-G WHOLE=0,PASS unit slice$(comma) units))
+$(eval $(call unit_run,slice_whole,-F tests/unit/slice/files.f,tb,-G WHOLE=1,PASS unit slice$(comma) whole))
+$(foreach test,$(UNIT_TOP_TESTS),$(eval $(call unit_run,top_$(test),-f tests/unit/top/files.f,tpe_top_unit_tb,\
+    "-DTPE_REVISION=$(REVISION)" +test=$(test),UNIT PASS $(test))))
+
+.PHONY: unit-bench revision-test
+
+unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt)
+	cat $^ | tee $(UNIT)/summary.txt
+	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/summary.txt
+
+# The bench's own test of the revision byte: the register test passes with
+# the revision of the design file and must fail on the ID with any other.
+REVISION_TEST  := $(BUILD)/revision_test
+OTHER_REVISION := $(shell python3 -c 'import sys; r = sys.argv[1].split("h")[-1]; print("8\x27h%02x" % (int(r, 16) ^ 0x01))' "$(REVISION)")
+
+revision-test:
+	mkdir -p $(REVISION_TEST)
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(TOP_FILES) tb/tpe_top_tb.sv > $(REVISION_TEST)/files.f
+	$(call simulate_status,$(REVISION_TEST)/files.f,tpe_top_tb,$(REVISION_TEST)/same.log,"-DTPE_REVISION=$(REVISION)" +test=registers +period_ns=1.25)
+	$(call simulate_status,$(REVISION_TEST)/files.f,tpe_top_tb,$(REVISION_TEST)/other.log,"-DTPE_REVISION=$(OTHER_REVISION)" +test=registers +period_ns=1.25)
+	same=$$(grep -m 1 '^BENCH ' $(REVISION_TEST)/same.log || true); \
+	other=$$(grep -m 1 '^CASE .* FAIL ID' $(REVISION_TEST)/other.log || true); \
+	printf '%s\n' "revision $(REVISION): $$same" "revision $(OTHER_REVISION): $${other:-no failure on the ID}" \
+	    | tee $(REVISION_TEST)/judge.txt; \
+	test "$$same" = "BENCH PASS" && test -n "$$other" && grep -q '^BENCH FAIL' $(REVISION_TEST)/other.log
 
 # The slice is judged on its placed DEF once the flow places it, else on its
 # netlist. The top is judged on its netlist.
@@ -284,54 +355,45 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Checks that the sign-off command does not make: the four-state reset of
 # the RTL and of the final netlists, scan shift at both levels, flat timing,
-# and the targets. RELEASE selects the layouts, views and sign-off runs that
-# they judge, and each of them can also be named on the command line.
-# Release 1.1 is an ECO on the routed 1.0 layouts, so its scan chains are
-# those of the 1.0 stitching logs.
-RELEASE := 1.0
-
-ifeq ($(RELEASE),1.0)
-RELEASE_DIR    := $(BUILD)
+# and the targets. They judge the layouts, views and sign-off runs of
+# LAYOUT_BUILD, the current line's by default, and each of them can also be
+# named on the command line. An ECO points them at its own build folder, its
+# sign-off runs (SIGNOFF_SUFFIX) and its patched sources (RTL_PREFIX and
+# RTL_DESIGN); its scan chains and hold cells' stages are those of its
+# start (START_BUILD).
+LAYOUT_BUILD   ?= $(BUILD)
 LAYOUT_STAGE   := final
-SIGNOFF_SUFFIX :=
-RTL_PREFIX     :=
-RTL_DESIGN     := tpe_top
-else ifeq ($(RELEASE),1.1)
-RELEASE_DIR    := $(BUILD)/eco1
-LAYOUT_STAGE   := final
-SIGNOFF_SUFFIX := _eco1
-RTL_PREFIX     := $(BUILD)/eco1/
-RTL_DESIGN     := tpe_top_eco1
-else
-$(error RELEASE is '$(RELEASE)', not 1.0 or 1.1)
-endif
+SIGNOFF_SUFFIX ?=
+RTL_PREFIX     ?=
+RTL_DESIGN     ?= tpe_top
+START_BUILD    ?= $(BUILD)
 
-SLICE_LAYOUT_DIR := $(RELEASE_DIR)/tpe_slice/$(LAYOUT_STAGE)
+SLICE_LAYOUT_DIR := $(LAYOUT_BUILD)/tpe_slice/$(LAYOUT_STAGE)
 SLICE_DB         := $(SLICE_LAYOUT_DIR)/tpe_slice.odb
 SLICE_DEF        := $(SLICE_LAYOUT_DIR)/tpe_slice.def
 SLICE_VERILOG    := $(SLICE_LAYOUT_DIR)/tpe_slice.v
 SLICE_SPEF       := $(SLICE_LAYOUT_DIR)/tpe_slice.spef
 SLICE_LAYOUT     := $(SLICE_LAYOUT_DIR)/tpe_slice.gds
-SLICE_VIEW_DIR   := $(RELEASE_DIR)/tpe_slice/views
-SLICE_STITCH_LOG := $(BUILD)/tpe_slice/place/place.log
+SLICE_VIEW_DIR   := $(LAYOUT_BUILD)/tpe_slice/views
+SLICE_STITCH_LOG := $(START_BUILD)/tpe_slice/place/place.log
 SLICE_SIGNOFF    := $(BUILD)/signoff/tpe_slice$(SIGNOFF_SUFFIX)
 
 # The top's netlist is the one without fill, from its views
-TOP_LAYOUT_DIR   := $(RELEASE_DIR)/tpe_top/$(LAYOUT_STAGE)
+TOP_LAYOUT_DIR   := $(LAYOUT_BUILD)/tpe_top/$(LAYOUT_STAGE)
 TOP_DB           := $(TOP_LAYOUT_DIR)/tpe_top.odb
 TOP_DEF          := $(TOP_LAYOUT_DIR)/tpe_top.def
-TOP_VERILOG      := $(RELEASE_DIR)/tpe_top/views/tpe_top.v
+TOP_VERILOG      := $(LAYOUT_BUILD)/tpe_top/views/tpe_top.v
 TOP_SPEF         := $(TOP_LAYOUT_DIR)/tpe_top.spef
 TOP_LAYOUT       := $(TOP_LAYOUT_DIR)/tpe_top.gds
-TOP_VIEW_DIR     := $(RELEASE_DIR)/tpe_top/views
-TOP_STITCH_LOG   := $(BUILD)/tpe_top/stitch/stitch.log
+TOP_VIEW_DIR     := $(LAYOUT_BUILD)/tpe_top/views
+TOP_STITCH_LOG   := $(START_BUILD)/tpe_top/stitch/stitch.log
 TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 
-CHECKS  := $(RELEASE_DIR)/checks
+CHECKS  := $(LAYOUT_BUILD)/checks
 
-# The generated tables of the datasheet are release 1.0's. Those of 1.1 go
-# to its checks folder.
-DOC_DIR := $(if $(filter 1.0,$(RELEASE)),doc,$(CHECKS))
+# The generated tables of the datasheet are the current line's. Those of
+# other layouts go to their checks folder.
+DOC_DIR := $(if $(filter $(BUILD),$(LAYOUT_BUILD)),doc,$(CHECKS))
 EXPORT  := $(CHECKS)/export
 EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
@@ -458,7 +520,7 @@ bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 
 # The slice budgets table, and whether the one set holds at all four slices.
 # The table names the run and the commit at which the flat timing ran.
-RUN_NAME   ?= release $(RELEASE) run
+RUN_NAME   ?= sign-off run
 RUN_COMMIT ?= $(shell git rev-parse --short=12 HEAD)
 
 slice-budgets: $(FLAT_FILES)
@@ -488,7 +550,7 @@ HOLD_CLASSES ?=
 
 .PHONY: hold-cells hold-cells-test
 
-HOLD_SETTINGS = HOLD_DB=$(SLICE_DB) HOLD_STAGES=$(BUILD)/tpe_slice HOLD_DIR=$(HOLD) \
+HOLD_SETTINGS = HOLD_DB=$(SLICE_DB) HOLD_STAGES=$(START_BUILD)/tpe_slice HOLD_DIR=$(HOLD) \
                 HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_CLASSES='$(HOLD_CLASSES)' HOLD_THREADS=$(THREADS)
 
 hold-cells:
@@ -513,22 +575,20 @@ hold-cells-test:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench with its coverage and mutants on both levels of release 1.0 and
-# of release 1.1, the slice through placement with its equivalence and
-# floorplan checks, and the early constraint checks of both levels.
-.PHONY: ci ci-bench ci-bench-eco1-top ci-bench-eco1-slice floorplan-check-slice
+# The bench with its coverage and mutants on both levels, side by side on
+# their own threads, the unit benches, the bench's revision test, the slice
+# through placement with its equivalence, the equivalence check's own test
+# and the floorplan checks, and the early constraint checks of both levels.
+.PHONY: ci ci-bench ci-bench-top ci-bench-slice floorplan-check-slice
 
-ci: ci-bench place-slice floorplan-check-slice equiv-slice-placed early-slice early-top
+ci: ci-bench unit-bench revision-test place-slice floorplan-check-slice equiv-slice-placed equiv-test \
+    early-slice early-top
 
-# The two levels of release 1.1 run side by side, each on its own threads,
-# to halve the time that they add.
-ci-bench: eco1-source
-	signoff run signoff/tpe_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_top.ci
-	signoff run signoff/tpe_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_slice.ci
-	$(MAKE) -j 2 --output-sync=target ci-bench-eco1-top ci-bench-eco1-slice
+ci-bench:
+	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice
 
-ci-bench-eco1-top ci-bench-eco1-slice: ci-bench-eco1-%:
-	signoff run signoff/tpe_$*_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_$*_eco1.ci
+ci-bench-top ci-bench-slice: ci-bench-%:
+	signoff run signoff/tpe_$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_$*.ci
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
@@ -541,8 +601,8 @@ floorplan-check-slice: $(SLICE_PLACED)
 # Each level's views are copied to a folder of their own with a manifest and
 # are then read back at SS, in a fresh session for each mode. These sessions
 # are short and take HANDOFF_THREADS, which is left out of their stamps.
-# RELEASE selects the layouts and views, as for the checks.
-HANDOFF         := $(RELEASE_DIR)/handoff
+# LAYOUT_BUILD selects the layouts and views, as for the checks.
+HANDOFF         := $(LAYOUT_BUILD)/handoff
 READBACK        := $(HANDOFF)/readback
 HANDOFF_THREADS ?= 2
 MODES           := func shift
@@ -628,9 +688,9 @@ $(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/M
 
 readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
 
-# Release 1.0 makes its views and pictures here. Those of 1.1 come with its
-# ECO, and a missing one stops the hand-off.
-ifeq ($(RELEASE),1.0)
+# The views and pictures of the current line are made here. Those of an
+# ECO come with its stages, and a missing one stops the hand-off.
+ifeq ($(LAYOUT_BUILD),$(BUILD))
 handoff: views-slice views-top readback picture-slice picture-top
 else
 handoff: readback
@@ -643,8 +703,8 @@ endif
 # top's layout runs beside the slice's sign-off. Make looks for the slice's
 # timing view when it starts, so the top is synthesized by a make that
 # starts after the view is written. The project's own checks follow on the
-# final layouts of both levels, and then the ECO of release 1.1 and its
-# sign-off and checks, in make calls of their own.
+# final layouts of both levels, with the unit benches, the bench's revision
+# test and the equivalence check's own test, in make calls of their own.
 .PHONY: signoff layout-top
 
 layout-top: $(TOP_GDS) views-top
@@ -654,6 +714,6 @@ signoff:
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
-	$(MAKE) eco1-signoff
+	$(MAKE) unit-bench revision-test equiv-test
 
-include eco/eco1.mk
+include eco/eco.mk

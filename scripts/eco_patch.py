@@ -589,7 +589,7 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--new", required=True, help="netlist synthesized from the new RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", required=True, help="prefix of the names of new cells and nets")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in both netlists")
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that scan rewired")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")

@@ -11,7 +11,7 @@ set_thread_count $thread_count
 # The start is the final stage of the earlier release, read with this
 # release's slice views. The result is this release's final stage.
 set start_dir  [env_or ECO_START_DIR build/tpe_top]
-set patch_file [env_or ECO_PATCH build/eco1/tpe_top/patch/patch.tcl]
+set patch_file [env_or ECO_PATCH build/eco/tpe_top/patch/patch.tcl]
 set eco_dir    $build_dir
 set out        [file join $eco_dir final]
 file mkdir $out
