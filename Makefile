@@ -139,7 +139,11 @@ bench-top:
 # line is in its log. The top's bench takes the revision that the top's
 # design file hands the bench.
 UNIT     := $(BUILD)/unit
-REVISION := $(shell python3 -c 'import json; print(json.load(open("designs/tpe_top.json"))["bench"]["defines"]["TPE_REVISION"])')
+bench_revision = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["defines"]["TPE_REVISION"])' designs/$(1).json)
+REVISION := $(call bench_revision,tpe_top)
+ifneq ($(REVISION),$(call bench_revision,tpe_slice))
+$(error the design files of the top and the slice give the bench different revisions)
+endif
 UNIT_TOP_TESTS := spine registers core_reset fabric_reset
 UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%)
 

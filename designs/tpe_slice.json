@@ -43,6 +43,9 @@
       "tb/tpe_top_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "TPE_REVISION": "8'h01"
+    },
     "data": [
       "tests/cases"
     ],
