@@ -17,7 +17,10 @@ later change that leaves the egress stations to the placer instead of the
 mid region had the same review, which raised DR-19 to DR-25. The plan of
 release 1.1's ECO was reviewed in the same way and raised ECO-01 to ECO-05,
 and the change itself was then read against the specification and worked
-through the RTL, which raised ECO-06 to ECO-08. Tests are named by their
+through the RTL, which raised ECO-06 to ECO-08. The plan that folds release
+1.1 into the sources, builds it fresh and measures the baseline of the power
+and area recovery was reviewed once by reading, which raised FD-01 to FD-05.
+Tests are named by their
 bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
 ``model/`` or by a flow check.
 
@@ -341,3 +344,56 @@ or run that covers it.
      - Sections 8.2 and 13 name the counters by slot state and generation,
        and section 6.2 says that a done slot's fields are not compared.
      - Run ``resend``, cases ``resend_reopen`` and ``resend_bad_count``
+   * - FD-01
+     - high
+     - The folded bench checked ID 0x54504501 in five runs, and the register
+       case files carried it. Locked for the recovery, it would fail a
+       release 1.2 that reads 0x54504502, and every later metal-only
+       revision.
+     - The bench checks ID bits 31:8 exactly and bits 7:0 against
+       ``TPE_REVISION``, which the top's design file hands it. The case
+       files leave bits 7:0 at 0, and the top's unit bench takes the same
+       define.
+     - ``make revision-test``: the register run passes with the design
+       file's revision and fails on the ID with another one. In CI.
+   * - FD-02
+     - medium
+     - A release run with ``--record`` rewrites ``runs/signoff.csv`` and the
+       generated tables in the checkout, so its hand-off manifests name a
+       dirty commit, as those of release 1.1 do.
+     - A release is two runs: a recorded whole run whose records and tables
+       are committed, then the release run from that commit without
+       ``--record``, in which the record check must pass, and the hand-off
+       from it (README, section on releases).
+     - Open until the release 1.2 run, whose manifests must name a clean
+       commit.
+   * - FD-03
+     - medium
+     - A fresh synthesis can move thin margins (flat hold +1.0 ps on a south
+       input, boundary skew 26.1 of 30 ps at FF), and the plan allowed no
+       setting change to mend a miss.
+     - The smallest setting change at a failure's cause is allowed, named
+       with its reason in the run record, and the baseline is measured after
+       it.
+     - Run record "Fresh build of the 1.1 function and recovery baseline",
+       with the project's checks on its layouts.
+   * - FD-04
+     - medium
+     - The ECO's make rules and its equivalence test lived in release 1.1's
+       make include, and once the sources are 1.1 the test that refused the
+       1.0 netlist has nothing to refuse.
+     - ``eco/eco.mk`` keeps the ECO rules with the ECO's name, patches,
+       start build and levels as settings. Only 1.1's instance left main.
+       The equivalence check's test runs on a planted difference.
+     - ``make equiv-test``: a copy of the placed slice netlist with one AND
+       gate before a flip-flop made an OR gate is found to differ. In CI and
+       in ``make signoff``.
+   * - FD-05
+     - medium
+     - Each SRAM's power is the fixed 3 mW that the limits take, about half
+       of the slice's total, so a breakdown would rank the SRAMs first and
+       dilute every real saving.
+     - The SRAMs are listed apart as the fixed estimate, and the groups and
+       the recovery's targets are stated on the rest.
+     - The power table of the run record "Fresh build of the 1.1 function
+       and recovery baseline".
