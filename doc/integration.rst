@@ -33,9 +33,10 @@ Release 1.1 changes two functions by ECO (Caxito-TPE interface, section 13)
 and keeps the outline, pins, clock tree, placement and budgets of release
 1.0, so this datasheet holds for both releases. Its figures are those of
 release 1.0. ``make handoff`` collects the views of each level, ``tpe_slice``
-and ``tpe_top``, in ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``,
-and ``make handoff RELEASE=1.1`` those of release 1.1 in
-``build/eco1/handoff``.
+and ``tpe_top``, in ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
+A release's views are rebuilt from its own commit (README, section on
+releases). At release 1.1's commit, ``make handoff RELEASE=1.1`` puts them
+in ``build/eco1/handoff``.
 Each folder holds the views listed below, every file named after its level
 (``tpe_top.gds``, ``tpe_top_SS.lib``, ``tpe_top.func.sdc`` and so on).
 
