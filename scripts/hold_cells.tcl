@@ -1,30 +1,68 @@
 # ============================================================================
-# hold_cells.tcl : hold cells of the routed slice by class and cause
+# hold_cells.tcl : hold cells of a routed level by class and cause
 # ============================================================================
 source flow/common/session.tcl
-source flow/tpe_slice/config.tcl
-source flow/tpe_slice/corners.tcl
+set level [env_or HOLD_LEVEL tpe_slice]
+if {$level ni {tpe_slice tpe_top}} {
+  error "HOLD_LEVEL is $level, not tpe_slice or tpe_top"
+}
+source flow/$level/config.tcl
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+# The top repairs hold with the kit's delay cells, which setup and design
+# repair may also take as plain buffers. Every delay cell counts as a hold
+# cell, as in the top's stage summary, and a chain of delay cells that hold
+# repair did not insert stands in a class of its own. Endpoints whose slack
+# without their chain stays under the level's full repair margin (ps) count
+# as served by the chain.
+if {$level eq "tpe_slice"} {
+  source flow/tpe_slice/corners.tcl
+  set history_stages {cts groute route}
+  set default_pattern hold*
+  set default_classes {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop to_output other}
+  set summary_label "hold buffers"
+  set repair_margin $groute_hold_margin
+} else {
+  source flow/tpe_top/stages.tcl
+  set history_stages {place stitch clock route}
+  set default_pattern {hold[0-9]*}
+  set default_classes {scan_shift flop_to_flop input_to_flop flop_to_slice slice_to_flop input_to_slice
+                       slice_to_output to_output repair_buffer other}
+  set summary_label "hold cells"
+  set repair_margin $hold_margin
+  set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
+  set macro_masters {}
+
+  proc open_stage_corners {stage} {
+    open_corners $stage
+  }
+
+  proc read_enable_free_sdc {} {
+    set ::sdc_file $::shift_sdc_file
+    read_built_constraints
+    unset_case_analysis [get_ports $::scan_enable_port]
+  }
+}
 set_thread_count [env_or HOLD_THREADS 2]
 
 # The database's folder names its stage. The earlier back-end stages, whose
 # netlists date each cell, are those of the release 1.0 layout, on which
 # later releases are taken by ECO.
-set database [env_or HOLD_DB build/tpe_slice/final/tpe_slice.odb]
+set database [env_or HOLD_DB build/$level/final/$level.odb]
 if {[file tail $database] ne "$design_name.odb"} {
   error "HOLD_DB is $database, not a database of $design_name"
 }
 set stage     [file tail [file dirname $database]]
 set build_dir [file dirname [file dirname $database]]
 set summary   [env_or HOLD_SUMMARY [file join [file dirname $database] summary.txt]]
-set history   [env_or HOLD_STAGES build/tpe_slice]
-set pattern   [env_or HOLD_PATTERN hold*]
+set history   [env_or HOLD_STAGES build/$level]
+set pattern   [env_or HOLD_PATTERN $default_pattern]
+set masters   [env_or HOLD_MASTERS [expr {$level eq "tpe_top" ? "HB*" : ""}]]
 set out       [env_or HOLD_DIR build/checks/hold]
 file mkdir $out
 puts "database: $database"
-
-# Endpoints whose slack without their chain stays under the repair margin
-# (ps) count as served by the chain
-set repair_margin $groute_hold_margin
 
 open_stage_corners $stage
 set block [ord::get_db_block]
@@ -35,7 +73,8 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 set hold_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[string match $pattern [$inst getName]]} {
+  if {[string match $pattern [$inst getName]]
+      || ($masters ne "" && [string match $masters [[$inst getMaster] getName]])} {
     dict set hold_cells [$inst getName] $inst
   }
 }
@@ -180,18 +219,33 @@ proc chain_exits {members} {
 # ----------------------------------------------------------------------------
 # Stage of each cell
 # ----------------------------------------------------------------------------
-# A cell belongs to the first stage whose netlist holds it
+# A cell belongs to the first stage whose netlist holds it as a cell of the
+# same kind (BUF, HB). Each session of the layout tool numbers its new cells
+# from the start, so a name alone can be that of an older, other cell.
+proc cell_kind {master} {
+  if {[regexp {^[A-Z]+} $master kind]} {
+    return $kind
+  }
+  return $master
+}
+
 set stage_of [dict create]
-foreach earlier {cts groute route} {
+foreach earlier $history_stages {
   set netlist [file join $history $earlier $design_name.v]
   if {![file exists $netlist]} {
     error "no netlist of stage $earlier at $netlist"
   }
   set handle [open $netlist]
-  set text [read $handle]
+  set kinds [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^ ([A-Za-z0-9_]+) (\S+) \(} $line -> master name]} {
+      dict set kinds $name [cell_kind $master]
+    }
+  }
   close $handle
-  foreach name [dict keys $chain_cells] {
-    if {![dict exists $stage_of $name] && [string first " $name (" $text] >= 0} {
+  dict for {name inst} $chain_cells {
+    if {![dict exists $stage_of $name] && [dict exists $kinds $name]
+        && [dict get $kinds $name] eq [cell_kind [[$inst getMaster] getName]]} {
       dict set stage_of $name $earlier
     }
   }
@@ -207,6 +261,11 @@ foreach name [dict keys $chain_cells] {
 # ----------------------------------------------------------------------------
 set scan_ports [list $scan_enable_port $scan_in_port $scan_out_port]
 
+# A bus port or slice pin is named by its base name
+proc base_name {name} {
+  return [regsub {\[[0-9]+\]$} $name {}]
+}
+
 proc pin_kind {pin} {
   if {[$pin is_top_level_port]} {
     return port
@@ -215,40 +274,63 @@ proc pin_kind {pin} {
   if {$cell in $::macro_masters} {
     return sram
   }
+  if {$::level eq "tpe_top" && $cell eq $::slice_master} {
+    return slice
+  }
   return register
+}
+
+# Scan pins of a slice count with the scan ports
+proc scan_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return [expr {[base_name [get_full_name $pin]] in $::scan_ports}]
+  }
+  set name [get_property $pin lib_pin_name]
+  if {[pin_kind $pin] eq "slice"} {
+    return [expr {[base_name $name] in $::scan_ports}]
+  }
+  return [expr {$name in {SI SE}}]
 }
 
 proc path_class {start end} {
   set start_kind [pin_kind $start]
   set end_kind   [pin_kind $end]
   if {$end_kind eq "port"} {
-    if {[get_full_name $end] eq $::scan_out_port} {
+    if {[base_name [get_full_name $end]] eq $::scan_out_port} {
       return scan_shift
+    }
+    if {$start_kind eq "slice"} {
+      return slice_to_output
     }
     return to_output
   }
   if {$end_kind eq "register" && [get_property $end lib_pin_name] eq "SI"} {
     return scan_shift
   }
-  if {$start_kind eq "port" && [get_full_name $start] eq $::scan_in_port} {
+  if {$start_kind eq "port" && [base_name [get_full_name $start]] eq $::scan_in_port} {
     return scan_shift
+  }
+  foreach pin [list $start $end] {
+    if {[pin_kind $pin] eq "slice" && [base_name [get_property $pin lib_pin_name]] in {scan_in scan_out}} {
+      return scan_shift
+    }
   }
   switch -- $start_kind,$end_kind {
     register,register { return flop_to_flop }
     port,register     { return input_to_flop }
     register,sram     { return flop_to_sram }
     sram,register     { return sram_to_flop }
+    register,slice    { return flop_to_slice }
+    slice,register    { return slice_to_flop }
+    port,slice        { return input_to_slice }
   }
   return other
 }
 
 # Scan hops, the scan ports and the enable's own pins serve shift alone
 proc path_mode {start end} {
-  if {![$end is_top_level_port] && [get_property $end lib_pin_name] in {SI SE}} {
-    return shift
-  }
   foreach pin [list $start $end] {
-    if {[$pin is_top_level_port] && [get_full_name $pin] in $::scan_ports} {
+    if {[scan_pin $pin]} {
       return shift
     }
   }
@@ -262,6 +344,17 @@ proc path_mode {start end} {
 # SDC with scan_en free, at both corners. The slack without the chain is
 # the slack less the chain's delay on that path. The skew and the launch
 # delay are those of the fast corner's path.
+
+# A slice's port registers take the clock at its pin plus the tree inside
+# it, as its port registers' measured insertion gives that at the fast corner
+proc slice_tree {pin} {
+  if {[$pin is_top_level_port] || [pin_kind $pin] ne "slice"} {
+    return 0.0
+  }
+  set clock_pin [[$pin instance] find_pin clk]
+  return [port_insertion FF [get_property $clock_pin slew_max_rise]]
+}
+
 proc launch_clock_arrival {start} {
   if {[$start is_top_level_port]} {
     return ""
@@ -274,6 +367,22 @@ proc launch_clock_arrival {start} {
     }
   }
   error "no clock pin on the launch cell of [get_full_name $start]"
+}
+
+# A path out of a slice starts at its clock pin, and is named by the
+# slice's output pin that it leaves by
+proc launch_pin {path_end points} {
+  set start [$path_end startpoint]
+  if {[pin_kind $start] ne "slice"} {
+    return $start
+  }
+  foreach point [lrange $points 1 end] {
+    set pin [$point pin]
+    if {![$pin is_top_level_port] && [$pin instance] eq [$start instance]} {
+      return $pin
+    }
+  }
+  return $start
 }
 
 proc time_chains {setup} {
@@ -307,7 +416,7 @@ proc time_chains {setup} {
         if {$entry eq ""} {
           continue
         }
-        set start [$path_end startpoint]
+        set start [launch_pin $path_end $points]
         set end   [$path_end endpoint]
         set end_name [get_full_name $end]
         set slack [expr {[$path_end slack] * 1e12}]
@@ -322,6 +431,8 @@ proc time_chains {setup} {
           if {$launch_clock eq ""} {
             set launch_clock [expr {[[lindex $points 0] arrival] * 1e12}]
           }
+          set launch_clock [expr {$launch_clock + [slice_tree $start]}]
+          set capture [expr {$capture + [slice_tree $end]}]
           dict set ::fast $key [dict create without $without skew [expr {$capture - $launch_clock}] \
                                   launch [expr {$arrival - $launch_clock - $chain_delay}] \
                                   check [expr {$required - $capture}]]
@@ -376,6 +487,9 @@ proc cause {class skew check} {
   if {$class eq "sram_to_flop" && $skew >= $check} {
     return sram_lead
   }
+  if {$class in {slice_to_flop slice_to_output} && $skew >= $check} {
+    return slice_lead
+  }
   if {$skew >= $check} {
     return skew
   }
@@ -406,11 +520,14 @@ dict for {root members} $chains {
       list [dict get $record without] $record
     }]]
   }
+  set inserted [llength [lsearch -all -inline -glob $members $pattern]]
   if {![llength $records]} {
+    set class [expr {$inserted ? "other" : "repair_buffer"}]
+    set cause [expr {$inserted ? "unknown" : "buffering"}]
     lappend chain_rows [dict create root $root cells [llength $members] inner $inner area $area \
-                          stages $stages class other mode none need untimed endpoints 0 \
+                          stages $stages class $class mode none need untimed endpoints 0 \
                           start - end - corner - slack "" without "" chain_delay "" \
-                          skew "" launch "" check "" cause unknown setups -]
+                          skew "" launch "" check "" cause $cause setups -]
     continue
   }
   set worst [lindex $records 0 1]
@@ -431,12 +548,17 @@ dict for {root members} $chains {
   set without [dict get $worst without]
   set need [expr {$without < 0 ? "fails" : ($without < $repair_margin ? "margin" : "spare")}]
   set class [dict get $worst class]
+  set cause [cause $class [dict get $worst skew] [dict get $worst check]]
+  if {!$inserted} {
+    set class repair_buffer
+    set cause buffering
+  }
   lappend chain_rows [dict create root $root cells [llength $members] inner $inner area $area \
                         stages $stages class $class mode $mode need $need endpoints [llength $records] \
                         start [dict get $worst start] end [dict get $worst end] corner [dict get $worst corner] \
                         slack [dict get $worst slack] without $without chain_delay [dict get $worst chain_delay] \
                         skew [dict get $worst skew] launch [dict get $worst launch] check [dict get $worst check] \
-                        cause [cause $class [dict get $worst skew] [dict get $worst check]] \
+                        cause $cause \
                         setups [join [dict get $worst setups] ,]]
 }
 
@@ -482,8 +604,7 @@ proc median {values} {
 
 # The table's own test leaves a class out through HOLD_CLASSES, and the
 # totals below must then miss that class's cells
-set classes [env_or HOLD_CLASSES {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop
-                                  to_output other}]
+set classes [env_or HOLD_CLASSES $default_classes]
 set groups [dict create]
 foreach row $chain_rows {
   dict lappend groups [list [dict get $row class] [dict get $row mode]] $row
@@ -569,14 +690,21 @@ if {![file exists $summary]} {
   set handle [open $summary]
   set text [read $handle]
   close $handle
-  if {![regexp -line {^hold buffers\s+([0-9]+)} $text -> summary_count]} {
-    lappend problems "no hold buffer count in $summary"
+  if {![regexp -line "^$summary_label\\s+(\[0-9\]+)" $text -> summary_count]} {
+    lappend problems "no $summary_label count in $summary"
   } elseif {$summary_count != [dict size $hold_cells]} {
     lappend problems "$pattern matches [dict size $hold_cells] cells, the stage summary counts $summary_count"
   }
 }
-if {[dict get $need_counts untimed]} {
-  lappend problems "[dict get $need_counts untimed] chains reach no timed endpoint"
+# Delay cells that setup or design repair placed may serve no hold check
+set untimed 0
+foreach row $chain_rows {
+  if {[dict get $row need] eq "untimed" && [dict get $row class] ne "repair_buffer"} {
+    incr untimed
+  }
+}
+if {$untimed} {
+  lappend problems "$untimed chains reach no timed endpoint"
 }
 if {[llength $problems]} {
   set result FAIL
