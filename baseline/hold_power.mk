@@ -5,9 +5,10 @@
 # project checks do, and go to their own folder beside those checks.
 BASELINE := $(CHECKS)/baseline
 
-.PHONY: baseline hold-baseline hold-cells-top hold-cells-top-test hold-cells-slice-baseline
+.PHONY: baseline hold-baseline hold-cells-top hold-cells-top-test hold-cells-slice-baseline \
+        power-groups power-groups-test
 
-baseline: hold-baseline
+baseline: hold-baseline power-groups
 
 # ----------------------------------------------------------------------------
 # Hold cells
@@ -59,4 +60,43 @@ hold-cells-top-test:
 	           $(HOLD_TOP_TEST)/make.log || true); \
 	printf '%s\n' 'database: $(TOP_DB)' "status $$status" "message $${message:-none}" \
 	    | tee $(HOLD_TOP_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
+
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+# From each level's sign-off power run: its instance table, clock and
+# register groups and netlist. The slice's limits give the SRAMs' fixed
+# power, and the top takes each slice at the slice run's total.
+POWER_LIMITS := signoff/tpe_slice.limits.toml
+
+# $(call power_groups,LEVEL,SIGNOFF,OUT[,OPTIONS])
+define power_groups
+	mkdir -p $(3)
+	python3 scripts/power_groups.py --level $(1) --signoff $(2) --limits $(POWER_LIMITS) \
+	    --slice-signoff $(SLICE_SIGNOFF) --run '$(RUN_NAME)' --commit $(RUN_COMMIT) \
+	    --text $(3)/power_$(1).txt --rst $(3)/power_$(1).rst $(4) 2>&1 | tee $(3)/power_$(1).log
+endef
+
+power-groups:
+	$(call power_groups,tpe_slice,$(SLICE_SIGNOFF),$(BASELINE))
+	$(call power_groups,tpe_top,$(TOP_SIGNOFF),$(BASELINE))
+
+# The groups' own test: the top's table without its most powerful cell of
+# its own must no longer add up to the report's total, and the run must fail
+# with that message.
+POWER_TEST := $(BASELINE)/power_test
+
+power-groups-test:
+	mkdir -p $(POWER_TEST)
+	awk -F'\t' 'NR > 1 && $$2 !~ /^(fakeram|tpe_slice)/ && $$6 > most {most = $$6; line = NR} \
+	    END {print line}' $(TOP_SIGNOFF)/power/instances.tsv > $(POWER_TEST)/dropped_line
+	awk -v dropped=$$(cat $(POWER_TEST)/dropped_line) 'NR != dropped' \
+	    $(TOP_SIGNOFF)/power/instances.tsv > $(POWER_TEST)/instances.tsv
+	$(call power_groups,tpe_top,$(TOP_SIGNOFF),$(POWER_TEST),--instances $(POWER_TEST)/instances.tsv) \
+	    > /dev/null && echo 0 > $(POWER_TEST)/status || echo $$? > $(POWER_TEST)/status
+	status=$$(cat $(POWER_TEST)/status); \
+	message=$$(grep -m 1 -o 'groups and parts apart add up to [0-9.]* mW' $(POWER_TEST)/power_tpe_top.log || true); \
+	printf '%s\n' 'signoff: $(TOP_SIGNOFF)' "dropped line $$(cat $(POWER_TEST)/dropped_line)" \
+	    "status $$status" "message $${message:-none}" | tee $(POWER_TEST)/judge.txt; \
 	test "$$status" != 0 && test -n "$$message"
