@@ -261,7 +261,7 @@ def main():
              f"signoff     {args.signoff}",
              f"table       {instances_path}",
              f"corner      {report['corner']}, mode {report['mode']}",
-             f"activity    {activity}, from the bench run {report['run']} ({plusargs})",
+             f"activity    {activity} of the sign-off run, from the bench run {plusargs}",
              f"annotated   {report['annotated']}",
              f"report      {report['total_text']}",
              "",
