@@ -721,3 +721,5 @@ signoff:
 	$(MAKE) unit-bench revision-test equiv-test
 
 include eco/eco.mk
+
+include baseline/hold_power.mk
