@@ -717,3 +717,5 @@ signoff:
 	$(MAKE) unit-bench revision-test equiv-test
 
 include eco/eco.mk
+
+include baseline/ir_skew.mk
