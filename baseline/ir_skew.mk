@@ -1,18 +1,31 @@
 # ============================================================================
 # ir_skew.mk : baseline of the top's static drop and boundary skew
 # ============================================================================
-# The drop is read from the top's sign-off run, BASELINE_SIGNOFF, for the
-# layouts of LAYOUT_BUILD, and written to its checks folder.
+# Both judge the layouts of LAYOUT_BUILD and write to its checks folder. The
+# drop is read from the top's sign-off run, BASELINE_SIGNOFF, and the skew
+# check reads the flat timing figures of the same layouts without making
+# them, so flat-timing runs first.
 BASELINE         := $(CHECKS)/baseline
 BASELINE_SIGNOFF ?= $(TOP_SIGNOFF)
+BASELINE_CLOCKS  := $(BASELINE)/clocks
+BASELINE_CORNERS := SS FF
+
+# The clock stage's delay cell at a slice pin, and the cells it is weighed
+# against
+SLICE_STEP_CELL := $(shell awk '$$1 == "set" && $$2 == "slice_delay_cell" {print $$3}' flow/tpe_top/config.tcl)
+STEP_CELLS      := $(SLICE_STEP_CELL) BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R \
+                   BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R
 
 IR_INPUTS = --ir $(1)/ir --power $(BASELINE_SIGNOFF)/power --def $(TOP_DEF) --lef-dir $(LEF_DIR) \
             --lef-dir $(SLICE_VIEW_DIR) --limits signoff/tpe_top.limits.toml \
             --run '$(RUN_NAME)' --commit $(RUN_COMMIT)
 
-.PHONY: baseline baseline-ir
+SKEW_INPUTS = --flat $(FLAT) --slice-views $(SLICE_VIEW_DIR) --wire-rc $(WIRE_RC) \
+              --step-cell $(SLICE_STEP_CELL) --run '$(RUN_NAME)' --commit $(RUN_COMMIT)
 
-baseline: baseline-ir
+.PHONY: baseline baseline-ir baseline-skew
+
+baseline: baseline-ir baseline-skew
 
 # ----------------------------------------------------------------------------
 # Static drop
@@ -30,3 +43,33 @@ $(BASELINE)/ir_map.png: $(BASELINE)/ir_points.txt scripts/ir_map.py
 	test $$(stat -c %s $@) -lt 102400 || { echo "$@ is over 100 KB"; exit 1; }
 
 baseline-ir: $(BASELINE)/ir_map.png
+
+# ----------------------------------------------------------------------------
+# Boundary skew
+# ----------------------------------------------------------------------------
+# One corner a session. The slice's session takes its clock slew from the
+# top's session of the same corner.
+$(BASELINE_CLOCKS)/clocks_tpe_top_%.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	CLOCK_LEVEL=tpe_top CLOCK_CORNER=$* CLOCK_DEF=$(TOP_DEF) CLOCK_SPEF=$(TOP_SPEF) \
+	    SLICE_VIEWS=$(SLICE_VIEW_DIR) CLOCK_STEP_CELLS='$(STEP_CELLS)' CLOCK_OUT=$@.part \
+	    openroad -no_splash -threads 1 -exit scripts/boundary_clocks.tcl > $(@D)/tpe_top_$*.log 2>&1 \
+	    || { tail -n 5 $(@D)/tpe_top_$*.log; exit 1; }
+	mv $@.part $@
+
+$(BASELINE_CLOCKS)/clocks_tpe_slice_%.txt: $(BASELINE_CLOCKS)/clocks_tpe_top_%.txt
+	rm -f $@
+	CLOCK_LEVEL=tpe_slice CLOCK_CORNER=$* CLOCK_DEF=$(SLICE_DEF) CLOCK_SPEF=$(SLICE_SPEF) \
+	    CLOCK_TOP_SESSION=$< CLOCK_OUT=$@.part \
+	    openroad -no_splash -threads 1 -exit scripts/boundary_clocks.tcl > $(@D)/tpe_slice_$*.log 2>&1 \
+	    || { tail -n 5 $(@D)/tpe_slice_$*.log; exit 1; }
+	mv $@.part $@
+
+BASELINE_SESSIONS := $(foreach corner,$(BASELINE_CORNERS),$(BASELINE_CLOCKS)/clocks_tpe_top_$(corner).txt \
+                       $(BASELINE_CLOCKS)/clocks_tpe_slice_$(corner).txt)
+
+baseline-skew: $(BASELINE_SESSIONS)
+	$(call begin_log,$(BASELINE)/skew.log,'layout: $(SLICE_DEF)' 'layout: $(TOP_DEF)' 'flat: $(FLAT)')
+	python3 scripts/boundary_skew.py --clocks $(BASELINE_CLOCKS) $(SKEW_INPUTS) --out $(BASELINE) \
+	    | tee -a $(BASELINE)/skew.log
