@@ -8,6 +8,7 @@
 BASELINE         := $(CHECKS)/baseline
 BASELINE_SIGNOFF ?= $(TOP_SIGNOFF)
 BASELINE_CLOCKS  := $(BASELINE)/clocks
+BASELINE_TEST    := $(BASELINE)/test
 BASELINE_CORNERS := SS FF
 
 # The clock stage's delay cell at a slice pin, and the cells it is weighed
@@ -23,7 +24,7 @@ IR_INPUTS = --ir $(1)/ir --power $(BASELINE_SIGNOFF)/power --def $(TOP_DEF) --le
 SKEW_INPUTS = --flat $(FLAT) --slice-views $(SLICE_VIEW_DIR) --wire-rc $(WIRE_RC) \
               --step-cell $(SLICE_STEP_CELL) --run '$(RUN_NAME)' --commit $(RUN_COMMIT)
 
-.PHONY: baseline baseline-ir baseline-skew
+.PHONY: baseline baseline-ir baseline-skew baseline-test
 
 baseline: baseline-ir baseline-skew
 
@@ -73,3 +74,23 @@ baseline-skew: $(BASELINE_SESSIONS)
 	$(call begin_log,$(BASELINE)/skew.log,'layout: $(SLICE_DEF)' 'layout: $(TOP_DEF)' 'flat: $(FLAT)')
 	python3 scripts/boundary_skew.py --clocks $(BASELINE_CLOCKS) $(SKEW_INPUTS) --out $(BASELINE) \
 	    | tee -a $(BASELINE)/skew.log
+
+# ----------------------------------------------------------------------------
+# Own test
+# ----------------------------------------------------------------------------
+# A voltage file with one unreadable line and a top session without its end
+# line must each fail, with the reader's message.
+baseline-test: baseline-ir baseline-skew
+	rm -rf $(BASELINE_TEST)
+	mkdir -p $(BASELINE_TEST)/ir $(BASELINE_TEST)/clocks
+	cp $(BASELINE_SIGNOFF)/ir/VDD.log $(BASELINE_SIGNOFF)/ir/VDD.tcl $(BASELINE_TEST)/ir/
+	sed '5s/,[^,]*$$/,unknown/' $(BASELINE_SIGNOFF)/ir/VDD.voltage.csv > $(BASELINE_TEST)/ir/VDD.voltage.csv
+	if python3 scripts/ir_drop.py $(call IR_INPUTS,$(BASELINE_TEST)) --out $(BASELINE_TEST)/ir_out \
+	    > $(BASELINE_TEST)/ir.log 2>&1; then echo "ir_drop.py read a broken voltage file"; exit 1; fi
+	grep -m 1 'line 5 cannot be read' $(BASELINE_TEST)/ir.log | tee $(BASELINE_TEST)/judge.txt
+	cp $(BASELINE_SESSIONS) $(BASELINE_TEST)/clocks/
+	sed -i '/^end$$/d' $(BASELINE_TEST)/clocks/clocks_tpe_top_FF.txt
+	if python3 scripts/boundary_skew.py --clocks $(BASELINE_TEST)/clocks $(SKEW_INPUTS) \
+	    --out $(BASELINE_TEST)/skew_out > $(BASELINE_TEST)/skew.log 2>&1; then \
+	  echo "boundary_skew.py read a session without its end line"; exit 1; fi
+	grep -m 1 'has no end line' $(BASELINE_TEST)/skew.log | tee -a $(BASELINE_TEST)/judge.txt
