@@ -27,14 +27,16 @@ from check_floorplan import CheckError, placed_box, read_def, read_lefs, read_te
 POINT_COUNT = 10
 POINT_SPACING_UM = 2.0
 NEAR_CELL_UM = 1.5
+REGION_REACH_UM = 30.0
 REGION_MARGIN_UM = 5.0
+BLOCK = re.compile(r"^u_slice\d+$")
 MAP_BIN_UM = 2.0
 STRAP_LAYERS = ["M5", "M6", "M7", "M8", "M9"]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|PHY_EDGE|TAP_)")
 CLASSES = [("port buffers", re.compile(r"^port_buffer")),
            ("hold cells", re.compile(r"^hold\d")),
            ("fill, decap and taps", re.compile(r"^(FILLER|DECAP|TAP|PHY_EDGE)")),
-           ("slices", re.compile(r"^u_slice\d+$")),
+           ("slices", BLOCK),
            ("other logic", re.compile(r"."))]
 
 
@@ -88,6 +90,17 @@ def read_sources(path, dbu):
     if not sources:
         raise CheckError(f"{path} lists no readable source")
     return sources
+
+
+# A hardened block has no power in the table, and the solver takes its own
+# run's power instead, which its script lists
+def read_block_power(path, pattern):
+    text = read_text(path)
+    match = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.M)
+    if not match:
+        raise CheckError(f"{path} sets no instance power")
+    return {name: float(watts) for name, watts in re.findall(r'"([^"]+)" "([-0-9.eE+]+)"', match.group(1))
+            if pattern.match(name)}
 
 
 def read_power(path):
@@ -173,6 +186,14 @@ def cell_class(name):
     raise CheckError(f"no class for {name}")
 
 
+def shown_distance(value, unit=""):
+    if value is None:
+        return "none"
+    if isinstance(value, str):
+        return value
+    return f"{value:.1f}{unit}"
+
+
 def near_summary(names):
     counts = {}
     for name in names:
@@ -220,6 +241,7 @@ def main():
         dbu = design["dbu"]
         sources = read_sources(os.path.join(options.ir, f"{net}.tcl"), dbu)
         wires, vias = supply_wiring(options.def_path, net)
+        block_power = read_block_power(os.path.join(options.ir, f"{net}.tcl"), BLOCK)
     except (CheckError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"ir drop: {error}")
         return 1
@@ -264,6 +286,8 @@ def main():
         on_rail = [abs(vx / dbu - x) for vlayer, vx, vy, name in vias
                    if vlayer == "M2" and name.upper().startswith("VIA23") and abs(vy / dbu - y) < 0.01]
         rail_via = min(on_rail) if on_rail else None
+        if BLOCK.match(instance):
+            rail_via = "block"
         straps = []
         for strap_layer in STRAP_LAYERS:
             distances = [box_distance(box[1:], x, y) for box in strap_boxes if box[0] == strap_layer]
@@ -272,7 +296,7 @@ def main():
         near = sorted(name for name, box in boxes.items() if box_distance(box, x, y) <= NEAR_CELL_UM)
         records.append((rank, x, y, drop, feed, rail_via, straps, near))
         lines.append(f"{rank:<5}{x:>9.3f}{y:>9.3f}{drop * 1000:>9.2f}{percent(drop, supply):>8.2f}{feed:>9.1f}"
-                     f"{'none' if rail_via is None else format(rail_via, '.1f'):>12}  "
+                     f"{shown_distance(rail_via):>12}  "
                      f"{', '.join(straps):<52}  {near_summary(near)}")
 
     lines += ["", f"Cells within {NEAR_CELL_UM:g} um of each point"]
@@ -282,11 +306,14 @@ def main():
     # ------------------------------------------------------------------------
     # Current near the worst points
     # ------------------------------------------------------------------------
-    # The region is the box around the worst points, widened by a margin
-    low_x = max(min(record[1] for record in records) - REGION_MARGIN_UM, design["die"][0] / dbu)
-    high_x = min(max(record[1] for record in records) + REGION_MARGIN_UM, design["die"][2] / dbu)
-    low_y = max(min(record[2] for record in records) - REGION_MARGIN_UM, design["die"][1] / dbu)
-    high_y = min(max(record[2] for record in records) + REGION_MARGIN_UM, design["die"][3] / dbu)
+    # The region is the box around the worst point and those of the ten that
+    # lie near it, widened by a margin
+    cluster = [record for record in records
+               if math.hypot(record[1] - records[0][1], record[2] - records[0][2]) <= REGION_REACH_UM]
+    low_x = max(min(record[1] for record in cluster) - REGION_MARGIN_UM, design["die"][0] / dbu)
+    high_x = min(max(record[1] for record in cluster) + REGION_MARGIN_UM, design["die"][2] / dbu)
+    low_y = max(min(record[2] for record in cluster) - REGION_MARGIN_UM, design["die"][1] / dbu)
+    high_y = min(max(record[2] for record in cluster) + REGION_MARGIN_UM, design["die"][3] / dbu)
     worst_y = records[0][2]
     region = {label: [0, 0.0, 0, 0.0] for label, _ in CLASSES}
     for instance, terminal, layer, x, y, volts in points:
@@ -295,7 +322,7 @@ def main():
         if instance not in powers:
             print(f"ir drop: {instance} is in the voltage file but not in the power table")
             return 1
-        amps = powers[instance][1] / supply
+        amps = block_power.get(instance, powers[instance][1]) / supply
         entry = region[cell_class(instance)]
         entry[0] += 1
         entry[1] += amps
@@ -314,6 +341,17 @@ def main():
     if totals[0] == 0:
         print("ir drop: no cell in the region of the worst points")
         return 1
+
+    # Each slice draws its own run's power at its supply pin
+    block_lines = ["", "Slices, with their own runs' power as the solver takes it",
+                   f"{'slice':<10}{'x um':>9}{'y um':>9}{'current mA':>12}{'drop mV':>9}{'drop %':>8}"]
+    for instance, terminal, layer, x, y, volts in sorted(point for point in points if BLOCK.match(point[0])):
+        if instance not in block_power:
+            print(f"ir drop: the solver's script gives no power for {instance}")
+            return 1
+        block_lines.append(f"{instance:<10}{x:>9.3f}{y:>9.3f}{block_power[instance] / supply * 1e3:>12.2f}"
+                           f"{(supply - volts) * 1e3:>9.2f}{percent(supply - volts, supply):>8.2f}")
+    lines += block_lines
 
     # ------------------------------------------------------------------------
     # Binned map for the picture
@@ -361,7 +399,7 @@ def main():
     for rank, x, y, drop, feed, rail_via, straps, near in records:
         rst += [f"   * - {rank}", f"     - {x:.2f}, {y:.2f}",
                 f"     - {drop * 1000:.2f} mV ({percent(drop, supply):.2f}%)", f"     - {feed:.1f} um",
-                f"     - {'none' if rail_via is None else format(rail_via, '.1f') + ' um'}",
+                f"     - {shown_distance(rail_via, ' um')}",
                 f"     - {near_summary(near)}"]
     rst += ["", f"The current drawn in the region around them (x {low_x:.1f} to {high_x:.1f} um, "
             f"y {low_y:.1f} to {high_y:.1f} um) is listed below, with the share on the worst rail.", "",
