@@ -197,11 +197,11 @@ def shown_distance(value, unit=""):
 def near_summary(names):
     counts = {}
     for name in names:
-        label = cell_class(name)
+        label = name if BLOCK.match(name) else cell_class(name)
         counts[label] = counts.get(label, 0) + 1
     if not counts:
         return "none"
-    return ", ".join(f"{label} {count}" for label, count in counts.items())
+    return ", ".join(label if BLOCK.match(label) else f"{label} {count}" for label, count in counts.items())
 
 
 def percent(volts, supply):
@@ -287,7 +287,7 @@ def main():
                    if vlayer == "M2" and name.upper().startswith("VIA23") and abs(vy / dbu - y) < 0.01]
         rail_via = min(on_rail) if on_rail else None
         if BLOCK.match(instance):
-            rail_via = "block"
+            rail_via = "slice pin"
         straps = []
         for strap_layer in STRAP_LAYERS:
             distances = [box_distance(box[1:], x, y) for box in strap_boxes if box[0] == strap_layer]
