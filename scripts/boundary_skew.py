@@ -348,8 +348,8 @@ def main():
               f"{'wire of any length to ' + format(wire_most, '.0f') + ' ps':<38}"
               f"{shown_spans(intervals(wired, LATENCY_GRID_PS))}"]
     worst = max(row[10] for row in rows)
-    lines += ["", f"worst pair skew {worst:.1f} ps (limit {SKEW_MAX_PS:g})"]
-    lines.append(f"result {'FAIL' if failed else 'PASS'}")
+    lines += ["", f"worst pair skew {worst:.1f} ps (limit {SKEW_MAX_PS:g}, {'over' if worst > SKEW_MAX_PS else 'within'})"]
+    lines.append(f"agreement with flat timing within {FLAT_AGREEMENT_PS:g} ps {'FAIL' if failed else 'PASS'}")
 
     # ------------------------------------------------------------------------
     # List-table snippet
