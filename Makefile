@@ -723,3 +723,4 @@ signoff:
 include eco/eco.mk
 
 include baseline/hold_power.mk
+include baseline/ir_skew.mk
