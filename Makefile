@@ -708,7 +708,9 @@ endif
 # timing view when it starts, so the top is synthesized by a make that
 # starts after the view is written. The project's own checks follow on the
 # final layouts of both levels, with the unit benches, the bench's revision
-# test and the equivalence check's own test, in make calls of their own.
+# test and the equivalence check's own test, and then the baseline tables of
+# hold cells, power, static drop and boundary skew, in make calls of their
+# own.
 .PHONY: signoff layout-top
 
 layout-top: $(TOP_GDS) views-top
@@ -719,6 +721,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
 	$(MAKE) unit-bench revision-test equiv-test
+	$(MAKE) baseline
 
 include eco/eco.mk
 

@@ -175,8 +175,11 @@ set clock_wire_layer  M5
 set clock_max_skew    20
 set clock_cluster     {20 30}
 
-# Early slice pins get delay buffers until they are within the window
-set slice_delay_cell   BUFx4_ASAP7_75t_SL
+# Early slice pins get delay buffers until they are within the window. A
+# BUFx4f step is about 16 ps at SS and 8 at FF. The BUFx4 step (24 and 13)
+# would take port registers that are 20 to 24 ps early past the spine's
+# mean, so the stage took it back and left the boundary skew over 30 ps.
+set slice_delay_cell   BUFx4f_ASAP7_75t_SL
 set slice_delay_window 10
 set slice_delay_most   3
 set hold_margin       10
