@@ -182,6 +182,53 @@ revision-test:
 	    | tee $(REVISION_TEST)/judge.txt; \
 	test "$$same" = "BENCH PASS" && test -n "$$other" && grep -q '^BENCH FAIL' $(REVISION_TEST)/other.log
 
+# The control mutant that sets post_held in the core reset runs in lockstep
+# with the original defer unit over the bench's runs and a stress case of
+# core resets around posts, and every output must agree. The same lockstep
+# must report a difference for a mutant that the ports show.
+MUTANT_DIR   := $(BUILD)/mutant_post_held
+MUTANT_TESTS := $(shell python3 -c 'import json; print(" ".join(a[6:] for a in json.load(open("designs/tpe_top.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+MUTANT_LOGS  := $(foreach test,$(MUTANT_TESTS),$(foreach seed,1 2 3,$(MUTANT_DIR)/runs/$(test).$(seed).log)) \
+                $(foreach seed,1 2 3 4 5 6 7 8 9 10,$(MUTANT_DIR)/runs/store_stress.$(seed).log)
+MUTANT_TOOLS := $(wildcard tests/mutant_post_held/*.py)
+
+# $(call mutant_files,DIR,BENCH)
+mutant_files = printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(filter-out rtl/tpe_slice_defer.sv,$(TOP_FILES)) \
+    $(1)/defer_original.sv $(1)/defer_mutant.sv $(1)/tpe_slice_defer.sv $(2)
+
+.PHONY: mutant-post-held mutant-post-held-proof mutant-post-held-visible
+
+$(MUTANT_DIR)/files.f: rtl/tpe_slice_defer.sv tb/tpe_top_tb.sv $(MUTANT_TOOLS)
+	python3 tests/mutant_post_held/lockstep.py rtl/tpe_slice_defer.sv $(MUTANT_DIR)/lockstep
+	python3 tests/mutant_post_held/stress.py tb/tpe_top_tb.sv $(MUTANT_DIR)/bench/tpe_top_tb.sv
+	$(call mutant_files,$(MUTANT_DIR)/lockstep,$(MUTANT_DIR)/bench/tpe_top_tb.sv) > $@
+
+$(MUTANT_DIR)/runs/%.log: $(MUTANT_DIR)/files.f
+	$(call simulate_status,$<,tpe_top_tb,$@,"-DTPE_REVISION=$(REVISION)" +test=$(basename $*) +seed=$(subst .,,$(suffix $*)) +period_ns=1.25)
+
+mutant-post-held: $(MUTANT_LOGS)
+	python3 tests/mutant_post_held/judge.py $^ | tee $(MUTANT_DIR)/summary.txt
+
+# The proof shares every register but post_held, post_ready, the store and
+# its read data between the original and the mutant. The data word is cut
+# to 30 bits. Without the design's rule against reading the held post's
+# entry the proof must fail.
+mutant-post-held-proof:
+	mkdir -p $(MUTANT_DIR)/proof
+	cp rtl/tpe_pkg.sv tests/mutant_post_held/relation.sby $(MUTANT_DIR)/proof/
+	python3 tests/mutant_post_held/product.py rtl/tpe_slice_defer.sv tests/mutant_post_held/relation.sv \
+	    $(MUTANT_DIR)/proof/defer_product.sv 30
+	cd $(MUTANT_DIR)/proof && sby -f relation.sby proof > proof.log 2>&1 || { tail -n 5 proof.log; exit 1; }
+	tail -n 1 $(MUTANT_DIR)/proof/proof.log
+	status=0; cd $(MUTANT_DIR)/proof && sby -f relation.sby open > open.log 2>&1 || status=$$?; \
+	    tail -n 1 open.log; test $$status = 2
+
+mutant-post-held-visible:
+	python3 tests/mutant_post_held/lockstep.py --mutation landing rtl/tpe_slice_defer.sv $(MUTANT_DIR)/visible
+	$(call mutant_files,$(MUTANT_DIR)/visible,tb/tpe_top_tb.sv) > $(MUTANT_DIR)/visible/files.f
+	$(call simulate_status,$(MUTANT_DIR)/visible/files.f,tpe_top_tb,$(MUTANT_DIR)/visible/core_reset.log,"-DTPE_REVISION=$(REVISION)" +test=core_reset +period_ns=1.25)
+	python3 tests/mutant_post_held/judge.py --expect-mismatch $(MUTANT_DIR)/visible/core_reset.log
+
 # The slice is judged on its placed DEF once the flow places it, else on its
 # netlist. The top is judged on its netlist.
 SLICE_PLACED := $(BUILD)/tpe_slice/place/tpe_slice.def
