@@ -271,3 +271,54 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die, 80.7% with the slices
      - ``eco1.rst``
+   * - trial build of the 1.1 function, slice
+     - 7c8d5c9
+     - sign-off, PASS
+     - +73.3 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0, 0
+     - 16,958 um2 die, 53.3%
+     - ``fresh_build.rst``
+   * - trial build of the 1.1 function, top (slice pins without a delay
+       buffer)
+     - 7c8d5c9
+     - sign-off, FAIL on record; targets FAIL on boundary skew (37.6 ps)
+     - +199.3 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die
+     - ``fresh_build.rst``
+   * - top trial with a BUFx4f delay buffer at each slice pin
+     - 7c8d5c9 and the cell change
+     - flat timing and targets, boundary skew 17.7 to 21.7 ps
+     - +64.0 ps, flat
+     - 0
+     - +6.7 ps flat
+     - 0
+     - not run
+     - 88,376 um2 die
+     - ``fresh_build.rst``
+   * - fresh build run of the 1.1 function, slice
+     - 28e387d
+     - sign-off, PASS
+     - +73.3 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0, 0
+     - 16,958 um2 die, 53.3%
+     - ``fresh_build.rst``
+   * - fresh build run of the 1.1 function, top
+     - 28e387d
+     - sign-off, PASS
+     - +222.1 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0, 0
+     - 88,376 um2 die
+     - ``fresh_build.rst``
