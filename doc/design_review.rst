@@ -222,10 +222,14 @@ or run that covers it.
        third, but the boundary pair skew rose to 35 to 52 ps at global
        route, because the top balances each slice's clock in steps of one
        buffer, and with the posts at the north end their inputs missed the
-       750 ps budget.
+       750 ps budget. The top's step is now a ``BUFx4f_ASAP7_75t_SL`` of
+       about 13 ps at SS, and a shift of the slices' port registers from
+       -12 to +14.5 ps keeps the pair skew within 30 ps with no step, so
+       the skew no longer rules the move out; the post budget still does.
      - Top sign-off ``routing`` and ``drc``; global route overflow in the
        run record of top pass 2; the release stations' third attempt in its
-       own run record
+       own run record; the boundary skew baseline in the run record "Fresh
+       build of the 1.1 function and recovery baseline"
    * - DR-20
      - low
      - The completion stations stand 41 to 70 um south of their pins, not

@@ -159,6 +159,10 @@ The figures move for these reasons, as the reports show them.
   table's median skew on input paths rose from 11.7 to 16.0 ps, and the
   slice's clock skew from 27.5 to 30.5 ps, so the fresh tree needs longer
   chains. This is where the 459 extra cells come from.
+* The slice holds 781 SLVT cells (4.0%), where 1.1 held 214 (1.1%). Most
+  are AO32x1 and inverters that the setup repair swapped, against clock
+  gates and inverters of the tree in 1.1. Why the fresh netlist took more
+  swaps for a better slack was not traced.
 * The top's worst func path in 1.0 and 1.1 ran from ``rst_n`` to
   ``u_io_south.u_rel_station.in_ready`` (+164.8 ps). Here the ``rst_n``
   paths read +385 ps and more, and the worst path is a slice's scan output
