@@ -225,7 +225,8 @@ or run that covers it.
        750 ps budget. The top's step is now a ``BUFx4f_ASAP7_75t_SL`` of
        about 13 ps at SS, and a shift of the slices' port registers from
        -12 to +14.5 ps keeps the pair skew within 30 ps with no step, so
-       the skew no longer rules the move out; the post budget still does.
+       the skew no longer rules the move out. The post inputs' 750 ps budget,
+       which the first trial missed, remains.
      - Top sign-off ``routing`` and ``drc``; global route overflow in the
        run record of top pass 2; the release stations' third attempt in its
        own run record; the boundary skew baseline in the run record "Fresh
