@@ -72,7 +72,9 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=credits",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=resend",
+      "+test=resend_mix"
     ]
   },
   "spec": "doc/interface.rst",
