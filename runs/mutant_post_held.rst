@@ -101,7 +101,12 @@ reads of such a word, and any release or read that breaks the rules of
 section 5. The runs are the ten bench runs with ``+seed=`` 1 to 3 and the
 stress case of ``tests/mutant_post_held/stress.py`` with seeds 1 to 10, on
 the RTL and bench of 1a58650 and the scripts of f72170f. The totals are
-given below.
+given below. The run was repeated at cf7e82b, once both design files held
+the bench's ``resend`` and ``resend_mix`` runs, over the twelve bench runs
+with the same seeds. Its 36 bench runs gave 0 output differences, 11,264
+extra writes, 3 spans with a changed word (``core_reset``), 0 reads of a
+changed word, 11,515 releases checked and 0 rule breaks, and its stress
+runs the figures below.
 
 .. list-table::
    :header-rows: 1
