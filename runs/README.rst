@@ -302,8 +302,9 @@ report lines, cause and fix.
      - not run
      - 88,376 um2 die
      - ``fresh_build.rst``
-   * - fresh build run of the 1.1 function, slice
-     - 28e387d
+   * - fresh build run of the 1.1 function, slice (same figures in the
+       first run at 28e387d, whose bench ran 10 of its 12 runs)
+     - cf7e82b
      - sign-off, PASS
      - +73.3 ps
      - 0
@@ -312,8 +313,8 @@ report lines, cause and fix.
      - 0, 0
      - 16,958 um2 die, 53.3%
      - ``fresh_build.rst``
-   * - fresh build run of the 1.1 function, top
-     - 28e387d
+   * - fresh build run of the 1.1 function, top (same figures at 28e387d)
+     - cf7e82b
      - sign-off, PASS
      - +222.1 ps
      - 0

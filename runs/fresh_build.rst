@@ -12,7 +12,7 @@ Fresh build of the 1.1 function and recovery baseline
 The sources hold the function of release 1.1, and this build takes them
 from RTL to sign-off with the flow of release 1.0. It is not a release. It
 is the baseline against which the power and area recovery of release 1.2
-will be judged. Three runs decided it, each at 4 threads.
+will be judged. Four runs decided it, each at 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +30,17 @@ will be judged. Three runs decided it, each at 4 threads.
      - 7c8d5c9 with the delay cell of section 4
      - ``make layout-top flat-timing targets`` on the trial build's slice
      - boundary skew 17.7 to 21.7 ps, every other target as before
-   * - fresh build run
+   * - first fresh build run
      - 28e387d
      - ``make signoff SIGNOFF_ARGS=--record RUN_NAME='fresh build run'``
        from a clean checkout with an empty build folder
-     - both levels ``SIGNOFF PASS``, every project check passes; 58 min 27 s
+     - both levels ``SIGNOFF PASS``, every project check passes, in 58 min
+       27 s, but the bench ran 10 of its 12 runs
+   * - fresh build run
+     - cf7e82b
+     - the same, with ``resend`` and ``resend_mix`` in both design files
+     - both levels ``SIGNOFF PASS``, every project check passes; 76 min
+       54 s beside other runs on the machine
 
 The record check of the trial failed because the top's cell area and setup
 slack had moved from release 1.0's recorded figures::
@@ -43,9 +49,17 @@ slack had moved from release 1.0's recorded figures::
             fail cell_area_um2: 3258.8, recorded as 3352.3 (within 67)
             fail setup_slack_ns: 0.1993, recorded as 0.16464 (within 0.025)
 
-The fresh build run was made with ``--record``, which wrote its figures to
-``runs/signoff.csv``, so its record check is not applicable. Every figure
-below is from that run unless a row names another.
+The fold had left the bench's runs ``resend`` and ``resend_mix`` out of
+the design files, so the first fresh build run did not run the 15 cases
+that release 1.1 added. A bench run with another revision in the design
+file showed 10 failing runs where there should have been 12. With both
+runs back, the fresh build run at cf7e82b repeated every step. Its layouts,
+sign-off figures, flat timing, targets and baseline tables equal those of
+the first run, and its ``--record`` left ``runs/signoff.csv`` unchanged.
+Its record check is not applicable, since the run was made with
+``--record``. Every figure below is from that run unless a row names
+another. The layout pictures and the drop map were drawn from the first
+run's layouts.
 
 2 Fold
 ======
@@ -590,6 +604,3 @@ Release 1.2 also adds spare cells and a metal-programmable revision byte.
   they took over from release 1.1's, since no ECO is pending. ``make
   equiv-test`` shows that the equivalence check still refuses a
   difference.
-* The generated slice budget table names the commit "with uncommitted
-  changes", because the run's ``--record`` had written
-  ``runs/signoff.csv`` before the table was made.
