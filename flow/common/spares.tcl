@@ -1,0 +1,133 @@
+# ============================================================================
+# spares.tcl : spare cell clusters and kept tie cells
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Cluster content
+# ----------------------------------------------------------------------------
+# Kind, master and row of each cell. The two rows of a cluster are about
+# 3 and 4.5 um long.
+set spare_cells {
+  flop_a  SDFHx1_ASAP7_75t_R  0
+  nand2_a NAND2x1_ASAP7_75t_R 0
+  nand2_b NAND2x1_ASAP7_75t_R 0
+  nor2_a  NOR2x1_ASAP7_75t_R  0
+  nor2_b  NOR2x1_ASAP7_75t_R  0
+  inv_a   INVx2_ASAP7_75t_R   0
+  inv_b   INVx2_ASAP7_75t_R   0
+  flop_b  SDFHx1_ASAP7_75t_R  1
+  aoi22   AOI22x1_ASAP7_75t_R 1
+  oai22   OAI22x1_ASAP7_75t_R 1
+  xor2    XOR2x1_ASAP7_75t_R  1
+  ao222   AO222x2_ASAP7_75t_R 1
+  buf     BUFx4_ASAP7_75t_R   1
+  tiehi   TIEHIx1_ASAP7_75t_R 1
+  tielo   TIELOx1_ASAP7_75t_R 1
+}
+
+proc spare_name {index kind} {
+  return [format "spare_%02d_%s" $index $kind]
+}
+
+# ----------------------------------------------------------------------------
+# One cluster
+# ----------------------------------------------------------------------------
+# Every gate and flop input is tied to the cluster's TIELO, and the TIEHI is
+# left free for a later change. The gates and the tie net are do-not-touch,
+# so that no sweep or repair takes them. The flops are clocked by the given
+# clock net and stay free, because the tree builder stops on a do-not-touch
+# sink. Cells are placed from (x, y) in dbu and legalized later.
+proc add_spare_cluster {block index x y clock_net} {
+  set db    [ord::get_db]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_h [expr {round(0.27 * $dbu)}]
+
+  set tie_net [odb::dbNet_create $block [format "spare_%02d_low" $index]]
+  set cells {}
+  array set cursor [list 0 $x 1 $x]
+  foreach {kind master_name row} $::spare_cells {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+      error "spare master $master_name not found"
+    }
+    set name [spare_name $index $kind]
+    if {[$block findInst $name] ne "NULL"} {
+      error "spare $name exists already"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $cursor($row) [expr {$y + $row * $row_h}]
+    $inst setPlacementStatus PLACED
+    set cursor($row) [expr {$cursor($row) + [$master getWidth]}]
+    lappend cells $inst
+  }
+
+  foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      if {[string match TIELO* $master_name]} {
+        [$inst findITerm L] connect $tie_net
+      }
+      $inst setDoNotTouch 1
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $clock_net
+      } else {
+        $iterm connect $tie_net
+      }
+    }
+    if {![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_net setDoNotTouch 1
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Clusters at a list of points
+# ----------------------------------------------------------------------------
+# points: {x y} pairs in um, from the first cluster on. Returns the count of
+# cells made.
+proc add_spare_clusters {block points clock_name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_net [$block findNet $clock_name]
+  if {$clock_net eq "NULL" || $clock_net eq ""} {
+    error "no clock net $clock_name for the spare flops"
+  }
+  set count 0
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set cells [add_spare_cluster $block $index [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $clock_net]
+    incr count [llength $cells]
+    puts [format "spare cluster %02d at %.2f %.2f um, %d cells" $index $x $y [llength $cells]]
+    incr index
+  }
+  global_connect
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Kept cells of the netlist
+# ----------------------------------------------------------------------------
+# The revision byte's tie cells drive one mux input each or nothing, so
+# they are marked do-not-touch as soon as the netlist is linked.
+proc keep_cells {block patterns} {
+  set kept 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+        break
+      }
+    }
+  }
+  puts "kept cells: $kept marked do-not-touch"
+  return $kept
+}
