@@ -735,16 +735,64 @@ $(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/M
 	    --threads $(HANDOFF_THREADS) $(READBACK_KIT)
 	touch $@
 
-.PHONY: handoff readback
+.PHONY: handoff readback spare-list spare-list-test
 
 readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
+
+# Spare clusters and the revision byte's tie cells of each final layout,
+# listed with their places and nets in a folder of their own beside the
+# levels' views, with a picture. The counts come from the table, the
+# cluster's masters from the flow's own list, and the ID bits are judged
+# against the design file's revision.
+SPARES       := $(HANDOFF)/spares
+SPARE_COUNTS := scripts/spare_counts.txt
+SPARE_FILES  := scripts/spare_list.py scripts/netlist.py flow/common/spares.tcl $(SPARE_COUNTS) designs/tpe_top.json
+
+# $(call spare_list,LEVEL,DEF,NETLIST,LEFS,OUT)
+spare_list = python3 scripts/spare_list.py --level $(1) --def $(2) --netlist $(3) $(addprefix --lef ,$(4)) \
+    --spares flow/common/spares.tcl --counts $(SPARE_COUNTS) --revision "$(REVISION)" --csv $(5).csv --map $(5).map
+
+$(SPARES)/tpe_slice.csv: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
+	mkdir -p $(@D)
+	$(call spare_list,tpe_slice,$(SLICE_DEF),$(SLICE_VERILOG),$(KIT_LEFS),$(basename $@)) 2>&1 \
+	    | tee $(basename $@).log
+
+$(SPARES)/tpe_top.csv: $(TOP_DEF) $(TOP_VERILOG) $(SLICE_VIEW_DIR)/tpe_slice.lef $(SPARE_FILES)
+	mkdir -p $(@D)
+	$(call spare_list,tpe_top,$(TOP_DEF),$(TOP_VERILOG),$(KIT_LEFS) $(SLICE_VIEW_DIR)/tpe_slice.lef,$(basename $@)) 2>&1 \
+	    | tee $(basename $@).log
+
+$(SPARES)/%.png: $(SPARES)/%.csv scripts/spare_map.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_map.py -rd map_file=$(basename $<).map \
+	    -rd picture_file=$@ > $(basename $@).picture.log 2>&1
+	test -s $@
+
+spare-list: $(foreach level,tpe_slice tpe_top,$(SPARES)/$(level).csv $(SPARES)/$(level).png)
+
+# The list's own test: a copy of the slice's DEF without one spare cell, in
+# its components and its nets, must fail with that cell missing.
+SPARE_TEST      := $(CHECKS)/spare_test
+SPARE_TEST_CELL := spare_05_nand2_b
+
+spare-list-test: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
+	mkdir -p $(SPARE_TEST)
+	test "$$(grep -c '^    - $(SPARE_TEST_CELL) ' $(SLICE_DEF))" = 1
+	awk -v cell=$(SPARE_TEST_CELL) '$$1 == "COMPONENTS" { $$2 = $$2 - 1 } $$1 == "-" && $$2 == cell { next } \
+	    { gsub("[(] " cell " [A-Za-z0-9]+ [)] ?", ""); print }' $(SLICE_DEF) > $(SPARE_TEST)/tpe_slice.def
+	$(call spare_list,tpe_slice,$(SPARE_TEST)/tpe_slice.def,$(SLICE_VERILOG),$(KIT_LEFS),$(SPARE_TEST)/tpe_slice) \
+	    > $(SPARE_TEST)/list.log 2>&1 && echo 0 > $(SPARE_TEST)/status || echo $$? > $(SPARE_TEST)/status
+	status=$$(cat $(SPARE_TEST)/status); \
+	message=$$(grep -m 1 -o '$(SPARE_TEST_CELL) is missing[a-zA-Z ]*' $(SPARE_TEST)/list.log || true); \
+	printf '%s\n' 'layout: $(SLICE_DEF)' 'removed: $(SPARE_TEST_CELL)' "status $$status" "message $${message:-none}" \
+	    | tee $(SPARE_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
 
 # The views and pictures of the current line are made here. Those of an
 # ECO come with its stages, and a missing one stops the hand-off.
 ifeq ($(LAYOUT_BUILD),$(BUILD))
-handoff: views-slice views-top readback picture-slice picture-top
+handoff: views-slice views-top readback spare-list picture-slice picture-top
 else
-handoff: readback
+handoff: readback spare-list
 endif
 
 # ----------------------------------------------------------------------------

@@ -72,6 +72,13 @@ Each folder holds the views listed below, every file named after its level
        mode, the flow stage that wrote it, its size, SHA-256 and the commit
      - 
 
+The spare cells and the revision byte's tie cells of both levels are
+listed in ``build/handoff/spares``, one CSV file a level with a picture of
+where the clusters and the ID cells stand. Each row gives a cell's place,
+orientation and the net on each pin, and each ID bit's rows give its value,
+the tie cell that drives the read mux and the via or wire at that cell's
+pin, which a metal change moves to flip the bit.
+
 The corners' voltages and temperatures are those of the Liberty views.
 The views of each level are then read back in a fresh timing session for
 each mode (``make readback``), with the kit's LEF and Liberty and, for the
