@@ -784,6 +784,35 @@ high, both resets reach their registers directly from the pins, so
 ``cpl_valid`` and ``rel_valid`` are low from the first ``clk`` edge that
 samples ``rst_n`` low.
 
+The SRAMs are not scanned. From release 1.2 each SRAM takes ``clk`` through a
+clock gate that its own chip enable opens, with the gate's test enable tied
+low, so in every mode an SRAM is clocked only in the cycles in which its chip
+enable is high. The table below gives what the seven SRAMs of a slice see in
+each test phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - SRAM activity
+   * - scan shift
+     - chip enables, addresses and write data follow the shifting scan
+       registers, so any SRAM may be read and written at random
+   * - capture
+     - one access wherever the captured state sets a chip enable
+   * - core reset
+     - the message-state and counter-table SRAMs are written with zero at
+       address 0 in every cycle, and the bitmap banks and the store are
+       idle
+   * - after the core reset
+     - the message-state and counter-table SRAMs are cleared as in
+       section 9.1
+
+No SRAM content has to survive a scan test, and a core reset must follow it.
+The bitmap banks and the store are never initialized, because a bank word
+reads as zero until the message-state word marks it valid, and a store entry
+is read only after a post has written it.
+
 13 Revisions
 ============
 
@@ -791,6 +820,12 @@ Release 1.1 is release 1.0 with the two changes of function below. Both are
 taken by ECO on the routed layouts of release 1.0, so ports, timing budgets
 and every other behaviour are those of release 1.0. The ID register tells the
 releases apart.
+
+Release 1.2 has the function of release 1.1 at its ports, in a new
+implementation with fewer cells and less power, spare cells, and a revision
+byte that one metal or via change can flip. Its ports, clocks, resets and
+modes are those of release 1.1, and the RTL changes below carry their
+reasons.
 
 .. list-table::
    :header-rows: 1
@@ -815,3 +850,10 @@ releases apart.
      - bits 7:0 of ID give the release's revision, 0x00 in release 1.0 and
        0x01 in release 1.1
      - 8.2
+   * - 1.2
+     - 0x54504502
+     - every SRAM is clocked through a clock gate that its chip enable
+       opens, because the SRAMs took every ``clk`` edge and drew 15.98 mW a
+       slice of Liberty power on the workload (fresh build run at cf7e82b,
+       ``make signoff``)
+     - 12

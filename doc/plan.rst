@@ -470,7 +470,10 @@ the four slice clock pins at the middle of each slice's spine edge. Each slice p
 insertion delay, so that spine registers and slice port registers meet within
 30 ps. ``hclk`` enters with AHB-Lite and clocks only the bridge's fabric side
 and the slave. ICG cells with a test enable, behind ``tpe_clock_gate``, gate
-every register bank of 32 bits or more that loads under an enable.
+every register bank of 32 bits or more that loads under an enable. From
+release 1.2 each SRAM wrapper also clocks its macro through a gate of its own
+(``u_clock_gate``), opened by the chip enable, with the test enable tied low
+because the SRAMs are not scanned.
 
 The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate of their
 typical-only view, at every corner. That is more than a register's

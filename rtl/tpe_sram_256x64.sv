@@ -11,8 +11,19 @@ module tpe_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The SRAMs are not scanned, so the test enable is tied low and the macro
+  // is clocked only in cycles with its chip enable high, in shift as well.
+  tpe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),
