@@ -49,6 +49,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Both tie cells of every revision bit are kept, the unused one with its
+# output open, so that a metal change can move the bit to the other cell.
+# Cell names are local to their module here, so the ties are found by cell.
+set revision_ties [get_cells -quiet -hierarchical -filter {ref_name =~ TIE*} {*u_high *u_low}]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
