@@ -134,6 +134,10 @@ bench-top:
 # ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
+# Kit cells that the RTL instantiates take these models in the simulator.
+# The sign-off bench has its own.
+KIT_CELL_MODELS := $(wildcard rtl/cells/*.sv)
+
 # Each unit bench of tests/unit runs in the simulator from the project's
 # root. A run passes when the simulator exits with 0 and the bench's pass
 # line is in its log. The top's bench takes the revision that the top's
@@ -177,7 +181,7 @@ OTHER_REVISION := $(shell python3 -c 'import sys; r = sys.argv[1].split("h")[-1]
 
 revision-test:
 	mkdir -p $(REVISION_TEST)
-	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(TOP_FILES) tb/tpe_top_tb.sv > $(REVISION_TEST)/files.f
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) rtl/macros/*.sv $(TOP_FILES) tb/tpe_top_tb.sv > $(REVISION_TEST)/files.f
 	$(call simulate_status,$(REVISION_TEST)/files.f,tpe_top_tb,$(REVISION_TEST)/same.log,"-DTPE_REVISION=$(REVISION)" +test=registers +period_ns=1.25)
 	$(call simulate_status,$(REVISION_TEST)/files.f,tpe_top_tb,$(REVISION_TEST)/other.log,"-DTPE_REVISION=$(OTHER_REVISION)" +test=registers +period_ns=1.25)
 	same=$$(grep -m 1 '^BENCH ' $(REVISION_TEST)/same.log || true); \
@@ -197,7 +201,7 @@ MUTANT_LOGS  := $(foreach test,$(MUTANT_TESTS),$(foreach seed,1 2 3,$(MUTANT_DIR
 MUTANT_TOOLS := $(wildcard tests/mutant_post_held/*.py)
 
 # $(call mutant_files,DIR,BENCH)
-mutant_files = printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(filter-out rtl/tpe_slice_defer.sv,$(TOP_FILES)) \
+mutant_files = printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) rtl/macros/*.sv $(filter-out rtl/tpe_slice_defer.sv,$(TOP_FILES)) \
     $(1)/defer_original.sv $(1)/defer_mutant.sv $(1)/tpe_slice_defer.sv $(2)
 
 .PHONY: mutant-post-held mutant-post-held-proof mutant-post-held-visible
@@ -482,7 +486,7 @@ XPROP := $(CHECKS)/xprop
 
 xprop: $(if $(RTL_PREFIX),$(RTL_PREFIX)applied)
 	$(call begin_log,$(XPROP)/check.log,'design: designs/$(RTL_DESIGN).json')
-	printf '%s\n' $(RTL_PREFIX)tb/cells/ICGx1_ASAP7_75t_R.sv $(RTL_PREFIX)rtl/macros/*.sv \
+	printf '%s\n' $(RTL_PREFIX)tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard $(RTL_PREFIX)rtl/cells/*.sv) $(RTL_PREFIX)rtl/macros/*.sv \
 	    $(call design_files,$(RTL_DESIGN)) $(RTL_PREFIX)tb/xprop_tb.sv > $(XPROP)/files.f
 	$(call simulate,$(XPROP)/files.f,xprop_tb,$(XPROP)/sim.log)
 	grep 'XPROP outputs known' $(XPROP)/sim.log | tee -a $(XPROP)/check.log

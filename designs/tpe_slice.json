@@ -36,6 +36,7 @@
       "rtl/tpe_io_south.sv",
       "rtl/tpe_dispatch.sv",
       "rtl/tpe_merge.sv",
+      "rtl/tpe_revision.sv",
       "rtl/tpe_ahb_slave.sv",
       "rtl/tpe_cdc_bridge.sv",
       "rtl/tpe_cfg.sv",
@@ -44,7 +45,7 @@
     ],
     "inc": [],
     "defines": {
-      "TPE_REVISION": "8'h01"
+      "TPE_REVISION": "8'h02"
     },
     "data": [
       "tests/cases"

@@ -554,8 +554,8 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504501 in release 1.1 (0x54504500 in release 1.0); bits 7:0
-       give the release's revision
+     - 0x54504502 in release 1.2 (0x54504501 in release 1.1, 0x54504500
+       in release 1.0); bits 7:0 give the release's revision
    * - 0x0004
      - STATUS
      - RO
@@ -617,6 +617,10 @@ The registers are listed below by byte address.
      - RO
      - core
      - bits 19:0 armed threshold, bit 31 armed
+
+From release 1.2 each revision bit of ID is driven by one of a pair of tie
+cells, a tie-high and a tie-low placed side by side, and a change of one via
+or M1/M2 wire moves the bit to the other cell. Bits 31:8 read 0x545045.
 
 Bits that the table does not name read 0, and the write data bits above bit
 20 of COUNT are ignored. Every status counter is 32 bits wide, wraps, and is
@@ -857,3 +861,9 @@ reasons.
        slice of Liberty power on the workload (fresh build run at cf7e82b,
        ``make signoff``)
      - 12
+   * - 1.2
+     - 0x54504502
+     - ID bits 7:0 read 0x02 and come from a tie-high and tie-low cell pair
+       for each bit, because the block had no way to take a revision by a
+       metal-only change
+     - 8.2

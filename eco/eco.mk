@@ -286,7 +286,7 @@ eco_entry = $(subst :, ,$(foreach entry,$(ECO_NEW_CASES),$(if $(filter $(1),$(wo
 
 $(ECO_ON_START)/files.f: $(ECO_DIR)/applied FORCE
 	mkdir -p $(@D)
-	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(ECO_BASE_FILES) $(ECO_DIR)/tb/tpe_top_tb.sv > $@
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) rtl/macros/*.sv $(ECO_BASE_FILES) $(ECO_DIR)/tb/tpe_top_tb.sv > $@
 
 # Verdicts: FAIL as expected, FAIL-ELSEWHERE, PASS, or NO-RESULT when the
 # run gave no line for the case

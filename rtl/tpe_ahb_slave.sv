@@ -34,8 +34,20 @@ module tpe_ahb_slave
   input  logic                  resync
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5450_4501;
+  localparam logic [23:0] ID_NAME  = 24'h54_5045;
+  localparam logic [7:0]  REVISION = 8'h02;
   localparam int          ENGINE   = NUM_SLICES;
+
+  // ==========================================================================
+  // Revision byte
+  // ==========================================================================
+  logic [7:0] revision;
+
+  tpe_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // ==========================================================================
   // Address decode
@@ -172,7 +184,7 @@ module tpe_ahb_slave
     end else if (is_status) begin
       ahb_rdata <= {30'd0, resync, core_ready};
     end else begin
-      ahb_rdata <= ID_VALUE;
+      ahb_rdata <= {ID_NAME, revision};
     end
   end
 
