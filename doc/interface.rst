@@ -867,3 +867,10 @@ reasons.
        for each bit, because the block had no way to take a revision by a
        metal-only change
      - 8.2
+   * - 1.2
+     - 0x54504502
+     - each word of a slice's release queue is clocked only when it is
+       written, because the queue took every ``clk`` edge and drew 0.37 mW a
+       slice (fresh build run at cf7e82b, ``make signoff``); release order
+       and latency are unchanged
+     - none

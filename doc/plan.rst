@@ -473,7 +473,10 @@ and the slave. ICG cells with a test enable, behind ``tpe_clock_gate``, gate
 every register bank of 32 bits or more that loads under an enable. From
 release 1.2 each SRAM wrapper also clocks its macro through a gate of its own
 (``u_clock_gate``), opened by the chip enable, with the test enable tied low
-because the SRAMs are not scanned.
+because the SRAMs are not scanned. Each 6-bit word of the defer unit's release
+queue has a gate too (``g_queue[i].u_word_gate``), opened by its own write
+enable, since the queue writes one word a cycle and had drawn 0.37 mW a slice
+on an ungated clock.
 
 The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate of their
 typical-only view, at every corner. That is more than a register's

@@ -299,19 +299,37 @@ module tpe_slice_defer
   // The queue can hold all 64 entries, so the pointers carry a wrap bit. The
   // slot past the tail is written in every cycle unless the queue is full,
   // and the late release only moves the write pointer.
-  logic [5:0] queue [ENTRIES];
-  logic [6:0] queue_read_ptr;
-  logic [6:0] queue_write_ptr;
-  logic       queue_full;
-  logic       queue_pop;
-  logic [5:0] queue_head;
+  logic [5:0]         queue [ENTRIES];
+  logic [6:0]         queue_read_ptr;
+  logic [6:0]         queue_write_ptr;
+  logic               queue_full;
+  logic               queue_pop;
+  logic [5:0]         queue_head;
+  logic [ENTRIES-1:0] queue_write;
 
   assign queue_head = queue[queue_read_ptr[5:0]];
   assign queue_full = (queue_write_ptr == (queue_read_ptr ^ 7'h40));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    queue_write = '0;
     if (!queue_full) begin
-      queue[queue_write_ptr[5:0]] <= release_entry;
+      queue_write[queue_write_ptr[5:0]] = 1'b1;
+    end
+  end
+
+  // Words are clocked only when written
+  for (genvar word = 0; word < ENTRIES; word++) begin : g_queue
+    logic word_clk;
+
+    tpe_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (queue_write[word]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      queue[word] <= release_entry;
     end
   end
 
