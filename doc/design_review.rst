@@ -20,7 +20,11 @@ and the change itself was then read against the specification and worked
 through the RTL, which raised ECO-06 to ECO-08. The plan that folds release
 1.1 into the sources, builds it fresh and measures the baseline of the power
 and area recovery was reviewed once by reading, which raised FD-01 to FD-05.
-Tests are named by their
+The plan of release 1.2, a new implementation of the same function that
+recovers hold cells and power and adds spare cells and a metal-programmable
+revision byte, was reviewed once by reading against the requirements, the
+sign-off manual, the baseline run record and the repository at the fresh
+build, which raised RC-01 to RC-05. Tests are named by their
 bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
 ``model/`` or by a flow check.
 
@@ -402,3 +406,69 @@ or run that covers it.
        the recovery's targets are stated on the rest.
      - The power table of the run record "Fresh build of the 1.1 function
        and recovery baseline".
+   * - RC-01
+     - high
+     - Both scan stitch stages sweep every cell whose output reaches
+       nothing, and only the clock gates were kept. The unused tie cell of
+       each ID bit and every unloaded spare gate would be deleted (8 of 16
+       ID cells, 192 of 240 spare cells a slice), and a spare flop would
+       stop the stitch as unclocked or join a chain.
+     - The ID tie cells are kept through synthesis and marked do-not-touch
+       as soon as the netlist is linked, and the sweep leaves do-not-touch
+       cells. The spare clusters are made after the stitch, their gates and
+       tie nets do-not-touch, and their flops clocked, free for the tree
+       builder and on no chain.
+     - The spare and revision-cell list from the final DEF and netlist of
+       each level, which fails on any missing cell (``make spare-list``),
+       and its own test (``make spare-list-test``).
+   * - RC-02
+     - high
+     - One minimum input delay of 90 ps on every slice input, taken from
+       the functional groups' flat hold slack, over-promises ``scan_in`` by
+       about 39 ps. The scan group has only 65.0 to 75.5 ps, the slices'
+       ``scan_in`` pins come straight from top ports whose minimum is 0, and
+       the boundary skew change takes about 13 ps more at FF. The slice
+       configuration's port entries would no longer match the constraints.
+     - The minimum input delay is set per port group from the least flat
+       hold slack in both modes over the four contexts, measured after the
+       skew change, less a margin that the budget section derives.
+       ``scan_in`` and the test inputs stay at 0. The slice configuration's
+       port entries carry the same minimums.
+     - Flat hold in both modes at FF in all four contexts, the slice budget
+       check (``make slice-budgets``) and sign-off ``sdc`` of the slice.
+   * - RC-03
+     - high
+     - An ICGx1 at the SRAM clock pin drives 25 fF with a 329 ps edge,
+       beyond its table's 227 ps, and takes the SRAM-to-counter path from
+       +73 ps to about -90 ps. Ahead of the SRAM's own buffer the gate adds
+       about 38 ps, so the same-cycle chip enables lose 50 to 60 ps, or the
+       SRAM input hold loses about 23 ps at FF.
+     - The gate stands on the SRAM's clock branch ahead of its buffer, and
+       the branch is aimed at the SRAM pin with the gate in it. The enable
+       setup at each gate and the SRAM input hold cells are read at global
+       route before the change is kept.
+     - Global-route timing of the gating checks and the slice's hold table
+       in the release 1.2 run record, and the slice's sign-off ``slack``
+       and ``electrical``.
+   * - RC-04
+     - medium
+     - The release run rewrote ``doc/slice_budgets.rst`` and
+       ``doc/south_pins.rst`` with the run's commit, so the checkout was
+       dirty and the manifest read ``-dirty`` even with the two-run
+       procedure.
+     - In the release run the generated documents go to the build's checks
+       folder and are compared with the committed copies apart from their
+       run and commit lines.
+     - The release 1.2 run's manifests, which must name a clean commit, and
+       the comparison's log.
+   * - RC-05
+     - medium
+     - The slice loses 8.3 ps of hold from the repair's estimate to flat
+       sign-off, so a 5 ps shift repair margin would leave about -3 ps of
+       flat shift hold at FF, or the route stage would pad again and give
+       the cells back.
+     - Scan shift has a repair margin of its own, at least the measured
+       loss (10 ps), judged by flat shift hold at FF, and the expected
+       cells are recounted at that margin.
+     - Flat timing in shift at FF, and the hold tables of both levels in
+       the release 1.2 run record.
