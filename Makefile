@@ -775,20 +775,20 @@ spare-list: $(foreach level,tpe_slice tpe_top,$(SPARES)/$(level).csv $(SPARES)/$
 
 # The list's own test: a copy of the slice's DEF without one spare cell, in
 # its components and its nets, must fail with that cell missing.
-SPARE_TEST      := $(CHECKS)/spare_test
-SPARE_TEST_CELL := spare_05_nand2_b
+SPARE_LIST_TEST := $(CHECKS)/spare_list_test
+SPARE_LIST_CELL := spare_05_nand2_b
 
 spare-list-test: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
-	mkdir -p $(SPARE_TEST)
-	test "$$(grep -c '^    - $(SPARE_TEST_CELL) ' $(SLICE_DEF))" = 1
-	awk -v cell=$(SPARE_TEST_CELL) '$$1 == "COMPONENTS" { $$2 = $$2 - 1 } $$1 == "-" && $$2 == cell { next } \
-	    { gsub("[(] " cell " [A-Za-z0-9]+ [)] ?", ""); print }' $(SLICE_DEF) > $(SPARE_TEST)/tpe_slice.def
-	$(call spare_list,tpe_slice,$(SPARE_TEST)/tpe_slice.def,$(SLICE_VERILOG),$(KIT_LEFS),$(SPARE_TEST)/tpe_slice) \
-	    > $(SPARE_TEST)/list.log 2>&1 && echo 0 > $(SPARE_TEST)/status || echo $$? > $(SPARE_TEST)/status
-	status=$$(cat $(SPARE_TEST)/status); \
-	message=$$(grep -m 1 -o '$(SPARE_TEST_CELL) is missing[a-zA-Z ]*' $(SPARE_TEST)/list.log || true); \
-	printf '%s\n' 'layout: $(SLICE_DEF)' 'removed: $(SPARE_TEST_CELL)' "status $$status" "message $${message:-none}" \
-	    | tee $(SPARE_TEST)/judge.txt; \
+	mkdir -p $(SPARE_LIST_TEST)
+	test "$$(grep -c '^    - $(SPARE_LIST_CELL) ' $(SLICE_DEF))" = 1
+	awk -v cell=$(SPARE_LIST_CELL) '$$1 == "COMPONENTS" { $$2 = $$2 - 1 } $$1 == "-" && $$2 == cell { next } \
+	    { gsub("[(] " cell " [A-Za-z0-9]+ [)] ?", ""); print }' $(SLICE_DEF) > $(SPARE_LIST_TEST)/tpe_slice.def
+	$(call spare_list,tpe_slice,$(SPARE_LIST_TEST)/tpe_slice.def,$(SLICE_VERILOG),$(KIT_LEFS),$(SPARE_LIST_TEST)/tpe_slice) \
+	    > $(SPARE_LIST_TEST)/list.log 2>&1 && echo 0 > $(SPARE_LIST_TEST)/status || echo $$? > $(SPARE_LIST_TEST)/status
+	status=$$(cat $(SPARE_LIST_TEST)/status); \
+	message=$$(grep -m 1 -o '$(SPARE_LIST_CELL) is missing[a-zA-Z ]*' $(SPARE_LIST_TEST)/list.log || true); \
+	printf '%s\n' 'layout: $(SLICE_DEF)' 'removed: $(SPARE_LIST_CELL)' "status $$status" "message $${message:-none}" \
+	    | tee $(SPARE_LIST_TEST)/judge.txt; \
 	test "$$status" != 0 && test -n "$$message"
 
 # The views and pictures of the current line are made here. Those of an
