@@ -149,7 +149,7 @@ ifneq ($(REVISION),$(call bench_revision,tpe_slice))
 $(error the design files of the top and the slice give the bench different revisions)
 endif
 UNIT_TOP_TESTS := spine registers core_reset fabric_reset
-UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%)
+UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%) sram_gates
 
 # $(call unit_run,NAME,FILELIST_OPTION,TOP,OPTIONS,PASS_LINE)
 define unit_run
@@ -168,7 +168,13 @@ $(eval $(call unit_run,slice_whole,-F tests/unit/slice/files.f,tb,-G WHOLE=1,PAS
 $(foreach test,$(UNIT_TOP_TESTS),$(eval $(call unit_run,top_$(test),-f tests/unit/top/files.f,tpe_top_unit_tb,\
     "-DTPE_REVISION=$(REVISION)" +test=$(test),UNIT PASS $(test))))
 
-.PHONY: unit-bench revision-test
+# The SRAM clock gates are judged on the whole top, from the design file's
+# sources
+SRAM_GATE_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard rtl/macros/*.sv) $(TOP_FILES)
+
+$(eval $(call unit_run,sram_gates,$(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv,sram_gate_tb,,UNIT PASS sram_gates))
+
+.PHONY: unit-bench revision-test sram-gate-test
 
 unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/summary.txt
@@ -189,6 +195,25 @@ revision-test:
 	printf '%s\n' "revision $(REVISION): $$same" "revision $(OTHER_REVISION): $${other:-no failure on the ID}" \
 	    | tee $(REVISION_TEST)/judge.txt; \
 	test "$$same" = "BENCH PASS" && test -n "$$other" && grep -q '^BENCH FAIL' $(REVISION_TEST)/other.log
+
+# The gate bench's own test: it passes with the design's clock gate and
+# must fail on SRAMs clocked with their chip enable low when the gate's
+# enable is forced high.
+SRAM_GATE_TEST := $(BUILD)/sram_gate_test
+
+sram-gate-test:
+	mkdir -p $(SRAM_GATE_TEST)
+	printf '%s\n' $(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv > $(SRAM_GATE_TEST)/design.f
+	printf '%s\n' $(filter-out rtl/tpe_clock_gate.sv,$(SRAM_GATE_FILES)) tests/unit/sram_gates/open_gate.sv \
+	    tests/unit/sram_gates/tb.sv > $(SRAM_GATE_TEST)/open.f
+	$(call simulate_status,$(SRAM_GATE_TEST)/design.f,sram_gate_tb,$(SRAM_GATE_TEST)/design.log)
+	$(call simulate_status,$(SRAM_GATE_TEST)/open.f,sram_gate_tb,$(SRAM_GATE_TEST)/open.log)
+	design=$$(grep -m 1 '^UNIT \(PASS\|FAIL\) sram_gates' $(SRAM_GATE_TEST)/design.log || true); \
+	open=$$(grep -m 1 '^UNIT \(PASS\|FAIL\) sram_gates' $(SRAM_GATE_TEST)/open.log || true); \
+	stray=$$(grep -m 1 -o 'u_slice.* clocked with its chip enable low' $(SRAM_GATE_TEST)/open.log || true); \
+	printf '%s\n' "design gate: $${design:-no verdict}" "open gate: $${open:-no verdict}, first: $${stray:-none}" \
+	    | tee $(SRAM_GATE_TEST)/judge.txt; \
+	test "$$design" = "UNIT PASS sram_gates" && test -n "$$stray" && test "$${open%% with*}" = "UNIT FAIL sram_gates"
 
 # The control mutant that sets post_held in the core reset runs in lockstep
 # with the original defer unit over the bench's runs and a stress case of
@@ -636,7 +661,7 @@ hold-cells-test:
 # and the floorplan checks, and the early constraint checks of both levels.
 .PHONY: ci ci-bench ci-bench-top ci-bench-slice floorplan-check-slice
 
-ci: ci-bench unit-bench revision-test place-slice floorplan-check-slice equiv-slice-placed equiv-test \
+ci: ci-bench unit-bench revision-test sram-gate-test place-slice floorplan-check-slice equiv-slice-placed equiv-test \
     early-slice early-top
 
 ci-bench:
@@ -819,7 +844,7 @@ signoff:
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
-	$(MAKE) unit-bench revision-test equiv-test
+	$(MAKE) unit-bench revision-test sram-gate-test equiv-test
 	$(MAKE) baseline
 
 include eco/eco.mk
