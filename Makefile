@@ -472,8 +472,17 @@ TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 CHECKS  := $(LAYOUT_BUILD)/checks
 
 # The generated tables of the datasheet are the current line's. Those of
-# other layouts go to their checks folder.
-DOC_DIR := $(if $(filter $(BUILD),$(LAYOUT_BUILD)),doc,$(CHECKS))
+# other layouts go to their checks folder, and so do those of a release run
+# (RELEASE_RUN=1), which must leave the checkout as it was committed and
+# records no figures.
+RELEASE_RUN ?=
+DOC_DIR     := $(if $(RELEASE_RUN),$(CHECKS),$(if $(filter $(BUILD),$(LAYOUT_BUILD)),doc,$(CHECKS)))
+
+ifneq ($(RELEASE_RUN),)
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+$(error a release run records no figures, so SIGNOFF_ARGS must not hold --record)
+endif
+endif
 EXPORT  := $(CHECKS)/export
 EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
@@ -593,6 +602,7 @@ BENCH_LATENCY_LOG ?= $(firstword $(wildcard $(foreach run,$(TOP_SIGNOFF) $(TOP_S
 
 bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	$(call begin_log,$(CHECKS)/bus_plan.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
+	$(if $(filter-out doc,$(DOC_DIR)),cp doc/bus_plan.rst $(DOC_DIR)/bus_plan.rst)
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(TOP_DEF) \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc $(DOC_DIR)/bus_plan.rst 2>&1 \
@@ -619,6 +629,40 @@ south-pins:
 	$(call begin_log,$(CHECKS)/south_pins.log,'layout: $(SOUTH_PINS_DEF)')
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
 	    --out $(DOC_DIR)/south_pins.rst 2>&1 | tee -a $(CHECKS)/south_pins.log
+
+# A release run's generated tables against the committed copies, apart from
+# the commits and the run names that they give. RECORDED_RUN_NAME is the
+# name that the recorded run gave the committed copies.
+GENERATED_DOCS    := slice_budgets.rst south_pins.rst bus_plan.rst
+RECORDED_RUN_NAME ?= $(RUN_NAME)
+
+# $(call compare_docs,GENERATED_DIR,LOG)
+compare_docs = python3 scripts/compare_docs.py --generated $(1) --committed doc --commit $(RUN_COMMIT) \
+    --run '$(RUN_NAME)' --run '$(RECORDED_RUN_NAME)' $(GENERATED_DOCS) > $(2) 2>&1
+
+.PHONY: compare-docs compare-docs-test
+
+compare-docs:
+	$(call compare_docs,$(CHECKS),$(CHECKS)/compare_docs.log) || { cat $(CHECKS)/compare_docs.log; exit 1; }
+	cat $(CHECKS)/compare_docs.log
+
+# The comparison's own test: the same copies with one figure of the slice
+# budgets' tables changed must be found to differ there, and only there.
+COMPARE_TEST := $(CHECKS)/compare_test
+
+compare-docs-test:
+	rm -rf $(COMPARE_TEST)
+	mkdir -p $(COMPARE_TEST)
+	cp $(addprefix $(CHECKS)/,$(GENERATED_DOCS)) $(COMPARE_TEST)/
+	sed -i '0,/^     - [0-9]/s/^     - \([0-9]\)/     - 9\1/' $(COMPARE_TEST)/slice_budgets.rst
+	diff $(CHECKS)/slice_budgets.rst $(COMPARE_TEST)/slice_budgets.rst | tee $(COMPARE_TEST)/planted.diff || true
+	$(call compare_docs,$(COMPARE_TEST),$(COMPARE_TEST)/compare.log) \
+	    && echo 0 > $(COMPARE_TEST)/status || echo $$? > $(COMPARE_TEST)/status
+	status=$$(cat $(COMPARE_TEST)/status); \
+	failed=$$(grep '^FAIL ' $(COMPARE_TEST)/compare.log | tr '\n' ' '); \
+	printf '%s\n' "planted: $$(grep -c '^>' $(COMPARE_TEST)/planted.diff) line of slice_budgets.rst" \
+	    "status $$status" "failed: $${failed:-none}" | tee $(COMPARE_TEST)/judge.txt; \
+	test "$$status" != 0 && test "$$failed" = "FAIL slice_budgets.rst: differs beyond its run and commit "
 
 # Hold cells of the routed slice by path class, mode and cause. The table
 # fails unless its classes hold every cell that the pattern names and the
@@ -844,6 +888,7 @@ signoff:
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
 	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
+	$(if $(RELEASE_RUN),$(MAKE) compare-docs compare-docs-test)
 	$(MAKE) unit-bench revision-test sram-gate-test equiv-test
 	$(MAKE) baseline
 
