@@ -97,13 +97,14 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="a run name to set aside (repeatable)")
     parser.add_argument("documents", nargs="+")
     args = parser.parse_args()
+    runs = list(dict.fromkeys(run for run in args.run if run.strip()))
 
     log = [f"generated: {args.generated}", f"committed: {args.committed}", f"commit: {args.commit}"]
-    log += [f"run name: {run}" for run in args.run]
+    log += [f"run name: {run}" for run in runs]
     passed = True
     for name in args.documents:
         try:
-            passed = compare(name, args.generated, args.committed, args.commit, args.run, log) and passed
+            passed = compare(name, args.generated, args.committed, args.commit, runs, log) and passed
         except (CompareError, OSError) as error:
             log.append(f"FAIL {error}")
             passed = False
