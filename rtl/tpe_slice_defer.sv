@@ -299,13 +299,13 @@ module tpe_slice_defer
   // The queue can hold all 64 entries, so the pointers carry a wrap bit. The
   // slot past the tail is written in every cycle unless the queue is full,
   // and the late release only moves the write pointer.
-  logic [5:0]         queue [ENTRIES];
-  logic [6:0]         queue_read_ptr;
-  logic [6:0]         queue_write_ptr;
-  logic               queue_full;
-  logic               queue_pop;
-  logic [5:0]         queue_head;
-  logic [ENTRIES-1:0] queue_write;
+  logic [ENTRIES-1:0][5:0] queue;
+  logic [6:0]              queue_read_ptr;
+  logic [6:0]              queue_write_ptr;
+  logic                    queue_full;
+  logic                    queue_pop;
+  logic [5:0]              queue_head;
+  logic [ENTRIES-1:0]      queue_write;
 
   assign queue_head = queue[queue_read_ptr[5:0]];
   assign queue_full = (queue_write_ptr == (queue_read_ptr ^ 7'h40));
@@ -317,7 +317,9 @@ module tpe_slice_defer
     end
   end
 
-  // Words are clocked only when written
+  // Words are clocked only when written. The queue is a packed array, since
+  // an unpacked one with a write per word is read as a memory of 64 write
+  // ports, which the mutant proofs cannot model.
   for (genvar word = 0; word < ENTRIES; word++) begin : g_queue
     logic word_clk;
 
