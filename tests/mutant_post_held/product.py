@@ -19,6 +19,8 @@ edits = [
      "always_ff @(posedge clk) begin\n    if (accept || scan_en) post_word <= post_data;"),
     ("always_ff @(posedge entry_clk) begin\n      entry_next",
      "always_ff @(posedge clk) if (entry_load || scan_en) begin\n      entry_next"),
+    ("always_ff @(posedge word_clk) begin\n      queue[word]",
+     "always_ff @(posedge clk) if (queue_write[word] || scan_en) begin\n      queue[word]"),
 ]
 for old, new in edits:
     if text.count(old) != 1:
@@ -37,8 +39,8 @@ text, stores = re.subn(r"\n  tpe_sram_64x256 u_store \([^;]*\);\n", """
   end
 """, text)
 text, rules = re.subn(r"\n  assert property[^;]*;\n", "\n", text)
-if (gates, stores, rules) != (2, 1, 1):
-    raise SystemExit(f"product.py: found {gates} clock gates, {stores} stores and {rules} assertions, expected 2, 1 and 1")
+if (gates, stores, rules) != (3, 1, 1):
+    raise SystemExit(f"product.py: found {gates} clock gates, {stores} stores and {rules} assertions, expected 3, 1 and 1")
 
 end = text.rindex("endmodule")
 text = text[:end] + pathlib.Path(relation).read_text() + "\nendmodule\n"
