@@ -871,6 +871,6 @@ reasons.
      - 0x54504502
      - each word of a slice's release queue is clocked only when it is
        written, because the queue took every ``clk`` edge and drew 0.37 mW a
-       slice (fresh build run at cf7e82b, ``make signoff``); release order
-       and latency are unchanged
+       slice (fresh build run at cf7e82b, ``make signoff``). Release order
+       and latency are unchanged.
      - none
