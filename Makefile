@@ -582,7 +582,7 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
 
 $(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl scripts/slice_budgets.tcl FORCE
-	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D))
+	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D) FLAT_THREADS=$(THREADS))
 
 flat-timing: $(FLAT_FILES)
 	@for figures in $^; do grep -H '^result' $$figures || echo "$$figures: no result"; done

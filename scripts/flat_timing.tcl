@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/tpe_slice/config.tcl
-set_thread_count $thread_count
+set_thread_count [env_or FLAT_THREADS $thread_count]
 
 set run    [env_or FLAT_RUN func_SS]
 set inputs [env_or FLAT_INPUTS build/checks/export]
