@@ -245,6 +245,29 @@ figure wns_hold_ps  $hold_wns
 judge "worst setup slack" $setup_wns 0 min
 judge "worst hold slack"  $hold_wns 0 min
 
+# Ends of the worst setup and hold path, which must carry the worst slack
+set worst_paths [dict create]
+foreach check {setup hold} delay {max min} worst [list $setup_wns $hold_wns] {
+  set least {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    if {![llength $least] || [get_property $path slack] < [get_property [lindex $least 0] slack]} {
+      set least [list $path]
+    }
+  }
+  if {![llength $least]} {
+    lappend failures "worst $check path: not found"
+    dict set worst_paths $check [list "" none none]
+    continue
+  }
+  set path [lindex $least 0]
+  set slack [get_property $path slack]
+  if {abs($slack - $worst) > 0.01} {
+    lappend failures "worst $check path: [shown $slack] ps against a worst slack of [shown $worst] ps"
+  }
+  dict set worst_paths $check [list $slack [get_full_name [get_property $path startpoint]] \
+                                 [get_full_name [get_property $path endpoint]]]
+}
+
 # ----------------------------------------------------------------------------
 # Slice boundaries
 # ----------------------------------------------------------------------------
@@ -486,6 +509,11 @@ puts $report [format "%-26s %10.1f ps" "worst setup slack" $setup_wns]
 puts $report [format "%-26s %10.1f ps" "total negative setup slack" $setup_tns]
 puts $report [format "%-26s %10.1f ps" "worst hold slack" $hold_wns]
 puts $report ""
+dict for {check ends} $worst_paths {
+  lassign $ends slack start end
+  puts $report "worst $check path [shown $slack] ps, from $start to $end"
+}
+puts $report ""
 puts $report "Slice boundaries (arrival from the slice's mean clock arrival, ps)"
 puts $report [format "%-9s %8s %8s %8s %8s   %8s %8s %8s %8s   %6s" slice in limit setup hold \
                 out limit setup hold untimed]
@@ -536,10 +564,20 @@ puts $handle "clocks $clocks"
 foreach {name value} $figures {
   puts $handle "$name [expr {$value eq {} ? {none} : [format %.2f $value]}]"
 }
+dict for {check ends} $worst_paths {
+  lassign $ends slack start end
+  puts $handle "worst_$check.slack_ps [expr {$slack eq {} ? {none} : [format %.2f $slack]}]"
+  puts $handle "worst_$check.startpoint $start"
+  puts $handle "worst_$check.endpoint $end"
+}
 puts $handle "result $result"
 close $handle
 
 puts "flat timing $run: $result"
+dict for {check ends} $worst_paths {
+  lassign $ends slack start end
+  puts "  worst $check [shown $slack] ps, from $start to $end"
+}
 foreach failure $failures {
   puts "  miss: $failure"
 }
