@@ -265,6 +265,40 @@ Each check's log names the databases that it read (``build/checks``).
    * - 64 drivers without parasitics in flat timing
      - 16 a slice copy, all unloaded outputs of loaded cells
 
+From commit 3e693d5 on, each flat timing run names its worst setup and hold
+path. The four runs were made again at that commit by ``make flat-timing``,
+with ``LAYOUT_BUILD`` on this run's layouts and ``CHECKS`` on a folder that
+holds a copy of its exports, and every other figure equals this run's. The
+worst paths are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst setup path
+     - Worst hold path
+   * - func at SS
+     - +64.0 ps, ``u_slice0/u_counter.u_table.u_macro/rd_out[51]`` to
+       ``u_slice0/u_counter.result_word[30]``
+     - +35.4 ps, ``u_slice0/u_ingress.read_ptr[0]`` to the scan input of
+       ``u_slice0/u_ingress.read_ptr[1]``
+   * - func at FF
+     - +403.4 ps, ``u_slice3/u_defer.g_entry[21].entry_threshold[10]`` to
+       the port ``scan_out[16]``
+     - +6.7 ps, the port ``cpl_ready`` to ``u_io_south.cpl_sent``
+   * - shift at SS
+     - +382.7 ps, the port ``rst_n`` to
+       ``u_post_dispatch.u_station.skid_valid[1]``
+     - +35.4 ps, as in func at SS
+   * - shift at FF
+     - +822.5 ps, as in shift at SS
+     - +6.7 ps, as in func at FF
+
+The +6.7 ps hold at FF is not a slice path. It runs from the south input
+``cpl_ready``, whose minimum input delay is 0 at the top's mean clock
+arrival, into ``u_io_south``, the path class of the top's 376 needed input
+chains (section 6.1).
+
 6 Baseline
 ==========
 
@@ -598,8 +632,6 @@ Release 1.2 also adds spare cells and a metal-programmable revision byte.
   with the SRAMs' typical-only views, and they are estimates.
 * The flat shift setup moved from +153.4 to +382.7 ps and the top's
   ``rst_n`` paths by about 220 ps; the paths were not traced further.
-* The worst flat hold endpoint (+6.7 ps at FF) is not named by the flat
-  timing report.
 * The generic ECO rules of ``eco/eco.mk`` were not run end to end after
   they took over from release 1.1's, since no ECO is pending. ``make
   equiv-test`` shows that the equivalence check still refuses a
