@@ -618,6 +618,27 @@ slice-budgets: $(FLAT_FILES)
 	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --run '$(RUN_NAME)' \
 	    --commit $(RUN_COMMIT) --doc $(DOC_DIR)/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
 
+# The check's own test: with the arrivals' least input delay 200 ps above
+# the constraints' in a copy of them, the same runs must fail on that group.
+BUDGETS_TEST := $(CHECKS)/slice_budgets_test
+
+.PHONY: slice-budgets-test
+
+slice-budgets-test: $(FLAT_FILES)
+	mkdir -p $(BUDGETS_TEST)/constraints
+	cp constraints/tpe_slice.func.sdc constraints/tpe_slice.shift.sdc $(BUDGETS_TEST)/constraints/
+	awk '/^set input_minimums/ { block = 1 } /^}/ { block = 0 } block && $$1 == "arr" { sub(/[0-9.]+$$/, $$NF + 200) } { print }' \
+	    constraints/tpe_slice.sdc > $(BUDGETS_TEST)/constraints/tpe_slice.sdc
+	grep -E '^ +arr ' $(BUDGETS_TEST)/constraints/tpe_slice.sdc
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints $(BUDGETS_TEST)/constraints \
+	    --run '$(RUN_NAME)' --commit $(RUN_COMMIT) --doc $(BUDGETS_TEST)/slice_budgets.rst \
+	    > $(BUDGETS_TEST)/run.log 2>&1 && echo 0 > $(BUDGETS_TEST)/status || echo $$? > $(BUDGETS_TEST)/status
+	status=$$(cat $(BUDGETS_TEST)/status); \
+	message=$$(grep -m 1 -o 'arrivals: earliest arrival [-0-9.]* ps at .* against a minimum of [0-9.]* ps' \
+	           $(BUDGETS_TEST)/run.log || true); \
+	printf '%s\n' "status $$status" "message $${message:-none}" | tee $(BUDGETS_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
+
 # The integration datasheet's south pin table, from the release's top, or
 # from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
 SOUTH_PINS_DEF    ?= $(TOP_DEF)
@@ -875,10 +896,10 @@ endif
 # top's layout runs beside the slice's sign-off. Make looks for the slice's
 # timing view when it starts, so the top is synthesized by a make that
 # starts after the view is written. The project's own checks follow on the
-# final layouts of both levels, with the unit benches, the bench's revision
-# test and the equivalence check's own test, and then the baseline tables of
-# hold cells, power, static drop and boundary skew, in make calls of their
-# own.
+# final layouts of both levels, with the slice budget check's own test, the
+# unit benches, the bench's revision test and the equivalence check's own
+# test, and then the baseline tables of hold cells, power, static drop and
+# boundary skew, in make calls of their own.
 .PHONY: signoff layout-top
 
 layout-top: $(TOP_GDS) views-top
@@ -887,7 +908,7 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
+	$(MAKE) checks bus-plan slice-budgets slice-budgets-test south-pins hold-cells
 	$(if $(RELEASE_RUN),$(MAKE) compare-docs compare-docs-test)
 	$(MAKE) unit-bench revision-test sram-gate-test equiv-test
 	$(MAKE) baseline

@@ -54,6 +54,20 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 set_input_delay  {*}$core_clock -max $input_budget  [all_inputs -no_clocks]
-set_input_delay  {*}$core_clock -min 0              [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max $output_budget [all_outputs]
 set_output_delay {*}$core_clock -min 0              [all_outputs]
+
+# Least input delay by port group (ps), in both modes. Each input is in
+# exactly one group.
+set input_minimums {
+    arr    {arr_valid arr_data*}                                         0
+    post   {post_valid post_data*}                                       0
+    cpl    {cpl_ready}                                                   0
+    rel    {rel_ready}                                                   0
+    cfg    {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}    0
+    reset  {rst_n}                                                       0
+    test   {scan_in* scan_en test_mode}                                  0
+}
+foreach {group ports minimum} $input_minimums {
+    set_input_delay {*}$core_clock -min $minimum [get_ports $ports]
+}

@@ -9,8 +9,10 @@ Writes the slice budgets document from the four flat timing runs and the
 slice's constraints, and exits 1 unless the one set of budgets holds in all
 four placed contexts. The document names the run and the commit. A missing
 run, an unparsed line, a run timed at another commit or with other budgets
-fails with nothing written. A negative slack or a pin left untimed without a
-reason is written into the verdict, which then fails.
+fails with nothing written. A negative slack, a pin left untimed without a
+reason, or an input group whose earliest arrival from the top comes before
+the slice's least input delay for it is written into the verdict, which then
+fails. The least margin of each input group is printed.
 """
 
 import argparse
@@ -74,12 +76,12 @@ def read_constraints(directory):
     common = read_text(os.path.join(directory, "tpe_slice.sdc"))
     found = {}
     for name, pattern in (("setup_uncertainty", r"set_clock_uncertainty -setup +([0-9.]+)"),
-                          ("input_min", r"set_input_delay .*-min +([0-9.]+)"),
                           ("output_min", r"set_output_delay .*-min +([0-9.]+)")):
         match = re.search(pattern, common)
         if not match:
             raise BudgetError(f"tpe_slice.sdc gives no {name}")
         found[name] = float(match.group(1))
+    found["input_minimums"] = read_minimums(common)
 
     budgets = {}
     for mode, _ in MODES:
@@ -94,6 +96,20 @@ def read_constraints(directory):
     return budgets
 
 
+# Least input delay of each port group: a line of group, port list and ps
+def read_minimums(text):
+    block = re.search(r"^set input_minimums \{\n(.*?)^\}", text, re.M | re.S)
+    if not block:
+        raise BudgetError("tpe_slice.sdc sets no input_minimums")
+    minimums = {}
+    for line in block.group(1).splitlines():
+        match = re.fullmatch(r"\s*(\w+)\s+\{[^}]*\}\s+([0-9.]+)\s*", line)
+        if not match or match.group(1) not in GROUP_KEYS or match.group(1) in minimums:
+            raise BudgetError(f"tpe_slice.sdc: unparsed input minimum: {line.strip()}")
+        minimums[match.group(1)] = float(match.group(2))
+    return minimums
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -103,6 +119,8 @@ def read_run(directory, run):
     header = {}
     groups = {}
     bits = []
+    references = {}
+    earliest = {}
     ended = False
     for number, line in enumerate(text.splitlines(), 1):
         fields = line.split()
@@ -136,6 +154,19 @@ def read_run(directory, run):
             groups[key] = {"bits": total, "counts": counts, "endpoints": endpoints, "worst": worst}
         elif fields[0] == "bit" and len(fields) == 4 and fields[3] in STATES[1:]:
             bits.append(tuple(fields[1:]))
+        elif fields[0] == "clock" and len(fields) == 4 and fields[1] in SLICES:
+            try:
+                references[fields[1]] = (int(fields[2]), float(fields[3]))
+            except ValueError:
+                raise BudgetError(f"{where}: unparsed figures") from None
+        elif fields[0] == "early" and len(fields) == 6 and fields[1] in SLICES and fields[2] in GROUP_KEYS:
+            key = (fields[1], fields[2])
+            if key in earliest:
+                raise BudgetError(f"{where}: {' '.join(key)} given twice")
+            try:
+                earliest[key] = {"pins": int(fields[3]), "arrival": float(fields[4]), "pin": fields[5]}
+            except ValueError:
+                raise BudgetError(f"{where}: unparsed figures") from None
         else:
             raise BudgetError(f"{where}: unparsed line: {line.strip()}")
     if not ended:
@@ -145,8 +176,18 @@ def read_run(directory, run):
         raise BudgetError(f"{path} gives no {', '.join(missing)}")
     if header["run"] != run:
         raise BudgetError(f"{path} is of run {header['run']}, not {run}")
-    return {"header": header, "groups": groups, "bits": bits,
-            "figures": read_figures(os.path.join(directory, run, "figures.txt"))}
+    missing = [name for name in SLICES if name not in references]
+    if missing:
+        raise BudgetError(f"{path} gives no clock reference for {', '.join(missing)}")
+    # Every input group with timed pins must have its earliest arrival
+    for (slice_name, group, direction), entry in groups.items():
+        if direction == "input" and group != "clock" and entry["counts"]["timed"]:
+            found = earliest.get((slice_name, group))
+            if not found or found["pins"] != entry["counts"]["timed"]:
+                raise BudgetError(f"{path}: {slice_name} {group} has {entry['counts']['timed']} timed "
+                                  f"inputs but no earliest arrival over all of them")
+    return {"header": header, "groups": groups, "bits": bits, "references": references,
+            "earliest": earliest, "figures": read_figures(os.path.join(directory, run, "figures.txt"))}
 
 
 def read_figures(path):
@@ -235,7 +276,7 @@ def mode_section(number_text, title, mode, budgets, runs):
                 delay, inside = "none", "none"
             else:
                 maximum = values[f"{direction}_budget"]
-                minimum = values[f"{direction}_min"]
+                minimum = values["output_min"] if direction == "output" else values["input_minimums"][group]
                 delay = f"{number(maximum)} / {number(minimum)}"
                 inside = f"{number(period - maximum)} ({100.0 * (period - maximum) / period:.0f}%)"
             row = [label, direction, delay, inside]
@@ -280,16 +321,73 @@ def mode_section(number_text, title, mode, budgets, runs):
 
 
 def minimum_text(values):
-    if values["input_min"] == values["output_min"]:
-        return f"a minimum delay of {number(values['input_min'])} ps each way"
-    return (f"minimum delays of {number(values['input_min'])} ps in and "
-            f"{number(values['output_min'])} ps out")
+    return (f"a minimum output delay of {number(values['output_min'])} ps and the minimum input "
+            f"delays of section {len(MODES) + 2}")
 
 
 def wrap(text, bullet=False):
     return textwrap.wrap(text, width=78, initial_indent="* " if bullet else "",
                          subsequent_indent="  " if bullet else "",
                          break_on_hyphens=False, break_long_words=False)
+
+
+# ----------------------------------------------------------------------------
+# Input minimums
+# ----------------------------------------------------------------------------
+def input_groups(runs):
+    """Input groups with an earliest arrival, in the order of GROUPS."""
+    present = {group for data in runs.values() for _, group in data["earliest"]}
+    return [group for group in GROUP_KEYS if group in present]
+
+
+def earliest_margins(runs, budgets):
+    """Least margin of each input group over its slices, modes and corners, with its place."""
+    margins = {}
+    for group in input_groups(runs):
+        for mode, _ in MODES:
+            minimums = budgets[mode]["input_minimums"]
+            if group not in minimums:
+                raise BudgetError(f"tpe_slice.sdc sets no input minimum for the {GROUP_NAMES[group]} "
+                                  f"group, whose inputs are timed")
+            for corner, _ in CORNERS:
+                run = f"{mode}_{corner}"
+                for slice_name in SLICES:
+                    found = runs[run]["earliest"].get((slice_name, group))
+                    if not found:
+                        raise BudgetError(f"run {run} gives no earliest {GROUP_NAMES[group]} "
+                                          f"arrival for {slice_name}")
+                    item = (found["arrival"] - minimums[group], found["arrival"], minimums[group],
+                            run, slice_name, found["pin"])
+                    if group not in margins or item < margins[group]:
+                        margins[group] = item
+    return margins
+
+
+def minimums_section(number_text, budgets, runs):
+    title = f"{number_text} Input minimums"
+    lines = [title, "=" * len(title), ""]
+    lines += wrap("Each input group is listed below with its least input delay in the slice's "
+                  "constraints and the earliest arrival that the top gives at the group's pins "
+                  "in each run, the least over the four placements, with the placement in "
+                  "parentheses. The margin is the least arrival less the minimum.")
+    lines.append("")
+    header = ["Group", "Minimum (ps)"] + [f"Earliest {mode} {corner} (ps)" for mode, _ in MODES
+                                          for corner, _ in CORNERS] + ["Least margin (ps)"]
+    margins = earliest_margins(runs, budgets)
+    rows = []
+    for group in input_groups(runs):
+        minimums = {budgets[mode]["input_minimums"][group] for mode, _ in MODES}
+        row = [next(label for key, _, label in GROUPS if key == group),
+               " / ".join(number(value) for value in sorted(minimums))]
+        for mode, _ in MODES:
+            for corner, _ in CORNERS:
+                found = min((runs[f"{mode}_{corner}"]["earliest"][(name, group)]["arrival"], name)
+                            for name in SLICES)
+                row.append(f"{found[0]:.1f} (``{found[1]}``)")
+        row.append(f"{margins[group][0]:.1f}")
+        rows.append(row)
+    lines += list_table(header, rows) + [""]
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -349,8 +447,12 @@ def verdict(runs, budgets):
     worst = min(slacks)
     where = f"``{worst[2]}``, {worst[3]}, {worst[4]}, run {worst[1]}"
     statements, misses = arrivals(runs, budgets)
+    margins = earliest_margins(runs, budgets)
+    early = [f"{item[3]} ``{item[4]}``, {GROUP_NAMES[group]}: earliest arrival {item[1]:.1f} ps "
+             f"at ``{item[5]}`` against a minimum of {number(item[2])} ps"
+             for group, item in margins.items() if item[0] < 0]
 
-    holds = not (negative or faults or misses)
+    holds = not (negative or faults or misses or early)
     if holds:
         text = "The one set of slice budgets holds in all four placed contexts. "
     else:
@@ -364,10 +466,19 @@ def verdict(runs, budgets):
                  f"the least being {worst[0]:.1f} ps ({where}). ")
     if faults:
         text += f"{len(faults)} groups have pins without a timed path or a reason. "
+    least = min((item[0], group) for group, item in margins.items())
+    if early:
+        verb = "sees" if len(early) == 1 else "see"
+        text += (f"{len(early)} of the {len(margins)} input groups {verb} data from the top before "
+                 f"its least input delay. ")
+    else:
+        text += (f"The top gives every input group its least input delay at every slice, in both "
+                 f"modes at SS and FF, the least margin being {least[0]:.1f} ps "
+                 f"({GROUP_NAMES[least[1]]}). ")
     text += " ".join(statements)
     details = [f"{item[1]} ``{item[2]}``, {item[3]}, {item[4]}: {item[0]:.1f} ps"
-               for item in negative] + faults + misses
-    return holds, text, details
+               for item in negative] + faults + early + misses
+    return holds, text, details, margins
 
 
 # ----------------------------------------------------------------------------
@@ -411,6 +522,9 @@ def build_doc(args, budgets, runs):
         f"It also takes the latest arrival at each slice's input pins and at its output "
         f"drivers, counted from the mean ``clk`` arrival at the slice's port registers, "
         f"against which the budgets are set. "
+        f"For each input group it takes the earliest arrival at the slice's first pins, "
+        f"counted from the mean ``clk`` arrival at the slice's registers less its SRAMs and "
+        f"clock gates, from which the slice's least input delays count. "
         f"The groups are those of the slice's pin plan, with the reset and the clock apart. "
         f"Every figure below is {source}.")
     lines.append("")
@@ -419,14 +533,16 @@ def build_doc(args, budgets, runs):
         section, _ = mode_section(str(index), title_text, mode, budgets, runs)
         lines += section
 
-    holds, text, details = verdict(runs, budgets)
-    heading = f"{len(MODES) + 2} Verdict"
+    lines += minimums_section(str(len(MODES) + 2), budgets, runs)
+
+    holds, text, details, margins = verdict(runs, budgets)
+    heading = f"{len(MODES) + 3} Verdict"
     lines += [heading, "=" * len(heading), ""] + wrap(text) + [""]
     for detail in details:
         lines += wrap(detail, bullet=True)
     if details:
         lines.append("")
-    return "\n".join(lines).rstrip() + "\n", holds, text, details
+    return "\n".join(lines).rstrip() + "\n", holds, text, details, margins
 
 
 def main():
@@ -445,7 +561,7 @@ def main():
                 run = f"{mode}_{corner}"
                 runs[run] = read_run(args.flat, run)
                 check_run(run, runs[run], budgets[mode], check, args.commit)
-        text, holds, statement, details = build_doc(args, budgets, runs)
+        text, holds, statement, details, margins = build_doc(args, budgets, runs)
     except BudgetError as error:
         print(f"slice budgets FAIL: {error}", file=sys.stderr)
         return 1
@@ -454,6 +570,10 @@ def main():
     print(f"slice budgets {'PASS' if holds else 'FAIL'}: {statement}")
     for detail in details:
         print(f"  {detail}")
+    print(f"  {'input group':<14} {'minimum':>8} {'earliest':>9} {'margin':>8}  where")
+    for group, (margin, arrival, minimum, run, slice_name, pin) in margins.items():
+        print(f"  {GROUP_NAMES[group]:<14} {minimum:>8.1f} {arrival:>9.1f} {margin:>8.1f}  "
+              f"{run} {slice_name} {pin}")
     print(f"written to {args.doc}")
     return 0 if holds else 1
 

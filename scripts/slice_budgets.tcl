@@ -2,7 +2,7 @@
 # slice_budgets.tcl : slack of each slice port group in flat timing
 # ============================================================================
 # Sourced by flat_timing.tcl once the design is timed. It uses that script's
-# slices, run, corner, budgets, uncertainty and out.
+# slices, run, corner, budgets, uncertainty, out and helpers.
 
 # ----------------------------------------------------------------------------
 # Port groups
@@ -130,10 +130,52 @@ proc bit_state {pin} {
 }
 
 # ----------------------------------------------------------------------------
+# Slice clock reference
+# ----------------------------------------------------------------------------
+# The slice's SDC counts its input delays from the mean clk arrival at its
+# registers, less the SRAMs and clock gates, so each copy's mean is taken
+# here in the flat design.
+set register_clock_pins [all_registers -clock_pins]
+
+proc slice_clock_mean {slice} {
+  set times {}
+  foreach pin $::register_clock_pins {
+    if {[string first $slice/ [get_full_name $pin]] != 0} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $master] || [string match ICG* $master]} {
+      continue
+    }
+    lappend times [clock_arrival $pin]
+  }
+  set times [lsearch -all -inline -not $times {}]
+  return [list [llength $times] [mean $times]]
+}
+
+# Earliest arrival at a slice input's first pins inside the slice, and the
+# pin that has it
+proc earliest_arrival {pin} {
+  set inner [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+  set best {}
+  if {[llength $inner]} {
+    foreach item [leaf_pins [get_pins -quiet -of_objects $inner] input] {
+      set arrival [number $item arrival_min]
+      if {$arrival ne "" && ($best eq "" || $arrival < [lindex $best 0])} {
+        set best [list $arrival [get_full_name $item]]
+      }
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
 # Groups of each slice
 # ----------------------------------------------------------------------------
 set group_lines {}
 set bit_lines {}
+set clock_lines {}
+set early_lines {}
 foreach slice $slices {
   set members [dict create]
   foreach pin [get_pins $slice/*] {
@@ -192,6 +234,39 @@ foreach slice $slices {
                              {*}[dict values $counts] [dict size $endpoints] $worst]
     }
   }
+
+  # Earliest data at each input group against the slice's own reference
+  lassign [slice_clock_mean $slice] register_count reference
+  if {$reference eq ""} {
+    error "$slice: no register of the slice has a clk arrival"
+  }
+  lappend clock_lines [format "clock %-9s %6d %9.2f" $slice $register_count $reference]
+  foreach {group pattern} $port_groups {
+    set key [list $group input]
+    if {$group eq "clock" || ![dict exists $members $key]} {
+      continue
+    }
+    set measured 0
+    set least {}
+    foreach member [dict get $members $key] {
+      lassign $member pin port state
+      if {$state ne "timed"} {
+        continue
+      }
+      set found [earliest_arrival $pin]
+      if {![llength $found]} {
+        error "$slice $port: timed, but no arrival at its first pins"
+      }
+      incr measured
+      if {![llength $least] || [lindex $found 0] < [lindex $least 0]} {
+        set least $found
+      }
+    }
+    if {$measured} {
+      lappend early_lines [format "early %-9s %-5s %4d %9.2f %s" $slice $group $measured \
+                             [expr {[lindex $least 0] - $reference}] [lindex $least 1]]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -216,6 +291,14 @@ puts $handle "setup_uncertainty $uncertainty"
 puts $handle [format "# %-9s %-5s %-6s %4s %4s %4s %4s %4s %4s %4s %4s %4s %6s %9s" slice group \
                 direction bits {*}$bit_states endpoints worst_ps]
 foreach line $group_lines {
+  puts $handle $line
+}
+puts $handle "# slice registers mean_ps"
+foreach line $clock_lines {
+  puts $handle $line
+}
+puts $handle "# slice group inputs earliest_ps pin"
+foreach line $early_lines {
   puts $handle $line
 }
 foreach line $bit_lines {
