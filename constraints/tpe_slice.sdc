@@ -57,15 +57,18 @@ set_input_delay  {*}$core_clock -max $input_budget  [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max $output_budget [all_outputs]
 set_output_delay {*}$core_clock -min 0              [all_outputs]
 
-# Least input delay by port group (ps), in both modes. Each input is in
-# exactly one group.
+# Least input delay by port group (ps), in both modes. Each is the earliest
+# arrival that the top gives at the group's pins in its four placements, less
+# the margin of the Caxito-TPE specification, section 7.1. The scan and test
+# inputs come straight from top ports whose own minimum is 0 and keep 0.
+# Each input is in exactly one group.
 set input_minimums {
-    arr    {arr_valid arr_data*}                                         0
-    post   {post_valid post_data*}                                       0
-    cpl    {cpl_ready}                                                   0
-    rel    {rel_ready}                                                   0
-    cfg    {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}    0
-    reset  {rst_n}                                                       0
+    arr    {arr_valid arr_data*}                                        30
+    post   {post_valid post_data*}                                      40
+    cpl    {cpl_ready}                                                   5
+    rel    {rel_ready}                                                  15
+    cfg    {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}   30
+    reset  {rst_n}                                                      80
     test   {scan_in* scan_en test_mode}                                  0
 }
 foreach {group ports minimum} $input_minimums {

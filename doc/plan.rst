@@ -533,6 +533,122 @@ The figures that sign-off holds each level to are listed below.
      - M7
      - 2.0%
 
+7.1 Slice minimum input delay
+-----------------------------
+
+The slice's minimum input delay is set for each group of input ports, so
+that the slice's own hold repair pads only the internal paths that miss
+beyond it. Each minimum is the earliest data arrival that the top gives at
+the group's slice pins, less a margin, rounded down to whole 5 ps, and it
+holds in both modes. The arrival is taken at the slice's first pins in flat
+timing of the four placed slices, in both modes at SS and FF. It counts from
+the mean ``clk`` arrival at the slice's registers other than its SRAMs and
+clock gates, the point from which the slice's input delays count. The scan
+and test inputs come straight from top ports whose own minimum is 0, and
+they keep 0 until the top's constraints guarantee more. ``make
+slice-budgets`` fails where any slice input of any placement, mode or corner
+sees data before its group's minimum.
+
+The least arrival of each group is listed below. The figures are from the
+fresh build run's layouts (commit cf7e82b), measured at commit a644f99 by
+``make flat-timing slice-budgets`` with ``LAYOUT_BUILD`` on those layouts
+and ``CHECKS`` on a copy of their exports. Every least arrival is at FF, and
+both modes give the same figures but for the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inputs
+     - Least arrival at FF (ps)
+     - Least arrival at SS (ps)
+     - Minimum (ps)
+   * - arrivals
+     - ``arr_valid``, ``arr_data``
+     - 77.7 (``u_slice0``)
+     - 142.7
+     - 30
+   * - posts
+     - ``post_valid``, ``post_data``
+     - 87.8 (``u_slice1``)
+     - 157.3
+     - 40
+   * - completions
+     - ``cpl_ready``
+     - 54.5 (``u_slice2``)
+     - 95.3
+     - 5
+   * - releases
+     - ``rel_ready``
+     - 60.5 (``u_slice0``)
+     - 104.3
+     - 15
+   * - configuration
+     - ``cfg_req_*``
+     - 75.8 (``u_slice1``)
+     - 143.4
+     - 30
+   * - reset
+     - ``rst_n``
+     - 125.5 (``u_slice2``, functional mode)
+     - 240.7
+     - 80
+   * - scan and test
+     - ``scan_in``, ``scan_en``, ``test_mode``
+     - 49.9 (``u_slice0``, ``scan_in``)
+     - 102.7
+     - 0
+
+The margin covers what can move the top's earliest arrival or the slice's
+clock mean between this build and release 1.2. Its parts at FF are listed
+below, and together they come to 43.3 ps, which is taken as 45 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Allowance at FF (ps)
+     - Basis
+   * - boundary skew judged on the worst pair at SS and FF
+     - 13
+     - The clock stage then clocks the slices about 13 ps later at FF, as
+       the recovery plan in the run record "Fresh build of the 1.1 function
+       and recovery baseline" (section 7) estimates it.
+   * - clock trees, placement and repair of both levels
+     - 26.9
+     - Between release 1.1 (commit 43c0332, measured the same way) and this
+       build, whose trees, clock stage step and placements all differ, a
+       group's least arrival fell by up to 26.9 ps (reset, in scan shift).
+       The reset comes from the top's reset tree, whose buffers the top's
+       route stage sized anew. Among the data groups the largest fall was
+       13.0 ps (completions). The slice's register mean moved against its
+       port registers, to which the top balances, by at most 2.4 ps.
+   * - OCV
+     - 0
+     - Flat timing derates the top's launch clock and data early by 5%. The
+       slice's view counts its minimum from the early clock arrival at its
+       reference register, 9.1 ps before its mean at FF. After the
+       reconvergence credit, flat timing clocks the slice's capturing
+       registers about 2 ps nearer their mean than the slice's view does.
+       Both figures are from timing sessions of the fresh build's layouts
+       at FF. The slice's view is therefore the stricter one, by about
+       11 ps, which is not credited.
+   * - extraction
+     - 3.4
+     - Sign-off extracts every layout afresh. The slice's hold at FF came
+       out 3.4 ps away from its final stage's figure (10.2 against 6.8 ps),
+       and the top's 0.3 ps.
+
+At SS each group has at least 89.3 ps above its minimum (releases). The same
+causes at SS come to about 68 ps, with the skew rule scaled by the step of
+the clock stage (12.9 ps at SS against 7.9 ps at FF) and the largest fall
+between the two builds at SS (43.5 ps, reset).
+
+Once the slice is laid out with these minimums, its timing view carries a
+hold requirement at those pins that the top's hold repair must meet. Flat
+hold at FF in both modes, the slice budget check and the sign-off's ``sdc``
+check cover the minimums.
+
 8 Model checking
 ================
 

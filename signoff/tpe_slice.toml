@@ -28,8 +28,96 @@ sdc  = ["constraints/tpe_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# The first entry that names a port binds it, so the input groups with a
+# least input delay of their own stand ahead of the entries for every port.
+
+# arrivals in func, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["arr_valid", "arr_data*"]
+modes     = ["func"]
+input_ns  = [0.030, 0.75]
+
+# posts in func, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["post_valid", "post_data*"]
+modes     = ["func"]
+input_ns  = [0.040, 0.75]
+
+# completion ready in func, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["cpl_ready"]
+modes     = ["func"]
+input_ns  = [0.005, 0.75]
+
+# release ready in func, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["rel_ready"]
+modes     = ["func"]
+input_ns  = [0.015, 0.75]
+
+# configuration requests in func, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["cfg_req_valid", "cfg_req_write", "cfg_req_addr*", "cfg_req_wdata*"]
+modes     = ["func"]
+input_ns  = [0.030, 0.75]
+
+# reset in func, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.080, 0.75]
+
+# arrivals in shift, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["arr_valid", "arr_data*"]
+modes     = ["shift"]
+input_ns  = [0.030, 3.0]
+
+# posts in shift, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["post_valid", "post_data*"]
+modes     = ["shift"]
+input_ns  = [0.040, 3.0]
+
+# completion ready in shift, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["cpl_ready"]
+modes     = ["shift"]
+input_ns  = [0.005, 3.0]
+
+# release ready in shift, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["rel_ready"]
+modes     = ["shift"]
+input_ns  = [0.015, 3.0]
+
+# configuration requests in shift, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["cfg_req_valid", "cfg_req_write", "cfg_req_addr*", "cfg_req_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.030, 3.0]
+
+# reset in shift, least input delay from the top's earliest arrival
+# (Caxito-TPE specification, section 7.1)
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.080, 3.0]
+
 # Every slice port keeps 40% of the 1.25 ns period inside the slice and
-# leaves 60% to the top, in each of the four placed copies
+# leaves 60% to the top, in each of the four placed copies. The scan and
+# test inputs keep a least input delay of 0, as at the top.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
