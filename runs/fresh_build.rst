@@ -175,13 +175,12 @@ The figures move for these reasons, as the reports show them.
   chains. This is where the 459 extra cells come from.
 * The slice holds 781 SLVT cells (4.0%), where 1.1 held 214 (1.1%). Most
   are AO32x1 and inverters that the setup repair swapped, against clock
-  gates and inverters of the tree in 1.1. Why the fresh netlist took more
-  swaps for a better slack was not traced.
+  gates and inverters of the tree in 1.1 (section 3.1).
 * The top's worst func path in 1.0 and 1.1 ran from ``rst_n`` to
   ``u_io_south.u_rel_station.in_ready`` (+164.8 ps). Here the ``rst_n``
   paths read +385 ps and more, and the worst path is a slice's scan output
-  to the port ``scan_out[16]`` (+222.1 ps). The buffering of the reset was
-  not traced further.
+  to the port ``scan_out[16]`` (+222.1 ps). Section 3.1 traces the reset's
+  buffering.
 * The top holds 3,073 fewer cells: 1,632 fewer delay cells and 1,439 fewer
   buffers and inverters, most of them setup repair buffers. The clock stage
   now delays each slice pin by one buffer (section 4), so the slices'
@@ -194,6 +193,121 @@ The figures move for these reasons, as the reports show them.
 * The top's drop fell from 1.88% to 1.18%. Near the worst point, 76 port
   buffers and 44 hold cells stood on the bottom rail in release 1.0, and
   now 29 port buffers stand there (section 6.3).
+
+3.1 Traces
+----------
+
+Both traces compare the fresh build run (commit cf7e82b) with release 1.1
+(commit 43c0332), whose top and slice are release 1.0's layouts (f10114b)
+with the ECO and carry the same cells on these paths. Neither difference
+comes from a flow setting, since the flows differ only in the clock stage's
+delay cell. Both come from what the repair stages kept on paths that had
+already met.
+
+The ``rst_n`` paths run from the south pin up the spine to the reset logic
+beside ``u_reset_sync``, about 250 um away, and on from its OA222 to the
+stations. The pin is where it was in release 1.0, and the reset logic and
+the station's register stand within 6 um of their places there. The final
+stage's reports at SS show the gain before the reset logic::
+
+    release 1.1 (43c0332)
+         3    7.5   34.8   43.7  432.3 v max_length10790/Y (BUFx3_ASAP7_75t_R)
+                    35.5    2.8  435.1 v _4725_/A (INVx2_ASAP7_75t_R)
+                                1070.2   data arrival time
+                                 153.9   slack (MET)
+    fresh build (cf7e82b)
+         3   12.8   32.3   40.1  255.9 v max_length11347/Y (BUFx6f_ASAP7_75t_R)
+                    36.2    6.2  262.0 v _4724_/A (INVx4_ASAP7_75t_R)
+                                 824.4   data arrival time
+                                 400.0   slack (MET)
+
+In release 1.0 the clock stage's design repair put four slew buffers on the
+chain. Its setup repair sizes every cell for slack and area, and took 9,640
+cells down, five of the chain's buffers among them, one to ``HB1xp67``,
+which the stage lets repairs use. The route stage began with this same path
+as its worst, at +85.2 ps on global routes, and took its sizing pass back,
+since the pass lowered the worst slack to +50.7 ps. In the fresh build the
+clock stage added no buffer on the chain and took only three from
+``BUFx6f`` to ``BUFx5``. The route stage began with a scan output as its
+worst, at +149.0 ps, and kept its sizing pass, which took 512 cells up, the
+chain to ``BUFx6f`` and ``BUFx12f`` among them. The path to
+``u_io_south.u_rel_station.in_ready`` compares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` to ``u_io_south.u_rel_station.in_ready``, SS
+     - Release 1.1 (43c0332)
+     - Fresh build (cf7e82b)
+   * - buffers from the pin to the reset logic
+     - 11, ``BUFx2`` to ``BUFx6f`` and one ``HB1xp67``
+     - 6, ``BUFx3`` to ``BUFx12f``
+   * - arrival at the reset logic
+     - 435.1 ps
+     - 262.0 ps
+   * - buffers from the OA222 to the station
+     - 7, ``BUFx2`` to ``BUFx5``
+     - 5, ``BUFx3``
+   * - arrival at the station
+     - 1,070.2 ps
+     - 824.4 ps
+   * - slack in the final stage's report
+     - +153.9 ps
+     - +400.0 ps
+
+The slices' ``rst_n`` pins hang from the same OA222 through a tree that the
+fresh route stage also took up, from ``BUFx3`` to ``BUFx12f`` and
+``BUFx16f``, and their earliest arrival fell by 26 to 27 ps at FF
+(Caxito-TPE specification, section 7.1).
+
+The slice's SLVT cells come from its clock tree stage. Its setup repair
+began with 29 endpoints short of its 20 ps margin, the worst by 12.0 ps at
+the counter table's SRAM address. The first sizing pass, which sizes every
+cell for slack and area at once, mended them all. It resized 1,887 cells
+with 1,477 threshold swaps, and every later step was taken back. In release
+1.0 the same stage began with 50 endpoints short, the worst by 29.6 ps at
+the scoreboard's bank SRAM, and its first pass left 9 of them. Its buffer and
+rebuild steps were then kept, and it resized 3,990 cells with 3,085 swaps.
+Both stages raised LVT by about the same (853 and 891 cells), but the
+fresh one raised SLVT by 843 where release 1.0's raised it by 300. The
+global route stage's repair swapped part of them back in both builds. The
+counts after each stage, from the stages' netlists, and the paths of the
+final SLVT cells are listed below. Each cell is counted on the worst path
+through it in a timing session of the final slice layout at SS in the
+functional mode, with its own parasitics, by a script that is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Release 1.1 (43c0332)
+     - Fresh build (cf7e82b)
+   * - SLVT cells after placement, clock tree, global route
+     - 257, 557, 214
+     - 197, 1,040, 781
+   * - LVT cells after placement, clock tree, global route
+     - 540, 1,393, 1,068
+     - 539, 1,430, 1,314
+   * - SLVT logic cells, other than clock gates
+     - 174
+     - 740
+   * - of them on paths with 200 ps of setup slack or more
+     - 56
+     - 532
+   * - on the scoreboard's SRAM reads and SRAM addresses
+     - 21, from +51.4 ps
+     - 326, from +285.9 ps
+   * - on the counter table's reads into the defer entries' clock gates
+       and ``result_word``
+     - 37
+     - 188, from +59.9 ps
+
+Most of the fresh build's SLVT cells therefore sit on paths with hundreds of
+picoseconds to spare, where they are not needed. A threshold swap costs no
+area in the kit (``AO32x1`` is 0.117 um2 in every flavor), so the area side
+of the sizing pass does not hold it back. Only the counter table's 188 lie
+near the slice's worst path. Why the first pass chose these cells was not
+traced inside the repair.
 
 4 Setting change: slice pin delay cell
 ======================================
@@ -630,8 +744,9 @@ Release 1.2 also adds spare cells and a metal-programmable revision byte.
   at only 4 endpoints of an earlier build.
 * The power groups and the drop rest on the sign-off's power run at TT
   with the SRAMs' typical-only views, and they are estimates.
-* The flat shift setup moved from +153.4 to +382.7 ps and the top's
-  ``rst_n`` paths by about 220 ps; the paths were not traced further.
+* The flat shift setup moved from +153.4 to +382.7 ps with the top's
+  ``rst_n`` paths (section 3.1). The repair stages' choices were traced
+  through their logs and netlists only, not inside the repair.
 * The generic ECO rules of ``eco/eco.mk`` were not run end to end after
   they took over from release 1.1's, since no ECO is pending. ``make
   equiv-test`` shows that the equivalence check still refuses a
