@@ -2,7 +2,7 @@
 # slice_budgets.tcl : slack of each slice port group in flat timing
 # ============================================================================
 # Sourced by flat_timing.tcl once the design is timed. It uses that script's
-# slices, run, corner, budgets, uncertainty, out and helpers.
+# slices, run, corner, budgets, uncertainty, out and procedures.
 
 # ----------------------------------------------------------------------------
 # Port groups
