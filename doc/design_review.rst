@@ -429,9 +429,11 @@ or run that covers it.
        ``scan_in`` pins come straight from top ports whose minimum is 0, and
        the boundary skew change takes about 13 ps more at FF. The slice
        configuration's port entries would no longer match the constraints.
-     - The minimum input delay is set per port group from the least flat
-       hold slack in both modes over the four contexts, measured after the
-       skew change, less a margin that the budget section derives.
+     - The minimum input delay is set per port group from the top's
+       earliest arrival at the group's slice inputs in both modes over the
+       four contexts, measured after the skew change (the flat hold slack
+       that the slice's own input chains leave out), less a margin that the
+       budget section derives.
        ``scan_in`` and the test inputs stay at 0. The slice configuration's
        port entries carry the same minimums.
      - Flat hold in both modes at FF in all four contexts, the slice budget
