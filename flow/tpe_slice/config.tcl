@@ -43,6 +43,10 @@ foreach master $macro_masters {
 # Kit defaults that bar the weakest and fractional drives
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# The kit's delay cells fall under that bar. Hold repair alone may use
+# them, so that setup and design repair never take them as buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

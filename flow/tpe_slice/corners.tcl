@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl : corners and modes of the back-end stages
+# corners.tcl : corners, modes and hold repair of the back end
 # ============================================================================
 
 # Opens a stage's database with each corner's cell views. The SRAMs have a
@@ -29,4 +29,14 @@ proc open_stage_corners {stage} {
 proc read_enable_free_sdc {} {
   read_sdc $::shift_sdc_file
   unset_case_analysis [get_ports $::scan_enable_port]
+}
+
+# Hold repair with the delay cells freed for it alone. Returns the count of
+# cells that it added.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  set before [cell_count]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+  return [expr {[cell_count] - $before}]
 }

@@ -171,9 +171,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-set before [cell_count]
-repair_timing -hold -hold_margin $cts_hold_margin
-set hold_cells [expr {[cell_count] - $before}]
+set hold_cells [repair_hold $cts_hold_margin]
 
 # ----------------------------------------------------------------------------
 # Shift repair
@@ -181,9 +179,7 @@ set hold_cells [expr {[cell_count] - $before}]
 read_enable_free_sdc
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-set before [cell_count]
-repair_timing -hold -hold_margin $cts_hold_margin
-set shift_hold_cells [expr {[cell_count] - $before}]
+set shift_hold_cells [repair_hold $cts_hold_margin]
 
 detailed_placement
 check_placement -verbose

@@ -42,15 +42,11 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin
-set before [cell_count]
-repair_timing -hold -hold_margin $groute_hold_margin
-set hold_cells [expr {[cell_count] - $before}]
+set hold_cells [repair_hold $groute_hold_margin]
 
 read_enable_free_sdc
 estimate_parasitics -global_routing
-set before [cell_count]
-repair_timing -hold -hold_margin $groute_hold_margin
-set shift_hold_cells [expr {[cell_count] - $before}]
+set shift_hold_cells [repair_hold $groute_hold_margin]
 detailed_placement
 check_placement -verbose
 

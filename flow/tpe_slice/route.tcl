@@ -42,9 +42,7 @@ read_enable_free_sdc
 set worst_hold [sta::worst_slack -min]
 set hold_cells 0
 if {$worst_hold < $route_hold_margin} {
-  set before [cell_count]
-  repair_timing -hold -hold_margin $route_hold_margin
-  set hold_cells [expr {[cell_count] - $before}]
+  set hold_cells [repair_hold $route_hold_margin]
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
