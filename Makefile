@@ -628,12 +628,13 @@ hold-cells-test:
 # ----------------------------------------------------------------------------
 # The bench with its coverage and mutants on both levels, side by side on
 # their own threads, the unit benches, the bench's revision test, the slice
-# through placement with its equivalence, the equivalence check's own test
-# and the floorplan checks, and the early constraint checks of both levels.
+# through placement with its equivalence, the equivalence check's own test,
+# the floorplan checks with the spare rule's test, and the early constraint
+# checks of both levels.
 .PHONY: ci ci-bench ci-bench-top ci-bench-slice floorplan-check-slice
 
-ci: ci-bench unit-bench revision-test place-slice floorplan-check-slice equiv-slice-placed equiv-test \
-    early-slice early-top
+ci: ci-bench unit-bench revision-test place-slice floorplan-check-slice spare-rule-test equiv-slice-placed \
+    equiv-test early-slice early-top
 
 ci-bench:
 	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice
@@ -645,6 +646,31 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 floorplan-check-slice: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py $(SLICE_PLACED) --chains
+
+# The spare rule's own test: with one spare flop's SI moved to another
+# cluster's tie net, the floorplan check of the placed slice and the chain
+# trace of its netlist must each fail on that spare.
+SPARE_TEST := $(CHECKS)/spare_test
+
+.PHONY: spare-rule-test
+
+spare-rule-test: $(SLICE_PLACED)
+	mkdir -p $(SPARE_TEST)
+	python3 scripts/plant_spare.py $(SLICE_PLACED) $(SPARE_TEST)/planted.def | tee $(SPARE_TEST)/plant.log
+	python3 scripts/plant_spare.py $(SLICE_PLACED_NETLIST) $(SPARE_TEST)/planted.v | tee -a $(SPARE_TEST)/plant.log
+	python3 scripts/check_floorplan.py $(SPARE_TEST)/planted.def --chains > $(SPARE_TEST)/floorplan.log 2>&1 \
+	    && echo 0 > $(SPARE_TEST)/floorplan.status || echo $$? > $(SPARE_TEST)/floorplan.status
+	python3 scripts/scan_shift.py prepare --level tpe_slice --netlist $(SPARE_TEST)/planted.v \
+	    --out $(SPARE_TEST)/scan > $(SPARE_TEST)/scan.log 2>&1 \
+	    && echo 0 > $(SPARE_TEST)/scan.status || echo $$? > $(SPARE_TEST)/scan.status
+	floorplan=$$(grep -m 1 '^FAIL  spare cells' $(SPARE_TEST)/floorplan.log || true); \
+	scan=$$(grep -m 1 -o 'spare faults (.*' $(SPARE_TEST)/scan.log || true); \
+	printf '%s\n' 'layout: $(SLICE_PLACED)' \
+	    "floorplan check status $$(cat $(SPARE_TEST)/floorplan.status): $${floorplan:-no spare failure}" \
+	    "chain trace status $$(cat $(SPARE_TEST)/scan.status): $${scan:-no spare failure}" \
+	    | tee $(SPARE_TEST)/judge.txt; \
+	test "$$(cat $(SPARE_TEST)/floorplan.status)" != 0 && test -n "$$floorplan" && \
+	    test "$$(cat $(SPARE_TEST)/scan.status)" != 0 && test -n "$$scan"
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -2,7 +2,7 @@
 # ============================================================================
 # check_floorplan.py : placed slice against floorplan and scan targets
 # ============================================================================
-"""Usage: check_floorplan.py [--config FILE] [--lef-dir DIR] [--chains] DEF
+"""Usage: check_floorplan.py [--config FILE] [--lef-dir DIR] [--spares FILE] [--chains] DEF
 
 Exits 0 only when every check passes. A file that cannot be read fails.
 """
@@ -13,6 +13,12 @@ import glob
 import os
 import re
 import sys
+
+# The spare rule is shared, and no bytecode is left beside it
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import spares
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -417,7 +423,30 @@ def pin_nets(design):
     return pin_net
 
 
-def check_scan(report, design, masters, settings, chains):
+def check_spares(report, design, masters, settings, table):
+    # Spares by the name rule, each held to its cluster's master and tie net
+    pin_net = pin_nets(design)
+    named = {}
+    for name, component in design["components"].items():
+        if spares.spare_of(name, table):
+            named[name] = component
+    clusters = int(settings.get("spare_columns", "0")) * int(settings.get("spare_rows", "0"))
+    found = []
+    for name, component in sorted(named.items()):
+        master = masters[component["master"]]
+        inputs = {pin: pin_net.get((name, pin)) for pin in master["inputs"]}
+        found.extend(spares.problems(name, component["master"], inputs, table))
+    found.extend(f"{name} is missing" for name in spares.missing(named, clusters, table))
+    if len(named) != clusters * len(table):
+        found.append(f"{len(named)} spare cells, not {clusters * len(table)}")
+    flops = [name for name, component in named.items() if component["master"].startswith(SCAN_PREFIX)]
+    detail = (f"{len(named)} in {clusters} clusters by the name rule spare_NN_KIND, inputs on their "
+              f"cluster's tie net; {len(flops)} flops kept off the chains and the scan enable")
+    report.item("spare cells", not found, detail if not found else f"{len(found)} {'fault' if len(found) == 1 else 'faults'}: {'; '.join(found[:3])}")
+    return set(named)
+
+
+def check_scan(report, design, masters, settings, chains, spare_names):
     enable_port = settings.get("scan_enable_port")
     patterns = settings.get("unscanned_patterns", "").split()
     if not enable_port:
@@ -427,7 +456,7 @@ def check_scan(report, design, masters, settings, chains):
     plain = []
     for name, component in design["components"].items():
         master = masters[component["master"]]
-        if master["class"] != "CORE" or "CLK" not in master["pins"]:
+        if master["class"] != "CORE" or "CLK" not in master["pins"] or name in spare_names:
             continue
         if component["master"].startswith("ICG"):
             continue
@@ -436,7 +465,8 @@ def check_scan(report, design, masters, settings, chains):
         elif not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             plain.append(name)
     report.item("scan flops", bool(flops) and not plain,
-                f"{len(flops)} scan flops, {len(plain)} plain" + (f", such as {plain[0]}" if plain else ""))
+                f"{len(flops)} scan flops, {len(plain)} plain" + (f", such as {plain[0]}" if plain else "")
+                + ", spares apart")
 
     # The enable may pass through buffers and pairs of inverters
     pin_net = pin_nets(design)
@@ -537,9 +567,12 @@ def unloaded_cells(design, masters):
     return sorted(unloaded), spare
 
 
-def check_unloaded(report, design, masters, name="unloaded cells"):
+def check_unloaded(report, design, masters, spare_names, name="unloaded cells"):
     unloaded, spare = unloaded_cells(design, masters)
-    detail = f"{len(unloaded)} cells drive nothing, {spare} spare outputs of loaded cells"
+    idle = [cell for cell in unloaded if cell.split()[0] in spare_names]
+    unloaded = [cell for cell in unloaded if cell.split()[0] not in spare_names]
+    detail = (f"{len(unloaded)} cells drive nothing, {spare} spare outputs of loaded cells, "
+              f"{len(idle)} spare cells idle by rule")
     if unloaded:
         detail += ": " + ", ".join(unloaded[:10]) + (" ..." if len(unloaded) > 10 else "")
     report.item(name, not unloaded, detail)
@@ -554,6 +587,7 @@ def main():
     parser.add_argument("--config", default=DEFAULT_CONFIG)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
+    parser.add_argument("--spares", default=spares.TABLE, help="flow file with the spare cluster table")
     options = parser.parse_args()
 
     report = Report()
@@ -561,14 +595,16 @@ def main():
         settings = read_settings(options.config)
         masters = read_lefs(options.lef_dir)
         design = read_def(options.def_file)
+        table = spares.read_table(options.spares)
         check_settings(report, settings)
         check_outline(report, design)
         boxes, cell_area = check_macros(report, design, masters, settings)
         check_utilization(report, design, settings, boxes, cell_area)
         check_pins(report, design)
-        check_scan(report, design, masters, settings, options.chains)
-        check_unloaded(report, design, masters)
-    except (CheckError, KeyError, ValueError, AttributeError) as error:
+        spare_names = check_spares(report, design, masters, settings, table)
+        check_scan(report, design, masters, settings, options.chains, spare_names)
+        check_unloaded(report, design, masters, spare_names)
+    except (CheckError, spares.SpareError, KeyError, ValueError, AttributeError) as error:
         report.item("input", False, str(error))
 
     print(f"FLOORPLAN CHECK {'FAIL' if report.failed else 'PASS'}: {report.failed} failed")

@@ -2,6 +2,7 @@
 # hold_cells.tcl : hold cells of a routed level by class and cause
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 set level [env_or HOLD_LEVEL tpe_slice]
 if {$level ni {tpe_slice tpe_top}} {
   error "HOLD_LEVEL is $level, not tpe_slice or tpe_top"
@@ -146,7 +147,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [buffer_nets $inst] input output
-  if {$input eq "" || $output eq "" || [$output getSigType] eq "CLOCK"} {
+  if {$input in {"" NULL} || $output in {"" NULL} || [$output getSigType] eq "CLOCK"} {
     continue
   }
   set driver [net_driver $input]
@@ -165,6 +166,30 @@ foreach inst [$block getInsts] {
   }
 }
 set chain_cells [dict merge $hold_cells $inner_cells]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares are known by the name rule spare_NN_KIND of the cluster table. Their
+# inputs are tied, so no hold chain may hold one or end at one.
+set spare_kinds [dict create]
+foreach {kind master_name row} $spare_cells {
+  dict set spare_kinds $kind $master_name
+}
+set spares [dict create]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]{2}_(\w+)$} [$inst getName] -> kind] && [dict exists $spare_kinds $kind]} {
+    dict set spares [$inst getName] $inst
+    if {[[$inst getMaster] isSequential]} {
+      incr spare_flops
+    }
+  }
+}
+set spares_in_chains [llength [lmap name [dict keys $chain_cells] {
+  if {![dict exists $spares $name]} continue
+  set name
+}]]
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -669,6 +694,14 @@ puts $table "chains by slack without them: [dict get $need_counts fails] fail, [
              [dict get $need_counts untimed] untimed"
 puts $table "cells by stage: $stage_counts"
 puts $table "cells named $pattern: [dict size $hold_cells], buffers inside chains: [dict size $inner_cells]"
+set spare_ends 0
+dict for {key record} $timed {
+  if {[dict exists $spares [regsub {/[^/]+$} [string map {\\ {}} [lindex $key 1]] {}]]} {
+    incr spare_ends
+  }
+}
+puts $table "spare cells: [dict size $spares] by the name rule spare_NN_KIND, $spare_flops of them flops,\
+             outside the hold chains; $spares_in_chains in chains, $spare_ends chain endpoints at them"
 close $table
 
 # ----------------------------------------------------------------------------
@@ -695,6 +728,9 @@ if {![file exists $summary]} {
   } elseif {$summary_count != [dict size $hold_cells]} {
     lappend problems "$pattern matches [dict size $hold_cells] cells, the stage summary counts $summary_count"
   }
+}
+if {$spares_in_chains || $spare_ends} {
+  lappend problems "spare cells stand in hold chains ($spares_in_chains) or end them ($spare_ends)"
 }
 # Delay cells that setup or design repair placed may serve no hold check
 set untimed 0

@@ -23,6 +23,12 @@ import re
 import sys
 import tomllib
 
+# The spare rule is shared, and no bytecode is left beside it
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import spares
+
 # Within rounding of the report's 0.01 mW
 TOLERANCE_MW = 0.005
 
@@ -31,6 +37,7 @@ GROUPS = [
     ("registers",    "Registers"),
     ("clock_gates",  "Clock gates"),
     ("hold_cells",   "Hold cells"),
+    ("spare_cells",  "Spare cells"),
     ("port_buffers", "Port buffers"),
     ("repeaters",    "Other buffers and inverters"),
     ("logic",        "Other logic"),
@@ -162,13 +169,15 @@ def matches(name, patterns):
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-def group_of(name, cell, clocks, netlist, ports, srams, level):
+def group_of(name, cell, clocks, netlist, ports, srams, level, spare_table):
     if cell in srams:
         return "sram_liberty"
     if cell == SLICE_MASTER:
         return "slices"
     if matches(cell, PHYSICAL):
         return "physical"
+    if spares.spare_of(name, spare_table):
+        return "spare_cells"
     if cell.startswith("ICG"):
         return "clock_gates"
     if name in clocks["sequential"]:
@@ -214,9 +223,13 @@ def main():
         fail(f"no power.macro_mw in {args.limits}")
 
     # Sums by group, in mW
+    try:
+        spare_table = spares.read_table()
+    except spares.SpareError as error:
+        fail(str(error))
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name, cell, power in rows:
-        group = group_of(name, cell, clocks, netlist, ports, set(fixed), args.level)
+        group = group_of(name, cell, clocks, netlist, ports, set(fixed), args.level, spare_table)
         entry = sums[group]
         entry[0] += 1
         for index in range(3):
@@ -308,7 +321,7 @@ def main():
            "   * - Group", "     - Cells", "     - Internal", "     - Switching", "     - Leakage",
            "     - Total", "     - Share"]
     for key, label in GROUPS + [("level", "Cells of the level")] + APART:
-        entry = logic if key == "level" else sums.get(key)
+        entry = logic if key == "level" else sums.get(key, [0, 0.0, 0.0, 0.0])
         if key in dict(APART) and (not entry or not entry[0]):
             continue
         value = sum(entry[1:])

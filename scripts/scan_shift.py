@@ -24,6 +24,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from netlist import BUFFER, INVERTER, Graph, NetlistError, read_netlist
+import spares
 
 # ----------------------------------------------------------------------------
 # Design facts
@@ -127,11 +128,25 @@ def trace_module(module, graph, chain_count, slice_chains):
                 net = graph.net(instance, f"scan_out[{index}]")
         chains[chain] = (flops, parity)
 
+    # Spare flops stay off the chains, each on its cluster's tie net
+    table = spares.read_table()
     scan_flops = [name for name, (cell, _) in graph.pins.items() if SCAN_FLOP.match(cell)]
-    missing = [name for name in scan_flops if name not in on_chain]
+    spare_flops = [name for name in scan_flops if spares.spare_of(name, table)]
+    faults = []
+    for name in spare_flops:
+        cell, pins = graph.pins[name]
+        inputs = {pin: graph.find(bit) if bit else None for pin, bit in pins.items()
+                  if not graph.is_output(cell, pin, {})}
+        tie = spares.tie_net(spares.spare_of(name, table)[0])
+        inputs = {pin: tie if net == graph.find(tie) else net for pin, net in inputs.items()}
+        faults.extend(spares.problems(name, cell, inputs, table))
+    if faults:
+        raise ScanError(f"{module.name}: spare faults ({len(faults)}), such as {'; '.join(faults[:3])}")
+    missing = [name for name in scan_flops if name not in on_chain and name not in spare_flops]
     if missing:
         raise ScanError(f"{module.name}: {len(missing)} scan flops are on no chain, such as "
                         f"{', '.join(sorted(missing)[:4])}")
+    print(f"{module.name}: {len(spare_flops)} spare flops kept off the chains by the name rule spare_NN_KIND")
     return chains
 
 
@@ -405,7 +420,7 @@ def main():
     args = parser.parse_args()
     try:
         prepare(args) if args.step == "prepare" else judge(args)
-    except (ScanError, NetlistError) as error:
+    except (ScanError, NetlistError, spares.SpareError) as error:
         print(f"scan shift FAIL: {error}", file=sys.stderr)
         return 1
     return 0

@@ -131,3 +131,44 @@ proc keep_cells {block patterns} {
   puts "kept cells: $kept marked do-not-touch"
   return $kept
 }
+
+# ----------------------------------------------------------------------------
+# Spare count
+# ----------------------------------------------------------------------------
+# Counts the spare cells of each cluster, and stops the stage unless each of
+# the expected clusters holds every kind on its own master. Returns the
+# count of spare cells.
+proc check_spares {block clusters} {
+  set masters [dict create]
+  foreach {kind master_name row} $::spare_cells {
+    dict set masters $kind $master_name
+  }
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> index kind]} {
+      dict set found [list [scan $index %d] $kind] [[$inst getMaster] getName]
+    }
+  }
+
+  set problems {}
+  for {set index 0} {$index < $clusters} {incr index} {
+    dict for {kind master_name} $masters {
+      set key [list $index $kind]
+      if {![dict exists $found $key]} {
+        lappend problems "[spare_name $index $kind] is missing"
+      } elseif {[dict get $found $key] ne $master_name} {
+        lappend problems "[spare_name $index $kind] is a [dict get $found $key]"
+      }
+    }
+  }
+  set flops [llength [lsearch -all [lmap key [dict keys $found] {lindex $key 1}] flop_*]]
+  set count [dict size $found]
+  if {$count != $clusters * [dict size $masters]} {
+    lappend problems "$count spare cells, not [expr {$clusters * [dict size $masters]}]"
+  }
+  puts "spare cells: $count in $clusters clusters, $flops of them flops"
+  if {[llength $problems]} {
+    error "spare cells: [join [lrange $problems 0 4] {; }]"
+  }
+  return $count
+}

@@ -150,6 +150,14 @@ set signal_layers     M2-M6
 set port_buffer_cell  BUFx2_ASAP7_75t_R
 set place_density     0.60
 
+# Spare clusters stand on a grid over the logic area, east of the macro
+# band's halos. They keep the gap (um) from the port buffers along the east
+# edge and from the south and north rows.
+set spare_columns     2
+set spare_rows        8
+set spare_port_gap    6.0
+set spare_edge_gap    4.0
+
 # ----------------------------------------------------------------------------
 # Back end
 # ----------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # cts.tcl : clock tree, SRAM clock branch and timing repair
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count $thread_count
@@ -200,4 +201,5 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 
+check_spares [ord::get_db_block] [expr {$spare_columns * $spare_rows}]
 save_stage cts

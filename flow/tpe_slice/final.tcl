@@ -2,6 +2,7 @@
 # final.tcl : fill, final checks, database and hand-off files
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/common/route.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
@@ -22,6 +23,7 @@ lassign [fill_and_count_violations $out] antenna_violations route_violations
 # ----------------------------------------------------------------------------
 # Database and netlist
 # ----------------------------------------------------------------------------
+set spare_count [check_spares $block [expr {$spare_columns * $spare_rows}]]
 save_stage final
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $out/$design_name.v
 
@@ -107,6 +109,7 @@ foreach entry $slacks {
 puts $summary [format "%-26s %10d" "cells" [dict get $counts cells]]
 puts $summary [format "%-26s %10d" "hold buffers" [dict get $counts hold]]
 puts $summary [format "%-26s %10d" "clock buffers" [dict get $counts clock]]
+puts $summary [format "%-26s %10d" "spare cells" $spare_count]
 puts $summary [format "%-26s %10d" "taps" [dict get $counts taps]]
 puts $summary [format "%-26s %10d" "fillers" [dict get $counts fill]]
 puts $summary [format "%-26s %10.1f um2" "cell area" [dict get $areas cells]]

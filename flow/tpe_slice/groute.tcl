@@ -2,6 +2,7 @@
 # groute.tcl : global route and timing repair on its wires
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count $thread_count
@@ -84,4 +85,5 @@ if {$worst_setup < $groute_slack_limit} {
            [expr {-$worst_setup}] [expr {-$groute_slack_limit}]]
 }
 
+check_spares [ord::get_db_block] [expr {$spare_columns * $spare_rows}]
 save_stage groute

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 set_thread_count $thread_count
 
@@ -50,6 +51,34 @@ repair_design -case_ports
 repair_timing -setup
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each cluster starts at the centre of its grid cell. The tree takes the
+# spare flops as sinks of clk, and legalization places them all.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set band_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_east [expr {max($band_east, [[$inst getBBox] xMax])}]
+  }
+}
+set core_box [$block getCoreArea]
+set west  [expr {$band_east / double($dbu) + $macro_halo}]
+set east  [expr {[$core_box xMax] / double($dbu) - $spare_port_gap}]
+set south [expr {[$core_box yMin] / double($dbu) + $spare_edge_gap}]
+set north [expr {[$core_box yMax] / double($dbu) - $spare_edge_gap}]
+
+set spare_points {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend spare_points [list [expr {$west + ($column + 0.5) * ($east - $west) / $spare_columns}] \
+                               [expr {$south + ($row + 0.5) * ($north - $south) / $spare_rows}]]
+  }
+}
+add_spare_clusters $block $spare_points clk
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
@@ -69,5 +98,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_design_area
+check_spares $block [expr {$spare_columns * $spare_rows}]
 
 save_stage place

@@ -2,6 +2,7 @@
 # route.tcl : detailed route
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count $thread_count
@@ -64,4 +65,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+check_spares [ord::get_db_block] [expr {$spare_columns * $spare_rows}]
 save_stage route
