@@ -170,8 +170,13 @@ set shift_sdc_file      [env_or SLICE_SHIFT_SDC constraints/tpe_slice.shift.sdc]
 set clock_layer         M5
 set clock_root_cell     BUFx12_ASAP7_75t_L
 set clock_tree_cells    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_cluster_size  24
-set clock_cluster_span  20
+
+# Leaf clusters are bounded by the slew aim at the registers (ps at SS), not
+# by their size. At the builder's own aim of 37.5 ps a leaf served about ten
+# registers, and 55 ps, about 40 ps at TT, halves the leaf count.
+set clock_cluster_size  40
+set clock_cluster_span  30
+set clock_leaf_slew     55
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
 # apart from the tree and leads the registers by about 50 ps at SS. The
