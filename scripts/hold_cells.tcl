@@ -16,8 +16,8 @@ source flow/$level/config.tcl
 # repair may also take as plain buffers. Every delay cell counts as a hold
 # cell, as in the top's stage summary, and a chain of delay cells that hold
 # repair did not insert stands in a class of its own. Endpoints whose slack
-# without their chain stays under the level's full repair margin (ps) count
-# as served by the chain.
+# without their chain stays under the level's full repair margin (ps), or
+# its shift margin on a shift path, count as served by the chain.
 if {$level eq "tpe_slice"} {
   source flow/tpe_slice/corners.tcl
   set history_stages {cts groute route}
@@ -25,6 +25,7 @@ if {$level eq "tpe_slice"} {
   set default_classes {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop to_output other}
   set summary_label "hold buffers"
   set repair_margin $groute_hold_margin
+  set shift_margin $shift_hold_margin
 } else {
   source flow/tpe_top/stages.tcl
   set history_stages {place stitch clock route}
@@ -33,6 +34,7 @@ if {$level eq "tpe_slice"} {
                        slice_to_output to_output repair_buffer other}
   set summary_label "hold cells"
   set repair_margin $hold_margin
+  set shift_margin $hold_margin
   set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
   set macro_masters {}
 
@@ -560,7 +562,7 @@ dict for {root members} $chains {
   set served 0
   foreach entry $records {
     lassign $entry without record
-    if {$without < $repair_margin} {
+    if {$without < [expr {[dict get $record mode] eq "shift" ? $shift_margin : $repair_margin}]} {
       lappend modes [dict get $record mode]
       incr served
     }
@@ -571,7 +573,8 @@ dict for {root members} $chains {
   set modes [lsort -unique $modes]
   set mode [expr {[llength $modes] > 1 ? "both" : [lindex $modes 0]}]
   set without [dict get $worst without]
-  set need [expr {$without < 0 ? "fails" : ($without < $repair_margin ? "margin" : "spare")}]
+  set margin [expr {$mode eq "shift" ? $shift_margin : $repair_margin}]
+  set need [expr {$without < 0 ? "fails" : ($without < $margin ? "margin" : "spare")}]
   set class [dict get $worst class]
   set cause [cause $class [dict get $worst skew] [dict get $worst check]]
   if {!$inserted} {
@@ -693,6 +696,9 @@ puts $table "chains by slack without them: [dict get $need_counts fails] fail, [
              within the $repair_margin ps margin, [dict get $need_counts spare] spare,\
              [dict get $need_counts untimed] untimed"
 puts $table "cells by stage: $stage_counts"
+if {$shift_margin != $repair_margin} {
+  puts $table "chains of shift paths alone are judged against the $shift_margin ps shift margin"
+}
 puts $table "cells named $pattern: [dict size $hold_cells], buffers inside chains: [dict size $inner_cells]"
 set spare_ends 0
 dict for {key record} $timed {

@@ -191,6 +191,11 @@ set cts_setup_margin    20
 set cts_hold_margin     15
 set slew_margin         10
 
+# Scan shift is repaired to a hold margin of its own. From the estimate at
+# global route to flat timing at FF the slice's hold loses about 8 ps, so
+# 10 ps is the least that keeps flat shift hold above zero.
+set shift_hold_margin   10
+
 # Global route. A share of each layer's tracks is left to the detailed
 # router, and the stage stops when setup misses by more than the limit (ps).
 set route_adjustment    0.10

@@ -40,3 +40,14 @@ proc repair_hold {margin} {
   set_dont_use $::hold_delay_cells
   return [expr {[cell_count] - $before}]
 }
+
+# Hold repair of the functional mode. Shift paths end at SI pins, and the
+# timer reads them in this mode too, so they are left out here and repaired
+# to the shift margin once the shift constraints are read.
+proc repair_functional_hold {margin} {
+  set shift_pins [get_pins -quiet */SI]
+  set_false_path -hold -to $shift_pins
+  set added [repair_hold $margin]
+  unset_path_exceptions -hold -to $shift_pins
+  return $added
+}

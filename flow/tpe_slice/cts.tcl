@@ -173,7 +173,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-set hold_cells [repair_hold $cts_hold_margin]
+set hold_cells [repair_functional_hold $cts_hold_margin]
 
 # ----------------------------------------------------------------------------
 # Shift repair
@@ -181,7 +181,7 @@ set hold_cells [repair_hold $cts_hold_margin]
 read_enable_free_sdc
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-set shift_hold_cells [repair_hold $cts_hold_margin]
+set shift_hold_cells [repair_hold $shift_hold_margin]
 
 detailed_placement
 check_placement -verbose

@@ -43,11 +43,11 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin
-set hold_cells [repair_hold $groute_hold_margin]
+set hold_cells [repair_functional_hold $groute_hold_margin]
 
 read_enable_free_sdc
 estimate_parasitics -global_routing
-set shift_hold_cells [repair_hold $groute_hold_margin]
+set shift_hold_cells [repair_hold $shift_hold_margin]
 detailed_placement
 check_placement -verbose
 
