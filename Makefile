@@ -270,7 +270,7 @@ place-slice: $(SLICE_PLACED)
 
 # The back end times the slow and the fast corner together. The final stage
 # also writes the netlist and the SPEF beside its DEF.
-$(eval $(call stage,tpe_slice,cts,$(SLICE_PLACED) flow/tpe_slice/corners.tcl))
+$(eval $(call stage,tpe_slice,cts,$(SLICE_PLACED) flow/tpe_slice/corners.tcl flow/tpe_slice/scan_order.tcl))
 $(eval $(call stage,tpe_slice,groute,$(SLICE_STAGES)/cts/tpe_slice.def flow/tpe_slice/corners.tcl))
 $(eval $(call stage,tpe_slice,route,$(SLICE_STAGES)/groute/tpe_slice.def flow/tpe_slice/corners.tcl))
 $(eval $(call stage,tpe_slice,final,$(SLICE_STAGES)/route/tpe_slice.def flow/tpe_slice/corners.tcl))
@@ -426,7 +426,7 @@ SLICE_VERILOG    := $(SLICE_LAYOUT_DIR)/tpe_slice.v
 SLICE_SPEF       := $(SLICE_LAYOUT_DIR)/tpe_slice.spef
 SLICE_LAYOUT     := $(SLICE_LAYOUT_DIR)/tpe_slice.gds
 SLICE_VIEW_DIR   := $(LAYOUT_BUILD)/tpe_slice/views
-SLICE_STITCH_LOG := $(START_BUILD)/tpe_slice/place/place.log
+SLICE_STITCH_LOG := $(START_BUILD)/tpe_slice/cts/cts.log
 SLICE_SIGNOFF    := $(BUILD)/signoff/tpe_slice$(SIGNOFF_SUFFIX)
 
 # The top's netlist is the one without fill, from its views

@@ -143,6 +143,12 @@ set scan_out_port      scan_out
 set scan_chains        5
 set scan_chain_limit   1200
 
+# Once the tree stands, each chain is walked again in order of clock
+# arrival: each next flop is clocked at most the window (ps at FF) after
+# the one before it
+set scan_order_script  flow/tpe_slice/scan_order.tcl
+set scan_order_window  8
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

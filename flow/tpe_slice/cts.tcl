@@ -2,6 +2,7 @@
 # cts.tcl : clock tree, SRAM clock branch and timing repair
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/scan.tcl
 source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
@@ -145,6 +146,14 @@ foreach entry $row_cells {
 }
 
 detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree stood. They are
+# stitched again here, in order of clock arrival.
+source $scan_order_script
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
