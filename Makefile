@@ -134,6 +134,10 @@ bench-top:
 # ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
+# Kit cells that the RTL instantiates take these models in the simulator.
+# The sign-off bench has its own.
+KIT_CELL_MODELS := $(wildcard rtl/cells/*.sv)
+
 # Each unit bench of tests/unit runs in the simulator from the project's
 # root. A run passes when the simulator exits with 0 and the bench's pass
 # line is in its log. The top's bench takes the revision that the top's
@@ -145,7 +149,7 @@ ifneq ($(REVISION),$(call bench_revision,tpe_slice))
 $(error the design files of the top and the slice give the bench different revisions)
 endif
 UNIT_TOP_TESTS := spine registers core_reset fabric_reset
-UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%)
+UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%) sram_gates
 
 # $(call unit_run,NAME,FILELIST_OPTION,TOP,OPTIONS,PASS_LINE)
 define unit_run
@@ -164,7 +168,13 @@ $(eval $(call unit_run,slice_whole,-F tests/unit/slice/files.f,tb,-G WHOLE=1,PAS
 $(foreach test,$(UNIT_TOP_TESTS),$(eval $(call unit_run,top_$(test),-f tests/unit/top/files.f,tpe_top_unit_tb,\
     "-DTPE_REVISION=$(REVISION)" +test=$(test),UNIT PASS $(test))))
 
-.PHONY: unit-bench revision-test
+# The SRAM clock gates are judged on the whole top, from the design file's
+# sources
+SRAM_GATE_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard rtl/macros/*.sv) $(TOP_FILES)
+
+$(eval $(call unit_run,sram_gates,$(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv,sram_gate_tb,,UNIT PASS sram_gates))
+
+.PHONY: unit-bench revision-test sram-gate-test
 
 unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/summary.txt
@@ -177,7 +187,7 @@ OTHER_REVISION := $(shell python3 -c 'import sys; r = sys.argv[1].split("h")[-1]
 
 revision-test:
 	mkdir -p $(REVISION_TEST)
-	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(TOP_FILES) tb/tpe_top_tb.sv > $(REVISION_TEST)/files.f
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) rtl/macros/*.sv $(TOP_FILES) tb/tpe_top_tb.sv > $(REVISION_TEST)/files.f
 	$(call simulate_status,$(REVISION_TEST)/files.f,tpe_top_tb,$(REVISION_TEST)/same.log,"-DTPE_REVISION=$(REVISION)" +test=registers +period_ns=1.25)
 	$(call simulate_status,$(REVISION_TEST)/files.f,tpe_top_tb,$(REVISION_TEST)/other.log,"-DTPE_REVISION=$(OTHER_REVISION)" +test=registers +period_ns=1.25)
 	same=$$(grep -m 1 '^BENCH ' $(REVISION_TEST)/same.log || true); \
@@ -185,6 +195,25 @@ revision-test:
 	printf '%s\n' "revision $(REVISION): $$same" "revision $(OTHER_REVISION): $${other:-no failure on the ID}" \
 	    | tee $(REVISION_TEST)/judge.txt; \
 	test "$$same" = "BENCH PASS" && test -n "$$other" && grep -q '^BENCH FAIL' $(REVISION_TEST)/other.log
+
+# The gate bench's own test: it passes with the design's clock gate and
+# must fail on SRAMs clocked with their chip enable low when the gate's
+# enable is forced high.
+SRAM_GATE_TEST := $(BUILD)/sram_gate_test
+
+sram-gate-test:
+	mkdir -p $(SRAM_GATE_TEST)
+	printf '%s\n' $(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv > $(SRAM_GATE_TEST)/design.f
+	printf '%s\n' $(filter-out rtl/tpe_clock_gate.sv,$(SRAM_GATE_FILES)) tests/unit/sram_gates/open_gate.sv \
+	    tests/unit/sram_gates/tb.sv > $(SRAM_GATE_TEST)/open.f
+	$(call simulate_status,$(SRAM_GATE_TEST)/design.f,sram_gate_tb,$(SRAM_GATE_TEST)/design.log)
+	$(call simulate_status,$(SRAM_GATE_TEST)/open.f,sram_gate_tb,$(SRAM_GATE_TEST)/open.log)
+	design=$$(grep -m 1 '^UNIT \(PASS\|FAIL\) sram_gates' $(SRAM_GATE_TEST)/design.log || true); \
+	open=$$(grep -m 1 '^UNIT \(PASS\|FAIL\) sram_gates' $(SRAM_GATE_TEST)/open.log || true); \
+	stray=$$(grep -m 1 -o 'u_slice.* clocked with its chip enable low' $(SRAM_GATE_TEST)/open.log || true); \
+	printf '%s\n' "design gate: $${design:-no verdict}" "open gate: $${open:-no verdict}, first: $${stray:-none}" \
+	    | tee $(SRAM_GATE_TEST)/judge.txt; \
+	test "$$design" = "UNIT PASS sram_gates" && test -n "$$stray" && test "$${open%% with*}" = "UNIT FAIL sram_gates"
 
 # The control mutant that sets post_held in the core reset runs in lockstep
 # with the original defer unit over the bench's runs and a stress case of
@@ -197,7 +226,7 @@ MUTANT_LOGS  := $(foreach test,$(MUTANT_TESTS),$(foreach seed,1 2 3,$(MUTANT_DIR
 MUTANT_TOOLS := $(wildcard tests/mutant_post_held/*.py)
 
 # $(call mutant_files,DIR,BENCH)
-mutant_files = printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(filter-out rtl/tpe_slice_defer.sv,$(TOP_FILES)) \
+mutant_files = printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) rtl/macros/*.sv $(filter-out rtl/tpe_slice_defer.sv,$(TOP_FILES)) \
     $(1)/defer_original.sv $(1)/defer_mutant.sv $(1)/tpe_slice_defer.sv $(2)
 
 .PHONY: mutant-post-held mutant-post-held-proof mutant-post-held-visible
@@ -443,8 +472,17 @@ TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 CHECKS  := $(LAYOUT_BUILD)/checks
 
 # The generated tables of the datasheet are the current line's. Those of
-# other layouts go to their checks folder.
-DOC_DIR := $(if $(filter $(BUILD),$(LAYOUT_BUILD)),doc,$(CHECKS))
+# other layouts go to their checks folder, and so do those of a release run
+# (RELEASE_RUN=1), which must leave the checkout as it was committed and
+# records no figures.
+RELEASE_RUN ?=
+DOC_DIR     := $(if $(RELEASE_RUN),$(CHECKS),$(if $(filter $(BUILD),$(LAYOUT_BUILD)),doc,$(CHECKS)))
+
+ifneq ($(RELEASE_RUN),)
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+$(error a release run records no figures, so SIGNOFF_ARGS must not hold --record)
+endif
+endif
 EXPORT  := $(CHECKS)/export
 EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
@@ -482,7 +520,7 @@ XPROP := $(CHECKS)/xprop
 
 xprop: $(if $(RTL_PREFIX),$(RTL_PREFIX)applied)
 	$(call begin_log,$(XPROP)/check.log,'design: designs/$(RTL_DESIGN).json')
-	printf '%s\n' $(RTL_PREFIX)tb/cells/ICGx1_ASAP7_75t_R.sv $(RTL_PREFIX)rtl/macros/*.sv \
+	printf '%s\n' $(RTL_PREFIX)tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard $(RTL_PREFIX)rtl/cells/*.sv) $(RTL_PREFIX)rtl/macros/*.sv \
 	    $(call design_files,$(RTL_DESIGN)) $(RTL_PREFIX)tb/xprop_tb.sv > $(XPROP)/files.f
 	$(call simulate,$(XPROP)/files.f,xprop_tb,$(XPROP)/sim.log)
 	grep 'XPROP outputs known' $(XPROP)/sim.log | tee -a $(XPROP)/check.log
@@ -544,7 +582,7 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
 
 $(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl scripts/slice_budgets.tcl FORCE
-	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D))
+	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D) FLAT_THREADS=$(THREADS))
 
 flat-timing: $(FLAT_FILES)
 	@for figures in $^; do grep -H '^result' $$figures || echo "$$figures: no result"; done
@@ -564,6 +602,7 @@ BENCH_LATENCY_LOG ?= $(firstword $(wildcard $(foreach run,$(TOP_SIGNOFF) $(TOP_S
 
 bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	$(call begin_log,$(CHECKS)/bus_plan.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
+	$(if $(filter-out doc,$(DOC_DIR)),cp doc/bus_plan.rst $(DOC_DIR)/bus_plan.rst)
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
 	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(TOP_DEF) \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc $(DOC_DIR)/bus_plan.rst 2>&1 \
@@ -579,6 +618,27 @@ slice-budgets: $(FLAT_FILES)
 	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --run '$(RUN_NAME)' \
 	    --commit $(RUN_COMMIT) --doc $(DOC_DIR)/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
 
+# The check's own test: with the arrivals' least input delay 200 ps above
+# the constraints' in a copy of them, the same runs must fail on that group.
+BUDGETS_TEST := $(CHECKS)/slice_budgets_test
+
+.PHONY: slice-budgets-test
+
+slice-budgets-test: $(FLAT_FILES)
+	mkdir -p $(BUDGETS_TEST)/constraints
+	cp constraints/tpe_slice.func.sdc constraints/tpe_slice.shift.sdc $(BUDGETS_TEST)/constraints/
+	awk '/^set input_minimums/ { block = 1 } /^}/ { block = 0 } block && $$1 == "arr" { sub(/[0-9.]+$$/, $$NF + 200) } { print }' \
+	    constraints/tpe_slice.sdc > $(BUDGETS_TEST)/constraints/tpe_slice.sdc
+	grep -E '^ +arr ' $(BUDGETS_TEST)/constraints/tpe_slice.sdc
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints $(BUDGETS_TEST)/constraints \
+	    --run '$(RUN_NAME)' --commit $(RUN_COMMIT) --doc $(BUDGETS_TEST)/slice_budgets.rst \
+	    > $(BUDGETS_TEST)/run.log 2>&1 && echo 0 > $(BUDGETS_TEST)/status || echo $$? > $(BUDGETS_TEST)/status
+	status=$$(cat $(BUDGETS_TEST)/status); \
+	message=$$(grep -m 1 -o 'arrivals: earliest arrival [-0-9.]* ps at .* against a minimum of [0-9.]* ps' \
+	           $(BUDGETS_TEST)/run.log || true); \
+	printf '%s\n' "status $$status" "message $${message:-none}" | tee $(BUDGETS_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
+
 # The integration datasheet's south pin table, from the release's top, or
 # from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
 SOUTH_PINS_DEF    ?= $(TOP_DEF)
@@ -590,6 +650,40 @@ south-pins:
 	$(call begin_log,$(CHECKS)/south_pins.log,'layout: $(SOUTH_PINS_DEF)')
 	python3 scripts/south_pins.py --def $(SOUTH_PINS_DEF) --commit $(SOUTH_PINS_COMMIT) \
 	    --out $(DOC_DIR)/south_pins.rst 2>&1 | tee -a $(CHECKS)/south_pins.log
+
+# A release run's generated tables against the committed copies, apart from
+# the commits and the run names that they give. RECORDED_RUN_NAME is the
+# name that the recorded run gave the committed copies.
+GENERATED_DOCS    := slice_budgets.rst south_pins.rst bus_plan.rst
+RECORDED_RUN_NAME ?= $(RUN_NAME)
+
+# $(call compare_docs,GENERATED_DIR,LOG)
+compare_docs = python3 scripts/compare_docs.py --generated $(1) --committed doc --commit $(RUN_COMMIT) \
+    --run '$(RUN_NAME)' --run '$(RECORDED_RUN_NAME)' $(GENERATED_DOCS) > $(2) 2>&1
+
+.PHONY: compare-docs compare-docs-test
+
+compare-docs:
+	$(call compare_docs,$(CHECKS),$(CHECKS)/compare_docs.log) || { cat $(CHECKS)/compare_docs.log; exit 1; }
+	cat $(CHECKS)/compare_docs.log
+
+# The comparison's own test: the same copies with one figure of the slice
+# budgets' tables changed must be found to differ there, and only there.
+COMPARE_TEST := $(CHECKS)/compare_test
+
+compare-docs-test:
+	rm -rf $(COMPARE_TEST)
+	mkdir -p $(COMPARE_TEST)
+	cp $(addprefix $(CHECKS)/,$(GENERATED_DOCS)) $(COMPARE_TEST)/
+	sed -i '0,/^     - [0-9]/s/^     - \([0-9]\)/     - 9\1/' $(COMPARE_TEST)/slice_budgets.rst
+	diff $(CHECKS)/slice_budgets.rst $(COMPARE_TEST)/slice_budgets.rst | tee $(COMPARE_TEST)/planted.diff || true
+	$(call compare_docs,$(COMPARE_TEST),$(COMPARE_TEST)/compare.log) \
+	    && echo 0 > $(COMPARE_TEST)/status || echo $$? > $(COMPARE_TEST)/status
+	status=$$(cat $(COMPARE_TEST)/status); \
+	failed=$$(grep '^FAIL ' $(COMPARE_TEST)/compare.log | tr '\n' ' '); \
+	printf '%s\n' "planted: $$(grep -c '^>' $(COMPARE_TEST)/planted.diff) line of slice_budgets.rst" \
+	    "status $$status" "failed: $${failed:-none}" | tee $(COMPARE_TEST)/judge.txt; \
+	test "$$status" != 0 && test "$$failed" = "FAIL slice_budgets.rst: differs beyond its run and commit "
 
 # Hold cells of the routed slice by path class, mode and cause. The table
 # fails unless its classes hold every cell that the pattern names and the
@@ -627,14 +721,14 @@ hold-cells-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The bench with its coverage and mutants on both levels, side by side on
-# their own threads, the unit benches, the bench's revision test, the slice
-# through placement with its equivalence, the equivalence check's own test,
-# the floorplan checks with the spare rule's test, and the early constraint
-# checks of both levels.
+# their own threads, the unit benches, the bench's revision test and the SRAM
+# clock gates' test, the slice through placement with its equivalence, the
+# equivalence check's own test, the floorplan checks with the spare rule's
+# test, and the early constraint checks of both levels.
 .PHONY: ci ci-bench ci-bench-top ci-bench-slice floorplan-check-slice
 
-ci: ci-bench unit-bench revision-test place-slice floorplan-check-slice spare-rule-test equiv-slice-placed \
-    equiv-test early-slice early-top
+ci: ci-bench unit-bench revision-test sram-gate-test place-slice floorplan-check-slice spare-rule-test \
+    equiv-slice-placed equiv-test early-slice early-top
 
 ci-bench:
 	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice
@@ -761,16 +855,64 @@ $(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/M
 	    --threads $(HANDOFF_THREADS) $(READBACK_KIT)
 	touch $@
 
-.PHONY: handoff readback
+.PHONY: handoff readback spare-list spare-list-test
 
 readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
+
+# Spare clusters and the revision byte's tie cells of each final layout,
+# listed with their places and nets in a folder of their own beside the
+# levels' views, with a picture. The counts come from the table, the
+# cluster's masters from the flow's own list, and the ID bits are judged
+# against the design file's revision.
+SPARES       := $(HANDOFF)/spares
+SPARE_COUNTS := scripts/spare_counts.txt
+SPARE_FILES  := scripts/spare_list.py scripts/netlist.py flow/common/spares.tcl $(SPARE_COUNTS) designs/tpe_top.json
+
+# $(call spare_list,LEVEL,DEF,NETLIST,LEFS,OUT)
+spare_list = python3 scripts/spare_list.py --level $(1) --def $(2) --netlist $(3) $(addprefix --lef ,$(4)) \
+    --spares flow/common/spares.tcl --counts $(SPARE_COUNTS) --revision "$(REVISION)" --csv $(5).csv --map $(5).map
+
+$(SPARES)/tpe_slice.csv: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
+	mkdir -p $(@D)
+	$(call spare_list,tpe_slice,$(SLICE_DEF),$(SLICE_VERILOG),$(KIT_LEFS),$(basename $@)) 2>&1 \
+	    | tee $(basename $@).log
+
+$(SPARES)/tpe_top.csv: $(TOP_DEF) $(TOP_VERILOG) $(SLICE_VIEW_DIR)/tpe_slice.lef $(SPARE_FILES)
+	mkdir -p $(@D)
+	$(call spare_list,tpe_top,$(TOP_DEF),$(TOP_VERILOG),$(KIT_LEFS) $(SLICE_VIEW_DIR)/tpe_slice.lef,$(basename $@)) 2>&1 \
+	    | tee $(basename $@).log
+
+$(SPARES)/%.png: $(SPARES)/%.csv scripts/spare_map.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_map.py -rd map_file=$(basename $<).map \
+	    -rd picture_file=$@ > $(basename $@).picture.log 2>&1
+	test -s $@
+
+spare-list: $(foreach level,tpe_slice tpe_top,$(SPARES)/$(level).csv $(SPARES)/$(level).png)
+
+# The list's own test: a copy of the slice's DEF without one spare cell, in
+# its components and its nets, must fail with that cell missing.
+SPARE_LIST_TEST := $(CHECKS)/spare_list_test
+SPARE_LIST_CELL := spare_05_nand2_b
+
+spare-list-test: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
+	mkdir -p $(SPARE_LIST_TEST)
+	test "$$(grep -c '^    - $(SPARE_LIST_CELL) ' $(SLICE_DEF))" = 1
+	awk -v cell=$(SPARE_LIST_CELL) '$$1 == "COMPONENTS" { $$2 = $$2 - 1 } $$1 == "-" && $$2 == cell { next } \
+	    { gsub("[(] " cell " [A-Za-z0-9]+ [)] ?", ""); print }' $(SLICE_DEF) > $(SPARE_LIST_TEST)/tpe_slice.def
+	$(call spare_list,tpe_slice,$(SPARE_LIST_TEST)/tpe_slice.def,$(SLICE_VERILOG),$(KIT_LEFS),$(SPARE_LIST_TEST)/tpe_slice) \
+	    > $(SPARE_LIST_TEST)/list.log 2>&1 && echo 0 > $(SPARE_LIST_TEST)/status || echo $$? > $(SPARE_LIST_TEST)/status
+	status=$$(cat $(SPARE_LIST_TEST)/status); \
+	message=$$(grep -m 1 -o '$(SPARE_LIST_CELL) is missing[a-zA-Z ]*' $(SPARE_LIST_TEST)/list.log || true); \
+	printf '%s\n' 'layout: $(SLICE_DEF)' 'removed: $(SPARE_LIST_CELL)' "status $$status" "message $${message:-none}" \
+	    | tee $(SPARE_LIST_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
 
 # The views and pictures of the current line are made here. Those of an
 # ECO come with its stages, and a missing one stops the hand-off.
 ifeq ($(LAYOUT_BUILD),$(BUILD))
-handoff: views-slice views-top readback picture-slice picture-top
+handoff: views-slice views-top readback spare-list picture-slice picture-top
 else
-handoff: readback
+handoff: readback spare-list
 endif
 
 # ----------------------------------------------------------------------------
@@ -780,10 +922,10 @@ endif
 # top's layout runs beside the slice's sign-off. Make looks for the slice's
 # timing view when it starts, so the top is synthesized by a make that
 # starts after the view is written. The project's own checks follow on the
-# final layouts of both levels, with the unit benches, the bench's revision
-# test and the equivalence check's own test, and then the baseline tables of
-# hold cells, power, static drop and boundary skew, in make calls of their
-# own.
+# final layouts of both levels, with the slice budget check's own test, the
+# unit benches, the bench's revision test and the equivalence check's own
+# test, and then the baseline tables of hold cells, power, static drop and
+# boundary skew, in make calls of their own.
 .PHONY: signoff layout-top
 
 layout-top: $(TOP_GDS) views-top
@@ -792,8 +934,9 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) -j 2 signoff-slice layout-top
 	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan slice-budgets south-pins hold-cells
-	$(MAKE) unit-bench revision-test equiv-test
+	$(MAKE) checks bus-plan slice-budgets slice-budgets-test south-pins hold-cells
+	$(if $(RELEASE_RUN),$(MAKE) compare-docs compare-docs-test)
+	$(MAKE) unit-bench revision-test sram-gate-test equiv-test
 	$(MAKE) baseline
 
 include eco/eco.mk

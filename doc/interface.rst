@@ -554,8 +554,8 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504501 in release 1.1 (0x54504500 in release 1.0); bits 7:0
-       give the release's revision
+     - 0x54504502 in release 1.2 (0x54504501 in release 1.1, 0x54504500
+       in release 1.0); bits 7:0 give the release's revision
    * - 0x0004
      - STATUS
      - RO
@@ -617,6 +617,10 @@ The registers are listed below by byte address.
      - RO
      - core
      - bits 19:0 armed threshold, bit 31 armed
+
+From release 1.2 each revision bit of ID is driven by one of a pair of tie
+cells, a tie-high and a tie-low placed side by side, and a change of one via
+or M1/M2 wire moves the bit to the other cell. Bits 31:8 read 0x545045.
 
 Bits that the table does not name read 0, and the write data bits above bit
 20 of COUNT are ignored. Every status counter is 32 bits wide, wraps, and is
@@ -784,6 +788,35 @@ high, both resets reach their registers directly from the pins, so
 ``cpl_valid`` and ``rel_valid`` are low from the first ``clk`` edge that
 samples ``rst_n`` low.
 
+The SRAMs are not scanned. From release 1.2 each SRAM takes ``clk`` through a
+clock gate that its own chip enable opens, with the gate's test enable tied
+low, so in every mode an SRAM is clocked only in the cycles in which its chip
+enable is high. The table below gives what the seven SRAMs of a slice see in
+each test phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - SRAM activity
+   * - scan shift
+     - chip enables, addresses and write data follow the shifting scan
+       registers, so any SRAM may be read and written at random
+   * - capture
+     - one access wherever the captured state sets a chip enable
+   * - core reset
+     - the message-state and counter-table SRAMs are written with zero at
+       address 0 in every cycle, and the bitmap banks and the store are
+       idle
+   * - after the core reset
+     - the message-state and counter-table SRAMs are cleared as in
+       section 9.1
+
+No SRAM content has to survive a scan test, and a core reset must follow it.
+The bitmap banks and the store are never initialized, because a bank word
+reads as zero until the message-state word marks it valid, and a store entry
+is read only after a post has written it.
+
 13 Revisions
 ============
 
@@ -791,6 +824,12 @@ Release 1.1 is release 1.0 with the two changes of function below. Both are
 taken by ECO on the routed layouts of release 1.0, so ports, timing budgets
 and every other behaviour are those of release 1.0. The ID register tells the
 releases apart.
+
+Release 1.2 has the function of release 1.1 at its ports, in a new
+implementation with fewer cells and less power, spare cells, and a revision
+byte that one metal or via change can flip. Its ports, clocks, resets and
+modes are those of release 1.1, and the RTL changes below carry their
+reasons.
 
 .. list-table::
    :header-rows: 1
@@ -815,3 +854,23 @@ releases apart.
      - bits 7:0 of ID give the release's revision, 0x00 in release 1.0 and
        0x01 in release 1.1
      - 8.2
+   * - 1.2
+     - 0x54504502
+     - every SRAM is clocked through a clock gate that its chip enable
+       opens, because the SRAMs took every ``clk`` edge and drew 15.98 mW a
+       slice of Liberty power on the workload (fresh build run at cf7e82b,
+       ``make signoff``)
+     - 12
+   * - 1.2
+     - 0x54504502
+     - ID bits 7:0 read 0x02 and come from a tie-high and tie-low cell pair
+       for each bit, because the block had no way to take a revision by a
+       metal-only change
+     - 8.2
+   * - 1.2
+     - 0x54504502
+     - each word of a slice's release queue is clocked only when it is
+       written, because the queue took every ``clk`` edge and drew 0.37 mW a
+       slice (fresh build run at cf7e82b, ``make signoff``). Release order
+       and latency are unchanged.
+     - none
