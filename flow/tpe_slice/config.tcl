@@ -185,8 +185,9 @@ set clock_cluster_span  30
 set clock_leaf_slew     55
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
-# apart from the tree and leads the registers by about 50 ps at SS. The
-# sizes of its root and leaf buffers are chosen from these lists.
+# apart from the tree, passes each SRAM's clock gate ahead of its leaf
+# buffer, and leads the registers by about 50 ps at SS. The sizes of its
+# root and leaf buffers are chosen from these lists.
 set sram_clock_lead     50
 set sram_root_cells     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_clock_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}

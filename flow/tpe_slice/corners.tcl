@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl : corners, modes and hold repair of the back end
+# corners.tcl : corners, modes, hold repair and SRAM report of the back end
 # ============================================================================
 
 # Opens a stage's database with each corner's cell views. The SRAMs have a
@@ -50,4 +50,64 @@ proc repair_functional_hold {margin} {
   set added [repair_hold $margin]
   unset_path_exceptions -hold -to $shift_pins
   return $added
+}
+
+# Each SRAM's clock gate with its clock arrival beside the SRAM's, the setup
+# slack of its enable beside that of the SRAM's chip enable (ps, worst
+# corner), and the hold cells that stand before the SRAMs' inputs
+proc report_sram_gates {} {
+  set block [ord::get_db_block]
+  set hold_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sram [string map {\\ {}} [$inst getName]]
+    set gate ""
+    set net [[$inst findITerm clk] getNet]
+    while {$gate eq "" && $net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate [string map {\\ {}} [$driver getName]]
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    if {$gate eq ""} {
+      error "no clock gate before $sram"
+    }
+    puts [format "SRAM gate %-52s clock %6.1f ps at the gate, %6.1f ps at the SRAM;\
+                  enable setup %6.1f ps, chip enable setup %6.1f ps" $gate \
+            [get_property [get_pins $gate/CLK] arrival_max_rise] \
+            [get_property [get_pins $sram/clk] arrival_max_rise] \
+            [get_property [get_pins $gate/ENA] slack_max] [get_property [get_pins $sram/ce_in] slack_max]]
+
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL" && $net ne ""} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]]} {
+          break
+        }
+        dict set hold_cells [$driver getName] 1
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  puts "hold cells before SRAM inputs: [dict size $hold_cells]"
 }

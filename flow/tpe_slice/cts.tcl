@@ -27,19 +27,29 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Register tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, timed
-# apart from the registers that drive them. Their clock pins are taken off
-# the clock net here and hung on a branch of their own once the register
-# tree stands.
+# apart from the registers that drive them. Each SRAM is clocked through a
+# clock gate of its own, whose clock pin is taken off the clock net here.
+# Gate and SRAM hang on a branch of their own once the register tree stands.
 set srams {}
+set gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm clk]
-    if {[$clock_pin getNet] ne [$block findNet clk]} {
-      error "[$inst getName] is not clocked by clk"
-    }
-    $clock_pin disconnect
-    lappend srams $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gated_net [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+      || [[$gate findITerm CLK] getNet] ne [$block findNet clk] || [llength [$gated_net getITerms]] != 2} {
+    error "[$inst getName] is not clocked by a clock gate of its own on clk"
+  }
+  [$gate findITerm CLK] disconnect
+  dict set gates [$inst getName] $gate
+  lappend srams $inst
 }
 
 estimate_parasitics -placement
@@ -54,10 +64,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The branch starts at the clock port, so that it moves with the whole tree
 # and loads no part of it. Each row of the band has a root buffer at the
-# port, and each SRAM a buffer of its own beside its clock pin. The rows lie
-# at different distances from the port, so each row's two cell sizes are
-# chosen by timing every pair and keeping the one whose mean arrival is
-# nearest the register mean less the lead.
+# port. Each SRAM's clock gate stands beside its clock pin ahead of a buffer
+# of its own, so that the gate drives one buffer input and the buffer the
+# pin's 25 fF. The rows lie at different distances from the port, so each
+# row's two buffer sizes are chosen by timing every pair, gates included,
+# and keeping the one whose mean arrival is nearest the register mean less
+# the lead.
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -109,7 +121,14 @@ dict for {row members} [lsort -stride 2 -integer -index 0 $rows] {
   foreach member $members {
     lassign $member sram pin_x pin_y
     set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]
-    set net [clock_buffer clkbuf_sram_$name [lindex $sram_clock_cells 0] $feed \
+    set gate [dict get $gates [$sram getName]]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y + $half_row}]
+    $gate setPlacementStatus PLACED
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    [$sram findITerm clk] disconnect
+    set net [clock_buffer clkbuf_sram_$name [lindex $sram_clock_cells 0] $gated_net \
                [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y - $half_row}]]
     [$sram findITerm clk] connect $net
     lappend leaves [$block findInst clkbuf_sram_$name]
@@ -201,6 +220,7 @@ check_placement -verbose
 read_sdc $sdc_file
 estimate_parasitics -placement
 puts "hold cells: $hold_cells in the functional mode, $shift_hold_cells in scan shift"
+report_sram_gates
 report_clock_skew
 report_clock_skew -hold
 foreach corner $timing_corners {

@@ -63,6 +63,7 @@ global_route -congestion_iterations $route_rounds \
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 puts "hold cells at global route: $hold_cells in the functional mode, $shift_hold_cells in scan shift"
+report_sram_gates
 foreach corner $timing_corners {
   report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
 }
