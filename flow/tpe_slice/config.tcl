@@ -145,9 +145,11 @@ set scan_chain_limit   1200
 
 # Once the tree stands, each chain is walked again in order of clock
 # arrival: each next flop is clocked at most the window (ps at FF) after
-# the one before it
+# the one before it. A flop of the same leaf may lie up to the detour (um)
+# further, since an unbounded preference added 3 mm of scan wire.
 set scan_order_script  flow/tpe_slice/scan_order.tcl
 set scan_order_window  8
+set scan_order_detour  3
 
 # ----------------------------------------------------------------------------
 # Placement

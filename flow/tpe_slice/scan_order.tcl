@@ -30,11 +30,11 @@ set chain_length [expr {($flop_count + $scan_chains - 1) / $scan_chains}]
 # Chain order
 # ----------------------------------------------------------------------------
 # Chains keep their equal shares of the flops from south to north. Each one
-# is walked from its scan input to the nearest flop on the same leaf of the
-# tree, which the timer takes as clocked together, and else to the nearest
-# one clocked no later than the window after the one before, so that shift
-# paths need no hold cell. The scan input counts as clocked at the
-# registers' mean.
+# is walked from its scan input to the nearest flop clocked no later than
+# the window after the one before, so that shift paths need no hold cell.
+# A flop on the same leaf of the tree, which the timer takes as clocked
+# together, goes first if it lies at most the detour (um) further. The scan
+# input counts as clocked at the registers' mean.
 proc arrival_walk {members start_x start_y start_arrival} {
   set left $members
   set order {}
@@ -46,24 +46,28 @@ proc arrival_walk {members start_x start_y start_arrival} {
   while {[llength $left]} {
     set best -1
     set best_distance 0
-    set best_leaf 0
+    set leaf_best -1
+    set leaf_distance 0
     set earliest -1
     set index 0
     foreach member $left {
       lassign $member inst member_x member_y member_arrival member_leaf
-      set same_leaf [expr {$member_leaf eq $leaf}]
-      if {$same_leaf || $member_arrival <= $arrival + $::scan_order_window} {
-        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-        if {$best < 0 || $same_leaf > $best_leaf || ($same_leaf == $best_leaf && $distance < $best_distance)} {
-          set best $index
-          set best_distance $distance
-          set best_leaf $same_leaf
-        }
+      set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$member_leaf eq $leaf && ($leaf_best < 0 || $distance < $leaf_distance)} {
+        set leaf_best $index
+        set leaf_distance $distance
+      }
+      if {$member_arrival <= $arrival + $::scan_order_window && ($best < 0 || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
       }
       if {$earliest < 0 || $member_arrival < [lindex $left $earliest 3]} {
         set earliest $index
       }
       incr index
+    }
+    if {$leaf_best >= 0 && ($best < 0 || $leaf_distance <= $best_distance + $::scan_order_detour * $::dbu)} {
+      set best $leaf_best
     }
     if {$best < 0} {
       set best $earliest
