@@ -200,14 +200,18 @@ set cts_setup_margin    20
 set cts_hold_margin     15
 set slew_margin         10
 
-# Scan shift is repaired to a hold margin of its own. From the estimate at
-# global route to flat timing at FF the slice's hold loses about 8 ps, so
-# 10 ps is the least that keeps flat shift hold above zero.
+# Scan shift is repaired to a hold margin of its own. It covers the hold
+# that is lost from the estimate at global route to flat timing at FF, so
+# that flat shift hold stays above zero.
 set shift_hold_margin   10
 
 # Global route. A share of each layer's tracks is left to the detailed
 # router, and the stage stops when setup misses by more than the limit (ps).
-set route_adjustment    0.10
+# The 1.2 RTL's first routes overflow about 9,800 tracks, against 5,500
+# before, and at a tenth one gcell edge near x 62, y 82 um stayed a track
+# over in six of nine trials. With 0.08 each trial routed, and the detailed
+# router left no violation.
+set route_adjustment    0.08
 set route_rounds        100
 set groute_setup_margin 10
 set groute_hold_margin  15
