@@ -188,9 +188,14 @@ set clock_leaf_slew     55
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
 # apart from the tree, passes each SRAM's clock gate ahead of its leaf
-# buffer, and leads the registers by about 50 ps at SS. The sizes of its
-# root and leaf buffers are chosen from these lists.
-set sram_clock_lead     50
+# buffer, and leads the registers at SS. The sizes of its root and leaf
+# buffers are chosen from these lists.
+#
+# With the gate in it, the branch reaches its SRAM about 5 ps later at FF
+# for the same lead at SS. At a lead of 50 ps the SRAM inputs took 361 hold
+# cells at global route, where the same branch without the gates took 114.
+# At 64 ps they take 165, and the gates' enables keep 98 ps of setup.
+set sram_clock_lead     64
 set sram_root_cells     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_clock_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
