@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock tree, SRAM clock branch and timing repair
+# cts.tcl : clock tree, SRAM branch, scan order and timing repair
 # ============================================================================
 source flow/common/session.tcl
 source flow/common/scan.tcl
