@@ -323,3 +323,14 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die
      - ``fresh_build.rst``
+   * - slice of release 1.2
+     - 9700fd7
+     - sign-off ``slack``, ``electrical``, ``clocks``, ``placement`` and
+       ``power``, PASS
+     - +80.9 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0, not run
+     - 16,958 um2 die, 52.6%
+     - ``slice12.rst``
