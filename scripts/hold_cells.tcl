@@ -2,6 +2,7 @@
 # hold_cells.tcl : hold cells of a routed level by class and cause
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 set level [env_or HOLD_LEVEL tpe_slice]
 if {$level ni {tpe_slice tpe_top}} {
   error "HOLD_LEVEL is $level, not tpe_slice or tpe_top"
@@ -15,8 +16,8 @@ source flow/$level/config.tcl
 # repair may also take as plain buffers. Every delay cell counts as a hold
 # cell, as in the top's stage summary, and a chain of delay cells that hold
 # repair did not insert stands in a class of its own. Endpoints whose slack
-# without their chain stays under the level's full repair margin (ps) count
-# as served by the chain.
+# without their chain stays under the level's full repair margin (ps), or
+# its shift margin on a shift path, count as served by the chain.
 if {$level eq "tpe_slice"} {
   source flow/tpe_slice/corners.tcl
   set history_stages {cts groute route}
@@ -24,6 +25,7 @@ if {$level eq "tpe_slice"} {
   set default_classes {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop to_output other}
   set summary_label "hold buffers"
   set repair_margin $groute_hold_margin
+  set shift_margin $shift_hold_margin
 } else {
   source flow/tpe_top/stages.tcl
   set history_stages {place stitch clock route}
@@ -32,6 +34,7 @@ if {$level eq "tpe_slice"} {
                        slice_to_output to_output repair_buffer other}
   set summary_label "hold cells"
   set repair_margin $hold_margin
+  set shift_margin $hold_margin
   set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
   set macro_masters {}
 
@@ -146,7 +149,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [buffer_nets $inst] input output
-  if {$input eq "" || $output eq "" || [$output getSigType] eq "CLOCK"} {
+  if {$input in {"" NULL} || $output in {"" NULL} || [$output getSigType] eq "CLOCK"} {
     continue
   }
   set driver [net_driver $input]
@@ -165,6 +168,30 @@ foreach inst [$block getInsts] {
   }
 }
 set chain_cells [dict merge $hold_cells $inner_cells]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares are known by the name rule spare_NN_KIND of the cluster table. Their
+# inputs are tied, so no hold chain may hold one or end at one.
+set spare_kinds [dict create]
+foreach {kind master_name row} $spare_cells {
+  dict set spare_kinds $kind $master_name
+}
+set spares [dict create]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]{2}_(\w+)$} [$inst getName] -> kind] && [dict exists $spare_kinds $kind]} {
+    dict set spares [$inst getName] $inst
+    if {[[$inst getMaster] isSequential]} {
+      incr spare_flops
+    }
+  }
+}
+set spares_in_chains [llength [lmap name [dict keys $chain_cells] {
+  if {![dict exists $spares $name]} continue
+  set name
+}]]
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -535,7 +562,7 @@ dict for {root members} $chains {
   set served 0
   foreach entry $records {
     lassign $entry without record
-    if {$without < $repair_margin} {
+    if {$without < [expr {[dict get $record mode] eq "shift" ? $shift_margin : $repair_margin}]} {
       lappend modes [dict get $record mode]
       incr served
     }
@@ -546,7 +573,8 @@ dict for {root members} $chains {
   set modes [lsort -unique $modes]
   set mode [expr {[llength $modes] > 1 ? "both" : [lindex $modes 0]}]
   set without [dict get $worst without]
-  set need [expr {$without < 0 ? "fails" : ($without < $repair_margin ? "margin" : "spare")}]
+  set margin [expr {$mode eq "shift" ? $shift_margin : $repair_margin}]
+  set need [expr {$without < 0 ? "fails" : ($without < $margin ? "margin" : "spare")}]
   set class [dict get $worst class]
   set cause [cause $class [dict get $worst skew] [dict get $worst check]]
   if {!$inserted} {
@@ -668,7 +696,18 @@ puts $table "chains by slack without them: [dict get $need_counts fails] fail, [
              within the $repair_margin ps margin, [dict get $need_counts spare] spare,\
              [dict get $need_counts untimed] untimed"
 puts $table "cells by stage: $stage_counts"
+if {$shift_margin != $repair_margin} {
+  puts $table "chains of shift paths alone are judged against the $shift_margin ps shift margin"
+}
 puts $table "cells named $pattern: [dict size $hold_cells], buffers inside chains: [dict size $inner_cells]"
+set spare_ends 0
+dict for {key record} $timed {
+  if {[dict exists $spares [regsub {/[^/]+$} [string map {\\ {}} [lindex $key 1]] {}]]} {
+    incr spare_ends
+  }
+}
+puts $table "spare cells: [dict size $spares] by the name rule spare_NN_KIND, $spare_flops of them flops,\
+             outside the hold chains; $spares_in_chains in chains, $spare_ends chain endpoints at them"
 close $table
 
 # ----------------------------------------------------------------------------
@@ -695,6 +734,9 @@ if {![file exists $summary]} {
   } elseif {$summary_count != [dict size $hold_cells]} {
     lappend problems "$pattern matches [dict size $hold_cells] cells, the stage summary counts $summary_count"
   }
+}
+if {$spares_in_chains || $spare_ends} {
+  lappend problems "spare cells stand in hold chains ($spares_in_chains) or end them ($spare_ends)"
 }
 # Delay cells that setup or design repair placed may serve no hold check
 set untimed 0

@@ -43,6 +43,10 @@ foreach master $macro_masters {
 # Kit defaults that bar the weakest and fractional drives
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# The kit's delay cells fall under that bar. Hold repair alone may use
+# them, so that setup and design repair never take them as buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -139,12 +143,28 @@ set scan_out_port      scan_out
 set scan_chains        5
 set scan_chain_limit   1200
 
+# Once the tree stands, each chain is walked again in order of clock
+# arrival: each next flop is clocked at most the window (ps at FF) after
+# the one before it. A flop of the same leaf may lie up to the detour (um)
+# further, since an unbounded preference added 3 mm of scan wire.
+set scan_order_script  flow/tpe_slice/scan_order.tcl
+set scan_order_window  8
+set scan_order_detour  3
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set signal_layers     M2-M6
 set port_buffer_cell  BUFx2_ASAP7_75t_R
 set place_density     0.60
+
+# Spare clusters stand on a grid over the logic area, east of the macro
+# band's halos. They keep the gap (um) from the port buffers along the east
+# edge and from the south and north rows.
+set spare_columns     2
+set spare_rows        8
+set spare_port_gap    6.0
+set spare_edge_gap    4.0
 
 # ----------------------------------------------------------------------------
 # Back end
@@ -158,13 +178,24 @@ set shift_sdc_file      [env_or SLICE_SHIFT_SDC constraints/tpe_slice.shift.sdc]
 set clock_layer         M5
 set clock_root_cell     BUFx12_ASAP7_75t_L
 set clock_tree_cells    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_cluster_size  24
-set clock_cluster_span  20
+
+# Leaf clusters are bounded by the slew aim at the registers (ps at SS), not
+# by their size. At the builder's own aim of 37.5 ps a leaf served about ten
+# registers, and 55 ps, about 40 ps at TT, halves the leaf count.
+set clock_cluster_size  40
+set clock_cluster_span  30
+set clock_leaf_slew     55
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
-# apart from the tree and leads the registers by about 50 ps at SS. The
-# sizes of its root and leaf buffers are chosen from these lists.
-set sram_clock_lead     50
+# apart from the tree, passes each SRAM's clock gate ahead of its leaf
+# buffer, and leads the registers at SS. The sizes of its root and leaf
+# buffers are chosen from these lists.
+#
+# With the gate in it, the branch reaches its SRAM about 5 ps later at FF
+# for the same lead at SS. At a lead of 50 ps the SRAM inputs took 361 hold
+# cells at global route, where the same branch without the gates took 114.
+# At 64 ps they take 165, and the gates' enables keep 98 ps of setup.
+set sram_clock_lead     64
 set sram_root_cells     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_clock_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
@@ -174,9 +205,18 @@ set cts_setup_margin    20
 set cts_hold_margin     15
 set slew_margin         10
 
+# Scan shift is repaired to a hold margin of its own. It covers the hold
+# that is lost from the estimate at global route to flat timing at FF, so
+# that flat shift hold stays above zero.
+set shift_hold_margin   10
+
 # Global route. A share of each layer's tracks is left to the detailed
 # router, and the stage stops when setup misses by more than the limit (ps).
-set route_adjustment    0.10
+# The 1.2 RTL's first routes overflow about 9,800 tracks, against 5,500
+# before, and at a tenth one gcell edge near x 62, y 82 um stayed a track
+# over in six of nine trials. With 0.08 each trial routed, and the detailed
+# router left no violation.
+set route_adjustment    0.08
 set route_rounds        100
 set groute_setup_margin 10
 set groute_hold_margin  15

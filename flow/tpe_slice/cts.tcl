@@ -1,7 +1,9 @@
 # ============================================================================
-# cts.tcl : clock tree, SRAM clock branch and timing repair
+# cts.tcl : clock tree, SRAM branch, scan order and timing repair
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count $thread_count
@@ -25,24 +27,35 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Register tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, timed
-# apart from the registers that drive them. Their clock pins are taken off
-# the clock net here and hung on a branch of their own once the register
-# tree stands.
+# apart from the registers that drive them. Each SRAM is clocked through a
+# clock gate of its own, whose clock pin is taken off the clock net here.
+# Gate and SRAM hang on a branch of their own once the register tree stands.
 set srams {}
+set gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm clk]
-    if {[$clock_pin getNet] ne [$block findNet clk]} {
-      error "[$inst getName] is not clocked by clk"
-    }
-    $clock_pin disconnect
-    lappend srams $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gated_net [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+      || [[$gate findITerm CLK] getNet] ne [$block findNet clk] || [llength [$gated_net getITerms]] != 2} {
+    error "[$inst getName] is not clocked by a clock gate of its own on clk"
+  }
+  [$gate findITerm CLK] disconnect
+  dict set gates [$inst getName] $gate
+  lappend srams $inst
 }
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span \
+  -max_slew $clock_leaf_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -51,10 +64,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The branch starts at the clock port, so that it moves with the whole tree
 # and loads no part of it. Each row of the band has a root buffer at the
-# port, and each SRAM a buffer of its own beside its clock pin. The rows lie
-# at different distances from the port, so each row's two cell sizes are
-# chosen by timing every pair and keeping the one whose mean arrival is
-# nearest the register mean less the lead.
+# port. Each SRAM's clock gate stands beside its clock pin ahead of a buffer
+# of its own, so that the gate drives one buffer input and the buffer the
+# pin's 25 fF. The rows lie at different distances from the port, so each
+# row's two buffer sizes are chosen by timing every pair, gates included,
+# and keeping the one whose mean arrival is nearest the register mean less
+# the lead.
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -106,7 +121,14 @@ dict for {row members} [lsort -stride 2 -integer -index 0 $rows] {
   foreach member $members {
     lassign $member sram pin_x pin_y
     set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]
-    set net [clock_buffer clkbuf_sram_$name [lindex $sram_clock_cells 0] $feed \
+    set gate [dict get $gates [$sram getName]]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y + $half_row}]
+    $gate setPlacementStatus PLACED
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    [$sram findITerm clk] disconnect
+    set net [clock_buffer clkbuf_sram_$name [lindex $sram_clock_cells 0] $gated_net \
                [expr {$pin_x + round($macro_halo * $dbu)}] [expr {$pin_y - $half_row}]]
     [$sram findITerm clk] connect $net
     lappend leaves [$block findInst clkbuf_sram_$name]
@@ -146,6 +168,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree stood. They are
+# stitched again here, in order of clock arrival.
+source $scan_order_script
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 set latencies [register_latencies]
@@ -171,9 +201,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-set before [cell_count]
-repair_timing -hold -hold_margin $cts_hold_margin
-set hold_cells [expr {[cell_count] - $before}]
+set hold_cells [repair_functional_hold $cts_hold_margin]
 
 # ----------------------------------------------------------------------------
 # Shift repair
@@ -181,9 +209,7 @@ set hold_cells [expr {[cell_count] - $before}]
 read_enable_free_sdc
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-set before [cell_count]
-repair_timing -hold -hold_margin $cts_hold_margin
-set shift_hold_cells [expr {[cell_count] - $before}]
+set shift_hold_cells [repair_hold $shift_hold_margin]
 
 detailed_placement
 check_placement -verbose
@@ -194,6 +220,7 @@ check_placement -verbose
 read_sdc $sdc_file
 estimate_parasitics -placement
 puts "hold cells: $hold_cells in the functional mode, $shift_hold_cells in scan shift"
+report_sram_gates
 report_clock_skew
 report_clock_skew -hold
 foreach corner $timing_corners {
@@ -204,4 +231,5 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 
+check_spares [ord::get_db_block] [expr {$spare_columns * $spare_rows}]
 save_stage cts

@@ -2,6 +2,7 @@
 # groute.tcl : global route and timing repair on its wires
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count $thread_count
@@ -42,15 +43,11 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin
-set before [cell_count]
-repair_timing -hold -hold_margin $groute_hold_margin
-set hold_cells [expr {[cell_count] - $before}]
+set hold_cells [repair_functional_hold $groute_hold_margin]
 
 read_enable_free_sdc
 estimate_parasitics -global_routing
-set before [cell_count]
-repair_timing -hold -hold_margin $groute_hold_margin
-set shift_hold_cells [expr {[cell_count] - $before}]
+set shift_hold_cells [repair_hold $shift_hold_margin]
 detailed_placement
 check_placement -verbose
 
@@ -66,6 +63,7 @@ global_route -congestion_iterations $route_rounds \
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 puts "hold cells at global route: $hold_cells in the functional mode, $shift_hold_cells in scan shift"
+report_sram_gates
 foreach corner $timing_corners {
   report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
 }
@@ -88,4 +86,5 @@ if {$worst_setup < $groute_slack_limit} {
            [expr {-$worst_setup}] [expr {-$groute_slack_limit}]]
 }
 
+check_spares [ord::get_db_block] [expr {$spare_columns * $spare_rows}]
 save_stage groute

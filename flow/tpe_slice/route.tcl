@@ -2,6 +2,7 @@
 # route.tcl : detailed route
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_slice/config.tcl
 source flow/tpe_slice/corners.tcl
 set_thread_count $thread_count
@@ -42,9 +43,7 @@ read_enable_free_sdc
 set worst_hold [sta::worst_slack -min]
 set hold_cells 0
 if {$worst_hold < $route_hold_margin} {
-  set before [cell_count]
-  repair_timing -hold -hold_margin $route_hold_margin
-  set hold_cells [expr {[cell_count] - $before}]
+  set hold_cells [repair_hold $route_hold_margin]
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
@@ -66,4 +65,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+check_spares [ord::get_db_block] [expr {$spare_columns * $spare_rows}]
 save_stage route
