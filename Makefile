@@ -483,6 +483,11 @@ ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
 $(error a release run records no figures, so SIGNOFF_ARGS must not hold --record)
 endif
 endif
+
+# A release run judges both levels by the release bars, with nothing open
+ifneq ($(RELEASE_RUN),)
+override SIGNOFF_ARGS += --release
+endif
 EXPORT  := $(CHECKS)/export
 EXPORTS := $(EXPORT)/tpe_slice/tpe_slice.v $(EXPORT)/tpe_top/tpe_top.v
 
