@@ -20,6 +20,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from check_floorplan import CheckError, check_unloaded, placed_box, read_def, read_lefs
+import spares
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -234,6 +235,16 @@ def check_skew(report, flat_dir):
                         f"(at most {SKEW_MAX_PS:g})")
 
 
+# Spare cells and the revision byte's tie cells may drive nothing: the
+# spares wait for a metal change, and of each ID bit's TIEHI and TIELO only
+# the one of the bit's value drives the read mux.
+REVISION_TIE = re.compile(r"u_revision\.g_bit\\?\[\d+\\?\]\.u_(high|low)$")
+
+
+def idle_by_rule(design):
+    return {name for name in design["components"] if spares.NAME.match(name) or REVISION_TIE.search(name)}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--slice-def", required=True)
@@ -261,8 +272,8 @@ def main():
         check_utilization(report, slice_design, masters)
         check_channels(report, top_design, masters)
         check_slvt(report, slice_design, top_design)
-        check_unloaded(report, slice_design, masters, "slice unloaded cells")
-        check_unloaded(report, top_design, masters, "top unloaded cells")
+        check_unloaded(report, slice_design, masters, idle_by_rule(slice_design), "slice unloaded cells")
+        check_unloaded(report, top_design, masters, idle_by_rule(top_design), "top unloaded cells")
     except (CheckError, KeyError, ValueError, TypeError) as error:
         report.item("layout input", False, str(error))
     check_ir(report, options.slice_signoff, options.top_signoff)
