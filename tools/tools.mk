@@ -88,11 +88,17 @@ EQUIV_FILES    = tools/eqcheck.job tools/drop_outputs.py
 # Layout
 # ----------------------------------------------------------------------------
 # $(call layout,SCRIPT,LOG,ENVIRONMENT)
+# By default repair_timing -hold also pads ends that meet the hold margin
+# by a few ps, which put over a thousand spare delay cells into the top.
+# With -hold_missed_only it repairs the ends under the margin alone. The
+# flow reads these options from HOLD_REPAIR_OPTIONS.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 define layout
 	mkdir -p $(dir $(2))
-	$(3) laypnr -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+	HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)' $(3) laypnr -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 endef
-LAYOUT_SETTINGS = $(LAYOUT_VERSION) $(THREADS)
+LAYOUT_SETTINGS = $(LAYOUT_VERSION) $(THREADS) $(HOLD_REPAIR_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Simulation
