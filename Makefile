@@ -345,7 +345,10 @@ $(SLICE_PORTS)/%.txt: $(SLICE_FINAL) $(SLICE_SDC) flow/tpe_top/slice_ports.tcl f
 
 $(eval $(call stage,tpe_top,clock,$(TOP_STAGES)/stitch/tpe_top.def flow/tpe_top/stages.tcl $(SLICE_PORTS)/SS.txt $(SLICE_PORTS)/FF.txt))
 $(eval $(call stage,tpe_top,route,$(TOP_STAGES)/clock/tpe_top.def flow/tpe_top/stages.tcl))
-$(eval $(call stage,tpe_top,final,$(TOP_STAGES)/route/tpe_top.def flow/tpe_top/stages.tcl))
+
+# Hold is repaired on the extracted routes, which are then routed again
+$(eval $(call stage,tpe_top,hold,$(TOP_STAGES)/route/tpe_top.def flow/tpe_top/stages.tcl))
+$(eval $(call stage,tpe_top,final,$(TOP_STAGES)/hold/tpe_top.def flow/tpe_top/stages.tcl))
 
 TOP_FINAL := $(TOP_STAGES)/final/tpe_top.def
 TOP_GDS   := $(TOP_STAGES)/final/tpe_top.gds

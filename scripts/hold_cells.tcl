@@ -15,8 +15,8 @@ source flow/$level/config.tcl
 # repair may also take as plain buffers. Every delay cell counts as a hold
 # cell, as in the top's stage summary, and a chain of delay cells that hold
 # repair did not insert stands in a class of its own. Endpoints whose slack
-# without their chain stays under the level's full repair margin (ps) count
-# as served by the chain.
+# without their chain stays under the level's full repair margin (ps), or
+# its shift margin on a shift hop, count as served by the chain.
 if {$level eq "tpe_slice"} {
   source flow/tpe_slice/corners.tcl
   set history_stages {cts groute route}
@@ -24,14 +24,16 @@ if {$level eq "tpe_slice"} {
   set default_classes {scan_shift flop_to_flop input_to_flop flop_to_sram sram_to_flop to_output other}
   set summary_label "hold buffers"
   set repair_margin $groute_hold_margin
+  set shift_margin $groute_hold_margin
 } else {
   source flow/tpe_top/stages.tcl
-  set history_stages {place stitch clock route}
+  set history_stages {place stitch clock route hold}
   set default_pattern {hold[0-9]*}
   set default_classes {scan_shift flop_to_flop input_to_flop flop_to_slice slice_to_flop input_to_slice
                        slice_to_output to_output repair_buffer other}
   set summary_label "hold cells"
   set repair_margin $hold_margin
+  set shift_margin $shift_hold_margin
   set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
   set macro_masters {}
 
@@ -496,6 +498,10 @@ proc cause {class skew check} {
   return launch_delay
 }
 
+proc margin_of {record} {
+  return [expr {[dict get $record mode] eq "shift" ? $::shift_margin : $::repair_margin}]
+}
+
 set endpoints_by_chain [dict create]
 dict for {key record} $timed {
   dict lappend endpoints_by_chain [lindex $key 0] $record
@@ -535,7 +541,7 @@ dict for {root members} $chains {
   set served 0
   foreach entry $records {
     lassign $entry without record
-    if {$without < $repair_margin} {
+    if {$without < [margin_of $record]} {
       lappend modes [dict get $record mode]
       incr served
     }
@@ -546,7 +552,7 @@ dict for {root members} $chains {
   set modes [lsort -unique $modes]
   set mode [expr {[llength $modes] > 1 ? "both" : [lindex $modes 0]}]
   set without [dict get $worst without]
-  set need [expr {$without < 0 ? "fails" : ($without < $repair_margin ? "margin" : "spare")}]
+  set need [expr {$without < 0 ? "fails" : ($without < [margin_of $worst] ? "margin" : "spare")}]
   set class [dict get $worst class]
   set cause [cause $class [dict get $worst skew] [dict get $worst check]]
   if {!$inserted} {
@@ -665,7 +671,7 @@ dict for {name earlier} $stage_of {
 }
 puts $table ""
 puts $table "chains by slack without them: [dict get $need_counts fails] fail, [dict get $need_counts margin]\
-             within the $repair_margin ps margin, [dict get $need_counts spare] spare,\
+             within the $repair_margin ps margin ($shift_margin ps in shift), [dict get $need_counts spare] spare,\
              [dict get $need_counts untimed] untimed"
 puts $table "cells by stage: $stage_counts"
 puts $table "cells named $pattern: [dict size $hold_cells], buffers inside chains: [dict size $inner_cells]"

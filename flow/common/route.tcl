@@ -21,13 +21,13 @@ proc route_violations {report} {
 # Fills the rows with the level's filler cells, connects their supplies and
 # checks the placement. Returns the antenna violations that check_antennas
 # writes to OUT/antenna.rpt and the violations that the router left in the
-# route stage's report, as a list of two counts.
-proc fill_and_count_violations {out} {
+# report of the last stage that routed, as a list of two counts.
+proc fill_and_count_violations {out {routed_stage route}} {
   filler_placement $::filler_cells
   global_connect
   check_placement -verbose
 
   set antenna_violations [check_antennas -report_file [file join $out antenna.rpt]]
-  set route_violations [route_violations [file join $::build_dir route route_drc.rpt]]
+  set route_violations [route_violations [file join $::build_dir $routed_stage route_drc.rpt]]
   return [list $antenna_violations $route_violations]
 }

@@ -12,7 +12,6 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------------------
@@ -83,7 +82,7 @@ foreach slice [slice_names] {
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -182,15 +182,27 @@ set clock_cluster     {20 30}
 set slice_delay_cell   BUFx4f_ASAP7_75t_SL
 set slice_delay_window 10
 set slice_delay_most   3
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Hold is repaired after the tree on estimates, and in the hold stage on
+# the extracted routes. The global route's estimate read hold at the egress
+# skid registers some 30 ps short, so no hold repair runs there. Scan shift
+# hops take a margin of their own over the 8 ps uncertainty, since flat
+# timing of the slice read shift hold at FF 8.3 ps under its repair's
+# estimate. The shift margin may not exceed the functional one, which the
+# shift pass would otherwise add to every functional end.
 set hold_margin       10
+set shift_hold_margin 10
 
-# On global routes hold is repaired to a smaller margin: extracted hold came
-# within 2 ps of sign-off's, and the full margin there cost 4,800 hold cells
-# at the foot's top edge, where detailed routing then left shorts.
-set route_hold_margin 4
+# Options of the router's own that repair only the ends under the margin,
+# as the make include of tools/ hands them over; empty for another router
+set hold_repair_options [env_or HOLD_REPAIR_OPTIONS ""]
 
-# The kit's delay cells are barred with the other weak drives. Freed for
-# hold repair, each stands for several buffers at the south input ports.
+# The kit's delay cells are barred with the other weak drives, and freed
+# around each hold repair alone, so that no setup or design repair takes
+# them as buffers. Each stands for several buffers at the south inputs.
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
 
-open_corners route
+open_corners hold
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -17,7 +17,7 @@ file mkdir $out
 # ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------
-lassign [fill_and_count_violations $out] antenna_violations route_violations
+lassign [fill_and_count_violations $out hold] antenna_violations route_violations
 if {$route_violations > 0} {
   error "the route left $route_violations violations"
 }

@@ -12,11 +12,22 @@ open_corners clock
 read_built_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers
 
 set out [file join $build_dir route]
 file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Setup repair on the placement
+# ----------------------------------------------------------------------------
+# The clock stage's setup repair starts on a miss, buffers its way out and
+# takes out only part of the buffers that do not pay; a second call in the
+# same session finds nothing to do. A call in a session of its own took out
+# another 1,689 of them for 19 ps more setup slack.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -29,14 +40,20 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Setup and hold only: a design repair on routes buffers the nets that run
-# over the slices for edge rates that no limit asks for, thousands of them.
+# Setup only: a design repair on routes buffers the nets that run over the
+# slices for edge rates that no limit asks for, thousands of them. Hold
+# waits for the extracted routes of the hold stage. The setup repair also
+# mends hold misses of the estimate, which read the egress skid registers
+# some 30 ps short and left 54 spare chains there, so hold checks are set
+# aside while it runs.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+set data_pins [all_registers -data_pins]
+set_false_path -hold -to $data_pins
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
+unset_path_exceptions -hold -to $data_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 check_placement -verbose

@@ -164,6 +164,35 @@ proc slice_clock_offset {slice corner registers} {
             apart [expr {$arrival + $inside - $spine}]]
 }
 
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The delay cells are freed for hold repair alone. The functional pass sets
+# the shift hops aside (the flops' and slices' scan inputs and the scan
+# outputs), and a second pass gives those their own margin; the functional
+# ends already hold at least that much. Returns the cells of each pass.
+proc repair_hold {} {
+  if {$::shift_hold_margin > $::hold_margin} {
+    error "the shift hold margin of $::shift_hold_margin ps is over the functional $::hold_margin ps"
+  }
+  set shift [concat [get_pins -quiet */SI] [get_pins -quiet */scan_in*] [get_ports scan_out*]]
+  unset_dont_use $::hold_cells
+
+  set before [cell_count]
+  set_false_path -hold -to $shift
+  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+  unset_path_exceptions -hold -to $shift
+  set functional [expr {[cell_count] - $before}]
+
+  set before [cell_count]
+  repair_timing -hold -hold_margin $::shift_hold_margin {*}$::hold_repair_options
+  set shift_cells [expr {[cell_count] - $before}]
+
+  set_dont_use $::hold_cells
+  puts "hold cells: $functional in the functional pass, $shift_cells in the shift pass"
+  return [list $functional $shift_cells]
+}
+
 proc report_slice_clocks {path} {
   set report [open $path w]
   set registers [top_clock_pins]

@@ -1,0 +1,150 @@
+# ============================================================================
+# hold.tcl : hold repair on the extracted routes and incremental route
+# ============================================================================
+source flow/common/session.tcl
+source flow/common/route.tcl
+source flow/tpe_top/config.tcl
+source flow/tpe_top/stages.tcl
+set_thread_count $thread_count
+
+open_corners route
+
+read_built_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set out   [file join $build_dir hold]
+file mkdir $out
+
+proc report_slacks {label} {
+  foreach corner $::timing_corners {
+    puts [format "%s %s: worst setup %.1f ps, worst hold %.1f ps" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+report_slacks "routed"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/hold_paths_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Cells that stand already are locked while the new ones are legalized, so
+# that no wire but those of the nets that the repair cut or made moves.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+lassign [repair_hold] functional_cells shift_cells
+
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $before $name] master status
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
+  }
+}
+check_placement -verbose
+
+# The nets of every new or resized cell lose their wires and are routed again
+set touched [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "hold repair: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets to route"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch. That net then loses its wire too, and the
+# route starts again.
+for {set call 1} {$call <= $route_calls_most} {incr call} {
+  if {[catch {detailed_route -output_drc $out/route_drc.rpt -or_seed $route_seed -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set cleared 0
+    foreach word [regexp -all -inline {\S+/\S+} $message] {
+      set iterm [$block findITerm [string trim $word "',."]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "detailed route call $call stopped on DRT-1231: $cleared nets lose their wires"
+    if {!$cleared} {
+      error $message
+    }
+    continue
+  }
+  set violations [route_violations $out/route_drc.rpt]
+  puts "detailed route call $call: $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the new routes
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out/repaired.spef
+read_spef $out/repaired.spef
+report_slacks "repaired"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/hold_paths.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/setup_paths.rpt
+
+set summary [open $out/summary.txt w]
+foreach corner $timing_corners {
+  puts $summary [format "%-30s %10.1f ps" "worst setup slack $corner" [sta::worst_slack -max -corner $corner]]
+  puts $summary [format "%-30s %10.1f ps" "worst hold slack $corner" [sta::worst_slack -min -corner $corner]]
+}
+puts $summary [format "%-30s %10d" "functional hold cells" $functional_cells]
+puts $summary [format "%-30s %10d" "shift hold cells" $shift_cells]
+puts $summary [format "%-30s %10d" "cells resized" [llength $resized]]
+puts $summary [format "%-30s %10d" "nets routed again" [dict size $touched]]
+puts $summary [format "%-30s %10d" "router violations" [route_violations $out/route_drc.rpt]]
+close $summary
+
+save_stage hold
