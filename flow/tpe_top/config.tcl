@@ -56,6 +56,11 @@ set origin_step_x 1.728
 set origin_step_y 8.64
 set spine_steps   28
 
+# The spine's rows start two rows up. The M5 straps stop short of the south
+# pins, so a rail below 0.54 um would hang from a single via stack and carry
+# its cells' current along the rail.
+set row_floor     0.54
+
 # The plain channel between the pairs is the least one on the 8.64 um grid
 # that holds the channel mouths' pins.
 set channel_min   8.0

@@ -95,17 +95,22 @@ dict for {index place} $slice_places {
 # ----------------------------------------------------------------------------
 # Spine rows
 # ----------------------------------------------------------------------------
-# Rows are kept in the spine alone, a halo clear of the slices. The channels
-# between the pairs carry wires only, and blockages keep the placer's
-# spreading out of them.
+# Rows are kept in the spine alone, a halo clear of the slices and from the
+# row floor up. The channels between the pairs carry wires only, and
+# blockages keep the placer's spreading out of them.
 set row_left  [expr {$slice_width + $halo}]
 set row_right [expr {$east_x - $halo}]
+set row_floor_y [units $row_floor]
 foreach row [$block getRows] {
   set site   [$row getSite]
   set width  [$site getWidth]
   set origin [$row getOrigin]
   set name   [$row getName]
   set orient [$row getOrient]
+  if {[lindex $origin 1] < $row_floor_y} {
+    odb::dbRow_destroy $row
+    continue
+  }
   set first  [expr {(($row_left + $width - 1) / $width) * $width}]
   set sites  [expr {($row_right - $first) / $width}]
   odb::dbRow_destroy $row
