@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [buffer_nets $inst] input output
-  if {$input eq "" || $output eq "" || [$output getSigType] eq "CLOCK"} {
+  if {$input in {"" NULL} || $output in {"" NULL} || [$output getSigType] eq "CLOCK"} {
     continue
   }
   set driver [net_driver $input]

@@ -127,8 +127,10 @@ def trace_module(module, graph, chain_count, slice_chains):
                 net = graph.net(instance, f"scan_out[{index}]")
         chains[chain] = (flops, parity)
 
+    # A spare flop has its scan input and enable tied, and stays off the chains
     scan_flops = [name for name, (cell, _) in graph.pins.items() if SCAN_FLOP.match(cell)]
-    missing = [name for name in scan_flops if name not in on_chain]
+    missing = [name for name in scan_flops if name not in on_chain
+               and not all(graph.is_constant(graph.net(name, pin)) for pin in ("SI", "SE"))]
     if missing:
         raise ScanError(f"{module.name}: {len(missing)} scan flops are on no chain, such as "
                         f"{', '.join(sorted(missing)[:4])}")

@@ -106,7 +106,9 @@ proc connect_scan_output {block out_port last_net} {
   return [list $out_buffer $tie_net]
 }
 
-# Tie cells whose nets drive nothing once the chains are stitched go.
+# Tie cells whose nets drive nothing once the chains are stitched go, but
+# not one marked do-not-touch, such as a revision byte's tie whose net
+# synthesis may have shared with a scan output.
 proc remove_unloaded_ties {ties} {
   set removed 0
   foreach net [lsort -unique $ties] {
@@ -119,13 +121,21 @@ proc remove_unloaded_ties {ties} {
         incr loads
       }
     }
-    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-      foreach driver $drivers {
-        odb::dbInst_destroy $driver
-        incr removed
-      }
-      odb::dbNet_destroy $net
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      continue
     }
+    set kept 0
+    foreach driver $drivers {
+      incr kept [$driver isDoNotTouch]
+    }
+    if {$kept} {
+      continue
+    }
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    odb::dbNet_destroy $net
   }
   return $removed
 }

@@ -131,3 +131,99 @@ proc keep_cells {block patterns} {
   puts "kept cells: $kept marked do-not-touch"
   return $kept
 }
+
+# ----------------------------------------------------------------------------
+# Cells side by side
+# ----------------------------------------------------------------------------
+# The cells go abutted into the row nearest the centre of the anchor cells,
+# on the first free run of sites out from that centre, and are fixed there
+# (FIRM, written as FIXED in the DEF).
+# A run is free when no fixed cell overlaps it. Movable cells in the way are
+# left to the legalizer. Returns the lower left corner in dbu.
+proc place_beside {block cells anchors} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $anchors {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {![llength $anchors]} {
+    error "no anchor cell for [lmap inst $cells {$inst getName}]"
+  }
+  set target_x [expr {$sum_x / [llength $anchors]}]
+  set target_y [expr {$sum_y / [llength $anchors]}]
+
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set rows [lsort -real -index 0 [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $target_y)}] $row
+  }]]
+  foreach entry [lrange $rows 0 5] {
+    set row  [lindex $entry 1]
+    set box  [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set first [expr {round(($target_x - $width / 2.0 - [$box xMin]) / $site)}]
+    set last  [expr {([$box xMax] - [$box xMin] - $width) / $site}]
+    for {set step 0} {$step <= $last} {incr step} {
+      foreach index [list [expr {$first + $step}] [expr {$first - $step}]] {
+        if {$index < 0 || $index > $last} {
+          continue
+        }
+        set x [expr {[$box xMin] + $index * $site}]
+        set clear 1
+        foreach other $fixed {
+          lassign $other x0 y0 x1 y1
+          if {$x0 < $x + $width && $x1 > $x && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} {
+          continue
+        }
+        set cursor $x
+        foreach inst $cells {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $cursor [$box yMin]
+          $inst setPlacementStatus FIRM
+          incr cursor [[$inst getMaster] getWidth]
+        }
+        return [list $x [$box yMin]]
+      }
+    }
+  }
+  error "no free sites for [lmap inst $cells {$inst getName}] near the anchors"
+}
+
+# ----------------------------------------------------------------------------
+# Kept cell count
+# ----------------------------------------------------------------------------
+# expected: pattern and count pairs. A stage whose database holds another
+# count of such cells stops.
+proc check_kept_cells {block expected} {
+  foreach {pattern count} $expected {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        incr found
+      }
+    }
+    puts "kept cells: $found matching $pattern, $count expected"
+    if {$found != $count} {
+      error "$found cells match $pattern, not $count"
+    }
+  }
+}

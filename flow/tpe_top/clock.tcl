@@ -2,6 +2,7 @@
 # clock.tcl : clock trees and timing repair at SS and FF
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
@@ -14,17 +15,51 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # clk runs from its pin at the spine's foot to the south registers, the mid
 # station and the four slice pins. Each slice pin is reached earlier by the
 # tree inside the slice, which its view gives as insertion delay.
+#
+# The spare flops stand alone along the spine, and as sinks of the tree they
+# lengthened its latest branch from 348 to 384 ps. They leave clk while the
+# tree is built, and each then joins the ungated leaf net of clk whose buffer
+# stands nearest. A trunk nearer by slowed its registers.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {[string match [lindex $spare_cells_kept 0] [$inst getName]] && $clock_iterm ne "NULL"} {
+    lappend spare_clocks $clock_iterm
+    $clock_iterm disconnect
+  }
+}
+
 lassign $clock_cluster cluster_size cluster_diameter
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -max_skew $clock_max_skew
 report_cts
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y [[$inst findITerm Y] getNet]]
+  }
+}
+foreach clock_iterm $spare_clocks {
+  lassign [[$clock_iterm getInst] getLocation] x y
+  set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+    list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]
+  }]] 0]
+  $clock_iterm connect [lindex $nearest 1]
+  puts [format "spare flop %s on %s, %.1f um from its buffer" [[$clock_iterm getInst] getName] \
+          [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double($dbu)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
@@ -101,4 +136,5 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_paths.
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.rpt
 report_slice_clocks $out/clocks.txt
 
+check_kept_cells $block [concat $revision_cells $spare_cells_kept]
 save_stage clock

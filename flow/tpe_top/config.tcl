@@ -150,6 +150,20 @@ set scan_enable_port   scan_en
 set unscanned_patterns {u_reset_sync.*}
 
 # ----------------------------------------------------------------------------
+# Spares and revision byte
+# ----------------------------------------------------------------------------
+# Cells that every stage must still hold, by name pattern. The spine's
+# clusters stand at equal steps up its length, alternately at one third and
+# two thirds of its width. Each ID bit's two ties stand side by side next
+# to the bit's read data register and mux.
+set revision_cells    {*u_revision* 16}
+set spare_cells_kept  {spare_* 120}
+set spare_clusters    8
+set revision_bits     8
+set revision_ties     {u_ahb_slave.u_revision.g_bit[%d].u_high u_ahb_slave.u_revision.g_bit[%d].u_low}
+set revision_register {u_ahb_slave.ahb_rdata[%d]$_DFF_P_}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set signal_layers     M2-M7

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/common/route.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
@@ -22,6 +23,7 @@ if {$route_violations > 0} {
   error "the route left $route_violations violations"
 }
 
+check_kept_cells $block [concat $revision_cells $spare_cells_kept]
 save_stage final
 
 # ----------------------------------------------------------------------------
@@ -111,6 +113,13 @@ foreach entry $slacks {
 puts $summary [format "%-30s %10d" "cells" [dict get $counts cells]]
 puts $summary [format "%-30s %10d" "hold cells" [dict get $counts hold]]
 puts $summary [format "%-30s %10d" "clock buffers" [dict get $counts clock]]
+foreach {label pattern} [list "revision cells" [lindex $revision_cells 0] "spare cells" [lindex $spare_cells_kept 0]] {
+  set found 0
+  foreach inst [$block getInsts] {
+    incr found [string match $pattern [$inst getName]]
+  }
+  puts $summary [format "%-30s %10d" $label $found]
+}
 puts $summary [format "%-30s %10d" "taps" [dict get $counts taps]]
 puts $summary [format "%-30s %10d" "fillers" [dict get $counts fill]]
 puts $summary [format "%-30s %10.1f um2" "cell area" [dict get $areas cells]]

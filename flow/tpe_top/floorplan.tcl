@@ -2,12 +2,14 @@
 # floorplan.tcl : outline, slices, spine rows, pins and regions
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 set_thread_count $thread_count
 
 read_kit
 read_verilog $netlist_file
 link_design $design_name
+keep_cells [ord::get_db_block] {*u_revision*}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -316,4 +318,5 @@ foreach {name prefixes bottom top} $regions {
           [microns $bottom] [microns $top]]
 }
 
+check_kept_cells $block $revision_cells
 save_stage floorplan

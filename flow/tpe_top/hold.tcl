@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/common/route.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
@@ -147,4 +148,5 @@ puts $summary [format "%-30s %10d" "nets routed again" [dict size $touched]]
 puts $summary [format "%-30s %10d" "router violations" [route_violations $out/route_drc.rpt]]
 close $summary
 
+check_kept_cells $block [concat $revision_cells $spare_cells_kept]
 save_stage hold

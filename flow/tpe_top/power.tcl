@@ -2,6 +2,7 @@
 # power.tcl : well taps, supply mesh and bump feed points
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 set_thread_count $thread_count
 
@@ -157,4 +158,5 @@ dict for {net_name points} $sources {
 }
 close $feed
 
+check_kept_cells $block $revision_cells
 save_stage power

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/common/route.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
 set_thread_count $thread_count
@@ -78,4 +79,5 @@ for {set call 1} {$call <= $route_calls_most} {incr call} {
 
 check_antennas -report_file $out/antennas.rpt
 
+check_kept_cells [ord::get_db_block] [concat $revision_cells $spare_cells_kept]
 save_stage route

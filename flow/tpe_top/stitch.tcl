@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/session.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 set_thread_count $thread_count
 
@@ -320,6 +321,27 @@ foreach region [$block getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The clusters come after the chains, which leave their flops off, and
+# before the tree, which clocks them. Each starts on a row.
+set spine_rows [lmap row [$block getRows] {$row getBBox}]
+set row_left   [tcl::mathfunc::min {*}[lmap box $spine_rows {$box xMin}]]
+set row_right  [tcl::mathfunc::max {*}[lmap box $spine_rows {$box xMax}]]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $spine_rows {$box yMin}]]
+set row_top    [tcl::mathfunc::max {*}[lmap box $spine_rows {$box yMax}]]
+set row_step   [expr {round($row_height * $dbu)}]
+set points {}
+for {set index 0} {$index < $spare_clusters} {incr index} {
+  set share [expr {$index % 2 ? 2.0 / 3 : 1.0 / 3}]
+  set x [expr {$row_left + $share * ($row_right - $row_left)}]
+  set rows_up [expr {round(($index + 0.5) * ($row_top - $row_bottom) / $spare_clusters / $row_step)}]
+  set y [expr {$row_bottom + $rows_up * $row_step}]
+  lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+add_spare_clusters $block $points clk
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -333,4 +355,5 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
+check_kept_cells $block [concat $revision_cells $spare_cells_kept]
 save_stage stitch
