@@ -68,6 +68,115 @@ read_built_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# South input taps
+# ----------------------------------------------------------------------------
+# The post and arrival stations take their inputs at a minimum delay of 0
+# from the mean clock arrival, but the early and late derates of the whole
+# insertion put their registers some 27 ps after it at FF, which hold
+# chains made up. The tree builder ignores set_clock_latency, so the
+# stations' clock gates move to a buffer of their own on a net further up
+# the tree. Of the nets above each gate's leaf, the one whose tap leads the
+# gates by nearest to the aim is kept.
+proc mean_mid_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    lassign [clock_arrival $pin $corner] early late
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc move_sinks {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set gates [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $south_tap_gates {
+    if {[string match $pattern $name] && [string match ICG* [[$inst getMaster] getName]]} {
+      set clock_iterm [$inst findITerm CLK]
+      dict lappend gates [[$clock_iterm getNet] getName] $clock_iterm
+    }
+  }
+}
+if {![dict size $gates]} {
+  error "no clock gate matches $south_tap_gates"
+}
+
+set tap_master [[ord::get_db] findMaster $south_tap_buffer]
+set tap_index 0
+dict for {leaf_name iterms} $gates {
+  set leaf [$block findNet $leaf_name]
+  set pins [lmap iterm $iterms {get_pins [string map {\\ {}} "[[$iterm getInst] getName]/CLK"]}]
+  set base [lmap corner $timing_corners {mean_mid_arrival $pins $corner}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+
+  set name "clkbuf_south_tap_$tap_index"
+  set tap [odb::dbInst_create $block $tap_master $name]
+  set tap_net [odb::dbNet_create $block "clknet_south_tap_$tap_index"]
+  $tap_net setSigType CLOCK
+  $tap setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm Y] connect $tap_net
+  move_sinks $iterms $tap_net
+
+  # Up the tree from the leaf's own driver
+  set best {}
+  set net $leaf
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      break
+    }
+    [$tap findITerm A] connect $net
+    estimate_parasitics -placement
+    set lead [lmap corner $timing_corners before $base {expr {$before - [mean_mid_arrival $pins $corner]}}]
+    set miss [expr {abs([lindex $lead end] - $south_tap_lead)}]
+    puts [format "south tap %d on %s: gates lead by %s ps" $tap_index [$net getName] \
+            [join [lmap value $lead {format %.1f $value}] /]]
+    if {$best eq {} || $miss < [lindex $best 0]} {
+      set best [list $miss $net $lead]
+    }
+    [$tap findITerm A] disconnect
+  }
+  if {$best eq {}} {
+    error "no net above $leaf_name for a south tap"
+  }
+  lassign $best miss net lead
+  [$tap findITerm A] connect $net
+  set_dont_touch [get_cells $name]
+  puts [format "south tap %d: %d gates from %s to %s, %s ps earlier" $tap_index [llength $iterms] \
+          $leaf_name [$net getName] [join [lmap value $lead {format %.1f $value}] /]]
+  incr tap_index
+}
+estimate_parasitics -placement
+read_built_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Slice pins
 # ----------------------------------------------------------------------------
 # The builder balances each slice pin with the view's insertion, which runs

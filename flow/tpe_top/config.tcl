@@ -202,6 +202,12 @@ set slice_delay_cell   BUFx4f_ASAP7_75t_SL
 set slice_delay_window 10
 set slice_delay_most   3
 
+# The post and arrival stations' clock gates move to taps of their own,
+# which clock the stations' registers about 25 ps earlier at FF (ps).
+set south_tap_gates    {u_io_south.u_post_station.g_gated.* u_io_south.u_arr_station.g_gated.*}
+set south_tap_buffer   BUFx8_ASAP7_75t_SL
+set south_tap_lead     25
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
