@@ -337,7 +337,8 @@ $(eval $(call stage,tpe_top,place,$(TOP_STAGES)/scan/tpe_top.def))
 place-top: $(TOP_STAGES)/place/tpe_top.def
 
 $(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
-# The routed slice's port registers, whose clock the top's tree balances
+# The routed slice's port registers, whose clock the top's tree balances:
+# their mean and each boundary port's earliest and latest (CORNER_ports.txt)
 SLICE_PORTS := $(TOP_STAGES)/slice_ports
 
 $(SLICE_PORTS)/%.txt: $(SLICE_FINAL) $(SLICE_SDC) flow/tpe_top/slice_ports.tcl flow/tpe_top/config.tcl

@@ -180,44 +180,49 @@ estimate_parasitics -placement
 # Slice pins
 # ----------------------------------------------------------------------------
 # The builder balances each slice pin with the view's insertion, which runs
-# to the slice's latest register. Its port registers come up to 30 ps
-# earlier, so buffers ahead of an early pin delay it while that brings the
-# worst corner nearer, and are kept out of later repairs. A buffer that
-# would make the port registers later than the spine's mean at any corner
-# is taken back: the routed tree reaches the slice pins 3 to 5 ps later than
-# this estimate, and the spine registers that face a slice reach further
-# early than late.
-proc slice_apart {slice registers} {
-  return [lmap corner $::timing_corners {dict get [slice_clock_offset $slice $corner $registers] apart}]
+# to the slice's latest register, while its port registers come earlier.
+# Delay buffers ahead of a slice pin are kept while each lowers the worst
+# pair skew of SS and FF, and are kept out of later repairs. The spine side
+# of every pair stays as it is.
+set inside [dict create]
+foreach corner $timing_corners {
+  dict set inside $corner [slice_port_ranges $corner]
 }
 
-proc worst_apart {offsets} {
-  return [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+proc judged_pairs {slice spine} {
+  return [lmap corner $::timing_corners {
+    pair_skew $slice $corner [dict get $spine $corner] [dict get $::inside $corner] $::slice_route_lag
+  }]
 }
 
-set registers [top_clock_pins]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc shown {values} {
+  return [join [lmap value $values {format %.1f $value}] /]
+}
+
 foreach slice [slice_names] {
+  set facing [slice_facing $slice]
+  set spine [dict create]
+  foreach corner $timing_corners {
+    dict set spine $corner [facing_ranges $facing $corner]
+  }
   set pin [get_pins $slice/clk]
-  set location [lmap value [lrange [[[ord::get_db_block] findITerm "$slice/clk"] getAvgXY] 1 2] {
+  set location [lmap value [lrange [[$block findITerm "$slice/clk"] getAvgXY] 1 2] {
     expr {$value / double($dbu)}}]
+  set pairs [judged_pairs $slice $spine]
+  puts "$slice: pair skew [shown $pairs] ps at [dict size $facing] ports"
   for {set count 0} {$count < $slice_delay_most} {incr count} {
-    set offsets [slice_apart $slice $registers]
-    if {[tcl::mathfunc::min {*}$offsets] > -$slice_delay_window} {
-      break
-    }
     set buffer [insert_buffer -load_pins $pin -buffer_cell $slice_delay_cell -location $location \
                   -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay]
     estimate_parasitics -placement
-    set trial [slice_apart $slice $registers]
-    if {[tcl::mathfunc::max {*}$trial] > 0.0 || [worst_apart $trial] >= [worst_apart $offsets]} {
+    set trial [judged_pairs $slice $spine]
+    if {[tcl::mathfunc::max {*}$trial] >= [tcl::mathfunc::max {*}$pairs]} {
       remove_buffers [list $buffer]
       estimate_parasitics -placement
       break
     }
     set_dont_touch $buffer
-    puts [format "%s: clock pin from %s to %s ps apart with [get_full_name $buffer]" $slice \
-            [join [lmap value $offsets {format %+.1f $value}] /] [join [lmap value $trial {format %+.1f $value}] /]]
+    puts "$slice: pair skew from [shown $pairs] to [shown $trial] ps with [get_full_name $buffer]"
+    set pairs $trial
   }
 }
 

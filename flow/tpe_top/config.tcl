@@ -194,13 +194,16 @@ set clock_wire_layer  M5
 set clock_max_skew    20
 set clock_cluster     {20 30}
 
-# Early slice pins get delay buffers until they are within the window. A
-# BUFx4f step is about 16 ps at SS and 8 at FF. The BUFx4 step (24 and 13)
-# would take port registers that are 20 to 24 ps early past the spine's
-# mean, so the stage took it back and left the boundary skew over 30 ps.
+# Delay buffers go ahead of a slice pin while each one lowers the worst
+# pair skew of SS and FF between the slice's port registers and the spine
+# registers that face them. A BUFx4f step is about 13 ps at SS and 8 at
+# FF. On the routed tree the slices' side came 2 to 7 ps later against the
+# spine than on the clock stage's estimate, so the rule judges it that much
+# later (ps). Boundary ports are found by name.
 set slice_delay_cell   BUFx4f_ASAP7_75t_SL
-set slice_delay_window 10
-set slice_delay_most   3
+set slice_delay_most   4
+set slice_route_lag    5
+set boundary_ports     {^(arr|post|cpl|rel|cfg|rst)_}
 
 # The post and arrival stations' clock gates move to taps of their own,
 # which clock the stations' registers about 25 ps earlier at FF (ps).

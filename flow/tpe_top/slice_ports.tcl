@@ -50,20 +50,54 @@ foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -
   }
 }
 
-set sum 0.0
-foreach pin [dict values $ports] {
+set arrivals [dict create]
+foreach {name pin} $ports {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clk arrival at [get_full_name $pin]"
   }
-  set sum [expr {$sum + ($early + $late) / 2.0}]
+  dict set arrivals $name [expr {($early + $late) / 2.0}]
 }
 if {[dict size $ports] == 0} {
   error "no port registers found in $slice_master"
 }
-set mean [expr {$sum / [dict size $ports]}]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
 set handle [open [file join $out $corner.txt] w]
 puts $handle [format "%s %.1f %d" $corner $mean [dict size $ports]]
 close $handle
 puts [format "%s: %d port registers of %s at %.1f ps from its clock pin" $corner [dict size $ports] $slice_master $mean]
+
+# ----------------------------------------------------------------------------
+# Boundary ports
+# ----------------------------------------------------------------------------
+# The earliest and latest register of each boundary port, for the pair skew
+# of the top's clock stage. Inputs name the registers that capture them,
+# outputs those that launch them.
+set handle [open [file join $out ${corner}_ports.txt] w]
+set count 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![regexp $boundary_ports $name]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  set times {}
+  foreach cell $cells {
+    set cell_name [get_full_name $cell]
+    if {[dict exists $arrivals $cell_name]} {
+      lappend times [dict get $arrivals $cell_name]
+    }
+  }
+  if {[llength $times]} {
+    puts $handle [format "%s %.2f %.2f" $name [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    incr count
+  }
+}
+close $handle
+puts "$corner: $count boundary ports with port registers"
+

@@ -105,11 +105,28 @@ proc port_insertion {corner slew} {
   set measured [file join $::build_dir slice_ports $corner.txt]
   if {[file exists $measured]} {
     set handle [open $measured]
-    lassign [read $handle] name value
+    lassign [gets $handle] name value
     close $handle
     return $value
   }
   return [lindex [slice_insertion $corner $slew] 1]
+}
+
+# Earliest and latest port register of each boundary port inside the
+# routed slice, from its clock pin
+proc slice_port_ranges {corner} {
+  set measured [file join $::build_dir slice_ports ${corner}_ports.txt]
+  if {![file exists $measured]} {
+    error "no port registers of $::slice_master at $measured"
+  }
+  set ranges [dict create]
+  set handle [open $measured]
+  while {[gets $handle line] >= 0} {
+    lassign $line port low high
+    dict set ranges $port [list $low $high]
+  }
+  close $handle
+  return $ranges
 }
 
 proc mean_arrival {pins corner} {
@@ -165,6 +182,70 @@ proc slice_clock_offset {slice corner registers} {
 }
 
 # ----------------------------------------------------------------------------
+# Pair skew at a slice
+# ----------------------------------------------------------------------------
+# As the flat timing takes it: for each boundary port, the larger gap
+# between the latest register on one side and the earliest on the other.
+# The spine side launches a slice's inputs and captures its outputs. A lag
+# takes the slice's side that much later.
+proc slice_facing {slice} {
+  set facing [dict create]
+  foreach pin [get_pins $slice/*] {
+    set port [string range [get_full_name $pin] [string length $slice/] end]
+    if {![regexp $::boundary_ports $port]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set cells [get_fanin -to $pin -startpoints_only -only_cells]
+    } else {
+      set cells [get_fanout -from $pin -endpoints_only -only_cells]
+    }
+    set clocks {}
+    foreach cell $cells {
+      if {[get_property $cell is_macro]} {
+        continue
+      }
+      foreach cell_pin [get_pins -quiet -of_objects $cell] {
+        if {[get_property $cell_pin is_register_clock]} {
+          lappend clocks $cell_pin
+        }
+      }
+    }
+    if {[llength $clocks]} {
+      dict set facing $port $clocks
+    }
+  }
+  return $facing
+}
+
+proc facing_ranges {facing corner} {
+  set ranges [dict create]
+  dict for {port clocks} $facing {
+    set times [lmap pin $clocks {
+      lassign [clock_arrival $pin $corner] early late
+      expr {($early + $late) / 2.0}
+    }]
+    dict set ranges $port [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $ranges
+}
+
+proc pair_skew {slice corner spine inside {lag 0.0}} {
+  lassign [clock_arrival [get_pins $slice/clk] $corner] early late
+  set pin [expr {($early + $late) / 2.0 + $lag}]
+  set worst 0.0
+  dict for {port range} $spine {
+    if {![dict exists $inside $port]} {
+      continue
+    }
+    lassign $range spine_low spine_high
+    lassign [dict get $inside $port] low high
+    set worst [expr {max($worst, abs($pin + $high - $spine_low), abs($spine_high - $pin - $low))}]
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 # The delay cells are freed for hold repair alone. The functional pass sets
@@ -196,14 +277,20 @@ proc repair_hold {} {
 proc report_slice_clocks {path} {
   set report [open $path w]
   set registers [top_clock_pins]
+  set facing [dict create]
+  foreach slice [slice_names] {
+    dict set facing $slice [slice_facing $slice]
+  }
   foreach corner $::timing_corners {
     lassign [mean_arrival [dict values $registers] $corner] mean low high
     puts $report [format "%s clk at %d top registers: mean %.1f ps, from %.1f to %.1f ps" \
                     $corner [dict size $registers] $mean $low $high]
+    set inside [slice_port_ranges $corner]
     foreach slice [slice_names] {
       set offset [slice_clock_offset $slice $corner $registers]
-      puts $report [format "%s %s pin %.1f ps (slew %.1f), registers inside %.1f ps, port registers %.1f ps, %d spine registers %.1f ps (%.1f to %.1f), apart %+.1f ps" \
-                      $corner $slice {*}[dict values [dict filter $offset key pin slew inside ports count spine low high apart]]]
+      set pair [pair_skew $slice $corner [facing_ranges [dict get $facing $slice] $corner] $inside]
+      puts $report [format "%s %s pin %.1f ps (slew %.1f), registers inside %.1f ps, port registers %.1f ps, %d spine registers %.1f ps (%.1f to %.1f), apart %+.1f ps, pair skew %.1f ps" \
+                      $corner $slice {*}[dict values [dict filter $offset key pin slew inside ports count spine low high apart]] $pair]
     }
   }
   close $report
