@@ -445,7 +445,7 @@ TOP_VERILOG      := $(LAYOUT_BUILD)/tpe_top/views/tpe_top.v
 TOP_SPEF         := $(TOP_LAYOUT_DIR)/tpe_top.spef
 TOP_LAYOUT       := $(TOP_LAYOUT_DIR)/tpe_top.gds
 TOP_VIEW_DIR     := $(LAYOUT_BUILD)/tpe_top/views
-TOP_STITCH_LOG   := $(START_BUILD)/tpe_top/stitch/stitch.log
+TOP_STITCH_LOG   := $(START_BUILD)/tpe_top/clock/clock.log
 TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 
 CHECKS  := $(LAYOUT_BUILD)/checks

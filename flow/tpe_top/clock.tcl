@@ -2,6 +2,7 @@
 # clock.tcl : clock trees and timing repair at SS and FF
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/scan.tcl
 source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 source flow/tpe_top/stages.tcl
@@ -225,6 +226,105 @@ foreach slice [slice_names] {
     set pairs $trial
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock arrival
+# ----------------------------------------------------------------------------
+# Each chain keeps its ports and flops and is stitched again, latest clock
+# first in steps of arrival, each step in the order of the walk by
+# location, so that shift hops run from later to earlier branches of the
+# tree. A synchronizer's first stage keeps its own second stage behind it.
+proc next_scan_flop {net} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc mid_arrival {inst clock corner} {
+  lassign [clock_arrival [get_pins [string map {\\ {}} [$inst getName]]/CLK] $corner $clock] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+dict for {clock_name ports} $scan_chains {
+  foreach port $ports {
+    set first [$block findNet "scan_in_buffered_$port"]
+    set chain {}
+    set net $first
+    while {1} {
+      set next [next_scan_flop $net]
+      if {![llength $next]} {
+        break
+      }
+      if {[llength $next] > 1} {
+        error "chain $port forks after [llength $chain] flops"
+      }
+      lappend chain [lindex $next 0]
+      set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+
+    set units {}
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set inst [lindex $chain $index]
+      set unit [list $inst]
+      if {[string match $sync_first_stage [$inst getName]]} {
+        incr index
+        lappend unit [lindex $chain $index]
+      }
+      lappend units [list [expr {-int(floor([mid_arrival $inst $clock_name FF] / $scan_arrival_step))}] $unit]
+    }
+    set order {}
+    foreach unit [lsort -integer -index 0 $units] {
+      lappend order {*}[lindex $unit 1]
+    }
+
+    set out_net [[$block findBTerm "$scan_out_port\[$port\]"] getNet]
+    set out_buffer [[net_driver $out_net] getInst]
+    set previous $first
+    set wire 0
+    set last {}
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      lassign [$inst getLocation] x y
+      if {[llength $last]} {
+        incr wire [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y]
+    }
+    # The port buffer is kept from repair, and let go for the move alone
+    set out_input [$out_buffer findITerm A]
+    $out_buffer setDoNotTouch 0
+    $out_input disconnect
+    $out_input connect $previous
+    $out_buffer setDoNotTouch 1
+    puts [format "scan chain %d on %-4s %4d flops, %6.0f um between neighbours, %d arrival steps" $port \
+            $clock_name [llength $order] [expr {$wire / double($dbu)}] \
+            [llength [lsort -unique [lmap unit $units {lindex $unit 0}]]]]
+  }
+}
+
+# Buffers that served only a scan input before go
+remove_unloaded_cells $block
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair

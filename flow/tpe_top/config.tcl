@@ -211,6 +211,11 @@ set south_tap_gates    {u_io_south.u_post_station.g_gated.* u_io_south.u_arr_sta
 set south_tap_buffer   BUFx8_ASAP7_75t_SL
 set south_tap_lead     25
 
+# After the tree each chain keeps its flops and is stitched again in order
+# of clock arrival at FF, latest first, in steps of this many ps, each step
+# in the order of the walk by location.
+set scan_arrival_step  3
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------

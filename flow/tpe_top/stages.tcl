@@ -50,10 +50,10 @@ proc read_built_constraints {} {
 # ----------------------------------------------------------------------------
 # A slice's port registers are taken at its pin's arrival plus the clock
 # tree inside it, as its view gives that for the corner.
-proc clock_arrival {pin corner} {
+proc clock_arrival {pin corner {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin] in $corner"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin] in $corner"
   }
   return [list $early $late]
 }
