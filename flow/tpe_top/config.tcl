@@ -203,6 +203,11 @@ set clock_cluster     {20 30}
 set slice_delay_cell   BUFx4f_ASAP7_75t_SL
 set slice_delay_most   4
 set slice_route_lag    5
+
+# The top's tree drives the slice pins at about 31 ps of slew, which the
+# slice's port registers are measured behind (ps). Behind the slice's own
+# clock port driver they came 9 ps earlier at SS and 4 ps at FF.
+set slice_pin_slew     31
 set boundary_ports     {^(arr|post|cpl|rel|cfg|rst)_}
 
 # The post and arrival stations' clock gates move to taps of their own,

@@ -32,6 +32,7 @@ set views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc $slice_sdc
 set_propagated_clock [all_clocks]
+set_input_transition $slice_pin_slew [get_ports clk]
 read_spef [file join $slice_dir $slice_master.spef]
 
 # ----------------------------------------------------------------------------
