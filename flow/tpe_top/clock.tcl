@@ -331,7 +331,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup
+
+set outputs [slice_outputs]
+set_false_path -hold -through $outputs
 repair_hold
+unset_path_exceptions -hold -through $outputs
 detailed_placement
 check_placement -verbose
 

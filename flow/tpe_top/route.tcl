@@ -25,8 +25,22 @@ file mkdir $out
 # takes out only part of the buffers that do not pay; a second call in the
 # same session finds nothing to do. A call in a session of its own took out
 # another 1,689 of them for 19 ps more setup slack.
+#
+# Setup repair also mends hold misses of its estimate, where it left 54 and
+# 12 spare chains at the egress skid registers, so hold at the slices'
+# outputs is set aside while it runs. Other hold chains stay: with hold set
+# aside at every register, it took out the south input chains as buffers
+# that did not pay, and the hold stage's repair to its margin then left
+# flat hold at -2.2 ps there.
+proc repair_setup_alone {} {
+  set outputs [slice_outputs]
+  set_false_path -hold -through $outputs
+  repair_timing -setup
+  unset_path_exceptions -hold -through $outputs
+}
+
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup_alone
 detailed_placement
 check_placement -verbose
 
@@ -42,19 +56,12 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # Repair on global routes
 # ----------------------------------------------------------------------------
 # Setup only: a design repair on routes buffers the nets that run over the
-# slices for edge rates that no limit asks for, thousands of them. Hold
-# waits for the extracted routes of the hold stage. The setup repair also
-# mends hold misses of the estimate, which read the egress skid registers
-# some 30 ps short and left 54 spare chains there, so hold checks are set
-# aside while it runs.
+# slices for edge rates that no limit asks for, thousands of them.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-set data_pins [all_registers -data_pins]
-set_false_path -hold -to $data_pins
-repair_timing -setup
-unset_path_exceptions -hold -to $data_pins
+repair_setup_alone
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 check_placement -verbose

@@ -248,6 +248,15 @@ proc pair_skew {slice corner spine inside {lag 0.0}} {
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
+# Before the routes are extracted, hold at the slices' outputs is set aside
+# for the hold stage. The clock stage's estimate puts the slices some 8 ps
+# earlier against the spine than the routes do, and the global route's reads
+# the egress skid registers some 30 ps short: the chains that repairs put
+# there on either estimate were spare.
+proc slice_outputs {} {
+  return [get_pins -of_objects [get_cells -filter "ref_name == $::slice_master" *] -filter "direction == output"]
+}
+
 # The delay cells are freed for hold repair alone. The functional pass sets
 # the shift hops aside (the flops' and slices' scan inputs and the scan
 # outputs), and a second pass gives those their own margin; the functional
