@@ -362,7 +362,8 @@ $(eval $(call stage,tpe_top,place,$(TOP_STAGES)/scan/tpe_top.def))
 place-top: $(TOP_STAGES)/place/tpe_top.def
 
 $(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
-# The routed slice's port registers, whose clock the top's tree balances
+# The routed slice's port registers, whose clock the top's tree balances:
+# their mean and each boundary port's earliest and latest (CORNER_ports.txt)
 SLICE_PORTS := $(TOP_STAGES)/slice_ports
 
 $(SLICE_PORTS)/%.txt: $(SLICE_FINAL) $(SLICE_SDC) flow/tpe_top/slice_ports.tcl flow/tpe_top/config.tcl
@@ -370,7 +371,10 @@ $(SLICE_PORTS)/%.txt: $(SLICE_FINAL) $(SLICE_SDC) flow/tpe_top/slice_ports.tcl f
 
 $(eval $(call stage,tpe_top,clock,$(TOP_STAGES)/stitch/tpe_top.def flow/tpe_top/stages.tcl $(SLICE_PORTS)/SS.txt $(SLICE_PORTS)/FF.txt))
 $(eval $(call stage,tpe_top,route,$(TOP_STAGES)/clock/tpe_top.def flow/tpe_top/stages.tcl))
-$(eval $(call stage,tpe_top,final,$(TOP_STAGES)/route/tpe_top.def flow/tpe_top/stages.tcl))
+
+# Hold is repaired on the extracted routes, which are then routed again
+$(eval $(call stage,tpe_top,hold,$(TOP_STAGES)/route/tpe_top.def flow/tpe_top/stages.tcl))
+$(eval $(call stage,tpe_top,final,$(TOP_STAGES)/hold/tpe_top.def flow/tpe_top/stages.tcl))
 
 TOP_FINAL := $(TOP_STAGES)/final/tpe_top.def
 TOP_GDS   := $(TOP_STAGES)/final/tpe_top.gds
@@ -466,7 +470,7 @@ TOP_VERILOG      := $(LAYOUT_BUILD)/tpe_top/views/tpe_top.v
 TOP_SPEF         := $(TOP_LAYOUT_DIR)/tpe_top.spef
 TOP_LAYOUT       := $(TOP_LAYOUT_DIR)/tpe_top.gds
 TOP_VIEW_DIR     := $(LAYOUT_BUILD)/tpe_top/views
-TOP_STITCH_LOG   := $(START_BUILD)/tpe_top/stitch/stitch.log
+TOP_STITCH_LOG   := $(START_BUILD)/tpe_top/clock/clock.log
 TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
 
 CHECKS  := $(LAYOUT_BUILD)/checks
