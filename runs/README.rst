@@ -323,3 +323,23 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die
      - ``fresh_build.rst``
+   * - top on the 1.2 RTL with the flow of main (fresh build's slice)
+     - 859c2ac
+     - final stage
+     - +209.5 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0, not run
+     - 88,376 um2 die
+     - ``top12.rst``
+   * - top flow of release 1.2 (fresh build's slice)
+     - b1fcf28
+     - sign-off subset PASS (placement, electrical, slack, clocks)
+     - +236.8 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0, not run
+     - 88,376 um2 die
+     - ``top12.rst``
