@@ -179,12 +179,12 @@ set clock_layer         M5
 set clock_root_cell     BUFx12_ASAP7_75t_L
 set clock_tree_cells    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# Leaf clusters are bounded by the slew aim at the registers (ps at SS), not
-# by their size. At the builder's own aim of 37.5 ps a leaf served about ten
-# registers, and 55 ps, about 40 ps at TT, halves the leaf count.
-set clock_cluster_size  40
-set clock_cluster_span  30
-set clock_leaf_slew     55
+# Leaf clusters at the builder's own slew aim. Clusters of 40 at a 55 ps aim
+# saved a third of the tree's buffers, but put the registers 26 ps later
+# behind the slice pin, and the top's tree, which reaches each slice pin
+# early by that much, then missed the boundary skew at SS.
+set clock_cluster_size  24
+set clock_cluster_span  20
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
 # apart from the tree, passes each SRAM's clock gate ahead of its leaf
@@ -214,9 +214,9 @@ set shift_hold_margin   10
 # router, and the stage stops when setup misses by more than the limit (ps).
 # The 1.2 RTL's first routes overflow about 9,800 tracks, against 5,500
 # before, and at a tenth one gcell edge near x 62, y 82 um stayed a track
-# over in six of nine trials. With 0.08 each trial routed, and the detailed
-# router left no violation.
-set route_adjustment    0.08
+# over in six of nine trials. With the builder's leaf clusters, 0.08 still
+# left that edge a track over, and 0.06 routes it.
+set route_adjustment    0.06
 set route_rounds        100
 set groute_setup_margin 10
 set groute_hold_margin  15

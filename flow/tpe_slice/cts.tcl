@@ -54,8 +54,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span \
-  -max_slew $clock_leaf_slew
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
