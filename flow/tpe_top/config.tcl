@@ -56,6 +56,11 @@ set origin_step_x 1.728
 set origin_step_y 8.64
 set spine_steps   28
 
+# The spine's rows start two rows up. The M5 straps stop short of the south
+# pins, so a rail below 0.54 um would hang from a single via stack and carry
+# its cells' current along the rail.
+set row_floor     0.54
+
 # The plain channel between the pairs is the least one on the 8.64 um grid
 # that holds the channel mouths' pins.
 set channel_min   8.0
@@ -145,6 +150,20 @@ set scan_enable_port   scan_en
 set unscanned_patterns {u_reset_sync.*}
 
 # ----------------------------------------------------------------------------
+# Spares and revision byte
+# ----------------------------------------------------------------------------
+# Cells that every stage must still hold, by name pattern. The spine's
+# clusters stand at equal steps up its length, alternately at one third and
+# two thirds of its width. Each ID bit's two ties stand side by side next
+# to the bit's read data register and mux.
+set revision_cells    {*u_revision* 16}
+set spare_cells_kept  {spare_* 120}
+set spare_clusters    8
+set revision_bits     8
+set revision_ties     {u_ahb_slave.u_revision.g_bit[%d].u_high u_ahb_slave.u_revision.g_bit[%d].u_low}
+set revision_register {u_ahb_slave.ahb_rdata[%d]$_DFF_P_}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set signal_layers     M2-M7
@@ -175,22 +194,53 @@ set clock_wire_layer  M5
 set clock_max_skew    20
 set clock_cluster     {20 30}
 
-# Early slice pins get delay buffers until they are within the window. A
-# BUFx4f step is about 16 ps at SS and 8 at FF. The BUFx4 step (24 and 13)
-# would take port registers that are 20 to 24 ps early past the spine's
-# mean, so the stage took it back and left the boundary skew over 30 ps.
+# Delay buffers go ahead of a slice pin while each one lowers the worst
+# pair skew of SS and FF between the slice's port registers and the spine
+# registers that face them. A BUFx4f step is about 13 ps at SS and 8 at
+# FF. On the routed tree the slices' side came 2 to 7 ps later against the
+# spine than on the clock stage's estimate, so the rule judges it that much
+# later (ps). Boundary ports are found by name.
 set slice_delay_cell   BUFx4f_ASAP7_75t_SL
-set slice_delay_window 10
-set slice_delay_most   3
+set slice_delay_most   4
+set slice_route_lag    5
+
+# The top's tree drives the slice pins at about 31 ps of slew, which the
+# slice's port registers are measured behind (ps). Behind the slice's own
+# clock port driver they came 9 ps earlier at SS and 4 ps at FF.
+set slice_pin_slew     31
+set boundary_ports     {^(arr|post|cpl|rel|cfg|rst)_}
+
+# The post and arrival stations' clock gates move to taps of their own,
+# which clock the stations' registers about 25 ps earlier at FF (ps).
+set south_tap_gates    {u_io_south.u_post_station.g_gated.* u_io_south.u_arr_station.g_gated.*}
+set south_tap_buffer   BUFx8_ASAP7_75t_SL
+set south_tap_lead     25
+
+# After the tree each chain keeps its flops and is stitched again in order
+# of clock arrival at FF, latest first, in steps of this many ps, each step
+# in the order of the walk by location.
+set scan_arrival_step  3
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Hold is repaired after the tree on estimates, and in the hold stage on
+# the extracted routes. The global route's estimate read hold at the egress
+# skid registers some 30 ps short, so no hold repair runs there. Scan shift
+# hops take a margin of their own over the 8 ps uncertainty, since flat
+# timing of the slice read shift hold at FF 8.3 ps under its repair's
+# estimate. The shift margin may not exceed the functional one, which the
+# shift pass would otherwise add to every functional end.
 set hold_margin       10
+set shift_hold_margin 10
 
-# On global routes hold is repaired to a smaller margin: extracted hold came
-# within 2 ps of sign-off's, and the full margin there cost 4,800 hold cells
-# at the foot's top edge, where detailed routing then left shorts.
-set route_hold_margin 4
+# Options of the router's own that repair only the ends under the margin,
+# as the make include of tools/ hands them over; empty for another router
+set hold_repair_options [env_or HOLD_REPAIR_OPTIONS ""]
 
-# The kit's delay cells are barred with the other weak drives. Freed for
-# hold repair, each stands for several buffers at the south input ports.
+# The kit's delay cells are barred with the other weak drives, and freed
+# around each hold repair alone, so that no setup or design repair takes
+# them as buffers. Each stands for several buffers at the south inputs.
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------

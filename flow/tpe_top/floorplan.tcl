@@ -2,12 +2,14 @@
 # floorplan.tcl : outline, slices, spine rows, pins and regions
 # ============================================================================
 source flow/common/session.tcl
+source flow/common/spares.tcl
 source flow/tpe_top/config.tcl
 set_thread_count $thread_count
 
 read_kit
 read_verilog $netlist_file
 link_design $design_name
+keep_cells [ord::get_db_block] {*u_revision*}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -95,17 +97,22 @@ dict for {index place} $slice_places {
 # ----------------------------------------------------------------------------
 # Spine rows
 # ----------------------------------------------------------------------------
-# Rows are kept in the spine alone, a halo clear of the slices. The channels
-# between the pairs carry wires only, and blockages keep the placer's
-# spreading out of them.
+# Rows are kept in the spine alone, a halo clear of the slices and from the
+# row floor up. The channels between the pairs carry wires only, and
+# blockages keep the placer's spreading out of them.
 set row_left  [expr {$slice_width + $halo}]
 set row_right [expr {$east_x - $halo}]
+set row_floor_y [units $row_floor]
 foreach row [$block getRows] {
   set site   [$row getSite]
   set width  [$site getWidth]
   set origin [$row getOrigin]
   set name   [$row getName]
   set orient [$row getOrient]
+  if {[lindex $origin 1] < $row_floor_y} {
+    odb::dbRow_destroy $row
+    continue
+  }
   set first  [expr {(($row_left + $width - 1) / $width) * $width}]
   set sites  [expr {($row_right - $first) / $width}]
   odb::dbRow_destroy $row
@@ -311,4 +318,5 @@ foreach {name prefixes bottom top} $regions {
           [microns $bottom] [microns $top]]
 }
 
+check_kept_cells $block $revision_cells
 save_stage floorplan
