@@ -177,9 +177,15 @@ The power was compared at 8b120b3, the tree being the only difference:
 0.799 mW for the smaller clusters against 0.734 mW, and 1.693 against
 1.635 mW for the slice's cells. Smaller leaf cells cost more than they
 saved. With BUFx4 and BUFx3 as leaf cells the tree took 557 buffers and the
-slice 1,172 hold cells, and with BUFx4 and BUFx6f 358 and 1,209. In release
-1.2 the tree holds 386 buffers with 380 leaves, its skew is 24.2 ps, and
-it draws 0.617 mW against the fresh build's 0.741 mW.
+slice 1,172 hold cells, and with BUFx4 and BUFx6f 358 and 1,209. On this
+branch the tree held 386 buffers with 380 leaves, its skew was 24.2 ps, and
+it drew 0.617 mW against the fresh build's 0.741 mW.
+
+The larger clusters were taken back once the top was built on this slice
+(b469e62). Its registers sat 26 ps later behind the clock pin, the top's
+tree followed to feed each slice pin that much earlier, and the boundary
+skew read 31.9 to 36.8 ps at SS against the limit of 30 ps. The run record
+"Release 1.2" gives the figures.
 
 3.4 Scan shift margin
 ---------------------
