@@ -46,6 +46,99 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Slew on the extracted routes
+# ----------------------------------------------------------------------------
+# A design repair here would also buffer some 1,800 nets over the slices for
+# edge rates that no limit asks for, and it leaves the nets of ports under
+# case analysis, such as scan_en's tree, alone. With the mode inputs free,
+# each driver of a net that breaks a slew limit in either mode takes the
+# next larger drive of its own kind instead, until none is left.
+proc larger_master {master} {
+  if {![regexp {^(.*x)([0-9p]+)(f?)(_ASAP7_75t_.*)$} [$master getName] -> stem drive suffix tail]} {
+    return ""
+  }
+  set size [string map {p .} $drive]
+  set best ""
+  set best_size 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $stem](\[0-9p\]+)f?$tail\$" [$other getName] -> other_drive]} {
+        set other_size [string map {p .} $other_drive]
+        if {$other_size > $size && $other_size < $best_size && ![string match *xp* [$other getName]]} {
+          set best $other
+          set best_size $other_size
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
+
+proc slew_drivers {} {
+  set drivers [dict create]
+  foreach sdc [list $::sdc_file $::shift_sdc_file] {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    foreach corner $::timing_corners {
+      set report [file join $::out slew_violators.rpt]
+      report_check_types -max_slew -violators -corner $corner -no_line_splits > $report
+      set channel [open $report]
+      foreach line [split [read $channel] "\n"] {
+        if {![string match *VIOLATED* $line]} {
+          continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {![llength $pin]} {
+          set pin [get_ports -quiet [lindex $line 0]]
+        }
+        foreach net [get_nets -quiet -of_objects $pin] {
+          foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+          }
+        }
+      }
+      close $channel
+    }
+  }
+  read_built_constraints
+  return [dict keys $drivers]
+}
+
+set slew_resized 0
+for {set round 1} {$round <= 6} {incr round} {
+  set names [slew_drivers]
+  puts "slew round $round: [llength $names] drivers of nets over a slew limit"
+  if {![llength $names]} {
+    break
+  }
+  foreach name $names {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || $inst eq "" || [string match spare_* $name] || [string match *u_revision* $name]} {
+      continue
+    }
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq ""} {
+      puts "slew: no larger drive for $name ([[$inst getMaster] getName])"
+      continue
+    }
+    # Port buffers are do-not-touch against the other repairs, and keep it
+    puts "slew: $name from [[$inst getMaster] getName] to [$larger getName]"
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $larger
+    $inst setDoNotTouch $kept
+    incr slew_resized
+  }
+  estimate_parasitics -global_routing
+}
+
+# Hold after the slew repair, so that its larger drivers are timed
 lassign [repair_hold] functional_cells shift_cells
 
 set added {}
@@ -143,6 +236,7 @@ foreach corner $timing_corners {
 }
 puts $summary [format "%-30s %10d" "functional hold cells" $functional_cells]
 puts $summary [format "%-30s %10d" "shift hold cells" $shift_cells]
+puts $summary [format "%-30s %10d" "cells resized for slew" $slew_resized]
 puts $summary [format "%-30s %10d" "cells resized" [llength $resized]]
 puts $summary [format "%-30s %10d" "nets routed again" [dict size $touched]]
 puts $summary [format "%-30s %10d" "router violations" [route_violations $out/route_drc.rpt]]
