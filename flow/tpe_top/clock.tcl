@@ -103,6 +103,26 @@ proc move_sinks {iterms net} {
   }
 }
 
+# A tap stands at the pin of the net that it joins nearest to its gates. At
+# the gates it hung a long branch on a trunk of the spine, which was then
+# some 25 ps slower than its balanced sibling.
+proc place_tap {tap net centre} {
+  lassign $centre x y
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
+    }
+  }
+  if {$best eq {}} {
+    $tap setLocation $x $y
+  } else {
+    $tap setLocation [lindex $best 1] [lindex $best 2]
+  }
+}
+
 set gates [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -135,7 +155,7 @@ dict for {leaf_name iterms} $gates {
   set tap [odb::dbInst_create $block $tap_master $name]
   set tap_net [odb::dbNet_create $block "clknet_south_tap_$tap_index"]
   $tap_net setSigType CLOCK
-  $tap setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  set centre [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
   $tap setPlacementStatus PLACED
   [$tap findITerm Y] connect $tap_net
   move_sinks $iterms $tap_net
@@ -152,6 +172,7 @@ dict for {leaf_name iterms} $gates {
     if {$net eq "NULL" || $net eq ""} {
       break
     }
+    place_tap $tap $net $centre
     [$tap findITerm A] connect $net
     estimate_parasitics -placement
     set lead [lmap corner $timing_corners before $base {expr {$before - [mean_mid_arrival $pins $corner]}}]
@@ -167,6 +188,7 @@ dict for {leaf_name iterms} $gates {
     error "no net above $leaf_name for a south tap"
   }
   lassign $best miss net lead
+  place_tap $tap $net $centre
   [$tap findITerm A] connect $net
   set_dont_touch [get_cells $name]
   puts [format "south tap %d: %d gates from %s to %s, %s ps earlier" $tap_index [llength $iterms] \
