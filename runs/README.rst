@@ -354,3 +354,24 @@ report lines, cause and fix.
      - 0, not run
      - 88,376 um2 die
      - ``top12.rst``
+   * - release 1.2 recorded run
+     - 5ab498d
+     - sign-off; slice PASS, top FAIL on ``electrical`` (slew of
+       ``scan_en``), targets FAIL on the boundary skew (31.6 ps)
+     - +83.1 ps slice, +189.6 ps top
+     - 0
+     - +6.9 ps slice, +6.9 ps top
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%
+     - ``release12.rst``
+   * - release 1.2 recorded run, top continued
+     - 3e434de
+     - sign-off, both PASS; every project check passes
+     - +210.3 ps top, +80.9 ps flat
+     - 0
+     - +0.2 ps top, +1.7 ps flat
+     - 0
+     - 0, 0
+     - 88,376 um2 die
+     - ``release12.rst``

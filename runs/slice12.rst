@@ -185,7 +185,7 @@ The larger clusters were taken back once the top was built on this slice
 (b469e62). Its registers sat 26 ps later behind the clock pin, the top's
 tree followed to feed each slice pin that much earlier, and the boundary
 skew read 31.9 to 36.8 ps at SS against the limit of 30 ps. The run record
-"Release 1.2" gives the figures.
+"Release 1.2 recorded run" gives the figures.
 
 3.4 Scan shift margin
 ---------------------
