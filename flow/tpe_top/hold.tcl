@@ -135,7 +135,10 @@ for {set round 1} {$round <= 6} {incr round} {
     $inst setDoNotTouch $kept
     incr slew_resized
   }
-  estimate_parasitics -global_routing
+  # Only masters changed, so every net keeps its extracted wire. An estimate
+  # from the global route here would hand the hold repair below the global
+  # route's parasitics in place of the extracted ones.
+  read_spef $out/routed.spef
 }
 
 # Hold after the slew repair, so that its larger drivers are timed
