@@ -375,3 +375,23 @@ report lines, cause and fix.
      - 0, 0
      - 88,376 um2 die
      - ``release12.rst``
+   * - top hold stage trial on the continued run's build
+     - 3d2b9da
+     - top hold and final stages, sign-off ``timing`` group PASS
+     - +210.3 ps top
+     - 0
+     - +7.9 ps top
+     - 0
+     - 0, not run
+     - 88,376 um2 die
+     - ``release12.rst``
+   * - release 1.2 recorded run at 3d2b9da
+     - 3d2b9da
+     - sign-off, both PASS; every project check passes
+     - +83.1 ps slice, +210.3 ps top, +80.9 ps flat
+     - 0
+     - +6.9 ps slice, +7.9 ps top, +6.7 ps flat
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%; 88,376 um2 die
+     - ``release12.rst``

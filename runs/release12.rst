@@ -49,9 +49,23 @@ for. The runs below were made at 4 threads.
        were not redone, since no input of theirs changed
      - both levels ``SIGNOFF PASS``; every project check passes, the targets with them
 
-Every figure below is from the last run unless a row names another. The
-slice's figures are those of the recorded run at 5ab498d, whose slice
-layout the continued run kept byte for byte.
+   * - hold stage trial
+     - 3d2b9da on a copy of the continued run's build
+     - the top's hold stage again with the extracted routes kept through
+       its slew mend, then its final stage and views, and sign-off
+       ``--only timing``
+     - hold at FF +7.9 ps in place of +0.2 ps, ``electrical`` passes (section 2.7)
+   * - recorded run at 3d2b9da
+     - 3d2b9da
+     - ``make signoff SIGNOFF_ARGS=--record RUN_NAME='release 1.2 run'``
+       from a clean checkout with an empty build folder, 50 min 22 s
+     - both levels ``SIGNOFF PASS``; every project check passes, the
+       targets with them; the slice's layout and figures equal those of
+       the run at 5ab498d
+
+Every figure below is from the recorded run at 3d2b9da unless a row names
+another. Its slice is the slice of the recorded run at 5ab498d, figure for
+figure.
 
 2 Changes
 =========
@@ -170,17 +184,41 @@ The second trial showed that nothing in the top's constraints holds
 ``rst_n`` to the slices' input budget, so a setup repair may size its
 chain down. It is listed in section 8.
 
+2.7 Hold repair on the extracted routes
+---------------------------------------
+
+The continued run's top passed sign-off with +0.2 ps of hold at FF, on
+``scan_in[24]`` into ``g_egress[3].u_cpl_station.out_valid`` SI, where the
+hold stage had read +5.3 ps after its repair with a margin of 10 ps. The
+stage read that path at +5.2 ps on the extracted routes before its repair,
+and the shift pass left it: the slew mend of section 2.5 ended each round
+with an estimate from the global route, which replaced the extracted
+parasitics, so the repair judged every path on the global route's wires.
+Its shift pass began with 8.0 ps as the worst slack, at
+``g_egress[3].u_rel_station.out_data[245]`` SI, and ended at 10.1 ps.
+
+The mend now reads the extracted routes again after its resizes, since
+only masters changed and every net keeps its wire (3d2b9da). On a copy of
+the continued run's build, the hold stage's shift pass then began with
+5.9 ps at ``g_egress[3].u_cpl_station.out_valid`` SI and ended at 10.1 ps.
+
+It added 13 shift hold cells in place of 19, resized three drivers for
+slew in one round in place of four in two (``rebuffer1`` stays a BUFx3),
+and read +10.1 ps at FF after the incremental route. Sign-off's timing
+group on that build passed, ``electrical`` with it, with hold at FF
++7.9 ps and setup +210.3 ps.
+
 3 Sign-off
 ==========
 
-Both levels give ``SIGNOFF PASS`` with the locked limits, the slice in
-the recorded run at 5ab498d and the top in its continued run at 3e434de::
+Both levels give ``SIGNOFF PASS`` with the locked limits in the recorded
+run at 3d2b9da::
 
     SIGNOFF PASS tpe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The record check is not applicable, since both runs were made with
-``--record``. The runs were not made with ``--release``.
+The record check is not applicable, since the run was made with
+``--record``, and the run was not made with ``--release``.
 
 The figures are compared below with the release run of 1.1 (43c0332) and
 the fresh build run (cf7e82b). Setup is taken at SS and hold at FF.
@@ -199,23 +237,23 @@ the fresh build run (cf7e82b). Setup is taken at SS and hold at FF.
    * - top setup, hold
      - +164.8, +9.6 ps
      - +222.1, +8.6 ps
-     - +210.3, +0.2 ps
+     - +210.3, +7.9 ps
    * - flat func setup (SS), hold (FF)
      - +41.7, +1.0 ps
      - +64.0, +6.7 ps
-     - +80.9, +1.7 ps
+     - +80.9, +6.7 ps
    * - flat shift setup (SS), hold (FF)
      - +153.4, +1.0 ps
      - +382.7, +6.7 ps
-     - +493.5, +1.7 ps
+     - +493.5, +6.7 ps
    * - boundary skew, SS and FF (worst pair)
      - 23.8, 26.1 ps
      - 19.5, 21.7 ps
-     - 23.5, 21.3 ps
+     - 23.5, 21.4 ps
    * - cells placed, slice and top
      - 19,098 and 24,405
      - 19,557 and 21,332
-     - 17,803 and 19,529
+     - 17,803 and 19,523
    * - synthesized cells, slice and top
      - 15,822 and 12,182
      - 15,822 and 12,182
@@ -223,7 +261,7 @@ the fresh build run (cf7e82b). Setup is taken at SS and hold at FF.
    * - hold cells, slice and top
      - 1,067 and 4,070
      - 1,406 and 2,454
-     - 391 and 526
+     - 391 and 520
    * - slice utilization
      - 53.1%
      - 53.3%
@@ -253,11 +291,11 @@ the fresh build run (cf7e82b). Setup is taken at SS and hold at FF.
      - 30/30, 20/20; 30/30, 19/20
      - 30/30, 20/20; 30/30, 19/20
 
-The top's hold slack of +0.2 ps at FF is a scan input into the egress
-station's ``out_valid`` SI pin (``scan_in[24]`` to
-``g_egress[3].u_cpl_station.out_valid``), which the hold stage read as
-+5.3 ps. The flat timing's worst hold is the same path at +1.7 ps in both
-modes. The slice's worst setup path now ends at a defer entry's clock gate
+The top's hold slack of +7.9 ps at FF is the south input ``rel_ready``
+into ``u_io_south.u_rel_station.skid_valid`` D, behind its hold chain, and
+flat timing's worst hold is the same path at +6.7 ps in both modes. The
+scan input ``scan_in[24]``, at +0.2 ps in the continued run, is no longer
+among sign-off's worst hold paths (section 2.7). The slice's worst setup path now ends at a defer entry's clock gate
 enable (``u_slice2/u_defer.g_entry[40].u_entry_gate.u_icg/ENA``, +80.9 ps
 flat). The top's cells draw more power than in the fresh build, mainly in
 the clock tree (0.802 against 0.695 mW), whose south taps are BUFx8 cells
@@ -302,7 +340,7 @@ views and are estimates.
      - 364
      - chains by clock arrival, 10 ps shift margin
      - -300
-     - 125 (-239)
+     - 119 (-245)
    * - top, flop to flop
      - 23
      - hold repair on extracted routes
@@ -312,7 +350,7 @@ views and are estimates.
      - 2,454
      - 
      - about -2,300
-     - 526 (-1,928)
+     - 520 (-1,934)
    * - slice, inputs
      - 627 (527 needed)
      - minimum input delay by port group
@@ -377,7 +415,7 @@ views and are estimates.
      - 21.7 ps
      - worst pair judged at SS and FF
      - about 17 ps
-     - 21.3 ps at FF, 23.5 ps at SS
+     - 21.4 ps at FF, 23.5 ps at SS
 
 
 5 Spares and revision byte
@@ -426,10 +464,11 @@ flops are clocked.
 6 Project checks
 ================
 
-Every project check passed on the final layouts of the continued run::
+Every project check passed on the final layouts of the recorded run at
+3d2b9da::
 
     flat timing func_SS: PASS   (setup +80.9 ps, hold +31.3 ps)
-    flat timing func_FF: PASS   (hold +1.7 ps, scan_in[24] into g_egress[3].u_cpl_station.out_valid SI)
+    flat timing func_FF: PASS   (hold +6.7 ps, rel_ready into u_io_south.u_rel_station.skid_valid D)
     flat timing shift_SS: PASS
     flat timing shift_FF: PASS
     slice budgets PASS: ... the least being 19.4 ps (u_slice3, releases, output, run func_FF)
@@ -446,7 +485,7 @@ and the hold tables of both levels passed their own totals. The targets
 list slice utilization 52.8%, SLVT 0.6% in the slice, 2.1% at the top and
 0.9% overall, channels of 9.99 um, static drop 0.86% on VDD and 0.88% on
 VSS as slice plus top, and boundary skew 12.3 to 23.5 ps at SS and 13.7 to
-21.3 ps at FF.
+21.4 ps at FF.
 
 7 Review findings
 =================
@@ -469,8 +508,12 @@ The five findings of the plan's review are covered as below.
 * RC-04: the release run was not made (section 8), so its manifests and
   comparison log do not exist yet. ``make compare-docs-test`` sees the
   comparison fail on a planted difference.
-* RC-05: scan shift is repaired to 10 ps at both levels. Flat shift hold at
-  FF is +1.7 ps at the top (``scan_in[24]``) and +31.3 ps inside the slices, at the margin's edge at the top, where the hold stage's estimate read +5.3 ps.
+* RC-05: scan shift is repaired to 10 ps at both levels, at the top on
+  the extracted routes since 3d2b9da (section 2.7). Flat hold in shift
+  mode at FF is +6.7 ps, on the functional south input ``rel_ready``;
+  inside the slices the worst is +31.3 ps. In the continued run a scan
+  input read +1.7 ps flat, where the top's repair had judged it on the
+  global route's wires.
 
 8 Not checked and open
 ======================
@@ -481,13 +524,6 @@ The five findings of the plan's review are covered as below.
   clean checkout, whose manifests must name a clean commit (FD-02, RC-04).
   Until then no run of 1.2 was judged with ``--release``, and the hand-off
   views of 1.2 were not made.
-* The slice's figures come from the recorded run at 5ab498d and the top's
-  from its continuation at 3e434de in the same checkout. No single whole
-  run from a clean checkout at 3e434de was made.
-* The top's hold margin is thin: +0.2 ps at FF in sign-off and +1.7 ps
-  flat, on a scan input into an SI pin, where the hold stage's repair read
-  +5.3 ps. The difference between the stage's estimate and sign-off was
-  not traced.
 * The south input chains (377 needed) remain, and the top's cells draw
   0.12 mW more than in the fresh build, mostly in its clock tree.
 * The slice's SRAM input chains (276) did not fall, because the clock
@@ -497,7 +533,7 @@ The five findings of the plan's review are covered as below.
   2.6). The flat timing and the slice budget check judge it in every run.
 * The boundary skew depends on where the clock stage's taps and delay
   buffers stand, and an earlier build of nearly the same sources read up
-  to 31.6 ps. The margin of this run is 6.5 ps at SS and 8.7 ps at FF.
+  to 31.6 ps. The margin of this run is 6.5 ps at SS and 8.6 ps at FF.
 * The SRAM views are typical only, so the SRAM paths, power and drop are
   estimates, and the SRAMs are empty cells in the GDS.
 * The top's control mutant 110 survives as the one equivalent mutant.

@@ -17,16 +17,16 @@ tpe_slice,wire_length_um,207728
 tpe_top,bench_arrival_rate,1
 tpe_top,bench_completion_latency_cycles,8
 tpe_top,bench_release_latency_cycles,12
-tpe_top,cell_area_um2,3093.22
+tpe_top,cell_area_um2,3092.86
 tpe_top,core_area_um2,17884.5
 tpe_top,die_area_um2,88375.8
 tpe_top,excepted_endpoints,1292
 tpe_top,exceptions,8
-tpe_top,hold_slack_ns,0.000186
+tpe_top,hold_slack_ns,0.007922
 tpe_top,max_delays_ns,1.25
 tpe_top,period_ns,1.25
-tpe_top,power_mw,99.6164
+tpe_top,power_mw,99.6165
 tpe_top,setup_slack_ns,0.210337
 tpe_top,synth_cells,12228
 tpe_top,timed_endpoints,23150
-tpe_top,wire_length_um,501696
+tpe_top,wire_length_um,501695
