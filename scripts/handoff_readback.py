@@ -32,7 +32,9 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_readb
 # Drivers whose net has no load carry no parasitics. The routed slice has 17
 # (8 read bits of the state SRAM and 9 carry outputs of adder cells), and the
 # top has 4 (bit 63 of each slice's cpl_data). Any more means a changed
-# netlist or SPEF.
+# netlist or SPEF. The outputs of spare cells and of the unused tie cell of
+# each ID bit drive nothing, and are counted apart; any other driver without
+# a net is a miss.
 UNANNOTATED_LIMIT = {"tpe_slice": 17, "tpe_top": 4}
 
 # The kit's own Liberty has arcs from output pins, which the timer skips.
@@ -80,7 +82,7 @@ def read_figures(path):
         return figures
     for line in open(path):
         key, _, value = line.strip().partition(" ")
-        if key in ("unlinked", "unreached", "unannotated", "unannotated_loaded"):
+        if key in ("unlinked", "unreached", "unannotated", "unannotated_loaded", "unconnected"):
             figures.setdefault(key, []).append(value)
         elif key:
             figures[key] = value
@@ -120,11 +122,11 @@ def run_mode(args, mode):
         return figures, problems
 
     for key in ("unlinked_cells", "unannotated_drivers", "partially_unannotated_drivers",
-                "unannotated_loaded_drivers", "reference_pins", "unreached_reference_pins",
-                "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
+                "unannotated_loaded_drivers", "kept_drivers", "unconnected_drivers",
+                "reference_pins", "unreached_reference_pins", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
         if key not in figures:
             problems.append(f"no figure {key}")
-    if problems:
+    if any(problem.startswith("no figure") for problem in problems):
         return figures, problems
 
     if int(figures["unlinked_cells"]) > 0:
@@ -136,8 +138,14 @@ def run_mode(args, mode):
         problems.append(f"{figures['unreached_reference_pins']} of {figures['reference_pins']} reference pins "
                         "of the port delays get no rising clock, such as " + ", ".join(figures.get("unreached", [])[:3]))
     limit = UNANNOTATED_LIMIT[args.level]
-    if int(figures["unannotated_drivers"]) > limit:
-        problems.append(f"{figures['unannotated_drivers']} unannotated drivers, against at most {limit}")
+    unloaded = (int(figures["unannotated_drivers"]) - int(figures["kept_drivers"])
+                - int(figures["unconnected_drivers"]) - int(figures["unannotated_loaded_drivers"]))
+    figures["unloaded_drivers"] = str(unloaded)
+    if unloaded > limit:
+        problems.append(f"{unloaded} unannotated drivers on nets without a load, against at most {limit}")
+    if int(figures["unconnected_drivers"]) > 0:
+        problems.append(f"{figures['unconnected_drivers']} drivers without a net outside the spare and "
+                        "ID tie cells, such as " + ", ".join(figures.get("unconnected", [])[:3]))
     if int(figures["partially_unannotated_drivers"]) > 0:
         problems.append(f"{figures['partially_unannotated_drivers']} partially unannotated drivers")
     if int(figures["unannotated_loaded_drivers"]) > 0:
@@ -173,16 +181,17 @@ def main():
     verdict = "FAIL" if problems else "PASS"
     lines = [f"Read-back of {args.level} from {args.folder}", ""]
     lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} "
-                 f"{'cells':>8} {'unlinked':>8} {'unannotated':>11}")
+                 f"{'cells':>8} {'unlinked':>8} {'unannotated':>11} {'spare':>6}")
     for mode in MODES:
         figures = results.get(mode, {})
         lines.append(f"{mode:<6} {'SS':<6} {figures.get('setup_wns_ps', '-'):>10} "
                      f"{figures.get('setup_tns_ps', '-'):>10} {figures.get('hold_wns_ps', '-'):>10} "
                      f"{figures.get('cells', '-'):>8} {figures.get('unlinked_cells', '-'):>8} "
-                     f"{figures.get('unannotated_drivers', '-'):>11}")
+                     f"{figures.get('unloaded_drivers', '-'):>11} {figures.get('kept_drivers', '-'):>6}")
     lines.append("")
     lines.append("Slacks in ps. Unannotated drivers drive nets without a load, at most "
-                 f"{UNANNOTATED_LIMIT[args.level]} allowed.")
+                 f"{UNANNOTATED_LIMIT[args.level]} allowed. Spare counts the unannotated outputs "
+                 "of spare cells and unused ID tie cells, which drive nothing.")
     lines += [f"miss: {problem}" for problem in problems]
     lines.append(f"result {verdict}")
     text = "\n".join(lines) + "\n"

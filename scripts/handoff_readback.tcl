@@ -87,9 +87,13 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
 }
 
 # An unannotated driver whose net reaches no pin or port is left alone by the
-# extractor; one with a load is a miss.
+# extractor; one with a load is a miss. The outputs of spare cells and of the
+# unused tie cell of each ID bit are counted apart, and any other output on
+# no net at all is a miss.
 set drivers {}
 set loaded {}
+set kept {}
+set unconnected {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
@@ -104,9 +108,14 @@ foreach line [split $annotation \n] {
   }
   lappend drivers $name
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set connected [expr {[llength $net] && $net ne "NULL"}]
+  if {$connected && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     lappend loaded $name
+  } elseif {[string match spare_* $name] || [string match *u_revision.* $name]} {
+    lappend kept $name
+  } elseif {!$connected} {
+    lappend unconnected $name
   }
 }
 
@@ -153,6 +162,8 @@ puts $figures "unlinked_cells [llength $unlinked]"
 puts $figures "unannotated_drivers $unannotated"
 puts $figures "partially_unannotated_drivers $partial"
 puts $figures "unannotated_loaded_drivers [llength $loaded]"
+puts $figures "kept_drivers [llength $kept]"
+puts $figures "unconnected_drivers [llength $unconnected]"
 puts $figures "reference_pins [llength $references]"
 puts $figures "unreached_reference_pins [llength $unreached]"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
@@ -170,6 +181,9 @@ foreach name $drivers {
 }
 foreach name $loaded {
   puts $figures "unannotated_loaded $name"
+}
+foreach name $unconnected {
+  puts $figures "unconnected $name"
 }
 close $figures
 puts "read-back of $level $mode written to $out"
