@@ -677,7 +677,8 @@ compare-docs:
 	cat $(CHECKS)/compare_docs.log
 
 # The comparison's own test: the same copies with one figure of the slice
-# budgets' tables changed must be found to differ there, and only there.
+# budgets' tables changed must be found to differ there, and only there, and
+# a copy marked as written with uncommitted changes must be refused.
 COMPARE_TEST := $(CHECKS)/compare_test
 
 compare-docs-test:
@@ -693,6 +694,16 @@ compare-docs-test:
 	printf '%s\n' "planted: $$(grep -c '^>' $(COMPARE_TEST)/planted.diff) line of slice_budgets.rst" \
 	    "status $$status" "failed: $${failed:-none}" | tee $(COMPARE_TEST)/judge.txt; \
 	test "$$status" != 0 && test "$$failed" = "FAIL slice_budgets.rst: differs beyond its run and commit "
+	mkdir -p $(COMPARE_TEST)/dirty
+	cp $(addprefix $(CHECKS)/,$(GENERATED_DOCS)) $(COMPARE_TEST)/dirty/
+	sed -i '0,/at commit [0-9a-f]*/s//& with uncommitted changes/' $(COMPARE_TEST)/dirty/slice_budgets.rst
+	$(call compare_docs,$(COMPARE_TEST)/dirty,$(COMPARE_TEST)/dirty/compare.log) \
+	    && echo 0 > $(COMPARE_TEST)/dirty/status || echo $$? > $(COMPARE_TEST)/dirty/status
+	status=$$(cat $(COMPARE_TEST)/dirty/status); \
+	failed=$$(grep '^FAIL ' $(COMPARE_TEST)/dirty/compare.log | tr '\n' ' '); \
+	printf '%s\n' "planted: a mark of uncommitted changes in slice_budgets.rst" \
+	    "status $$status" "failed: $${failed:-none}" | tee $(COMPARE_TEST)/dirty/judge.txt; \
+	test "$$status" != 0 && test "$$failed" = "FAIL slice_budgets.rst: was written in a checkout with uncommitted changes "
 
 # Hold cells of the routed slice by path class, mode and cause. The table
 # fails unless its classes hold every cell that the pattern names and the

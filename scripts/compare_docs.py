@@ -7,8 +7,12 @@
 
 Compares each generated document with its committed copy word by word,
 with every commit that either names and every given run name set aside.
-A commit that only the generated copy names must be the run's. Exits 1 on
-any other difference, or on a missing copy.
+The committed copies come from a recorded run, whose checkout held its own
+new figures when it wrote them, so a commit there may be marked as having
+uncommitted changes, and the mark and the comment markers that its longer
+line moved are set aside too. A commit that only the generated copy names
+must be the run's, and the generated copy must come from a clean checkout.
+Exits 1 on any other difference, or on a missing copy.
 """
 
 import argparse
@@ -22,6 +26,7 @@ import sys
 HEX = re.compile(r"\b[0-9a-f]{7,40}\b")
 COMMIT = "<commit>"
 RUN = "<run>"
+DIRTY = re.compile(r"<commit> with uncommitted changes")
 
 
 class CompareError(Exception):
@@ -36,8 +41,9 @@ def is_commit(token):
 
 
 def normalized(text, runs):
-    """Words of a document with its commits and run names set aside, the
-    commits found, and the lines that named them"""
+    """Words of a document with its commits, their marks of uncommitted
+    changes, run names and comment markers set aside, the commits found,
+    the lines that named them and whether a mark was found"""
     commits, marked = set(), []
     lines = []
     for number, line in enumerate(text.splitlines(), start=1):
@@ -49,11 +55,13 @@ def normalized(text, runs):
             marked.append(number)
         lines.append(line)
     joined = " ".join(" ".join(lines).split())
+    joined, dirty = DIRTY.subn(COMMIT, joined)
+    joined = " ".join(word for word in joined.split() if word != "..")
     for run in runs:
         phrase = " ".join(run.split())
         if phrase and phrase in joined:
             joined = joined.replace(phrase, RUN)
-    return joined.split(), lines, commits, marked
+    return joined.split(), lines, commits, marked, dirty > 0
 
 
 def compare(name, generated_dir, committed_dir, commit, runs, log):
@@ -62,20 +70,23 @@ def compare(name, generated_dir, committed_dir, commit, runs, log):
         if not os.path.isfile(path):
             raise CompareError(f"{name}: no copy {path}")
     texts = [open(path).read() for path in paths]
-    (new_words, new_lines, new_commits, new_marked), (old_words, old_lines, old_commits, old_marked) = \
-        (normalized(text, runs) for text in texts)
+    (new_words, new_lines, new_commits, new_marked, new_dirty), \
+        (old_words, old_lines, old_commits, old_marked, old_dirty) = (normalized(text, runs) for text in texts)
 
     # A commit that only the generated copy names must be the run's own
     problems = []
     for token in sorted(new_commits - old_commits):
         if not (token.startswith(commit) or commit.startswith(token)):
             problems.append(f"names {token}, not the run's commit {commit}")
+    if new_dirty:
+        problems.append("was written in a checkout with uncommitted changes")
     if new_words != old_words:
         problems.append("differs beyond its run and commit")
 
     log.append(f"{name}: {len(new_lines)} lines against {len(old_lines)} committed; "
                f"commits {', '.join(sorted(new_commits)) or 'none'} against "
-               f"{', '.join(sorted(old_commits)) or 'none'}, on lines {new_marked or '-'} and {old_marked or '-'}")
+               f"{', '.join(sorted(old_commits)) or 'none'}, on lines {new_marked or '-'} and {old_marked or '-'}"
+               f"{'; the committed copy marks uncommitted changes' if old_dirty else ''}")
     if problems:
         for problem in problems:
             log.append(f"FAIL {name}: {problem}")
