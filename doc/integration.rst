@@ -13,30 +13,51 @@ Caxito-TPE is the triggered-send and reassembly engine of one 800 Gb/s NIC
 port. It is delivered as the hard block ``tpe_top`` in ASAP7, closed for
 800 MHz at the slow corner (SS, 0.63 V, 100 C). The block holds the spine,
 an AHB-Lite slave on the 400 MHz fabric clock, and four placements of the
-hardened partition ``tpe_slice``. Both levels sign off, and the RTL is
+hardened partition ``tpe_slice``. This datasheet describes release 1.2,
+whose ID register reads 0x54504502. Both levels sign off, and the RTL is
 frozen. Ports, data formats, registers, resets and ordering are given in
 the interface specification (Caxito-TPE interface), and the design itself
 in the specification (Caxito-TPE specification). This datasheet gives what
 is needed to place, supply, clock, constrain and test the block.
 
-Every figure measured on a layout comes from the release run of release
-1.0, ``make signoff`` and ``make handoff`` from a clean checkout of commit
-f10114b with an empty build folder, recorded in the run record "Release 1.0
-pass". Where a figure was read from that run's reports rather than from the
-record, the table says so. Figures that rest on the SRAMs' typical-only
-views are estimates (section 9).
+Release 1.2 is made by its release run, ``make signoff RELEASE_RUN=1
+RUN_NAME='release 1.2 run'`` followed by ``make handoff RELEASE_RUN=1``,
+from a clean checkout of commit 9a4318d with an empty build folder. That
+run has failed, so 1.2 is not yet a release. In it both levels gave
+``SIGNOFF PASS`` with ``--release``, on layouts byte for byte those of the
+recorded run below. The run then stopped where the generated slice budget
+table was compared with its committed copy, whose text still names a
+checkout with uncommitted changes. Its hand-off stopped at the slice's
+read-back (``build/handoff/readback/tpe_slice/report.txt`` of that run), on
+240 unloaded drivers without parasitics where 17 are allowed, 224 of them
+open outputs of spare cells, and on warnings of the timing session. The
+unit benches, the baseline tables, the top's read-back and the spare lists
+of that run were not made.
+
+Every figure measured on a layout therefore comes from the recorded run
+of release 1.2, ``make signoff SIGNOFF_ARGS=--record RUN_NAME='release 1.2
+run'`` from a clean checkout of commit 3d2b9da with an empty build folder
+(run record "Release 1.2 recorded run"), whose layouts and sign-off reports
+the release run repeated. Each section or table names the reports of that
+run that it was read from, with paths inside its build folder. Figures
+that rest on the SRAMs' typical-only views are estimates (section 9).
 
 2 Deliverables
 ==============
 
-Release 1.1 changes two functions by ECO (Caxito-TPE interface, section 13)
-and keeps the outline, pins, clock tree, placement and budgets of release
-1.0, so this datasheet holds for both releases. Its figures are those of
-release 1.0. ``make handoff`` collects the views of each level, ``tpe_slice``
-and ``tpe_top``, in ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
-A release's views are rebuilt from its own commit (README, section on
-releases). At release 1.1's commit, ``make handoff RELEASE=1.1`` puts them
-in ``build/eco1/handoff``.
+Release 1.2 has the function of release 1.1 at every port (Caxito-TPE
+interface, section 13) in a new implementation at the same outlines, pins,
+clocks, modes and port budgets, with least input delays added at the
+slice's inputs (section 10). It holds fewer hold cells and draws less
+power than release 1.1 (sections 4 and 8.4). Each of the 28 SRAMs is
+clocked through a clock gate that its chip enable opens (section 7), and
+each word of a slice's release queue through a clock gate of its own. Both
+levels hold spare cells (section 3.4), and ID bits 7:0 come from tie cells
+that a via change can set (section 3.5). Releases 1.0 and 1.1 are
+described by this datasheet at their own commits, f10114b and 43c0332,
+from which their views are rebuilt (README, section 3). ``make handoff``
+collects the views of each level, ``tpe_slice`` and ``tpe_top``, in
+``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
 Each folder holds the views listed below, every file named after its level
 (``tpe_top.gds``, ``tpe_top_SS.lib``, ``tpe_top.func.sdc`` and so on).
 
@@ -74,51 +95,26 @@ Each folder holds the views listed below, every file named after its level
 
 The spare cells and the revision byte's tie cells of both levels are
 listed in ``build/handoff/spares``, one CSV file a level with a picture of
-where the clusters and the ID cells stand. Each row gives a cell's place,
-orientation and the net on each pin, and each ID bit's rows give its value,
-the tie cell that drives the read mux and the via or wire at that cell's
-pin, which a metal change moves to flip the bit.
+where the clusters and the ID cells stand (sections 3.4 and 3.5). Each row
+gives a cell's place, orientation and the net on each pin, and each ID
+bit's rows give its value, the tie cell that drives the read mux and the
+via at that cell's pin, which a metal change moves to flip the bit.
 
-The corners' voltages and temperatures are those of the Liberty views.
-The views of each level are then read back in a fresh timing session for
-each mode (``make readback``), with the kit's LEF and Liberty and, for the
-top, the slice's hand-off views. The target fails on a view that is
-missing, differs from its manifest entry or does not load, on an unlinked
-cell, on any warning of the session and on drivers without parasitics
-beyond those that drive nothing. The read-back of the release run is listed
-below, at SS, from the flow's SPEF (sign-off extracts its own).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mode
-     - Setup WNS
-     - Hold WNS
-     - Cells
-   * - ``tpe_slice``
-     - ``func``
-     - +51.9 ps
-     - +25.3 ps
-     - 19,094
-   * - ``tpe_slice``
-     - ``shift``
-     - +6,607.9 ps
-     - +22.6 ps
-     - 19,094
-   * - ``tpe_top``
-     - ``func``
-     - +159.5 ps
-     - +40.5 ps
-     - 24,404
-   * - ``tpe_top``
-     - ``shift``
-     - +159.3 ps
-     - +52.8 ps
-     - 24,404
-
-The GDS handed over is byte for byte the GDS that sign-off read (release
-run record, section 6).
+The corners' voltages and temperatures are those of the Liberty views. The
+views of each level are then read back in a fresh timing session for each
+mode (``make readback``), with the kit's LEF and Liberty and, for the top,
+the slice's hand-off views. The target fails on a view that is missing,
+differs from its manifest entry or does not load, on an unlinked cell, on
+any warning of the session, on a driver with loads but without parasitics,
+and on more unloaded drivers without parasitics than the release 1.0
+layouts had (17 in the slice, 4 at the top). No read-back of release 1.2
+has passed. The recorded run made no hand-off beyond the spare lists, and
+in the release run the slice's read-back failed as described in section 1
+and the top's was not made. The read-back table of release 1.0 is therefore
+left out, because its views are not those of 1.2. For the same reason it
+has not been shown for 1.2 that the GDS handed over is byte for byte the
+GDS that sign-off read, as it was for release 1.0 (run record "Release 1.0
+pass", section 6).
 
 3 Outline and pins
 ==================
@@ -126,11 +122,13 @@ run record, section 6).
 3.1 Outline and slices
 ----------------------
 
-The top is 228.096 um wide and 387.45 um high (88,376 um2). Two mirrored
+The top is 228.096 um wide and 387.45 um high (88,375.8 um2). Two mirrored
 pairs of slices stand either side of a vertical spine 48.384 um wide, with
 a plain channel of 9.99 um between the near and the far pair. Each slice
-is 89.856 x 188.73 um and keeps a halo of 1.08 um. The slice instances are
-listed below. MY is written as FN in the DEF.
+is 89.856 x 188.73 um and keeps a halo of 1.08 um. These are the figures
+of the recorded run of 1.2 (both levels' ``report.json`` and
+``build/checks/targets.log``). The slice instances, as placed in the
+routed top's DEF, are listed below. MY is written as FN in the DEF.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +191,9 @@ below the far pair, and alternate between the two layers.
      - M4 and M6
      - west channel mouth
 
-The pin spans read from the routed top's DEF of the release run are listed
-below.
+The pin spans read from the routed top's DEF of the recorded run of 1.2
+(``build/tpe_top/final/tpe_top.def``) are listed below. Every signal pin
+of both levels stands where it stood in release 1.0, on the same layer.
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +218,9 @@ not show.
 
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
-straps. The slice's pin groups, read from the routed slice's DEF (slice
-coordinates with R0), are listed
-below from south to north.
+straps. The slice's pin groups, read from the routed slice's DEF of the
+recorded run of 1.2 (``build/tpe_slice/final/tpe_slice.def``, slice
+coordinates with R0), are listed below from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +268,116 @@ is missing or the pins are out of order.
 
 .. include:: south_pins.rst
 
+3.4 Spare cells
+---------------
+
+Each slice holds 16 spare clusters and the spine 8, each of the 15 cells
+listed below, so the block holds 1,080 spare cells. A cell is named after
+its cluster and kind (``spare_05_nand2_b``), inside a slice instance in the
+top. Every input of a spare cell is tied to its own cluster's TIELO
+(``spare_NN_low``), and every output but that TIELO's is open. The two
+flops of a cluster are clocked from a leaf of ``clk`` and stand on no scan
+chain, with D, SI and SE on the TIELO. Their clock pins draw the spare
+cells' power of section 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``INVx2_ASAP7_75t_R``, ``NAND2x1_ASAP7_75t_R``,
+       ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - ``AO222x2_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``,
+       ``OAI22x1_ASAP7_75t_R``, ``XOR2x1_ASAP7_75t_R``,
+       ``BUFx4_ASAP7_75t_R``
+     - 1 each
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+
+The clusters of the recorded run of 1.2 stand as listed below, from the
+spare lists (``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``),
+which found every cell on its master and every input on its cluster's
+TIELO. Places are cell origins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells, flops
+     - Where (um)
+   * - ``tpe_slice``
+     - 16, ``spare_00`` to ``spare_15``
+     - 240, 32
+     - a 2 by 8 grid east of the macro band, in columns at x 50.4 to
+       55.0 and 72.4 to 77.2, rows from y 15.4 to 173.3 (slice
+       coordinates with R0)
+   * - ``tpe_top``
+     - 8, ``spare_00`` to ``spare_07``
+     - 120, 16
+     - along the spine from y 24.0 to 363.7, alternately at x 105.2 to
+       110.8 and 121.7 to 126.4
+
+3.5 Revision byte
+-----------------
+
+ID bits 7:0 come from 16 tie cells of the AHB slave, a
+``TIEHIx1_ASAP7_75t_R`` (``u_ahb_slave.u_revision.g_bit[i].u_high``) and a
+``TIELOx1_ASAP7_75t_R`` (``u_low``) for each bit. Both cells of a bit are
+fixed side by side beside the AHB read data registers, with their
+origins within x 130.8 to 132.3 um and y 196.3 to 198.7 um of the top.
+Only the cell of the bit's value drives the read mux, and the other cell's
+output is open. Each bit is set by the V1 via (``VIA12``) on the output
+pin of the cell that drives the mux, so a revision moves that via, with
+the short wire at it, to the pin of the other cell of the pair.
+
+The bits of the recorded run of 1.2 are listed below, from the spare list
+of the top (``build/handoff/spares/tpe_top.csv``), which reads 0x02 from
+the tie cells (ID 0x54504502).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Cell driving the read mux
+     - V1 via at (um)
+   * - 0
+     - 0
+     - ``g_bit[0].u_low``
+     - 132.327, 196.947
+   * - 1
+     - 1
+     - ``g_bit[1].u_high``
+     - 132.273, 196.407
+   * - 2
+     - 0
+     - ``g_bit[2].u_low``
+     - 131.733, 197.523
+   * - 3
+     - 0
+     - ``g_bit[3].u_low``
+     - 131.355, 198.225
+   * - 4
+     - 0
+     - ``g_bit[4].u_low``
+     - 132.057, 197.559
+   * - 5
+     - 0
+     - ``g_bit[5].u_low``
+     - 131.679, 198.297
+   * - 6
+     - 0
+     - ``g_bit[6].u_low``
+     - 131.193, 198.765
+   * - 7
+     - 0
+     - ``g_bit[7].u_low``
+     - 131.085, 197.685
+
 4 Power
 =======
 
@@ -305,12 +414,16 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the release run are listed
-below. The power comes from the sign-off reports, at TT on the bench's
-workload run, and counts each SRAM at 3 mW. The same
-reports place the top's worst drop on both rails at a port buffer on the
-south edge, near the east end of the pin field. All of these figures are
-estimates, because the SRAM views are typical only.
+to the slice pins. The drops and the power of the recorded run of 1.2 are
+listed below, from the ``ir`` and ``power`` checks of each level's
+sign-off (``build/signoff/LEVEL/report.json``) and the targets
+(``build/checks/targets.log``). The power is at TT on the bench's workload
+run and counts each SRAM at its Liberty power and at a fixed 3 mW on top
+of it. The same reports place the top's worst drop at the slices' supply
+points, VDD at ``u_slice2`` (x 44.9 um, y 294.8 um) and VSS at
+``u_slice3`` (x 183.2 um, y 292.1 um), and the slice's worst VDD drop at
+an SRAM clock buffer. All of these figures are estimates, because the SRAM
+views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -320,17 +433,72 @@ estimates, because the SRAM views are typical only.
      - Top (limit 2.0%)
      - Sum (limit 3%)
    * - static drop, VDD
-     - 0.18% (1.28 mV)
-     - 1.88% (13.2 mV)
-     - 2.06%
+     - 0.15% (1.03 mV)
+     - 0.72% (5.02 mV)
+     - 0.86%
    * - static drop, VSS
-     - 0.24% (1.71 mV)
-     - 1.33% (9.32 mV)
-     - 1.58%
+     - 0.13% (0.891 mV)
+     - 0.76% (5.29 mV)
+     - 0.88%
    * - power, TT
-     - 38.61 mW
-     - 156.3 mW, the four slices included
+     - 24.42 mW
+     - 99.62 mW, the four slices included
      - 
+
+The release run of 1.1 at 43c0332 gave 38.61 mW for the slice and
+156.29 mW for the top (run record "Release 1.2 recorded run", section 3),
+most of the difference being in the SRAMs, which took every ``clk`` edge.
+
+The power of each level by cell group, from ``make power-groups`` on the
+same sign-off runs (``build/checks/baseline/power_tpe_slice.txt`` and
+``power_tpe_top.txt``), is listed below in mW. The top counts each slice
+at the 24.42 mW of the slice's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slice
+     - Top
+   * - clock tree
+     - 0.679
+     - 0.802
+   * - registers
+     - 0.332
+     - 0.424
+   * - clock gates
+     - 0.095
+     - 0.046
+   * - hold cells
+     - 0.001
+     - 0.066
+   * - spare cells
+     - 0.031
+     - 0.016
+   * - port buffers
+     - 0.008
+     - 0.039
+   * - other buffers and inverters
+     - 0.029
+     - 0.434
+   * - other logic
+     - 0.055
+     - 0.098
+   * - the level's own cells
+     - 1.231
+     - 1.925
+   * - seven SRAMs, Liberty power
+     - 2.192
+     - 
+   * - seven SRAMs, fixed 3 mW each
+     - 21.000
+     - 
+   * - four slices
+     - 
+     - 97.692
+   * - total
+     - 24.423
+     - 99.617
 
 5 Clocks
 ========
@@ -363,18 +531,26 @@ pin early by about that delay, so that the slice's port registers and the
 spine registers that face them are clocked within 30 ps of each other. The
 tree builder balances each slice pin against the view's insertion delay,
 which runs to the slice's latest register, while the port registers come
-up to 30 ps earlier. The clock stage then puts delay buffers, at most
-three, ahead of a slice pin whose port registers are more than 10 ps
-early. It keeps a buffer only while the buffer brings the
-worst corner nearer and leaves the port registers no later than the spine's
-mean at every corner.
+earlier. The clock stage then puts up to four delay buffers
+(``BUFx4f_ASAP7_75t_SL``) ahead of a slice pin. It keeps each buffer only
+while the buffer lowers the larger of the worst facing pair's skews at SS
+and FF, with the slice's side taken 5 ps later for the route.
 
-The clock arrivals of the release run are listed below. They were read
-from the final stage's clock report and the flat timing runs, and no slice
-pin carries a delay buffer, since one buffer (about 26 ps at SS) would have
-made the port registers later than the spine's mean. A negative offset
-means that the slice's port registers are clocked before the spine's
-registers that face them.
+The clock gates of the south post and arrival stations hang on two taps of
+their own, ``BUFx8`` cells on nets further up the tree. The south inputs
+have a minimum input delay of 0 from the mean ``clk`` arrival, and the
+earlier clock shortens the hold chains that those stations' registers
+need (section 8.4). In the recorded run of 1.2 the clock stage's log
+(``build/tpe_top/clock/clock.log``) gives the taps a lead over the gates'
+own leaves of 45.6 and 49.2 ps at SS and 27.8 and 25.3 ps at FF.
+
+The clock arrivals of the recorded run of 1.2 are listed below. They were
+read from the final stage's clock report
+(``build/tpe_top/final/clocks.txt``) and, for the worst pairs, from the
+targets check on the flat timing runs (``build/checks/targets.log``).
+``u_slice0``, ``u_slice1`` and ``u_slice2`` each carry one delay buffer,
+and ``u_slice3`` none. A negative offset means that the slice's port
+registers are clocked before the spine's registers that face them.
 
 .. list-table::
    :header-rows: 1
@@ -386,34 +562,35 @@ registers that face them.
      - Offset, SS and FF
      - Worst facing pair, flat, SS and FF
    * - ``u_slice0``
-     - 143.5 ps
-     - 314.7 ps
-     - 333.3 ps
-     - -18.6 ps, -19.1 ps
-     - 23.5 ps, 26.0 ps
+     - 178.8 ps
+     - 359.4 ps
+     - 354.8 ps
+     - +4.6 ps, -1.2 ps
+     - 23.5 ps, 13.9 ps
    * - ``u_slice1``
-     - 143.7 ps
-     - 314.9 ps
-     - 333.0 ps
-     - -18.1 ps, -18.1 ps
-     - 23.0 ps, 25.7 ps
+     - 178.2 ps
+     - 358.8 ps
+     - 355.6 ps
+     - +3.2 ps, -2.8 ps
+     - 12.3 ps, 14.4 ps
    * - ``u_slice2``
-     - 142.7 ps
-     - 313.9 ps
-     - 332.6 ps
-     - -18.7 ps, -20.8 ps
-     - 23.8 ps, 26.0 ps
+     - 179.7 ps
+     - 360.3 ps
+     - 353.5 ps
+     - +6.8 ps, +0.1 ps
+     - 16.6 ps, 13.7 ps
    * - ``u_slice3``
-     - 142.7 ps
-     - 313.9 ps
-     - 332.8 ps
-     - -18.9 ps, -21.2 ps
-     - 23.8 ps, 26.1 ps
+     - 162.4 ps
+     - 343.0 ps
+     - 353.2 ps
+     - -10.2 ps, -10.7 ps
+     - 23.5 ps, 21.4 ps
 
 The limit on the boundary skew is 30 ps between facing registers, and the
 worst pair of the flat runs is the boundary skew that the targets check
-reports. Its margin is 3.9 ps at FF. The insertion delays of the release
-run, from the same reports and the top's sign-off, are listed below.
+reports. Its margin is 6.5 ps at SS and 8.6 ps at FF. The insertion delays
+of the recorded run of 1.2, from the same clock report and the top's
+sign-off report (``build/signoff/tpe_top/report.json``), are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -422,18 +599,22 @@ run, from the same reports and the top's sign-off, are listed below.
      - SS
      - FF
    * - slice port registers after the slice's clock pin (mean)
-     - 171.2 ps
-     - 101.7 ps
-   * - ``clk`` at the top's 4,747 registers (mean)
-     - 332.5 ps
-     - 224.8 ps
+     - 180.6 ps
+     - 110.5 ps
+   * - ``clk`` at the top's 4,763 registers, spare flops included (mean)
+     - 346.5 ps
+     - 236.3 ps
    * - ``hclk`` at the top's registers (mean)
-     - 145.1 ps
-     - 91.0 ps
+     - 125.9 ps
+     - 78.1 ps
 
-Inside each slice the seven SRAM clock pins hang on a branch that leads
-the registers by about 50 ps, because the SRAM inputs need 55 ps of hold
-with the derate of their typical-only view (section 9).
+Inside each slice the seven SRAM clock pins hang on a branch of their own,
+with each SRAM's clock gate (section 7) on the branch ahead of the SRAM's
+own buffer. The branch is aimed 64 ps ahead of the registers at SS,
+because the SRAM inputs need 55 ps of hold with the derate of their
+typical-only view (section 9). In the recorded run of 1.2 the slice's clock
+stage log (``build/tpe_slice/cts/cts.log``) gives the SRAM clock pins a
+lead of 36.8 to 74.9 ps over the registers' mean at SS.
 
 6 Resets
 ========
@@ -498,12 +679,13 @@ are low from the first ``clk`` edge that samples ``rst_n`` low.
 7 Test
 ======
 
-Every register is on a scan chain except the reset synchronizer's flops,
-and the SRAMs are not scanned. A chain holds one clock domain and at most
-1,200 flops. Each slice has five chains on its own ``scan_in[4:0]`` and
-``scan_out[4:0]``, which run straight to top ports, and the top adds five
-``clk`` chains and one ``hclk`` chain. Since the kit's scan flops have only
-an inverted output, a chain may invert. The test ports are listed below.
+Every register is on a scan chain except the reset synchronizer's flops and
+the spare flops (section 3.4), and the SRAMs are not scanned. A chain holds
+one clock domain and at most 1,200 flops. Each slice has five chains on its
+own ``scan_in[4:0]`` and ``scan_out[4:0]``, which run straight to top
+ports, and the top adds five ``clk`` chains and one ``hclk`` chain. Since
+the kit's scan flops have only an inverted output, a chain may invert. The
+test ports are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +705,9 @@ an inverted output, a chain may invert. The test ports are listed below.
        ``clk`` chains, chain 25 the top's ``hclk`` chain
 
 Both clocks shift at 100 MHz (10 ns). The chains traced in the final
-netlists of the release run are listed below, from its scan shift check,
-which shifted through all 26 chains.
+netlists of the recorded run of 1.2 are listed below, from its scan shift
+check (``build/checks/scan/tpe_top/check.log``), which shifted through all
+26 chains.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +736,55 @@ which shifted through all 26 chains.
 The constraints time only the functional mode and shift (section 8), so a
 capture cycle with ``scan_en`` low and ``test_mode`` high is not timed.
 
+Each SRAM takes ``clk`` through a clock gate (``ICGx1_ASAP7_75t_R``) that
+its own chip enable opens. The gate's test enable is tied to a TIELO cell,
+so ``scan_en`` never opens it, and in every mode an SRAM is clocked only in
+the cycles in which its chip enable is high. The gates are listed below,
+inside each slice instance, and what the SRAMs see in each test phase
+follows them (Caxito-TPE interface, section 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Clock gate
+   * - message state
+     - ``fakeram_256x64``
+     - ``u_scoreboard.u_state_ram.u_clock_gate.u_icg``
+   * - bitmap banks 0 to 3
+     - ``fakeram_256x64``
+     - ``u_scoreboard.g_bank[b].g_narrow.u_ram.u_clock_gate.u_icg``
+   * - counter table
+     - ``fakeram_256x64``
+     - ``u_counter.u_table.u_clock_gate.u_icg``
+   * - store
+     - ``fakeram7_64x256``
+     - ``u_defer.u_store.u_clock_gate.u_icg``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - What the SRAMs see
+   * - scan shift
+     - chip enables, addresses and write data follow the shifting scan
+       registers, so an SRAM takes a clock edge, and may be read or
+       written, in any shift cycle in which its chip enable happens to be
+       high
+   * - capture
+     - at most one clock edge, where the captured state sets the chip
+       enable
+   * - core reset
+     - the message-state and counter-table SRAMs take every ``clk`` edge
+       and write zero at address 0, and the gates of the bitmap banks and
+       the store stay closed
+   * - after the core reset
+     - the message-state and counter-table SRAMs are cleared in 256 cycles
+       (section 6.1)
+
+No SRAM content survives a scan test, and a core reset must follow it.
+
 8 Constraints
 =============
 
@@ -580,8 +812,9 @@ only in their periods, budgets and the values of ``scan_en`` and
      - 1, 1
 
 Every port's input and output delay is taken against the mean arrival of
-its clock at the block's registers, with a minimum of 0. The budgets are
-listed below.
+its clock at the block's registers, with a minimum of 0. The slice's
+inputs are the exception, with a least input delay for each port group
+(section 10). The budgets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -667,14 +900,16 @@ every slice port is registered on both sides of the boundary.
      - the same crossings have no hold relation
 
 The bound on ``rst_n`` holds in shift too, where it is far shorter than the
-period. In the release run it sets the top's worst setup slack in both
-modes.
+period. In the recorded run of 1.2 it sets the top's worst setup slack in
+shift, and in ``func`` it keeps +502.2 ps at SS.
 
 8.3 Timing results
 ------------------
 
-The worst slacks of the release run, from the sign-off of each level and
-from flat timing of the top with its four slices, are listed below.
+The worst slacks of the recorded run of 1.2, from the sign-off of each level
+(``build/signoff/LEVEL/report.json`` and the path reports under
+``timing``) and from flat timing of the top with its four slices
+(``build/checks/flat/*/figures.txt``), are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -684,29 +919,68 @@ from flat timing of the top with its four slices, are listed below.
      - Top
      - Flat
    * - setup, ``func``, SS
-     - +59.4 ps
-     - +164.8 ps
-     - +52.1 ps
+     - +83.1 ps
+     - +210.3 ps
+     - +80.9 ps
    * - setup, ``shift``, SS
-     - +6.60 ns
-     - +164.6 ps
-     - +153.4 ps
+     - +6.65 ns
+     - +500.0 ps
+     - +493.5 ps
    * - hold, worst corner (FF), both modes
-     - +10.4 ps
-     - +9.6 ps
-     - +0.9 ps
+     - +6.9 ps
+     - +7.9 ps
+     - +6.7 ps
    * - TNS, setup
      - 0
      - 0
      - 0
 
-In the top's sign-off report the worst setup path of both modes runs from
-``rst_n`` to ``u_io_south.u_rel_station.in_ready``. The slice's worst
-``func`` path runs from a read bit of the counter table's SRAM to a clock
-gate's enable. The flat hold minimum lies on the south input
-``arr_data[9]``, whose minimum input delay of 0 counts in the flat run from
-the mean ``clk`` arrival over the slices' registers as well, 26.8 ps
-earlier at FF than the top's own mean that its sign-off uses (+9.6 ps).
+In the top's sign-off report the worst ``func`` setup path runs from
+``u_slice2`` (its ``scan_out[2]``) to the output ``scan_out[12]``, and the
+worst ``shift`` path from ``rst_n`` to ``u_bridge.rsp_toggle``. The
+slice's worst ``func`` path runs from a read bit of the counter table's
+SRAM to a clock gate's enable (``u_defer.g_entry[40].u_entry_gate``), and
+its worst hold path from ``scan_in[3]`` into the scan input of
+``u_ingress.port_data[54]``. The worst hold at the top and in the flat
+runs is the same path, the south input ``rel_ready`` into
+``u_io_south.u_rel_station.skid_valid``, which flat timing reads 1.2 ps
+lower than the top's sign-off.
+
+8.4 Hold cells
+--------------
+
+The hold cells of the recorded run of 1.2 are listed below by path class,
+from the hold tables of both levels
+(``build/checks/baseline/hold_tpe_slice.txt`` and ``hold_tpe_top.txt``).
+The tables judge each chain against a hold margin of 15 ps in the slice,
+10 ps at the top and 10 ps in shift at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Top
+   * - scan shift
+     - 110
+     - 119
+   * - inputs to registers
+     - 3
+     - 401
+   * - registers to SRAM inputs
+     - 276
+     - 
+   * - register to register
+     - 2
+     - 0
+   * - all, area
+     - 391, 23.3 um2
+     - 520, 38.0 um2
+
+Of the top's 401 input cells, 377 stand on chains that would fail hold
+without them, at the south inputs (section 11). The release run of 1.1
+at 43c0332 left 1,067 hold cells in the slice and 4,070 at the top (run
+record "Release 1.2 recorded run", section 3).
 
 9 SRAM views
 ============
@@ -728,8 +1002,8 @@ layouts of the SRAMs are at hand.
        derate each way in place of corner data
      - the slice's sign-off, with the SRAM derate set for the new views
    * - SRAM input hold
-     - 55 ps of hold at every corner, met by the SRAM clock branch's lead
-       of about 50 ps and by delay cells
+     - 55 ps of hold at every corner, met by the SRAM clock branch's lead,
+       aimed at 64 ps at SS, and by 276 hold cells
      - the slice's clock tree and hold repair, if the real hold differs
    * - slice timing views
      - the slice's Liberty views at SS, TT and FF, and so the top's
@@ -739,7 +1013,8 @@ layouts of the SRAMs are at hand.
      - the flat runs, the boundary skew and the slice budget table
      - the project's checks (``make checks``)
    * - power and static drop
-     - each SRAM at 3 mW, the slice's power and both levels' drops
+     - each SRAM at its Liberty power and a fixed 3 mW, the slice's power
+       and both levels' drops
      - the ``power`` and ``ir`` checks of both levels' sign-off
    * - GDS
      - the SRAMs are empty cells in both levels' GDS, so DRC and LVS do
@@ -751,19 +1026,48 @@ layouts of the SRAMs are at hand.
 
 The slice is constrained with 750 ps of input and output delay on every
 port in ``func``, against the mean ``clk`` arrival at its registers, and
-with 3,000 ps each way in ``shift`` at 10 ns, with a minimum of 0 in both.
-The slice thereby keeps 40% of the period on each port path and leaves 60%
-to the top. One set of budgets must hold in all four placed contexts. The
-table that follows gives the slack of each port group of each slice in the
-flat runs.
+with 3,000 ps each way in ``shift`` at 10 ns. The slice thereby keeps 40%
+of the period on each port path and leaves 60% to the top. The minimum
+output delay is 0 in both modes. Each input group has a least input delay
+of its own in both modes, the earliest arrival that the top gives at the
+group's pins in its four placements less a margin, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input group
+     - Least input delay
+   * - ``arr_valid``, ``arr_data``
+     - 30 ps
+   * - ``post_valid``, ``post_data``
+     - 40 ps
+   * - ``cpl_ready``
+     - 5 ps
+   * - ``rel_ready``
+     - 15 ps
+   * - ``cfg_req_*``
+     - 30 ps
+   * - ``rst_n``
+     - 80 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 0
+
+One set of budgets must hold in all four placed contexts. In the recorded
+run of 1.2 the slice budget check (``build/checks/slice_budgets.log``)
+found each of the 208 group slacks of the two modes at 0 ps or more, the
+least being 19.4 ps (``u_slice3``, release outputs, hold at FF). The top
+gave every input group at least its least input delay, with 7.2 ps of
+margin at the least (``rst_n``). The table that follows gives the slack of
+each port group of each slice in the flat runs.
 
 .. include:: slice_budgets.rst
 
 11 Known weaknesses
 ===================
 
-The weaknesses that remain after the release run are listed below, as in
-the README.
+The weaknesses that remain after the recorded run of 1.2 are listed below,
+as in the README, with the release run that has since failed. The figures
+are those of the recorded run unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -771,29 +1075,50 @@ the README.
    * - Item
      - Figure
      - Cause
+   * - release run of 1.2
+     - failed (``make signoff RELEASE_RUN=1`` and ``make handoff
+       RELEASE_RUN=1`` at 9a4318d), so 1.2 is not yet a release
+     - the committed slice budget table names a checkout with uncommitted
+       changes. The slice's read-back allows 17 drivers without
+       parasitics, where the spare cells bring 224 more, and its session
+       warned of a net and an object named ``NULL`` (section 1).
+   * - hold chains at the south inputs
+     - 401 cells, 377 of them needed
+     - the taps of the south stations (section 5) lead by about 25 ps at
+       FF, and a lead of about 45 ps would be needed to clear the chains
+   * - hold chains at the SRAM inputs
+     - 276 cells in each slice
+     - the SRAM clock gates stand in the SRAM branch and took back what
+       the delay cells saved
+   * - power of the top's own cells
+     - 1.925 mW, against 1.804 mW in the fresh build run (``make
+       signoff`` at cf7e82b)
+     - the top's clock tree draws 0.802 mW against 0.695 mW, with the
+       south taps as ``BUFx8`` cells on trunk nets
+   * - ``rst_n`` to the slices
+     - no constraint holds it to the slices' input budget of 750 ps
+     - a setup repair may size its chain down. Flat timing and the slice
+       budget check judge it in every run, and both pass.
    * - release stations kept from their pins
      - about a third of the wires across the foot's top edge
      - the foot and mid regions keep other cells out, so the near pair's
        release bits cross that edge twice (Caxito-TPE plan review,
-       DR-19). The route has no overflow. Slice release pins moved above
-       the regions eased the tightest area but broke the boundary skew.
-   * - boundary skew margin
-     - 26.1 ps at FF against 30 ps
-     - the top delays a slice's clock pin only in steps of one buffer
-       (about 26 ps), so the slices run 18 to 21 ps early
-   * - top VDD drop
-     - 1.88% against the top's 2.0%
-     - not analysed; the worst point is a port buffer on the south edge,
-       and this top holds 4,070 hold cells; an estimate
-   * - flat hold at FF
-     - +0.9 ps on a south input
-     - the flat run's reference for the south budgets is the mean over all
-       registers (section 8.3); the top's sign-off reads +9.6 ps
+       DR-19). The route has no overflow. Three placements were tried
+       (run record "Release stations, third attempt"), and no fourth.
    * - SRAM views
      - typical only
      - the kit ships abstract SRAM views, so SRAM paths, power and drop
        are estimates, and the SRAMs are empty cells in the GDS (section 9)
+   * - a control mutant of the top survives
+     - 19 of 20 control mutants caught, ``post_held`` reset value stuck
+       at 1 left
+     - no port sequence shows it (run record "Post_held reset mutant at
+       top"). The check passes within its bar.
+   * - ECO rules
+     - not run end to end since they took the ECO's settings
+     - no ECO is pending. ``make equiv-test`` shows that the equivalence
+       check still finds a planted difference.
 
-The DRC deck (258 rules) ran on the sign-off command's sample of windows,
-36 of the slice's 171 and 180 of the top's 897, with the SRAMs as black
-boxes, and the kit has no antenna rules.
+In the recorded run of 1.2 the DRC deck (258 rules) ran on the sign-off
+command's sample of windows, 36 of the slice's 171 and 180 of the top's
+897, with the SRAMs as black boxes, and the kit has no antenna rules.
