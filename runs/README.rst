@@ -395,3 +395,25 @@ report lines, cause and fix.
      - 0, 0
      - 16,958 um2 slice die, 52.8%; 88,376 um2 die
      - ``release12.rst``
+   * - release 1.2 release run at 9a4318d
+     - 9a4318d
+     - sign-off, both PASS with ``--release``; the table comparison and the
+       slice's hand-off read-back FAIL
+     - +83.1 ps slice, +210.3 ps top, +80.9 ps flat
+     - 0
+     - +6.9 ps slice, +7.9 ps top, +6.7 ps flat
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%; 88,376 um2 die
+     - ``release12.rst``
+   * - release 1.2 release run
+     - 6b52776
+     - sign-off, both PASS with ``--release``; every project check, the
+       table comparison and the hand-off with its read-back pass
+     - +83.1 ps slice, +210.3 ps top, +80.9 ps flat
+     - 0
+     - +6.9 ps slice, +7.9 ps top, +6.7 ps flat
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%; 88,376 um2 die
+     - ``release12.rst``

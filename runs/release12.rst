@@ -63,6 +63,25 @@ for. The runs below were made at 4 threads.
        targets with them; the slice's layout and figures equal those of
        the run at 5ab498d
 
+   * - release run at 9a4318d
+     - 9a4318d
+     - ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.2 run'`` and ``make
+       handoff RELEASE_RUN=1`` from a clean checkout with an empty build
+       folder, 43 min 26 s and 1 min 32 s
+     - both levels ``SIGNOFF PASS`` with ``--release``, the record check
+       passing; the table comparison failed, so the unit benches, tests and
+       baseline did not run, and the hand-off failed at the slice's
+       read-back (section 2.8)
+   * - release run
+     - 6b52776
+     - the same commands from a clean checkout with an empty build folder,
+       45 min 39 s and 2 min 51 s
+     - both levels ``SIGNOFF PASS`` with ``--release``, the record check
+       passing; every project check, the table comparison and its test,
+       the unit benches, tests and baseline pass; the hand-off and its
+       read-back pass, its manifests name 6b52776 and the checkout stays
+       clean (section 3.1)
+
 Every figure below is from the recorded run at 3d2b9da unless a row names
 another. Its slice is the slice of the recorded run at 5ab498d, figure for
 figure.
@@ -208,6 +227,41 @@ and read +10.1 ps at FF after the incremental route. Sign-off's timing
 group on that build passed, ``electrical`` with it, with hold at FF
 +7.9 ps and setup +210.3 ps.
 
+2.8 Release run at 9a4318d
+--------------------------
+
+The first release run signed off both levels with ``--release`` and the
+record check, on layouts equal to the recorded run's, and then stopped at
+the comparison of its generated tables with the committed copies::
+
+    FAIL slice_budgets.rst: differs beyond its run and commit
+    -.. 1.2 run at commit <commit> with uncommitted changes. Edit the script,
+    -.. not this file.
+    +.. 1.2 run at commit <commit>. Edit the script, not this file.
+
+The recorded run writes its ``runs/signoff.csv`` rows before the tables,
+so the committed copies always name their commit with uncommitted
+changes, and the release run's never do. The comparison now takes the mark
+in a committed copy as part of the commit, with the comment markers that
+the longer line moved, and fails a generated copy that carries it
+(6b52776). Its test plants the mark as well as a changed figure.
+
+Its hand-off failed at the slice's read-back, which allows the 17 unloaded
+drivers of the release 1.0 slice::
+
+    mode   corner  setup WNS  setup TNS   hold WNS    cells unlinked unannotated
+    func   SS           76.6        0.0       12.1    17810        0         240
+    miss: func: [WARNING STA-0361] net 'NULL' not found.
+
+The outputs of the spare cells stand on no net, and the read-back asked
+for the loads of a net that was not there. Its warnings also kept the
+count against the limit out of the report. It now counts the outputs of
+spare cells and of the unused tie cell of each ID bit apart, fails any
+other output on no net, and keeps the limits of 17 and 4 for the rest
+(dfbae8d). On copies of the recorded run's views both levels pass, with 16
+and 4 unloaded drivers and 224 and 120 spare outputs, and a slice netlist
+with one port buffer's output cut off fails on that buffer.
+
 3 Sign-off
 ==========
 
@@ -219,6 +273,70 @@ run at 3d2b9da::
 
 The record check is not applicable, since the run was made with
 ``--record``, and the run was not made with ``--release``.
+
+3.1 Release run
+---------------
+
+The release run at 6b52776 signed off both levels with ``--release`` and
+the record check, which compared its main figures with the recorded run's
+rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS tpe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the recorded run, and so do its tables, which
+the comparison found the same as the committed copies apart from their
+commits::
+
+    slice_budgets.rst: 522 lines against 523 committed; commits 6b52776174fe against 3d2b9daa72f4, on lines [5, 36] and [5, 37]; the committed copy marks uncommitted changes
+    same  slice_budgets.rst
+    same  south_pins.rst
+    same  bus_plan.rst
+    documents PASS: 3 compared
+
+The hand-off holds the views of both levels by mode and corner, the spare
+lists and their pictures. Every manifest row names
+6b52776174fed91f609c2ec36d373387ca6b7e75, ``git status`` was empty after
+the run, and the GDS of each level in the hand-off equals the GDS that
+sign-off read. The read-back of the views in a fresh timing session gave
+the figures below at SS, with the flow's SPEF (sign-off extracts its own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup WNS
+     - Hold WNS
+     - Cells
+     - Unloaded drivers, spare outputs
+   * - ``tpe_slice``
+     - ``func``
+     - +76.6 ps
+     - +12.1 ps
+     - 17,810
+     - 16, 224
+   * - ``tpe_slice``
+     - ``shift``
+     - +6,651.1 ps
+     - +31.3 ps
+     - 17,810
+     - 16, 224
+   * - ``tpe_top``
+     - ``func``
+     - +213.7 ps
+     - +37.1 ps
+     - 19,527
+     - 4, 120
+   * - ``tpe_top``
+     - ``shift``
+     - +498.8 ps
+     - +45.2 ps
+     - 19,527
+     - 4, 120
+
+``make spare-list-test`` on the same build failed as it must, on
+``spare_05_nand2_b is missing from the DEF or not placed``.
 
 The figures are compared below with the release run of 1.1 (43c0332) and
 the fresh build run (cf7e82b). Setup is taken at SS and hold at FF.
@@ -505,9 +623,11 @@ The five findings of the plan's review are covered as below.
   branch (run record "Slice layout flow for release 1.2", section 3.7).
   With the leaf clusters taken back, the recorded run's slice holds 276
   SRAM input chains; slice ``slack`` and ``electrical`` pass.
-* RC-04: the release run was not made (section 8), so its manifests and
-  comparison log do not exist yet. ``make compare-docs-test`` sees the
-  comparison fail on a planted difference.
+* RC-04: the release run at 6b52776 left its checkout clean, its
+  manifests name that commit, and its comparison log found the three
+  generated tables equal to the committed copies apart from their commits
+  (section 3.1). ``make compare-docs-test`` sees the comparison fail on a
+  planted figure and on a planted mark of uncommitted changes.
 * RC-05: scan shift is repaired to 10 ps at both levels, at the top on
   the extracted routes since 3d2b9da (section 2.7). Flat hold in shift
   mode at FF is +6.7 ps, on the functional south input ``rel_ready``;
@@ -518,12 +638,9 @@ The five findings of the plan's review are covered as below.
 8 Not checked and open
 ======================
 
-* The release run was not made. Release 1.2 needs it from a commit that
-  holds this record and its tables: ``make signoff RELEASE_RUN=1
-  RUN_NAME='release 1.2 run'`` and ``make handoff RELEASE_RUN=1`` from a
-  clean checkout, whose manifests must name a clean commit (FD-02, RC-04).
-  Until then no run of 1.2 was judged with ``--release``, and the hand-off
-  views of 1.2 were not made.
+* The first release run at 9a4318d failed on the table comparison and
+  the slice's read-back (section 2.8). Both were mended in the checks,
+  and the release run at 6b52776 passed.
 * The south input chains (377 needed) remain, and the top's cells draw
   0.12 mW more than in the fresh build, mostly in its clock tree.
 * The slice's SRAM input chains (276) did not fall, because the clock
