@@ -20,27 +20,14 @@ the interface specification (Caxito-TPE interface), and the design itself
 in the specification (Caxito-TPE specification). This datasheet gives what
 is needed to place, supply, clock, constrain and test the block.
 
-Release 1.2 is made by its release run, ``make signoff RELEASE_RUN=1
-RUN_NAME='release 1.2 run'`` followed by ``make handoff RELEASE_RUN=1``,
-from a clean checkout of commit 9a4318d with an empty build folder. That
-run has failed, so 1.2 is not yet a release. In it both levels gave
-``SIGNOFF PASS`` with ``--release``, on layouts byte for byte those of the
-recorded run below. The run then stopped where the generated slice budget
-table was compared with its committed copy, whose text still names a
-checkout with uncommitted changes. Its hand-off stopped at the slice's
-read-back (``build/handoff/readback/tpe_slice/report.txt`` of that run), on
-240 unloaded drivers without parasitics where 17 are allowed, 224 of them
-open outputs of spare cells, and on warnings of the timing session. The
-unit benches, the baseline tables, the top's read-back and the spare lists
-of that run were not made.
-
-Every figure measured on a layout therefore comes from the recorded run
-of release 1.2, ``make signoff SIGNOFF_ARGS=--record RUN_NAME='release 1.2
-run'`` from a clean checkout of commit 3d2b9da with an empty build folder
-(run record "Release 1.2 recorded run"), whose layouts and sign-off reports
-the release run repeated. Each section or table names the reports of that
-run that it was read from, with paths inside its build folder. Figures
-that rest on the SRAMs' typical-only views are estimates (section 9).
+Every figure measured on a layout comes from the release run of release
+1.2, ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.2 run'`` followed by
+``make handoff RELEASE_RUN=1``, from a clean checkout of commit 6b52776
+with an empty build folder. Its layouts, sign-off figures and tables equal
+those of the release's recorded run at 3d2b9da (run record "Release 1.2
+recorded run"). Each section or table names the reports of that run that
+it was read from, with paths inside its build folder. Figures that rest on
+the SRAMs' typical-only views are estimates (section 9).
 
 2 Deliverables
 ==============
@@ -107,14 +94,47 @@ the slice's hand-off views. The target fails on a view that is missing,
 differs from its manifest entry or does not load, on an unlinked cell, on
 any warning of the session, on a driver with loads but without parasitics,
 and on more unloaded drivers without parasitics than the release 1.0
-layouts had (17 in the slice, 4 at the top). No read-back of release 1.2
-has passed. The recorded run made no hand-off beyond the spare lists, and
-in the release run the slice's read-back failed as described in section 1
-and the top's was not made. The read-back table of release 1.0 is therefore
-left out, because its views are not those of 1.2. For the same reason it
-has not been shown for 1.2 that the GDS handed over is byte for byte the
-GDS that sign-off read, as it was for release 1.0 (run record "Release 1.0
-pass", section 6).
+layouts had (17 in the slice, 4 at the top). The outputs of the spare
+cells and of the unused tie cell of each ID bit drive nothing and are
+counted apart. The read-back of the release run is listed below, at SS,
+from the flow's SPEF (sign-off extracts its own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup WNS
+     - Hold WNS
+     - Cells
+     - Unloaded drivers, spare outputs
+   * - ``tpe_slice``
+     - ``func``
+     - +76.6 ps
+     - +12.1 ps
+     - 17,810
+     - 16, 224
+   * - ``tpe_slice``
+     - ``shift``
+     - +6,651.1 ps
+     - +31.3 ps
+     - 17,810
+     - 16, 224
+   * - ``tpe_top``
+     - ``func``
+     - +213.7 ps
+     - +37.1 ps
+     - 19,527
+     - 4, 120
+   * - ``tpe_top``
+     - ``shift``
+     - +498.8 ps
+     - +45.2 ps
+     - 19,527
+     - 4, 120
+
+The GDS handed over is byte for byte the GDS that sign-off read, at both
+levels, and every manifest row names commit 6b52776.
 
 3 Outline and pins
 ==================
@@ -126,7 +146,7 @@ The top is 228.096 um wide and 387.45 um high (88,375.8 um2). Two mirrored
 pairs of slices stand either side of a vertical spine 48.384 um wide, with
 a plain channel of 9.99 um between the near and the far pair. Each slice
 is 89.856 x 188.73 um and keeps a halo of 1.08 um. These are the figures
-of the recorded run of 1.2 (both levels' ``report.json`` and
+of the release run of 1.2 (both levels' ``report.json`` and
 ``build/checks/targets.log``). The slice instances, as placed in the
 routed top's DEF, are listed below. MY is written as FN in the DEF.
 
@@ -191,7 +211,7 @@ below the far pair, and alternate between the two layers.
      - M4 and M6
      - west channel mouth
 
-The pin spans read from the routed top's DEF of the recorded run of 1.2
+The pin spans read from the routed top's DEF of the release run of 1.2
 (``build/tpe_top/final/tpe_top.def``) are listed below. Every signal pin
 of both levels stands where it stood in release 1.0, on the same layer.
 
@@ -219,7 +239,7 @@ not show.
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
 straps. The slice's pin groups, read from the routed slice's DEF of the
-recorded run of 1.2 (``build/tpe_slice/final/tpe_slice.def``, slice
+release run of 1.2 (``build/tpe_slice/final/tpe_slice.def``, slice
 coordinates with R0), are listed below from south to north.
 
 .. list-table::
@@ -297,7 +317,7 @@ cells' power of section 4.
    * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
      - 1 each
 
-The clusters of the recorded run of 1.2 stand as listed below, from the
+The clusters of the release run of 1.2 stand as listed below, from the
 spare lists (``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``),
 which found every cell on its master and every input on its cluster's
 TIELO. Places are cell origins.
@@ -334,7 +354,7 @@ output is open. Each bit is set by the V1 via (``VIA12``) on the output
 pin of the cell that drives the mux, so a revision moves that via, with
 the short wire at it, to the pin of the other cell of the pair.
 
-The bits of the recorded run of 1.2 are listed below, from the spare list
+The bits of the release run of 1.2 are listed below, from the spare list
 of the top (``build/handoff/spares/tpe_top.csv``), which reads 0x02 from
 the tie cells (ID 0x54504502).
 
@@ -414,7 +434,7 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the recorded run of 1.2 are
+to the slice pins. The drops and the power of the release run of 1.2 are
 listed below, from the ``ir`` and ``power`` checks of each level's
 sign-off (``build/signoff/LEVEL/report.json``) and the targets
 (``build/checks/targets.log``). The power is at TT on the bench's workload
@@ -540,11 +560,11 @@ The clock gates of the south post and arrival stations hang on two taps of
 their own, ``BUFx8`` cells on nets further up the tree. The south inputs
 have a minimum input delay of 0 from the mean ``clk`` arrival, and the
 earlier clock shortens the hold chains that those stations' registers
-need (section 8.4). In the recorded run of 1.2 the clock stage's log
+need (section 8.4). In the release run of 1.2 the clock stage's log
 (``build/tpe_top/clock/clock.log``) gives the taps a lead over the gates'
 own leaves of 45.6 and 49.2 ps at SS and 27.8 and 25.3 ps at FF.
 
-The clock arrivals of the recorded run of 1.2 are listed below. They were
+The clock arrivals of the release run of 1.2 are listed below. They were
 read from the final stage's clock report
 (``build/tpe_top/final/clocks.txt``) and, for the worst pairs, from the
 targets check on the flat timing runs (``build/checks/targets.log``).
@@ -589,7 +609,7 @@ registers are clocked before the spine's registers that face them.
 The limit on the boundary skew is 30 ps between facing registers, and the
 worst pair of the flat runs is the boundary skew that the targets check
 reports. Its margin is 6.5 ps at SS and 8.6 ps at FF. The insertion delays
-of the recorded run of 1.2, from the same clock report and the top's
+of the release run of 1.2, from the same clock report and the top's
 sign-off report (``build/signoff/tpe_top/report.json``), are listed below.
 
 .. list-table::
@@ -612,7 +632,7 @@ Inside each slice the seven SRAM clock pins hang on a branch of their own,
 with each SRAM's clock gate (section 7) on the branch ahead of the SRAM's
 own buffer. The branch is aimed 64 ps ahead of the registers at SS,
 because the SRAM inputs need 55 ps of hold with the derate of their
-typical-only view (section 9). In the recorded run of 1.2 the slice's clock
+typical-only view (section 9). In the release run of 1.2 the slice's clock
 stage log (``build/tpe_slice/cts/cts.log``) gives the SRAM clock pins a
 lead of 36.8 to 74.9 ps over the registers' mean at SS.
 
@@ -705,7 +725,7 @@ test ports are listed below.
        ``clk`` chains, chain 25 the top's ``hclk`` chain
 
 Both clocks shift at 100 MHz (10 ns). The chains traced in the final
-netlists of the recorded run of 1.2 are listed below, from its scan shift
+netlists of the release run of 1.2 are listed below, from its scan shift
 check (``build/checks/scan/tpe_top/check.log``), which shifted through all
 26 chains.
 
@@ -900,13 +920,13 @@ every slice port is registered on both sides of the boundary.
      - the same crossings have no hold relation
 
 The bound on ``rst_n`` holds in shift too, where it is far shorter than the
-period. In the recorded run of 1.2 it sets the top's worst setup slack in
+period. In the release run of 1.2 it sets the top's worst setup slack in
 shift, and in ``func`` it keeps +502.2 ps at SS.
 
 8.3 Timing results
 ------------------
 
-The worst slacks of the recorded run of 1.2, from the sign-off of each level
+The worst slacks of the release run of 1.2, from the sign-off of each level
 (``build/signoff/LEVEL/report.json`` and the path reports under
 ``timing``) and from flat timing of the top with its four slices
 (``build/checks/flat/*/figures.txt``), are listed below.
@@ -949,7 +969,7 @@ lower than the top's sign-off.
 8.4 Hold cells
 --------------
 
-The hold cells of the recorded run of 1.2 are listed below by path class,
+The hold cells of the release run of 1.2 are listed below by path class,
 from the hold tables of both levels
 (``build/checks/baseline/hold_tpe_slice.txt`` and ``hold_tpe_top.txt``).
 The tables judge each chain against a hold margin of 15 ps in the slice,
@@ -1065,9 +1085,9 @@ each port group of each slice in the flat runs.
 11 Known weaknesses
 ===================
 
-The weaknesses that remain after the recorded run of 1.2 are listed below,
-as in the README, with the release run that has since failed. The figures
-are those of the recorded run unless a row names another.
+The weaknesses that remain in release 1.2 are listed below, as in the
+README. The figures are those of the release run of 1.2 unless a row names
+another.
 
 .. list-table::
    :header-rows: 1
@@ -1075,13 +1095,6 @@ are those of the recorded run unless a row names another.
    * - Item
      - Figure
      - Cause
-   * - release run of 1.2
-     - failed (``make signoff RELEASE_RUN=1`` and ``make handoff
-       RELEASE_RUN=1`` at 9a4318d), so 1.2 is not yet a release
-     - the committed slice budget table names a checkout with uncommitted
-       changes. The slice's read-back allows 17 drivers without
-       parasitics, where the spare cells bring 224 more, and its session
-       warned of a net and an object named ``NULL`` (section 1).
    * - hold chains at the south inputs
      - 401 cells, 377 of them needed
      - the taps of the south stations (section 5) lead by about 25 ps at
@@ -1119,6 +1132,6 @@ are those of the recorded run unless a row names another.
      - no ECO is pending. ``make equiv-test`` shows that the equivalence
        check still finds a planted difference.
 
-In the recorded run of 1.2 the DRC deck (258 rules) ran on the sign-off
+In the release run of 1.2 the DRC deck (258 rules) ran on the sign-off
 command's sample of windows, 36 of the slice's 171 and 180 of the top's
 897, with the SRAMs as black boxes, and the kit has no antenna rules.
