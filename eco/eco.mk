@@ -90,50 +90,110 @@ $(ECO_TOP_SYNTH)/tpe_top.v: $(ECO_TOP_SYNTH)/inputs.sha
 	$(call synthesize,tpe_top,$(ECO_TOP_SYNTH),$(ECO_TOP_FILES),constraints/tpe_top.func.sdc,tpe_slice,$(ECO_SLICE_VIEWS)/tpe_slice_SS.lib)
 
 # ----------------------------------------------------------------------------
-# Patch plans
+# Start of the ECO
+# ----------------------------------------------------------------------------
+# The ECO starts only from the released layouts: the SHA-256 of each level's
+# final DEF and GDS in ECO_START must equal the committed sums. The DEF
+# carries no time stamp, and the GDS is written without one.
+ECO_START_SUMS ?= eco/start_sums.txt
+ECO_START_FILES = $(foreach level,tpe_slice tpe_top,$(foreach kind,def gds,$(ECO_START)/$(level)/final/$(level).$(kind)))
+
+.PHONY: eco-start-sums eco-start-check
+
+# Writes the sums of the current line's layouts, for the release that they
+# are
+eco-start-sums:
+	{ echo '# SHA-256 of the final layouts that an ECO starts from; written by make eco-start-sums'; \
+	  cd $(ECO_START) && sha256sum $(foreach level,tpe_slice tpe_top,$(foreach kind,def gds,$(level)/final/$(level).$(kind))); } \
+	    > $(ECO_START_SUMS)
+	cat $(ECO_START_SUMS)
+
+$(ECO_DIR)/start_check.txt: $(ECO_START_SUMS) FORCE
+	mkdir -p $(@D)
+	cd $(ECO_START) && grep -v '^#' $(CURDIR)/$(ECO_START_SUMS) | sha256sum --check --strict > $(abspath $@).new 2>&1 \
+	    || { cat $(abspath $@).new; echo "the ECO's start differs from the released layouts"; exit 1; }
+	test "$$(grep -c ': OK$$' $@.new)" = 4
+	mv $@.new $@
+	cat $@
+
+eco-start-check: $(ECO_DIR)/start_check.txt
+
+# ----------------------------------------------------------------------------
+# Patch plans on spare cells
 # ----------------------------------------------------------------------------
 # Each level's routed netlist of the start is compared with the patched
-# netlist in the functional mode. The start's files are read, never rebuilt,
-# from here on: they are hashed, not named as prerequisites.
-ECO_SLICE     := $(ECO_DIR)/tpe_slice
-ECO_TOP       := $(ECO_DIR)/tpe_top
-ECO_HOLD      := scan_en=0 test_mode=0
-ECO_PATCH_LIBS = $(CELL_LIBS_SS) $(SRAM_LIBS)
+# netlist in the functional mode, each changed endpoint's cone is followed
+# to nets that the start carries, and the cone is mapped onto the free
+# spare cells. The start's files are read, never rebuilt, from here on:
+# they are hashed, not named as prerequisites. The plan ends with the
+# estimated timing of the patch, from placement, before any route.
+ECO_SLICE      := $(ECO_DIR)/tpe_slice
+ECO_TOP        := $(ECO_DIR)/tpe_top
+ECO_HOLD       := scan_en=0 test_mode=0
+ECO_PATCH_LIBS  = $(CELL_LIBS_SS) $(SRAM_LIBS)
+ECO_TOP_LAYER  := M4
+ECO_PLAN_FILES := eco/spare_plan.py eco/spare_eco.tcl eco/spare_slacks.tcl eco/spare_estimate.tcl scripts/eco_patch.py
+START_REVISION  = $(call bench_revision,tpe_top)
+ECO_REVISION    = $(call bench_revision,tpe_top_$(ECO))
 
-# $(call eco_patch,LEVEL,ROUTED_NETLIST,NEW_NETLIST,EXTRA_LIBS)
-define eco_patch
-$(ECO_DIR)/$(1)/patch/inputs.sha: $(3) FORCE
-	$$(call hash_inputs,$$(ECO_PATCH_LIBS) $(4) $$(ECO_HOLD) $$(ECO),$(2) $(3) $(4) scripts/eco_patch.py)
+# $(call eco_plan,LEVEL,NEW_NETLIST,EXTRA_LIBS,ENVIRONMENT,CONE_OPTIONS)
+define eco_plan
+$(ECO_DIR)/$(1)/plan/inputs.sha: $(2) $(ECO_DIR)/start_check.txt FORCE
+	$$(call hash_inputs,$$(ECO_PATCH_LIBS) $(3) $$(ECO_HOLD) $$(ECO) $$(ECO_TOP_LAYER) $(5) $$(LAYOUT_SETTINGS),$$(addprefix $$(ECO_START)/$(1)/final/$(1).,v def spef) \
+	    $(2) $(3) $$(ECO_PLAN_FILES) $$(wildcard flow/common/*.tcl) flow/$(1)/config.tcl)
 
-$(ECO_DIR)/$(1)/patch/patch.tcl: $(ECO_DIR)/$(1)/patch/inputs.sha
-	python3 scripts/eco_patch.py --routed $(2) --new $(3) --liberty $$(ECO_PATCH_LIBS) $(4) --prefix $$(ECO) \
-	    --hold $$(ECO_HOLD) --ignore 'scan_out*' --plan $$(@D)/plan.json --tcl $$@ | tee $$(@D)/patch.log
+$(ECO_DIR)/$(1)/plan/edits.tcl: $(ECO_DIR)/$(1)/plan/inputs.sha
+	python3 eco/spare_plan.py cones --routed $$(ECO_START)/$(1)/final/$(1).v --new $(2) --liberty $$(ECO_PATCH_LIBS) $(3) \
+	    --hold $$(ECO_HOLD) --ignore 'scan_out*' --prefix $$(ECO) $(5) --out $$(@D)/cones.json | tee $$(@D)/plan.log
+	python3 -c 'import json, sys; print("\n".join(sorted({c[0] for l in json.load(open(sys.argv[1]))["leaves"].values() for c in l["candidates"]})))' \
+	    $$(@D)/cones.json > $$(@D)/candidates.txt
+	$$(call layout,eco/spare_slacks.tcl,$$(@D)/slacks.log,$(4) ECO_LEVEL=$(1) ECO_START_DIR=$$(ECO_START)/$(1) \
+	    ECO_NETS=$$(@D)/candidates.txt ECO_SLACKS=$$(@D)/slacks.txt)
+	python3 eco/spare_plan.py map --cones $$(@D)/cones.json --slacks $$(@D)/slacks.txt --def $$(ECO_START)/$(1)/final/$(1).def \
+	    --liberty $$(ECO_PATCH_LIBS) $(3) --work $$(@D)/map --prefix $$(ECO) --level $(1) --top-layer $$(ECO_TOP_LAYER) \
+	    --plan $$(@D)/plan.json --tcl $$(@D)/edits.new.tcl | tee -a $$(@D)/plan.log
+	$$(call layout,eco/spare_estimate.tcl,$$(@D)/estimate.log,$(4) ECO_LEVEL=$(1) ECO_START_DIR=$$(ECO_START)/$(1) \
+	    ECO_EDITS=$$(@D)/edits.new.tcl ECO_REPORT=$$(@D)/timing.txt)
+	cat $$(@D)/timing.txt >> $$(@D)/plan.log
+	mv $$(@D)/edits.new_lists.tcl $$(@D)/edits_lists.tcl
+	mv $$(@D)/edits.new.tcl $$@
 endef
 
-$(if $(ECO_SLICE_ECO),$(eval $(call eco_patch,tpe_slice,$(ECO_START)/tpe_slice/final/tpe_slice.v,$(ECO_SLICE_SYNTH)/tpe_slice.v,)))
-$(eval $(call eco_patch,tpe_top,$(ECO_START)/tpe_top/final/tpe_top.v,$(ECO_TOP_SYNTH)/tpe_top.v,$(ECO_SLICE_VIEWS)/tpe_slice_SS.lib))
+$(if $(ECO_SLICE_ECO),$(eval $(call eco_plan,tpe_slice,$(ECO_SLICE_SYNTH)/tpe_slice.v,,,)))
+$(eval $(call eco_plan,tpe_top,$(ECO_TOP_SYNTH)/tpe_top.v,$(ECO_SLICE_VIEWS)/tpe_slice_SS.lib,SLICE_VIEWS=$(ECO_SLICE_VIEWS),\
+    --revision-from "$(START_REVISION)" --revision-to "$(ECO_REVISION)"))
 
 # ----------------------------------------------------------------------------
 # ECO stages
 # ----------------------------------------------------------------------------
-# Each starts from the start's final database of its level and writes the
-# ECO's final stage, then the comparison of the two DEFs.
-# $(call eco_stage,LEVEL,START_DIR,INPUTS,ENVIRONMENT)
+# Each starts from the start's final database of its level: the edits on
+# that database, the route of the changed nets with every other net held,
+# the splice of their routes into the patched DEF, and the final database
+# with its parasitics and timing. The change list follows from the plan.
+ECO_STAGE_FILES := eco/spare_eco.tcl eco/spare_stage.tcl eco/spare_route.tcl eco/spare_splice.py eco/change_list.py
+
+# $(call eco_stage,LEVEL,INPUTS,ENVIRONMENT)
 define eco_stage
-$(ECO_DIR)/$(1)/final/inputs.sha: $(ECO_DIR)/$(1)/patch/patch.tcl $(3) FORCE
-	$$(call hash_inputs,$$(LAYOUT_SETTINGS),$(ECO_DIR)/$(1)/patch/patch.tcl $(2)/final/$(1).odb $(2)/final/$(1).def $(3) \
-	    $$(wildcard constraints/$(1).*sdc flow/common/*.tcl) flow/$(1)/config.tcl flow/$(1)/eco.tcl)
+$(ECO_DIR)/$(1)/final/inputs.sha: $(ECO_DIR)/$(1)/plan/edits.tcl $(2) FORCE
+	$$(call hash_inputs,$$(LAYOUT_SETTINGS) $$(ECO_TOP_LAYER),$(ECO_DIR)/$(1)/plan/edits.tcl $$(ECO_START)/$(1)/final/$(1).odb $(2) \
+	    $$(ECO_STAGE_FILES) $$(wildcard constraints/$(1).*sdc flow/common/*.tcl) flow/$(1)/config.tcl)
 
 $(ECO_DIR)/$(1)/final/$(1).def: $(ECO_DIR)/$(1)/final/inputs.sha
-	test -s $(2)/final/$(1).odb
-	$$(call layout,flow/$(1)/eco.tcl,$$(@D)/eco.log,$(4) ECO_START_DIR=$(2) ECO_PATCH=$(ECO_DIR)/$(1)/patch/patch.tcl)
-	python3 scripts/eco_compare.py --start $(2)/final/$(1).def --result $$@ --plan $(ECO_DIR)/$(1)/patch/plan.json \
-	    --touched $$(@D)/touched_nets.txt --out $$(@D)/compare.json | tee $$(@D)/compare.log
+	rm -f $$(@D)/$(1).* $$(@D)/patched.def $$(@D)/routed_nets.def $$(@D)/spliced.def
+	$$(call layout,eco/spare_stage.tcl,$$(@D)/edit.log,$(3) ECO_STEP=edit ECO_LEVEL=$(1) ECO_START_DIR=$$(ECO_START)/$(1) \
+	    ECO_EDITS=$(ECO_DIR)/$(1)/plan/edits.tcl ECO_BUILD_DIR=$(ECO_DIR)/$(1) ECO_PREFIX=$$(ECO))
+	$$(call layout,eco/spare_route.tcl,$$(@D)/route.log,$(3) ECO_LEVEL=$(1) ECO_BUILD_DIR=$(ECO_DIR)/$(1) ECO_TOP_LAYER=$$(ECO_TOP_LAYER))
+	python3 eco/spare_splice.py --patched $$(@D)/patched.def --routed $$(@D)/routed_nets.def --nets $$(@D)/touched_nets.txt \
+	    --out $$(@D)/spliced.def
+	$$(call layout,eco/spare_stage.tcl,$$(@D)/eco.log,$(3) ECO_STEP=final ECO_LEVEL=$(1) ECO_START_DIR=$$(ECO_START)/$(1) \
+	    ECO_EDITS=$(ECO_DIR)/$(1)/plan/edits.tcl ECO_BUILD_DIR=$(ECO_DIR)/$(1) ECO_PREFIX=$$(ECO))
+	python3 eco/change_list.py --plan $(ECO_DIR)/$(1)/plan/plan.json --start $$(ECO_START)/$(1)/final/$(1).def --result $$@ \
+	    --touched $$(@D)/touched_nets.txt --top-layer $$(ECO_TOP_LAYER) --out $$(@D)/changes.json | tee $$(@D)/changes.log
 endef
 
-$(if $(ECO_SLICE_ECO),$(eval $(call eco_stage,tpe_slice,$(ECO_START)/tpe_slice,flow/tpe_slice/corners.tcl,SLICE_BUILD_DIR=$(ECO_SLICE))))
-$(eval $(call eco_stage,tpe_top,$(ECO_START)/tpe_top,flow/tpe_top/stages.tcl $(ECO_SLICE_VIEWS)/tpe_slice.lef \
-    $(foreach corner,SS FF,$(ECO_SLICE_VIEWS)/tpe_slice_$(corner).lib),TOP_BUILD_DIR=$(ECO_TOP) SLICE_VIEWS=$(ECO_SLICE_VIEWS)))
+$(if $(ECO_SLICE_ECO),$(eval $(call eco_stage,tpe_slice,flow/tpe_slice/corners.tcl,)))
+$(eval $(call eco_stage,tpe_top,flow/tpe_top/stages.tcl $(ECO_SLICE_VIEWS)/tpe_slice.lef \
+    $(foreach corner,SS FF,$(ECO_SLICE_VIEWS)/tpe_slice_$(corner).lib),SLICE_VIEWS=$(ECO_SLICE_VIEWS)))
 
 ECO_SLICE_FINAL := $(ECO_SLICE)/final/tpe_slice.def
 ECO_TOP_FINAL   := $(ECO_TOP)/final/tpe_top.def
