@@ -136,11 +136,11 @@ ECO_PLAN_FILES := eco/spare_plan.py eco/spare_eco.tcl eco/spare_slacks.tcl eco/s
 START_REVISION  = $(call bench_revision,tpe_top)
 ECO_REVISION    = $(call bench_revision,tpe_top_$(ECO))
 
-# $(call eco_plan,LEVEL,NEW_NETLIST,EXTRA_LIBS,ENVIRONMENT,CONE_OPTIONS)
+# $(call eco_plan,LEVEL,NEW_NETLIST,EXTRA_LIBS,ENVIRONMENT,CONE_OPTIONS,VIEWS)
 define eco_plan
-$(ECO_DIR)/$(1)/plan/inputs.sha: $(2) $(ECO_DIR)/start_check.txt FORCE
+$(ECO_DIR)/$(1)/plan/inputs.sha: $(2) $(6) $(ECO_DIR)/start_check.txt FORCE
 	$$(call hash_inputs,$$(ECO_PATCH_LIBS) $(3) $$(ECO_HOLD) $$(ECO) $$(ECO_TOP_LAYER) $(5) $$(LAYOUT_SETTINGS),$$(addprefix $$(ECO_START)/$(1)/final/$(1).,v def spef) \
-	    $(2) $(3) $$(ECO_PLAN_FILES) $$(wildcard flow/common/*.tcl) flow/$(1)/config.tcl)
+	    $(2) $(3) $(6) $$(ECO_PLAN_FILES) $$(wildcard flow/common/*.tcl) flow/$(1)/config.tcl)
 
 $(ECO_DIR)/$(1)/plan/edits.tcl: $(ECO_DIR)/$(1)/plan/inputs.sha
 	python3 eco/spare_plan.py cones --routed $$(ECO_START)/$(1)/final/$(1).v --new $(2) --liberty $$(ECO_PATCH_LIBS) $(3) \
@@ -161,7 +161,8 @@ endef
 
 $(if $(ECO_SLICE_ECO),$(eval $(call eco_plan,tpe_slice,$(ECO_SLICE_SYNTH)/tpe_slice.v,,,)))
 $(eval $(call eco_plan,tpe_top,$(ECO_TOP_SYNTH)/tpe_top.v,$(ECO_SLICE_VIEWS)/tpe_slice_SS.lib,SLICE_VIEWS=$(ECO_SLICE_VIEWS),\
-    --revision-from "$(START_REVISION)" --revision-to "$(ECO_REVISION)"))
+    --revision-from "$(START_REVISION)" --revision-to "$(ECO_REVISION)",$(ECO_SLICE_VIEWS)/tpe_slice.lef \
+    $(foreach corner,SS FF,$(ECO_SLICE_VIEWS)/tpe_slice_$(corner).lib)))
 
 # ----------------------------------------------------------------------------
 # ECO stages

@@ -139,10 +139,38 @@ def find_cones(routed, new, ignored):
         gates[net] = {"instance": instance, "master": master, "output": out_pin, "inputs": inputs}
         order.append(net)
 
+    # An endpoint whose new function is its old net ANDed or ORed with one
+    # routed net takes one gate on the old net, in place of its whole cone
+    def resubstitute(key):
+        old_net = routed.endpoints[key]
+        old_value = routed.value(old_net)
+        new_value = new.value(new.endpoints[key])
+        if is_excluded(routed, old_net):
+            return None
+        for form, master in (("and", "AND2x2_ASAP7_75t_R"), ("or", "OR2x2_ASAP7_75t_R")):
+            for value in sorted(by_value, key=lambda item: -len(by_value[item]) - len(by_value.get(MASK ^ item, []))):
+                if value in (0, MASK):
+                    continue
+                joined = old_value & value if form == "and" else old_value | value
+                if joined != new_value:
+                    continue
+                name = f"resub:{key[0]}/{key[1]}"
+                leaves[name + ":old"] = {"constant": None, "candidates": [[old_net, 0]]}
+                leaves[name + ":with"] = {"constant": None,
+                                          "candidates": [[net, 0] for net in by_value[value][:CANDIDATES]]
+                                          + [[net, 1] for net in by_value.get(MASK ^ value, [])[:CANDIDATES]]}
+                gates[name] = {"instance": name, "master": master, "output": "Y",
+                               "inputs": {"A": name + ":old", "B": name + ":with"}}
+                order.append(name)
+                return name
+        return None
+
     endpoints = []
     for key in changed:
-        net = new.endpoints[key]
-        visit(net)
+        net = resubstitute(key)
+        if net is None:
+            net = new.endpoints[key]
+            visit(net)
         endpoints.append({"instance": key[0], "pin": key[1], "old": routed.endpoints[key], "new": net})
     return endpoints, leaves, [dict(gates[net], net=net) for net in order]
 
@@ -167,9 +195,15 @@ def move_revision(netlist, old_text, new_text, prefix):
         target_name, target_pins = cells[bit][target]
         source_pin, target_pin = ("L", "H") if source == "low" else ("H", "L")
         from_net = source_pins.get(source_pin)
-        if from_net is None or target_pins.get(target_pin) is not None:
+        if from_net is None:
             raise PlanError(f"revision bit {bit} is not on its {source} cell in the routed netlist")
-        to_net = f"{prefix}_revision_{bit}"
+        # The free tie cell's output may stand on a net of its own with no load
+        to_net = target_pins.get(target_pin)
+        new_net = to_net is None
+        if not new_net and any(net == to_net for name, (master, instance_pins) in netlist.instances.items()
+                               if name != target_name for net in instance_pins.values()):
+            raise PlanError(f"revision bit {bit}: the {target} cell's net {to_net} has a load already")
+        to_net = to_net or f"{prefix}_revision_{bit}"
         pins = []
         for name, (master, instance_pins) in netlist.instances.items():
             for pin, net in instance_pins.items():
@@ -179,6 +213,7 @@ def move_revision(netlist, old_text, new_text, prefix):
         target_pins[target_pin] = to_net
         moves.append({"bit": bit, "value": new_value >> bit & 1, "from": source_name, "from_pin": source_pin,
                       "from_net": from_net, "to": target_name, "to_pin": target_pin, "to_net": to_net,
+                      "to_net_new": new_net,
                       "pins": sorted(pins)})
     return moves
 
@@ -632,8 +667,9 @@ def write_tcl(plan, path):
         lines.append("")
         lines.append("# Revision bits onto their other tie cell")
         for item in plan["revision"]:
-            lines.append(f"spare_eco_net {tcl_name(item['to_net'])}")
-            lines.append(f"spare_eco_connect {tcl_name(item['to'])} {item['to_pin']} {tcl_name(item['to_net'])}")
+            if item["to_net_new"]:
+                lines.append(f"spare_eco_net {tcl_name(item['to_net'])}")
+                lines.append(f"spare_eco_connect {tcl_name(item['to'])} {item['to_pin']} {tcl_name(item['to_net'])}")
             for pin in item["pins"]:
                 instance, name = pin.rsplit("/", 1)
                 lines.append(f"spare_eco_connect {tcl_name(instance)} {name} {tcl_name(item['to_net'])}")

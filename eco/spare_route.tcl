@@ -71,5 +71,9 @@ set_routing_layers -signal M2-$top_layer
 global_route
 detailed_route -output_drc [file join $out route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -droute_end_iter 64 -verbose 1
-puts "ECO route: [route_violations [file join $out route_drc.rpt]] router violations"
+set violations [route_violations [file join $out route_drc.rpt]]
+puts "ECO route: $violations router violations"
 write_def [file join $out routed_nets.def]
+if {$violations > 0} {
+  error "ECO route: $violations router violations remain, see [file join $out route_drc.rpt]"
+}
