@@ -429,8 +429,11 @@ passes the field checks of section 6.2 is given by the slot's state.
    * - done
      - equal
      - 
-     - duplicate of a completed message, dropped, DUPLICATES counts it
-       (release 1.1; STALE counted it in release 1.0)
+     - duplicate of the completed message, dropped, DUPLICATES counts it.
+       From release 1.3 the arrival has the completed message's ``count``,
+       ``ctr`` and ``tag``, since any other is a field error. In releases
+       1.1 and 1.2 every such arrival was a duplicate, whatever its fields,
+       and in release 1.0 STALE counted it.
    * - done
      - older
      - 
@@ -446,18 +449,34 @@ that one arrival gives two events, in that order, and one increment.
 6.2 Field errors
 ----------------
 
-An arrival is an error, dropped and counted in ERRORS, with no change to the
-slot, when any of these hold:
+An arrival that meets any condition of the table below is a field error. It
+is dropped and counted in ERRORS of its slice, with no change to the slot
+and no event.
 
-* ``count`` is 0 or above 256;
-* ``pkt`` is at or above ``count``;
-* the slot is open with an equal generation, and ``count``, ``ctr`` or
-  ``tag`` differs from the open message's.
+.. list-table::
+   :header-rows: 1
 
-On a done slot, ``count``, ``ctr`` and ``tag`` are not compared.
+   * - Condition
+     - Slot
+     - Releases
+   * - ``count`` is 0 or above 256
+     - any
+     - every release
+   * - ``pkt`` is at or above ``count``
+     - any
+     - every release
+   * - ``count``, ``ctr`` or ``tag`` differs from the open message's
+     - open, equal generation
+     - every release
+   * - ``count``, ``ctr`` or ``tag`` differs from the completed message's
+     - done, equal generation
+     - from release 1.3. In release 1.2 and earlier these fields were not
+       compared on a done slot.
 
-The error checks come before the outcome table, so an error arrival is never
-counted as a duplicate or stale.
+Each of the three fields is compared alone, so one differing field is an
+error. The error checks come before the outcome table, so an error arrival
+is never counted as a duplicate or stale. A slot of older or newer
+generation compares no field.
 
 6.3 Completion order
 --------------------
@@ -554,8 +573,9 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504502 in release 1.2 (0x54504501 in release 1.1, 0x54504500
-       in release 1.0); bits 7:0 give the release's revision
+     - 0x54504503 in release 1.3 (0x54504502 in release 1.2, 0x54504501
+       in release 1.1, 0x54504500 in release 1.0). Bits 7:0 give the
+       release's revision.
    * - 0x0004
      - STATUS
      - RO
@@ -576,7 +596,11 @@ The registers are listed below by byte address.
      - COMPLETIONS
      - RO
      - core
-     - completion events sent, aborted ones included
+     - completion events sent with ``aborted`` = 0, counted at their
+       transfer on ``cpl_data``. An arrival that gives an aborted event and
+       a completion counts once. Aborted events are counted by ABORTS[s]
+       from release 1.3, and release 1.2 and earlier counted them here as
+       well.
    * - 0x001C
      - RELEASES
      - RO
@@ -586,9 +610,11 @@ The registers are listed below by byte address.
      - DUPLICATES[s]
      - RO
      - core
-     - arrivals dropped by slice ``s`` as duplicates: on an open slot of
-       equal generation with the bit set, and from release 1.1 also on a
-       done slot of equal generation
+     - arrivals dropped by slice ``s`` as duplicates, on an open slot of
+       equal generation with the bit set and, from release 1.1, on a done
+       slot of equal generation. From release 1.3 a done slot counts here
+       only the arrivals with the completed message's ``count``, ``ctr``
+       and ``tag``.
    * - 0x0104 + 0x10·s
      - STALE[s]
      - RO
@@ -600,12 +626,14 @@ The registers are listed below by byte address.
      - ERRORS[s]
      - RO
      - core
-     - field errors dropped by slice ``s``
+     - field errors dropped by slice ``s`` (section 6.2), from release 1.3
+       also on a done slot of equal generation
    * - 0x010C + 0x10·s
      - ABORTS[s]
      - RO
      - core
-     - aborted completion events of slice ``s``
+     - aborted completion events of slice ``s``, counted when the slice
+       processes the arrival, ahead of the event's transfer
    * - 0x2000 + 8·c
      - COUNT[c]
      - RW
@@ -831,6 +859,12 @@ byte that one metal or via change can flip. Its ports, clocks, resets and
 modes are those of release 1.1, and the RTL changes below carry their
 reasons.
 
+Release 1.3 is release 1.2 with the two changes of function below. Both are
+taken as a metal-only ECO on the routed layouts of release 1.2, so ports,
+timing budgets and every other behaviour are those of release 1.2.
+
+The changes of each release are listed below with their sections.
+
 .. list-table::
    :header-rows: 1
 
@@ -874,3 +908,26 @@ reasons.
        slice (fresh build run at cf7e82b, ``make signoff``). Release order
        and latency are unchanged.
      - none
+   * - 1.3
+     - 0x54504503
+     - an arrival on a done slot of equal generation whose ``count``,
+       ``ctr`` or ``tag`` differs from the completed message's is a field
+       error, dropped and counted in ERRORS, with no change to the slot and
+       no event. With all three equal it stays a duplicate. Since release
+       1.1 every such arrival counted as a duplicate, so a packet of another
+       message that landed on the slot was hidden among retransmissions,
+       while the same mismatch on an open slot was already an error.
+     - 6.1, 6.2, 8.2
+   * - 1.3
+     - 0x54504503
+     - COMPLETIONS counts the completion events that leave with ``aborted``
+       = 0, and ABORTS counts the aborted ones, so an arrival that gives an
+       aborted event and a completion counts once in each. Software that
+       wanted the delivered messages had to subtract four ABORTS counters,
+       read at other times, from COMPLETIONS, which is wrong under traffic.
+     - 8.2
+   * - 1.3
+     - 0x54504503
+     - ID bits 7:0 read 0x03. One via and one wire move bit 0 from its
+       tie-low to its tie-high cell.
+     - 8.2
