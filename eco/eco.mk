@@ -65,6 +65,44 @@ $(ECO_DIR)/applied: $(ECO_DIR)/source.sha
 eco-source: $(ECO_DIR)/applied
 
 # ----------------------------------------------------------------------------
+# Unit benches of the patched copy
+# ----------------------------------------------------------------------------
+# The line's unit runs on the copy's RTL and benches, from the project's
+# root, with the ECO's revision and case files. The top's file list names
+# root paths, so it is rewritten into the copy.
+ECO_UNIT      := $(ECO_DIR)/unit
+ECO_REVISION   = $(call bench_revision,tpe_top_$(ECO))
+ECO_UNIT_RUNS := $(UNIT_RUNS)
+
+$(ECO_UNIT)/top.f: $(ECO_DIR)/applied
+	mkdir -p $(@D)
+	sed 's|^|$(ECO_DIR)/|' $(ECO_DIR)/tests/unit/top/files.f > $@
+
+# $(call eco_unit_run,NAME,FILELIST_OPTION,TOP,OPTIONS,PASS_LINE)
+define eco_unit_run
+$(ECO_UNIT)/$(1).txt: $(ECO_DIR)/applied $(ECO_UNIT)/top.f FORCE
+	echo '$(2)' > $$(@D)/$(1).f
+	$$(call simulate_status,$$(@D)/$(1).f,$(3),$$(@D)/$(1).log,$(4))
+	if [ "$$$$(cat $$(@D)/$(1).log.status)" = 0 ] && grep -q '^$(5)' $$(@D)/$(1).log; then verdict=PASS; \
+	else verdict=FAIL; fi; \
+	printf '%-22s %-5s exit %s\n' '$(1)' "$$$$verdict" "$$$$(cat $$(@D)/$(1).log.status)" > $$@
+endef
+
+$(eval $(call eco_unit_run,scoreboard,-F $(ECO_DIR)/tests/unit/scoreboard/files.f,tb,+cases=$(ECO_DIR)/tests/cases,PASS unit scoreboard))
+$(eval $(call eco_unit_run,slice_units,-F $(ECO_DIR)/tests/unit/slice/files.f,tb,-G WHOLE=0,PASS unit slice$(comma) units))
+$(eval $(call eco_unit_run,slice_whole,-F $(ECO_DIR)/tests/unit/slice/files.f,tb,-G WHOLE=1,PASS unit slice$(comma) whole))
+$(foreach test,$(UNIT_TOP_TESTS),$(eval $(call eco_unit_run,top_$(test),-f $(ECO_UNIT)/top.f,tpe_top_unit_tb,\
+    "-DTPE_REVISION=$$(ECO_REVISION)" +test=$(test),UNIT PASS $(test))))
+$(eval $(call eco_unit_run,sram_gates,tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard rtl/macros/*.sv) \
+    $$(ECO_TOP_FILES) $(ECO_DIR)/tests/unit/sram_gates/tb.sv,sram_gate_tb,,UNIT PASS sram_gates))
+
+.PHONY: eco-unit-bench
+
+eco-unit-bench: $(ECO_UNIT_RUNS:%=$(ECO_UNIT)/%.txt)
+	cat $^ | tee $(ECO_UNIT)/summary.txt
+	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(ECO_UNIT)/summary.txt
+
+# ----------------------------------------------------------------------------
 # Synthesis of the patched sources, with the line's settings
 # ----------------------------------------------------------------------------
 ECO_SLICE_FILES  = $(call design_files,tpe_slice_$(ECO))
