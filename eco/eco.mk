@@ -312,10 +312,11 @@ eco-release:
 # in its first failure, so that it fails on the change itself and not only
 # on the ID. The bench takes the start's revision and the copy's case files.
 # ECO_BASE_FILES and ECO_ON_START can point the check at the patched RTL,
-# where it must fail.
-ECO_BASE_FILES ?= $(TOP_FILES)
-ECO_ON_START   ?= $(ECO_DIR)/bench_on_start
-ECO_ON_RUNS    := $(foreach entry,$(ECO_NEW_CASES),$(ECO_ON_START)/$(word 2,$(subst :, ,$(entry))).txt)
+# where it must fail, and ECO_ON_REVISION hands the bench another revision.
+ECO_BASE_FILES  ?= $(TOP_FILES)
+ECO_ON_START    ?= $(ECO_DIR)/bench_on_start
+ECO_ON_REVISION ?= $(REVISION)
+ECO_ON_RUNS     := $(foreach entry,$(ECO_NEW_CASES),$(ECO_ON_START)/$(word 2,$(subst :, ,$(entry))).txt)
 
 # $(call eco_entry,CASE) gives the run, the case and the word
 eco_entry = $(subst :, ,$(foreach entry,$(ECO_NEW_CASES),$(if $(filter $(1),$(word 2,$(subst :, ,$(entry)))),$(entry))))
@@ -329,7 +330,7 @@ $(ECO_ON_START)/files.f: $(ECO_DIR)/applied FORCE
 # Verdicts: FAIL as expected, FAIL-ELSEWHERE, PASS, or NO-RESULT when the
 # run gave no line for the case
 $(ECO_ON_START)/%.txt: $(ECO_ON_START)/files.f FORCE
-	$(call simulate_status,$<,tpe_top_tb,$(@D)/$*.log,"-DTPE_REVISION=$(REVISION)" '-DTPE_CASES="$(ECO_DIR)/tests/cases/"' \
+	$(call simulate_status,$<,tpe_top_tb,$(@D)/$*.log,"-DTPE_REVISION=$(ECO_ON_REVISION)" '-DTPE_CASES="$(ECO_DIR)/tests/cases/"' \
 	    +test=$(word 1,$(call eco_entry,$*)) +case=$*)
 	line=$$(grep -m1 '^CASE $* ' $(@D)/$*.log || true); \
 	reason=$${line#CASE $* FAIL }; \
