@@ -10,6 +10,7 @@ BUILD := build
 
 include tools/tools.mk
 -include model/model.mk
+include eco/eco2.mk
 
 .PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed bench bench-slice bench-top \
         early-slice early-top place-slice views-slice place-top FORCE
@@ -740,20 +741,25 @@ hold-cells-test:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench with its coverage and mutants on both levels, side by side on
-# their own threads, the unit benches, the bench's revision test and the SRAM
-# clock gates' test, the slice through placement with its equivalence, the
-# equivalence check's own test, the floorplan checks with the spare rule's
-# test, and the early constraint checks of both levels.
-.PHONY: ci ci-bench ci-bench-top ci-bench-slice floorplan-check-slice
+# The bench with its coverage and mutants on both levels of the line and of
+# ECO 2, two at a time on their own threads, the unit benches, the bench's
+# revision test and the SRAM clock gates' test, those of ECO 2's patched copy
+# with its new cases on the start's RTL, the slice through placement with its
+# equivalence, the equivalence check's own test, the floorplan checks with the
+# spare rule's test, and the early constraint checks of both levels.
+.PHONY: ci ci-bench ci-eco2 ci-bench-top ci-bench-slice floorplan-check-slice
 
-ci: ci-bench unit-bench revision-test sram-gate-test place-slice floorplan-check-slice spare-rule-test \
+ci: ci-bench unit-bench revision-test sram-gate-test ci-eco2 place-slice floorplan-check-slice spare-rule-test \
     equiv-slice-placed equiv-test early-slice early-top
 
 ci-bench:
-	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice
+	$(MAKE) eco-source $(ECO2_SETTINGS)
+	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice ci-bench-top_$(ECO2) ci-bench-slice_$(ECO2)
 
-ci-bench-top ci-bench-slice: ci-bench-%:
+ci-eco2: ci-bench
+	$(MAKE) eco-unit-bench eco-bench-on-start $(ECO2_SETTINGS)
+
+ci-bench-top ci-bench-slice ci-bench-top_$(ECO2) ci-bench-slice_$(ECO2): ci-bench-%:
 	signoff run signoff/tpe_$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_$*.ci
 
 CI_CHECKS := lock,design,bench,coverage,mutants
