@@ -417,3 +417,13 @@ report lines, cause and fix.
      - 0, 0
      - 16,958 um2 slice die, 52.8%; 88,376 um2 die
      - ``release12.rst``
+   * - release 1.3 bench, both levels, and its cases on the 1.2 RTL
+     - 187c2af
+     - bench, coverage, mutants; 9 of 9 new cases fail on 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco2_bench.rst``
