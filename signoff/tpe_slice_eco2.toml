@@ -16,7 +16,16 @@ gds   = "build/eco2/tpe_slice/final/tpe_slice.gds"
 start  = "build/tpe_slice/final/tpe_slice.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5"]
-reason = "release 1.3 is a metal-only ECO on the routed slice of release 1.2, which keeps every cell of its size in its place and wires the change on M1 to M4 and V1 to V3, so every layer above them is held"
+# the old input net of u_scoreboard.stat_duplicate loses its only load to
+# the ECO's NOR2, and its wire, which jumps to M5 by a VIA45, goes with it
+except = ["u_scoreboard._2323_"]
+reason = "the old input net of u_scoreboard.stat_duplicate, whose only load moves to the ECO's NOR2, loses its wire and with it a VIA45 and an M5 jumper; release 1.3 is a metal-only ECO on the routed slice of release 1.2, which keeps every cell of its size in its place and wires the change on M1 to M4 and V1 to V3, so every layer above them is held"
+
+# The ECO's own goal, from its patch plan: at most the 36 nets whose pins
+# the plan changes are routed again
+[[goal]]
+figure = "nets_rerouted"
+max    = 36
 
 [[macro]]
 name  = "fakeram_256x64"

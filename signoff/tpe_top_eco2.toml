@@ -18,6 +18,12 @@ keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "
 layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.3 is a metal-only ECO on the routed top of release 1.2, which keeps every cell of its size in its place and wires the change on M1 to M4 and V1 to V3, so every layer above them is held"
 
+# The ECO's own goal, from its patch plan: at most the 7 nets whose pins
+# the plan changes are routed again
+[[goal]]
+figure = "nets_rerouted"
+max    = 7
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
