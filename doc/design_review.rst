@@ -24,7 +24,12 @@ The plan of release 1.2, a new implementation of the same function that
 recovers hold cells and power and adds spare cells and a metal-programmable
 revision byte, was reviewed once by reading against the requirements, the
 sign-off manual, the baseline run record and the repository at the fresh
-build, which raised RC-01 to RC-05. Tests are named by their
+build, which raised RC-01 to RC-05. The plan of release 1.3, two changes of function and
+a new revision taken by a metal-only ECO on spare cells of the routed release
+1.2, was reviewed once by reading, which raised MO-01 to MO-05, and the
+change itself was then read against the specification and worked through
+the RTL and a patched copy of the bench, which raised ECO2-01 to ECO2-04.
+Tests are named by their
 bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
 ``model/`` or by a flow check.
 
@@ -474,3 +479,111 @@ or run that covers it.
        cells are recounted at that margin.
      - Flat timing in shift at FF, and the hold tables of both levels in
        the release 1.2 run record.
+   * - MO-01
+     - high
+     - The check that each new bench case fails on the start hands the 1.2
+       RTL the start's revision (8'h02), and the bench takes its expected ID
+       from the revision it is handed, so a case that reads only the ID
+       passes on 1.2 and the check stops there.
+     - Cases that test only the ID stay out of the new-case list. The ID
+       change is shown by the 1.3 bench at revision 8'h03 failing on the
+       1.2 RTL on its ID check, and by the spare list reading bit 0 from its
+       tie-high cell.
+     - The recorded failure of the 1.3 bench on the 1.2 RTL (run record
+       "Release 1.3 bench") and the 1.3 spare list of the top.
+   * - MO-02
+     - high
+     - The spare list fails on any spare input off its cluster's tie-low
+       net and on any spare output with a load, and takes its revision from
+       the 1.2 design file. The read-back fixes the unloaded drivers at 17
+       and 4 and exempts only spare and revision cells. Every used spare and
+       every old driver left open fails the hand-off.
+     - The spare list and the read-back take the ECO's change list. Used
+       spares are listed as used, the revision comes from the ECO's design
+       file, and the unloaded-driver limit is the start's count plus the
+       cells that the change list names.
+     - The 1.3 hand-off's spare lists and read-back passing, and each
+       failing once on a change list with one cell left out.
+   * - MO-03
+     - medium
+     - Every 1.2 layout stage hashes ``flow/common/*.tcl``. ECO code there
+       would rebuild 1.2 from changed inputs in the release run, and
+       ``frozen`` would compare 1.3 with a start that need not be the
+       released 1.2.
+     - The ECO's code stays under ``eco/``, which no 1.2 stage reads. The
+       SHA-256 of each level's 1.2 final DEF and GDS is committed
+       (``eco/start_sums.txt``) and compared before the ECO starts, which
+       stops on a difference.
+     - The release run's start comparison log (``build/eco2/start_check.txt``).
+   * - MO-04
+     - medium
+     - In ECO 1 the new gates kept over 300 ps of setup, but the load of one
+       on an existing scoreboard net cost the slice's worst path 9.1 ps.
+       Change 1 taps nets of the one-cycle update loop, with spares up to
+       about 11 um away, and a plan that estimates only the new paths misses
+       that loss.
+     - The plan estimates the change in SS slack of every path through each
+       tapped net with the new pin and wire, and each tapped net is chosen
+       by its slack, its distance and its layers, with a floor of 150 ps of
+       its own slack.
+     - The plan stage's log, the slice's sign-off ``slack``, and flat
+       timing of the one-cycle loop paths.
+   * - MO-05
+     - medium
+     - The bus plan puts up to 41% of spine bus wire on M3 and 14% on M4,
+       whose masks the ECO makes again, and a tapped net with wire on M5 or
+       above, routed again whole, changes a held layer.
+     - The bus wires are held, not their layers. Every net that the ECO
+       does not change is held as special wiring while the changed nets are
+       routed on M2 to M4, and a net whose held layer must change goes under
+       ``except`` with its reason. The held layers are judged by each
+       level's own ``frozen`` check.
+     - ``frozen`` in both ECO 2 configurations with the held layers listed.
+   * - ECO2-01
+     - medium
+     - A one-packet message completes and leaves its slot done, and the
+       same arrival then comes again with another ``ctr``. Sections 6.1 and
+       6.2 called it a duplicate, since a done slot compared no field, while
+       the 1.3 RTL counts it in ERRORS. Section 8.2 still counted aborted
+       events in COMPLETIONS and gave no 1.3 ID, and section 13 had no 1.3
+       rows.
+     - Sections 6.1, 6.2, 8.2 and 13 give the 1.3 rules beside those of 1.2
+       and earlier.
+     - Runs ``resend`` (cases ``done_fields_each``,
+       ``done_fields_pipeline``, ``done_fields_reopen``, ``done_fields``)
+       and ``registers`` (case ``completion_count``) of the 1.3 bench.
+   * - ECO2-02
+     - medium
+     - With only the RTL patched, the 1.2 bench fails three 1.1 cases of run
+       ``resend`` (``done_equal_bit_clear``, ``resend_done``,
+       ``resend_generation_wrap``), the 1.2 case file ``arrivals_mix`` reads
+       COMPLETIONS 0xE7 for 0x160, the scoreboard unit bench fails its
+       random rounds, and 5 of the model's 47 unit tests fail.
+     - The bench patch of ECO 2 changes the bench's slice model, the
+       reference model and its unit tests, the case generator, the
+       scoreboard unit bench and the top unit bench's slice stand-in, and
+       the copy's case files are generated from the patched model.
+     - The bench, coverage and mutants of both ECO 2 configurations, the
+       unit benches on the copy (``make eco-unit-bench``) and the new-case
+       check on the 1.2 RTL (``make eco-bench-on-start``).
+   * - ECO2-03
+     - low
+     - A design file of ECO 2 that sets the revision but not the copy's case
+       folder leaves the patched bench on the 1.2 case files, and run
+       ``arrivals`` fails on COMPLETIONS.
+     - Both ECO 2 design files hand the bench ``TPE_CASES`` and take their
+       data from the copy's case folder.
+     - Run ``arrivals`` (case ``arrivals_mix``) of both ECO 2
+       configurations.
+   * - ECO2-04
+     - low
+     - With ``cpl_ready`` low, an arrival that aborts an open message and
+       completes a new one steps ABORTS[s] when the slice processes it,
+       while COMPLETIONS steps only when the completion leaves, so for a
+       while ABORTS reads 1 and COMPLETIONS 0. The specification did not say
+       when either counter steps.
+     - Section 8.2 says that ABORTS[s] counts when the slice processes the
+       arrival and COMPLETIONS at the event's transfer.
+     - Run ``registers``, case ``completions_abort_complete``, which holds
+       ``cpl_ready`` low, reads both counters, then lets both events leave,
+       aborted first.
