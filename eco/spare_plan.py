@@ -17,6 +17,7 @@ and distance, and writes the plan and the layout script that applies it.
 """
 
 import argparse
+import hashlib
 import json
 import math
 import os
@@ -40,6 +41,7 @@ SPARE_COST = {"NAND2x1_ASAP7_75t_R": 1.0, "NOR2x1_ASAP7_75t_R": 1.0, "INVx2_ASAP
               "AO222x2_ASAP7_75t_R": 1.2, "BUFx4_ASAP7_75t_R": 5.0}
 REVISION_CELL = re.compile(r"^(.*u_revision\.g_bit\[(\d+)\])\.u_(high|low)$")
 CANDIDATES = 12
+GATES_MOST = 60
 
 
 class PlanError(Exception):
@@ -72,6 +74,161 @@ def read_components(path):
 
 
 # ----------------------------------------------------------------------------
+# Proofs of matched nets
+# ----------------------------------------------------------------------------
+# Random patterns only propose a match: a net of a rare event (a compare of
+# wide fields) can agree with a wrong net on every pattern. Each proposed
+# match is proved by SAT over the two netlists' common sources (ports,
+# register and SRAM outputs, paired by name) before the plan takes it.
+class Prover:
+    def __init__(self, work, hold, number):
+        self.work = work
+        self.hold = hold
+        self.variables = {}
+        self.lines = []
+        self.memo = {}
+        self.count = number
+
+    def variable(self, key):
+        if key not in self.variables:
+            self.variables[key] = f"v{len(self.variables)}"
+        return self.variables[key]
+
+    def wire(self, sim, tag, net):
+        """Verilog name of a net's function in one netlist"""
+        key = (tag, net)
+        if key in self.memo:
+            return self.memo[key]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.memo:
+                stack.pop()
+                continue
+            expression, waiting = self.expression(sim, tag, current)
+            if waiting:
+                stack.extend(waiting)
+                continue
+            name = f"{tag}{len(self.memo)}"
+            self.lines.append(f"  wire {name} = {expression};")
+            self.memo[(tag, current)] = name
+            stack.pop()
+        return self.memo[key]
+
+    def expression(self, sim, tag, net):
+        if net is None:
+            return "1'b0", []
+        if net.startswith("1'b"):
+            return net, []
+        driver = sim.driver.get(net)
+        if driver is None:
+            return "1'b0", []
+        if driver[0] == "port":
+            if net in self.hold:
+                return ("1'b1" if self.hold[net] else "1'b0"), []
+            return self.variable("port:" + net), []
+        if driver[0] == "assign":
+            source = driver[1]
+            if (tag, source) not in self.memo and not (source is None or source.startswith("1'b")):
+                return None, [source]
+            return (self.memo.get((tag, source)) or (source if source else "1'b0")), []
+        instance, pin = driver
+        master, pins = sim.netlist.instances[instance]
+        if not sim.combinational(master):
+            name = self.variable("state:" + instance + ":" + pin.replace("QN", "Q"))
+            return ("~" + name if pin.startswith("QN") else name), []
+        cell = sim.cells[master]
+        sources = {name: pins.get(name) for name in cell["inputs"]}
+        waiting = [source for source in sources.values()
+                   if source is not None and not source.startswith("1'b") and (tag, source) not in self.memo]
+        if waiting:
+            return None, waiting
+        values = {name: (self.memo[(tag, source)] if source is not None and not source.startswith("1'b")
+                         else (source or "1'b0")) for name, source in sources.items()}
+        return "(" + verilog_function(cell["outputs"][pin], values) + ")", []
+
+    def prove(self, claims):
+        """claims: (first wire, second expression); True where they are equal"""
+        if not claims:
+            return []
+        path = os.path.join(self.work, f"proof{self.count}.v")
+        inputs = sorted(self.variables.values(), key=lambda name: int(name[1:]))
+        with open(path, "w") as handle:
+            handle.write("module proof (\n")
+            handle.write(",\n".join([f"  input {name}" for name in inputs]
+                                    + [f"  output y{index}" for index in range(len(claims))]) + "\n);\n")
+            handle.write("\n".join(self.lines) + "\n")
+            for index, (first, second) in enumerate(claims):
+                handle.write(f"  assign y{index} = {first} ^ ({second});\n")
+            handle.write("endmodule\n")
+        script = f"read_verilog {path}; prep -top proof; " + " ".join(
+            f"sat -prove y{index} 0;" for index in range(len(claims)))
+        result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True,
+                                env=dict(os.environ, TMPDIR="/tmp"))
+        verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)", result.stdout)
+        if result.returncode != 0 or len(verdicts) != len(claims):
+            raise PlanError(f"the proof in {path} gave no verdict for each claim")
+        return [verdict.startswith("no model") for verdict in verdicts]
+
+
+# ----------------------------------------------------------------------------
+# Structure keys
+# ----------------------------------------------------------------------------
+# A net's key is its function written over the common sources, with
+# buffers passed through and cell sizes ignored, so that a net of a rare
+# event, which random patterns leave constant, still finds its routed twin.
+def structure_keys(sim, hold):
+    keys = {}
+
+    def key_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in keys:
+                stack.pop()
+                continue
+            if current is None or current.startswith("1'b"):
+                keys[current] = current or "1'b0"
+                stack.pop()
+                continue
+            driver = sim.driver.get(current)
+            if driver is None:
+                keys[current] = "1'b0"
+            elif driver[0] == "port":
+                keys[current] = (("1'b1" if hold[current] else "1'b0") if current in hold else "p:" + current)
+            elif driver[0] == "assign":
+                if driver[1] not in keys:
+                    stack.append(driver[1])
+                    continue
+                keys[current] = keys[driver[1]]
+            else:
+                instance, pin = driver
+                master, pins = sim.netlist.instances[instance]
+                if not sim.combinational(master):
+                    keys[current] = ("~" if pin.startswith("QN") else "") + "s:" + instance + ":" + pin.replace("QN", "Q")
+                else:
+                    cell = sim.cells[master]
+                    sources = [pins.get(name) for name in cell["inputs"]]
+                    waiting = [source for source in sources if source not in keys]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                    function = cell["outputs"][pin]
+                    if len(cell["inputs"]) == 1 and function.replace(" ", "").strip("()") == cell["inputs"][0]:
+                        keys[current] = keys[sources[0]]
+                    else:
+                        text = function + "|" + "|".join(f"{name}={keys[source]}" for name, source
+                                                         in zip(cell["inputs"], sources))
+                        keys[current] = "h:" + hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return keys[net]
+
+    for net in list(sim.driver):
+        key_of(net)
+    return keys
+
+
+# ----------------------------------------------------------------------------
 # Cones
 # ----------------------------------------------------------------------------
 def is_excluded(routed, net):
@@ -89,12 +246,18 @@ def is_excluded(routed, net):
     return False
 
 
-def find_cones(routed, new, ignored):
+def find_cones(routed, new, ignored, prover_for, hold):
     by_value = defaultdict(list)
     for net in sorted(routed.values, key=str):
         if is_excluded(routed, net):
             continue
         by_value[routed.values[net]].append(net)
+    routed_keys = structure_keys(routed, hold)
+    new_keys = structure_keys(new, hold)
+    by_key = defaultdict(list)
+    for net in sorted(routed_keys, key=str):
+        if net is not None and not is_excluded(routed, net):
+            by_key[routed_keys[net]].append(net)
 
     changed = []
     for key, new_net in sorted(new.endpoints.items(), key=lambda item: str(item[0])):
@@ -125,10 +288,22 @@ def find_cones(routed, new, ignored):
         # since a rare event would otherwise pass for a constant
         same = by_value.get(value, []) if value not in (0, MASK) else []
         opposite = by_value.get(MASK ^ value, []) if value not in (0, MASK) else []
-        if same or opposite:
-            candidates = [[name, 0] for name in same[:CANDIDATES]] + [[name, 1] for name in opposite[:CANDIDATES]]
-            leaves[net] = {"constant": None, "candidates": candidates}
-            return
+        twins = [name for name in by_key.get(new_keys.get(net), []) if name not in same]
+        if same or opposite or twins:
+            candidates = [[name, 0] for name in (twins + same)[:CANDIDATES]] \
+                + [[name, 1] for name in opposite[:CANDIDATES]]
+            prover = prover_for()
+            first = prover.wire(new, "a", net)
+            claims = [(first, ("~" if inverted else "") + prover.wire(routed, "b", name))
+                      for name, inverted in candidates]
+            proved = [candidate for candidate, equal in zip(candidates, prover.prove(claims)) if equal]
+            if proved:
+                leaves[net] = {"constant": None, "candidates": proved,
+                               "refuted": len(candidates) - len(proved)}
+                return
+            print(f"net {net}: none of {len(candidates)} routed nets of its patterns is equal, so its gate is followed", flush=True)
+        if len(gates) > GATES_MOST:
+            raise PlanError(f"the cones of the change pass {GATES_MOST} gates, more than the spares can hold")
         if driver is None or driver[0] in ("port", "assign") or not new.combinational(new.netlist.instances[driver[0]][0]):
             raise PlanError(f"new net {net} matches no routed net and has no gate to follow ({driver})")
         instance, out_pin = driver
@@ -145,8 +320,9 @@ def find_cones(routed, new, ignored):
         old_net = routed.endpoints[key]
         old_value = routed.value(old_net)
         new_value = new.value(new.endpoints[key])
-        if is_excluded(routed, old_net):
+        if is_excluded(routed, old_net) or new_value in (0, MASK):
             return None
+        attempts = 0
         for form, master in (("and", "AND2x2_ASAP7_75t_R"), ("or", "OR2x2_ASAP7_75t_R")):
             for value in sorted(by_value, key=lambda item: -len(by_value[item]) - len(by_value.get(MASK ^ item, []))):
                 if value in (0, MASK):
@@ -154,11 +330,23 @@ def find_cones(routed, new, ignored):
                 joined = old_value & value if form == "and" else old_value | value
                 if joined != new_value:
                     continue
+                attempts += 1
+                if attempts > 4:
+                    return None
+                candidates = [[net, 0] for net in by_value[value][:CANDIDATES]] \
+                    + [[net, 1] for net in by_value.get(MASK ^ value, [])[:CANDIDATES]]
+                prover = prover_for()
+                first = prover.wire(new, "a", new.endpoints[key])
+                old_wire = prover.wire(routed, "b", old_net)
+                operator = "&" if form == "and" else "|"
+                claims = [(first, f"{old_wire} {operator} {'~' if inverted else ''}{prover.wire(routed, 'b', net)}")
+                          for net, inverted in candidates]
+                candidates = [candidate for candidate, equal in zip(candidates, prover.prove(claims)) if equal]
+                if not candidates:
+                    continue
                 name = f"resub:{key[0]}/{key[1]}"
                 leaves[name + ":old"] = {"constant": None, "candidates": [[old_net, 0]]}
-                leaves[name + ":with"] = {"constant": None,
-                                          "candidates": [[net, 0] for net in by_value[value][:CANDIDATES]]
-                                          + [[net, 1] for net in by_value.get(MASK ^ value, [])[:CANDIDATES]]}
+                leaves[name + ":with"] = {"constant": None, "candidates": candidates}
                 gates[name] = {"instance": name, "master": master, "output": "Y",
                                "inputs": {"A": name + ":old", "B": name + ":with"}}
                 order.append(name)
@@ -230,7 +418,15 @@ def command_cones(args):
     routed = Simulation(routed_netlist, cells, hold)
     new = Simulation(Netlist(args.new), cells, hold)
     new.cells = cells
-    endpoints, leaves, gates = find_cones(routed, new, args.ignore)
+    os.makedirs(args.work, exist_ok=True)
+    provers = []
+
+    def prover_for():
+        provers.append(Prover(args.work, hold, len(provers) + 1))
+        return provers[-1]
+
+    endpoints, leaves, gates = find_cones(routed, new, args.ignore, prover_for, hold)
+    print(f"{len(provers)} proofs of matched nets")
     groups = [list(range(len(endpoints)))] if endpoints else []
     result = {"routed": args.routed, "new": args.new, "endpoints": endpoints, "leaves": leaves,
               "gates": gates, "changes": groups, "revision": revision}
@@ -247,7 +443,8 @@ def command_cones(args):
         if leaf["constant"] is not None:
             print(f"leaf {net}: constant {leaf['constant']}")
         else:
-            print(f"leaf {net}: {len(leaf['candidates'])} routed nets, first "
+            print(f"leaf {net}: {len(leaf['candidates'])} routed nets proved equal"
+                  + (f" ({leaf['refuted']} of equal patterns refuted)" if leaf.get("refuted") else "") + ", first "
                   + ", ".join(("!" if inverted else "") + name for name, inverted in leaf["candidates"][:4]))
     return 0
 
@@ -697,6 +894,7 @@ def main():
     cones.add_argument("--revision-from", default="")
     cones.add_argument("--revision-to", default="")
     cones.add_argument("--prefix", default="eco")
+    cones.add_argument("--work", required=True)
     cones.add_argument("--out", required=True)
     mapping = commands.add_parser("map")
     mapping.add_argument("--cones", required=True)
