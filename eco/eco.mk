@@ -182,7 +182,7 @@ $(ECO_DIR)/$(1)/plan/inputs.sha: $(2) $(6) $(ECO_DIR)/start_check.txt FORCE
 
 $(ECO_DIR)/$(1)/plan/edits.tcl: $(ECO_DIR)/$(1)/plan/inputs.sha
 	python3 eco/spare_plan.py cones --routed $$(ECO_START)/$(1)/final/$(1).v --new $(2) --liberty $$(ECO_PATCH_LIBS) $(3) \
-	    --hold $$(ECO_HOLD) --ignore 'scan_out*' --prefix $$(ECO) $(5) --out $$(@D)/cones.json | tee $$(@D)/plan.log
+	    --hold $$(ECO_HOLD) --ignore 'scan_out*' --prefix $$(ECO) $(5) --work $$(@D)/proofs --out $$(@D)/cones.json | tee $$(@D)/plan.log
 	python3 -c 'import json, sys; print("\n".join(sorted({c[0] for l in json.load(open(sys.argv[1]))["leaves"].values() for c in l["candidates"]})))' \
 	    $$(@D)/cones.json > $$(@D)/candidates.txt
 	$$(call layout,eco/spare_slacks.tcl,$$(@D)/slacks.log,$(4) ECO_LEVEL=$(1) ECO_START_DIR=$$(ECO_START)/$(1) \
