@@ -5,6 +5,7 @@
 """Usage: spare_list.py --level LEVEL --def DEF --netlist NETLIST --lef FILE ...
                      --spares TCL --counts TABLE --revision VALUE
                      --csv FILE --map FILE
+                     [--changes JSON [--start-def DEF] [--free FILE]]
 
 Lists the spare clusters and the revision tie cells of one level's final
 layout, with their place, the nets on their pins and, for each ID bit, the
@@ -12,6 +13,13 @@ tie cell that drives the read mux and the wire or via at its pin. Exits 1,
 and writes nothing, when a cell is missing or has the wrong master, a spare
 input is off its cluster's tie net, a spare flop is not clocked from clk,
 or the ID bits do not read the revision.
+
+After a metal-only ECO, --changes names the change list of the ECO stage.
+A spare that it lists as used must have left its tie net on the pins that
+the list cuts and drive its listed net, and every other spare is held to
+the rule above. A changed ID bit must read from the cell that the list
+names, and the via at its pin is given before (from --start-def) and after.
+--free writes the free cells by cluster and type.
 """
 
 import argparse
@@ -23,6 +31,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from eco_changes import ChangeError, read_changes, split_pin
 from netlist import BUFFER, Graph, NetlistError, read_netlist
 
 CLOCK_PORT = "clk"
@@ -34,6 +43,8 @@ TIE_PINS = {"high": "H", "low": "L"}
 SPARE_NAME = re.compile(r"^spare_(\d\d)_(\w+)$")
 COLUMNS = ("name", "cell", "x_um", "y_um", "orientation", "group", "inputs", "output",
            "bit", "value", "mux_driver", "set_by")
+CHANGE_COLUMNS = ("use", "change", "set_before")
+PLACE_TOLERANCE_UM = 0.0015
 
 
 class ListError(Exception):
@@ -234,8 +245,14 @@ class Lister:
         if len(self.cluster) != self.cells_per_cluster:
             raise ListError(f"{args.spares} lists {len(self.cluster)} cells a cluster, "
                             f"the counts table {self.cells_per_cluster}")
-        self.revision = int(args.revision.split("h")[-1], 16)
+        try:
+            self.revision = int(args.revision.split("h")[-1], 16)
+        except ValueError:
+            raise ListError(f"revision {args.revision!r} is not 8'hNN or 0xNN")
         self.masters, lef_vias = read_lefs(args.lef)
+        self.changes = read_changes(args.changes, args.level) if args.changes else None
+        self.used = {entry["name"]: entry for entry in self.changes["spares_used"]} if self.changes else {}
+        self.extra = {}
 
         modules = read_netlist(args.netlist)
         if args.level not in modules:
@@ -247,6 +264,12 @@ class Lister:
         self.design = read_def(args.def_path, expected | found)
         self.vias = {**lef_vias, **self.design["vias"]}
         self.expected = expected
+        self.start = None
+        if self.changes and self.changes.get("revision"):
+            if not args.start_def:
+                raise ListError("the change list moves an ID bit, and --start-def names no start DEF")
+            self.start = read_def(args.start_def, {name for name in found if self.is_revision(name)})
+            self.start_vias = {**lef_vias, **self.start["vias"]}
 
     @staticmethod
     def spare(index, kind):
@@ -338,6 +361,11 @@ class Lister:
                 component = self.located(name, master)
                 if component is None:
                     continue
+                entry = self.used.get(name)
+                if entry is not None:
+                    self.check_entry(name, index, master, component, entry)
+                listed = entry["inputs"] if entry else {}
+                rewired = []
                 inputs = []
                 for pin in input_pins(self.masters[master]):
                     net = self.net_of(name, pin)
@@ -345,13 +373,22 @@ class Lister:
                     if net is None:
                         self.fail(f"{name}/{pin} is not connected")
                         inputs.append(f"{pin}=free")
+                    elif pin in listed:
+                        if net == tie_net:
+                            self.fail(f"{name} is listed as used, but {pin} is still on {group}_low")
+                        elif net != self.graph.find(listed[pin]):
+                            self.fail(f"{name}/{pin} is on {net}, and the change list joins it to {listed[pin]}")
+                        self.check_moved_pin(name, pin, f"{group}_low", listed[pin])
+                        inputs.append(f"{pin}={net}")
                     elif pin == CLOCK_PIN:
                         source = self.clock_source(net)
                         if source is None:
                             self.fail(f"{name}/{pin} is on {net}, which clk does not drive through buffers")
                         inputs.append(f"{pin}={net}" if net == source else f"{pin}={net} (from {source})")
                     else:
-                        if net != tie_net:
+                        if net != tie_net and self.changes and entry is None:
+                            rewired.append(f"{pin} on {net}")
+                        elif net != tie_net:
                             self.fail(f"{name}/{pin} is on {net}, not on {group}_low")
                         inputs.append(f"{pin}={net}")
                 outputs = [pin for pin, data in self.masters[master]["pins"].items() if data["direction"] == "OUTPUT"]
@@ -362,12 +399,112 @@ class Lister:
                     loads = self.loads(net)
                     if kind == "tielo":
                         output.append(f"{pin}={net} ({len(loads)} inputs)")
+                    elif entry is not None and pin == entry["output"]["pin"]:
+                        if net is None or net != self.graph.find(entry["output"]["net"]):
+                            self.fail(f"{name}/{pin} is on {net or 'no net'}, and the change list gives "
+                                      f"{entry['output']['net']}")
+                        elif not loads:
+                            self.fail(f"{name}/{pin} is listed as used, but {net} has no load")
+                        output.append(f"{pin}={net} ({len(loads)} inputs)")
+                    elif loads and self.changes and entry is None:
+                        rewired.append(f"{pin} drives {loads[0][0]}/{loads[0][1]}")
+                        output.append(f"{pin}={net}")
                     elif loads:
                         self.fail(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}, and a spare output stays free")
                         output.append(f"{pin}={net}")
                     else:
                         output.append(f"{pin}=free")
+                if rewired:
+                    self.fail(f"{name} is rewired ({', '.join(rewired)}), and the change list does not "
+                              "name it under spares_used")
                 self.row(name, component, group, " ".join(inputs), " ".join(output))
+                if self.changes:
+                    self.extra[name] = ("used", entry["change"], "") if entry else ("free", "", "")
+
+        for name in sorted(set(self.used) - self.expected):
+            self.fail(f"{name} is named under spares_used, and it is no spare of the table")
+
+    # A used spare as the change list gives it
+    def check_entry(self, name, index, master, component, entry):
+        if entry["cell"] != master:
+            self.fail(f"{name} is a {master}, and the change list gives {entry['cell']}")
+        if entry["cluster"] != index:
+            self.fail(f"{name} is in cluster {index}, and the change list gives {entry['cluster']}")
+        x, y = (value / self.design["dbu"] for value in component["origin"])
+        if abs(x - entry["x_um"]) > PLACE_TOLERANCE_UM or abs(y - entry["y_um"]) > PLACE_TOLERANCE_UM:
+            self.fail(f"{name} is placed at {x:.3f} {y:.3f}, and the change list gives "
+                      f"{entry['x_um']:.3f} {entry['y_um']:.3f}")
+        pins = {pin for pin, data in self.masters[master]["pins"].items() if data["direction"] == "OUTPUT"}
+        if entry["output"]["pin"] not in pins:
+            self.fail(f"{name} has no output {entry['output']['pin']}")
+        for pin in sorted(set(entry["inputs"]) - set(input_pins(self.masters[master]))):
+            self.fail(f"{name} has no input {pin}")
+
+    # A spare input that the change list must cut from the tie net and join
+    # to its new net
+    def check_moved_pin(self, name, pin, tie_net, net):
+        cut = {entry["net"] for entry in self.changes["cut"] if entry["pin"] == f"{name}/{pin}"}
+        joined = {entry["net"] for entry in self.changes["joined"] if entry["pin"] == f"{name}/{pin}"}
+        if cut != {tie_net}:
+            self.fail(f"the change list does not cut {name}/{pin} from {tie_net}")
+        if joined != {net}:
+            self.fail(f"the change list does not join {name}/{pin} to {net}")
+
+    # ------------------------------------------------------------------------
+    # Pins and nets of the change list beyond the spares
+    def check_changes(self):
+        if not self.changes:
+            return
+        for net in self.changes["new_nets"]:
+            if self.graph.find(net) not in self.graph.drivers:
+                self.fail(f"new net {net} of the change list has no driver in the netlist")
+        for key, field in (("cut", "net"), ("joined", "net"), ("moved", "to")):
+            for entry in self.changes[key]:
+                instance, pin = split_pin(entry["pin"])
+                if instance not in self.graph.pins:
+                    self.fail(f"{entry['pin']} of the change list's {key} is no pin of the netlist")
+                    continue
+                net = self.net_of(instance, pin)
+                target = self.graph.find(entry[field])
+                if key == "cut" and net == target:
+                    self.fail(f"{entry['pin']} is still on {entry[field]}, which the change list cuts")
+                elif key != "cut" and net != target:
+                    self.fail(f"{entry['pin']} is on {net or 'no net'}, and the change list puts it on {entry[field]}")
+        for entry in self.changes["unloaded"]:
+            if entry["name"] not in self.graph.pins:
+                self.fail(f"{entry['name']}, left unloaded by the change list, is not in the netlist")
+                continue
+            net = self.net_of(entry["name"], entry["pin"])
+            loads = self.loads(net)
+            if loads:
+                self.fail(f"{entry['name']}/{entry['pin']} is listed as unloaded, and it drives "
+                          f"{loads[0][0]}/{loads[0][1]}")
+
+    # Free cells of each cluster by type, the cluster's tie-low aside
+    def free_summary(self):
+        types = []
+        for kind, master in self.cluster:
+            if kind != "tielo" and master not in types:
+                types.append(master)
+        rows = []
+        totals = [0] * (len(types) + 2)
+        for index in range(self.clusters):
+            counts = [0] * len(types)
+            used = 0
+            for kind, master in self.cluster:
+                name = self.spare(index, kind)
+                if kind == "tielo":
+                    continue
+                if name in self.used:
+                    used += 1
+                else:
+                    counts[types.index(master)] += 1
+            row = [f"spare_{index:02d}", *counts, sum(counts), used]
+            totals = [total + value for total, value in zip(totals, row[1:])]
+            rows.append(row)
+        rows.append(["total", *totals])
+        header = ["cluster", *(master.split("_")[0] for master in types), "free", "used"]
+        return header, rows
 
     # ------------------------------------------------------------------------
     def check_revision(self):
@@ -376,6 +513,8 @@ class Lister:
         if len(cells) != self.revision_cells:
             self.fail(f"{len(cells)} cells under {REVISION_SCOPE}, the table gives {self.revision_cells}")
         if not self.revision_cells:
+            if self.changes and self.changes.get("revision"):
+                self.fail(f"the change list moves an ID bit, and {self.level} has no revision cells")
             return None
 
         bits = {}
@@ -416,24 +555,66 @@ class Lister:
                           f"0x{self.revision:02x} gives {(self.revision >> bit) & 1}")
             loads = self.loads(nets[side])
             set_by = self.setting_shape(pair[side], components[side], TIE_PINS[side], nets[side])
+            moved = self.changes.get("revision") if self.changes else None
+            before = self.moved_bit(moved, pair, side, nets[side], loads, set_by) if moved and moved["bit"] == bit else None
             for cell_side in ("high", "low"):
                 mine = cell_side == side
                 output = (f"{TIE_PINS[cell_side]}={nets[cell_side]} to "
                           + " ".join(f"{load}/{pin}" for load, pin in loads)) if mine else f"{TIE_PINS[cell_side]}=free"
                 self.row(pair[cell_side], components[cell_side], "revision", "", output, str(bit), str(reads),
                          pair[side], set_by if mine else "")
+                if self.changes:
+                    was = before if before and pair[cell_side] == moved["from"] else ""
+                    self.extra[pair[cell_side]] = ("", "revision" if before else "", was)
+        if self.changes and self.changes.get("revision") and self.changes["revision"]["bit"] not in range(REVISION_BITS):
+            self.fail(f"the change list moves ID bit {self.changes['revision']['bit']}, which is no bit of 7:0")
         return value
 
+    # An ID bit that the change list moves from one tie cell to the other.
+    # Returns the via or wire at the old driver's pin in the start.
+    def moved_bit(self, moved, pair, side, net, loads, set_by):
+        bit = moved["bit"]
+        if moved["value"] != (self.revision >> bit) & 1:
+            self.fail(f"the change list sets ID bit {bit} to {moved['value']}, and the revision "
+                      f"0x{self.revision:02x} gives {(self.revision >> bit) & 1}")
+        if pair[side] != moved["to"]:
+            self.fail(f"ID bit {bit} reads from {pair[side]}, and the change list gives {moved['to']}")
+        if net != self.graph.find(moved["to_net"]):
+            self.fail(f"ID bit {bit} reads on {net}, and the change list gives {moved['to_net']}")
+        if sorted(f"{load}/{pin}" for load, pin in loads) != sorted(moved["pins"]):
+            self.fail(f"ID bit {bit} reaches {' '.join(f'{load}/{pin}' for load, pin in loads)}, and the "
+                      f"change list gives {' '.join(moved['pins'])}")
+        old_side = [key for key, name in pair.items() if name == moved["from"]]
+        if not old_side or old_side[0] == side:
+            self.fail(f"{moved['from']} is not the other tie cell of ID bit {bit}")
+            return "unknown"
+        old = moved["from"]
+        component = self.start["components"].get(old)
+        if component is None or component["origin"] is None:
+            self.fail(f"{old} is not placed in the start DEF")
+            return "unknown"
+        pin = TIE_PINS[old_side[0]]
+        placed = self.start["pin_nets"].get((old, pin))
+        if placed != moved["from_net"]:
+            self.fail(f"{old}/{pin} is on {placed or 'no net'} in the start DEF, and the change list gives "
+                      f"{moved['from_net']}")
+        shape = self.setting_shape(old, component, pin, placed, self.start, self.start_vias)
+        print(f"spare list: {self.level}: ID bit {bit} set by {old} with {shape} in the start, "
+              f"by {pair[side]} with {set_by} now")
+        return shape
+
     # The via or wire that joins the driving tie cell's pin to its net
-    def setting_shape(self, name, component, pin, net):
+    def setting_shape(self, name, component, pin, net, design=None, vias=None):
+        design = design or self.design
+        vias = vias or self.vias
         master = self.masters[component["master"]]
-        shapes = [placed_shape(shape, master["size"], component["origin"], component["orient"], self.design["dbu"])
+        shapes = [placed_shape(shape, master["size"], component["origin"], component["orient"], design["dbu"])
                   for shape in master["pins"][pin]["shapes"]]
-        placed = self.design["pin_nets"].get((name, pin))
-        routing = self.design["nets"][placed]["routing"] if placed else {"wires": [], "vias": []}
+        placed = design["pin_nets"].get((name, pin))
+        routing = design["nets"][placed]["routing"] if placed else {"wires": [], "vias": []}
         found = []
         for via, (x, y) in routing["vias"]:
-            layers = self.vias.get(via, [])
+            layers = vias.get(via, [])
             for layer, x1, y1, x2, y2 in shapes:
                 if layer in layers and x1 <= x <= x2 and y1 <= y <= y2:
                     cut = [other for other in layers if other.startswith("V")]
@@ -446,7 +627,8 @@ class Lister:
                     found.append(f"{layer} wire at {self.um(x)} {self.um(y)}")
                     break
         if not found:
-            self.fail(f"{name}/{pin} has no routed wire or via on its pin in the DEF")
+            where = "start DEF" if design is not self.design else "DEF"
+            self.fail(f"{name}/{pin} has no routed wire or via on its pin in the {where}")
             return "unrouted"
         return "; ".join(sorted(set(found)))
 
@@ -476,6 +658,10 @@ class Lister:
             kind = "revision" if group == "revision" else "cluster"
             label = f"0x{self.revision:02x}" if group == "revision" else group[-2:]
             lines.append(f"{kind} {label} " + " ".join(f"{value:.3f}" for value in box))
+        for name, cell, x, y, *_ in self.rows:
+            if name in self.used:
+                width, height = self.masters[cell]["size"]
+                lines.append(f"used {name} {x} {y} {float(x) + width:.3f} {float(y) + height:.3f}")
         return "\n".join(lines) + "\n"
 
 
@@ -490,14 +676,20 @@ def main():
     parser.add_argument("--revision", required=True, help="ID bits 7:0, as 8'hNN or 0xNN")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--map", required=True)
+    parser.add_argument("--changes", help="change list of a metal-only ECO")
+    parser.add_argument("--start-def", help="the ECO's start DEF, for a moved ID bit")
+    parser.add_argument("--free", help="CSV of the free cells by cluster and type")
     args = parser.parse_args()
+    if (args.start_def or args.free) and not args.changes:
+        parser.error("--start-def and --free go with --changes")
 
     try:
         lister = Lister(args)
         lister.check_spares()
         value = lister.check_revision()
+        lister.check_changes()
         picture = lister.picture_map()
-    except (ListError, NetlistError) as error:
+    except (ListError, NetlistError, ChangeError) as error:
         print(f"spare list FAIL: {args.level}: {error}", file=sys.stderr)
         return 1
 
@@ -507,6 +699,9 @@ def main():
     if value is not None:
         print(f"spare list: {args.level}: ID bits 7:0 read 0x{value:02x} from their tie cells, "
               f"revision 0x{lister.revision:02x}")
+    if lister.changes:
+        print(f"spare list: {args.level}: {len(lister.used)} of them used by the change list of "
+              f"{lister.changes['eco']}, {spares - len(lister.used)} free")
     if lister.errors:
         for message in lister.errors[:40]:
             print(f"spare list FAIL: {args.level}: {message}", file=sys.stderr)
@@ -514,12 +709,24 @@ def main():
             print(f"spare list FAIL: {args.level}: {len(lister.errors) - 40} more", file=sys.stderr)
         return 1
 
+    rows = sorted(lister.rows, key=lambda row: (row[5] == "revision", row[5], row[8], row[0]))
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(COLUMNS)
-        writer.writerows(sorted(lister.rows, key=lambda row: (row[5] == "revision", row[5], row[8], row[0])))
+        if lister.changes:
+            writer.writerow(COLUMNS + CHANGE_COLUMNS)
+            writer.writerows(row + lister.extra[row[0]] for row in rows)
+        else:
+            writer.writerow(COLUMNS)
+            writer.writerows(rows)
     with open(args.map, "w") as handle:
         handle.write(picture)
+    if args.free:
+        header, free_rows = lister.free_summary()
+        with open(args.free, "w", newline="") as handle:
+            writer = csv.writer(handle, lineterminator="\n")
+            writer.writerow(header)
+            writer.writerows(free_rows)
+        print(f"spare list: {args.level}: {free_rows[-1][-2]} free cells, the tie-lows aside, by cluster and type in {args.free}")
     print(f"spare list: {args.level}: {len(lister.rows)} rows written to {args.csv}")
     return 0
 

@@ -2,7 +2,8 @@
 # spare_map.py : picture of a level's spare clusters and ID cells
 # ============================================================================
 # Run as klayout -zz -r spare_map.py -rd map_file=MAP -rd picture_file=PNG
-# [-rd width=PIXELS], on the map that spare_list.py writes.
+# [-rd width=PIXELS], on the map that spare_list.py writes. Spares that an
+# ECO used are drawn in green over their cluster.
 import pya
 
 width = int(globals().get("width", "480"))
@@ -11,7 +12,7 @@ width = int(globals().get("width", "480"))
 # Map
 # ----------------------------------------------------------------------------
 level = die = None
-macros, clusters, revisions = [], [], []
+macros, clusters, revisions, used = [], [], [], []
 with open(map_file) as handle:
     for number, line in enumerate(handle, start=1):
         words = line.split()
@@ -20,9 +21,11 @@ with open(map_file) as handle:
                 level = words[1]
             elif words[0] == "die":
                 die = [float(value) for value in words[1:5]]
-            elif words[0] in ("macro", "cluster", "revision"):
+            elif words[0] in ("macro", "cluster", "revision", "used"):
                 entry = (words[1], [float(value) for value in words[2:6]])
-                {"macro": macros, "cluster": clusters, "revision": revisions}[words[0]].append(entry)
+                if len(entry[1]) != 4:
+                    raise ValueError
+                {"macro": macros, "cluster": clusters, "revision": revisions, "used": used}[words[0]].append(entry)
             else:
                 raise ValueError
         except (IndexError, ValueError, KeyError):
@@ -45,12 +48,13 @@ macro_layer = layout.layer(2, 0)
 cluster_layer = layout.layer(3, 0)
 revision_layer = layout.layer(4, 0)
 text_layer = layout.layer(5, 0)
+used_layer = layout.layer(6, 0)
 
 
-def mark(box):
+def mark(box, size=MARK):
     centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-    half_x = max(box[2] - box[0], MARK) / 2
-    half_y = max(box[3] - box[1], MARK) / 2
+    half_x = max(box[2] - box[0], size) / 2
+    half_y = max(box[3] - box[1], size) / 2
     return pya.DBox(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y)
 
 
@@ -66,7 +70,14 @@ for layer, prefix, entries in ((cluster_layer, "", clusters), (revision_layer, "
         text.valign = 1
         top.shapes(text_layer).insert(text)
 
+# A used spare's mark is half the size of a cluster's, and marks that overlap
+# show as one
+for name, box in used:
+    top.shapes(used_layer).insert(mark(box, MARK / 2))
+
 title = f"{level}: {len(clusters)} spare clusters" + (", ID cells" if revisions else "")
+if used:
+    title += f", {len(used)} spare{'' if len(used) == 1 else 's'} used (green)"
 top.shapes(text_layer).insert(pya.DText(title, die[0], die[3] + 4))
 
 # ----------------------------------------------------------------------------
@@ -98,6 +109,7 @@ add_layer(die_layer, 0xffffff, 0x000000, 1, 2)
 add_layer(macro_layer, 0xd8d8d8, 0x808080, 0)
 add_layer(cluster_layer, 0xe03020, 0xa01010, 0)
 add_layer(revision_layer, 0x2050d0, 0x103080, 0)
+add_layer(used_layer, 0x20b040, 0x107020, 0)
 add_layer(text_layer, 0x000000, 0x000000, 0)
 
 view.max_hier()
@@ -107,4 +119,4 @@ view.resize(width, height)
 view.zoom_box(box)
 view.save_image(picture_file, width, height)
 print(f"picture {picture_file}: {width} x {height} pixels, {len(clusters)} clusters, "
-      f"{len(revisions)} ID groups")
+      f"{len(revisions)} ID groups" + (f", {len(used)} used" if used else ""))
