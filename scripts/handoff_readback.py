@@ -4,13 +4,19 @@
 # ============================================================================
 """Usage: handoff_readback.py --level LEVEL --folder HANDOFF --out DIR
                            --lefs 'KIT LEFS' --libs 'KIT LIBERTY AT SS'
-                           [--threads N]
+                           [--threads N] [--changes JSON --start-readback DIR]
 
 Checks the level's views against its manifest, then reads them back in a
 fresh OpenROAD session for each mode and writes DIR/report.txt with the
 figures of every mode. Exits 0 only when every view is there, matches its
 manifest and loads without an error or an unexpected warning, every cell
 links, no loaded net lacks parasitics and each mode has timed paths.
+
+After a metal-only ECO, --changes names the ECO stage's change list and
+--start-readback the read-back folder of the start's level. Every unloaded
+driver must then be one of the start's, or a cell that the change list
+leaves unloaded (the open tie cell of a moved ID bit counts as one), and
+their count must equal the start's count plus the cells named.
 """
 
 import argparse
@@ -22,6 +28,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from eco_changes import ChangeError, read_changes
 from handoff_manifest import LEVELS, MANIFEST, MODES, ManifestError, expected_views, read_manifest, sha256_of
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_readback.tcl")
@@ -89,6 +96,88 @@ def read_figures(path):
     return figures
 
 
+# The session's own rule for outputs that drive nothing by design, which
+# handoff_readback.tcl applies to names as the timer writes them
+def kept_by_name(name):
+    return name.startswith("spare_") or "u_revision." in name
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def unloaded_names(figures):
+    """Unannotated drivers on no net or a net without a load, neither
+    loaded nor kept, by plain name"""
+    loaded = set(figures.get("unannotated_loaded", []))
+    found = set()
+    for name in figures.get("unannotated", []):
+        if name not in loaded and not kept_by_name(name):
+            found.add(plain(name))
+    return found
+
+
+def start_unloaded(folder, mode):
+    figures = read_figures(os.path.join(folder, f"{mode}.figures"))
+    if not figures.get("unannotated_drivers"):
+        raise ChangeError(f"no figures of {mode} in the start's read-back {folder}")
+    names = unloaded_names(figures)
+    expected = (int(figures["unannotated_drivers"]) - int(figures["kept_drivers"])
+                - int(figures["unannotated_loaded_drivers"]))
+    if len(names) != expected:
+        raise ChangeError(f"the start's {mode} figures list {len(names)} unloaded drivers, "
+                          f"and their counts give {expected}")
+    return names
+
+
+def named_cells(changes):
+    """Output pins that the change list leaves unloaded, with the open tie
+    cell of a moved ID bit"""
+    named = {f"{entry['name']}/{entry['pin']}" for entry in changes["unloaded"]}
+    revision = changes.get("revision")
+    if revision:
+        pin = "L" if revision["value"] == 1 else "H"
+        named.add(f"{revision['from']}/{pin}")
+    return named
+
+
+# With a change list, every unloaded driver is the start's or named, and
+# used spares drive their loads
+def judge_changes(figures, start, named, used):
+    problems = []
+    loaded = set(figures.get("unannotated_loaded", []))
+    found_start, found_named, others, kept = set(), set(), set(), 0
+    for raw in figures.get("unannotated", []):
+        if raw in loaded:
+            continue
+        name = plain(raw)
+        if name in named:
+            found_named.add(name)
+        elif kept_by_name(raw):
+            kept += 1
+            if name.split("/")[0] in used:
+                problems.append(f"{name} of a spare that the change list uses carries no parasitics")
+        elif name in start:
+            found_start.add(name)
+        else:
+            others.add(name)
+            problems.append(f"{name} drives no load, and it is neither an unloaded driver of the start "
+                            "nor named in the change list")
+    for name in sorted(named - found_named):
+        problems.append(f"{name} is named in the change list, and it is no unloaded driver")
+    for name in sorted(start - found_start):
+        problems.append(f"{name}, an unloaded driver of the start, is no longer one")
+    count = len(found_start) + len(found_named) + len(others)
+    limit = len(start) + len(named)
+    if count != limit:
+        problems.append(f"{count} unloaded drivers, and the start's {len(start)} with the "
+                        f"{len(named)} that the change list names give {limit}")
+    figures["unloaded_drivers"] = str(count)
+    figures["kept_drivers"] = str(kept)
+    unconnected = [name for name in figures.get("unconnected", []) if plain(name) not in named]
+    return problems, unconnected
+
+
 def run_mode(args, mode):
     """Figures and problems of one mode's session"""
     figures_path = os.path.join(args.out, f"{mode}.figures")
@@ -137,15 +226,22 @@ def run_mode(args, mode):
     if int(figures["unreached_reference_pins"]) > 0:
         problems.append(f"{figures['unreached_reference_pins']} of {figures['reference_pins']} reference pins "
                         "of the port delays get no rising clock, such as " + ", ".join(figures.get("unreached", [])[:3]))
-    limit = UNANNOTATED_LIMIT[args.level]
-    unloaded = (int(figures["unannotated_drivers"]) - int(figures["kept_drivers"])
-                - int(figures["unconnected_drivers"]) - int(figures["unannotated_loaded_drivers"]))
-    figures["unloaded_drivers"] = str(unloaded)
-    if unloaded > limit:
-        problems.append(f"{unloaded} unannotated drivers on nets without a load, against at most {limit}")
-    if int(figures["unconnected_drivers"]) > 0:
-        problems.append(f"{figures['unconnected_drivers']} drivers without a net outside the spare and "
-                        "ID tie cells, such as " + ", ".join(figures.get("unconnected", [])[:3]))
+    if args.changes:
+        found, unconnected = judge_changes(figures, args.start_unloaded[mode], args.named, args.used)
+        problems += found
+        if unconnected:
+            problems.append(f"{len(unconnected)} drivers without a net outside the spare and ID tie cells "
+                            "and the change list, such as " + ", ".join(unconnected[:3]))
+    else:
+        limit = UNANNOTATED_LIMIT[args.level]
+        unloaded = (int(figures["unannotated_drivers"]) - int(figures["kept_drivers"])
+                    - int(figures["unconnected_drivers"]) - int(figures["unannotated_loaded_drivers"]))
+        figures["unloaded_drivers"] = str(unloaded)
+        if unloaded > limit:
+            problems.append(f"{unloaded} unannotated drivers on nets without a load, against at most {limit}")
+        if int(figures["unconnected_drivers"]) > 0:
+            problems.append(f"{figures['unconnected_drivers']} drivers without a net outside the spare and "
+                            "ID tie cells, such as " + ", ".join(figures.get("unconnected", [])[:3]))
     if int(figures["partially_unannotated_drivers"]) > 0:
         problems.append(f"{figures['partially_unannotated_drivers']} partially unannotated drivers")
     if int(figures["unannotated_loaded_drivers"]) > 0:
@@ -165,9 +261,24 @@ def main():
     parser.add_argument("--lefs", required=True, help="kit LEFs, technology first")
     parser.add_argument("--libs", required=True, help="kit and SRAM Liberty at SS")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--changes", help="change list of a metal-only ECO")
+    parser.add_argument("--start-readback", help="read-back folder of the ECO's start at this level")
     args = parser.parse_args()
+    if bool(args.changes) != bool(args.start_readback):
+        parser.error("--changes and --start-readback go together")
     args.folder = os.path.abspath(args.folder)
     os.makedirs(args.out, exist_ok=True)
+
+    if args.changes:
+        try:
+            changes = read_changes(args.changes, args.level)
+            args.start_unloaded = {mode: start_unloaded(args.start_readback, mode) for mode in MODES}
+        except ChangeError as error:
+            print(f"read-back FAIL: {args.level}: {error}", file=sys.stderr)
+            return 1
+        args.named = named_cells(changes)
+        args.used = {entry["name"] for entry in changes["spares_used"]}
+        args.eco = changes["eco"]
 
     problems = [f"views: {problem}" for problem in check_views(args.level, args.folder)]
     results = {}
@@ -189,9 +300,17 @@ def main():
                      f"{figures.get('cells', '-'):>8} {figures.get('unlinked_cells', '-'):>8} "
                      f"{figures.get('unloaded_drivers', '-'):>11} {figures.get('kept_drivers', '-'):>6}")
     lines.append("")
-    lines.append("Slacks in ps. Unannotated drivers drive nets without a load, at most "
-                 f"{UNANNOTATED_LIMIT[args.level]} allowed. Spare counts the unannotated outputs "
-                 "of spare cells and unused ID tie cells, which drive nothing.")
+    if args.changes:
+        starts = {len(args.start_unloaded[mode]) for mode in MODES}
+        start = " and ".join(str(value) for value in sorted(starts))
+        lines.append(f"Slacks in ps. Unannotated drivers drive nets without a load, exactly "
+                     f"{start} + {len(args.named)} allowed, the start's and those that the change list "
+                     f"of {args.eco} leaves unloaded. Spare counts the unannotated outputs of free spare "
+                     "cells and unused ID tie cells, which drive nothing.")
+    else:
+        lines.append("Slacks in ps. Unannotated drivers drive nets without a load, at most "
+                     f"{UNANNOTATED_LIMIT[args.level]} allowed. Spare counts the unannotated outputs "
+                     "of spare cells and unused ID tie cells, which drive nothing.")
     lines += [f"miss: {problem}" for problem in problems]
     lines.append(f"result {verdict}")
     text = "\n".join(lines) + "\n"
