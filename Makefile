@@ -858,24 +858,51 @@ $(HANDOFF)/tpe_top/MANIFEST.csv: $(TOP_HANDOFF) scripts/handoff_manifest.py FORC
 	python3 scripts/handoff_manifest.py --level tpe_top --folder $(HANDOFF) --build $(BUILD) \
 	    $(addprefix --source ,$(TOP_HANDOFF_SOURCES)) > /dev/null
 
+# An ECO's hand-off, that of a LAYOUT_BUILD other than BUILD, judges each
+# level with the change list that the ECO stage writes beside its final
+# layout, against the start's DEF and read-back. CHANGE_LIST= turns it off.
+CHANGE_LIST   ?= $(if $(filter $(BUILD),$(LAYOUT_BUILD)),,changes.json)
+START_HANDOFF := $(START_BUILD)/handoff
+
+LEVEL_DEF_tpe_slice     := $(SLICE_DEF)
+LEVEL_DEF_tpe_top       := $(TOP_DEF)
+LEVEL_NETLIST_tpe_slice := $(SLICE_VERILOG)
+LEVEL_NETLIST_tpe_top   := $(TOP_VERILOG)
+LEVEL_LEFS_tpe_slice    := $(KIT_LEFS)
+LEVEL_LEFS_tpe_top      := $(KIT_LEFS) $(SLICE_VIEW_DIR)/tpe_slice.lef
+LEVEL_SIGNOFF_tpe_slice := $(SLICE_SIGNOFF)
+LEVEL_SIGNOFF_tpe_top   := $(TOP_SIGNOFF)
+START_DEF_tpe_slice     := $(START_BUILD)/tpe_slice/final/tpe_slice.def
+START_DEF_tpe_top       := $(START_BUILD)/tpe_top/final/tpe_top.def
+CHANGES_tpe_slice       := $(if $(CHANGE_LIST),$(SLICE_LAYOUT_DIR)/$(CHANGE_LIST))
+CHANGES_tpe_top         := $(if $(CHANGE_LIST),$(TOP_LAYOUT_DIR)/$(CHANGE_LIST))
+
+# A target that needs the change list of an ECO stops without one
+need_change_list = $(if $(CHANGE_LIST),,@echo "$@ needs the change list of an ECO's hand-off (LAYOUT_BUILD)"; exit 1)
+
 # pass is written only when every view loads. The top also reads the
 # slice's abstract and SS view from the slice's folder.
-READBACK_FILES := scripts/handoff_readback.py scripts/handoff_readback.tcl scripts/handoff_manifest.py
+READBACK_FILES := scripts/handoff_readback.py scripts/handoff_readback.tcl scripts/handoff_manifest.py \
+                  scripts/eco_changes.py
 READBACK_KIT    = --lefs '$(KIT_LEFS)' --libs '$(CELL_LIBS_SS) $(SRAM_LIBS)'
 
-$(READBACK)/tpe_slice/pass: $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES)
+# $(call readback_changes,LEVEL,CHANGES)
+readback_changes = $(if $(2),--changes $(2) --start-readback $(START_HANDOFF)/readback/$(1))
+
+$(READBACK)/tpe_slice/pass: $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES) $(CHANGES_tpe_slice)
 	rm -f $@
 	python3 scripts/handoff_readback.py --level tpe_slice --folder $(HANDOFF) --out $(@D) \
-	    --threads $(HANDOFF_THREADS) $(READBACK_KIT)
+	    --threads $(HANDOFF_THREADS) $(READBACK_KIT) $(call readback_changes,tpe_slice,$(CHANGES_tpe_slice))
 	touch $@
 
-$(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES)
+$(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES) \
+                          $(CHANGES_tpe_top)
 	rm -f $@
 	python3 scripts/handoff_readback.py --level tpe_top --folder $(HANDOFF) --out $(@D) \
-	    --threads $(HANDOFF_THREADS) $(READBACK_KIT)
+	    --threads $(HANDOFF_THREADS) $(READBACK_KIT) $(call readback_changes,tpe_top,$(CHANGES_tpe_top))
 	touch $@
 
-.PHONY: handoff readback spare-list spare-list-test
+.PHONY: handoff readback spare-list spare-list-test spare-list-eco-test readback-eco-test change-lists
 
 readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
 
@@ -883,24 +910,34 @@ readback: $(READBACK)/tpe_slice/pass $(READBACK)/tpe_top/pass
 # listed with their places and nets in a folder of their own beside the
 # levels' views, with a picture. The counts come from the table, the
 # cluster's masters from the flow's own list, and the ID bits are judged
-# against the design file's revision.
-SPARES       := $(HANDOFF)/spares
-SPARE_COUNTS := scripts/spare_counts.txt
-SPARE_FILES  := scripts/spare_list.py scripts/netlist.py flow/common/spares.tcl $(SPARE_COUNTS) designs/tpe_top.json
+# against the revision of SPARE_DESIGN, the design file of RTL_DESIGN and
+# so the ECO's own in an ECO's hand-off. There the change list names the
+# spares used, and the free cells by cluster and type go beside each list.
+SPARES         := $(HANDOFF)/spares
+SPARE_COUNTS   := scripts/spare_counts.txt
+SPARE_DESIGN   ?= designs/$(RTL_DESIGN).json
+SPARE_REVISION  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["defines"]["TPE_REVISION"])' \
+                    $(SPARE_DESIGN))
+SPARE_FILES    := scripts/spare_list.py scripts/netlist.py scripts/eco_changes.py flow/common/spares.tcl \
+                  $(SPARE_COUNTS) $(SPARE_DESIGN)
 
-# $(call spare_list,LEVEL,DEF,NETLIST,LEFS,OUT)
+# $(call spare_list,LEVEL,DEF,NETLIST,LEFS,OUT[,OPTIONS])
 spare_list = python3 scripts/spare_list.py --level $(1) --def $(2) --netlist $(3) $(addprefix --lef ,$(4)) \
-    --spares flow/common/spares.tcl --counts $(SPARE_COUNTS) --revision "$(REVISION)" --csv $(5).csv --map $(5).map
+    --spares flow/common/spares.tcl --counts $(SPARE_COUNTS) --revision "$(SPARE_REVISION)" \
+    --csv $(5).csv --map $(5).map $(6)
 
-$(SPARES)/tpe_slice.csv: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
-	mkdir -p $(@D)
-	$(call spare_list,tpe_slice,$(SLICE_DEF),$(SLICE_VERILOG),$(KIT_LEFS),$(basename $@)) 2>&1 \
-	    | tee $(basename $@).log
+# $(call spare_changes,LEVEL,CHANGES,FREE)
+spare_changes = $(if $(2),--changes $(2) --start-def $(START_DEF_$(1)) --free $(3))
 
-$(SPARES)/tpe_top.csv: $(TOP_DEF) $(TOP_VERILOG) $(SLICE_VIEW_DIR)/tpe_slice.lef $(SPARE_FILES)
+$(SPARES)/tpe_slice.csv: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES) $(CHANGES_tpe_slice)
 	mkdir -p $(@D)
-	$(call spare_list,tpe_top,$(TOP_DEF),$(TOP_VERILOG),$(KIT_LEFS) $(SLICE_VIEW_DIR)/tpe_slice.lef,$(basename $@)) 2>&1 \
-	    | tee $(basename $@).log
+	$(call spare_list,tpe_slice,$(SLICE_DEF),$(SLICE_VERILOG),$(KIT_LEFS),$(basename $@),\
+	    $(call spare_changes,tpe_slice,$(CHANGES_tpe_slice),$(SPARES)/tpe_slice.free.csv)) 2>&1 | tee $(basename $@).log
+
+$(SPARES)/tpe_top.csv: $(TOP_DEF) $(TOP_VERILOG) $(SLICE_VIEW_DIR)/tpe_slice.lef $(SPARE_FILES) $(CHANGES_tpe_top)
+	mkdir -p $(@D)
+	$(call spare_list,tpe_top,$(TOP_DEF),$(TOP_VERILOG),$(KIT_LEFS) $(SLICE_VIEW_DIR)/tpe_slice.lef,$(basename $@),\
+	    $(call spare_changes,tpe_top,$(CHANGES_tpe_top),$(SPARES)/tpe_top.free.csv)) 2>&1 | tee $(basename $@).log
 
 $(SPARES)/%.png: $(SPARES)/%.csv scripts/spare_map.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_map.py -rd map_file=$(basename $<).map \
@@ -919,7 +956,8 @@ spare-list-test: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
 	test "$$(grep -c '^    - $(SPARE_LIST_CELL) ' $(SLICE_DEF))" = 1
 	awk -v cell=$(SPARE_LIST_CELL) '$$1 == "COMPONENTS" { $$2 = $$2 - 1 } $$1 == "-" && $$2 == cell { next } \
 	    { gsub("[(] " cell " [A-Za-z0-9]+ [)] ?", ""); print }' $(SLICE_DEF) > $(SPARE_LIST_TEST)/tpe_slice.def
-	$(call spare_list,tpe_slice,$(SPARE_LIST_TEST)/tpe_slice.def,$(SLICE_VERILOG),$(KIT_LEFS),$(SPARE_LIST_TEST)/tpe_slice) \
+	$(call spare_list,tpe_slice,$(SPARE_LIST_TEST)/tpe_slice.def,$(SLICE_VERILOG),$(KIT_LEFS),$(SPARE_LIST_TEST)/tpe_slice,\
+	    $(call spare_changes,tpe_slice,$(CHANGES_tpe_slice),$(SPARE_LIST_TEST)/tpe_slice.free.csv)) \
 	    > $(SPARE_LIST_TEST)/list.log 2>&1 && echo 0 > $(SPARE_LIST_TEST)/status || echo $$? > $(SPARE_LIST_TEST)/status
 	status=$$(cat $(SPARE_LIST_TEST)/status); \
 	message=$$(grep -m 1 -o '$(SPARE_LIST_CELL) is missing[a-zA-Z ]*' $(SPARE_LIST_TEST)/list.log || true); \
@@ -927,12 +965,89 @@ spare-list-test: $(SLICE_DEF) $(SLICE_VERILOG) $(SPARE_FILES)
 	    | tee $(SPARE_LIST_TEST)/judge.txt; \
 	test "$$status" != 0 && test -n "$$message"
 
+# Tests of the change list on an ECO's result. A copy of each level's list
+# without its first used spare must make the spare list fail on that spare
+# as rewired, and a copy without its first unloaded cell must make the
+# read-back fail on that cell's output. A level whose list names no such
+# cell is skipped, and the test fails unless one level is judged.
+SPARE_ECO_TEST    := $(CHECKS)/spare_list_eco_test
+READBACK_ECO_TEST := $(CHECKS)/readback_eco_test
+ECO_TEST_LEVELS   := tpe_slice tpe_top
+
+# $(call plant_change,LEVEL,KEY,DIR)
+define plant_change
+	rm -rf $(3)
+	mkdir -p $(3)
+	python3 scripts/plant_change.py $(CHANGES_$(1)) $(2) $(3)/changes.json > $(3)/plant.log 2>&1 \
+	    && echo 0 > $(3)/plant.status || echo $$? > $(3)/plant.status
+endef
+
+# $(call judge_planted,DIR,PATTERN,LINES) writes DIR/judge.txt; PATTERN is
+# grepped for with the cell's name as CELL
+define judge_planted
+	cell=$$(sed -n 's/^left out: //p' $(1)/plant.log); plant=$$(cat $(1)/plant.status); \
+	status=$$(cat $(1)/status 2>/dev/null || echo none); \
+	message=$$(grep -F "$$cell" $(1)/run.log 2>/dev/null | grep -m 1 -F '$(2)' || true); \
+	if [ "$$plant" = 2 ]; then verdict=SKIPPED; \
+	elif [ "$$plant" = 0 ] && [ "$$status" != 0 ] && [ "$$status" != none ] && [ -n "$$message" ]; then verdict=PASS; \
+	else verdict=FAIL; fi; \
+	printf '%s\n' $(3) "left out: $${cell:-none}" "status $$status" "message $${message:-none}" "verdict $$verdict" \
+	    | tee $(1)/judge.txt
+endef
+
+$(SPARE_ECO_TEST)/%/judge.txt: $(SPARE_FILES) scripts/plant_change.py FORCE
+	$(need_change_list)
+	$(call plant_change,$*,spares_used,$(@D))
+	if [ "$$(cat $(@D)/plant.status)" = 0 ]; then \
+	    $(call spare_list,$*,$(LEVEL_DEF_$*),$(LEVEL_NETLIST_$*),$(LEVEL_LEFS_$*),$(@D)/$*,\
+	        --changes $(@D)/changes.json --start-def $(START_DEF_$*)) \
+	        > $(@D)/run.log 2>&1 && echo 0 > $(@D)/status || echo $$? > $(@D)/status; fi
+	$(call judge_planted,$(@D),is rewired,'layout: $(LEVEL_DEF_$*)' 'change list: $(CHANGES_$*)')
+
+$(READBACK_ECO_TEST)/%/judge.txt: $(HANDOFF)/%/MANIFEST.csv $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES) \
+                                  scripts/plant_change.py FORCE
+	$(need_change_list)
+	$(call plant_change,$*,unloaded,$(@D))
+	if [ "$$(cat $(@D)/plant.status)" = 0 ]; then \
+	    python3 scripts/handoff_readback.py --level $* --folder $(HANDOFF) --out $(@D)/readback \
+	        --threads $(HANDOFF_THREADS) $(READBACK_KIT) $(call readback_changes,$*,$(@D)/changes.json) \
+	        > $(@D)/run.log 2>&1 && echo 0 > $(@D)/status || echo $$? > $(@D)/status; fi
+	$(call judge_planted,$(@D),drives no load,'hand-off: $(HANDOFF)/$*' 'change list: $(CHANGES_$*)')
+
+# $(call judge_levels,JUDGES)
+judge_levels = awk '$$1 == "verdict" { if ($$2 == "PASS") pass++; else if ($$2 != "SKIPPED") bad++ } \
+    END { if (!pass) print "no level was judged"; exit bad || !pass }' $(1)
+
+spare-list-eco-test: $(ECO_TEST_LEVELS:%=$(SPARE_ECO_TEST)/%/judge.txt)
+	$(call judge_levels,$^)
+
+# One level at a time, since each read-back takes HANDOFF_THREADS
+.NOTPARALLEL: readback-eco-test
+
+readback-eco-test: $(ECO_TEST_LEVELS:%=$(READBACK_ECO_TEST)/%/judge.txt)
+	$(call judge_levels,$^)
+
+# The change list of each level as a table document in the hand-off, with
+# the layers that the ECO changed and held from a comparison of the start's
+# and the result's DEF, and the frozen check of the ECO's sign-off where it
+# has run
+CHANGE_DOCS := $(HANDOFF)/changes
+
+$(CHANGE_DOCS)/%.rst: scripts/eco_changes.py FORCE
+	$(need_change_list)
+	mkdir -p $(@D)
+	python3 scripts/eco_changes.py --changes $(CHANGES_$*) --level $* --start-def $(START_DEF_$*) \
+	    --def $(LEVEL_DEF_$*) $(addprefix --lef ,$(KIT_LEFS)) \
+	    $(addprefix --signoff ,$(wildcard $(LEVEL_SIGNOFF_$*)/report.json)) --out $@ | tee $(basename $@).log
+
+change-lists: $(CHANGE_DOCS)/tpe_slice.rst $(CHANGE_DOCS)/tpe_top.rst
+
 # The views and pictures of the current line are made here. Those of an
 # ECO come with its stages, and a missing one stops the hand-off.
 ifeq ($(LAYOUT_BUILD),$(BUILD))
 handoff: views-slice views-top readback spare-list picture-slice picture-top
 else
-handoff: readback spare-list
+handoff: readback spare-list $(if $(CHANGE_LIST),change-lists)
 endif
 
 # ----------------------------------------------------------------------------

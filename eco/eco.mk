@@ -249,7 +249,9 @@ eco-equiv: $(if $(ECO_SLICE_ECO),$(ECO_EQUIV)/tpe_slice/pass) $(ECO_EQUIV)/tpe_t
 # Each step is a make call of its own, so that every file of the ECO is
 # looked for only once the steps before it are done. The start's layouts
 # must be built (make signoff for the current line). The project's checks
-# then judge the ECO's layouts with its patched sources.
+# then judge the ECO's layouts with its patched sources, and its hand-off
+# with the change list of each level, which the ECO stage writes as
+# changes.json beside the level's final layout.
 .PHONY: eco-signoff eco-release
 
 ECO_CHECK_SETTINGS = LAYOUT_BUILD=$(ECO_DIR) SIGNOFF_SUFFIX=_$(ECO) RTL_PREFIX=$(ECO_DIR)/ \
@@ -265,6 +267,7 @@ eco-signoff:
 eco-release:
 	$(MAKE) eco-signoff
 	$(MAKE) handoff eco-picture $(ECO_CHECK_SETTINGS)
+	$(MAKE) spare-list-eco-test readback-eco-test $(ECO_CHECK_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Patched bench on the start's RTL
