@@ -78,8 +78,11 @@ def main():
 
     changes = {key: plan[key] for key in ("level", "eco", "start_def", "spares_used", "cut", "joined", "moved",
                                           "new_nets", "unloaded")}
-    if "revision" in plan:
-        changes["revision"] = plan["revision"]
+    # The list gives the one ID bit that an ECO moves
+    if plan.get("revision"):
+        if len(plan["revision"]) != 1:
+            raise SystemExit(f"the plan moves {len(plan['revision'])} ID bits, and the change list holds one")
+        changes["revision"] = plan["revision"][0]
     changes["nets_routed"] = touched
     changes["other_nets_changed"] = sorted(set().union(*changed.values()) - set(touched)) if changed else []
     changes["layers_changed"] = {layer: len(nets) for layer, nets in sorted(changed.items())}
