@@ -71,7 +71,7 @@ eco-source: $(ECO_DIR)/applied
 # root, with the ECO's revision and case files. The top's file list names
 # root paths, so it is rewritten into the copy.
 ECO_UNIT      := $(ECO_DIR)/unit
-ECO_REVISION   = $(call bench_revision,tpe_top_$(ECO))
+ECO_REVISION   = $(if $(wildcard designs/tpe_top_$(ECO).json),$(call bench_revision,tpe_top_$(ECO)))
 ECO_UNIT_RUNS := $(UNIT_RUNS)
 
 $(ECO_UNIT)/top.f: $(ECO_DIR)/applied
@@ -172,7 +172,6 @@ ECO_PATCH_LIBS  = $(CELL_LIBS_SS) $(SRAM_LIBS)
 ECO_TOP_LAYER  := M4
 ECO_PLAN_FILES := eco/spare_plan.py eco/spare_eco.tcl eco/spare_slacks.tcl eco/spare_estimate.tcl scripts/eco_patch.py
 START_REVISION  = $(call bench_revision,tpe_top)
-ECO_REVISION    = $(call bench_revision,tpe_top_$(ECO))
 
 # $(call eco_plan,LEVEL,NEW_NETLIST,EXTRA_LIBS,ENVIRONMENT,CONE_OPTIONS,VIEWS)
 define eco_plan
@@ -357,11 +356,13 @@ ECO_CHECK_SETTINGS = LAYOUT_BUILD=$(ECO_DIR) SIGNOFF_SUFFIX=_$(ECO) RTL_PREFIX=$
                      RTL_DESIGN=tpe_top_$(ECO) START_BUILD=$(ECO_START)
 
 eco-signoff:
+	$(MAKE) eco-start-check
 	$(if $(ECO_SLICE_ECO),$(MAKE) eco-slice)
 	$(MAKE) -j 2 $(if $(ECO_SLICE_ECO),eco-signoff-slice) eco-top
 	$(MAKE) eco-signoff-top
-	$(MAKE) eco-equiv eco-bench-on-start
+	$(MAKE) eco-equiv eco-unit-bench eco-bench-on-start
 	$(MAKE) checks slice-budgets hold-cells $(ECO_CHECK_SETTINGS)
+	$(MAKE) baseline $(ECO_CHECK_SETTINGS)
 
 eco-release:
 	$(MAKE) eco-signoff

@@ -17,3 +17,12 @@ ECO2_NEW_CASES   := resend:done_fields_each:DUPLICATES \
                     registers:completions_status_read:COMPLETIONS \
                     registers:completion_count:COMPLETIONS
 ECO2_SETTINGS     = ECO=$(ECO2) ECO_PATCHES='$(ECO2_PATCHES)' ECO_NEW_CASES='$(ECO2_NEW_CASES)'
+
+# Release 1.3 on the layouts of release 1.2, which make signoff builds first
+.PHONY: eco2-signoff eco2-release
+
+eco2-signoff:
+	$(MAKE) eco-signoff $(ECO2_SETTINGS)
+
+eco2-release:
+	$(MAKE) eco-release $(ECO2_SETTINGS)
