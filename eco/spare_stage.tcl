@@ -83,6 +83,23 @@ with_output_to_variable paths {
 set handle [open [file join $out new_paths.rpt] w]
 puts $handle $paths
 close $handle
+# Cells and hold cells, counted as the level's final stage counts them
+set cell_count 0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master getName] eq $tap_cell
+      || [$master getName] in $filler_cells || [string match fakeram* [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  if {$level eq "tpe_slice" ? [string match hold* [$inst getName]]
+      : ([regexp {^hold[0-9]} [$inst getName]] || [string match HB* [$master getName]])} {
+    incr hold_count
+  }
+}
+puts $summary [format "%-30s %10d" "cells" $cell_count]
+puts $summary [format "%-30s %10d" [expr {$level eq "tpe_slice" ? "hold buffers" : "hold cells"}] $hold_count]
 puts $summary [format "%-30s %10d" "nets routed" [llength $touched]]
 puts $summary [format "%-30s %10d" "new nets" [llength $spare_eco_new_nets]]
 puts $summary [format "%-30s %10d" "router violations" $route_violations]
