@@ -603,7 +603,8 @@ targets: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
 	$(call begin_log,$(CHECKS)/targets.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
 	python3 scripts/check_targets.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) \
 	    --lef-dir $(PLATFORM_DIR)/lef --lef-dir $(SLICE_VIEW_DIR) --slice-signoff $(SLICE_SIGNOFF) \
-	    --top-signoff $(TOP_SIGNOFF) --flat $(FLAT) | tee -a $(CHECKS)/targets.log
+	    --top-signoff $(TOP_SIGNOFF) --flat $(FLAT) $(if $(CHANGE_LIST),--slice-changes $(SLICE_LAYOUT_DIR)/$(CHANGE_LIST) \
+	    --top-changes $(TOP_LAYOUT_DIR)/$(CHANGE_LIST)) | tee -a $(CHECKS)/targets.log
 
 # The bus plan's table, from the same runs and the bench's latency run, as
 # the full sign-off runs or the bench targets left it

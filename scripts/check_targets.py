@@ -19,7 +19,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_floorplan import CheckError, check_unloaded, placed_box, read_def, read_lefs
+from check_floorplan import CheckError, check_unloaded, placed_box, read_def, read_lefs, unloaded_cells
 import spares
 
 # ----------------------------------------------------------------------------
@@ -245,6 +245,33 @@ def idle_by_rule(design):
     return {name for name in design["components"] if spares.NAME.match(name) or REVISION_TIE.search(name)}
 
 
+# After an ECO, the cells that its change list leaves unloaded are the
+# only ones that may drive nothing, and each of them must
+def check_unloaded_after(report, design, masters, idle, name, changes_file):
+    if not changes_file:
+        check_unloaded(report, design, masters, idle, name)
+        return
+    try:
+        with open(changes_file) as handle:
+            changes = json.load(handle)
+        named = {entry["name"].replace("\\", "") for entry in changes["unloaded"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the change list {changes_file}: {error}")
+    unloaded, spare = unloaded_cells(design, masters)
+    cells = [cell for cell in unloaded if cell.split()[0] not in idle]
+    idle_count = len(unloaded) - len(cells)
+    left = [cell for cell in cells if cell.split()[0] in named]
+    others = [cell for cell in cells if cell.split()[0] not in named]
+    missing = sorted(named - {cell.split()[0] for cell in left} - {cell.replace("\\", "") for cell in idle})
+    detail = (f"{len(others)} cells drive nothing, {len(left)} left unloaded by the change list, "
+              f"{spare} spare outputs of loaded cells, {idle_count} spare cells idle by rule")
+    if others:
+        detail += ": " + ", ".join(others[:10]) + (" ..." if len(others) > 10 else "")
+    if missing:
+        detail += "; named in the change list but loaded or absent: " + ", ".join(missing)
+    report.item(name, not others and not missing, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--slice-def", required=True)
@@ -253,6 +280,8 @@ def main():
     parser.add_argument("--slice-signoff", default="build/signoff/tpe_slice")
     parser.add_argument("--top-signoff", default="build/signoff/tpe_top")
     parser.add_argument("--flat", default="build/checks/flat")
+    parser.add_argument("--slice-changes", help="the change list of an ECO of the slice")
+    parser.add_argument("--top-changes", help="the change list of an ECO of the top")
     options = parser.parse_args()
 
     report = Report()
@@ -272,8 +301,10 @@ def main():
         check_utilization(report, slice_design, masters)
         check_channels(report, top_design, masters)
         check_slvt(report, slice_design, top_design)
-        check_unloaded(report, slice_design, masters, idle_by_rule(slice_design), "slice unloaded cells")
-        check_unloaded(report, top_design, masters, idle_by_rule(top_design), "top unloaded cells")
+        check_unloaded_after(report, slice_design, masters, idle_by_rule(slice_design), "slice unloaded cells",
+                             options.slice_changes)
+        check_unloaded_after(report, top_design, masters, idle_by_rule(top_design), "top unloaded cells",
+                             options.top_changes)
     except (CheckError, KeyError, ValueError, TypeError) as error:
         report.item("layout input", False, str(error))
     check_ir(report, options.slice_signoff, options.top_signoff)
