@@ -34,10 +34,14 @@ def main():
         return 1
     with open(path) as handle:
         changes = json.load(handle)
-    if not changes[key]:
-        print(f"plant: {path} names no cell under {key}")
+    # The open tie cell of a moved ID bit is an unused ID tie, which the
+    # read-back keeps by its name, so it is never the one left out
+    entries = [entry for entry in changes[key] if "u_revision." not in entry["name"]]
+    if not entries:
+        print(f"plant: {path} names no cell under {key} but ID tie cells")
         return 2
-    entry = changes[key].pop(0)
+    entry = entries[0]
+    changes[key].remove(entry)
     with open(out, "w") as handle:
         json.dump(changes, handle, indent=1)
         handle.write("\n")
