@@ -896,14 +896,16 @@ READBACK_KIT    = --lefs '$(KIT_LEFS)' --libs '$(CELL_LIBS_SS) $(SRAM_LIBS)'
 # $(call readback_changes,LEVEL,CHANGES)
 readback_changes = $(if $(2),--changes $(2) --start-readback $(START_HANDOFF)/readback/$(1))
 
-$(READBACK)/tpe_slice/pass: $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES) $(CHANGES_tpe_slice)
+# An ECO's read-back counts from the start's, which must have run first
+$(READBACK)/tpe_slice/pass: $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES) $(CHANGES_tpe_slice) \
+                            $(if $(CHANGE_LIST),$(START_HANDOFF)/readback/tpe_slice/pass)
 	rm -f $@
 	python3 scripts/handoff_readback.py --level tpe_slice --folder $(HANDOFF) --out $(@D) \
 	    --threads $(HANDOFF_THREADS) $(READBACK_KIT) $(call readback_changes,tpe_slice,$(CHANGES_tpe_slice))
 	touch $@
 
 $(READBACK)/tpe_top/pass: $(HANDOFF)/tpe_top/MANIFEST.csv $(HANDOFF)/tpe_slice/MANIFEST.csv $(READBACK_FILES) \
-                          $(CHANGES_tpe_top)
+                          $(CHANGES_tpe_top) $(if $(CHANGE_LIST),$(START_HANDOFF)/readback/tpe_top/pass)
 	rm -f $@
 	python3 scripts/handoff_readback.py --level tpe_top --folder $(HANDOFF) --out $(@D) \
 	    --threads $(HANDOFF_THREADS) $(READBACK_KIT) $(call readback_changes,tpe_top,$(CHANGES_tpe_top))

@@ -364,8 +364,11 @@ eco-signoff:
 	$(MAKE) checks slice-budgets hold-cells $(ECO_CHECK_SETTINGS)
 	$(MAKE) baseline $(ECO_CHECK_SETTINGS)
 
+# The start's hand-off comes first, since the ECO's read-back counts from
+# it
 eco-release:
 	$(MAKE) eco-signoff
+	$(if $(filter $(BUILD),$(ECO_START)),$(MAKE) handoff)
 	$(MAKE) handoff eco-picture $(ECO_CHECK_SETTINGS)
 	$(MAKE) spare-list-eco-test readback-eco-test $(ECO_CHECK_SETTINGS)
 
