@@ -14,6 +14,21 @@ tpe_slice,setup_slack_ns,0.083141
 tpe_slice,synth_cells,15078
 tpe_slice,timed_endpoints,20516
 tpe_slice,wire_length_um,207728
+tpe_slice_eco2,bench_arrival_rate,1
+tpe_slice_eco2,bench_completion_latency_cycles,8
+tpe_slice_eco2,bench_release_latency_cycles,12
+tpe_slice_eco2,cell_area_um2,3092.1
+tpe_slice_eco2,core_area_um2,16910
+tpe_slice_eco2,die_area_um2,16958.5
+tpe_slice_eco2,excepted_endpoints,0
+tpe_slice_eco2,exceptions,2
+tpe_slice_eco2,hold_slack_ns,0.005955
+tpe_slice_eco2,period_ns,1.25
+tpe_slice_eco2,power_mw,24.4245
+tpe_slice_eco2,setup_slack_ns,0.078091
+tpe_slice_eco2,synth_cells,15144
+tpe_slice_eco2,timed_endpoints,20516
+tpe_slice_eco2,wire_length_um,208339
 tpe_top,bench_arrival_rate,1
 tpe_top,bench_completion_latency_cycles,8
 tpe_top,bench_release_latency_cycles,12
@@ -30,3 +45,19 @@ tpe_top,setup_slack_ns,0.210337
 tpe_top,synth_cells,12228
 tpe_top,timed_endpoints,23150
 tpe_top,wire_length_um,501695
+tpe_top_eco2,bench_arrival_rate,1
+tpe_top_eco2,bench_completion_latency_cycles,8
+tpe_top_eco2,bench_release_latency_cycles,12
+tpe_top_eco2,cell_area_um2,3092.86
+tpe_top_eco2,core_area_um2,17884.5
+tpe_top_eco2,die_area_um2,88375.8
+tpe_top_eco2,excepted_endpoints,1292
+tpe_top_eco2,exceptions,8
+tpe_top_eco2,hold_slack_ns,0.007921
+tpe_top_eco2,max_delays_ns,1.25
+tpe_top_eco2,period_ns,1.25
+tpe_top_eco2,power_mw,99.623
+tpe_top_eco2,setup_slack_ns,0.21028
+tpe_top_eco2,synth_cells,12213
+tpe_top_eco2,timed_endpoints,23150
+tpe_top_eco2,wire_length_um,501755
