@@ -14,7 +14,8 @@ port. It is delivered as the hard block ``tpe_top`` in ASAP7, closed for
 800 MHz at the slow corner (SS, 0.63 V, 100 C). The block holds the spine,
 an AHB-Lite slave on the 400 MHz fabric clock, and four placements of the
 hardened partition ``tpe_slice``. This datasheet describes release 1.2,
-whose ID register reads 0x54504502. Both levels sign off, and the RTL is
+whose ID register reads 0x54504502, and section 12 what release 1.3 (ID
+0x54504503), a metal-only change of it, changes. Both levels sign off, and the RTL is
 frozen. Ports, data formats, registers, resets and ordering are given in
 the interface specification (Caxito-TPE interface), and the design itself
 in the specification (Caxito-TPE specification). This datasheet gives what
@@ -1127,11 +1128,76 @@ another.
        at 1 left
      - no port sequence shows it (run record "Post_held reset mutant at
        top"). The check passes within its bar.
-   * - ECO rules
-     - not run end to end since they took the ECO's settings
-     - no ECO is pending. ``make equiv-test`` shows that the equivalence
-       check still finds a planted difference.
+   * - held layer of one net in release 1.3
+     - the old input net of ``u_scoreboard.stat_duplicate`` loses an M5
+       jumper and two VIA45
+     - its only load moves to a spare NOR2 (section 12), so its wire goes
 
 In the release run of 1.2 the DRC deck (258 rules) ran on the sign-off
 command's sample of windows, 36 of the slice's 171 and 180 of the top's
 897, with the SRAMs as black boxes, and the kit has no antenna rules.
+
+12 Release 1.3
+==============
+
+Release 1.3 changes two rules of function and the revision on the routed
+layouts of release 1.2, by rewiring spare cells on M1 to M4 and V1 to V3
+(Caxito-TPE interface, sections 6.1, 6.2, 8.2 and 13). A done slot of equal
+generation takes an arrival whose ``count``, ``ctr`` or ``tag`` differs from
+the completed message's as a field error, COMPLETIONS counts only the
+completion events that leave with ``aborted`` = 0, and ID reads 0x54504503.
+Every cell, pin, outline, port, clock tree, mode and constraint of this
+datasheet stays as in release 1.2, and so do the base layers and the layers
+above M4 and V3, but for one net of the slice (section 11). The figures
+below come from the release run of 1.3 (README, section 3.2), whose
+hand-off is in ``build/eco2/handoff`` beside that of 1.2 in
+``build/handoff``. Each level's change list is in
+``build/eco2/handoff/changes``.
+
+The spare cells that release 1.3 uses are listed below, from the spare
+lists after the change (``build/eco2/handoff/spares/tpe_slice.csv`` and
+``tpe_top.csv``), which mark them as used. Every other spare stays on its
+cluster's TIELO, so the slice keeps 159 free spare gates and 32 flops and
+the spine 86 gates and 16 flops for later changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares used
+     - Clusters
+     - Cells left without a load
+   * - ``tpe_slice``
+     - 17: 5 ``INVx2``, 2 ``NAND2x1``, 10 ``NOR2x1``
+     - ``spare_06``, ``spare_08`` to ``spare_11``, ``spare_13``
+     - ``u_scoreboard._3758_`` (AND2x2) and ``u_scoreboard._3760_``
+       (AND3x1), the old drivers of ``stat_duplicate`` and ``stat_error``
+   * - ``tpe_top``
+     - 2: ``spare_00_inv_a`` and ``spare_00_nor2_a``
+     - ``spare_00``, at 107 um, 24 um beside the south station
+     - ``u_ahb_slave.u_revision.g_bit[0].u_low``, the old cell of ID bit 0
+
+ID bit 0 is set to 1 by moving its via, as listed below. The other seven
+bits keep their vias of section 3.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Cell driving the read mux of bit 0
+     - V1 via at (um)
+   * - 1.2
+     - ``g_bit[0].u_low``
+     - 132.327, 196.947
+   * - 1.3
+     - ``g_bit[0].u_high``
+     - 132.165, 196.983
+
+Timing at the ports and the slice budgets are those of release 1.2, and the
+slice's timing views change only inside the slice. The slice's worst setup
+path at SS is now the new path from the state SRAM to ``stat_duplicate``,
+at +78.1 ps, and its worst hold at FF is +6.0 ps. The top's worst setup and
+hold, +210.3 ps and +7.9 ps, are those of release 1.2. Flat timing passes in
+both modes at SS and FF, with +61.7 ps of functional setup at SS on the same
+new path. Power, static drop and the boundary skew are within 0.01 mW,
+0.01% and 0.1 ps of release 1.2's.

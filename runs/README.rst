@@ -427,3 +427,46 @@ report lines, cause and fix.
      - 
      - 
      - ``eco2_bench.rst``
+   * - release 1.3 ECO, first development run on a copy of the 1.2 build
+     - 2f360f6
+     - slice ECO routed and signed off; ``equiv``, ``rtl`` and
+       ``gatesim`` FAIL on ``stat_duplicate`` and ``stat_error``
+     - +78.1 ps slice
+     - 0
+     - +6.0 ps slice
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%
+     - ``eco2.rst``
+   * - release 1.3 ECO, development run with every match proved
+     - 42a3a89
+     - both ECO levels signed off, PASS but for the record check; every
+       project check passes
+     - +78.1 ps slice, +210.3 ps top, +61.7 ps flat
+     - 0
+     - +6.0 ps slice, +7.9 ps top, +6.8 ps flat
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%; 88,376 um2 die
+     - ``eco2.rst``
+   * - release 1.3 recorded run
+     - 277c44a, then 13a37d4
+     - sign-off of 1.2 and of ECO 2, both levels each, with ``--record``
+     - +78.1 ps slice, +210.3 ps top, +61.7 ps flat (1.3)
+     - 0
+     - +6.0 ps slice, +7.9 ps top, +6.8 ps flat (1.3)
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%; 88,376 um2 die
+     - ``eco2.rst``
+   * - release 1.3 release run
+     - 652141d
+     - sign-off of 1.2 and of ECO 2, all four PASS with ``--release``;
+       every project check, the table comparison and both hand-offs pass
+     - +78.1 ps slice, +210.3 ps top, +61.7 ps flat (1.3)
+     - 0
+     - +6.0 ps slice, +7.9 ps top, +6.8 ps flat (1.3)
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 52.8%; 88,376 um2 die
+     - ``eco2.rst``
