@@ -121,7 +121,7 @@ and their sum.
      - Setup at SS
      - Change
      - Estimate
-     - Hold at FF
+     - Hold, worst corner
      - Estimate
    * - ``u_scoreboard._2321_``
      - 300.7
@@ -264,7 +264,7 @@ below, as the ECO stage's extracted timing gives it, in ps.
 
    * - New path to
      - Setup at SS
-     - Hold at FF
+     - Hold, worst corner
    * - ``u_scoreboard.stat_duplicate`` D (from ``u_state_ram`` ``rd_out[53]``)
      - +57.6 (sign-off +78.1, the slice's worst path)
      - +145.6
