@@ -1,15 +1,15 @@
 # ============================================================================
 # tpe_slice.sdc : slice clock, derates and port budgets
 # ============================================================================
-# The mode file sets clk_period, test_value, input_budget and output_budget
-# (ps) before it sources this file.
+# The mode file sets clk_period, the uncertainties, test_value, input_budget
+# and output_budget (ps) before it sources this file.
 
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold  8  [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -1,16 +1,17 @@
 # ============================================================================
 # tpe_top.sdc : top clocks, port budgets and crossings
 # ============================================================================
-# The mode file sets the periods, test_value and the port budgets (ps)
-# before it sources this file.
+# The mode file sets the periods, uncertainties, test_value, the port
+# budgets and the bounds of the reset and the crossings (ps) before it
+# sources this file.
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
-set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
-set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks {clk hclk}]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -94,7 +95,7 @@ set_output_delay {*}$fabric_clock -min 0                [get_ports {scan_out[25]
 # rst_n asserts asynchronously into the reset synchronizers and, in test
 # mode, straight into the registers. Bound its delay to one clk period and
 # drop the hold check, which has no clock to count from.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -103,7 +104,7 @@ set_false_path -hold -from [get_ports rst_n]
 # clk and hclk are asynchronous. The bridge passes its handshake through
 # synchronizers and holds its data registers until the far side has taken
 # them, so each crossing is bounded to one clk period with no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -8,6 +8,12 @@ set_thread_count [env_or FLAT_THREADS $thread_count]
 set run    [env_or FLAT_RUN func_SS]
 set inputs [env_or FLAT_INPUTS build/checks/export]
 set out    [env_or FLAT_DIR build/checks/flat/$run]
+
+# Speed grade by the suffix of its mode files: empty for 800 MHz, _1ghz
+set grade  [env_or FLAT_GRADE ""]
+if {$grade ni {"" _1ghz}} {
+  error "FLAT_GRADE is $grade, not empty or _1ghz"
+}
 lassign [split $run _] mode corner
 if {$mode ni {func shift} || $corner ni {SS FF}} {
   error "FLAT_RUN is $run, not one of func_SS, func_FF, shift_SS and shift_FF"
@@ -103,7 +109,7 @@ read_parasitics
 if {$trees} {
   set clock_tree_built 1
 }
-read_sdc constraints/tpe_top.$mode.sdc
+read_sdc constraints/tpe_top$grade.$mode.sdc
 if {$trees} {
   set_propagated_clock [all_clocks]
 }
@@ -114,19 +120,17 @@ with_output_to_variable annotation {report_parasitic_annotation}
 # ----------------------------------------------------------------------------
 # Slice budgets
 # ----------------------------------------------------------------------------
-# The slice's mode file sets its budgets and period, and its shared file the
-# setup uncertainty, all in ps.
-set slice_mode [read_text constraints/tpe_slice.$mode.sdc]
+# The slice's mode file of the grade sets its budgets, period and setup
+# uncertainty, all in ps.
+set slice_mode [read_text constraints/tpe_slice$grade.$mode.sdc]
 set budgets [dict create]
-foreach name {clk_period input_budget output_budget} {
+foreach name {clk_period input_budget output_budget setup_uncertainty} {
   if {![regexp "\nset $name +(\[0-9.\]+)" $slice_mode -> value]} {
-    error "constraints/tpe_slice.$mode.sdc sets no $name"
+    error "constraints/tpe_slice$grade.$mode.sdc sets no $name"
   }
   dict set budgets $name $value
 }
-if {![regexp {set_clock_uncertainty -setup +([0-9.]+)} [read_text constraints/tpe_slice.sdc] -> uncertainty]} {
-  error "constraints/tpe_slice.sdc sets no setup uncertainty"
-}
+set uncertainty [dict get $budgets setup_uncertainty]
 set input_limit  [dict get $budgets input_budget]
 set output_limit [expr {[dict get $budgets clk_period] - [dict get $budgets output_budget] - $uncertainty}]
 
@@ -580,6 +584,20 @@ dict for {check ends} $worst_paths {
 }
 foreach failure $failures {
   puts "  miss: $failure"
+}
+
+# ----------------------------------------------------------------------------
+# Failing paths
+# ----------------------------------------------------------------------------
+# With FLAT_PATHS set to 1, the worst path of every failing endpoint is
+# written out with its input pins, so that a what-if run can class them.
+if {[env_or FLAT_PATHS 0]} {
+  foreach check {setup hold} delay {max min} {
+    sta::redirect_file_begin [file join $out paths_$check.txt]
+    report_checks -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 \
+      -slack_max 0 -fields {input_pin} -digits 1
+    sta::redirect_file_end
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # ============================================================================
 # slice_budgets.py : slice budgets table from the flat timing runs
 # ============================================================================
-"""Usage: slice_budgets.py --flat DIR --constraints DIR --run NAME --commit SHA
+"""Usage: slice_budgets.py --flat DIR --constraints DIR [--grade _1ghz] --run NAME --commit SHA
                         --doc FILE
 
 Writes the slice budgets document from the four flat timing runs and the
@@ -72,25 +72,24 @@ def read_text(path):
         return handle.read()
 
 
-def read_constraints(directory):
+def read_constraints(directory, grade):
     common = read_text(os.path.join(directory, "tpe_slice.sdc"))
     found = {}
-    for name, pattern in (("setup_uncertainty", r"set_clock_uncertainty -setup +([0-9.]+)"),
-                          ("output_min", r"set_output_delay .*-min +([0-9.]+)")):
-        match = re.search(pattern, common)
-        if not match:
-            raise BudgetError(f"tpe_slice.sdc gives no {name}")
-        found[name] = float(match.group(1))
+    match = re.search(r"set_output_delay .*-min +([0-9.]+)", common)
+    if not match:
+        raise BudgetError("tpe_slice.sdc gives no output_min")
+    found["output_min"] = float(match.group(1))
     found["input_minimums"] = read_minimums(common)
 
     budgets = {}
     for mode, _ in MODES:
-        text = read_text(os.path.join(directory, f"tpe_slice.{mode}.sdc"))
+        name_of_file = f"tpe_slice{grade}.{mode}.sdc"
+        text = read_text(os.path.join(directory, name_of_file))
         values = dict(found)
-        for name in ("clk_period", "input_budget", "output_budget"):
+        for name in ("clk_period", "input_budget", "output_budget", "setup_uncertainty"):
             match = re.search(rf"^set {name} +([0-9.]+)\s*$", text, re.M)
             if not match:
-                raise BudgetError(f"tpe_slice.{mode}.sdc sets no {name}")
+                raise BudgetError(f"{name_of_file} sets no {name}")
             values[name] = float(match.group(1))
         budgets[mode] = values
     return budgets
@@ -506,8 +505,8 @@ def build_doc(args, budgets, runs):
         f"The slice ``tpe_slice`` is hardened once and placed four times, as ``u_slice0`` to "
         f"``u_slice3``, so one set of port budgets must hold at every placement. Every slice "
         f"port is registered on both sides of the boundary, and the functional budgets follow "
-        f"the split of the period in Caxito-TPE specification, section 7 Budgets, where the "
-        f"top takes 60% of each port path and the slice 40%. The slice is therefore "
+        f"Caxito-TPE specification, section 7 Budgets, where the slice keeps the same time "
+        f"inside at both speed grades. The slice is therefore "
         f"constrained with {number(func['input_budget'])} ps of input delay and "
         f"{number(func['output_budget'])} ps of output delay against the mean ``clk`` arrival "
         f"in a {number(func['clk_period'])} ps period. The slice's "
@@ -549,12 +548,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--constraints", required=True)
+    parser.add_argument("--grade", default="", choices=["", "_1ghz"],
+                        help="suffix of the speed grade's mode files")
     parser.add_argument("--run", required=True, help="name of the run, such as 'release 1.0 run'")
     parser.add_argument("--commit", required=True, help="commit at which the flat timing ran")
     parser.add_argument("--doc", required=True)
     args = parser.parse_args()
     try:
-        budgets = read_constraints(args.constraints)
+        budgets = read_constraints(args.constraints, args.grade)
         runs = {}
         for mode, _ in MODES:
             for corner, check in CORNERS:

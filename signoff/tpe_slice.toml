@@ -36,42 +36,42 @@ sdc  = ["constraints/tpe_slice.shift.sdc"]
 [[timing.port]]
 name      = ["arr_valid", "arr_data*"]
 modes     = ["func"]
-input_ns  = [0.030, 0.75]
+input_ns  = [0.030, 0.9]
 
 # posts in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["post_valid", "post_data*"]
 modes     = ["func"]
-input_ns  = [0.040, 0.75]
+input_ns  = [0.040, 0.9]
 
 # completion ready in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["cpl_ready"]
 modes     = ["func"]
-input_ns  = [0.005, 0.75]
+input_ns  = [0.005, 0.9]
 
 # release ready in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["rel_ready"]
 modes     = ["func"]
-input_ns  = [0.015, 0.75]
+input_ns  = [0.015, 0.9]
 
 # configuration requests in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["cfg_req_valid", "cfg_req_write", "cfg_req_addr*", "cfg_req_wdata*"]
 modes     = ["func"]
-input_ns  = [0.030, 0.75]
+input_ns  = [0.030, 0.9]
 
 # reset in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.080, 0.75]
+input_ns  = [0.080, 0.9]
 
 # arrivals in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
@@ -115,14 +115,15 @@ name      = ["rst_n"]
 modes     = ["shift"]
 input_ns  = [0.080, 3.0]
 
-# Every slice port keeps 40% of the 1.25 ns period inside the slice and
-# leaves 60% to the top, in each of the four placed copies. The scan and
-# test inputs keep a least input delay of 0, as at the top.
+# Every slice port keeps 350 ps inside the slice for an input and 400 ps for
+# an output at both speed grades, and leaves the rest of the 1.25 ns period
+# to the top, in each of the four placed copies. The scan and test inputs
+# keep a least input delay of 0, as at the top.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.85]
 
 # every port in scan shift, as at the top
 [[timing.port]]

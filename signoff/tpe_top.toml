@@ -22,6 +22,7 @@ name = "tpe_slice"
 lef  = "build/tpe_slice/views/tpe_slice.lef"
 gds  = "build/tpe_slice/final/tpe_slice.gds"
 lib  = { slow = "build/tpe_slice/views/tpe_slice_SS.lib", typical = "build/tpe_slice/views/tpe_slice_TT.lib", fast = "build/tpe_slice/views/tpe_slice_FF.lib" }
+report = "build/signoff/tpe_slice/report.json"
 
 [[mode]]
 name = "func"

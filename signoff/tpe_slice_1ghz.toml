@@ -1,31 +1,13 @@
 # ============================================================================
-# tpe_slice_eco2.toml : sign-off of the slice partition in release 1.3
+# tpe_slice_1ghz.toml : sign-off of the slice at the 1 GHz speed grade
 # ============================================================================
-include = "signoff/tpe_slice_eco2.limits.toml"
-design  = "designs/tpe_slice_eco2.json"
+include = "signoff/tpe_slice_1ghz.limits.toml"
+design  = "designs/tpe_slice_1ghz.json"
 
 [files]
-synth = "build/eco2/tpe_slice/synth/tpe_slice.v"
-def   = "build/eco2/tpe_slice/final/tpe_slice.def"
-gds   = "build/eco2/tpe_slice/final/tpe_slice.gds"
-
-# ----------------------------------------------------------------------------
-# ECO on release 1.2
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/tpe_slice/final/tpe_slice.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5"]
-# the old input net of u_scoreboard.stat_duplicate loses its only load to
-# the ECO's NOR2, and its wire, which jumps to M5 by a VIA45, goes with it
-except = ["u_scoreboard._2323_"]
-reason = "the old input net of u_scoreboard.stat_duplicate, whose only load moves to the ECO's NOR2, loses its wire and with it a VIA45 and an M5 jumper; release 1.3 is a metal-only ECO on the routed slice of release 1.2, which keeps every cell of its size in its place and wires the change on M1 to M4 and V1 to V3, so every layer above them is held"
-
-# The ECO's own goal, from its patch plan: at most the 36 nets whose pins
-# the plan changes are routed again
-[[goal]]
-figure = "nets_rerouted"
-max    = 36
+synth = "build/tpe_slice/synth/tpe_slice.v"
+def   = "build/tpe_slice/final/tpe_slice.def"
+gds   = "build/tpe_slice/final/tpe_slice.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -37,11 +19,11 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/tpe_slice.func.sdc"]
+sdc  = ["constraints/tpe_slice_1ghz.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tpe_slice.shift.sdc"]
+sdc  = ["constraints/tpe_slice_1ghz.shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -54,42 +36,42 @@ sdc  = ["constraints/tpe_slice.shift.sdc"]
 [[timing.port]]
 name      = ["arr_valid", "arr_data*"]
 modes     = ["func"]
-input_ns  = [0.030, 0.75]
+input_ns  = [0.030, 0.65]
 
 # posts in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["post_valid", "post_data*"]
 modes     = ["func"]
-input_ns  = [0.040, 0.75]
+input_ns  = [0.040, 0.65]
 
 # completion ready in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["cpl_ready"]
 modes     = ["func"]
-input_ns  = [0.005, 0.75]
+input_ns  = [0.005, 0.65]
 
 # release ready in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["rel_ready"]
 modes     = ["func"]
-input_ns  = [0.015, 0.75]
+input_ns  = [0.015, 0.65]
 
 # configuration requests in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["cfg_req_valid", "cfg_req_write", "cfg_req_addr*", "cfg_req_wdata*"]
 modes     = ["func"]
-input_ns  = [0.030, 0.75]
+input_ns  = [0.030, 0.65]
 
 # reset in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.080, 0.75]
+input_ns  = [0.080, 0.65]
 
 # arrivals in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
@@ -133,14 +115,15 @@ name      = ["rst_n"]
 modes     = ["shift"]
 input_ns  = [0.080, 3.0]
 
-# Every slice port keeps 40% of the 1.25 ns period inside the slice and
-# leaves 60% to the top, in each of the four placed copies. The scan and
-# test inputs keep a least input delay of 0, as at the top.
+# Every slice port keeps 350 ps inside the slice for an input and 400 ps for
+# an output at both speed grades, and leaves the rest of the 1.0 ns period
+# to the top, in each of the four placed copies. The scan and test inputs
+# keep a least input delay of 0, as at the top.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.6]
 
 # every port in scan shift, as at the top
 [[timing.port]]

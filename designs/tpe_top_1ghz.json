@@ -1,36 +1,36 @@
 {
   "top": "tpe_top",
   "files": [
-    "build/eco2/rtl/tpe_pkg.sv",
-    "build/eco2/rtl/tpe_clock_gate.sv",
-    "build/eco2/rtl/tpe_sram_256x64.sv",
-    "build/eco2/rtl/tpe_sram_256x128.sv",
-    "build/eco2/rtl/tpe_sram_64x256.sv",
-    "build/eco2/rtl/tpe_slice_ingress.sv",
-    "build/eco2/rtl/tpe_slice_scoreboard.sv",
-    "build/eco2/rtl/tpe_slice_counter.sv",
-    "build/eco2/rtl/tpe_slice_defer.sv",
-    "build/eco2/rtl/tpe_slice_egress.sv",
-    "build/eco2/rtl/tpe_slice_cfg.sv",
-    "build/eco2/rtl/tpe_slice.sv",
-    "build/eco2/rtl/tpe_sync.sv",
-    "build/eco2/rtl/tpe_reset_sync.sv",
-    "build/eco2/rtl/tpe_station.sv",
-    "build/eco2/rtl/tpe_io_south.sv",
-    "build/eco2/rtl/tpe_dispatch.sv",
-    "build/eco2/rtl/tpe_merge.sv",
-    "build/eco2/rtl/tpe_revision.sv",
-    "build/eco2/rtl/tpe_ahb_slave.sv",
-    "build/eco2/rtl/tpe_cdc_bridge.sv",
-    "build/eco2/rtl/tpe_cfg.sv",
-    "build/eco2/rtl/tpe_top.sv"
+    "rtl/tpe_pkg.sv",
+    "rtl/tpe_clock_gate.sv",
+    "rtl/tpe_sram_256x64.sv",
+    "rtl/tpe_sram_256x128.sv",
+    "rtl/tpe_sram_64x256.sv",
+    "rtl/tpe_slice_ingress.sv",
+    "rtl/tpe_slice_scoreboard.sv",
+    "rtl/tpe_slice_counter.sv",
+    "rtl/tpe_slice_defer.sv",
+    "rtl/tpe_slice_egress.sv",
+    "rtl/tpe_slice_cfg.sv",
+    "rtl/tpe_slice.sv",
+    "rtl/tpe_sync.sv",
+    "rtl/tpe_reset_sync.sv",
+    "rtl/tpe_station.sv",
+    "rtl/tpe_io_south.sv",
+    "rtl/tpe_dispatch.sv",
+    "rtl/tpe_merge.sv",
+    "rtl/tpe_revision.sv",
+    "rtl/tpe_ahb_slave.sv",
+    "rtl/tpe_cdc_bridge.sv",
+    "rtl/tpe_cfg.sv",
+    "rtl/tpe_top.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -53,15 +53,14 @@
   "bench": {
     "top": "tpe_top_tb",
     "files": [
-      "build/eco2/tb/tpe_top_tb.sv"
+      "tb/tpe_top_tb.sv"
     ],
     "inc": [],
     "defines": {
-      "TPE_REVISION": "8'h03",
-      "TPE_CASES": "\"build/eco2/tests/cases/\""
+      "TPE_REVISION": "8'h04"
     },
     "data": [
-      "build/eco2/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -80,7 +79,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/model/tpe_ref.py",
+  "model": "model/tpe_ref.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
@@ -90,7 +89,7 @@
   "flow": {
     "config": "flow/tpe_top/config.tcl",
     "sdc": [
-      "constraints/tpe_top.func.sdc"
+      "constraints/tpe_top_1ghz.func.sdc"
     ]
   },
   "goal": {

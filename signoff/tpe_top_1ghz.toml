@@ -1,28 +1,13 @@
 # ============================================================================
-# tpe_top_eco2.toml : sign-off of the top level in release 1.3
+# tpe_top_1ghz.toml : sign-off of the top at the 1 GHz speed grade
 # ============================================================================
-include = "signoff/tpe_top_eco2.limits.toml"
-design  = "designs/tpe_top_eco2.json"
+include = "signoff/tpe_top_1ghz.limits.toml"
+design  = "designs/tpe_top_1ghz.json"
 
 [files]
-synth = "build/eco2/tpe_top/synth/tpe_top.v"
-def   = "build/eco2/tpe_top/final/tpe_top.def"
-gds   = "build/eco2/tpe_top/final/tpe_top.gds"
-
-# ----------------------------------------------------------------------------
-# ECO on release 1.2
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/tpe_top/final/tpe_top.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.3 is a metal-only ECO on the routed top of release 1.2, which keeps every cell of its size in its place and wires the change on M1 to M4 and V1 to V3, so every layer above them is held"
-
-# The ECO's own goal, from its patch plan: at most the 7 nets whose pins
-# the plan changes are routed again
-[[goal]]
-figure = "nets_rerouted"
-max    = 7
+synth = "build/tpe_top/synth/tpe_top.v"
+def   = "build/tpe_top/final/tpe_top.def"
+gds   = "build/tpe_top/final/tpe_top.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -34,17 +19,18 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "tpe_slice"
-lef  = "build/eco2/tpe_slice/views/tpe_slice.lef"
-gds  = "build/eco2/tpe_slice/final/tpe_slice.gds"
-lib  = { slow = "build/eco2/tpe_slice/views/tpe_slice_SS.lib", typical = "build/eco2/tpe_slice/views/tpe_slice_TT.lib", fast = "build/eco2/tpe_slice/views/tpe_slice_FF.lib" }
+lef  = "build/tpe_slice/views/tpe_slice.lef"
+gds  = "build/tpe_slice/final/tpe_slice.gds"
+lib  = { slow = "build/tpe_slice/views/tpe_slice_SS.lib", typical = "build/tpe_slice/views/tpe_slice_TT.lib", fast = "build/tpe_slice/views/tpe_slice_FF.lib" }
+report = "build/signoff/tpe_slice_1ghz/report.json"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/tpe_top.func.sdc"]
+sdc  = ["constraints/tpe_top_1ghz.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tpe_top.shift.sdc"]
+sdc  = ["constraints/tpe_top_1ghz.shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -132,8 +118,8 @@ reason = "the result register loads before the response toggle changes and holds
 # Feed points as the power grid stage writes them: each bump stands over a
 # crossing of an M9 strap and an M8 strap of its own net, and each rail's
 # bumps form a 40 um lattice whose lowest row lies next to the south edge
-# (VDD from 15 um, VSS from 5 um). Each slice counts with its own run's
-# power, in which every SRAM is taken at 3 mW.
+# (VDD from 15 um, VSS from 5 um). Each slice counts with its own 1 GHz
+# run's power, in which every SRAM is taken at 3.75 mW.
 [power]
 sources.VDD = [
   ["M9", 14.048, 15.000], ["M9", 14.048, 55.000], ["M9", 14.048, 95.000],

@@ -1,4 +1,5 @@
-# tpe_top_eco2: the top of release 1.3, with the changed slice, changed on metal and via layers only from the routed top of release 1.2; the limits of tpe_top
+# tpe_top at the 1 GHz speed grade: spine, AHB-Lite slave and the four slices,
+# on the outline and supply of the 800 MHz part
 
 kind = "block"
 kit  = "asap7"
@@ -15,18 +16,19 @@ ir_drop_pct = 2.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# longest bound on the clock-domain crossings and asynchronous resets
+# longest bound on the clock-domain crossings and asynchronous resets:
+# one core period of the grade
 [timing]
-max_delay_ns = 1.25
+max_delay_ns = 1.0
 
-# core clock in the functional mode
+# core clock in the functional mode: 1 GHz grade
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 1.25
+period_ns      = 1.0
 uncertainty_ns = [0.008, 0.030]
 
-# fabric clock in the functional mode
+# fabric clock in the functional mode, 400 MHz as in the 800 MHz part
 [[timing.clock]]
 name           = ["hclk"]
 modes          = ["func"]
@@ -40,12 +42,13 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# south edge: arrivals, posts, completions and releases
+# south edge: the 800 MHz part's shares of the period (40% in, 44% out)
+# at the grade's 1.0 ns
 [[timing.port]]
 name      = ["arr_*", "post_*", "cpl_*", "rel_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.55]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.44]
 
 # east edge: AHB-Lite and its synchronous reset, half of the 2.5 ns fabric period each way
 [[timing.port]]
@@ -58,8 +61,8 @@ output_ns = [0.0, 1.25]
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.55]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.44]
 
 # every port in scan shift
 [[timing.port]]
@@ -79,7 +82,7 @@ name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# sustained workload: arrival events accepted per cycle
+# sustained workload: arrival events accepted per cycle, as in the 800 MHz part
 [[goal]]
 figure = "bench_arrival_rate"
 min    = 0.95
@@ -94,26 +97,8 @@ max    = 10
 figure = "bench_release_latency_cycles"
 max    = 15
 
-# outline fixed at RTL freeze: 228.096 x 387.45 um, from the slice outline,
-# the 48.384 um spine and the 9.99 um channel
+# the outline of the 800 MHz part: 228.096 x 387.45 um
 [[goal]]
 figure = "die_area_um2"
 min    = 88375
 max    = 88376
-
-# metal-only change: every cell of the start stays, of the same size, in the same place
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0

@@ -1,0 +1,91 @@
+{
+  "top": "tpe_slice",
+  "files": [
+    "rtl/tpe_pkg.sv",
+    "rtl/tpe_clock_gate.sv",
+    "rtl/tpe_sram_256x64.sv",
+    "rtl/tpe_sram_256x128.sv",
+    "rtl/tpe_sram_64x256.sv",
+    "rtl/tpe_slice_ingress.sv",
+    "rtl/tpe_slice_scoreboard.sv",
+    "rtl/tpe_slice_counter.sv",
+    "rtl/tpe_slice_defer.sv",
+    "rtl/tpe_slice_egress.sv",
+    "rtl/tpe_slice_cfg.sv",
+    "rtl/tpe_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tpe_top_tb",
+    "files": [
+      "rtl/tpe_sync.sv",
+      "rtl/tpe_reset_sync.sv",
+      "rtl/tpe_station.sv",
+      "rtl/tpe_io_south.sv",
+      "rtl/tpe_dispatch.sv",
+      "rtl/tpe_merge.sv",
+      "rtl/tpe_revision.sv",
+      "rtl/tpe_ahb_slave.sv",
+      "rtl/tpe_cdc_bridge.sv",
+      "rtl/tpe_cfg.sv",
+      "rtl/tpe_top.sv",
+      "tb/tpe_top_tb.sv"
+    ],
+    "inc": [],
+    "defines": {
+      "TPE_REVISION": "8'h04"
+    },
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=arrivals",
+      "+test=counters",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=credits",
+      "+test=model_cases",
+      "+test=resend",
+      "+test=resend_mix"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tpe_ref.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tpe_slice/config.tcl",
+    "sdc": [
+      "constraints/tpe_slice_1ghz.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
