@@ -10,7 +10,6 @@ BUILD := build
 
 include tools/tools.mk
 -include model/model.mk
-include eco/eco2.mk
 
 .PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed bench bench-slice bench-top \
         early-slice early-top place-slice views-slice place-top FORCE
@@ -740,27 +739,50 @@ hold-cells-test:
 	test "$$status" != 0 && test -n "$$message"
 
 # ----------------------------------------------------------------------------
+# Constraints of both speed grades
+# ----------------------------------------------------------------------------
+# Every mode file is written from one table of numbers. The check's own test
+# lengthens the 1 GHz period by 1 ps in a copy of the table, and the
+# committed mode files of that grade must then fail the check.
+CONSTRAINTS_TEST := $(BUILD)/constraints_test
+
+.PHONY: constraints constraints-check constraints-check-test
+
+constraints:
+	python3 scripts/grade_constraints.py
+
+constraints-check:
+	python3 scripts/grade_constraints.py --check
+
+constraints-check-test:
+	mkdir -p $(CONSTRAINTS_TEST)
+	sed 's/^clk_period        = 1000$$/clk_period        = 1001/' constraints/grades.toml > $(CONSTRAINTS_TEST)/grades.toml
+	grep -q '^clk_period        = 1001$$' $(CONSTRAINTS_TEST)/grades.toml
+	python3 scripts/grade_constraints.py --numbers $(CONSTRAINTS_TEST)/grades.toml --check \
+	    > $(CONSTRAINTS_TEST)/run.log 2>&1 && echo 0 > $(CONSTRAINTS_TEST)/status || echo $$? > $(CONSTRAINTS_TEST)/status
+	status=$$(cat $(CONSTRAINTS_TEST)/status); \
+	failed=$$(grep -c '^FAIL constraints/tpe_.*_1ghz\.func\.sdc: differs' $(CONSTRAINTS_TEST)/run.log || true); \
+	printf '%s\n' "status $$status" "1 GHz functional mode files failing: $$failed" | tee $(CONSTRAINTS_TEST)/judge.txt; \
+	test "$$status" != 0 && test "$$failed" = 2
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench with its coverage and mutants on both levels of the line and of
-# ECO 2, two at a time on their own threads, the unit benches, the bench's
-# revision test and the SRAM clock gates' test, those of ECO 2's patched copy
-# with its new cases on the start's RTL, the slice through placement with its
-# equivalence, the equivalence check's own test, the floorplan checks with the
-# spare rule's test, and the early constraint checks of both levels.
-.PHONY: ci ci-bench ci-eco2 ci-bench-top ci-bench-slice floorplan-check-slice
+# The bench with its coverage and mutants on both levels at both speed
+# grades, two at a time on their own threads, the unit benches, the bench's
+# revision test and the SRAM clock gates' test, the slice through placement
+# with its equivalence, the equivalence check's own test, the floorplan checks
+# with the spare rule's test, the mode files against their numbers with that
+# check's own test, and the early constraint checks of both levels.
+.PHONY: ci ci-bench ci-bench-top ci-bench-slice ci-bench-top_1ghz ci-bench-slice_1ghz floorplan-check-slice
 
-ci: ci-bench unit-bench revision-test sram-gate-test ci-eco2 place-slice floorplan-check-slice spare-rule-test \
-    equiv-slice-placed equiv-test early-slice early-top
+ci: ci-bench unit-bench revision-test sram-gate-test place-slice floorplan-check-slice spare-rule-test \
+    equiv-slice-placed equiv-test constraints-check constraints-check-test early-slice early-top
 
 ci-bench:
-	$(MAKE) eco-source $(ECO2_SETTINGS)
-	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice ci-bench-top_$(ECO2) ci-bench-slice_$(ECO2)
+	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice ci-bench-top_1ghz ci-bench-slice_1ghz
 
-ci-eco2: ci-bench
-	$(MAKE) eco-unit-bench eco-bench-on-start $(ECO2_SETTINGS)
-
-ci-bench-top ci-bench-slice ci-bench-top_$(ECO2) ci-bench-slice_$(ECO2): ci-bench-%:
+ci-bench-top ci-bench-slice ci-bench-top_1ghz ci-bench-slice_1ghz: ci-bench-%:
 	signoff run signoff/tpe_$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/tpe_$*.ci
 
 CI_CHECKS := lock,design,bench,coverage,mutants

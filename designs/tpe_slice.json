@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "defines": {
-      "TPE_REVISION": "8'h02"
+      "TPE_REVISION": "8'h04"
     },
     "data": [
       "tests/cases"
@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/tpe_slice/config.tcl",
     "sdc": [
-      "constraints/tpe_slice.func.sdc"
+      "constraints/tpe_slice_1ghz.func.sdc"
     ]
   },
   "goal": {

@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "defines": {
-      "TPE_REVISION": "8'h02"
+      "TPE_REVISION": "8'h04"
     },
     "data": [
       "tests/cases"
@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/tpe_top/config.tcl",
     "sdc": [
-      "constraints/tpe_top.func.sdc"
+      "constraints/tpe_top_1ghz.func.sdc"
     ]
   },
   "goal": {

@@ -745,10 +745,236 @@ def make_resend_mix():
 
 
 # ============================================================================
+# done_fields
+# ============================================================================
+
+FIELD_VARIANTS = ("count", "ctr", "tag", "all", "equal")
+
+
+def other_count(rng, count):
+    return rng.choice([value for value in (1, 2, 3, 64, 65, 200, 256) if value != count])
+
+
+def field_variant(rng, msg_id, slot, variant):
+    # An arrival of the slot's generation with the named fields changed
+    count, ctr, tag = slot.expected, slot.ctr, slot.tag
+    if variant in ("count", "all"):
+        count = other_count(rng, count)
+    if variant in ("ctr", "all"):
+        ctr = ctr ^ rng.between(1, 255)
+    if variant in ("tag", "all"):
+        tag = tag ^ rng.between(1, 0xFFFF)
+    return encode_arrival(msg_id, slot.gen, rng.below(count), count, ctr, tag)
+
+
+def make_done_fields():
+    case = Case("done_fields", 5, store_limit=64)
+    rng = case.rng
+    for index in range(4):
+        engine_slice = case.engine.slices[index]
+        lows = iter(rng.sample(range(256), 200))
+        ctr = rng.below(256)
+        case.post(index << 8 | ctr, rng.between(20, 60))
+        case.drain()
+
+        # Each field alone, all three and none, 0 to 3 cycles behind the
+        # arrival that completes the message
+        for count in (1, 3, 70):
+            for gap in range(4):
+                for variant in FIELD_VARIANTS:
+                    msg_id = index << 8 | next(lows)
+                    gen = rng.below(256)
+                    for data in message_packets(rng, msg_id, gen, count, ctr, rng.bits(16)):
+                        case.arrival(data)
+                    slot = engine_slice.slots[msg_id & 0xFF]
+                    case.arrival(field_variant(rng, msg_id, slot, variant), gap=gap)
+            case.drain()
+
+        # Another message of the slice between the completion and the arrival
+        for variant in FIELD_VARIANTS:
+            first, second = (index << 8 | next(lows) for _ in range(2))
+            gen = rng.below(256)
+            case.arrival(encode_arrival(first, gen, 0, 1, ctr, rng.bits(16)))
+            case.arrival(encode_arrival(second, gen, 0, 1, ctr, rng.bits(16)))
+            case.arrival(field_variant(rng, first, engine_slice.slots[first & 0xFF], variant))
+            case.arrival(field_variant(rng, second, engine_slice.slots[second & 0xFF], variant), gap=1)
+
+        # Reopened by a newer generation, then both generations on the open
+        # and on the done slot
+        for variant in FIELD_VARIANTS[:4]:
+            msg_id = index << 8 | next(lows)
+            slot = engine_slice.slots[msg_id & 0xFF]
+            gen = rng.below(256)
+            case.arrival(encode_arrival(msg_id, gen, 0, 1, ctr, rng.bits(16)))
+            old = (slot.gen, slot.expected, slot.ctr, slot.tag)
+            case.arrival(encode_arrival(msg_id, gen + 1, 1, 2, ctr, rng.bits(16)))
+            case.arrival(encode_arrival(msg_id, old[0], 0, old[1], old[2] ^ 1, old[3]))
+            case.arrival(field_variant(rng, msg_id, slot, variant))
+            case.arrival(encode_arrival(msg_id, slot.gen, 0, slot.expected, slot.ctr, slot.tag))
+            case.arrival(field_variant(rng, msg_id, slot, variant))
+            case.arrival(encode_arrival(msg_id, old[0], 0, old[1], old[2], old[3] ^ 1))
+            case.arrival(field_variant(rng, msg_id, slot, "equal"))
+
+        # An arrival that aborts and completes, then the new generation again
+        for gap in range(4):
+            msg_id = index << 8 | next(lows)
+            slot = engine_slice.slots[msg_id & 0xFF]
+            gen = rng.below(256)
+            case.arrival(encode_arrival(msg_id, gen, 0, 3, ctr, rng.bits(16)))
+            case.arrival(encode_arrival(msg_id, gen + 1, 0, 1, ctr, rng.bits(16)))
+            case.arrival(field_variant(rng, msg_id, slot, FIELD_VARIANTS[gap]), gap=gap)
+            case.arrival(field_variant(rng, msg_id, slot, "equal"))
+
+        # Across the generation wrap
+        msg_id = index << 8 | next(lows)
+        slot = engine_slice.slots[msg_id & 0xFF]
+        for gen in (255, 255, 0, 0, 127, 128, 127):
+            case.arrival(encode_arrival(msg_id, gen, 0, 1, ctr, rng.bits(16)))
+        case.drain()
+    return case
+
+
+# ============================================================================
+# done_fields_mix
+# ============================================================================
+
+FIELDS_SLOTS    = 6
+FIELDS_COUNTERS = 3
+FIELDS_SEGMENTS = 3
+FIELDS_STEPS    = 500
+FIELDS_LEAST    = 20
+FIELDS_OUTCOMES = ("duplicate on done slot", "error: count differs from the completed message",
+                   "error: ctr differs from the completed message", "error: tag differs from the completed message",
+                   "error: count differs from the open message", "stale on done slot", "done slot reopened",
+                   "open message aborted", "abort and one-packet completion", "duplicate")
+
+
+def fields_copy(case, msg_id, slot):
+    # A packet of the finished message again, often with other fields
+    variant = case.rng.weighted([(30, "equal"), (15, "count"), (15, "ctr"), (15, "tag"), (25, "all")])
+    return field_variant(case.rng, msg_id, slot, variant)
+
+
+def fields_step(case, msg_id, counters):
+    rng = case.rng
+    slot = case.engine.slices[msg_id >> 8].slots[msg_id & 0xFF]
+    newer = (slot.gen + rng.choice([1, 1, 2, 127])) % 256
+    older = (slot.gen - rng.choice([1, 2, 128])) % 256
+
+    if slot.state == IDLE:
+        return [mix_open(case, msg_id, rng.below(256), rng.choice(counters))]
+
+    if slot.state == OPEN:
+        action = rng.weighted([(55, "next"), (10, "duplicate"), (8, "older"), (15, "newer"), (12, "fields")])
+        if action == "next":
+            missing = [pkt for pkt in range(slot.expected) if not slot.bitmap >> pkt & 1]
+            return [encode_arrival(msg_id, slot.gen, rng.choice(missing), slot.expected, slot.ctr, slot.tag)]
+        if action == "duplicate":
+            bits = [pkt for pkt in range(slot.expected) if slot.bitmap >> pkt & 1]
+            return [encode_arrival(msg_id, slot.gen, rng.choice(bits), slot.expected, slot.ctr, slot.tag)]
+        if action == "older":
+            return [encode_arrival(msg_id, older, 0, slot.expected, slot.ctr ^ 1, slot.tag)]
+        if action == "newer":
+            return [mix_open(case, msg_id, newer, rng.choice(counters))]
+        return [field_variant(rng, msg_id, slot, rng.choice(FIELD_VARIANTS[:4]))]
+
+    action = rng.weighted([(35, "copy"), (15, "burst"), (12, "older"), (25, "newer"), (13, "error")])
+    if action == "copy":
+        return [fields_copy(case, msg_id, slot)]
+    if action == "burst":
+        return [fields_copy(case, msg_id, slot) for _ in range(rng.between(2, 5))]
+    if action == "older":
+        return [field_variant(rng, msg_id, slot, rng.choice(FIELD_VARIANTS)) & ~(0xFF << 10) | older << 10]
+    if action == "newer":
+        return [mix_open(case, msg_id, newer, rng.choice(counters))]
+    if rng.chance(50):
+        return [encode_arrival(msg_id, slot.gen, 0, 0, slot.ctr, slot.tag)]
+    return [encode_arrival(msg_id, slot.gen, rng.between(slot.expected, 255), slot.expected, slot.ctr ^ 1, slot.tag)]
+
+
+def make_done_fields_mix():
+    case = Case("done_fields_mix", 6, store_limit=64)
+    rng = case.rng
+    msg_ids = [[index << 8 | low for low in rng.sample(range(256), FIELDS_SLOTS)] for index in range(4)]
+    counters = [rng.sample(range(256), FIELDS_COUNTERS) for _ in range(4)]
+
+    for _ in range(FIELDS_SEGMENTS):
+        for index in range(4):
+            for ctr in counters[index]:
+                count = case.counter(index << 8 | ctr).count
+                for _ in range(2):
+                    case.post(index << 8 | ctr, count + rng.between(1, 12))
+        case.drain()
+
+        # A finished message is often sent again right behind the arrival
+        # that completed it
+        for _ in range(FIELDS_STEPS):
+            index = rng.below(4)
+            msg_id = rng.choice(msg_ids[index])
+            for data in fields_step(case, msg_id, counters[index]):
+                slot = case.engine.slices[index].slots[msg_id & 0xFF]
+                before = (slot.state, slot.gen)
+                case.arrival(data, gap=resend_gap(rng))
+                finished = slot.state == DONE and before != (DONE, slot.gen)
+                if finished and rng.chance(60):
+                    for _ in range(rng.between(1, 3)):
+                        case.arrival(fields_copy(case, msg_id, slot), gap=resend_gap(rng))
+        case.drain()
+
+    missing = [name for name in FIELDS_OUTCOMES if case.engine.outcomes[name] < FIELDS_LEAST]
+    if missing:
+        raise SystemExit("done_fields_mix: fewer than %d arrivals of: %s" % (FIELDS_LEAST, ", ".join(missing)))
+    return case
+
+
+# ============================================================================
+# completion_count
+# ============================================================================
+
+def make_completion_count():
+    case = Case("completion_count", 7, store_limit=64)
+    rng = case.rng
+    for index in range(4):
+        lows = iter(rng.sample(range(256), 64))
+        ctr = rng.below(256)
+        counter_id = index << 8 | ctr
+        case.post(counter_id, 3 + index)
+        case.post(counter_id, 40)
+        case.drain()
+
+        # Aborted events alone, a different number on each slice
+        for _ in range(2 + index):
+            msg_id = index << 8 | next(lows)
+            gen = rng.below(256)
+            case.arrival(encode_arrival(msg_id, gen, 0, 3, ctr, rng.bits(16)))
+            case.arrival(encode_arrival(msg_id, gen + 1, 1, 2, ctr, rng.bits(16)))
+
+        # One arrival gives an aborted event and a completion, back to back
+        # and with gaps
+        for gap in range(3):
+            msg_id = index << 8 | next(lows)
+            gen = rng.below(256)
+            case.arrival(encode_arrival(msg_id, gen, 2, 4, ctr, rng.bits(16)))
+            case.arrival(encode_arrival(msg_id, gen + 1, 0, 1, ctr ^ 0x80, rng.bits(16)), gap=gap)
+
+        # Completions of new messages and of aborting generations
+        for _ in range(4 - index):
+            msg_id = index << 8 | next(lows)
+            gen = rng.below(256)
+            case.arrival(encode_arrival(msg_id, gen, 0, 2, ctr, rng.bits(16)))
+            tag = rng.bits(16)
+            case.arrival(encode_arrival(msg_id, gen + 2, 1, 2, ctr, tag))
+            case.arrival(encode_arrival(msg_id, gen + 2, 0, 2, ctr, tag))
+        case.drain()
+    return case
+
+
+# ============================================================================
 # Writing and checking
 # ============================================================================
 
-CASES = (make_workload, make_arrivals_mix, make_counters_mix, make_resend_mix)
+CASES = (make_workload, make_arrivals_mix, make_counters_mix, make_resend_mix,
+         make_done_fields, make_done_fields_mix, make_completion_count)
 
 
 def write_cases(folder):

@@ -85,7 +85,7 @@ class OutcomeTable(unittest.TestCase):
         self.assertEqual(self.slice.aborts, 1)
         self.assertEqual((self.slot.state, self.slot.gen, self.slot.received, self.slot.bitmap),
                          (OPEN, 5, 1, 1 << 7))
-        self.assertEqual(self.engine.completions, 1)
+        self.assertEqual((self.engine.completions, len(self.engine.events)), (0, 1))
 
     def test_open_older_is_stale(self):
         arrive(self.engine, self.msg_id, 4, 0, 3)
@@ -109,15 +109,17 @@ class OutcomeTable(unittest.TestCase):
         self.assertEqual((self.slice.duplicates, self.slice.stale), (1, 0))
         self.assertEqual(self.slice.counters[0].count, 1)
 
-    def test_done_equal_with_other_fields_is_duplicate(self):
+    def test_done_equal_with_other_fields_is_error(self):
         arrive(self.engine, self.msg_id, 4, 1, 2, ctr=3, tag=0x44)
         arrive(self.engine, self.msg_id, 4, 0, 2, ctr=3, tag=0x44)
         before = self.slot.word()
         self.assertEqual(arrive(self.engine, self.msg_id, 4, 5, 9, ctr=8, tag=0x99), [])
         self.assertEqual(arrive(self.engine, self.msg_id, 4, 0, 1, ctr=3, tag=0x44), [])
+        self.assertEqual(arrive(self.engine, self.msg_id, 4, 1, 2, ctr=3, tag=0x44), [])
         self.assertEqual(self.slot.word(), before)
-        self.assertEqual((self.slice.duplicates, self.slice.stale, self.slice.errors), (2, 0, 0))
+        self.assertEqual((self.slice.duplicates, self.slice.stale, self.slice.errors), (1, 0, 2))
         self.assertEqual(self.slice.counters[3].count, 1)
+        self.assertEqual(self.slice.counters[8].count, 0)
 
     def test_done_older_is_stale(self):
         complete_one(self.engine, self.msg_id, 4, 0)
@@ -229,7 +231,7 @@ class FieldErrors(unittest.TestCase):
         self.assertError(2, 1, 1)
         self.assertEqual((self.slice.errors, self.slice.stale), (2, 0))
 
-    def test_mismatch_only_checked_for_equal_open(self):
+    def test_mismatch_only_checked_for_equal_generation(self):
         arrive(self.engine, self.msg_id, 3, 0, 4, ctr=1, tag=7)
         arrive(self.engine, self.msg_id, 2, 0, 9, ctr=5, tag=1)
         self.assertEqual((self.slice.errors, self.slice.stale), (0, 1))
@@ -237,8 +239,45 @@ class FieldErrors(unittest.TestCase):
         self.assertEqual(self.slice.errors, 0)
         self.assertEqual(events[0]["aborted"], 1)
         complete_one(self.engine, 0x2C1, 1, 0)
+        arrive(self.engine, 0x2C1, 0, 0, 3, ctr=4, tag=4)
         arrive(self.engine, 0x2C1, 1, 0, 3, ctr=4, tag=4)
-        self.assertEqual((self.slice.errors, self.slice.stale, self.slice.duplicates), (0, 1, 1))
+        self.assertEqual((self.slice.errors, self.slice.stale, self.slice.duplicates), (1, 2, 0))
+
+    def test_done_equal_each_field(self):
+        arrive(self.engine, self.msg_id, 3, 1, 2, ctr=1, tag=7)
+        arrive(self.engine, self.msg_id, 3, 0, 2, ctr=1, tag=7)
+        self.assertEqual(self.slot.state, DONE)
+        self.assertError(3, 0, 3)
+        self.assertError(3, 1, 2, ctr=2)
+        self.assertError(3, 1, 2, tag=8)
+        self.assertError(3, 0, 1, ctr=9, tag=9)
+        self.assertEqual([self.engine.outcomes["error: %s differs from the completed message" % name]
+                          for name in ("count", "ctr", "tag")], [2, 1, 1])
+        self.assertEqual(arrive(self.engine, self.msg_id, 3, 1, 2, ctr=1, tag=7), [])
+        self.assertEqual((self.slice.errors, self.slice.duplicates, self.slice.stale), (4, 1, 0))
+        self.assertEqual(self.slice.counters[1].count, 1)
+
+    def test_done_mismatch_with_packet_beyond_the_count(self):
+        complete_one(self.engine, self.msg_id, 3, 1)
+        self.assertError(3, 200, 256)
+        self.assertError(3, 1, 1)
+        self.assertEqual((self.slice.errors, self.slice.duplicates), (2, 0))
+        self.assertEqual(self.engine.outcomes["error: count differs from the completed message"], 1)
+        self.assertEqual(self.engine.outcomes["error: packet at or above count"], 1)
+
+    def test_reopened_slot_mismatches(self):
+        arrive(self.engine, self.msg_id, 3, 0, 1, ctr=1, tag=7)
+        arrive(self.engine, self.msg_id, 4, 0, 2, ctr=2, tag=8)
+        arrive(self.engine, self.msg_id, 3, 0, 2, ctr=5, tag=5)
+        self.assertError(4, 1, 2, ctr=3, tag=8)
+        arrive(self.engine, self.msg_id, 4, 1, 2, ctr=2, tag=8)
+        self.assertEqual(self.slot.state, DONE)
+        self.assertError(4, 1, 2, ctr=2, tag=9)
+        arrive(self.engine, self.msg_id, 3, 0, 1, ctr=1, tag=7)
+        arrive(self.engine, self.msg_id, 4, 0, 2, ctr=2, tag=8)
+        self.assertEqual((self.slice.errors, self.slice.stale, self.slice.duplicates), (2, 2, 1))
+        self.assertEqual(self.engine.outcomes["error: ctr differs from the open message"], 1)
+        self.assertEqual(self.engine.outcomes["error: tag differs from the completed message"], 1)
 
     def test_error_comes_before_duplicate_on_done(self):
         complete_one(self.engine, self.msg_id, 3, 1)
@@ -305,7 +344,8 @@ class AbortWithOnePacket(unittest.TestCase):
         self.assertEqual(engine.counter(0x104).count, 0)
         self.assertEqual(engine.counter(0x106).count, 1)
         self.assertEqual(engine.slices[1].aborts, 1)
-        self.assertEqual(engine.completions, 2)
+        self.assertEqual(engine.completions, 1)
+        self.assertEqual(engine.read(tpe_ref.ADDR_COMPLETIONS), 1)
         self.assertEqual(engine.slices[1].slots[0x55].state, DONE)
 
 
@@ -460,7 +500,7 @@ class Registers(unittest.TestCase):
 
     def test_after_initialization(self):
         engine = Engine()
-        self.assertEqual(engine.read(0x0000), 0x54504501)
+        self.assertEqual(engine.read(0x0000), 0x54504503)
         self.assertEqual(engine.read(0x0004), 0x1)
         for address in (0x0010, 0x0014, 0x0018, 0x001C, 0x0100, 0x013C, 0x2000, 0x3FFC):
             self.assertEqual(engine.read(address), 0)
@@ -489,7 +529,18 @@ class Registers(unittest.TestCase):
         post(engine, 0x300, 0)
         values = [engine.read(tpe_ref.slice_status_address(3, which)) for which in range(4)]
         self.assertEqual(values, [1, 1, 1, 1])
-        self.assertEqual([engine.read(address) for address in (0x10, 0x14, 0x18, 0x1C)], [5, 1, 2, 1])
+        self.assertEqual([engine.read(address) for address in (0x10, 0x14, 0x18, 0x1C)], [5, 1, 1, 1])
+
+    def test_completions_leave_aborted_events(self):
+        engine = Engine()
+        arrive(engine, 0x020, 1, 0, 3)
+        arrive(engine, 0x020, 2, 0, 2)
+        arrive(engine, 0x020, 3, 0, 1)
+        arrive(engine, 0x021, 1, 0, 1)
+        aborted = [decode_completion(word)["aborted"] for word in engine.events]
+        self.assertEqual(aborted, [1, 1, 0, 0])
+        self.assertEqual(engine.read(tpe_ref.ADDR_COMPLETIONS), 2)
+        self.assertEqual(engine.read(tpe_ref.slice_status_address(0, 3)), 2)
 
     def test_totals_wrap_at_32_bits(self):
         engine = Engine()

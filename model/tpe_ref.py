@@ -49,7 +49,7 @@ ADDR_COUNT_BASE  = 0x2000
 # metal-only revision may change. Case files leave the revision byte at 0
 # (ID_REVISION_MASK): the bench takes it from the design file.
 ID_NAME          = 0x545045
-ID_REVISION      = 0x01
+ID_REVISION      = 0x03
 ID_REVISION_MASK = 0xFF
 ID_VALUE         = ID_NAME << 8 | ID_REVISION
 STATUS_READY     = 0x1
@@ -280,7 +280,7 @@ class Engine:
                 self._complete(slice_, arrival.msg_id, slot)
             return
 
-        # A resent packet of a completed message, whatever its other fields
+        # A resent packet of a completed message, with its fields
         if slot.state == DONE and order == EQUAL:
             slice_.duplicates += 1
             self.outcomes["duplicate on done slot"] += 1
@@ -308,12 +308,14 @@ class Engine:
             return "error: count above 256"
         if arrival.pkt >= arrival.count:
             return "error: packet at or above count"
-        if slot.state == OPEN and compare_generation(arrival.gen, slot.gen) == EQUAL:
+        # A done slot compares its fields as an open one does
+        if slot.state != IDLE and compare_generation(arrival.gen, slot.gen) == EQUAL:
+            message = "open" if slot.state == OPEN else "completed"
             for name, value, expected in (("count", arrival.count, slot.expected),
                                           ("ctr", arrival.ctr, slot.ctr),
                                           ("tag", arrival.tag, slot.tag)):
                 if value != expected:
-                    return "error: %s differs from the open message" % name
+                    return "error: %s differs from the %s message" % (name, message)
         return None
 
     def _open(self, slice_, slot, arrival):
@@ -337,7 +339,9 @@ class Engine:
         counter_id = slice_.index << 8 | slot.ctr
         self.events.append(encode_completion(msg_id, slot.gen, counter_id, slot.tag,
                                              slot.expected, aborted, slot.received))
-        self.completions += 1
+        # Aborted events count in ABORTS alone
+        if not aborted:
+            self.completions += 1
         slice_.events += 1
 
     # Counter changes
@@ -571,7 +575,7 @@ def summarize(case):
     print("records      %d (arrivals %d, posts %d, drains %d, COUNT writes %d)"
           % (len(records), kinds.count(KIND_ARRIVAL), kinds.count(KIND_POST),
              kinds.count(KIND_DRAIN), kinds.count(KIND_WRITE)))
-    print("completions  %d (aborted %d)" % (engine.completions, aborted))
+    print("events       %d (aborted %d, COMPLETIONS %d)" % (len(engine.events), aborted, engine.completions))
     print("releases     %d" % engine.releases)
     print()
     print("outcome                                          count")

@@ -138,7 +138,7 @@ module tpe_io_south
     end else begin
       arr_taken  <= arr_valid && arr_ready;
       post_taken <= post_valid && post_ready;
-      cpl_sent   <= cpl_valid && cpl_ready;
+      cpl_sent   <= cpl_valid && cpl_ready && !cpl_fields[CPL_ABORT_BIT];
       rel_sent   <= rel_valid && rel_ready;
     end
   end

@@ -389,7 +389,7 @@ module tpe_slice_scoreboard
   logic stale;
   logic completes;
 
-  assign field_error = r_bad || (is_open && gen_equal && fields_differ);
+  assign field_error = r_bad || ((is_open || is_done) && gen_equal && fields_differ);
   assign opens       = !field_error && (is_idle || gen_newer);
   assign aborts      = !field_error && is_open && gen_newer;
   assign adds        = !field_error && is_open && gen_equal && !bit_set;

@@ -30,6 +30,8 @@ module tpe_top_tb;
   localparam int     RESEND_STREAM  = 320;
   localparam int     SETTLE_CYCLES  = 16;
   localparam int     FILL_EVENTS    = 6;
+  localparam int     EVENT_STREAM   = 240;
+  localparam int     EVENT_SLOTS    = 8;
 
   // Case files that the model writes (model/gen_cases.py). An ECO's design
   // file may hand the bench its patched copy's folder as TPE_CASES.
@@ -68,17 +70,26 @@ module tpe_top_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
   localparam int READY_TOGGLE = 3;
+  localparam int READY_CREDIT = 4;
 
   // Counterexample cases of the protocol models, by short name
   string model_case_names [$] = '{"walk_release", "walk_lost", "recompare", "abort_single", "slot_pending",
                                   "slot_u", "counter_pending", "counter_k2", "store_pending"};
 
-  // Cases of release 1.1's change of function
+  // Cases of the done slot, from release 1.1 and from release 1.3's field
+  // checks
   string resend_case_names [$] = '{"resend_done", "done_equal_bit_clear", "resend_older", "resend_pipeline",
                                    "resend_between", "resend_stall_capture", "resend_abort_complete",
                                    "resend_reopen", "resend_generation_wrap", "resend_banks",
-                                   "resend_status_read", "resend_bad_count", "id_revision"};
-  string resend_mix_names  [$] = '{"resend_mix", "resend_mix_held"};
+                                   "resend_status_read", "resend_bad_count", "id_revision",
+                                   "done_fields_each", "done_fields_pipeline", "done_fields_reopen",
+                                   "done_fields"};
+  string resend_mix_names  [$] = '{"resend_mix", "resend_mix_held", "done_fields_mix", "done_fields_mix_held"};
+
+  // Register cases, with those of release 1.3's COMPLETIONS
+  string register_case_names [$] = '{"register_map", "error_responses", "status_counters", "status_wrap",
+                                     "completions_abort_complete", "completions_status_read", "completion_count",
+                                     "id_before_ready"};
 
   // ==========================================================================
   // Clocks
@@ -245,6 +256,10 @@ module tpe_top_tb;
   logic [31:0] model_errors     [NUM_SLICES];
   logic [31:0] model_aborts     [NUM_SLICES];
 
+  // Completion events that have left at the port
+  logic [31:0] sent_completions = '0;
+  logic [31:0] sent_aborts      [NUM_SLICES];
+
   // Clock-domain bookkeeping
   longint cycle            = 0;
   longint last_drain_cycle = 0;
@@ -319,6 +334,7 @@ module tpe_top_tb;
   // ==========================================================================
   int cpl_ready_mode    = READY_ALWAYS;
   int cpl_ready_percent = 100;
+  int cpl_ready_credits = 0;
   int rel_ready_mode    = READY_ALWAYS;
   int rel_ready_percent = 100;
 
@@ -383,6 +399,7 @@ module tpe_top_tb;
   real arrival_rate      = 0.0;
   bit  workload_done     = 1'b0;
   bit  resend_streaming  = 1'b0;
+  bit  event_streaming   = 1'b0;
   int  worst_cpl_latency = -1;
   int  worst_rel_latency = -1;
 
@@ -523,6 +540,7 @@ module tpe_top_tb;
         model_stale[s]      = '0;
         model_errors[s]     = '0;
         model_aborts[s]     = '0;
+        sent_aborts[s]      = '0;
       end
       for (int c = 0; c < ALL_COUNTERS; c++) begin
         counter_count[c]    = '0;
@@ -534,6 +552,7 @@ module tpe_top_tb;
       model_posts       = '0;
       model_completions = '0;
       model_releases    = '0;
+      sent_completions  = '0;
       file_rel.delete();
       file_rel_seen.delete();
     endfunction
@@ -575,10 +594,12 @@ module tpe_top_tb;
       model_release_met(counter_id);
     endfunction
 
+    // COMPLETIONS counts the events that leave with aborted clear
     function automatic void model_emit(input int s, input logic [63:0] word);
       expected_cpl[s].push_back(word);
       expected_cpl_cycle[s].push_back(cycle);
-      model_completions++;
+      if (!word[53])
+        model_completions++;
     endfunction
 
     function automatic void model_complete(input int s, input int slot);
@@ -621,9 +642,9 @@ module tpe_top_tb;
       tag   = word[58:43];
       model_arrivals++;
 
-      // Field checks
+      // Field checks, on an open or a done slot of equal generation
       error = (count == 9'd0) || (count > 9'd256) || ({1'b0, pkt} >= count);
-      if (slot_state[s][slot] == MS_OPEN && gen == slot_gen[s][slot])
+      if (slot_state[s][slot] != MS_IDLE && gen == slot_gen[s][slot])
         error = error || count != slot_expected[s][slot] || ctr != slot_ctr[s][slot] || tag != slot_tag[s][slot];
       if (error) begin
         model_errors[s]++;
@@ -842,6 +863,12 @@ module tpe_top_tb;
         return;
       s = int'(cpl_data[9:8]);
       cpl_log_slice.push_back(s);
+      if (cpl_data[53])
+        sent_aborts[s]++;
+      else
+        sent_completions++;
+      if (cpl_ready_mode == READY_CREDIT && cpl_ready_credits > 0)
+        cpl_ready_credits--;
       if (fair_cpl)
         fairness_step(s, 1'b0);
       if (file_mode) begin
@@ -1012,6 +1039,7 @@ module tpe_top_tb;
         READY_ALWAYS: return 1'b1;
         READY_RANDOM: return below(100) < percent;
         READY_TOGGLE: return ~current;
+        READY_CREDIT: return cpl_ready_credits > 0;
         default:      return 1'b0;
       endcase
     endfunction
@@ -1465,6 +1493,26 @@ module tpe_top_tb;
       return records;
     endfunction
 
+    function automatic string register_name(input logic [15:0] addr);
+      string slice_names [4] = '{"DUPLICATES", "STALE", "ERRORS", "ABORTS"};
+      int    offset;
+      case (addr)
+        ADDR_STATUS:      return "STATUS";
+        ADDR_ARRIVALS:    return "ARRIVALS";
+        ADDR_POSTS:       return "POSTS";
+        ADDR_COMPLETIONS: return "COMPLETIONS";
+        ADDR_RELEASES:    return "RELEASES";
+        default:          ;
+      endcase
+      offset = int'(addr) - int'(ADDR_SLICE_BASE);
+      if (offset >= 0 && offset < 16 * NUM_SLICES)
+        return $sformatf("%s[%0d]", slice_names[(offset / 4) % 4], offset / 16);
+      offset = int'(addr) - int'(ADDR_COUNT_BASE);
+      if (offset >= 0)
+        return $sformatf("%s[%0d]", addr[2] ? "THRESHOLD" : "COUNT", offset / 8);
+      return "register";
+    endfunction
+
     function automatic bit case_file_exists(input string name);
       return count_records({CASE_BASE, name, ".stim.hex"}) >= 0;
     endfunction
@@ -1555,7 +1603,8 @@ module tpe_top_tb;
       // Case files leave the ID's revision byte at 0 for the design file's
       for (int i = 0; i < regs_records; i++) begin
         if (regs_memory[i][47:32] != ADDR_ID)
-          read_expect(regs_memory[i][47:32], regs_memory[i][31:0], $sformatf("register of %s", name));
+          read_expect(regs_memory[i][47:32], regs_memory[i][31:0],
+                      $sformatf("%s of %s", register_name(regs_memory[i][47:32]), name));
         else if (regs_memory[i][7:0] != 8'h00 || regs_memory[i][31:8] != ID_NAME)
           fail($sformatf("case file %s.regs.hex gives ID 0x%h, expected 0x%h00", name, regs_memory[i][31:0], ID_NAME));
         else
@@ -3468,10 +3517,7 @@ module tpe_top_tb;
     endtask
 
     task automatic run_registers();
-      case_register_map();
-      case_error_responses();
-      case_status_counters();
-      case_status_wrap();
+      run_listed(register_case_names);
     endtask
 
     // ========================================================================
@@ -3956,11 +4002,10 @@ module tpe_top_tb;
           duplicates++;
         end
 
-        // Other fields are no error on a done slot
+        // Other fields are field errors on a done slot
         send_arrival(arrival(base + 30, gen, 9, 10, 7, 16'h3100), 0);
         send_arrival(arrival(base + 30, gen, 255, 256, 2, 16'h3000 + s), 1);
         send_arrival(arrival(base + 30, gen, 0, 1, 200, 16'hFFFF), 0);
-        duplicates += 3;
 
         // One-packet message
         send_arrival(arrival(base + 31, gen + 7, 0, 1, 3, 16'h3200), 0);
@@ -3974,7 +4019,7 @@ module tpe_top_tb;
         send_arrival(arrival(base + 32, gen + 100, 65, 66, 4, 16'h3300), 0);
         send_arrival(arrival(base + 32, gen + 100, 0, 66, 4, 16'h3300), 0);
         duplicates += 2;
-        expect_tallies(s, duplicates, 0, 0);
+        expect_tallies(s, duplicates, 0, 3);
       end
       finish_checks();
       end_case();
@@ -4221,8 +4266,9 @@ module tpe_top_tb;
       end_case();
     endtask
 
-    // A done slot's packet bit is clear, in a written bank word and in one
-    // never written, and the slot is left as it was
+    // Packets beyond a done slot's count, in a written bank word and in one
+    // never written, carry another count, so they are field errors and leave
+    // the slot as it was
     task automatic case_done_equal_bit_clear();
       begin_case("done_equal_bit_clear");
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -4239,7 +4285,7 @@ module tpe_top_tb;
           send_arrival(arrival(msg, 3, 3, 4, 20, 16'h6001), 0);
           send_arrival(arrival(msg, 4, 0, 1, 21, 16'h6002), gap);
         end
-        expect_tallies(s, 8, 0, 0);
+        expect_tallies(s, 2, 0, 6);
       end
       finish_checks();
       end_case();
@@ -4295,7 +4341,7 @@ module tpe_top_tb;
     endtask
 
     // One-packet messages across the generation wrap, back to back and one
-    // cycle apart
+    // cycle apart. Each tag differs, so an equal generation is a field error.
     task automatic case_resend_generation_wrap();
       int gens [8] = '{255, 255, 0, 255, 0, 128, 127, 127};
       begin_case("resend_generation_wrap");
@@ -4303,7 +4349,7 @@ module tpe_top_tb;
         for (int gap = 0; gap < 2; gap++)
           foreach (gens[i])
             send_arrival(arrival(s * MSG_SLOTS + 112 + gap, gens[i], 0, 1, 25, 16'h7000 + i), gap);
-        expect_tallies(s, 6, 4, 0);
+        expect_tallies(s, 0, 4, 6);
       end
       finish_checks();
       end_case();
@@ -4411,23 +4457,390 @@ module tpe_top_tb;
       end_case();
     endtask
 
+    // ========================================================================
+    // Field checks on a done slot
+    // ========================================================================
+    // Finished messages of each slice sent again with each field changed
+    // alone, with all three and with none
+    task automatic case_done_fields_each();
+      begin_case("done_fields_each");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int base;
+        int gen;
+        base = s * MSG_SLOTS;
+        gen  = below(256);
+        send_post(descriptor(counter_of(s, 28), 3), 0);
+
+        // Three packets, with a packet beyond the completed count
+        send_message(base + 140, gen, 3, 28, 16'h8C00 + s, 0);
+        send_arrival(arrival(base + 140, gen, 3, 4, 28, 16'h8C00 + s), 0);
+        send_arrival(arrival(base + 140, gen, 1, 3, 29, 16'h8C00 + s), 1);
+        send_arrival(arrival(base + 140, gen, 2, 3, 28, 16'h8C10 + s), 0);
+        send_arrival(arrival(base + 140, gen, 0, 1, 200, 16'h1234), 2);
+        send_arrival(arrival(base + 140, gen, 2, 3, 28, 16'h8C00 + s), 0);
+
+        // One packet
+        send_arrival(arrival(base + 141, gen + 9, 0, 1, 28, 16'h8D00), 0);
+        send_arrival(arrival(base + 141, gen + 9, 0, 2, 28, 16'h8D00), 0);
+        send_arrival(arrival(base + 141, gen + 9, 0, 1, 30, 16'h8D00), 0);
+        send_arrival(arrival(base + 141, gen + 9, 0, 1, 28, 16'h8D01), 0);
+        send_arrival(arrival(base + 141, gen + 9, 1, 256, 31, 16'h0000), 0);
+        send_arrival(arrival(base + 141, gen + 9, 0, 1, 28, 16'h8D00), 0);
+
+        // Every bank word of a 200-packet message
+        send_message(base + 142, gen + 50, 200, 28, 16'h8E00, 0);
+        send_arrival(arrival(base + 142, gen + 50, 199, 256, 28, 16'h8E00), 0);
+        send_arrival(arrival(base + 142, gen + 50, 0, 200, 27, 16'h8E00), 0);
+        send_arrival(arrival(base + 142, gen + 50, 64, 200, 28, 16'h8E10), 0);
+        send_arrival(arrival(base + 142, gen + 50, 130, 199, 29, 16'h8E11), 0);
+        send_arrival(arrival(base + 142, gen + 50, 130, 200, 28, 16'h8E00), 0);
+        expect_tallies(s, 3, 0, 12);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // Changed fields 0 to 3 cycles behind the arrival that completes the
+    // message, so that the slot word comes from U, the pending write or the
+    // SRAM, and held in U behind a full completion path
+    task automatic case_done_fields_pipeline();
+      begin_case("done_fields_pipeline");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int base;
+        base = s * MSG_SLOTS;
+        for (int gap = 0; gap < 4; gap++) begin
+          int gen;
+          int msg;
+          gen = below(256);
+          msg = base + 150 + 4 * gap;
+
+          // Opened and finished by one arrival
+          send_arrival(arrival(msg, gen, 0, 1, 9, 16'h9000 + gap), 0);
+          send_arrival(arrival(msg, gen, 1, 2, 9, 16'h9000 + gap), gap);
+          send_arrival(arrival(msg, gen, 0, 1, 9, 16'h9000 + gap), 0);
+
+          // Finished by its last packet
+          send_arrival(arrival(msg + 1, gen, 2, 3, 10, 16'h9100 + gap), 0);
+          send_arrival(arrival(msg + 1, gen, 0, 3, 10, 16'h9100 + gap), 0);
+          send_arrival(arrival(msg + 1, gen, 1, 3, 10, 16'h9100 + gap), 0);
+          send_arrival(arrival(msg + 1, gen, 1, 3, 11, 16'h9100 + gap), gap);
+          send_arrival(arrival(msg + 1, gen, 2, 3, 10, 16'h9180 + gap), 0);
+
+          // Another message of the slice between
+          send_arrival(arrival(msg + 2, gen, 0, 1, 11, 16'h9200 + gap), 0);
+          send_arrival(arrival(msg + 3, gen, 0, 1, 11, 16'h9300 + gap), 0);
+          send_arrival(arrival(msg + 2, gen, 0, 1, 11, 16'h92F0 + gap), gap);
+          send_arrival(arrival(msg + 3, gen, 3, 4, 12, 16'h0000), 0);
+        end
+
+        // Aborted and finished by one arrival, which holds U for a second
+        // event, then changed fields behind it
+        for (int gap = 0; gap < 4; gap++) begin
+          int msg;
+          int gen;
+          msg = base + 170 + gap;
+          gen = below(256);
+          send_arrival(arrival(msg, gen, 0, 3, 13, 16'hA000), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 1, 14, 16'hA100), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 1, 13, 16'hA100), gap);
+          send_arrival(arrival(msg, gen + 1, 0, 3, 13, 16'hA000), 0);
+          send_arrival(arrival(msg, gen + 1, 0, 1, 14, 16'hA100), 0);
+        end
+
+        // Held in U behind a full completion path
+        fill_completion_path(s, 208);
+        send_arrival(arrival(base + 180, 5, 0, 1, 12, 16'hB400), 0);
+        send_arrival(arrival(base + 180, 5, 0, 1, 12, 16'hB401), 0);
+        send_arrival(arrival(base + 180, 5, 0, 2, 12, 16'hB400), 0);
+        send_arrival(arrival(base + 180, 5, 0, 1, 12, 16'hB400), 0);
+        send_arrival(arrival(base + 181, 6, 1, 2, 12, 16'hB500), 0);
+        send_arrival(arrival(base + 181, 6, 0, 2, 12, 16'hB500), 0);
+        send_arrival(arrival(base + 181, 6, 1, 2, 13, 16'hB500), 0);
+        send_arrival(arrival(base + 181, 6, 0, 2, 12, 16'hB500), 0);
+        wait_cycles(40);
+        cpl_ready_mode = READY_ALWAYS;
+        expect_tallies(s, 10, 0, 31);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // A done slot reopened by a newer generation, then changed fields of the
+    // old and the new generation on the open and on the done slot
+    task automatic case_done_fields_reopen();
+      begin_case("done_fields_reopen");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int msg;
+        int gen;
+        int gap;
+        msg = s * MSG_SLOTS + 190;
+        gen = below(256);
+        gap = s % 3;
+
+        // Finished, changed, reopened
+        send_arrival(arrival(msg, gen, 0, 2, 15, 16'hC000), 0);
+        send_arrival(arrival(msg, gen, 1, 2, 15, 16'hC000), 0);
+        send_arrival(arrival(msg, gen, 0, 2, 16, 16'hC000), gap);
+        send_arrival(arrival(msg, gen + 1, 0, 3, 17, 16'hC001), 0);
+
+        // Both generations on the open slot
+        send_arrival(arrival(msg, gen, 1, 2, 15, 16'hC000), gap);
+        send_arrival(arrival(msg, gen, 1, 3, 17, 16'hC001), 0);
+        send_arrival(arrival(msg, gen + 1, 1, 3, 17, 16'hC002), gap);
+        send_arrival(arrival(msg, gen + 1, 1, 3, 17, 16'hC001), 0);
+        send_arrival(arrival(msg, gen + 1, 2, 3, 17, 16'hC001), 0);
+
+        // Both generations on the done slot
+        send_arrival(arrival(msg, gen + 1, 2, 4, 17, 16'hC001), gap);
+        send_arrival(arrival(msg, gen, 0, 2, 15, 16'hC000), 0);
+        send_arrival(arrival(msg, gen + 1, 0, 3, 18, 16'hC003), 0);
+        send_arrival(arrival(msg, gen, 0, 3, 17, 16'hC001), gap);
+        send_arrival(arrival(msg, gen + 1, 1, 3, 17, 16'hC001), 0);
+
+        // Reopened and finished by one arrival
+        send_arrival(arrival(msg, gen + 2, 0, 1, 19, 16'hC004), 0);
+        send_arrival(arrival(msg, gen + 2, 0, 1, 19, 16'hC005), 0);
+        send_arrival(arrival(msg, gen + 1, 0, 3, 17, 16'hC001), gap);
+        send_arrival(arrival(msg, gen + 2, 0, 2, 19, 16'hC004), 0);
+        send_arrival(arrival(msg, gen + 2, 0, 1, 19, 16'hC004), 0);
+        expect_tallies(s, 2, 5, 6);
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // The model-driven mix of changed fields, its completions taken at random
+    task automatic case_done_fields_mix_held();
+      begin_case("done_fields_mix_held");
+      cpl_ready_mode    = READY_RANDOM;
+      cpl_ready_percent = 40;
+      run_case_file("done_fields_mix");
+      end_case();
+    endtask
+
+    // ========================================================================
+    // COMPLETIONS
+    // ========================================================================
+    // Counts worked out by hand, against the events that have left at the
+    // port and the registers
+    task automatic expect_event_counts(input int s, input int completions, input int aborts, input string what);
+      if (sent_completions != completions || model_aborts[s] != aborts)
+        fail($sformatf("bench counts %s are %0d completions and %0d aborts of slice %0d, expected %0d and %0d",
+                       what, sent_completions, model_aborts[s], s, completions, aborts));
+      read_expect(ADDR_COMPLETIONS, completions, $sformatf("COMPLETIONS %s", what));
+      read_expect(slice_addr(s, 3), aborts, $sformatf("ABORTS[%0d] %s", s, what));
+    endtask
+
+    // One arrival gives an aborted event and a completion, which wait behind
+    // cpl_ready low and then leave one at a time. ABORTS counts at the slice,
+    // COMPLETIONS at the port.
+    task automatic case_completions_abort_complete();
+      begin_case("completions_abort_complete");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int msg;
+        int gen;
+        msg = s * MSG_SLOTS + 60;
+        gen = below(256);
+        send_arrival(arrival(msg, gen, 0, 3, 5, 16'h6000), 0);
+        drain();
+
+        cpl_ready_mode    = READY_CREDIT;
+        cpl_ready_credits = 0;
+        send_arrival(arrival(msg, gen + 1, 0, 1, 6, 16'h6001), 0);
+        wait_accepted();
+        wait_cycles(30);
+        expect_event_counts(s, 2 * s, 1, "with both events held");
+        cpl_ready_credits = 1;
+        wait_cycles(30);
+        expect_event_counts(s, 2 * s, 1, "after the aborted event left");
+        cpl_ready_credits = 1;
+        wait_cycles(30);
+        expect_event_counts(s, 2 * s + 1, 1, "after the completion left");
+
+        // An abort alone and the new generation's completion, with cpl_ready
+        // toggling
+        cpl_ready_mode = READY_TOGGLE;
+        send_arrival(arrival(msg, gen + 2, 1, 2, 7, 16'h6002), 0);
+        send_arrival(arrival(msg, gen + 3, 0, 2, 8, 16'h6003), 0);
+        send_arrival(arrival(msg, gen + 3, 1, 2, 8, 16'h6003), 1);
+        drain();
+        expect_event_counts(s, 2 * s + 2, 2, "after an abort and a completion");
+        cpl_ready_mode = READY_ALWAYS;
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // COMPLETIONS and ABORTS[s] read in turn while events of both kinds
+    // leave. COMPLETIONS lies between the completions sent SETTLE_CYCLES
+    // before its issue and those sent at its answer, and ABORTS[s] between
+    // the aborted events sent and the aborts accepted.
+    task automatic event_reads(input int s, output logic [31:0] seen [2][$]);
+      int which;
+      which = 0;
+      while (event_streaming) begin
+        logic [31:0] lower;
+        logic [31:0] upper;
+        logic [31:0] data;
+        int          outcome;
+        string       name;
+        name  = (which == 0) ? "COMPLETIONS" : $sformatf("ABORTS[%0d]", s);
+        lower = (which == 0) ? sent_completions : sent_aborts[s];
+        wait_cycles(SETTLE_CYCLES);
+        bus_read((which == 0) ? ADDR_COMPLETIONS : slice_addr(s, 3), data, outcome);
+        upper = (which == 0) ? sent_completions : model_aborts[s];
+        if (outcome != AHB_OKAY)
+          fail($sformatf("%s read during traffic answered %s", name, outcome_name(outcome)));
+        else if (data < lower || data > upper)
+          fail($sformatf("%s reads %0d during traffic, outside %0d to %0d", name, data, lower, upper));
+        else if (seen[which].size() > 0 && data < seen[which][$])
+          fail($sformatf("%s reads %0d after %0d", name, data, seen[which][$]));
+        seen[which].push_back(data);
+        which = 1 - which;
+      end
+    endtask
+
+    task automatic case_completions_status_read();
+      begin_case("completions_status_read");
+      cpl_ready_mode    = READY_RANDOM;
+      cpl_ready_percent = 60;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int          base;
+        bit          slot_open [EVENT_SLOTS];
+        int          completions;
+        int          aborts;
+        int          first;
+        logic [31:0] seen [2][$];
+        base        = s * MSG_SLOTS + 16;
+        completions = int'(sent_completions);
+        first       = completions;
+        aborts      = 0;
+        foreach (slot_open[k])
+          slot_open[k] = 1'b0;
+        drain();
+
+        // Newer generations on a few slots, each opening a message of two
+        // packets or finishing one of one, and aborting the open message
+        for (int i = 0; i < EVENT_STREAM; i++) begin
+          int k;
+          int count;
+          k     = below(EVENT_SLOTS);
+          count = 1 + below(2);
+          plan_gen[s][16 + k] = (plan_gen[s][16 + k] + 1) % 256;
+          send_arrival(arrival(base + k, plan_gen[s][16 + k], 0, count, 3, 16'hD000 + i), 0);
+          if (slot_open[k])
+            aborts++;
+          if (count == 1)
+            completions++;
+          slot_open[k] = (count == 2);
+        end
+        event_streaming = 1'b1;
+        fork
+          begin
+            wait_accepted();
+            drain();
+            event_streaming = 1'b0;
+          end
+          event_reads(s, seen);
+        join
+        expect_event_counts(s, completions, aborts, "after the stream");
+
+        // Some read of each landed while its count was moving
+        for (int which = 0; which < 2; which++) begin
+          int moving;
+          int low;
+          int high;
+          low    = (which == 0) ? first : 0;
+          high   = (which == 0) ? completions : aborts;
+          moving = 0;
+          foreach (seen[which][i])
+            if (int'(seen[which][i]) > low && int'(seen[which][i]) < high)
+              moving++;
+          if (moving == 0)
+            fail($sformatf("no read of %s landed while it counted", (which == 0) ? "COMPLETIONS" : "ABORTS"));
+        end
+      end
+      finish_checks();
+      end_case();
+    endtask
+
+    // ========================================================================
+    // ID before the core is ready
+    // ========================================================================
+    // ID is read first after both resets, as a driver probes the engine: it
+    // answers at once with the release's value, in the core reset and in
+    // initialization, while core registers answer ERROR
+    task automatic case_id_before_ready();
+      begin_case("id_before_ready");
+      for (int k = 0; k < 2; k++) begin
+        int ids [$];
+        int core_read;
+        int before_ready;
+        fork
+          core_reset_pulse(60 + 40 * k);
+        join_none
+        wait (rst_n === 1'b0);
+        fabric_reset_begin(2 + k);
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
+        core_read = ahb_issue(ADDR_ARRIVALS, 1'b0, '0);
+        ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0, 3'd2, TRANS_SEQ));
+        fabric_reset_end();
+        ahb_wait(ids[$]);
+        expect_id_reads(ids, "after both resets");
+        if (core_surely_down(ahb_start[core_read % AHB_SLOTS], ahb_end[core_read % AHB_SLOTS])
+            && ahb_outcome[core_read % AHB_SLOTS] != AHB_ERROR)
+          fail($sformatf("ARRIVALS read in the core reset answered %s",
+                         outcome_name(ahb_outcome[core_read % AHB_SLOTS])));
+
+        // In initialization, until the core is ready
+        wait (rst_n === 1'b1);
+        before_ready = 0;
+        while (!engine_up) begin
+          ids.delete();
+          ids.push_back(ahb_issue(ADDR_ID, 1'b0, '0));
+          ahb_wait(ids[0]);
+          if (!engine_up)
+            before_ready++;
+          expect_id_reads(ids, "in initialization");
+        end
+        if (before_ready == 0)
+          fail("no ID read ended before the core was ready");
+        wait_engine_up();
+        wait_core_ready();
+        read_expect(ADDR_ID, ID_VALUE, "ID once the core is ready");
+      end
+      finish_checks();
+      end_case();
+    endtask
+
     task automatic run_named_case(input string name);
       case (name)
-        "resend_done":            case_resend_done();
-        "done_equal_bit_clear":   case_done_equal_bit_clear();
-        "resend_older":           case_resend_older();
-        "resend_pipeline":        case_resend_pipeline();
-        "resend_between":         case_resend_between();
-        "resend_stall_capture":   case_resend_stall_capture();
-        "resend_abort_complete":  case_resend_abort_complete();
-        "resend_reopen":          case_resend_reopen();
-        "resend_generation_wrap": case_resend_generation_wrap();
-        "resend_banks":           case_resend_banks();
-        "resend_status_read":     case_resend_status_read();
-        "resend_bad_count":       case_resend_bad_count();
-        "id_revision":            case_id_revision();
-        "resend_mix_held":        case_resend_mix_held();
-        default:                  case_from_file(name);
+        "resend_done":                case_resend_done();
+        "done_equal_bit_clear":       case_done_equal_bit_clear();
+        "resend_older":               case_resend_older();
+        "resend_pipeline":            case_resend_pipeline();
+        "resend_between":             case_resend_between();
+        "resend_stall_capture":       case_resend_stall_capture();
+        "resend_abort_complete":      case_resend_abort_complete();
+        "resend_reopen":              case_resend_reopen();
+        "resend_generation_wrap":     case_resend_generation_wrap();
+        "resend_banks":               case_resend_banks();
+        "resend_status_read":         case_resend_status_read();
+        "resend_bad_count":           case_resend_bad_count();
+        "id_revision":                case_id_revision();
+        "resend_mix_held":            case_resend_mix_held();
+        "done_fields_each":           case_done_fields_each();
+        "done_fields_pipeline":       case_done_fields_pipeline();
+        "done_fields_reopen":         case_done_fields_reopen();
+        "done_fields_mix_held":       case_done_fields_mix_held();
+        "register_map":               case_register_map();
+        "error_responses":            case_error_responses();
+        "status_counters":            case_status_counters();
+        "status_wrap":                case_status_wrap();
+        "completions_abort_complete": case_completions_abort_complete();
+        "completions_status_read":    case_completions_status_read();
+        "id_before_ready":            case_id_before_ready();
+        default:                      case_from_file(name);
       endcase
     endtask
 

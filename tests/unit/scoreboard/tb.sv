@@ -179,7 +179,7 @@ module tb;
 
     if (count == 9'd0 || count > 9'd256 || {1'b0, pkt} >= count) begin
       model_errors++;
-    end else if (slot_state[slot] == OPEN && equal &&
+    end else if (slot_state[slot] != IDLE && equal &&
                  (count != slot_expected[slot] || ctr != slot_ctr[slot] || tag != slot_tag[slot])) begin
       model_errors++;
     end else if (slot_state[slot] == IDLE) begin
@@ -558,6 +558,24 @@ module tb;
     drain("bad_count");
   endtask
 
+  // Changed fields on a done slot, right behind the completing arrival and
+  // later, then the message's own fields again
+  task automatic case_done_fields(int gap);
+    fresh_case();
+    send(10'h190, 7, 0, 1, 20, 16'h7777, 0);
+    send(10'h190, 7, 0, 2, 20, 16'h7777, gap);
+    send(10'h190, 7, 0, 1, 21, 16'h7777, gap);
+    send(10'h190, 7, 0, 1, 20, 16'h7778, gap);
+    send(10'h190, 7, 0, 1, 20, 16'h7777, gap);
+    send(10'h191, 8, 1, 2, 22, 16'h8888, 0);
+    send(10'h191, 8, 0, 2, 22, 16'h8888, 0);
+    send(10'h191, 8, 1, 3, 23, 16'h8889, gap);
+    send(10'h191, 8, 1, 2, 22, 16'h8888, 0);
+    send(10'h191, 9, 0, 1, 22, 16'h8888, gap);
+    send(10'h191, 9, 0, 1, 22, 16'h8880, 0);
+    drain($sformatf("done_fields_gap%0d", gap));
+  endtask
+
   // Two messages of 130 packets completed in shuffled order, interleaved
   task automatic case_multi_bank();
     int order [2][130];
@@ -771,6 +789,7 @@ module tb;
       case_aba_state(gap);
       case_aba_bank(gap);
       case_abort_single(gap);
+      case_done_fields(gap);
     end
     case_duplicates();
     case_stale();
@@ -789,6 +808,7 @@ module tb;
     for (int slice = 0; slice < 4; slice++) begin
       case_project("arrivals_mix", slice);
       case_project("workload", slice);
+      case_project("done_fields_mix", slice);
     end
 
     for (int round = 0; round < rounds; round++) begin

@@ -1,7 +1,8 @@
 // ============================================================================
 // tpe_slice.sv : behavioural slice stand-in for the top's unit tests
 // ============================================================================
-// Every accepted arrival leaves as a completion of its message, every post
+// Every accepted arrival leaves as a completion event of its message, which
+// is aborted when the two low bits of its generation are set, every post
 // leaves unchanged as a release, and configuration requests reach a small
 // register file. Readies, response delays and initialization time are drawn
 // at random so that the spine and the bridge see stalls.
@@ -81,6 +82,7 @@ module tpe_slice
     event_word[CPL_TAG_LSB +: 16]  = arr_data[ARR_TAG_LSB +: 16];
     event_word[CPL_COUNT_LSB +: 9] = arr_data[ARR_COUNT_LSB +: 9];
     event_word[CPL_RECV_LSB +: 9]  = arr_data[ARR_COUNT_LSB +: 9];
+    event_word[CPL_ABORT_BIT]      = &arr_data[ARR_GEN_LSB +: 2];
   end
 
   // Own slice number from the instance name, u_slice0 to u_slice3. The

@@ -176,6 +176,7 @@ module tpe_top_unit_tb;
     event_word[CPL_TAG_LSB +: 16]  = word[ARR_TAG_LSB +: 16];
     event_word[CPL_COUNT_LSB +: 9] = word[ARR_COUNT_LSB +: 9];
     event_word[CPL_RECV_LSB +: 9]  = word[ARR_COUNT_LSB +: 9];
+    event_word[CPL_ABORT_BIT]      = &word[ARR_GEN_LSB +: 2];
     return event_word;
   endfunction
 
@@ -261,7 +262,9 @@ module tpe_top_unit_tb;
           fail($sformatf("completion %h, expected %h", cpl_data, wanted));
         end
       end
-      cpl_count++;
+      if (!cpl_data[CPL_ABORT_BIT]) begin
+        cpl_count++;
+      end
     end
 
     // Releases
