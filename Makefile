@@ -35,7 +35,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # Slice synthesis
 # ----------------------------------------------------------------------------
 SLICE_FILES := $(call design_files,tpe_slice)
-SLICE_SDC   := constraints/tpe_slice.func.sdc constraints/tpe_slice.shift.sdc constraints/tpe_slice.sdc
+SLICE_SDC   := constraints/tpe_slice_1ghz.func.sdc constraints/tpe_slice_1ghz.shift.sdc constraints/tpe_slice.sdc
 SLICE_SYNTH := $(BUILD)/tpe_slice/synth
 
 $(SLICE_SYNTH)/inputs.sha: FORCE
@@ -43,7 +43,7 @@ $(SLICE_SYNTH)/inputs.sha: FORCE
 
 $(SLICE_SYNTH)/tpe_slice.v: $(SLICE_SYNTH)/inputs.sha
 	rm -rf $(SLICE_SYNTH)/stages
-	$(call synthesize,tpe_slice,$(SLICE_SYNTH),$(SLICE_FILES),constraints/tpe_slice.func.sdc,,)
+	$(call synthesize,tpe_slice,$(SLICE_SYNTH),$(SLICE_FILES),constraints/tpe_slice_1ghz.func.sdc,,)
 	cp $(SLICE_SDC) $(SLICE_SYNTH)/
 
 synth-slice: $(SLICE_SYNTH)/tpe_slice.v
@@ -55,7 +55,7 @@ synth-slice: $(SLICE_SYNTH)/tpe_slice.v
 # has written one. The view is looked for when make starts, so the first run
 # that writes it synthesizes the top without it, and the next run again.
 TOP_FILES  := $(call design_files,tpe_top)
-TOP_SDC    := constraints/tpe_top.func.sdc constraints/tpe_top.shift.sdc constraints/tpe_top.sdc
+TOP_SDC    := constraints/tpe_top_1ghz.func.sdc constraints/tpe_top_1ghz.shift.sdc constraints/tpe_top.sdc
 TOP_SYNTH  := $(BUILD)/tpe_top/synth
 SLICE_VIEW := $(wildcard $(BUILD)/tpe_slice/views/tpe_slice_SS.lib)
 
@@ -64,7 +64,7 @@ $(TOP_SYNTH)/inputs.sha: FORCE
 
 $(TOP_SYNTH)/tpe_top.v: $(TOP_SYNTH)/inputs.sha
 	rm -rf $(TOP_SYNTH)/stages
-	$(call synthesize,tpe_top,$(TOP_SYNTH),$(TOP_FILES),constraints/tpe_top.func.sdc,tpe_slice,$(SLICE_VIEW))
+	$(call synthesize,tpe_top,$(TOP_SYNTH),$(TOP_FILES),constraints/tpe_top_1ghz.func.sdc,tpe_slice,$(SLICE_VIEW))
 	cp $(TOP_SDC) $(TOP_SYNTH)/
 
 synth-top: $(TOP_SYNTH)/tpe_top.v

@@ -113,7 +113,7 @@ $(ECO_SLICE_SYNTH)/inputs.sha: $(ECO_DIR)/applied FORCE
 
 $(ECO_SLICE_SYNTH)/tpe_slice.v: $(ECO_SLICE_SYNTH)/inputs.sha
 	rm -rf $(ECO_SLICE_SYNTH)/stages
-	$(call synthesize,tpe_slice,$(ECO_SLICE_SYNTH),$(ECO_SLICE_FILES),constraints/tpe_slice.func.sdc,,)
+	$(call synthesize,tpe_slice,$(ECO_SLICE_SYNTH),$(ECO_SLICE_FILES),constraints/tpe_slice_1ghz.func.sdc,,)
 
 # The top is synthesized against the slow view of the slice that it holds
 ECO_TOP_FILES    = $(call design_files,tpe_top_$(ECO))
@@ -125,7 +125,7 @@ $(ECO_TOP_SYNTH)/inputs.sha: $(ECO_DIR)/applied $(ECO_SLICE_VIEWS)/tpe_slice_SS.
 
 $(ECO_TOP_SYNTH)/tpe_top.v: $(ECO_TOP_SYNTH)/inputs.sha
 	rm -rf $(ECO_TOP_SYNTH)/stages
-	$(call synthesize,tpe_top,$(ECO_TOP_SYNTH),$(ECO_TOP_FILES),constraints/tpe_top.func.sdc,tpe_slice,$(ECO_SLICE_VIEWS)/tpe_slice_SS.lib)
+	$(call synthesize,tpe_top,$(ECO_TOP_SYNTH),$(ECO_TOP_FILES),constraints/tpe_top_1ghz.func.sdc,tpe_slice,$(ECO_SLICE_VIEWS)/tpe_slice_SS.lib)
 
 # ----------------------------------------------------------------------------
 # Start of the ECO

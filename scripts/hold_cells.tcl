@@ -35,7 +35,7 @@ if {$level eq "tpe_slice"} {
   set summary_label "hold cells"
   set repair_margin $hold_margin
   set shift_margin $shift_hold_margin
-  set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
+  set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top_1ghz.shift.sdc]
   set macro_masters {}
 
   proc open_stage_corners {stage} {

@@ -8,7 +8,7 @@
 set design_name   tpe_slice
 set build_dir     [env_or SLICE_BUILD_DIR build/tpe_slice]
 set netlist_file  [env_or SLICE_NETLIST build/tpe_slice/synth/tpe_slice.v]
-set sdc_file      [env_or SLICE_SDC constraints/tpe_slice.func.sdc]
+set sdc_file      [env_or SLICE_SDC constraints/tpe_slice_1ghz.func.sdc]
 set thread_count  4
 
 # ----------------------------------------------------------------------------
@@ -171,7 +171,7 @@ set spare_edge_gap    4.0
 # ----------------------------------------------------------------------------
 # Repairs and reports look at the slow and the fast corner together
 set timing_corners      {SS FF}
-set shift_sdc_file      [env_or SLICE_SHIFT_SDC constraints/tpe_slice.shift.sdc]
+set shift_sdc_file      [env_or SLICE_SHIFT_SDC constraints/tpe_slice_1ghz.shift.sdc]
 
 # Clock tree. Its wires are estimated on M5 (19 ohm/um), where the router
 # lays much of the trunks, in place of the platform's 51 ohm/um.

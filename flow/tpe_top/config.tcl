@@ -8,7 +8,7 @@
 set design_name   tpe_top
 set build_dir     [env_or TOP_BUILD_DIR build/tpe_top]
 set netlist_file  [env_or TOP_NETLIST build/tpe_top/synth/tpe_top.v]
-set sdc_file      [env_or TOP_SDC constraints/tpe_top.func.sdc]
+set sdc_file      [env_or TOP_SDC constraints/tpe_top_1ghz.func.sdc]
 set slice_views   [env_or SLICE_VIEWS build/tpe_slice/views]
 set thread_count  4
 
@@ -37,7 +37,7 @@ foreach flavor $cell_flavors {
 # The slice is a hardened block, read through its abstract and slow view.
 # Its routed database, SRAMs and constraints give its port registers' clock.
 set slice_srams   {fakeram_256x64 fakeram7_64x256}
-set slice_sdc     constraints/tpe_slice.func.sdc
+set slice_sdc     constraints/tpe_slice_1ghz.func.sdc
 set macro_lefs [list $slice_views/$slice_master.lef]
 set macro_libs [list $slice_views/${slice_master}_SS.lib]
 

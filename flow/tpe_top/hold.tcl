@@ -76,7 +76,7 @@ proc larger_master {master} {
   return $best
 }
 
-set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top.shift.sdc]
+set shift_sdc_file [env_or TOP_SHIFT_SDC constraints/tpe_top_1ghz.shift.sdc]
 
 proc slew_drivers {} {
   set drivers [dict create]
