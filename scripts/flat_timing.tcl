@@ -589,13 +589,15 @@ foreach failure $failures {
 # ----------------------------------------------------------------------------
 # Failing paths
 # ----------------------------------------------------------------------------
-# With FLAT_PATHS set to 1, the worst path of every failing endpoint is
-# written out with its input pins, so that a what-if run can class them.
+# With FLAT_PATHS set to 1, the worst path of every endpoint under
+# FLAT_PATHS_SLACK (0 ps unless set) is written out with its input pins, so
+# that a what-if run can class them.
 if {[env_or FLAT_PATHS 0]} {
+  set slack_limit [env_or FLAT_PATHS_SLACK 0]
   foreach check {setup hold} delay {max min} {
     sta::redirect_file_begin [file join $out paths_$check.txt]
-    report_checks -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 \
-      -slack_max 0 -fields {input_pin} -digits 1
+    report_checks -path_delay $delay -group_path_count 400000 -endpoint_path_count 1 \
+      -slack_max $slack_limit -fields {input_pin} -digits 1
     sta::redirect_file_end
   }
 }

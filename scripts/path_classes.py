@@ -4,8 +4,8 @@
 # ============================================================================
 """Usage: path_classes.py --paths FILE [--paths FILE ...] --out FILE
 
-Reads the failing paths that flat_timing.tcl writes with FLAT_PATHS=1 and
-prints, for each class, the endpoints failing, the worst slack and, for
+Reads the paths that flat_timing.tcl writes with FLAT_PATHS=1 and prints,
+for each class, the endpoints read and failing, the worst slack and, for
 the worst path, its logic depth and the delay of cells, wires and clock.
 Exits 1 when a path can't be read or falls in no class.
 """
@@ -18,25 +18,32 @@ import sys
 # ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
-# The first rule whose start and end patterns both match a path takes it.
-# Names are those of the flat netlist with the slice instance removed.
+# The first rule whose place and start and end patterns all match a path
+# takes it. The place is top (neither end in a slice), slice (both ends in
+# one slice), into or out of a slice. Names are those of the flat netlist
+# with the slice instance removed.
 CLASSES = [
-    ("bank loop (bit set, received count, completion compare)",
-     r"^u_scoreboard\.(u_state_ram\.u_macro|g_bank\[\d+\]\..*u_macro|r_state_from_u|r_|u_)",
+    ("south input ports", "top", r"^(arr_|post_|cpl_ready|rel_ready)", r"."),
+    ("south output ports", "top", r".", r"^(arr_ready|post_ready|cpl_valid|cpl_data|rel_valid|rel_data)"),
+    ("test ports in the functional mode", "top", r"^(scan_|test_mode)", r"."),
+    ("AHB-Lite ports and the bridge's fabric side", "top", r"^(ahb_|hresetn|u_ahb_slave|u_bridge\.fabric)", r"."),
+    ("clock-domain crossings and the reset", "top", r"^(rst_n|u_bridge|u_cfg|u_reset_sync)", r"^(u_bridge|u_cfg|u_ahb_slave)"),
+    ("slice inputs (spine to slice)", "into", r".", r"."),
+    ("slice outputs (slice to spine)", "out of", r".", r"."),
+    ("spine stations, dispatch, merge and the port field", "top", r".", r"."),
+    ("bank loop (bit set, received count, completion compare)", "slice",
+     r"^u_scoreboard\.",
      r"^u_scoreboard\.(u_state|u_word|pw_state|pending_|stat_|cpl_valid|u_then|g_bank\[\d+\]\.pending)"),
-    ("counter read to the release decision and the store's clock-gate enables",
+    ("counter read to the release decision and the store's clock-gate enables", "slice",
      r"^u_counter\.", r"^u_defer\."),
-    ("defer unit's list walk and insertion",
+    ("defer unit's list walk and insertion", "slice",
      r"^u_defer\.(walk|recheck|post|insert)", r"^u_defer\."),
-    ("release queue",
-     r"^u_defer\.queue", r"^u_defer\."),
-    ("counter loop (K1, K2)",
-     r"^u_counter\.", r"^u_counter\."),
-    ("ingress decode to the SRAM enables and addresses",
+    ("release queue", "slice", r"^u_defer\.queue", r"^u_defer\."),
+    ("counter loop (K1, K2)", "slice", r"^u_counter\.", r"^u_counter\."),
+    ("ingress decode to the SRAM enables and addresses", "slice",
      r"^u_ingress\.", r"^(u_scoreboard|u_ingress)\."),
-    ("SRAM read to register",
-     r"u_macro$", r"."),
-    ("spine and south ports", r"^(?!u_slice)", r"."),
+    ("SRAM read to register", "slice", r"u_macro$", r"."),
+    ("other paths inside the slice", "slice", r".", r"."),
 ]
 
 
@@ -81,7 +88,17 @@ def read_paths(path):
             skew = float(launch.group(1)) - float(capture.group(1))
             if reconvergence:
                 skew -= float(reconvergence.group(1))
-        paths.append({"start": local(start), "end": local(end.group(1)).split("/")[0],
+        start_slice = re.match(r"^(u_slice\d)/", start)
+        end_slice = re.match(r"^(u_slice\d)/", end.group(1))
+        if start_slice and end_slice:
+            place = "slice" if start_slice.group(1) == end_slice.group(1) else "between"
+        elif end_slice:
+            place = "into"
+        elif start_slice:
+            place = "out of"
+        else:
+            place = "top"
+        paths.append({"start": local(start), "end": local(end.group(1)).split("/")[0], "place": place,
                       "slack": float(slack.group(1)), "depth": depth, "cell": cell, "wire": wire,
                       "clock": skew, "setup": -float(setup.group(1)) if setup else 0.0,
                       "slice": (re.match(r"^(u_slice\d)/", start) or [None, "top"])[1]})
@@ -89,8 +106,8 @@ def read_paths(path):
 
 
 def class_of(path):
-    for name, start, end in CLASSES:
-        if re.search(start, path["start"]) and re.search(end, path["end"]):
+    for name, place, start, end in CLASSES:
+        if place == path["place"] and re.search(start, path["start"]) and re.search(end, path["end"]):
             return name
     raise PathError(f"no class for {path['start']} to {path['end']}")
 
@@ -113,23 +130,25 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    lines = [f"failing endpoints {len(paths)}", ""]
-    lines.append(f"{'class':74s} {'ends':>5s} {'worst':>7s} {'depth':>5s} {'cell':>6s} {'wire':>6s} "
-                 f"{'clock':>6s} {'setup':>6s}  worst path")
-    for name, _, _ in CLASSES:
+    failing = [path for path in paths if path["slack"] < 0]
+    lines = [f"endpoints read {len(paths)}, failing {len(failing)}", ""]
+    lines.append(f"{'class':74s} {'fail':>5s} {'read':>5s} {'worst':>7s} {'depth':>5s} {'cell':>6s} "
+                 f"{'wire':>6s} {'clock':>6s} {'setup':>6s}  worst path")
+    for name, _, _, _ in CLASSES:
         members = classes.get(name, [])
         if not members:
-            lines.append(f"{name:74s} {0:5d} {'-':>7s}")
+            lines.append(f"{name:74s} {0:5d} {0:5d} {'-':>7s}")
             continue
         worst = min(members, key=lambda path: path["slack"])
-        lines.append(f"{name:74s} {len(members):5d} {worst['slack']:7.1f} {worst['depth']:5d} "
+        failed = sum(1 for path in members if path["slack"] < 0)
+        lines.append(f"{name:74s} {failed:5d} {len(members):5d} {worst['slack']:7.1f} {worst['depth']:5d} "
                      f"{worst['cell']:6.1f} {worst['wire']:6.1f} {worst['clock']:6.1f} {worst['setup']:6.1f}  "
                      f"{worst['slice']}: {worst['start']} to {worst['end']}")
     lines.append("")
-    lines.append("endpoint groups (endpoints, worst slack, start group to end group)")
+    lines.append("failing endpoint groups (endpoints, worst slack, start group to end group)")
     groups = collections.Counter()
     worst_of = {}
-    for path in paths:
+    for path in failing:
         key = tuple(re.sub(r"\[\d+\]", "[]", re.sub(r"\$_\w+", "", name)) for name in (path["start"], path["end"]))
         groups[key] += 1
         worst_of[key] = min(worst_of.get(key, 0.0), path["slack"])
