@@ -352,7 +352,7 @@ views-slice: $(SLICE_VIEWS)/tpe_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEW
 SIGNOFF_ARGS ?=
 
 signoff-slice: views-slice
-	signoff run signoff/tpe_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_slice
+	signoff run signoff/tpe_slice$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_slice$(GRADE)
 
 $(eval $(call stage,tpe_top,floorplan,$(TOP_SYNTH)/tpe_top.v $(SLICE_VIEWS)/tpe_slice.lef $(SLICE_VIEWS)/tpe_slice_SS.lib))
 $(eval $(call stage,tpe_top,power,$(TOP_STAGES)/floorplan/tpe_top.def))
@@ -430,7 +430,13 @@ views-top: $(foreach view,lef v sdc spef,$(TOP_VIEWS)/tpe_top.$(view)) \
            $(foreach corner,SS TT FF,$(TOP_VIEWS)/tpe_top_$(corner).lib)
 
 signoff-top: $(TOP_GDS) views-top
-	signoff run signoff/tpe_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top
+	signoff run signoff/tpe_top$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top$(GRADE)
+
+# The 1 GHz sign-off of the same layouts
+.PHONY: signoff-slice-1ghz signoff-top-1ghz grade-checks
+
+signoff-slice-1ghz signoff-top-1ghz: signoff-%-1ghz:
+	$(MAKE) signoff-$* GRADE=_1ghz
 
 FORCE:
 
@@ -447,6 +453,14 @@ FORCE:
 # start (START_BUILD).
 LAYOUT_BUILD   ?= $(BUILD)
 LAYOUT_STAGE   := final
+
+# Speed grade that the checks judge: empty for 800 MHz, _1ghz for 1 GHz.
+# Both grades judge the same layouts. Each reads its own mode files and
+# sign-off runs, and writes its own flat timing, targets and tables.
+GRADE ?=
+ifneq ($(filter-out _1ghz,$(GRADE)),)
+$(error GRADE is '$(GRADE)': empty for 800 MHz, or _1ghz)
+endif
 SIGNOFF_SUFFIX ?=
 RTL_PREFIX     ?=
 RTL_DESIGN     ?= tpe_top
@@ -460,7 +474,7 @@ SLICE_SPEF       := $(SLICE_LAYOUT_DIR)/tpe_slice.spef
 SLICE_LAYOUT     := $(SLICE_LAYOUT_DIR)/tpe_slice.gds
 SLICE_VIEW_DIR   := $(LAYOUT_BUILD)/tpe_slice/views
 SLICE_STITCH_LOG := $(START_BUILD)/tpe_slice/cts/cts.log
-SLICE_SIGNOFF    := $(BUILD)/signoff/tpe_slice$(SIGNOFF_SUFFIX)
+SLICE_SIGNOFF    := $(BUILD)/signoff/tpe_slice$(GRADE)$(SIGNOFF_SUFFIX)
 
 # The top's netlist is the one without fill, from its views
 TOP_LAYOUT_DIR   := $(LAYOUT_BUILD)/tpe_top/$(LAYOUT_STAGE)
@@ -471,7 +485,7 @@ TOP_SPEF         := $(TOP_LAYOUT_DIR)/tpe_top.spef
 TOP_LAYOUT       := $(TOP_LAYOUT_DIR)/tpe_top.gds
 TOP_VIEW_DIR     := $(LAYOUT_BUILD)/tpe_top/views
 TOP_STITCH_LOG   := $(START_BUILD)/tpe_top/clock/clock.log
-TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(SIGNOFF_SUFFIX)
+TOP_SIGNOFF      := $(BUILD)/signoff/tpe_top$(GRADE)$(SIGNOFF_SUFFIX)
 
 CHECKS  := $(LAYOUT_BUILD)/checks
 
@@ -509,6 +523,9 @@ endef
         flat-timing targets bus-plan slice-budgets
 
 checks: xprop xprop-netlist xprop-netlist-test scan-shift flat-timing targets
+
+# What each speed grade judges of its own
+grade-checks: flat-timing targets bus-plan slice-budgets slice-budgets-test
 
 # Netlist and parasitics of each level's database. The top reads the
 # slice's abstract and slow view.
@@ -586,12 +603,13 @@ scan-shift-top: $(EXPORTS)
 # Flat timing of the top with the four slices, one session for each mode
 # and corner. Each run writes its figures and the slack of each slice
 # port group whatever its result, and the target fails unless all four pass.
-FLAT      := $(CHECKS)/flat
+FLAT      := $(CHECKS)/flat$(GRADE)
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
 
 $(FLAT)/%/figures.txt: $(EXPORTS) scripts/flat_timing.tcl scripts/slice_budgets.tcl FORCE
-	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D) FLAT_THREADS=$(THREADS))
+	mkdir -p $(@D)
+	$(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log,FLAT_RUN=$* FLAT_INPUTS=$(EXPORT) FLAT_DIR=$(@D) FLAT_THREADS=$(THREADS) FLAT_GRADE=$(GRADE))
 
 flat-timing: $(FLAT_FILES)
 	@for figures in $^; do grep -H '^result' $$figures || echo "$$figures: no result"; done
@@ -599,11 +617,11 @@ flat-timing: $(FLAT_FILES)
 
 # Targets that the sign-off reports and the flat timing figures give
 targets: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
-	$(call begin_log,$(CHECKS)/targets.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
+	$(call begin_log,$(CHECKS)/targets$(GRADE).log,$(DATABASE_LINES) $(SIGNOFF_LINES))
 	python3 scripts/check_targets.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) \
 	    --lef-dir $(PLATFORM_DIR)/lef --lef-dir $(SLICE_VIEW_DIR) --slice-signoff $(SLICE_SIGNOFF) \
 	    --top-signoff $(TOP_SIGNOFF) --flat $(FLAT) $(if $(CHANGE_LIST),--slice-changes $(SLICE_LAYOUT_DIR)/$(CHANGE_LIST) \
-	    --top-changes $(TOP_LAYOUT_DIR)/$(CHANGE_LIST)) | tee -a $(CHECKS)/targets.log
+	    --top-changes $(TOP_LAYOUT_DIR)/$(CHANGE_LIST)) | tee -a $(CHECKS)/targets$(GRADE).log
 
 # The bus plan's table, from the same runs and the bench's latency run, as
 # the full sign-off runs or the bench targets left it
@@ -611,12 +629,12 @@ BENCH_LATENCY_LOG ?= $(firstword $(wildcard $(foreach run,$(TOP_SIGNOFF) $(TOP_S
                        $(SLICE_SIGNOFF) $(SLICE_SIGNOFF).bench,$(run)/bench/run.test=latency.log)))
 
 bus-plan: $(FLAT)/func_SS/figures.txt $(FLAT)/func_FF/figures.txt
-	$(call begin_log,$(CHECKS)/bus_plan.log,$(DATABASE_LINES) $(SIGNOFF_LINES))
-	$(if $(filter-out doc,$(DOC_DIR)),cp doc/bus_plan.rst $(DOC_DIR)/bus_plan.rst)
+	$(call begin_log,$(CHECKS)/bus_plan$(GRADE).log,$(DATABASE_LINES) $(SIGNOFF_LINES))
+	$(if $(filter-out doc,$(DOC_DIR)),test -f $(DOC_DIR)/bus_plan.rst || cp doc/bus_plan.rst $(DOC_DIR)/bus_plan.rst)
 	python3 scripts/bus_plan.py --top-netlist $(EXPORT)/tpe_top/tpe_top.v \
-	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(TOP_DEF) \
+	    --slice-netlist $(EXPORT)/tpe_slice/tpe_slice.v --top-def $(TOP_DEF) --grade '$(GRADE)' \
 	    --flat $(FLAT) --bench-log '$(BENCH_LATENCY_LOG)' --doc $(DOC_DIR)/bus_plan.rst 2>&1 \
-	    | tee -a $(CHECKS)/bus_plan.log
+	    | tee -a $(CHECKS)/bus_plan$(GRADE).log
 
 # The slice budgets table, and whether the one set holds at all four slices.
 # The table names the run and the commit at which the flat timing ran.
@@ -624,29 +642,53 @@ RUN_NAME   ?= sign-off run
 RUN_COMMIT ?= $(shell git rev-parse --short=12 HEAD)
 
 slice-budgets: $(FLAT_FILES)
-	$(call begin_log,$(CHECKS)/slice_budgets.log,$(DATABASE_LINES))
-	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --run '$(RUN_NAME)' \
-	    --commit $(RUN_COMMIT) --doc $(DOC_DIR)/slice_budgets.rst 2>&1 | tee -a $(CHECKS)/slice_budgets.log
+	$(call begin_log,$(CHECKS)/slice_budgets$(GRADE).log,$(DATABASE_LINES))
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints constraints --grade '$(GRADE)' --run '$(RUN_NAME)' \
+	    --commit $(RUN_COMMIT) --doc $(DOC_DIR)/slice_budgets$(GRADE).rst 2>&1 | tee -a $(CHECKS)/slice_budgets$(GRADE).log
 
 # The check's own test: with the arrivals' least input delay 200 ps above
 # the constraints' in a copy of them, the same runs must fail on that group.
-BUDGETS_TEST := $(CHECKS)/slice_budgets_test
+BUDGETS_TEST := $(CHECKS)/slice_budgets_test$(GRADE)
 
 .PHONY: slice-budgets-test
 
 slice-budgets-test: $(FLAT_FILES)
 	mkdir -p $(BUDGETS_TEST)/constraints
-	cp constraints/tpe_slice.func.sdc constraints/tpe_slice.shift.sdc $(BUDGETS_TEST)/constraints/
+	cp constraints/tpe_slice$(GRADE).func.sdc constraints/tpe_slice$(GRADE).shift.sdc $(BUDGETS_TEST)/constraints/
 	awk '/^set input_minimums/ { block = 1 } /^}/ { block = 0 } block && $$1 == "arr" { sub(/[0-9.]+$$/, $$NF + 200) } { print }' \
 	    constraints/tpe_slice.sdc > $(BUDGETS_TEST)/constraints/tpe_slice.sdc
 	grep -E '^ +arr ' $(BUDGETS_TEST)/constraints/tpe_slice.sdc
-	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints $(BUDGETS_TEST)/constraints \
+	python3 scripts/slice_budgets.py --flat $(FLAT) --constraints $(BUDGETS_TEST)/constraints --grade '$(GRADE)' \
 	    --run '$(RUN_NAME)' --commit $(RUN_COMMIT) --doc $(BUDGETS_TEST)/slice_budgets.rst \
 	    > $(BUDGETS_TEST)/run.log 2>&1 && echo 0 > $(BUDGETS_TEST)/status || echo $$? > $(BUDGETS_TEST)/status
 	status=$$(cat $(BUDGETS_TEST)/status); \
 	message=$$(grep -m 1 -o 'arrivals: earliest arrival [-0-9.]* ps at .* against a minimum of [0-9.]* ps' \
 	           $(BUDGETS_TEST)/run.log || true); \
 	printf '%s\n' "status $$status" "message $${message:-none}" | tee $(BUDGETS_TEST)/judge.txt; \
+	test "$$status" != 0 && test -n "$$message"
+
+# Cells of each level by threshold voltage at every stage of its flow, with
+# SLVT held to 35%. The check's own test holds the same netlists to 1% and
+# must fail.
+VT_SHARES := $(CHECKS)/vt_shares
+
+.PHONY: vt-shares vt-shares-test
+
+vt-shares:
+	mkdir -p $(VT_SHARES)
+	for level in tpe_slice tpe_top; do \
+	  python3 scripts/vt_shares.py --level $$level --stages $(LAYOUT_BUILD)/$$level \
+	      --out $(VT_SHARES)/$$level.txt || exit 1; \
+	done
+
+vt-shares-test:
+	mkdir -p $(VT_SHARES)/test
+	python3 scripts/vt_shares.py --level tpe_slice --stages $(LAYOUT_BUILD)/tpe_slice --slvt-limit 1 \
+	    --out $(VT_SHARES)/test/tpe_slice.txt > $(VT_SHARES)/test/run.log 2>&1 \
+	    && echo 0 > $(VT_SHARES)/test/status || echo $$? > $(VT_SHARES)/test/status
+	status=$$(cat $(VT_SHARES)/test/status); \
+	message=$$(grep -m 1 -o 'SLVT [0-9.]*% above 1%' $(VT_SHARES)/test/run.log || true); \
+	printf '%s\n' "status $$status" "message $${message:-none}" | tee $(VT_SHARES)/test/judge.txt; \
 	test "$$status" != 0 && test -n "$$message"
 
 # The integration datasheet's south pin table, from the release's top, or
@@ -664,7 +706,7 @@ south-pins:
 # A release run's generated tables against the committed copies, apart from
 # the commits and the run names that they give. RECORDED_RUN_NAME is the
 # name that the recorded run gave the committed copies.
-GENERATED_DOCS    := slice_budgets.rst south_pins.rst bus_plan.rst
+GENERATED_DOCS    := slice_budgets.rst slice_budgets_1ghz.rst south_pins.rst bus_plan.rst
 RECORDED_RUN_NAME ?= $(RUN_NAME)
 
 # $(call compare_docs,GENERATED_DIR,LOG)
@@ -1098,12 +1140,14 @@ layout-top: $(TOP_GDS) views-top
 
 signoff:
 	$(MAKE) views-slice
-	$(MAKE) -j 2 signoff-slice layout-top
-	$(MAKE) signoff-top
-	$(MAKE) checks bus-plan slice-budgets slice-budgets-test south-pins hold-cells
+	$(MAKE) -j 3 signoff-slice signoff-slice-1ghz layout-top
+	$(MAKE) -j 2 signoff-top signoff-top-1ghz
+	$(MAKE) checks bus-plan slice-budgets slice-budgets-test south-pins hold-cells vt-shares vt-shares-test
+	$(MAKE) grade-checks GRADE=_1ghz
 	$(if $(RELEASE_RUN),$(MAKE) compare-docs compare-docs-test)
 	$(MAKE) unit-bench revision-test sram-gate-test equiv-test
 	$(MAKE) baseline
+	$(MAKE) power-groups GRADE=_1ghz
 
 include eco/eco.mk
 

@@ -65,17 +65,17 @@ hold-cells-top-test:
 # ----------------------------------------------------------------------------
 # Power by group
 # ----------------------------------------------------------------------------
-# From each level's sign-off power run: its instance table, clock and
-# register groups and netlist. The slice's limits give the SRAMs' fixed
+# From each level's sign-off power run of the grade: its instance table,
+# clock and register groups and netlist. The slice's limits give the SRAMs' fixed
 # power, and the top takes each slice at the slice run's total.
-POWER_LIMITS := signoff/tpe_slice.limits.toml
+POWER_LIMITS := signoff/tpe_slice$(GRADE).limits.toml
 
 # $(call power_groups,LEVEL,SIGNOFF,OUT[,OPTIONS])
 define power_groups
 	mkdir -p $(3)
 	python3 scripts/power_groups.py --level $(1) --signoff $(2) --limits $(POWER_LIMITS) \
 	    --slice-signoff $(SLICE_SIGNOFF) --run '$(RUN_NAME)' --commit $(RUN_COMMIT) \
-	    --text $(3)/power_$(1).txt --rst $(3)/power_$(1).rst $(4) 2>&1 | tee $(3)/power_$(1).log
+	    --text $(3)/power_$(1)$(GRADE).txt --rst $(3)/power_$(1)$(GRADE).rst $(4) 2>&1 | tee $(3)/power_$(1)$(GRADE).log
 endef
 
 power-groups:
@@ -96,7 +96,7 @@ power-groups-test:
 	$(call power_groups,tpe_top,$(TOP_SIGNOFF),$(POWER_TEST),--instances $(POWER_TEST)/instances.tsv) \
 	    > /dev/null && echo 0 > $(POWER_TEST)/status || echo $$? > $(POWER_TEST)/status
 	status=$$(cat $(POWER_TEST)/status); \
-	message=$$(grep -m 1 -o 'groups and parts apart add up to [0-9.]* mW' $(POWER_TEST)/power_tpe_top.log || true); \
+	message=$$(grep -m 1 -o 'groups and parts apart add up to [0-9.]* mW' $(POWER_TEST)/power_tpe_top$(GRADE).log || true); \
 	printf '%s\n' 'signoff: $(TOP_SIGNOFF)' "dropped line $$(cat $(POWER_TEST)/dropped_line)" \
 	    "status $$status" "message $${message:-none}" | tee $(POWER_TEST)/judge.txt; \
 	test "$$status" != 0 && test -n "$$message"
