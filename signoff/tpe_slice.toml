@@ -192,3 +192,16 @@ reason = "the post enters K1 at the edge that grants it, so it always resolves i
 module = "tpe_slice_defer"
 text   = ["if (!queue_full) begin"]
 reason = "the release queue is full only with all 64 store entries released and none read out, but the first release is read into the empty egress at once, and the credit rule keeps every other posted descriptor of the slice within the same 64 (Caxito-TPE interface, section 7.3)"
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+# The cycle counts that integrators have, below the specification's bounds
+# of 10 and 15, so that no change adds a cycle unseen
+[[goal]]
+figure = "bench_completion_latency_cycles"
+max    = 8
+
+[[goal]]
+figure = "bench_release_latency_cycles"
+max    = 12
