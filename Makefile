@@ -691,6 +691,21 @@ vt-shares-test:
 	printf '%s\n' "status $$status" "message $${message:-none}" | tee $(VT_SHARES)/test/judge.txt; \
 	test "$$status" != 0 && test -n "$$message"
 
+# What-if timing of exported layouts at a grade, another build's included:
+# flat timing at SS in the functional mode, with the worst path of every
+# endpoint under WHATIF_SLACK (ps) written out and classed
+WHATIF_INPUTS ?= $(EXPORT)
+WHATIF_SLACK  ?= 0
+WHATIF        := $(CHECKS)/whatif$(GRADE)
+
+.PHONY: whatif
+
+whatif:
+	mkdir -p $(WHATIF)/func_SS
+	$(call layout,scripts/flat_timing.tcl,$(WHATIF)/func_SS.log,FLAT_RUN=func_SS FLAT_INPUTS=$(WHATIF_INPUTS) \
+	    FLAT_DIR=$(WHATIF)/func_SS FLAT_THREADS=$(THREADS) FLAT_GRADE=$(GRADE) FLAT_PATHS=1 FLAT_PATHS_SLACK=$(WHATIF_SLACK))
+	python3 scripts/path_classes.py --paths $(WHATIF)/func_SS/paths_setup.txt --out $(WHATIF)/classes.txt
+
 # The integration datasheet's south pin table, from the release's top, or
 # from SOUTH_PINS_DEF with its SOUTH_PINS_COMMIT
 SOUTH_PINS_DEF    ?= $(TOP_DEF)
