@@ -470,3 +470,23 @@ report lines, cause and fix.
      - 0, 0
      - 16,958 um2 slice die, 52.8%; 88,376 um2 die
      - ``eco2.rst``
+   * - 1 GHz what-if on the release 1.3 layouts
+     - 66266d0
+     - flat timing, both modes at SS and FF, 1 GHz mode files
+     - -188.3 ps flat
+     - 8,436 endpoints failing, all inside the slice
+     - +6.8 ps flat
+     - not run
+     - not run
+     - as release 1.3
+     - ``whatif_1ghz.rst``
+   * - first 1 GHz layouts
+     - c8efcfb
+     - final stage of both levels, flat timing at 1 GHz
+     - +34.6 ps slice, +92.5 ps top (flow); +40.9 ps flat
+     - 0
+     - +12.5 ps slice, +10.1 ps top (flow); +3.5 ps flat
+     - 0
+     - 0, not run
+     - 3,163.2 um2 slice cells, 53.2%
+     - ``whatif_1ghz.rst``
