@@ -10,7 +10,9 @@ Caxito-TPE specification
 ========
 
 Caxito-TPE is the triggered-send and reassembly engine of one 800 Gb/s NIC
-port, built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+port, built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). One
+set of layouts is closed for a 1 GHz speed grade with the same function and
+cycle counts, and is signed off at both grades (section 2.2).
 Arrival events of a reliable unordered transport with packet spraying are
 scored per packet in a bitmap. A message that has received all its packets
 sends a completion event and increments its completion counter, and a counter
@@ -42,7 +44,7 @@ The clocks and modes are listed below.
      - Use
    * - ``clk``
      - core clock
-     - 1.25 ns
+     - 1.25 ns, or 1.0 ns at the 1 GHz grade
      - every slice register, the spine, the core side of the bridge
    * - ``hclk``
      - fabric clock
@@ -57,7 +59,40 @@ The clocks and modes are listed below.
      - both clocks at 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-2.2 Resets
+2.2 Speed grades
+----------------
+
+The layouts are built with the 1 GHz constraints and signed off twice, under
+the configurations ``tpe_slice`` and ``tpe_top`` at 800 MHz and
+``tpe_slice_1ghz`` and ``tpe_top_1ghz`` at 1 GHz. The grades differ only in
+the numbers below, which every mode file of both levels takes from one table
+(``constraints/grades.toml``). Uncertainties, OCV, the SRAM derate, ``hclk``,
+AHB-Lite and scan shift are the same at both grades, and so are the minimum
+input delays of the slice (section 7.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number (ps)
+     - 800 MHz
+     - 1 GHz
+   * - ``clk`` period
+     - 1,250
+     - 1,000
+   * - south and test ports, input / output delay
+     - 500 / 550
+     - 400 / 440
+   * - slice ports, input / output delay
+     - 900 / 850
+     - 650 / 600
+   * - bound on ``rst_n`` and the clock crossings
+     - 1,250
+     - 1,000
+
+Each SRAM is taken at 3 mW for the static drop at 800 MHz and at 3.75 mW at
+1 GHz, since its power follows its access rate.
+
+2.3 Resets
 ----------
 
 Every register resets synchronously, because no ASAP7 scan flop has an
@@ -507,13 +542,19 @@ have only an inverted output, so chains may invert. The SRAMs are not scanned.
 =========
 
 The south-edge ports have 500 ps of input delay and 550 ps of output delay
-against the mean ``clk`` arrival, so their registers sit within about 30 um of
-their pins. AHB-Lite ports have 1.25 ns each way against ``hclk``. Slice ports
-are registered on both sides of the boundary. The slice keeps 40% of the
-period on each port path and the top 60%, so the slice is constrained with
-750 ps of input and output delay, and one set of slice budgets must hold in
-all four placed contexts, as flat timing shows. SLVT cells are at most 35% of
-the cells at each level.
+against the mean ``clk`` arrival at 800 MHz, and 400 ps and 440 ps at 1 GHz,
+so their registers sit within about 30 um of their pins. AHB-Lite ports have
+1.25 ns each way against ``hclk``. Slice ports are registered on both sides
+of the boundary. The slice keeps 350 ps of each input path and 400 ps of each
+output path at both grades, so that one slice layout meets both, and the top
+takes the rest of the period. The slice is therefore constrained with 650 ps
+of input delay and 600 ps of output delay at 1 GHz, and 250 ps more of each
+at 800 MHz. The top's latest arrival at a slice input was 620 ps in the 1 GHz
+what-if on the release 1.3 layouts, and the slice's latest output left its
+driver at 311 ps, so these budgets leave each side at least 30 ps at 1 GHz
+(run record "1 GHz what-if on release 1.3"). One set of slice budgets must
+hold in all four placed contexts at each grade, as flat timing shows. SLVT
+cells are at most 35% of the cells at each level.
 
 The figures that sign-off holds each level to are listed below.
 
@@ -549,11 +590,11 @@ they keep 0 until the top's constraints guarantee more. ``make
 slice-budgets`` fails where any slice input of any placement, mode or corner
 sees data before its group's minimum.
 
-The least arrival of each group is listed below. The figures are from the
-fresh build run's layouts (commit cf7e82b), measured at commit a644f99 by
-``make flat-timing slice-budgets`` with ``LAYOUT_BUILD`` on those layouts
-and ``CHECKS`` on a copy of their exports. Every least arrival is at FF, and
-both modes give the same figures but for the reset.
+The minimums were derived again from the first 1 GHz layouts (commit
+c8efcfb), measured at commit 632aace by ``make flat-timing slice-budgets
+GRADE=_1ghz``. Every least arrival is at FF, and the two grades give the same
+minimum arrivals, since no minimum delay depends on the period. The minimums
+of release 1.2 are given beside the new ones.
 
 .. list-table::
    :header-rows: 1
@@ -561,47 +602,48 @@ both modes give the same figures but for the reset.
    * - Group
      - Inputs
      - Least arrival at FF (ps)
-     - Least arrival at SS (ps)
      - Minimum (ps)
+     - Release 1.2 minimum (ps)
    * - arrivals
      - ``arr_valid``, ``arr_data``
-     - 77.7 (``u_slice0``)
-     - 142.7
+     - 83.9 (``u_slice0``)
+     - 35
      - 30
    * - posts
      - ``post_valid``, ``post_data``
-     - 87.8 (``u_slice1``)
-     - 157.3
+     - 96.8 (``u_slice2``)
+     - 50
      - 40
    * - completions
      - ``cpl_ready``
-     - 54.5 (``u_slice2``)
-     - 95.3
+     - 72.4 (``u_slice0``)
+     - 25
      - 5
    * - releases
      - ``rel_ready``
-     - 60.5 (``u_slice0``)
-     - 104.3
+     - 82.5 (``u_slice1``)
+     - 35
      - 15
    * - configuration
      - ``cfg_req_*``
-     - 75.8 (``u_slice1``)
-     - 143.4
+     - 76.7 (``u_slice1``)
+     - 30
      - 30
    * - reset
      - ``rst_n``
-     - 125.5 (``u_slice2``, functional mode)
-     - 240.7
+     - 177.1 (``u_slice3``, functional mode)
+     - 130
      - 80
    * - scan and test
      - ``scan_in``, ``scan_en``, ``test_mode``
-     - 49.9 (``u_slice0``, ``scan_in``)
-     - 102.7
+     - 37.6 (``u_slice0``, ``scan_in``)
+     - 0
      - 0
 
 The margin covers what can move the top's earliest arrival or the slice's
-clock mean between this build and release 1.2. Its parts at FF are listed
-below, and together they come to 43.3 ps, which is taken as 45 ps.
+clock mean between the build that is measured and the build that is released.
+Its parts at FF were estimated for release 1.2 as listed below, and together
+they come to 43.3 ps, which is taken as 45 ps.
 
 .. list-table::
    :header-rows: 1
@@ -639,10 +681,8 @@ below, and together they come to 43.3 ps, which is taken as 45 ps.
        out 3.4 ps away from its final stage's figure (10.2 against 6.8 ps),
        and the top's 0.3 ps.
 
-At SS each group has at least 89.3 ps above its minimum (releases). The same
-causes at SS come to about 68 ps, with the skew rule scaled by the step of
-the clock stage (12.9 ps at SS against 7.9 ps at FF) and the largest fall
-between the two builds at SS (43.5 ps, reset).
+At SS each data group has at least 108.8 ps above its new minimum
+(configuration, 138.8 ps), where the same causes come to about 68 ps.
 
 Once the slice is laid out with these minimums, its timing view carries a
 hold requirement at those pins that the top's hold repair must meet. Flat
