@@ -29,6 +29,13 @@ a new revision taken by a metal-only ECO on spare cells of the routed release
 1.2, was reviewed once by reading, which raised MO-01 to MO-05, and the
 change itself was then read against the specification and worked through
 the RTL and a patched copy of the bench, which raised ECO2-01 to ECO2-04.
+The plan of release 1.4, which folds the 1.3 function into the sources and
+builds one set of layouts closed for a 1 GHz speed grade and signed off at
+800 MHz and 1 GHz, was reviewed once by reading against the requirements,
+the locked limits of both grades, the sign-off manual and the repository at
+release 1.3, which raised SG-01 to SG-05. The same reading found that the
+1 GHz limits took each SRAM at the 800 MHz figure of 3 mW, which understates
+the drop, and the grade's limits take 3.75 mW.
 Tests are named by their
 bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
 ``model/`` or by a flow check.
@@ -587,3 +594,61 @@ or run that covers it.
      - Run ``registers``, case ``completions_abort_complete``, which holds
        ``cpl_ready`` low, reads both counters, then lets both events leave,
        aborted first.
+   * - SG-01
+     - high
+     - Both slice configurations judge the same GDS, and a top's ``levels``
+       check with no ``report`` key takes the newest complete slice report on
+       that GDS, so ``tpe_top_1ghz`` can pass on the 800 MHz slice run and
+       take its power into the drop, and ``tpe_top --release`` fails if an
+       open 1 GHz slice run finished last.
+     - Each top configuration names its own grade's slice report in the
+       slice macro's ``report`` key.
+     - The ``levels`` check of ``tpe_top`` and ``tpe_top_1ghz`` in the
+       release run, each naming its grade's slice report.
+   * - SG-02
+     - high
+     - The bench runs at its default ``clk`` of 1.25 ns, exactly half of
+       ``hclk``'s period, so no crossing, fabric-reset resynchronization or
+       register case is simulated at 1.0 ns against 2.5 ns, and the power
+       check's workload runs slower than the mode's clock.
+     - The 1 GHz design files give ``clk`` 1.0 ns, so every bench run of
+       ``tpe_top_1ghz`` and ``tpe_slice_1ghz``, the power workload and the
+       core reset, fabric reset, register, credit and model-case runs
+       included, runs at 1.0 ns against the 2.5 ns ``hclk``, on the RTL and
+       on both netlists.
+     - The ``bench``, ``gatesim`` and ``power`` checks of both 1 GHz
+       configurations.
+   * - SG-03
+     - medium
+     - The plan promised the same cycle counts yet let a station add cycles
+       up to the bounds of 10 and 15, and the 800 MHz part shares the RTL,
+       so 2 completion and 3 release cycles could be added to both grades
+       with every check passing.
+     - No cycle was added, and all four configurations carry goals of 8
+       completion and 12 release cycles, the counts measured on the 1.4 RTL.
+     - The bench's latency figures and the ``goals`` check of all four
+       configurations.
+   * - SG-04
+     - medium
+     - The outline is fixed and the targets check holds slice utilization to
+       53% within half a point. At 52.8% the grade's closure has about
+       120 um2 of cells a slice, less than one rank of 256 scan flops, so the
+       check fails or its tolerance is widened quietly.
+     - The grade is closed by sizing and threshold voltage, with the area
+       counted against that budget in the what-if's run record, and the
+       check's tolerance is unchanged.
+     - The targets check of the 1.4 layouts at both grades; the run record
+       "1 GHz what-if on release 1.3", section 4.
+   * - SG-05
+     - high
+     - The slice would be repaired under the 1 GHz budgets and signed off
+       under the 800 MHz ones. A minimum input delay taken higher from the
+       new top leaves the 800 MHz slice failing hold at FF while flat hold
+       passes, and any 1 GHz maximum under 500 ps gives the 800 MHz slice
+       more inside time than its budget.
+     - One set of minimum input delays, derived from the 1.4 top, stands in
+       the slice's shared constraints and in both slice configurations, and
+       each 800 MHz maximum is the 1 GHz one plus 250 ps (900 and 850 ps
+       against 650 and 600 ps).
+     - The ``slack`` check of both slice configurations; the slice budget
+       check at both grades in all four placements.

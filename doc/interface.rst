@@ -573,9 +573,9 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504503 in release 1.3 (0x54504502 in release 1.2, 0x54504501
-       in release 1.1, 0x54504500 in release 1.0). Bits 7:0 give the
-       release's revision.
+     - 0x54504504 in release 1.4 (0x54504503 in release 1.3, 0x54504502
+       in release 1.2, 0x54504501 in release 1.1, 0x54504500 in release
+       1.0). Bits 7:0 give the release's revision.
    * - 0x0004
      - STATUS
      - RO
@@ -863,6 +863,13 @@ Release 1.3 is release 1.2 with the two changes of function below. Both are
 taken as a metal-only ECO on the routed layouts of release 1.2, so ports,
 timing budgets and every other behaviour are those of release 1.2.
 
+Release 1.4 has the function of release 1.3 at its ports, in a new
+implementation from the RTL that closes a 1 GHz speed grade as well as
+800 MHz. Its ports, cycle counts, clocks, resets and modes are those of
+release 1.3, and the only change seen at the ports or registers is the
+revision byte. At 1 GHz the south-edge budgets are 400 ps in and 440 ps out
+(Caxito-TPE specification, section 2.2).
+
 The changes of each release are listed below with their sections.
 
 .. list-table::
@@ -930,4 +937,12 @@ The changes of each release are listed below with their sections.
      - 0x54504503
      - ID bits 7:0 read 0x03. One via and one wire move bit 0 from its
        tie-low to its tie-high cell.
+     - 8.2
+   * - 1.4
+     - 0x54504504
+     - ID bits 7:0 read 0x04. The layouts are built anew with the 1.3
+       function in the RTL, closed for 1 GHz, and signed off at 800 MHz and
+       1 GHz. No cycle count changes, since the 1 GHz what-if on the 1.3
+       layouts found every failing path closed by sizing and threshold
+       voltage (run record "1 GHz what-if on release 1.3").
      - 8.2
