@@ -889,7 +889,7 @@ MODES           := func shift
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
 $(SLICE_VIEW_DIR)/sdc.sha: $(SLICE_DEF) FORCE
-	$(call hash_inputs,$(OPENROAD_VERSION),$(SLICE_DEF) $(SLICE_SPEF) $(SLICE_SDC) \
+	$(call hash_inputs,$(OPENROAD_VERSION),$(SLICE_DEF) $(SLICE_SPEF) $(wildcard constraints/tpe_slice*.sdc) \
 	    /opt/signoff/sdc.tcl flow/common/session.tcl flow/tpe_slice/config.tcl scripts/mode_sdc.tcl)
 
 $(SLICE_VIEW_DIR)/tpe_slice.%.sdc: $(SLICE_VIEW_DIR)/sdc.sha
@@ -897,8 +897,13 @@ $(SLICE_VIEW_DIR)/tpe_slice.%.sdc: $(SLICE_VIEW_DIR)/sdc.sha
 	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
 	    > $(SLICE_VIEW_DIR)/sdc_$*.log 2>&1
 
+$(SLICE_VIEW_DIR)/tpe_slice_1ghz.%.sdc: $(SLICE_VIEW_DIR)/sdc.sha
+	SDC_LEVEL=tpe_slice SDC_MODE=$* SDC_GRADE=_1ghz SDC_DEF=$(SLICE_DEF) SDC_SPEF=$(SLICE_SPEF) \
+	    SDC_DIR=$(SLICE_VIEW_DIR) openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
+	    > $(SLICE_VIEW_DIR)/sdc_1ghz_$*.log 2>&1
+
 $(TOP_VIEW_DIR)/sdc.sha: $(TOP_DEF) FORCE
-	$(call hash_inputs,$(OPENROAD_VERSION),$(TOP_DEF) $(TOP_SPEF) $(TOP_SDC) \
+	$(call hash_inputs,$(OPENROAD_VERSION),$(TOP_DEF) $(TOP_SPEF) $(wildcard constraints/tpe_top*.sdc) \
 	    $(SLICE_VIEW_DIR)/tpe_slice.lef $(SLICE_VIEW_DIR)/tpe_slice_SS.lib /opt/signoff/sdc.tcl \
 	    flow/common/session.tcl flow/tpe_top/config.tcl scripts/mode_sdc.tcl)
 
@@ -908,6 +913,12 @@ $(TOP_VIEW_DIR)/tpe_top.%.sdc: $(TOP_VIEW_DIR)/sdc.sha
 	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
 	    > $(TOP_VIEW_DIR)/sdc_$*.log 2>&1
 
+$(TOP_VIEW_DIR)/tpe_top_1ghz.%.sdc: $(TOP_VIEW_DIR)/sdc.sha
+	SDC_LEVEL=tpe_top SDC_MODE=$* SDC_GRADE=_1ghz SDC_DEF=$(TOP_DEF) SDC_SPEF=$(TOP_SPEF) SDC_DIR=$(TOP_VIEW_DIR) \
+	    SLICE_VIEWS=$(SLICE_VIEW_DIR) \
+	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/mode_sdc.tcl \
+	    > $(TOP_VIEW_DIR)/sdc_1ghz_$*.log 2>&1
+
 # The routed stage writes its netlist and parasitics beside its DEF
 $(SLICE_VERILOG) $(SLICE_SPEF): $(SLICE_DEF)
 $(TOP_SPEF): $(TOP_DEF)
@@ -915,11 +926,11 @@ $(TOP_SPEF): $(TOP_DEF)
 SLICE_HANDOFF_SOURCES := $(SLICE_LAYOUT) $(SLICE_VIEW_DIR)/tpe_slice.lef \
                          $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/tpe_slice_$(corner).lib) \
                          $(SLICE_VERILOG) $(SLICE_SPEF) \
-                         $(foreach mode,$(MODES),$(SLICE_VIEW_DIR)/tpe_slice.$(mode).sdc)
+                         $(foreach grade,. _1ghz.,$(foreach mode,$(MODES),$(SLICE_VIEW_DIR)/tpe_slice$(grade)$(mode).sdc))
 TOP_HANDOFF_SOURCES   := $(TOP_LAYOUT) $(TOP_VIEW_DIR)/tpe_top.lef \
                          $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/tpe_top_$(corner).lib) \
                          $(TOP_VERILOG) $(TOP_SPEF) \
-                         $(foreach mode,$(MODES),$(TOP_VIEW_DIR)/tpe_top.$(mode).sdc)
+                         $(foreach grade,. _1ghz.,$(foreach mode,$(MODES),$(TOP_VIEW_DIR)/tpe_top$(grade)$(mode).sdc))
 
 # $(call handoff_view,LEVEL,SOURCE)
 define handoff_view

@@ -24,6 +24,9 @@ import sys
 LEVELS = ("tpe_slice", "tpe_top")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
+# Suffix of each speed grade's constraints, 800 MHz first
+GRADES = ("", "_1ghz")
+READBACK_MODES = tuple(f"{mode}{grade}" for grade in GRADES for mode in MODES)
 MANIFEST = "MANIFEST.csv"
 COLUMNS = ("file", "kind", "corner", "mode", "stage", "source", "bytes", "sha256", "commit")
 
@@ -51,8 +54,10 @@ def expected_views(level):
         views.append((f"{level}_{corner}.lib", "timing", corner, "-", f"{level}/views/{level}_{corner}.lib"))
     views.append((f"{level}.v", "netlist", "-", "-", f"{level}/{netlist_folder}/{level}.v"))
     views.append((f"{level}.spef", "parasitics", "-", "-", f"{level}/final/{level}.spef"))
-    for mode in MODES:
-        views.append((f"{level}.{mode}.sdc", "constraints", "SS", mode, f"{level}/views/{level}.{mode}.sdc"))
+    for grade in GRADES:
+        for mode in MODES:
+            name = f"{level}{grade}.{mode}.sdc"
+            views.append((name, "constraints", "SS", f"{mode}{grade}", f"{level}/views/{name}"))
     return views
 
 

@@ -29,7 +29,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eco_changes import ChangeError, read_changes
-from handoff_manifest import LEVELS, MANIFEST, MODES, ManifestError, expected_views, read_manifest, sha256_of
+from handoff_manifest import LEVELS, MANIFEST, READBACK_MODES, ManifestError, expected_views, read_manifest, sha256_of
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_readback.tcl")
 
@@ -272,7 +272,7 @@ def main():
     if args.changes:
         try:
             changes = read_changes(args.changes, args.level)
-            args.start_unloaded = {mode: start_unloaded(args.start_readback, mode) for mode in MODES}
+            args.start_unloaded = {mode: start_unloaded(args.start_readback, mode) for mode in READBACK_MODES}
         except ChangeError as error:
             print(f"read-back FAIL: {args.level}: {error}", file=sys.stderr)
             return 1
@@ -284,7 +284,7 @@ def main():
     results = {}
     if not any(problem.startswith("views: missing") or problem.startswith("views: no manifest")
                for problem in problems):
-        for mode in MODES:
+        for mode in READBACK_MODES:
             figures, found = run_mode(args, mode)
             results[mode] = figures
             problems += [f"{mode}: {problem}" for problem in found]
@@ -293,7 +293,7 @@ def main():
     lines = [f"Read-back of {args.level} from {args.folder}", ""]
     lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} "
                  f"{'cells':>8} {'unlinked':>8} {'unannotated':>11} {'spare':>6}")
-    for mode in MODES:
+    for mode in READBACK_MODES:
         figures = results.get(mode, {})
         lines.append(f"{mode:<6} {'SS':<6} {figures.get('setup_wns_ps', '-'):>10} "
                      f"{figures.get('setup_tns_ps', '-'):>10} {figures.get('hold_wns_ps', '-'):>10} "
@@ -301,7 +301,7 @@ def main():
                      f"{figures.get('unloaded_drivers', '-'):>11} {figures.get('kept_drivers', '-'):>6}")
     lines.append("")
     if args.changes:
-        starts = {len(args.start_unloaded[mode]) for mode in MODES}
+        starts = {len(args.start_unloaded[mode]) for mode in READBACK_MODES}
         start = " and ".join(str(value) for value in sorted(starts))
         lines.append(f"Slacks in ps. Unannotated drivers drive nets without a load, exactly "
                      f"{start} + {len(args.named)} allowed, the start's and those that the change list "

@@ -20,9 +20,11 @@ set kit_libs  [setting READBACK_LIBS]
 if {$level ni {tpe_slice tpe_top}} {
   error "READBACK_LEVEL is $level, not tpe_slice or tpe_top"
 }
-if {$mode ni {func shift}} {
-  error "READBACK_MODE is $mode, not func or shift"
+# A mode of the 1 GHz grade reads that grade's constraints of the same views
+if {![regexp {^(func|shift)(_1ghz)?$} $mode -> base_mode grade]} {
+  error "READBACK_MODE is $mode, not func, shift, func_1ghz or shift_1ghz"
 }
+set sdc_view $level$grade.$base_mode.sdc
 
 proc view {owner name} {
   set path [file join $::folder $owner $name]
@@ -64,7 +66,7 @@ link_design $level
 
 # The SPEF is read after the SDC, whose port loads are otherwise timed
 # without it
-read_sdc [view $level $level.$mode.sdc]
+read_sdc [view $level $sdc_view]
 read_spef [view $level $level.spef]
 
 # ----------------------------------------------------------------------------
@@ -125,7 +127,7 @@ foreach line [split $annotation \n] {
 # Port delays count from a register's clock arrival. A reference pin that
 # the rising edge of its clock does not reach leaves every port that names
 # it untimed, and the timer gives no warning for that.
-set handle [open [view $level $level.$mode.sdc]]
+set handle [open [view $level $sdc_view]]
 set sdc_text [read $handle]
 close $handle
 set references {}

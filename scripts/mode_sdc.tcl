@@ -17,6 +17,10 @@ set mode [env_or SDC_MODE func]
 if {$mode ni {func shift}} {
   error "SDC_MODE is $mode, not func or shift"
 }
+set grade [env_or SDC_GRADE ""]
+if {$grade ni {"" _1ghz}} {
+  error "SDC_GRADE is $grade, not empty or _1ghz"
+}
 
 # The routed layout is the final stage's unless SDC_DEF and SDC_SPEF name
 # another, and the SDC goes to the level's views unless SDC_DIR names a folder
@@ -39,7 +43,7 @@ source $platform_dir/setRC.tcl
 read_spef $spef_file
 
 set ::clock_tree_built 1
-read_sdc constraints/$design_name.$mode.sdc
+read_sdc constraints/$design_name$grade.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
@@ -47,4 +51,4 @@ read_spef $spef_file
 # Written constraints
 # ----------------------------------------------------------------------------
 file mkdir $out
-write_sdc -no_timestamp [file join $out $design_name.$mode.sdc]
+write_sdc -no_timestamp [file join $out $design_name$grade.$mode.sdc]
