@@ -2,7 +2,7 @@
 // tpe_top_unit_tb.sv : spine and register-access tests of the top
 // ============================================================================
 // Runs the top with four slice stand-ins. +test= selects spine, registers,
-// core_reset or fabric_reset. Traffic keeps running in every test, and its
+// core_reset or fabric_reset, and +period_ns= the clk period. Traffic keeps running in every test, and its
 // scoreboard drops what a core reset loses.
 `timescale 1ps/1ps
 module tpe_top_unit_tb;
@@ -11,15 +11,22 @@ module tpe_top_unit_tb;
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  localparam int CLK_HALF = 625;
-
   logic clk  = 1'b0;
   logic hclk = 1'b0;
+  int   clk_half;
   int   hclk_half;
   logic rst_n   = 1'b0;
   logic hresetn = 1'b0;
 
-  always #(CLK_HALF) clk = !clk;
+  // clk period from +period_ns, 1.25 ns unless given
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    clk_half = int'(period_ns * 500.0);
+    forever #(clk_half) clk = !clk;
+  end
 
   // hclk runs near 400 MHz with a drawn period and phase, asynchronous to clk
   initial begin
@@ -355,10 +362,10 @@ module tpe_top_unit_tb;
 
   task automatic core_reset(input int cycles);
     // rst_n falls at an arbitrary point of the clk period
-    #($urandom_range(2 * CLK_HALF - 1));
+    #($urandom_range(2 * clk_half - 1));
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
-    #($urandom_range(2 * CLK_HALF - 1));
+    #($urandom_range(2 * clk_half - 1));
     rst_n = 1'b1;
   endtask
 
@@ -663,6 +670,7 @@ module tpe_top_unit_tb;
   // Tests
   // ==========================================================================
   task automatic start_up();
+    $display("clk period %0d ps, hclk period %0d ps", 2 * clk_half, 2 * hclk_half);
     set_slices(30, 0, 12);
     model_reset();
     scoreboard_clear();
