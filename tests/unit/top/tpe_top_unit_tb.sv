@@ -667,6 +667,99 @@ module tpe_top_unit_tb;
   endtask
 
   // ==========================================================================
+  // Bridge acknowledge in the core reset
+  // ==========================================================================
+  // The core side of the bridge returns its handshake to reset values at a
+  // core reset and cannot acknowledge a resync while it is in reset, so
+  // resync_ack is 0 after every clk edge that samples its reset low. A stale
+  // acknowledge reaches the ports only when the first hclk edge that samples
+  // hresetn high falls in the same clk cycle, so the rule is checked on the
+  // bridge itself.
+  logic bridge_reset_sampled = 1'b0;
+
+  always @(negedge clk) begin
+    if (bridge_reset_sampled && dut.u_bridge.resync_ack !== 1'b0) begin
+      fail("the bridge's resync acknowledge is high after a clk edge in the core reset");
+    end
+    bridge_reset_sampled = (dut.u_bridge.rst_n === 1'b0);
+  end
+
+  logic [63:0] clk_rise_time = 0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $time;
+  end
+
+  int gap_least = 0;
+  int gap_most  = 0;
+
+  // The core registers take a core reset at the lead-th clk edge before the
+  // last one ahead of the first hclk edge that samples hresetn high. STATUS
+  // must then read RESYNC in the first four cycles after hresetn rises and 0
+  // in the fifth, once the fabric side sees the core down.
+
+  task automatic core_reset_in_resync(input int lead);
+    logic [63:0] clk_period;
+    logic [63:0] sampled_high;
+    logic [63:0] reset_edge;
+    logic [63:0] fall;
+    int          low_cycles;
+    transfer_t   list[$];
+    answer_t     answers[$];
+    logic [31:0] expected;
+
+    clk_period = 64'(2 * clk_half);
+    low_cycles = 4 + $urandom_range(2);
+    while ((2 * low_cycles + 1) * hclk_half < (5 + lead) * 2 * clk_half) begin
+      low_cycles++;
+    end
+    @(negedge hclk);
+    sampled_high = $time + 64'(low_cycles * 2 * hclk_half + hclk_half);
+    reset_edge   = clk_rise_time + (sampled_high - 1 - clk_rise_time) / clk_period * clk_period
+                   - 64'(lead) * clk_period;
+    fall         = reset_edge - 3 * clk_period + clk_period / 10 + 64'($urandom_range(2 * clk_half * 8 / 10));
+    if (lead == 0) begin
+      if (gap_least == 0 || int'(sampled_high - reset_edge) < gap_least) begin
+        gap_least = int'(sampled_high - reset_edge);
+      end
+      if (int'(sampled_high - reset_edge) > gap_most) begin
+        gap_most = int'(sampled_high - reset_edge);
+      end
+    end
+
+    fork
+      begin
+        #(fall - $time);
+        rst_n = 1'b0;
+        repeat (24) @(posedge clk);
+        #($urandom_range(2 * clk_half - 1));
+        rst_n = 1'b1;
+      end
+      begin
+        hresetn = 1'b0;
+        fabric_resets++;
+        repeat (low_cycles) @(negedge hclk);
+        hresetn = 1'b1;
+        repeat (5) list.push_back(read_of(ADDR_STATUS));
+        ahb_run(list, answers);
+      end
+    join
+
+    if (answers.size() != 5) begin
+      fail($sformatf("%0d of 5 STATUS reads after hresetn answered", answers.size()));
+      return;
+    end
+    foreach (answers[i]) begin
+      expected = (i < 4) ? 32'h2 : 32'h0;
+      if (answers[i].resp || answers[i].waits != 0 || answers[i].rdata !== expected) begin
+        fail($sformatf("STATUS in cycle %0d after hresetn gave %h resp %0d after %0d waits, expected %h (core reset %0d ps before hresetn was sampled high)",
+                       i + 1, answers[i].rdata, answers[i].resp, answers[i].waits, expected,
+                       sampled_high - reset_edge));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   task automatic start_up();
@@ -951,6 +1044,22 @@ module tpe_top_unit_tb;
       check_all_served();
       check_count(c);
     end
+
+    // Core reset on one of the last three clk edges before the end of a
+    // fabric reset. hclk's drawn period moves the gap between the two edges
+    // from round to round. Half the rounds take the last edge, the only one
+    // where a stale acknowledge can reach the ports, and then only when the
+    // fabric side's synchronizer resolves at once.
+    for (int round = 0; round < 24; round++) begin
+      c = $urandom_range(1023);
+      core_reset_in_resync((round % 2 == 0) ? 0 : 1 + round % 4 / 2);
+      model_reset();
+      wait_engine_ready();
+      wait_core_ready();
+      check_all_served();
+      check_count(c);
+    end
+    $display("core reset in resync: last clk edge %0d to %0d ps before hresetn is sampled high", gap_least, gap_most);
 
     // Core reset in mid traffic, then counters of the new traffic only
     for (int round = 0; round < 4; round++) begin
