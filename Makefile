@@ -141,7 +141,8 @@ KIT_CELL_MODELS := $(wildcard rtl/cells/*.sv)
 # Each unit bench of tests/unit runs in the simulator from the project's
 # root. A run passes when the simulator exits with 0 and the bench's pass
 # line is in its log. The top's bench takes the revision that the top's
-# design file hands the bench.
+# design file hands the bench, and its tests run at the clk period of each
+# speed grade.
 UNIT     := $(BUILD)/unit
 bench_revision = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["defines"]["TPE_REVISION"])' designs/$(1).json)
 REVISION := $(call bench_revision,tpe_top)
@@ -150,6 +151,10 @@ $(error the design files of the top and the slice give the bench different revis
 endif
 UNIT_TOP_TESTS := spine registers core_reset fabric_reset
 UNIT_RUNS      := scoreboard slice_units slice_whole $(UNIT_TOP_TESTS:%=top_%) sram_gates
+
+# The 1 GHz runs stay out of UNIT_RUNS, whose names the ECO's unit bench
+# takes for rules of its own
+UNIT_1GHZ_RUNS := $(UNIT_TOP_TESTS:%=top_%_1ghz)
 
 # $(call unit_run,NAME,FILELIST_OPTION,TOP,OPTIONS,PASS_LINE)
 define unit_run
@@ -167,6 +172,8 @@ $(eval $(call unit_run,slice_units,-F tests/unit/slice/files.f,tb,-G WHOLE=0,PAS
 $(eval $(call unit_run,slice_whole,-F tests/unit/slice/files.f,tb,-G WHOLE=1,PASS unit slice$(comma) whole))
 $(foreach test,$(UNIT_TOP_TESTS),$(eval $(call unit_run,top_$(test),-f tests/unit/top/files.f,tpe_top_unit_tb,\
     "-DTPE_REVISION=$(REVISION)" +test=$(test),UNIT PASS $(test))))
+$(foreach test,$(UNIT_TOP_TESTS),$(eval $(call unit_run,top_$(test)_1ghz,-f tests/unit/top/files.f,tpe_top_unit_tb,\
+    "-DTPE_REVISION=$(REVISION)" +test=$(test) +period_ns=1.0,UNIT PASS $(test))))
 
 # The SRAM clock gates are judged on the whole top, from the design file's
 # sources
@@ -176,7 +183,7 @@ $(eval $(call unit_run,sram_gates,$(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv
 
 .PHONY: unit-bench revision-test sram-gate-test
 
-unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt)
+unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt) $(UNIT_1GHZ_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/summary.txt
 	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/summary.txt
 
