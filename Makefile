@@ -181,7 +181,7 @@ SRAM_GATE_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard r
 
 $(eval $(call unit_run,sram_gates,$(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv,sram_gate_tb,,UNIT PASS sram_gates))
 
-.PHONY: unit-bench revision-test sram-gate-test
+.PHONY: unit-bench revision-test sram-gate-test bridge-mutant-test
 
 unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt) $(UNIT_1GHZ_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/summary.txt
@@ -221,6 +221,33 @@ sram-gate-test:
 	printf '%s\n' "design gate: $${design:-no verdict}" "open gate: $${open:-no verdict}, first: $${stray:-none}" \
 	    | tee $(SRAM_GATE_TEST)/judge.txt; \
 	test "$$design" = "UNIT PASS sram_gates" && test -n "$$stray" && test "$${open%% with*}" = "UNIT FAIL sram_gates"
+
+# The top bench's own test on the bridge's reset: its core_reset test at
+# 1 GHz passes with the design's bridge and must fail, both on the bridge's
+# acknowledge rule and on STATUS, with a bridge whose resync_ack is left out
+# of the core reset. The sed gives resync_ack in reset the value that its
+# other branches give, as a stuck reset input of its logic does.
+BRIDGE_MUTANT_TEST := $(BUILD)/bridge_mutant_test
+
+bridge-mutant-test:
+	mkdir -p $(BRIDGE_MUTANT_TEST)
+	sed '/if (!rst_n) begin/,/end else/s/resync_ack <= 1.b0;/resync_ack <= resync_seen \&\& (resync_ack || !busy);/' \
+	    rtl/tpe_cdc_bridge.sv > $(BRIDGE_MUTANT_TEST)/tpe_cdc_bridge.sv
+	diff rtl/tpe_cdc_bridge.sv $(BRIDGE_MUTANT_TEST)/tpe_cdc_bridge.sv > $(BRIDGE_MUTANT_TEST)/mutant.diff || true
+	test "$$(grep -c '^>' $(BRIDGE_MUTANT_TEST)/mutant.diff)" = 1
+	sed 's|^rtl/tpe_cdc_bridge\.sv$$|$(BRIDGE_MUTANT_TEST)/tpe_cdc_bridge.sv|' tests/unit/top/files.f > $(BRIDGE_MUTANT_TEST)/mutant.f
+	grep -qx '$(BRIDGE_MUTANT_TEST)/tpe_cdc_bridge.sv' $(BRIDGE_MUTANT_TEST)/mutant.f
+	$(call simulate_status,tests/unit/top/files.f,tpe_top_unit_tb,$(BRIDGE_MUTANT_TEST)/design.log,"-DTPE_REVISION=$(REVISION)" +test=core_reset +period_ns=1.0)
+	$(call simulate_status,$(BRIDGE_MUTANT_TEST)/mutant.f,tpe_top_unit_tb,$(BRIDGE_MUTANT_TEST)/mutant.log,"-DTPE_REVISION=$(REVISION)" +test=core_reset +period_ns=1.0)
+	design=$$(grep -m 1 '^UNIT \(PASS\|FAIL\) core_reset' $(BRIDGE_MUTANT_TEST)/design.log || true); \
+	mutant=$$(grep -m 1 '^UNIT \(PASS\|FAIL\) core_reset' $(BRIDGE_MUTANT_TEST)/mutant.log || true); \
+	rule=$$(grep -m 1 -o '[0-9]*: the bridge.s resync acknowledge is high.*' $(BRIDGE_MUTANT_TEST)/mutant.log || true); \
+	ports=$$(grep -m 1 -o '[0-9]*: STATUS in cycle .*' $(BRIDGE_MUTANT_TEST)/mutant.log || true); \
+	printf '%s\n' "design bridge at 1 GHz: $${design:-no verdict}" "mutant bridge at 1 GHz: $${mutant:-no verdict}" \
+	    "  first on the acknowledge rule: $${rule:-none}" "  first on STATUS: $${ports:-none}" \
+	    | tee $(BRIDGE_MUTANT_TEST)/judge.txt; \
+	test "$$design" = "UNIT PASS core_reset" && test -n "$$rule" && test -n "$$ports" \
+	    && test "$${mutant%% with*}" = "UNIT FAIL core_reset"
 
 # The control mutant that sets post_held in the core reset runs in lockstep
 # with the original defer unit over the bench's runs and a stress case of
