@@ -63,12 +63,12 @@ set_output_delay {*}$core_clock -min 0              [all_outputs]
 # inputs come straight from top ports whose own minimum is 0 and keep 0.
 # Each input is in exactly one group.
 set input_minimums {
-    arr    {arr_valid arr_data*}                                        35
-    post   {post_valid post_data*}                                      50
-    cpl    {cpl_ready}                                                  25
-    rel    {rel_ready}                                                  35
+    arr    {arr_valid arr_data*}                                        30
+    post   {post_valid post_data*}                                      40
+    cpl    {cpl_ready}                                                   5
+    rel    {rel_ready}                                                  15
     cfg    {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}   30
-    reset  {rst_n}                                                     130
+    reset  {rst_n}                                                      80
     test   {scan_in* scan_en test_mode}                                  0
 }
 foreach {group ports minimum} $input_minimums {

@@ -646,9 +646,9 @@ or run that covers it.
        new top leaves the 800 MHz slice failing hold at FF while flat hold
        passes, and any 1 GHz maximum under 500 ps gives the 800 MHz slice
        more inside time than its budget.
-     - One set of minimum input delays, derived from the 1.4 top, stands in
-       the slice's shared constraints and in both slice configurations, and
-       each 800 MHz maximum is the 1 GHz one plus 250 ps (900 and 850 ps
-       against 650 and 600 ps).
+     - One set of minimum input delays stands in the slice's shared
+       constraints and in both slice configurations, derived again on the
+       1.4 layouts (specification, section 7.1), and each 800 MHz maximum is
+       the 1 GHz one plus 250 ps (900 and 850 ps against 650 and 600 ps).
      - The ``slack`` check of both slice configurations; the slice budget
        check at both grades in all four placements.

@@ -590,54 +590,47 @@ they keep 0 until the top's constraints guarantee more. ``make
 slice-budgets`` fails where any slice input of any placement, mode or corner
 sees data before its group's minimum.
 
-The minimums were derived again from the first 1 GHz layouts (commit
-c8efcfb), measured at commit 632aace by ``make flat-timing slice-budgets
-GRADE=_1ghz``. Every least arrival is at FF, and the two grades give the same
-minimum arrivals, since no minimum delay depends on the period. The minimums
-of release 1.2 are given beside the new ones.
+The minimums were derived again for release 1.4. On the first 1 GHz layouts
+(commit c8efcfb), built with the minimums of release 1.2, the least
+arrivals at FF were 83.9 ps (arrivals), 96.8 ps (posts), 72.4 ps
+(completions), 82.5 ps (releases), 76.7 ps (configuration), 177.1 ps
+(reset) and 37.6 ps (scan and test), the same at both grades, since no
+minimum delay depends on the period. The rule above then gives 35, 50, 25,
+35, 30 and 130 ps. With those minimums the slice and the top were built
+again, and the top's earliest arrivals fell by 14 to 91 ps (reset 86.2 ps,
+arrivals 69.6 ps, completions 43.8 ps), since the top's hold repair and the
+sizing of its reset chain follow the slice's views. The reset then arrived
+43.8 ps before its new minimum, so the rule's minimums do not hold on the
+layouts that they give. Release 1.4 keeps the minimums of release 1.2, which
+hold on its layouts with the margins of the slice budget document
+(Caxito-TPE slice budgets, section 4), at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Inputs
-     - Least arrival at FF (ps)
      - Minimum (ps)
-     - Release 1.2 minimum (ps)
    * - arrivals
      - ``arr_valid``, ``arr_data``
-     - 83.9 (``u_slice0``)
-     - 35
      - 30
    * - posts
      - ``post_valid``, ``post_data``
-     - 96.8 (``u_slice2``)
-     - 50
      - 40
    * - completions
      - ``cpl_ready``
-     - 72.4 (``u_slice0``)
-     - 25
      - 5
    * - releases
      - ``rel_ready``
-     - 82.5 (``u_slice1``)
-     - 35
      - 15
    * - configuration
      - ``cfg_req_*``
-     - 76.7 (``u_slice1``)
-     - 30
      - 30
    * - reset
      - ``rst_n``
-     - 177.1 (``u_slice3``, functional mode)
-     - 130
      - 80
    * - scan and test
      - ``scan_in``, ``scan_en``, ``test_mode``
-     - 37.6 (``u_slice0``, ``scan_in``)
-     - 0
      - 0
 
 The margin covers what can move the top's earliest arrival or the slice's
@@ -681,8 +674,8 @@ they come to 43.3 ps, which is taken as 45 ps.
        out 3.4 ps away from its final stage's figure (10.2 against 6.8 ps),
        and the top's 0.3 ps.
 
-At SS each data group has at least 108.8 ps above its new minimum
-(configuration, 138.8 ps), where the same causes come to about 68 ps.
+At SS the same causes come to about 68 ps, and the slice budget document
+gives each group's least arrival at SS.
 
 Once the slice is laid out with these minimums, its timing view carries a
 hold requirement at those pins that the top's hold repair must meet. Flat

@@ -36,28 +36,28 @@ sdc  = ["constraints/tpe_slice.shift.sdc"]
 [[timing.port]]
 name      = ["arr_valid", "arr_data*"]
 modes     = ["func"]
-input_ns  = [0.035, 0.9]
+input_ns  = [0.030, 0.9]
 
 # posts in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["post_valid", "post_data*"]
 modes     = ["func"]
-input_ns  = [0.050, 0.9]
+input_ns  = [0.040, 0.9]
 
 # completion ready in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["cpl_ready"]
 modes     = ["func"]
-input_ns  = [0.025, 0.9]
+input_ns  = [0.005, 0.9]
 
 # release ready in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["rel_ready"]
 modes     = ["func"]
-input_ns  = [0.035, 0.9]
+input_ns  = [0.015, 0.9]
 
 # configuration requests in func, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
@@ -71,35 +71,35 @@ input_ns  = [0.030, 0.9]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.130, 0.9]
+input_ns  = [0.080, 0.9]
 
 # arrivals in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["arr_valid", "arr_data*"]
 modes     = ["shift"]
-input_ns  = [0.035, 3.0]
+input_ns  = [0.030, 3.0]
 
 # posts in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["post_valid", "post_data*"]
 modes     = ["shift"]
-input_ns  = [0.050, 3.0]
+input_ns  = [0.040, 3.0]
 
 # completion ready in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["cpl_ready"]
 modes     = ["shift"]
-input_ns  = [0.025, 3.0]
+input_ns  = [0.005, 3.0]
 
 # release ready in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
 [[timing.port]]
 name      = ["rel_ready"]
 modes     = ["shift"]
-input_ns  = [0.035, 3.0]
+input_ns  = [0.015, 3.0]
 
 # configuration requests in shift, least input delay from the top's earliest arrival
 # (Caxito-TPE specification, section 7.1)
@@ -113,7 +113,7 @@ input_ns  = [0.030, 3.0]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["shift"]
-input_ns  = [0.130, 3.0]
+input_ns  = [0.080, 3.0]
 
 # Every slice port keeps 350 ps inside the slice for an input and 400 ps for
 # an output at both speed grades, and leaves the rest of the 1.25 ns period
