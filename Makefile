@@ -313,12 +313,17 @@ early-top: $(TOP_SYNTH)/tpe_top.v
 # Each stage script of flow/LEVEL opens the database of the stage before and
 # saves its own with a DEF, which stands for the stage here.
 # $(call stage,LEVEL,STAGE,INPUTS)
+# The stages find their inputs under BUILD, whatever folder it names
+STAGE_FOLDERS = SLICE_BUILD_DIR=$(BUILD)/tpe_slice SLICE_NETLIST=$(SLICE_SYNTH)/tpe_slice.v \
+                TOP_BUILD_DIR=$(BUILD)/tpe_top TOP_NETLIST=$(TOP_SYNTH)/tpe_top.v \
+                SLICE_VIEWS=$(BUILD)/tpe_slice/views SLICE_FINAL=$(BUILD)/tpe_slice/final
+
 define stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
-	$$(call hash_inputs,$$(LAYOUT_SETTINGS),$(3) $$(wildcard constraints/$(1).*sdc flow/common/*.tcl) flow/$(1)/config.tcl flow/$(1)/$(2).tcl)
+	$$(call hash_inputs,$$(LAYOUT_SETTINGS),$(3) $$(wildcard constraints/$(1)_1ghz.*sdc constraints/$(1).sdc flow/common/*.tcl) flow/$(1)/config.tcl flow/$(1)/$(2).tcl)
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/inputs.sha
-	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log)
+	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log,$$(STAGE_FOLDERS))
 endef
 
 SLICE_STAGES := $(BUILD)/tpe_slice
@@ -374,7 +379,7 @@ $(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) FORCE
 	$(call hash_inputs,$(LAYOUT_SETTINGS),$(SLICE_FINAL) $(SLICE_SDC) $(wildcard flow/common/*.tcl) flow/tpe_slice/config.tcl flow/tpe_slice/views.tcl)
 
 $(SLICE_VIEWS)/tpe_slice_%.lib: $(SLICE_VIEWS)/inputs.sha
-	$(call layout,flow/tpe_slice/views.tcl,$(SLICE_VIEWS)/views_$*.log,VIEW_CORNER=$*)
+	$(call layout,flow/tpe_slice/views.tcl,$(SLICE_VIEWS)/views_$*.log,VIEW_CORNER=$* $(STAGE_FOLDERS))
 
 $(SLICE_VIEWS)/tpe_slice.lef: $(SLICE_VIEWS)/tpe_slice_SS.lib
 
@@ -401,7 +406,7 @@ $(eval $(call stage,tpe_top,stitch,$(TOP_STAGES)/place/tpe_top.def))
 SLICE_PORTS := $(TOP_STAGES)/slice_ports
 
 $(SLICE_PORTS)/%.txt: $(SLICE_FINAL) $(SLICE_SDC) flow/tpe_top/slice_ports.tcl flow/tpe_top/config.tcl
-	$(call layout,flow/tpe_top/slice_ports.tcl,$(SLICE_PORTS)/slice_ports_$*.log,SLICE_CORNER=$*)
+	$(call layout,flow/tpe_top/slice_ports.tcl,$(SLICE_PORTS)/slice_ports_$*.log,SLICE_CORNER=$* $(STAGE_FOLDERS))
 
 $(eval $(call stage,tpe_top,clock,$(TOP_STAGES)/stitch/tpe_top.def flow/tpe_top/stages.tcl $(SLICE_PORTS)/SS.txt $(SLICE_PORTS)/FF.txt))
 $(eval $(call stage,tpe_top,route,$(TOP_STAGES)/clock/tpe_top.def flow/tpe_top/stages.tcl))
@@ -446,7 +451,7 @@ $(TOP_VIEWS)/inputs.sha: $(TOP_FINAL) FORCE
 	$(call hash_inputs,$(LAYOUT_SETTINGS),$(TOP_FINAL) $(TOP_SDC) $(wildcard flow/common/*.tcl) flow/tpe_top/config.tcl flow/tpe_top/stages.tcl flow/tpe_top/views.tcl)
 
 $(TOP_VIEWS)/tpe_top_%.lib: $(TOP_VIEWS)/inputs.sha
-	$(call layout,flow/tpe_top/views.tcl,$(TOP_VIEWS)/views_$*.log,VIEW_CORNER=$*)
+	$(call layout,flow/tpe_top/views.tcl,$(TOP_VIEWS)/views_$*.log,VIEW_CORNER=$* $(STAGE_FOLDERS))
 
 $(TOP_VIEWS)/tpe_top.lef $(TOP_VIEWS)/tpe_top.v $(TOP_VIEWS)/tpe_top.sdc: $(TOP_VIEWS)/tpe_top_SS.lib
 
@@ -861,14 +866,15 @@ constraints-check-test:
 # ----------------------------------------------------------------------------
 # The bench with its coverage and mutants on both levels at both speed
 # grades, two at a time on their own threads, the unit benches, the bench's
-# revision test and the SRAM clock gates' test, the slice through placement
-# with its equivalence, the equivalence check's own test, the floorplan checks
-# with the spare rule's test, the mode files against their numbers with that
-# check's own test, and the early constraint checks of both levels.
+# revision test, the SRAM clock gates' test and the bridge mutant's test, the
+# slice through placement with its equivalence, the equivalence check's own
+# test, the floorplan checks with the spare rule's test, the mode files
+# against their numbers with that check's own test, and the early constraint
+# checks of both levels.
 .PHONY: ci ci-bench ci-bench-top ci-bench-slice ci-bench-top_1ghz ci-bench-slice_1ghz floorplan-check-slice
 
-ci: ci-bench unit-bench revision-test sram-gate-test place-slice floorplan-check-slice spare-rule-test \
-    equiv-slice-placed equiv-test constraints-check constraints-check-test early-slice early-top
+ci: ci-bench unit-bench revision-test sram-gate-test bridge-mutant-test place-slice floorplan-check-slice \
+    spare-rule-test equiv-slice-placed equiv-test constraints-check constraints-check-test early-slice early-top
 
 ci-bench:
 	$(MAKE) -j 2 --output-sync=target ci-bench-top ci-bench-slice ci-bench-top_1ghz ci-bench-slice_1ghz
@@ -1205,7 +1211,7 @@ signoff:
 	$(MAKE) checks bus-plan slice-budgets slice-budgets-test south-pins hold-cells vt-shares vt-shares-test
 	$(MAKE) grade-checks GRADE=_1ghz
 	$(if $(RELEASE_RUN),$(MAKE) compare-docs compare-docs-test)
-	$(MAKE) unit-bench revision-test sram-gate-test equiv-test
+	$(MAKE) unit-bench revision-test sram-gate-test bridge-mutant-test equiv-test
 	$(MAKE) baseline
 	$(MAKE) power-groups GRADE=_1ghz
 

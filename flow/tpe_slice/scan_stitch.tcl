@@ -96,6 +96,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setLocation {*}[port_place $in_port]
   $buffer setPlacementStatus PLACED
 
+  # The clock stage orders each chain from its input buffer, which a
+  # repair would otherwise remove as a plain buffer
+  $buffer setDoNotTouch 1
+
   set previous $buffered
   set last_place [port_place $in_port]
   foreach member $order {

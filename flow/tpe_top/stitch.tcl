@@ -191,6 +191,10 @@ dict for {port entry} $chain_order {
   [$buffer findITerm Y] connect $previous
   place_at_port $buffer $in_port
 
+  # The clock stage finds each chain from its input buffer, which a repair
+  # would otherwise remove as a plain buffer
+  $buffer setDoNotTouch 1
+
   set wire 0
   lassign [pin_centre $in_port] last_x last_y
   foreach member $chain {
