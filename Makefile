@@ -471,11 +471,15 @@ views-top: $(foreach view,lef v sdc spef,$(TOP_VIEWS)/tpe_top.$(view)) \
 signoff-top: $(TOP_GDS) views-top
 	signoff run signoff/tpe_top$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top$(GRADE)
 
-# The 1 GHz sign-off of the same layouts
+# The 1 GHz sign-off of the same layouts, in the same make as the 800 MHz
+# one, so that their shared views are made once
 .PHONY: signoff-slice-1ghz signoff-top-1ghz grade-checks
 
-signoff-slice-1ghz signoff-top-1ghz: signoff-%-1ghz:
-	$(MAKE) signoff-$* GRADE=_1ghz
+signoff-slice-1ghz: views-slice
+	signoff run signoff/tpe_slice_1ghz.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_slice_1ghz
+
+signoff-top-1ghz: $(TOP_GDS) views-top
+	signoff run signoff/tpe_top_1ghz.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tpe_top_1ghz
 
 FORCE:
 
