@@ -11,38 +11,41 @@ Caxito-TPE integration datasheet
 
 Caxito-TPE is the triggered-send and reassembly engine of one 800 Gb/s NIC
 port. It is delivered as the hard block ``tpe_top`` in ASAP7, closed for
-800 MHz at the slow corner (SS, 0.63 V, 100 C). The block holds the spine,
-an AHB-Lite slave on the 400 MHz fabric clock, and four placements of the
-hardened partition ``tpe_slice``. This datasheet describes release 1.2,
-whose ID register reads 0x54504502, and section 12 what release 1.3 (ID
-0x54504503), a metal-only change of it, changes. Both levels sign off, and the RTL is
-frozen. Ports, data formats, registers, resets and ordering are given in
-the interface specification (Caxito-TPE interface), and the design itself
-in the specification (Caxito-TPE specification). This datasheet gives what
-is needed to place, supply, clock, constrain and test the block.
+800 MHz at the slow corner (SS, 0.63 V, 100 C) and, on the same layouts, for
+a 1 GHz speed grade (section 13). The block holds the spine, an AHB-Lite
+slave on the 400 MHz fabric clock, and four placements of the hardened
+partition ``tpe_slice``. This datasheet describes release 1.4, whose ID
+register reads 0x54504504: the function of release 1.3 built anew from the
+RTL. Section 12 gives what release 1.3 changed against release 1.2. Both
+levels sign off at both grades, and the RTL is frozen. Ports, data formats,
+registers, resets and ordering are given in the interface specification
+(Caxito-TPE interface), and the design itself in the specification
+(Caxito-TPE specification). This datasheet gives what is needed to place,
+supply, clock, constrain and test the block.
 
 Every figure measured on a layout comes from the release run of release
-1.2, ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.2 run'`` followed by
-``make handoff RELEASE_RUN=1``, from a clean checkout of commit 6b52776
-with an empty build folder. Its layouts, sign-off figures and tables equal
-those of the release's recorded run at 3d2b9da (run record "Release 1.2
-recorded run"). Each section or table names the reports of that run that
-it was read from, with paths inside its build folder. Figures that rest on
-the SRAMs' typical-only views are estimates (section 9).
+1.4, ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.4 run'`` followed by
+``make handoff RELEASE_RUN=1``, from a clean checkout of commit 5a067d4
+with an empty build folder, unless a section names another run. Its
+layouts, sign-off figures and tables equal those of the release's recorded
+run at 2215078 (run record "Release 1.4 at two speed grades"). Each section
+or table names the reports of that run that it was read from, with paths
+inside its build folder. Figures that rest on the SRAMs' typical-only views
+are estimates (section 9).
 
 2 Deliverables
 ==============
 
-Release 1.2 has the function of release 1.1 at every port (Caxito-TPE
+Release 1.4 has the function of release 1.3 at every port (Caxito-TPE
 interface, section 13) in a new implementation at the same outlines, pins,
-clocks, modes and port budgets, with least input delays added at the
-slice's inputs (section 10). It holds fewer hold cells and draws less
-power than release 1.1 (sections 4 and 8.4). Each of the 28 SRAMs is
+clocks and modes as release 1.2, closed for 1 GHz as well as 800 MHz, with
+the slice budgets of section 13. Each of the 28 SRAMs is
 clocked through a clock gate that its chip enable opens (section 7), and
 each word of a slice's release queue through a clock gate of its own. Both
 levels hold spare cells (section 3.4), and ID bits 7:0 come from tie cells
-that a via change can set (section 3.5). Releases 1.0 and 1.1 are
-described by this datasheet at their own commits, f10114b and 43c0332,
+that a via change can set (section 3.5). Releases 1.0 to 1.3 are
+described by this datasheet at their own commits, f10114b, 43c0332,
+6b52776 and 652141d,
 from which their views are rebuilt (README, section 3). ``make handoff``
 collects the views of each level, ``tpe_slice`` and ``tpe_top``, in
 ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
@@ -75,7 +78,8 @@ Each folder holds the views listed below, every file named after its level
      - written by OpenROAD from the mode's constraints on the final layout,
        with each clock's mean arrival resolved to a reference pin at SS; it
        sources no file (times in ps, loads in fF)
-     - ``func`` and ``shift``, one file each
+     - ``func`` and ``shift`` at each grade, one file each
+       (``tpe_top.func.sdc`` at 800 MHz, ``tpe_top_1ghz.func.sdc`` at 1 GHz)
    * - manifest
      - ``MANIFEST.csv``: every file of the folder with its kind, corner or
        mode, the flow stage that wrote it, its size, SHA-256 and the commit
@@ -90,7 +94,7 @@ via at that cell's pin, which a metal change moves to flip the bit.
 
 The corners' voltages and temperatures are those of the Liberty views. The
 views of each level are then read back in a fresh timing session for each
-mode (``make readback``), with the kit's LEF and Liberty and, for the top,
+mode of each grade (``make readback``), with the kit's LEF and Liberty and, for the top,
 the slice's hand-off views. The target fails on a view that is missing,
 differs from its manifest entry or does not load, on an unlinked cell, on
 any warning of the session, on a driver with loads but without parasitics,
@@ -110,32 +114,32 @@ from the flow's SPEF (sign-off extracts its own).
      - Cells
      - Unloaded drivers, spare outputs
    * - ``tpe_slice``
-     - ``func``
-     - +76.6 ps
-     - +12.1 ps
-     - 17,810
-     - 16, 224
+     - ``func``, 800 MHz / 1 GHz
+     - +57.0 / +48.1 ps
+     - +6.6 ps
+     - 19,264
+     - 10, 224
    * - ``tpe_slice``
-     - ``shift``
-     - +6,651.1 ps
-     - +31.3 ps
-     - 17,810
-     - 16, 224
+     - ``shift``, both grades
+     - +6,705.9 ps
+     - +28.1 ps
+     - 19,264
+     - 10, 224
    * - ``tpe_top``
-     - ``func``
-     - +213.7 ps
-     - +37.1 ps
-     - 19,527
+     - ``func``, 800 MHz / 1 GHz
+     - +286.6 / +137.3 ps
+     - +42.1 ps
+     - 19,625
      - 4, 120
    * - ``tpe_top``
-     - ``shift``
-     - +498.8 ps
-     - +45.2 ps
-     - 19,527
+     - ``shift``, 800 MHz / 1 GHz
+     - +544.2 / +294.2 ps
+     - +53.9 ps
+     - 19,625
      - 4, 120
 
 The GDS handed over is byte for byte the GDS that sign-off read, at both
-levels, and every manifest row names commit 6b52776.
+levels, and every manifest row names commit 5a067d4.
 
 3 Outline and pins
 ==================
@@ -435,15 +439,12 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the release run of 1.2 are
-listed below, from the ``ir`` and ``power`` checks of each level's
+to the slice pins. The drops and the power of the release run of 1.4 at
+800 MHz are listed below, and section 13 gives them at 1 GHz, from the ``ir`` and ``power`` checks of each level's
 sign-off (``build/signoff/LEVEL/report.json``) and the targets
 (``build/checks/targets.log``). The power is at TT on the bench's workload
 run and counts each SRAM at its Liberty power and at a fixed 3 mW on top
-of it. The same reports place the top's worst drop at the slices' supply
-points, VDD at ``u_slice2`` (x 44.9 um, y 294.8 um) and VSS at
-``u_slice3`` (x 183.2 um, y 292.1 um), and the slice's worst VDD drop at
-an SRAM clock buffer. All of these figures are estimates, because the SRAM
+of it. All of these figures are estimates, because the SRAM
 views are typical only.
 
 .. list-table::
@@ -454,26 +455,24 @@ views are typical only.
      - Top (limit 2.0%)
      - Sum (limit 3%)
    * - static drop, VDD
-     - 0.15% (1.03 mV)
-     - 0.72% (5.02 mV)
-     - 0.86%
+     - 0.13%
+     - 0.72%
+     - 0.84%
    * - static drop, VSS
-     - 0.13% (0.891 mV)
-     - 0.76% (5.29 mV)
+     - 0.13%
+     - 0.75%
      - 0.88%
    * - power, TT
-     - 24.42 mW
-     - 99.62 mW, the four slices included
+     - 24.35 mW
+     - 99.22 mW, the four slices included
      - 
 
-The release run of 1.1 at 43c0332 gave 38.61 mW for the slice and
-156.29 mW for the top (run record "Release 1.2 recorded run", section 3),
-most of the difference being in the SRAMs, which took every ``clk`` edge.
+Release 1.2 gave 24.42 mW for the slice and 99.62 mW for the top.
 
 The power of each level by cell group, from ``make power-groups`` on the
 same sign-off runs (``build/checks/baseline/power_tpe_slice.txt`` and
 ``power_tpe_top.txt``), is listed below in mW. The top counts each slice
-at the 24.42 mW of the slice's own sign-off.
+at the 24.35 mW of the slice's own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -482,32 +481,32 @@ at the 24.42 mW of the slice's own sign-off.
      - Slice
      - Top
    * - clock tree
-     - 0.679
-     - 0.802
+     - 0.577
+     - 0.693
    * - registers
-     - 0.332
-     - 0.424
+     - 0.337
+     - 0.423
    * - clock gates
-     - 0.095
-     - 0.046
+     - 0.105
+     - 0.037
    * - hold cells
-     - 0.001
-     - 0.066
+     - 0.007
+     - 0.068
    * - spare cells
-     - 0.031
+     - 0.032
      - 0.016
    * - port buffers
      - 0.008
-     - 0.039
+     - 0.040
    * - other buffers and inverters
-     - 0.029
-     - 0.434
+     - 0.039
+     - 0.437
    * - other logic
-     - 0.055
+     - 0.056
      - 0.098
    * - the level's own cells
-     - 1.231
-     - 1.925
+     - 1.160
+     - 1.811
    * - seven SRAMs, Liberty power
      - 2.192
      - 
@@ -516,10 +515,10 @@ at the 24.42 mW of the slice's own sign-off.
      - 
    * - four slices
      - 
-     - 97.692
+     - 97.409
    * - total
-     - 24.423
-     - 99.617
+     - 24.352
+     - 99.220
 
 5 Clocks
 ========
