@@ -655,7 +655,7 @@ module tb;
   endtask
 
   // Waits until every queue is empty and the ports stay quiet
-  task automatic drain();
+  task automatic drain(int quiet_cycles = 120);
     int quiet;
     cpl_mode = 0;
     rel_mode = 0;
@@ -663,7 +663,7 @@ module tb;
       tick();
     end
     quiet = 0;
-    while (quiet < 120) begin
+    while (quiet < quiet_cycles) begin
       tick();
       quiet = (cpl_valid || rel_valid) ? 0 : quiet + 1;
     end
@@ -1229,6 +1229,185 @@ module tb;
   endtask
 
   // ==========================================================================
+  // Arrival rate under release bursts
+  // ==========================================================================
+  int arrival_edges [$];
+  int stream_start = -1;
+  bit rate_watch   = 1'b0;
+
+  always @(negedge clk) begin
+    if (rate_watch && arr_valid) begin
+      if (stream_start < 0) begin
+        stream_start = cycle + 1;
+      end
+      if (arr_ready) begin
+        arrival_edges.push_back(cycle + 1);
+      end
+    end
+  end
+
+  // Descriptors still in the store are lost with it, so the model drops
+  // them at the same time
+  task automatic core_reset();
+    if (expected_cpl.size() != 0) begin
+      $display("ERROR cycle %0d: %0d completions never left before the reset", cycle, expected_cpl.size());
+      errors++;
+      expected_cpl = {};
+    end
+    rst_n = 1'b0;
+    ticks(8);
+    for (int ctr = 0; ctr < 256; ctr++) begin
+      count_model[ctr]    = 0;
+      overflow_model[ctr] = 1'b0;
+      pending[ctr].delete();
+      released_ids[ctr].delete();
+      release_cycles[ctr].delete();
+    end
+    outstanding    = 0;
+    error_arrivals = 0;
+    rst_n = 1'b1;
+    while (!cfg_init_done || !post_ready || (WHOLE && !arr_ready)) begin
+      tick();
+    end
+  endtask
+
+  // After a core reset, each bursting counter gets DEPTH descriptors of
+  // threshold 1, posted in turn. The stream opens with one message on each
+  // of them, so all the bursts start together, and 120 new messages follow
+  // back to back on counters without descriptors. With SHARED every third
+  // of those completes on a bursting counter instead. STRIDE spaces the
+  // bursting counters, and the wait for the last releases allows the slot's
+  // sweep of all 256 counters (Caxito-TPE interface, section 7.4).
+  task automatic case_arrival_rate(string name, int bursting, int depth, bit shared, int stride = 1);
+    localparam int FIRST     = 8;
+    localparam int OTHERS    = 64;
+    localparam int SPREAD    = 32;
+    localparam int FOLLOWING = 120;
+    localparam int SWEEP     = 512;
+    int ids [8][$];
+    int id;
+    int number;
+    int span;
+    int bound;
+    int excess;
+    int worst;
+    int worst_first;
+    int worst_length;
+    int release_first;
+    int release_last;
+    int base;
+
+    // Spaced counters lie above the others
+    base = (stride == 1) ? FIRST : OTHERS + SPREAD + 4;
+
+    core_reset();
+
+    // Posts
+    for (int index = 0; index < bursting * depth; index++) begin
+      post(base + stride * (index % bursting), 1, 0, id);
+      ids[index % bursting].push_back(id);
+    end
+    drain();
+
+    // Stream
+    arrival_edges.delete();
+    stream_start = -1;
+    rate_watch   = 1'b1;
+    for (int ctr = 0; ctr < bursting; ctr++) begin
+      increment(base + stride * ctr);
+    end
+    for (int index = 0; index < FOLLOWING; index++) begin
+      if (shared && (index % 3 == 0)) begin
+        increment(base + stride * ((index / 3) % bursting));
+      end else begin
+        increment(OTHERS + index % SPREAD);
+      end
+    end
+    while ((inc_queue.size() != 0) || arr_valid || event_valid) begin
+      tick();
+    end
+    rate_watch = 1'b0;
+    drain(SWEEP);
+
+    // Releases and counts
+    for (int ctr = 0; ctr < bursting; ctr++) begin
+      expect_order(name, base + stride * ctr, ids[ctr]);
+      check_counter(base + stride * ctr);
+    end
+    for (int ctr = OTHERS; ctr < OTHERS + SPREAD; ctr++) begin
+      check_counter(ctr);
+    end
+    if (outstanding != 0) begin
+      $display("ERROR %s: %0d descriptors never released", name, outstanding);
+      errors++;
+    end
+    if (expected_cpl.size() != 0) begin
+      $display("ERROR %s: %0d completions never left", name, expected_cpl.size());
+      errors++;
+    end
+
+    // The units build drives completions into the egress, which has no
+    // arrival rate of its own
+    if (!WHOLE) begin
+      $display("%s: arrival rate not measured in the units build", name);
+      return;
+    end
+
+    // Whole stream
+    number = arrival_edges.size();
+    if (number != bursting + FOLLOWING) begin
+      $display("ERROR %s: %0d arrivals seen, %0d sent", name, number, bursting + FOLLOWING);
+      errors++;
+      return;
+    end
+    span  = arrival_edges[number - 1] - stream_start + 1;
+    bound = 2 * number + 16;
+    if (span > bound) begin
+      $display("ERROR %s: %0d arrivals took %0d cycles, bound %0d", name, number, span, bound);
+      errors++;
+    end
+
+    // Every window
+    worst = -bound;
+    for (int first = 0; first < number; first++) begin
+      for (int last = first; last < number; last++) begin
+        excess = arrival_edges[last] - arrival_edges[first] - (2 * (last - first + 1) + 16);
+        if (excess > worst) begin
+          worst        = excess;
+          worst_first  = first;
+          worst_length = last - first + 1;
+        end
+      end
+    end
+    if (worst > 0) begin
+      $display("ERROR %s: arrivals %0d to %0d took %0d cycles, bound %0d", name, worst_first,
+               worst_first + worst_length - 1,
+               arrival_edges[worst_first + worst_length - 1] - arrival_edges[worst_first],
+               2 * worst_length + 16);
+      errors++;
+    end
+
+    // Release edges, from the stream's first edge
+    release_first = cycle;
+    release_last  = 0;
+    for (int ctr = base; ctr < base + stride * bursting; ctr += stride) begin
+      if (release_cycles[ctr].size() == 0) begin
+        continue;
+      end
+      if (release_cycles[ctr][0] + 1 < release_first) begin
+        release_first = release_cycles[ctr][0] + 1;
+      end
+      if (release_cycles[ctr][$] + 1 > release_last) begin
+        release_last = release_cycles[ctr][$] + 1;
+      end
+    end
+    $display("%s: %0d arrivals in %0d cycles (bound %0d), worst window excess %0d (%0d arrivals from %0d in %0d cycles), releases at +%0d to +%0d",
+             name, number, span, bound, worst, worst_length, worst_first,
+             arrival_edges[worst_first + worst_length - 1] - arrival_edges[worst_first],
+             release_first - stream_start, release_last - stream_start);
+  endtask
+
+  // ==========================================================================
   // Coverage of the slot's hazards
   // ==========================================================================
   int cover_lock_held = 0;
@@ -1368,6 +1547,13 @@ module tb;
     for (int round = 0; round < rounds; round++) begin
       case_random(round, 60, 2 + (round % 4));
     end
+    $display("arrival_rate at cycle %0d", cycle);
+    case_arrival_rate("arrival_rate_two", 2, 30, 1'b0);
+    case_arrival_rate("arrival_rate_three", 3, 20, 1'b0);
+    case_arrival_rate("arrival_rate_four", 4, 15, 1'b0);
+    case_arrival_rate("arrival_rate_eight", 8, 7, 1'b0);
+    case_arrival_rate("arrival_rate_shared", 2, 30, 1'b1);
+    case_arrival_rate("arrival_rate_spread", 8, 7, 1'b0, 19);
 
     if (!WHOLE) begin
       $display("COVER words from the result register %0d, pending register %0d, table %0d",
