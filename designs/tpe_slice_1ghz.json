@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "defines": {
-      "TPE_REVISION": "8'h04"
+      "TPE_REVISION": "8'h05"
     },
     "data": [
       "tests/cases"

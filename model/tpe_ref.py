@@ -49,7 +49,7 @@ ADDR_COUNT_BASE  = 0x2000
 # metal-only revision may change. Case files leave the revision byte at 0
 # (ID_REVISION_MASK): the bench takes it from the design file.
 ID_NAME          = 0x545045
-ID_REVISION      = 0x03
+ID_REVISION      = 0x05
 ID_REVISION_MASK = 0xFF
 ID_VALUE         = ID_NAME << 8 | ID_REVISION
 STATUS_READY     = 0x1

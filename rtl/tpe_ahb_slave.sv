@@ -35,7 +35,7 @@ module tpe_ahb_slave
 );
 
   localparam logic [23:0] ID_NAME  = 24'h54_5045;
-  localparam logic [7:0]  REVISION = 8'h04;
+  localparam logic [7:0]  REVISION = 8'h05;
   localparam int          ENGINE   = NUM_SLICES;
 
   // ==========================================================================

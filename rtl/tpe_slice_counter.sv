@@ -66,7 +66,8 @@ module tpe_slice_counter
   localparam logic [2:0] OP_POST    = 3'd3;
   localparam logic [2:0] OP_READ    = 3'd4;
 
-  localparam int INC_DEPTH = 4;
+  localparam int INC_DEPTH  = 4;
+  localparam int PARK_DEPTH = 4;
 
   // ==========================================================================
   // Initialization
@@ -133,6 +134,7 @@ module tpe_slice_counter
   logic        k1_from_result;
   logic        k1_from_pending;
   logic        k1_repeat;
+  logic        k1_release;
 
   // The result register holds the newest word, the pending register the one
   // before it, always of another counter; each is dirty until written back
@@ -177,6 +179,11 @@ module tpe_slice_counter
   logic       post_behind_release;
   logic       post_ahead;
   logic       post_turn;
+  logic       other_waiting;
+  logic       release_yields;
+  logic       park_empty;
+  logic       held_valid;
+  logic [7:0] held_ctr;
   logic [4:0] request;
   logic [7:0] request_ctr [5];
   logic [2:0] request_op [5];
@@ -210,8 +217,8 @@ module tpe_slice_counter
   assign request_ctr[0] = result_ctr;
   assign request_op[0]  = OP_RELEASE;
 
-  assign request[1]     = recheck_valid;
-  assign request_ctr[1] = recheck_ctr;
+  assign request[1]     = held_valid;
+  assign request_ctr[1] = held_ctr;
   assign request_op[1]  = OP_RELEASE;
 
   assign request[2]     = cfg_valid;
@@ -236,6 +243,13 @@ module tpe_slice_counter
                            && (request_hit_result[source] || request_hit_pending[source] || read_allowed);
   end
 
+  // Releases go first, but not in the cycle after a release while a
+  // configuration access, a post or an increment can go. Bursts of two
+  // counters would otherwise alternate in K1 and hold the slot for as long
+  // as both last.
+  assign other_waiting  = cfg_valid || request[3] || inc_pending;
+  assign release_yields = k1_valid && k1_release && (eligible[2] || eligible[3] || eligible[4]);
+
   // Posts and increments take turns below the other sources, except a post
   // that joins a burst at the head
   always_comb begin
@@ -243,9 +257,9 @@ module tpe_slice_counter
     if (init_done) begin
       if (request[3] && post_ahead) begin
         grant[3] = 1'b1;
-      end else if (eligible[0]) begin
+      end else if (eligible[0] && !release_yields) begin
         grant[0] = 1'b1;
-      end else if (eligible[1]) begin
+      end else if (eligible[1] && !release_yields) begin
         grant[1] = 1'b1;
       end else if (eligible[2]) begin
         grant[2] = 1'b1;
@@ -257,7 +271,7 @@ module tpe_slice_counter
     end
   end
 
-  assign recheck_taken = grant[1];
+  assign recheck_taken = grant[1] && recheck_valid;
   assign cfg_taken     = grant[2];
   assign post_taken    = grant[3];
   assign inc_pop       = grant[4];
@@ -294,6 +308,88 @@ module tpe_slice_counter
       post_turn <= 1'b0;
     end else if (grant[4]) begin
       post_turn <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Held releases
+  // ==========================================================================
+  // A repeated release that yields the slot is parked by its counter and
+  // taken again, after the compare of a walk, when no repeated release is
+  // due. A counter that finds the park full is dropped, and a sweep then
+  // releases on all 256 counters in cycles that nothing else wants, so
+  // that no due head is left behind.
+  logic [7:0] park [PARK_DEPTH];
+  logic [1:0] park_read_ptr;
+  logic [1:0] park_write_ptr;
+  logic [2:0] park_fill;
+  logic       park_full;
+  logic       park_hit;
+  logic       park_offer;
+  logic       park_push;
+  logic       park_pop;
+  logic       park_overflow;
+  logic [8:0] sweep_left;
+  logic [7:0] sweep_ctr;
+  logic       sweep_step;
+
+  assign park_empty = (park_fill == 3'd0);
+  assign park_full  = (park_fill == 3'(PARK_DEPTH));
+
+  always_comb begin
+    park_hit = 1'b0;
+    for (int slot = 0; slot < PARK_DEPTH; slot++) begin
+      if ((3'(slot) < park_fill) && (park[2'(park_read_ptr + 2'(slot))] == result_ctr)) begin
+        park_hit = 1'b1;
+      end
+    end
+  end
+
+  assign park_offer    = continue_valid && release_yields && !(request[3] && post_ahead) && !park_hit;
+  assign park_push     = park_offer && !park_full;
+  assign park_overflow = park_offer && park_full;
+  assign park_pop      = grant[1] && !recheck_valid && !park_empty;
+  assign sweep_step    = grant[1] && !recheck_valid && park_empty;
+
+  // The sweep starts at the dropped counter and goes down through all 256
+  always_comb begin
+    held_valid = recheck_valid || !park_empty || ((sweep_left != 9'd0) && !other_waiting);
+    held_ctr   = sweep_ctr;
+    if (recheck_valid) begin
+      held_ctr = recheck_ctr;
+    end else if (!park_empty) begin
+      held_ctr = park[park_read_ptr];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_push) begin
+      park[park_write_ptr] <= result_ctr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_read_ptr  <= 2'd0;
+      park_write_ptr <= 2'd0;
+      park_fill      <= 3'd0;
+      sweep_left     <= 9'd0;
+      sweep_ctr      <= 8'd0;
+    end else begin
+      if (park_pop) begin
+        park_read_ptr <= park_read_ptr + 2'd1;
+      end
+      if (park_push) begin
+        park_write_ptr <= park_write_ptr + 2'd1;
+      end
+      park_fill <= park_fill + 3'(park_push) - 3'(park_pop);
+      if (park_overflow) begin
+        sweep_left <= 9'd256;
+        sweep_ctr  <= result_ctr;
+      end else if (sweep_step) begin
+        sweep_left <= sweep_left - 9'd1;
+        sweep_ctr  <= sweep_ctr - 8'd1;
+      end
     end
   end
 
@@ -357,7 +453,8 @@ module tpe_slice_counter
       k1_ctr          <= issue_ctr;
       k1_from_result  <= issue_hit_result;
       k1_from_pending <= issue_hit_pending && !issue_hit_result;
-      k1_repeat       <= grant[0];
+      k1_repeat       <= grant[0] || (grant[1] && !recheck_valid);
+      k1_release      <= grant[0] || grant[1];
     end
   end
 
