@@ -496,7 +496,7 @@ whole, one at a time, in the counter's read-modify-write slot, so every change
 sees the result of the change before it. After every change the slice compares
 the count with the armed threshold, and while the counter is armed and the
 count is at or above the threshold, it releases the head descriptor and arms
-the next, one release a cycle.
+the next, one release every two cycles on one counter (section 7.4).
 
 7.2 Posts and the list order
 ----------------------------
@@ -533,9 +533,20 @@ it waits at its full slice, holding the posts behind it, until an entry frees.
 
 A counter's descriptors leave in threshold order, with posting order among
 equal thresholds. Releases of different counters, and of different slices,
-leave in any order. A burst on one counter releases one descriptor every two
-cycles, plus 2 cycles for each post that joins it or is sent back, and bursts
-on different counters of a slice one a cycle.
+leave in any order. A post joins its counter's order when it is linked. The
+time from its acceptance to the link is free, so a descriptor that becomes
+due before then may leave ahead of it whatever the thresholds.
+
+A burst on one counter releases one descriptor every two cycles, plus 2
+cycles for each post that joins it or is sent back. Bursts on different
+counters of a slice leave at up to two releases in three cycles, the rate of
+the store's port, while no increment, post or configuration access of the
+slice waits. While one waits, releases and other changes take turns in the
+counter's slot, and the bursts run one after another at one release every
+two cycles, with up to 5 counters in a burst or waiting for one. A further
+counter whose burst is due at the same time is found again by a sweep of all
+256 counters of the slice, which takes at most 512 cycles in which no other
+change of the slice waits and no other burst runs.
 
 8 Registers
 ===========

@@ -200,18 +200,38 @@ when the next change names the same counter, which is the counter's own
 one-cycle loop. The changes are a completion's increment, a post, a release
 and a configuration write of COUNT. K2 compares the count with the armed
 threshold after every change, and while the count is at or above it the head
-is released into the release queue and the next entry is armed, one release
-a cycle. The slot serves, in order of priority, a repeated release, the
-compare after a walk, a configuration access, and then posts and increments
-in turn. A post waits while K1 holds a repeated release of its own counter.
+is released into the release queue and the next entry is armed. A word that
+is still due after a change asks for a repeated release in the next cycle but
+one, so a burst on one counter releases one descriptor every two cycles.
+
+Releases come first: a repeated release, then a held release, which is the
+compare after a walk or a parked counter. Below them come a configuration
+access, and then posts and increments in turn. A release never takes the
+cycle after another release while a configuration access, a post or an
+increment can go, so these get at least every other cycle whatever the
+counters are doing. Without that rule two counters whose bursts are due
+together alternate in K1, since each result is still due, and hold the
+increment queue full for as long as both bursts last. A repeated release that
+yields this way is parked: its counter enters a park of 4 counters unless it
+is already there. Parked counters are taken in order in release cycles that
+no repeated release wants, so while other changes wait the bursts of a slice
+run one after another. A parked release reads its word from the table, and
+the repeated releases that follow it come from the result register again.
+
+A counter that finds the park full is dropped, and the slot starts a sweep:
+a release on each of the 256 counters, from the dropped counter downwards, in
+cycles in which no other change waits. Each later drop restarts it. A release
+on a counter that is not due changes nothing, so the sweep finds every due
+head that the park could not hold.
+
+A post waits while K1 holds a repeated or parked release of its own counter.
 It goes ahead of that release and joins at the head when its threshold is
 below the head's, which keeps threshold order without a walk, and a post that
 would walk while its counter's head is due is sent back to wait. A
-configuration access is therefore served after at most one release
-burst (64 releases) and one compare, within 72 cycles of its request. The
-increment queue between the completion register and the slot holds 4, and
-the scoreboard is held only when that queue or the completion register is
-full. A burst on one counter releases one descriptor every two cycles.
+configuration access therefore waits for at most one release and for
+write-backs of the table, well within 72 cycles of its request. The increment
+queue between the completion register and the slot holds 4, and the
+scoreboard is held only when that queue or the completion register is full.
 
 3.4 Deferred-send store
 -----------------------
