@@ -181,11 +181,27 @@ SRAM_GATE_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard r
 
 $(eval $(call unit_run,sram_gates,$(SRAM_GATE_FILES) tests/unit/sram_gates/tb.sv,sram_gate_tb,,UNIT PASS sram_gates))
 
-.PHONY: unit-bench revision-test sram-gate-test bridge-mutant-test
+# The release queue bench fills the queue of slice 0 with rel_ready low and
+# then opens the port steadily or at random, at the clk period of each grade.
+# Its runs stay out of UNIT_RUNS for the same reason as the 1 GHz runs.
+QUEUE_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard rtl/macros/*.sv) $(TOP_FILES) \
+               tests/queue/tpe_queue_tb.sv
+QUEUE_RUNS  := queue_steady queue_random queue_steady_1ghz queue_random_1ghz
 
-unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt) $(UNIT_1GHZ_RUNS:%=$(UNIT)/%.txt)
+$(eval $(call unit_run,queue_steady,$(QUEUE_FILES),tpe_queue_tb,+ready=steady +period_ns=1.25,BENCH PASS))
+$(eval $(call unit_run,queue_random,$(QUEUE_FILES),tpe_queue_tb,+ready=random +seed=1 +period_ns=1.25,BENCH PASS))
+$(eval $(call unit_run,queue_steady_1ghz,$(QUEUE_FILES),tpe_queue_tb,+ready=steady +period_ns=1.0,BENCH PASS))
+$(eval $(call unit_run,queue_random_1ghz,$(QUEUE_FILES),tpe_queue_tb,+ready=random +seed=1 +period_ns=1.0,BENCH PASS))
+
+.PHONY: unit-bench queue-bench revision-test sram-gate-test bridge-mutant-test
+
+unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt) $(UNIT_1GHZ_RUNS:%=$(UNIT)/%.txt) $(QUEUE_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/summary.txt
 	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/summary.txt
+
+queue-bench: $(QUEUE_RUNS:%=$(UNIT)/%.txt)
+	cat $^ | tee $(UNIT)/queue_summary.txt
+	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/queue_summary.txt
 
 # The bench's own test of the revision byte: the register test passes with
 # the revision of the design file and must fail on the ID with any other.

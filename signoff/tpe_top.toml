@@ -164,17 +164,22 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------------
+# Posts beyond the credit on one counter of slice 0 with rel_ready low fill
+# the release queue, which the main bench never does
+[[extra_bench]]
+top      = "tpe_queue_tb"
+files    = ["tests/queue/tpe_queue_tb.sv"]
+plusargs = ["+ready=steady", "+ready=random +seed=1"]
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]
 module = "tpe_slice_defer"
 text   = ["end else if (slot_post_resolve) begin"]
 reason = "the post enters K1 at the edge that grants it, so it always resolves in the first cycle of POST_SLOT and the state never waits there"
-
-[[coverage.exclude]]
-module = "tpe_slice_defer"
-text   = ["if (!queue_full) begin"]
-reason = "the release queue is full only with all 64 store entries released and none read out, but the first release is read into the empty egress at once, and the credit rule keeps every other posted descriptor of the slice within the same 64 (Caxito-TPE interface, section 7.3)"
 
 # ----------------------------------------------------------------------------
 # Latency
