@@ -12,16 +12,15 @@ Caxito-TPE integration datasheet
 Caxito-TPE is the triggered-send and reassembly engine of one 800 Gb/s NIC
 port. It is delivered as the hard block ``tpe_top`` in ASAP7, closed for
 800 MHz at the slow corner (SS, 0.63 V, 100 C) and, on the same layouts, for
-a 1 GHz speed grade (section 13). The block holds the spine, an AHB-Lite
+a 1 GHz speed grade (section 8.1). The block holds the spine, an AHB-Lite
 slave on the 400 MHz fabric clock, and four placements of the hardened
 partition ``tpe_slice``. This datasheet describes release 1.4, whose ID
 register reads 0x54504504: the function of release 1.3 built anew from the
-RTL. Section 12 gives what release 1.3 changed against release 1.2. Both
-levels sign off at both grades, and the RTL is frozen. Ports, data formats,
-registers, resets and ordering are given in the interface specification
-(Caxito-TPE interface), and the design itself in the specification
-(Caxito-TPE specification). This datasheet gives what is needed to place,
-supply, clock, constrain and test the block.
+RTL. Both levels sign off at both grades, and the RTL is frozen. Ports, data
+formats, registers, resets and ordering are given in the interface
+specification (Caxito-TPE interface), and the design itself in the
+specification (Caxito-TPE specification). This datasheet gives what is
+needed to place, supply, clock, constrain and test the block.
 
 Every figure measured on a layout comes from the release run of release
 1.4, ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.4 run'`` followed by
@@ -39,18 +38,17 @@ are estimates (section 9).
 Release 1.4 has the function of release 1.3 at every port (Caxito-TPE
 interface, section 13) in a new implementation at the same outlines, pins,
 clocks and modes as release 1.2, closed for 1 GHz as well as 800 MHz, with
-the slice budgets of section 13. Each of the 28 SRAMs is
-clocked through a clock gate that its chip enable opens (section 7), and
-each word of a slice's release queue through a clock gate of its own. Both
-levels hold spare cells (section 3.4), and ID bits 7:0 come from tie cells
-that a via change can set (section 3.5). Releases 1.0 to 1.3 are
-described by this datasheet at their own commits, f10114b, 43c0332,
-6b52776 and 652141d,
-from which their views are rebuilt (README, section 3). ``make handoff``
-collects the views of each level, ``tpe_slice`` and ``tpe_top``, in
-``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``.
-Each folder holds the views listed below, every file named after its level
-(``tpe_top.gds``, ``tpe_top_SS.lib``, ``tpe_top.func.sdc`` and so on).
+the slice budgets of section 10. Each of the 28 SRAMs is clocked through a
+clock gate that its chip enable opens (section 7), and each word of a
+slice's release queue through a clock gate of its own. Both levels hold
+spare cells (section 3.4), and ID bits 7:0 come from tie cells that a via
+change can set (section 3.5). Releases 1.0 to 1.3 are described by this
+datasheet at their own commits, f10114b, 43c0332, 6b52776 and 652141d, from
+which their views are rebuilt (README, section 3). ``make handoff`` collects
+the views of each level, ``tpe_slice`` and ``tpe_top``, in
+``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``. Each folder holds
+the views listed below, every file named after its level (``tpe_top.gds``,
+``tpe_top_SS.lib``, ``tpe_top.func.sdc`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +59,16 @@ Each folder holds the views listed below, every file named after its level
    * - GDS
      - routed layout merged with the kit's cell layouts (the top also with
        the slice's GDS), SRAMs as empty cells
-     - 
+     -
    * - abstract LEF
      - outline, pins and routing blockages
-     - 
+     -
    * - Liberty
      - timing model written from the routed layout and its parasitics
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - netlist
      - Verilog of the routed layout, without fillers and taps
-     - 
+     -
    * - SPEF
      - parasitics of the routed layout, extracted with the kit's RC rules
      - one set for every corner
@@ -83,7 +81,7 @@ Each folder holds the views listed below, every file named after its level
    * - manifest
      - ``MANIFEST.csv``: every file of the folder with its kind, corner or
        mode, the flow stage that wrote it, its size, SHA-256 and the commit
-     - 
+     -
 
 The spare cells and the revision byte's tie cells of both levels are
 listed in ``build/handoff/spares``, one CSV file a level with a picture of
@@ -94,15 +92,15 @@ via at that cell's pin, which a metal change moves to flip the bit.
 
 The corners' voltages and temperatures are those of the Liberty views. The
 views of each level are then read back in a fresh timing session for each
-mode of each grade (``make readback``), with the kit's LEF and Liberty and, for the top,
-the slice's hand-off views. The target fails on a view that is missing,
-differs from its manifest entry or does not load, on an unlinked cell, on
-any warning of the session, on a driver with loads but without parasitics,
-and on more unloaded drivers without parasitics than the release 1.0
-layouts had (17 in the slice, 4 at the top). The outputs of the spare
-cells and of the unused tie cell of each ID bit drive nothing and are
-counted apart. The read-back of the release run is listed below, at SS,
-from the flow's SPEF (sign-off extracts its own).
+mode of each grade (``make readback``), with the kit's LEF and Liberty and,
+for the top, the slice's hand-off views. The target fails on a view that is
+missing, differs from its manifest entry or does not load, on an unlinked
+cell, on any warning of the session, on a driver with loads but without
+parasitics, and on more unloaded drivers without parasitics than the
+release 1.0 layouts had (17 in the slice, 4 at the top). The outputs of the
+spare cells and of the unused tie cell of each ID bit drive nothing and are
+counted apart. The read-back of the release run is listed below, at SS, from
+the flow's SPEF (sign-off extracts its own).
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +148,12 @@ levels, and every manifest row names commit 5a067d4.
 The top is 228.096 um wide and 387.45 um high (88,375.8 um2). Two mirrored
 pairs of slices stand either side of a vertical spine 48.384 um wide, with
 a plain channel of 9.99 um between the near and the far pair. Each slice
-is 89.856 x 188.73 um and keeps a halo of 1.08 um. These are the figures
-of the release run of 1.2 (both levels' ``report.json`` and
-``build/checks/targets.log``). The slice instances, as placed in the
-routed top's DEF, are listed below. MY is written as FN in the DEF.
+is 89.856 x 188.73 um (16,958.5 um2) and keeps a halo of 1.08 um. The sizes
+follow from the slice's outline (Caxito-TPE specification, section 5.1),
+and the release run measured the same outlines and channel (both levels'
+``report.json`` and ``build/checks/targets.log``). The floorplan stage
+places the slice instances at the origins listed below and stops if one
+lands elsewhere. MY is written as FN in the DEF.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +216,12 @@ below the far pair, and alternate between the two layers.
      - M4 and M6
      - west channel mouth
 
-The pin spans read from the routed top's DEF of the release run of 1.2
-(``build/tpe_top/final/tpe_top.def``) are listed below. Every signal pin
-of both levels stands where it stood in release 1.0, on the same layer.
+The floorplan stage of each level places every signal pin from its settings
+and the port list, so no pin moves with the netlist or the layout. The pin
+spans of the top are listed below. The south span is read from the routed
+top of the recorded run at 2215078 (section 3.3), and the mouths' spans
+follow from the floorplan stage's settings at 5a067d4. Every signal pin of
+both levels stands where it stood in release 1.0, on the same layer.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +246,8 @@ not show.
 
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
-straps. The slice's pin groups, read from the routed slice's DEF of the
-release run of 1.2 (``build/tpe_slice/final/tpe_slice.def``, slice
-coordinates with R0), are listed below from south to north.
+straps. The slice's pin groups, as its floorplan stage places them at
+5a067d4 (slice coordinates with R0), are listed below from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +324,14 @@ cells' power of section 4.
    * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
      - 1 each
 
-The clusters of the release run of 1.2 stand as listed below, from the
-spare lists (``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``),
-which found every cell on its master and every input on its cluster's
-TIELO. Places are cell origins.
+The clusters stand as listed below. The flow puts each cluster at a point of
+its grid or line, and legalization then moves its cells to free sites
+nearby, so the cell origins are given by the spare lists of each run
+(``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``). In the release
+run the lists found every cell on its master and every input on its
+cluster's TIELO. No spare cell is used in release 1.4, and the read-back of
+section 2 counts every spare output as open: 224 in the slice, and 120 at
+the top with the unused tie cell of each ID bit.
 
 .. list-table::
    :header-rows: 1
@@ -333,18 +339,18 @@ TIELO. Places are cell origins.
    * - Level
      - Clusters
      - Cells, flops
-     - Where (um)
+     - Where
    * - ``tpe_slice``
      - 16, ``spare_00`` to ``spare_15``
      - 240, 32
-     - a 2 by 8 grid east of the macro band, in columns at x 50.4 to
-       55.0 and 72.4 to 77.2, rows from y 15.4 to 173.3 (slice
-       coordinates with R0)
+     - a grid of 2 columns by 8 rows over the logic east of the macro
+       band's halos, 6 um clear of the port buffers along the spine edge
+       and 4 um clear of the south and north rows
    * - ``tpe_top``
      - 8, ``spare_00`` to ``spare_07``
      - 120, 16
-     - along the spine from y 24.0 to 363.7, alternately at x 105.2 to
-       110.8 and 121.7 to 126.4
+     - at equal steps up the spine's rows, alternately at one third and
+       two thirds of the spine's width
 
 3.5 Revision byte
 -----------------
@@ -352,16 +358,15 @@ TIELO. Places are cell origins.
 ID bits 7:0 come from 16 tie cells of the AHB slave, a
 ``TIEHIx1_ASAP7_75t_R`` (``u_ahb_slave.u_revision.g_bit[i].u_high``) and a
 ``TIELOx1_ASAP7_75t_R`` (``u_low``) for each bit. Both cells of a bit are
-fixed side by side beside the AHB read data registers, with their
-origins within x 130.8 to 132.3 um and y 196.3 to 198.7 um of the top.
-Only the cell of the bit's value drives the read mux, and the other cell's
-output is open. Each bit is set by the V1 via (``VIA12``) on the output
-pin of the cell that drives the mux, so a revision moves that via, with
-the short wire at it, to the pin of the other cell of the pair.
+fixed side by side next to the bit's read data register and mux. Only the
+cell of the bit's value drives the read mux, and the other cell's output is
+open. Each bit is set by the V1 via (``VIA12``) on the output pin of the
+cell that drives the mux, so a revision moves that via, with the short wire
+at it, to the pin of the other cell of the pair.
 
-The bits of the release run of 1.2 are listed below, from the spare list
-of the top (``build/handoff/spares/tpe_top.csv``), which reads 0x02 from
-the tie cells (ID 0x54504502).
+The bits of release 1.4 are listed below. In the release run the spare list
+of the top (``build/handoff/spares/tpe_top.csv``) read 0x04 from the tie
+cells (ID 0x54504504), and it gives the place of each bit's cells and via.
 
 .. list-table::
    :header-rows: 1
@@ -369,39 +374,30 @@ the tie cells (ID 0x54504502).
    * - Bit
      - Value
      - Cell driving the read mux
-     - V1 via at (um)
    * - 0
      - 0
      - ``g_bit[0].u_low``
-     - 132.327, 196.947
    * - 1
-     - 1
-     - ``g_bit[1].u_high``
-     - 132.273, 196.407
-   * - 2
      - 0
-     - ``g_bit[2].u_low``
-     - 131.733, 197.523
+     - ``g_bit[1].u_low``
+   * - 2
+     - 1
+     - ``g_bit[2].u_high``
    * - 3
      - 0
      - ``g_bit[3].u_low``
-     - 131.355, 198.225
    * - 4
      - 0
      - ``g_bit[4].u_low``
-     - 132.057, 197.559
    * - 5
      - 0
      - ``g_bit[5].u_low``
-     - 131.679, 198.297
    * - 6
      - 0
      - ``g_bit[6].u_low``
-     - 131.193, 198.765
    * - 7
      - 0
      - ``g_bit[7].u_low``
-     - 131.085, 197.685
 
 4 Power
 =======
@@ -439,13 +435,16 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the release run of 1.4 at
-800 MHz are listed below, and section 13 gives them at 1 GHz, from the ``ir`` and ``power`` checks of each level's
-sign-off (``build/signoff/LEVEL/report.json``) and the targets
-(``build/checks/targets.log``). The power is at TT on the bench's workload
-run and counts each SRAM at its Liberty power and at a fixed 3 mW on top
-of it. All of these figures are estimates, because the SRAM
-views are typical only.
+to the slice pins. The drops and the power of the release run at both
+grades are listed below, from the ``ir`` and ``power`` checks of each
+configuration's sign-off (``build/signoff/CONFIG/report.json``, with CONFIG
+one of ``tpe_slice``, ``tpe_top``, ``tpe_slice_1ghz`` and ``tpe_top_1ghz``)
+and the targets of each grade (``build/checks/targets.log`` and
+``targets_1ghz.log``). The power is at TT on the bench's workload run and
+counts each SRAM at its Liberty power and at a fixed 3 mW on top of it at
+800 MHz, or 3.75 mW at 1 GHz, since an SRAM's power follows its access
+rate. All of these figures are estimates, because the SRAM views are
+typical only.
 
 .. list-table::
    :header-rows: 1
@@ -454,25 +453,37 @@ views are typical only.
      - Slice (limit 1.0%)
      - Top (limit 2.0%)
      - Sum (limit 3%)
-   * - static drop, VDD
+   * - static drop, VDD, 800 MHz
      - 0.13%
      - 0.72%
      - 0.84%
-   * - static drop, VSS
+   * - static drop, VSS, 800 MHz
      - 0.13%
      - 0.75%
      - 0.88%
-   * - power, TT
+   * - static drop, VDD, 1 GHz
+     - 0.16%
+     - 0.88%
+     - 1.04%
+   * - static drop, VSS, 1 GHz
+     - 0.16%
+     - 0.93%
+     - 1.09%
+   * - power, TT, 800 MHz
      - 24.35 mW
      - 99.22 mW, the four slices included
-     - 
+     -
+   * - power, TT, 1 GHz
+     - 30.08 mW
+     - 122.51 mW, the four slices included
+     -
 
-Release 1.2 gave 24.42 mW for the slice and 99.62 mW for the top.
-
-The power of each level by cell group, from ``make power-groups`` on the
-same sign-off runs (``build/checks/baseline/power_tpe_slice.txt`` and
-``power_tpe_top.txt``), is listed below in mW. The top counts each slice
-at the 24.35 mW of the slice's own sign-off.
+The power of each level by cell group at 800 MHz, from ``make power-groups``
+on the same sign-off runs (``build/checks/baseline/power_tpe_slice.txt`` and
+``power_tpe_top.txt``), is listed below in mW. The top counts each slice at
+the 24.35 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
+1.425 mW and the top's 2.189 mW, of which the top's clock tree takes
+0.849 mW (run record "Release 1.4 at two speed grades", section 5).
 
 .. list-table::
    :header-rows: 1
@@ -509,12 +520,12 @@ at the 24.35 mW of the slice's own sign-off.
      - 1.811
    * - seven SRAMs, Liberty power
      - 2.192
-     - 
+     -
    * - seven SRAMs, fixed 3 mW each
      - 21.000
-     - 
+     -
    * - four slices
-     - 
+     -
      - 97.409
    * - total
      - 24.352
@@ -534,11 +545,11 @@ in scan shift (section 7).
      - Pin
      - Loads
    * - ``clk``
-     - 1.25 ns
+     - 1.25 ns, or 1.0 ns at the 1 GHz grade
      - south edge, at the spine's centre line
      - every slice register, the spine, the core side of the bridge
    * - ``hclk``
-     - 2.5 ns
+     - 2.5 ns at both grades
      - east channel mouth, first pin from the south
      - the AHB-Lite slave and the fabric side of the bridge
 
@@ -557,84 +568,35 @@ while the buffer lowers the larger of the worst facing pair's skews at SS
 and FF, with the slice's side taken 5 ps later for the route.
 
 The clock gates of the south post and arrival stations hang on two taps of
-their own, ``BUFx8`` cells on nets further up the tree. The south inputs
-have a minimum input delay of 0 from the mean ``clk`` arrival, and the
-earlier clock shortens the hold chains that those stations' registers
-need (section 8.4). In the release run of 1.2 the clock stage's log
-(``build/tpe_top/clock/clock.log``) gives the taps a lead over the gates'
-own leaves of 45.6 and 49.2 ps at SS and 27.8 and 25.3 ps at FF.
-
-The clock arrivals of the release run of 1.2 are listed below. They were
-read from the final stage's clock report
-(``build/tpe_top/final/clocks.txt``) and, for the worst pairs, from the
-targets check on the flat timing runs (``build/checks/targets.log``).
-``u_slice0``, ``u_slice1`` and ``u_slice2`` each carry one delay buffer,
-and ``u_slice3`` none. A negative offset means that the slice's port
-registers are clocked before the spine's registers that face them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Pin arrival, SS
-     - Port registers, SS
-     - Facing spine registers, SS
-     - Offset, SS and FF
-     - Worst facing pair, flat, SS and FF
-   * - ``u_slice0``
-     - 178.8 ps
-     - 359.4 ps
-     - 354.8 ps
-     - +4.6 ps, -1.2 ps
-     - 23.5 ps, 13.9 ps
-   * - ``u_slice1``
-     - 178.2 ps
-     - 358.8 ps
-     - 355.6 ps
-     - +3.2 ps, -2.8 ps
-     - 12.3 ps, 14.4 ps
-   * - ``u_slice2``
-     - 179.7 ps
-     - 360.3 ps
-     - 353.5 ps
-     - +6.8 ps, +0.1 ps
-     - 16.6 ps, 13.7 ps
-   * - ``u_slice3``
-     - 162.4 ps
-     - 343.0 ps
-     - 353.2 ps
-     - -10.2 ps, -10.7 ps
-     - 23.5 ps, 21.4 ps
+their own, ``BUFx8`` cells on nets further up the tree, which lead the
+gates' own leaves by about 25 ps at FF. The south inputs have a minimum
+input delay of 0 from the mean ``clk`` arrival, and the earlier clock
+shortens the hold chains that those stations' registers need (section 8.4).
 
 The limit on the boundary skew is 30 ps between facing registers, and the
 worst pair of the flat runs is the boundary skew that the targets check
-reports. Its margin is 6.5 ps at SS and 8.6 ps at FF. The insertion delays
-of the release run of 1.2, from the same clock report and the top's
-sign-off report (``build/signoff/tpe_top/report.json``), are listed below.
+reports. Both grades have the same clock trees and the same pairs. The
+release run's worst pairs, from the targets check of each grade
+(``build/checks/targets.log`` and ``targets_1ghz.log``), are listed below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - SS
-     - FF
-   * - slice port registers after the slice's clock pin (mean)
-     - 180.6 ps
-     - 110.5 ps
-   * - ``clk`` at the top's 4,763 registers, spare flops included (mean)
-     - 346.5 ps
-     - 236.3 ps
-   * - ``hclk`` at the top's registers (mean)
-     - 125.9 ps
-     - 78.1 ps
+   * - Corner
+     - Worst facing pair, flat
+     - Margin to 30 ps
+   * - SS
+     - 26.6 ps (``u_slice1``)
+     - 3.4 ps
+   * - FF
+     - 19.6 ps
+     - 10.4 ps
 
 Inside each slice the seven SRAM clock pins hang on a branch of their own,
 with each SRAM's clock gate (section 7) on the branch ahead of the SRAM's
 own buffer. The branch is aimed 64 ps ahead of the registers at SS,
 because the SRAM inputs need 55 ps of hold with the derate of their
-typical-only view (section 9). In the release run of 1.2 the slice's clock
-stage log (``build/tpe_slice/cts/cts.log``) gives the SRAM clock pins a
-lead of 36.8 to 74.9 ps over the registers' mean at SS.
+typical-only view (section 9).
 
 6 Resets
 ========
@@ -653,20 +615,23 @@ registers, so that the core reset both asserts and deasserts on ``clk``
 edges and its tree is timed like data. The sequence is as follows.
 
 #. ``rst_n`` falls and is held low for at least 4 ``clk`` cycles.
-#. From the fourth rising edge of ``clk`` after it falls, ``arr_ready``,
-   ``post_ready``, ``cpl_valid`` and ``rel_valid`` are low. Transfers
-   completed before that edge are lost. After power-up the ports have no
-   defined value before that edge.
+#. ``arr_ready``, ``post_ready``, ``cpl_valid`` and ``rel_valid`` are low at
+   the fourth rising edge of ``clk`` after ``rst_n`` falls, so the third
+   edge is the last that can complete a transfer. Transfers completed up to
+   that edge are lost. After power-up the ports have no defined value
+   before the fourth edge.
 #. ``rst_n`` rises. Every slice clears its message-state and counter SRAMs
    in 256 cycles.
 #. ``arr_ready`` and ``post_ready`` rise together at most 300 cycles after
    ``rst_n`` rises, and the first transfer may take place at that edge.
 
 A core reset alone clears the whole engine, while the fabric side keeps
-working. STATUS.CORE_READY falls within 12 ``clk`` and 4 ``hclk`` cycles after
-``rst_n`` falls, an access that was waiting on the core ends with ERROR,
-and core registers answer ERROR until STATUS.CORE_READY is 1 again. Fabric
-registers answer normally throughout.
+working. STATUS.CORE_READY falls within 12 ``clk`` and 4 ``hclk`` cycles
+after ``rst_n`` falls. An access that was waiting on the core ends with
+ERROR, and the first cycle of its ERROR response comes within the same
+bound. Core registers answer ERROR until STATUS.CORE_READY is 1 again, and
+STATUS.CORE_READY rises at most 4 ``hclk`` cycles after ``arr_ready`` and
+``post_ready`` rise. Fabric registers answer normally throughout.
 
 6.2 Fabric reset
 ----------------
@@ -675,19 +640,23 @@ registers answer normally throughout.
 of the AHB-Lite slave with the same budget as the AHB-Lite ports. The
 sequence is as follows.
 
-#. ``hresetn`` is sampled low at a rising edge of ``hclk``. The slave
-   returns to idle in the same cycle with ``ahb_readyout`` high.
+#. ``hresetn`` is sampled low at a rising edge of ``hclk``. After every
+   ``hclk`` edge that samples ``hresetn`` low, the slave drives
+   ``ahb_readyout`` high with OKAY.
 #. ``hresetn`` rises. The slave answers a transfer in the first ``hclk``
    cycle after it rises.
-#. The bridge realigns its two sides. Until the core side has discarded
-   any access that was outstanding at the reset and acknowledged,
-   STATUS.RESYNC reads 1 and core register accesses are held with wait
-   states, then served. STATUS.CORE_READY reads 0 for the first 3 ``hclk``
-   cycles after ``hresetn`` rises.
+#. The bridge realigns its two sides. Until the core side has completed
+   or dropped any access that was outstanding at the reset and
+   acknowledged, STATUS.RESYNC reads 1 and core register accesses are held
+   with wait states, then served, even where STATUS.CORE_READY reads 0. A
+   STATUS read whose address phase is taken at the first or second
+   ``hclk`` edge that samples ``hresetn`` high returns CORE_READY 0, and
+   one taken at any of the first three returns RESYNC 1.
 
-A fabric reset alone leaves the core's state and traffic untouched. No
-access made before the reset is performed after it, and no response of
-such an access answers a later one.
+A fabric reset alone leaves the core's state and traffic untouched. An
+access made before the reset is performed, if at all, before STATUS.RESYNC
+returns to 0, and its response never answers an access made after the
+reset.
 
 6.3 Resets in test mode
 -----------------------
@@ -724,34 +693,10 @@ test ports are listed below.
      - chain ``5s`` to ``5s+4`` in slice ``s``, chains 20 to 24 the top's
        ``clk`` chains, chain 25 the top's ``hclk`` chain
 
-Both clocks shift at 100 MHz (10 ns). The chains traced in the final
-netlists of the release run of 1.2 are listed below, from its scan shift
-check (``build/checks/scan/tpe_top/check.log``), which shifted through all
-26 chains.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops per chain
-     - Inverting
-   * - slice chains 0 to 3 (top chains ``5s`` to ``5s+3``)
-     - ``clk``
-     - 904
-     - no
-   * - slice chain 4 (top chains ``5s+4``)
-     - ``clk``
-     - 901
-     - yes
-   * - top chains 20 to 24
-     - ``clk``
-     - 949
-     - yes
-   * - top chain 25
-     - ``hclk``
-     - 113
-     - yes
+Both clocks shift at 100 MHz (10 ns). The scan shift check of the release
+run traced all 26 chains in the final netlists and shifted through each,
+and its log (``build/checks/scan/tpe_top/check.log``) gives each chain's
+flop count and whether it inverts.
 
 The constraints time only the functional mode and shift (section 8), so a
 capture cycle with ``scan_en`` low and ``test_mode`` high is not timed.
@@ -811,6 +756,15 @@ No SRAM content survives a scan test, and a core reset must follow it.
 8.1 Modes and budgets
 ---------------------
 
+The block has two speed grades on the same layouts, 800 MHz and 1 GHz. The
+layouts are built with the 1 GHz constraints and signed off under the
+configurations ``tpe_slice`` and ``tpe_top`` at 800 MHz and
+``tpe_slice_1ghz`` and ``tpe_top_1ghz`` at 1 GHz, each top reading its own
+grade's slice run. The grades differ only in the ``clk`` period, the
+budgets of the south, test and slice ports and the bounds of section 8.2
+(Caxito-TPE specification, section 2.2), and the hand-off has an SDC file
+for each mode of each grade.
+
 Each level has one constraint set for each mode, and the two modes differ
 only in their periods, budgets and the values of ``scan_en`` and
 ``test_mode``, as listed below.
@@ -823,7 +777,7 @@ only in their periods, budgets and the values of ``scan_en`` and
      - ``hclk``
      - ``scan_en``, ``test_mode``
    * - ``func``
-     - 1.25 ns
+     - 1.25 ns at 800 MHz, 1.0 ns at 1 GHz
      - 2.5 ns
      - 0, 0
    * - ``shift``
@@ -834,38 +788,46 @@ only in their periods, budgets and the values of ``scan_en`` and
 Every port's input and output delay is taken against the mean arrival of
 its clock at the block's registers, with a minimum of 0. The slice's
 inputs are the exception, with a least input delay for each port group
-(section 10). The budgets are listed below.
+(section 10). The budgets are listed below, input and output, with
+``shift`` the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - ``func`` input, output
-     - ``shift`` input, output
+     - ``func``, 800 MHz
+     - ``func``, 1 GHz
+     - ``shift``
    * - ``arr_*``, ``post_*``, ``cpl_*``, ``rel_*``
      - ``clk``
      - 500 ps, 550 ps
+     - 400 ps, 440 ps
      - 3,000 ps, 3,000 ps
    * - ``ahb_*``, ``hresetn``
      - ``hclk``
+     - 1,250 ps, 1,250 ps
      - 1,250 ps, 1,250 ps
      - 3,000 ps, 3,000 ps
    * - ``scan_en``, ``test_mode``, ``scan_in[24:0]``, ``scan_out[24:0]``
      - ``clk``
      - 500 ps, 550 ps
+     - 400 ps, 440 ps
      - 3,000 ps, 3,000 ps
    * - ``scan_in[25]``, ``scan_out[25]``
      - ``hclk``
      - 500 ps, 550 ps
+     - 400 ps, 440 ps
      - 3,000 ps, 3,000 ps
    * - ``rst_n``
      - ``clk``
      - no delay, bounded to 1,250 ps from the pin (section 8.2)
-     - as in ``func``
+     - no delay, bounded to 1,000 ps from the pin
+     - as in ``func`` of the grade
    * - every slice port, ``rst_n`` included (slice constraints)
      - ``clk``
-     - 750 ps, 750 ps
+     - 900 ps, 850 ps
+     - 650 ps, 600 ps
      - 3,000 ps, 3,000 ps
 
 Both levels take 30 ps of setup and 8 ps of hold uncertainty on every
@@ -899,37 +861,40 @@ every slice port is registered on both sides of the boundary.
        as netlists)
      - the SRAM views are characterized at the typical corner only, so
        they take 10% each way in place of the cells' 5%
-   * - ``set_max_delay`` 1,250 ps ``-ignore_clock_latency`` from ``rst_n``
+   * - ``set_max_delay`` ``-ignore_clock_latency`` from ``rst_n``,
+       1,250 ps at 800 MHz and 1,000 ps at 1 GHz
      - top, both modes
      - ``rst_n`` asserts asynchronously into the reset synchronizer and,
        in test mode, straight into the registers, so its delay is bounded
-       to one ``clk`` period
+       to one ``clk`` period of the grade
    * - ``set_false_path -hold`` from ``rst_n``
      - top, both modes
      - the same paths have no clock to count a hold check from
-   * - ``set_max_delay`` 1,250 ps ``-ignore_clock_latency`` from ``clk``
-       to ``hclk`` and from ``hclk`` to ``clk``
+   * - ``set_max_delay`` ``-ignore_clock_latency`` from ``clk`` to
+       ``hclk`` and from ``hclk`` to ``clk``, 1,250 ps at 800 MHz and
+       1,000 ps at 1 GHz
      - top, both modes
      - the clocks are asynchronous, the bridge passes its handshake
        through synchronizers and holds its data registers until the far
        side has taken them, so each crossing is bounded to one ``clk``
-       period
+       period of the grade
    * - ``set_false_path -hold`` from ``clk`` to ``hclk`` and from ``hclk``
        to ``clk``
      - top, both modes
      - the same crossings have no hold relation
 
-The bound on ``rst_n`` holds in shift too, where it is far shorter than the
-period. In the release run of 1.2 it sets the top's worst setup slack in
-shift, and in ``func`` it keeps +502.2 ps at SS.
+The bounds hold in shift too, where they are far shorter than the period.
 
 8.3 Timing results
 ------------------
 
-The worst slacks of the release run of 1.2, from the sign-off of each level
-(``build/signoff/LEVEL/report.json`` and the path reports under
-``timing``) and from flat timing of the top with its four slices
-(``build/checks/flat/*/figures.txt``), are listed below.
+The worst slacks of the release run are listed below, from the sign-off of
+each configuration (``build/signoff/CONFIG/report.json`` and the path
+reports under ``timing``) and from flat timing of the top with its four
+slices at each grade (``build/checks/flat/*/figures.txt`` and
+``build/checks/flat_1ghz/*/figures.txt``). Where a cell gives two figures,
+the first is at 800 MHz and the second at 1 GHz. Hold is the same at both
+grades, since no hold check depends on the period.
 
 .. list-table::
    :header-rows: 1
@@ -939,41 +904,41 @@ The worst slacks of the release run of 1.2, from the sign-off of each level
      - Top
      - Flat
    * - setup, ``func``, SS
-     - +83.1 ps
-     - +210.3 ps
-     - +80.9 ps
+     - +57.3 / +54.3 ps
+     - +280.0 / +133.9 ps
+     - +252.6 / +51.0 ps
    * - setup, ``shift``, SS
-     - +6.65 ns
-     - +500.0 ps
-     - +493.5 ps
-   * - hold, worst corner (FF), both modes
-     - +6.9 ps
-     - +7.9 ps
-     - +6.7 ps
+     - +6.71 ns at both grades
+     - +550.0 ps at 800 MHz
+     - +543.6 / +293.6 ps
+   * - hold, FF
+     - +6.8 ps
+     - +9.9 ps
+     - +7.4 ps, ``func``
+   * - hold, worst corner
+     - +4.7 ps, at SS
+     - +9.9 ps, at FF
+     -
    * - TNS, setup
      - 0
      - 0
      - 0
 
-In the top's sign-off report the worst ``func`` setup path runs from
-``u_slice2`` (its ``scan_out[2]``) to the output ``scan_out[12]``, and the
-worst ``shift`` path from ``rst_n`` to ``u_bridge.rsp_toggle``. The
-slice's worst ``func`` path runs from a read bit of the counter table's
-SRAM to a clock gate's enable (``u_defer.g_entry[40].u_entry_gate``), and
-its worst hold path from ``scan_in[3]`` into the scan input of
-``u_ingress.port_data[54]``. The worst hold at the top and in the flat
-runs is the same path, the south input ``rel_ready`` into
-``u_io_south.u_rel_station.skid_valid``, which flat timing reads 1.2 ps
-lower than the top's sign-off.
+The slice's worst ``func`` setup path at 800 MHz is one of its port paths,
+which keep the same time inside the slice at both grades, so its slack is
+only 3 ps above that at 1 GHz. In flat timing the worst ``func`` setup path
+at 800 MHz ends at the output ``scan_out[14]``, and at 1 GHz it runs from
+the counter table's SRAM in a slice to the clock gate enable of
+``u_defer.g_entry[11]``.
 
 8.4 Hold cells
 --------------
 
-The hold cells of the release run of 1.2 are listed below by path class,
-from the hold tables of both levels
-(``build/checks/baseline/hold_tpe_slice.txt`` and ``hold_tpe_top.txt``).
-The tables judge each chain against a hold margin of 15 ps in the slice,
-10 ps at the top and 10 ps in shift at both levels.
+The hold cells of the release run are listed below by path class, from the
+hold tables of both levels (``build/checks/baseline/hold_tpe_slice.txt`` and
+``hold_tpe_top.txt``). Both grades share them, since they share the
+layouts. The tables judge each chain against a hold margin of 15 ps in the
+slice, 10 ps at the top and 10 ps in shift at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -982,25 +947,24 @@ The tables judge each chain against a hold margin of 15 ps in the slice,
      - Slice
      - Top
    * - scan shift
-     - 110
-     - 119
-   * - inputs to registers
-     - 3
-     - 401
+     - 82
+     - 63
+   * - south inputs to registers
+     -
+     - 407
    * - registers to SRAM inputs
-     - 276
-     - 
-   * - register to register
-     - 2
+     - 494
+     -
+   * - other
+     - 8
      - 0
-   * - all, area
-     - 391, 23.3 um2
-     - 520, 38.0 um2
+   * - all
+     - 584
+     - 470
 
-Of the top's 401 input cells, 377 stand on chains that would fail hold
-without them, at the south inputs (section 11). The release run of 1.1
-at 43c0332 left 1,067 hold cells in the slice and 4,070 at the top (run
-record "Release 1.2 recorded run", section 3).
+Of the top's 407 south input cells, 339 stand on chains that would fail
+hold without them, and of the slice's 494 SRAM input cells, 197
+(section 11).
 
 9 SRAM views
 ============
@@ -1023,18 +987,19 @@ layouts of the SRAMs are at hand.
      - the slice's sign-off, with the SRAM derate set for the new views
    * - SRAM input hold
      - 55 ps of hold at every corner, met by the SRAM clock branch's lead,
-       aimed at 64 ps at SS, and by 276 hold cells
+       aimed at 64 ps at SS, and by 494 hold cells
      - the slice's clock tree and hold repair, if the real hold differs
    * - slice timing views
      - the slice's Liberty views at SS, TT and FF, and so the top's
-       sign-off, which reads them
+       sign-off at both grades, which reads them
      - the slice's views and the top's sign-off
    * - flat timing
-     - the flat runs, the boundary skew and the slice budget table
-     - the project's checks (``make checks``)
+     - the flat runs, the boundary skew and the slice budget tables
+     - the project's checks (``make checks``, and ``make grade-checks
+       GRADE=_1ghz`` at 1 GHz)
    * - power and static drop
-     - each SRAM at its Liberty power and a fixed 3 mW, the slice's power
-       and both levels' drops
+     - each SRAM at its Liberty power and a fixed 3 mW, or 3.75 mW at
+       1 GHz, the slice's power and both levels' drops
      - the ``power`` and ``ir`` checks of both levels' sign-off
    * - GDS
      - the SRAMs are empty cells in both levels' GDS, so DRC and LVS do
@@ -1044,13 +1009,16 @@ layouts of the SRAMs are at hand.
 10 Slice budgets
 ================
 
-The slice is constrained with 750 ps of input and output delay on every
-port in ``func``, against the mean ``clk`` arrival at its registers, and
-with 3,000 ps each way in ``shift`` at 10 ns. The slice thereby keeps 40%
-of the period on each port path and leaves 60% to the top. The minimum
-output delay is 0 in both modes. Each input group has a least input delay
-of its own in both modes, the earliest arrival that the top gives at the
-group's pins in its four placements less a margin, as listed below.
+The slice is constrained in ``func`` with 900 ps of input delay and 850 ps of
+output delay on every port at 800 MHz, and 650 ps and 600 ps at 1 GHz,
+against the mean ``clk`` arrival at its registers, and with 3,000 ps each
+way in ``shift`` at 10 ns. The slice thereby keeps 350 ps of each input path
+and 400 ps of each output path at both grades, and leaves the rest of the
+period to the top. The minimum output delay is 0 in both modes. Each input
+group has a least input delay of its own in both modes and at both grades,
+the earliest arrival that the top gives at the group's pins in its four
+placements less a margin (Caxito-TPE specification, section 7.1), as listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1072,22 +1040,21 @@ group's pins in its four placements less a margin, as listed below.
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - 0
 
-One set of budgets must hold in all four placed contexts. In the recorded
-run of 1.2 the slice budget check (``build/checks/slice_budgets.log``)
-found each of the 208 group slacks of the two modes at 0 ps or more, the
-least being 19.4 ps (``u_slice3``, release outputs, hold at FF). The top
-gave every input group at least its least input delay, with 7.2 ps of
-margin at the least (``rst_n``). The table that follows gives the slack of
-each port group of each slice in the flat runs.
-
-.. include:: slice_budgets.rst
+One set of budgets must hold in all four placed contexts at each grade. The
+slice budget check of the release run (``build/checks/slice_budgets.log``
+and ``slice_budgets_1ghz.log``) found each of the 208 group slacks of the
+two modes at 0 ps or more at each grade, the least being 16.1 ps
+(``u_slice1``, release outputs, hold at FF). The top gave every input group
+at least its least input delay, with 27.9 ps of margin at the least
+(arrivals). Section 12 gives the slack of each port group of each slice in
+the flat runs of both grades.
 
 11 Known weaknesses
 ===================
 
-The weaknesses that remain in release 1.2 are listed below, as in the
-README. The figures are those of the release run of 1.2 unless a row names
-another.
+The weaknesses that remain in release 1.4 are listed below, as in the
+README. The figures are those of the release run, at both grades unless a
+row names one.
 
 .. list-table::
    :header-rows: 1
@@ -1095,23 +1062,29 @@ another.
    * - Item
      - Figure
      - Cause
+   * - boundary skew margin
+     - 26.6 ps at SS against 30 ps (section 5)
+     - the clock stage of release 1.2 is kept, and it was not tuned for
+       the 1 GHz slice tree
    * - hold chains at the south inputs
-     - 401 cells, 377 of them needed
+     - 407 cells, 339 of them needed
      - the taps of the south stations (section 5) lead by about 25 ps at
        FF, and a lead of about 45 ps would be needed to clear the chains
    * - hold chains at the SRAM inputs
-     - 276 cells in each slice
-     - the SRAM clock gates stand in the SRAM branch and took back what
-       the delay cells saved
-   * - power of the top's own cells
-     - 1.925 mW, against 1.804 mW in the fresh build run (``make
-       signoff`` at cf7e82b)
-     - the top's clock tree draws 0.802 mW against 0.695 mW, with the
-       south taps as ``BUFx8`` cells on trunk nets
+     - 494 cells in each slice, 197 of them needed
+     - the SRAM clock gates stand in the SRAM branch, and the cause of the
+       rise from 276 cells in release 1.2 was not traced
    * - ``rst_n`` to the slices
-     - no constraint holds it to the slices' input budget of 750 ps
+     - no constraint holds it to the slices' input budget of 900 ps at
+       800 MHz and 650 ps at 1 GHz
      - a setup repair may size its chain down. Flat timing and the slice
-       budget check judge it in every run, and both pass.
+       budget check judge it in every run, and both pass, with at least
+       327.3 ps of setup slack at 1 GHz and 38.7 ps above its least input
+       delay.
+   * - slice minimum input delays
+     - the set of release 1.2
+     - the set that the specification's rule gave did not hold on the
+       layouts built with it (Caxito-TPE specification, section 7.1)
    * - release stations kept from their pins
      - about a third of the wires across the foot's top edge
      - the foot and mid regions keep other cells out, so the near pair's
@@ -1122,81 +1095,30 @@ another.
      - typical only
      - the kit ships abstract SRAM views, so SRAM paths, power and drop
        are estimates, and the SRAMs are empty cells in the GDS (section 9)
+   * - a mutant of the bridge survives the locked bench at 1 GHz
+     - ``tpe_top_1ghz`` catches 29 of 30 mutants (bar 26), missing the
+       core reset left out of ``resync_ack``
+     - the bench's case counts ``clk`` edges, and at 1.0 ns the fault ends
+       before ``hresetn`` is sampled high. The top unit bench catches it at
+       both periods (``make bridge-mutant-test``), and the locked bench
+       can't change.
    * - a control mutant of the top survives
      - 19 of 20 control mutants caught, ``post_held`` reset value stuck
        at 1 left
      - no port sequence shows it (run record "Post_held reset mutant at
        top"). The check passes within its bar.
-   * - held layer of one net in release 1.3
-     - the old input net of ``u_scoreboard.stat_duplicate`` loses an M5
-       jumper and two VIA45
-     - its only load moves to a spare NOR2 (section 12), so its wire goes
 
-In the release run of 1.2 the DRC deck (258 rules) ran on the sign-off
-command's sample of windows, 36 of the slice's 171 and 180 of the top's
-897, with the SRAMs as black boxes, and the kit has no antenna rules.
+The DRC deck ran on the sign-off command's sample of windows, with the
+SRAMs as black boxes, and the kit has no antenna rules.
 
-12 Release 1.3
-==============
+12 Slice budget tables
+======================
 
-Release 1.3 changes two rules of function and the revision on the routed
-layouts of release 1.2, by rewiring spare cells on M1 to M4 and V1 to V3
-(Caxito-TPE interface, sections 6.1, 6.2, 8.2 and 13). A done slot of equal
-generation takes an arrival whose ``count``, ``ctr`` or ``tag`` differs from
-the completed message's as a field error, COMPLETIONS counts only the
-completion events that leave with ``aborted`` = 0, and ID reads 0x54504503.
-Every cell, pin, outline, port, clock tree, mode and constraint of this
-datasheet stays as in release 1.2, and so do the base layers and the layers
-above M4 and V3, but for one net of the slice (section 11). The figures
-below come from the release run of 1.3 (README, section 3.2), whose
-hand-off is in ``build/eco2/handoff`` beside that of 1.2 in
-``build/handoff``. Each level's change list is in
-``build/eco2/handoff/changes``.
+The tables below give the slack of each port group of each slice in the
+flat runs, first at 800 MHz and then at 1 GHz. ``make slice-budgets``
+writes them from the flat timing of each grade (with ``GRADE=_1ghz`` at
+1 GHz), and each names the run and commit that it was written from.
 
-The spare cells that release 1.3 uses are listed below, from the spare
-lists after the change (``build/eco2/handoff/spares/tpe_slice.csv`` and
-``tpe_top.csv``), which mark them as used. Every other spare stays on its
-cluster's TIELO, so the slice keeps 159 free spare gates and 32 flops and
-the spine 86 gates and 16 flops for later changes.
+.. include:: slice_budgets.rst
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Spares used
-     - Clusters
-     - Cells left without a load
-   * - ``tpe_slice``
-     - 17: 5 ``INVx2``, 2 ``NAND2x1``, 10 ``NOR2x1``
-     - ``spare_06``, ``spare_08`` to ``spare_11``, ``spare_13``
-     - ``u_scoreboard._3758_`` (AND2x2) and ``u_scoreboard._3760_``
-       (AND3x1), the old drivers of ``stat_duplicate`` and ``stat_error``
-   * - ``tpe_top``
-     - 2: ``spare_00_inv_a`` and ``spare_00_nor2_a``
-     - ``spare_00``, at 107 um, 24 um beside the south station
-     - ``u_ahb_slave.u_revision.g_bit[0].u_low``, the old cell of ID bit 0
-
-ID bit 0 is set to 1 by moving its via, as listed below. The other seven
-bits keep their vias of section 3.5.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Cell driving the read mux of bit 0
-     - V1 via at (um)
-   * - 1.2
-     - ``g_bit[0].u_low``
-     - 132.327, 196.947
-   * - 1.3
-     - ``g_bit[0].u_high``
-     - 132.165, 196.983
-
-Timing at the ports and the slice budgets are those of release 1.2, and the
-slice's timing views change only inside the slice. The slice's worst setup
-path at SS is now the new path from the state SRAM to ``stat_duplicate``,
-at +78.1 ps, and its worst hold at FF is +6.0 ps. The top's worst setup and
-hold, +210.3 ps and +7.9 ps, are those of release 1.2. Flat timing passes in
-both modes at SS and FF, with +61.7 ps of functional setup at SS on the same
-new path. Power, static drop and the boundary skew are within 0.01 mW,
-0.01% and 0.1 ps of release 1.2's.
+.. include:: slice_budgets_1ghz.rst

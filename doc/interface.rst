@@ -35,7 +35,7 @@ The top's ports are listed below. Directions are seen from the engine.
    * - ``clk``
      - in
      - 1
-     - 
+     -
      - core clock, 800 MHz
    * - ``rst_n``
      - in
@@ -65,7 +65,7 @@ The top's ports are listed below. Directions are seen from the engine.
    * - ``hclk``
      - in
      - 1
-     - 
+     -
      - fabric clock, 400 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
@@ -125,18 +125,21 @@ The top's ports are listed below. Directions are seen from the engine.
    * - ``scan_en``
      - in
      - 1
-     - 
+     -
      - scan shift enable, 0 in the functional mode
    * - ``test_mode``
      - in
      - 1
-     - 
+     -
      - test mode, 0 in the functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 26
-     - 
+     -
      - scan chains (section 12)
+
+The core's ports do not depend on ``hclk``, which may stop between AHB-Lite
+transfers.
 
 3 Ports of tpe_slice
 ====================
@@ -403,7 +406,7 @@ passes the field checks of section 6.2 is given by the slot's state.
      - Outcome
    * - idle
      - any
-     - 
+     -
      - opens the message with this arrival's fields, sets the bit, received 1
    * - open
      - equal
@@ -415,20 +418,20 @@ passes the field checks of section 6.2 is given by the slot's state.
      - duplicate, dropped, DUPLICATES counts it
    * - open
      - newer
-     - 
+     -
      - aborted completion event for the open message, no increment; the new
        generation opens as from idle
    * - open
      - older
-     - 
+     -
      - stale, dropped, STALE counts it
    * - done
      - newer
-     - 
+     -
      - opens the message as from idle
    * - done
      - equal
-     - 
+     -
      - duplicate of the completed message, dropped, DUPLICATES counts it.
        From release 1.3 the arrival has the completed message's ``count``,
        ``ctr`` and ``tag``, since any other is a field error. In releases
@@ -436,7 +439,7 @@ passes the field checks of section 6.2 is given by the slot's state.
        and in release 1.0 STALE counted it.
    * - done
      - older
-     - 
+     -
      - stale, dropped, STALE counts it
 
 A message whose received count reaches its expected count ends: the slot
@@ -523,10 +526,11 @@ by ``counter_id[9:8]`` and releases by the same field of ``rel_data``. Within
 that rule every post is accepted, after at most the time that the slice takes
 to link the posts ahead of it. A slice takes one post at a time: its post
 input is held from the edge that accepts a post until the post is linked,
-which takes 3 cycles for an append and one more cycle for each entry that the
-post walks past. A post to a counter whose release burst is in progress waits
-until the burst has passed its threshold. A post beyond the credit is not lost:
-it waits at its full slice, holding the posts behind it, until an entry frees.
+which takes 3 cycles for an append and one more cycle for each list entry at
+or below its threshold, the head included. A post to a counter whose release
+burst is in progress waits until the burst has passed its threshold. A post
+beyond the credit is not lost: it waits at its full slice, holding the posts
+behind it, until an entry frees.
 
 7.4 Release order
 -----------------
@@ -560,12 +564,16 @@ address not in the map, or a write to a read-only register gets the two-cycle
 ERROR response and has no effect. Registers marked fabric are answered with no
 wait state. Registers marked core are read or written in the ``clk`` domain,
 and the slave inserts wait states until the core answers. A core register
-access is answered with ERROR while STATUS.CORE_READY is 0. BURST and PROT
-signals are not present, and every transfer type other than NONSEQ and SEQ is
-idle. While no transfer is in its data phase, and from the second ``hclk``
-edge that samples ``hresetn`` low, the slave drives ``ahb_readyout`` high with
-OKAY. An ERROR response may follow wait states, when the core is lost while
-the access waits on it.
+access ends at most 72 + 8 ``clk`` and 7 ``hclk`` cycles after its address
+phase while the core is ready and no resync is in progress, where the 72
+cycles are the slice's (section 8.3). It is answered with ERROR while the core
+is in reset or initializing. During a resync (section 9.2) it is held, then
+served, even where STATUS.CORE_READY reads 0. BURST and PROT signals are not
+present, and every transfer type other than NONSEQ and SEQ is idle. While no
+transfer is in its data phase, and after every ``hclk`` edge that samples
+``hresetn`` low, the slave drives ``ahb_readyout`` high with OKAY. An ERROR
+response may follow wait states, when the core is lost while the access waits
+on it.
 
 8.2 Register map
 ----------------
@@ -663,9 +671,9 @@ or M1/M2 wire moves the bit to the other cell. Bits 31:8 read 0x545045.
 
 Bits that the table does not name read 0, and the write data bits above bit
 20 of COUNT are ignored. Every status counter is 32 bits wide, wraps, and is
-cleared by the core reset.
-A write of COUNT is a counter change as in section 7.1, so it can release
-descriptors.
+cleared by the core reset. A read of a status counter returns its value at an
+edge between the access's address phase and its response. A write of COUNT is
+a counter change as in section 7.1, so it can release descriptors.
 
 8.3 Slice configuration port
 ----------------------------
@@ -674,8 +682,8 @@ The top turns a core register access into at most one request on a slice's
 ``cfg_`` port at a time, and only once every slice has raised
 ``cfg_init_done``. ``cfg_req_addr`` selects a slice register as below, and the
 slice answers with one ``cfg_rsp_valid`` pulse within 72 cycles, because the
-counter slot serves a configuration access after at most one release burst
-and one compare. A write to a read-only slice register changes nothing and
+counter slot serves a configuration access after at most one release and the
+table's write-backs. A write to a read-only slice register changes nothing and
 answers with read data 0.
 
 .. list-table::
@@ -698,45 +706,50 @@ answers with read data 0.
 
 ``rst_n`` may fall at any time. It is synchronized to ``clk`` and then delayed
 by two more registers, so that it both asserts and deasserts on ``clk`` edges.
-From the fourth rising edge of ``clk`` after ``rst_n`` falls until the end of
-initialization, ``arr_ready`` and ``post_ready`` are low and ``cpl_valid`` and
-``rel_valid`` are low. Transfers completed before that edge are lost with the
+``arr_ready``, ``post_ready``, ``cpl_valid`` and ``rel_valid`` are low at the
+fourth rising edge of ``clk`` after ``rst_n`` falls, so the third edge is the
+last that can complete a transfer, and they stay low until the end of
+initialization. Transfers completed up to the third edge are lost with the
 rest of the engine's state. ``rst_n`` must stay low for at least 4 cycles.
 After power-up the ports carry no defined value until that fourth edge, so
 the user takes no transfer and reads no output before it.
 
-After ``rst_n`` rises, every slice clears its message-state and counter-table
-SRAMs in 256 cycles. ``arr_ready`` and ``post_ready`` rise when all four slices
-have finished, at most 300 cycles after ``rst_n`` rises, both at the same
-edge, and the first transfer may take place at that edge. Every message slot is then idle, every counter
-zero and unarmed, and every store entry free.
+After ``rst_n`` rises, every slice clears its message-state and
+counter-table SRAMs in 256 cycles. ``arr_ready`` and ``post_ready`` rise
+when all four slices have finished, at most 300 cycles after ``rst_n``
+rises, both at the same edge, and the first transfer may take place at that
+edge. Every message slot is then idle, every counter zero and unarmed, and
+every store entry free.
 
 The fabric side sees the core reset through a synchronizer. STATUS.CORE_READY
-falls at most 12 ``clk`` and 4 ``hclk`` cycles after ``rst_n`` falls, an access
-that was waiting on the core ends with ERROR, and core accesses are answered
-with ERROR until STATUS.CORE_READY is 1 again. Fabric
-registers answer normally throughout.
+falls at most 12 ``clk`` and 4 ``hclk`` cycles after ``rst_n`` falls. An access
+that was waiting on the core ends with ERROR, and the first cycle of its ERROR
+response comes within the same bound. Core accesses are answered with ERROR
+until STATUS.CORE_READY is 1 again, and STATUS.CORE_READY rises at most 4
+``hclk`` cycles after ``arr_ready`` and ``post_ready`` rise. Fabric registers
+answer normally throughout.
 
 9.2 Fabric reset alone
 ----------------------
 
-``hresetn`` is sampled at rising edges of ``hclk`` and acts in the same cycle
-on the AHB-Lite slave, which returns to idle with ``ahb_readyout`` high. The
-slave answers a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
-The core keeps its engine state and its traffic goes on.
+``hresetn`` is sampled at rising edges of ``hclk``. After every ``hclk`` edge
+that samples ``hresetn`` low, the slave drives ``ahb_readyout`` high with OKAY.
+The slave answers a transfer in the first ``hclk`` cycle after ``hresetn``
+rises. The core keeps its engine state and its traffic goes on.
 
-The bridge then realigns its two sides. Until the core side has discarded any
-access that was outstanding at the reset and has acknowledged the realignment,
-STATUS.RESYNC reads 1 and core register accesses are held with wait states,
-then served. STATUS.CORE_READY reads 0 for the first 3 ``hclk`` cycles after
-``hresetn`` rises while its synchronizer refills, and RESYNC reads 1 over the
-same cycles. When the core is in reset during a resync, the resync ends and a
-core access is answered with ERROR, so that the bus is never held. When a core
-reset acts before ``hresetn`` rises, the core side cannot acknowledge, so
-RESYNC reads 1 for the first 4 ``hclk`` cycles and ends when the fabric side
-sees the core in reset. A response of an access made before the reset never answers an
-access made after it, and no access made before the reset is performed after
-it.
+The bridge then realigns its two sides. Until the core side has completed or
+dropped any access that was outstanding at the reset and has acknowledged the
+realignment, STATUS.RESYNC reads 1 and core register accesses are held with wait states,
+then served. While the synchronizer of CORE_READY refills, a STATUS read whose
+address phase is taken at the first or second ``hclk`` edge that samples
+``hresetn`` high returns CORE_READY 0, and one taken at any of the first three
+returns RESYNC 1. When a core reset acts before ``hresetn`` rises, RESYNC
+reads 1 at the first four such edges and 0 from the fifth, because the core
+side cannot acknowledge and the resync ends when the fabric side sees the core
+in reset. When the core is in reset during a resync, the resync ends and a
+core access is answered with ERROR, so that the bus is never held. An access
+made before the reset is performed, if at all, before STATUS.RESYNC returns to
+0, and its response never answers an access made after the reset.
 
 10 Ordering where requests meet
 ===============================
@@ -761,7 +774,9 @@ resource.
      - increment, post, release and COUNT write
      - applied one at a time; the order among requests that arrive together
        from different sources is free, and each source's own order is kept;
-       a read returns the word between two changes
+       a read returns the word between two changes. A completion's increment
+       may reach its counter after the event has left the port, so a COUNT
+       read made after the event may not yet include it.
    * - counter list
      - a post walking the list and a release of the same counter
      - the release waits until the post is linked; no descriptor is lost or
@@ -772,9 +787,11 @@ resource.
        whose write is still pending returns the posted descriptor
    * - completion merge
      - events of several slices
-     - round-robin among slices with an event waiting, starting at slice 0
-       after reset, so a waiting slice is passed by at most 3 transfers of
-       other slices; order between slices free
+     - round-robin among the slices whose events wait at the merge,
+       starting at slice 0 after reset, so such a slice is passed there by
+       at most 3 transfers of other slices; up to 2 events already held in
+       the south output station may leave before it; order between slices
+       free
    * - release merge
      - releases of several slices
      - as for completions
@@ -893,7 +910,7 @@ The changes of each release are listed below with their sections.
    * - 1.0
      - 0x54504500
      - first release
-     - 
+     -
    * - 1.1
      - 0x54504501
      - an arrival that passes the field checks and finds its slot done with

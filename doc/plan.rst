@@ -164,16 +164,16 @@ close in one cycle.
 
 Every macro is single-port, so each SRAM has one pending-write register with
 its address. A read takes the port first, and a pending write is written in
-the next cycle without a read of that SRAM. When a write would find the
-pending-write register still full, I holds for one cycle so that it drains.
-Every reader of every SRAM takes the newest copy of its word, from a later
-pipeline stage, the pending-write register or the SRAM, in that order. An
-arrival whose word is already held in U or in the pending-write register may
-skip its read, but it captures that copy at the edge where it would have read.
-A slice therefore accepts one arrival a cycle for packets of one message and
-one every two cycles for different messages. The engine's rate of one arrival
-a cycle rests on messages spread over four slices, with the ingress FIFOs
-absorbing bursts.
+the next cycle without a read of that SRAM. A wrapper's read data after a
+write cycle is undefined. When a write would find the pending-write register
+still full, I holds for one cycle so that it drains. Every reader of every
+SRAM takes the newest copy of its word, from a later pipeline stage, the
+pending-write register or the SRAM, in that order. An arrival whose word is
+already held in U or in the pending-write register may skip its read, but it
+captures that copy at the edge where it would have read. A slice therefore
+accepts one arrival a cycle for packets of one message and one every two
+cycles for different messages. The engine's rate of one arrival a cycle rests
+on messages spread over four slices, with the ingress FIFOs absorbing bursts.
 
 The skip and hold rules are settled as follows. An arrival in I skips its read
 of an SRAM when the arrival in R has the same word, and takes U's result in
