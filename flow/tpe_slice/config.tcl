@@ -40,8 +40,11 @@ foreach master $macro_masters {
   lappend macro_libs $platform_dir/lib/NLDM/$master.lib
 }
 
-# Kit defaults that bar the weakest and fractional drives
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# Kit defaults that bar the weakest and fractional drives. The double-cell
+# clock gates (0.70 um2 against 0.31 for ICGx4) are barred too: the tree
+# sized 65 of the store's entry gates up to them, where a buffer behind an
+# ICGx4 drives the same group for less area.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 
 # The kit's delay cells fall under that bar. Hold repair alone may use
 # them, so that setup and design repair never take them as buffers.
@@ -182,9 +185,11 @@ set clock_tree_cells    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 # Leaf clusters at the builder's own slew aim. Clusters of 40 at a 55 ps aim
 # saved a third of the tree's buffers, but put the registers 26 ps later
 # behind the slice pin, and the top's tree, which reaches each slice pin
-# early by that much, then missed the boundary skew at SS.
+# early by that much, then missed the boundary skew at SS. The span is
+# 30 um because each store entry's 26 gated registers spread over 44 um
+# (median), and 20 um clusters split every entry into 4 to 6 leaves.
 set clock_cluster_size  24
-set clock_cluster_span  20
+set clock_cluster_span  30
 
 # The SRAM clock pins take 25 fF each. Their branch leaves the clock port
 # apart from the tree, passes each SRAM's clock gate ahead of its leaf
