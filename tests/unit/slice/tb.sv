@@ -1278,7 +1278,8 @@ module tb;
   // of those completes on a bursting counter instead. STRIDE spaces the
   // bursting counters, and the wait for the last releases allows the slot's
   // sweep of all 256 counters (Caxito-TPE interface, section 7.4).
-  task automatic case_arrival_rate(string name, int bursting, int depth, bit shared, int stride = 1);
+  task automatic case_arrival_rate(string name, int bursting, int depth, bit shared, int stride = 1,
+                                   bit walker = 1'b0);
     localparam int FIRST     = 8;
     localparam int OTHERS    = 64;
     localparam int SPREAD    = 32;
@@ -1296,6 +1297,8 @@ module tb;
     int release_first;
     int release_last;
     int base;
+    int tails [8];
+    int walker_id;
 
     // Spaced counters lie above the others
     base = (stride == 1) ? FIRST : OTHERS + SPREAD + 4;
@@ -1306,6 +1309,15 @@ module tb;
     for (int index = 0; index < bursting * depth; index++) begin
       post(base + stride * (index % bursting), 1, 0, id);
       ids[index % bursting].push_back(id);
+    end
+
+    // With WALKER each list ends in a tail at 9, and a post at 3 to the
+    // second counter, sent 10 cycles into the stream, must walk its list
+    if (walker) begin
+      for (int ctr = 0; ctr < bursting; ctr++) begin
+        post(base + stride * ctr, 9, 0, id);
+        tails[ctr] = id;
+      end
     end
     drain();
 
@@ -1323,11 +1335,26 @@ module tb;
         increment(OTHERS + index % SPREAD);
       end
     end
+    if (walker) begin
+      post(base + stride, 3, 10, walker_id);
+    end
     while ((inc_queue.size() != 0) || arr_valid || event_valid) begin
       tick();
     end
     rate_watch = 1'b0;
     drain(SWEEP);
+
+    // The tails and the walking post leave once the counts reach 9
+    if (walker) begin
+      for (int ctr = 0; ctr < bursting; ctr++) begin
+        write_count(base + stride * ctr, 9);
+      end
+      drain();
+      ids[1].push_back(walker_id);
+      for (int ctr = 0; ctr < bursting; ctr++) begin
+        ids[ctr].push_back(tails[ctr]);
+      end
+    end
 
     // Releases and counts
     for (int ctr = 0; ctr < bursting; ctr++) begin
@@ -1554,6 +1581,7 @@ module tb;
     case_arrival_rate("arrival_rate_eight", 8, 7, 1'b0);
     case_arrival_rate("arrival_rate_shared", 2, 30, 1'b1);
     case_arrival_rate("arrival_rate_spread", 8, 7, 1'b0, 19);
+    case_arrival_rate("arrival_rate_walker", 2, 30, 1'b0, 1, 1'b1);
 
     if (!WHOLE) begin
       $display("COVER words from the result register %0d, pending register %0d, table %0d",
