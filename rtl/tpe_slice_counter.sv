@@ -177,6 +177,7 @@ module tpe_slice_counter
   // ==========================================================================
   logic       continue_valid;
   logic       post_behind_release;
+  logic       post_parked;
   logic       post_ahead;
   logic       post_turn;
   logic       other_waiting;
@@ -206,7 +207,7 @@ module tpe_slice_counter
   // holds a repeated release of its counter, and it goes ahead of the next
   // one once the head's threshold is above its own, so that it joins at the
   // head in threshold order.
-  assign post_behind_release = k1_valid && k1_repeat && (k1_ctr == post_ctr);
+  assign post_behind_release = (k1_valid && k1_repeat && (k1_ctr == post_ctr)) || post_parked;
 
   assign post_ahead = continue_valid
                    && (post_ctr == result_ctr)
@@ -341,6 +342,17 @@ module tpe_slice_counter
     for (int slot = 0; slot < PARK_DEPTH; slot++) begin
       if ((3'(slot) < park_fill) && (park[2'(park_read_ptr + 2'(slot))] == result_ctr)) begin
         park_hit = 1'b1;
+      end
+    end
+  end
+
+  // A post to a parked counter would only be sent back, in a cycle that an
+  // increment needs, so it waits until the park has released that counter
+  always_comb begin
+    post_parked = 1'b0;
+    for (int slot = 0; slot < PARK_DEPTH; slot++) begin
+      if ((3'(slot) < park_fill) && (park[2'(park_read_ptr + 2'(slot))] == post_ctr)) begin
+        post_parked = 1'b1;
       end
     end
   end
