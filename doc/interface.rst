@@ -546,11 +546,17 @@ cycles for each post that joins it or is sent back. Bursts on different
 counters of a slice leave at up to two releases in three cycles, the rate of
 the store's port, while no increment, post or configuration access of the
 slice waits. While one waits, releases and other changes take turns in the
-counter's slot, and the bursts run one after another at one release every
-two cycles, with up to 5 counters in a burst or waiting for one. A further
-counter whose burst is due at the same time is found again by a sweep of all
-256 counters of the slice, which takes at most 512 cycles in which no other
-change of the slice waits and no other burst runs.
+counter's slot. The bursts then run one at a time at one release every two
+cycles, and the counters whose bursts wait are kept in a park of 4, served
+first in, first out. A post to a parked counter waits until the park has
+released it. A counter whose burst is due while the park is full is found
+again by a sweep of all 256 counters of the slice. The sweep takes one
+counter in each cycle in which no increment, post or configuration access of
+the slice waits and no other release is due, and two cycles for each
+counter, so it takes 512 such cycles at most. A steady stream of arrivals of
+different messages on the slice (one every two cycles) leaves no such cycle,
+so the due descriptors of a counter that the park could not hold wait until
+the stream pauses.
 
 8 Registers
 ===========
@@ -828,7 +834,12 @@ two cycles for different messages. N arrivals of one message are therefore
 accepted within N + 16 cycles, and N arrivals of different messages of one
 slice within 2N + 16 cycles, while the outputs are ready. The rate holds over
 any part of a stream, once the input buffers are full, whatever the slice's
-counters are doing, including a release burst. With messages spread over the four slices,
+counters are doing, including release bursts on any number of counters, while
+the slice takes no post. A post to a counter that is not among the slot's two
+newest words takes a read and a write of the counter table, as an increment
+does, so posts to several counters during such a stream slow it (60 posts on
+16 counters beside 120 arrivals took 334 cycles, where the rule gives 256).
+With messages spread over the four slices,
 the engine accepts at least 0.95 arrival events a cycle while its outputs are
 ready.
 

@@ -217,6 +217,11 @@ is already there. Parked counters are taken in order in release cycles that
 no repeated release wants, so while other changes wait the bursts of a slice
 run one after another. A parked release reads its word from the table, and
 the repeated releases that follow it come from the result register again.
+Every change on a counter that is not in the result or pending register
+takes a read and a write-back of the table, so a steady stream of increments
+on different counters, one every two cycles, fills the table's port. A
+parked release or a sweep step then costs the increments a turn, and the
+sweep therefore runs only in cycles in which no other change waits.
 
 A counter that finds the park full is dropped, and the slot starts a sweep:
 a release on each of the 256 counters, from the dropped counter downwards, in
@@ -224,7 +229,8 @@ cycles in which no other change waits. Each later drop restarts it. A release
 on a counter that is not due changes nothing, so the sweep finds every due
 head that the park could not hold.
 
-A post waits while K1 holds a repeated or parked release of its own counter.
+A post waits while K1 holds a repeated or parked release of its own counter,
+and while its counter is parked.
 It goes ahead of that release and joins at the head when its threshold is
 below the head's, which keeps threshold order without a walk, and a post that
 would walk while its counter's head is due is sent back to wait. A
