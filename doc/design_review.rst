@@ -36,6 +36,11 @@ the locked limits of both grades, the sign-off manual and the repository at
 release 1.3, which raised SG-01 to SG-05. The same reading found that the
 1 GHz limits took each SRAM at the 800 MHz figure of 3 mW, which understates
 the drop, and the grade's limits take 3.75 mW.
+The change of the counter slot after release 1.4, in which a release gives
+the next cycle to a waiting increment, post or configuration access, with a
+park of 4 counters and a sweep, was reviewed once against the requirements,
+the specification and the RTL, with cases run in a copy of the slice's unit
+bench, which raised SL-01 to SL-05.
 Tests are named by their
 bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
 ``model/`` or by a flow check.
@@ -652,3 +657,53 @@ or run that covers it.
        the 1 GHz one plus 250 ps (900 and 850 ps against 650 and 600 ps).
      - The ``slack`` check of both slice configurations; the slice budget
        check at both grades in all four placements.
+   * - SL-01
+     - high
+     - 60 posts on counters 200 to 215 in turn beside 120 arrivals of
+       different messages on other counters, outputs ready: the arrivals take
+       334 cycles against 2N + 16 = 256 (331 with no descriptor due). Each
+       post to a counter outside the result and pending registers takes a
+       table read and a write-back, as an increment does, and posts and
+       increments take turns. Release 1.4 gives the same figures, so the
+       slot change did not cause it.
+     - No change of the design. The interface, section 11, states that the
+       rule holds while the slice takes no post, with the figure; the
+       README lists it as open.
+     - The case run on the 1.4 and the new slot (334 and 331 cycles on
+       both); not in CI, since it fails
+   * - SL-02
+     - medium
+     - Two counters bursting with tails at 9, and a post at 3 to the parked
+       counter 10 cycles into the stream: the post is sent back 14 times,
+       each time in the cycle after a release, which is the increments'
+       turn, and 20 arrivals take 58 cycles against 56.
+     - A post to a parked counter waits until the park has released it.
+     - Slice unit bench, case ``arrival_rate_walker`` (234 cycles for 122
+       arrivals; fails on the slot without the fix)
+   * - SL-03
+     - medium
+     - Eight counters bursting with a steady stream of arrivals of different
+       messages: two counters find the park full, and the sweep never takes
+       a step while increments wait, so their due descriptors wait for as
+       long as the stream lasts (4,044 cycles with 2,000 arrivals).
+     - No change of the design: under that stream the table's port is full
+       with increments, so a sweep step would break the arrival rule. The
+       interface, section 7.4, states the wait.
+     - Slice unit bench, cases ``arrival_rate_eight`` and
+       ``arrival_rate_spread`` (every descriptor released once, in order)
+   * - SL-04
+     - low
+     - A sweep step on a counter that is not due still writes its unchanged
+       word back, so each step takes two cycles of the table's port and the
+       sweep 512 cycles.
+     - No change; the interface gives 512 cycles.
+     - Slice unit bench, case ``arrival_rate_spread``
+   * - SL-05
+     - low
+     - The interface said "up to 5 counters" are served without a sweep, and
+       did not say that the park is first in, first out or when the sweep
+       runs, so the text could not be verified from.
+     - The interface, section 7.4, states the park of 4, its order, the
+       posts that wait for it and the sweep's cycles.
+     - Slice unit bench, cases ``arrival_rate_two`` to
+       ``arrival_rate_walker``
