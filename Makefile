@@ -193,15 +193,29 @@ $(eval $(call unit_run,queue_random,$(QUEUE_FILES),tpe_queue_tb,+ready=random +s
 $(eval $(call unit_run,queue_steady_1ghz,$(QUEUE_FILES),tpe_queue_tb,+ready=steady +period_ns=1.0,BENCH PASS))
 $(eval $(call unit_run,queue_random_1ghz,$(QUEUE_FILES),tpe_queue_tb,+ready=random +seed=1 +period_ns=1.0,BENCH PASS))
 
-.PHONY: unit-bench queue-bench revision-test sram-gate-test bridge-mutant-test
+# The burst bench runs release bursts on several counters of slice 0 beside
+# arrival streams, posts and COUNT reads, at the clk period of each grade
+BURST_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard rtl/macros/*.sv) $(TOP_FILES) \
+               tests/bursts/tpe_burst_tb.sv
+BURST_TESTS := rate sweep walks reads
+BURST_RUNS  := $(BURST_TESTS:%=burst_%) $(BURST_TESTS:%=burst_%_1ghz)
 
-unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt) $(UNIT_1GHZ_RUNS:%=$(UNIT)/%.txt) $(QUEUE_RUNS:%=$(UNIT)/%.txt)
+$(foreach test,$(BURST_TESTS),$(eval $(call unit_run,burst_$(test),$(BURST_FILES),tpe_burst_tb,+test=$(test) +period_ns=1.25,BENCH PASS)))
+$(foreach test,$(BURST_TESTS),$(eval $(call unit_run,burst_$(test)_1ghz,$(BURST_FILES),tpe_burst_tb,+test=$(test) +period_ns=1.0,BENCH PASS)))
+
+.PHONY: unit-bench queue-bench burst-bench revision-test sram-gate-test bridge-mutant-test
+
+unit-bench: $(UNIT_RUNS:%=$(UNIT)/%.txt) $(UNIT_1GHZ_RUNS:%=$(UNIT)/%.txt) $(QUEUE_RUNS:%=$(UNIT)/%.txt) $(BURST_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/summary.txt
 	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/summary.txt
 
 queue-bench: $(QUEUE_RUNS:%=$(UNIT)/%.txt)
 	cat $^ | tee $(UNIT)/queue_summary.txt
 	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/queue_summary.txt
+
+burst-bench: $(BURST_RUNS:%=$(UNIT)/%.txt)
+	cat $^ | tee $(UNIT)/burst_summary.txt
+	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(UNIT)/burst_summary.txt
 
 # The bench's own test of the revision byte: the register test passes with
 # the revision of the design file and must fail on the ID with any other.

@@ -195,6 +195,17 @@ files    = [
 ]
 plusargs = ["+ready=steady", "+ready=random +seed=1"]
 
+# Release bursts on up to twelve counters of slice 0 beside arrival streams,
+# posts that join or walk, and COUNT reads, which the main bench never makes
+[[extra_bench]]
+top      = "tpe_burst_tb"
+files    = [
+  "rtl/tpe_sync.sv", "rtl/tpe_reset_sync.sv", "rtl/tpe_station.sv", "rtl/tpe_io_south.sv", "rtl/tpe_dispatch.sv",
+  "rtl/tpe_merge.sv", "rtl/tpe_revision.sv", "rtl/tpe_ahb_slave.sv", "rtl/tpe_cdc_bridge.sv", "rtl/tpe_cfg.sv",
+  "rtl/tpe_top.sv", "tests/bursts/tpe_burst_tb.sv",
+]
+plusargs = ["+test=rate", "+test=sweep", "+test=walks", "+test=reads"]
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------

@@ -173,6 +173,13 @@ top      = "tpe_queue_tb"
 files    = ["tests/queue/tpe_queue_tb.sv"]
 plusargs = ["+ready=steady", "+ready=random +seed=1"]
 
+# Release bursts on up to twelve counters of slice 0 beside arrival streams,
+# posts that join or walk, and COUNT reads, which the main bench never makes
+[[extra_bench]]
+top      = "tpe_burst_tb"
+files    = ["tests/bursts/tpe_burst_tb.sv"]
+plusargs = ["+test=rate", "+test=sweep", "+test=walks", "+test=reads"]
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------

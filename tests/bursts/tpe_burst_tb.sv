@@ -1,0 +1,1083 @@
+// ============================================================================
+// tpe_burst_tb.sv : release bursts on several counters of slice 0
+// ============================================================================
+`timescale 1ns/1ps
+
+module tpe_burst_tb;
+
+  import tpe_pkg::*;
+
+  // ==========================================================================
+  // Bounds and register map
+  // ==========================================================================
+  localparam int     CREDITS        = STORE_ENTRIES;
+  localparam int     INIT_BOUND     = 300;
+  localparam int     REL_BOUND      = 15;
+  localparam int     CFG_BOUND      = 72;
+  localparam int     SWEEP_BOUND    = 512;
+  localparam int     BURST_CYCLES   = 2;
+  localparam int     STREAM_EXTRA   = 16;
+  localparam int     SETTLE_CYCLES  = 40;
+  localparam int     QUIET_CYCLES   = 64;
+  localparam int     WAIT_LIMIT     = 4000;
+  localparam int     AHB_LIMIT      = 2000;
+  localparam int     POLL_LIMIT     = 400;
+  localparam int     POOL_SIZE      = 4096;
+  localparam longint RUN_LIMIT      = 200_000;
+  localparam real    HCLK_HALF_NS   = 1.25;
+
+  // Counters of slice 0: the stream completes on its own 32 counters, which
+  // no case posts to
+  localparam int STREAM_BASE   = 16;
+  localparam int STREAM_SPREAD = 32;
+  localparam int STREAM_LENGTH = 120;
+
+  localparam logic [15:0] ADDR_STATUS     = 16'h0004;
+  localparam logic [15:0] ADDR_COUNT_BASE = 16'h2000;
+
+  localparam logic [1:0] TRANS_IDLE   = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real  clk_period_ns = 1.25;
+  logic clk           = 1'b0;
+  logic hclk          = 1'b0;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic                       rst_n;
+  logic                       hresetn      = 1'b0;
+  logic                       arr_valid    = 1'b0;
+  logic                       arr_ready;
+  logic [ARR_W-1:0]           arr_data     = '0;
+  logic                       post_valid   = 1'b0;
+  logic                       post_ready;
+  logic [POST_W-1:0]          post_data    = '0;
+  logic                       cpl_valid;
+  logic                       cpl_ready    = 1'b1;
+  logic [CPL_W-1:0]           cpl_data;
+  logic                       rel_valid;
+  logic                       rel_ready    = 1'b1;
+  logic [REL_W-1:0]           rel_data;
+  logic                       ahb_sel      = 1'b0;
+  logic [15:0]                ahb_addr     = '0;
+  logic [1:0]                 ahb_trans    = TRANS_IDLE;
+  logic                       ahb_write    = 1'b0;
+  logic [2:0]                 ahb_size     = 3'd2;
+  logic [31:0]                ahb_wdata    = '0;
+  logic                       ahb_ready;
+  logic                       ahb_readyout;
+  logic [31:0]                ahb_rdata;
+  logic                       ahb_resp;
+  logic                       scan_en      = 1'b0;
+  logic                       test_mode    = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in      = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  assign ahb_ready = ahb_readyout;
+
+  // Drive values, copied to the ports a fraction of a cycle after each edge
+  logic              drive_rst_n      = 1'b0;
+  logic              drive_hresetn    = 1'b0;
+  logic              drive_arr_valid  = 1'b0;
+  logic [ARR_W-1:0]  drive_arr_data   = '0;
+  logic              drive_post_valid = 1'b0;
+  logic [POST_W-1:0] drive_post_data  = '0;
+  logic              drive_ahb_sel    = 1'b0;
+  logic [15:0]       drive_ahb_addr   = '0;
+  logic [1:0]        drive_ahb_trans  = TRANS_IDLE;
+  logic              drive_ahb_write  = 1'b0;
+  logic [31:0]       drive_ahb_wdata  = '0;
+
+  tpe_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .arr_valid    (arr_valid),
+    .arr_ready    (arr_ready),
+    .arr_data     (arr_data),
+    .post_valid   (post_valid),
+    .post_ready   (post_ready),
+    .post_data    (post_data),
+    .cpl_valid    (cpl_valid),
+    .cpl_ready    (cpl_ready),
+    .cpl_data     (cpl_data),
+    .rel_valid    (rel_valid),
+    .rel_ready    (rel_ready),
+    .rel_data     (rel_data),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_readyout (ahb_readyout),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_resp     (ahb_resp),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  string test_name    = "";
+  string case_name    = "setup";
+  bit    case_failed  = 1'b0;
+  int    case_notes   = 0;
+  bit    bench_failed = 1'b0;
+  int    cases_passed = 0;
+
+  longint cycle     = 0;
+  bit     engine_up = 1'b0;
+
+  // Message slots of slice 0
+  int next_slot = 0;
+  int slot_gen [MSG_SLOTS];
+
+  // Counters of slice 0, counted from each accepted arrival and each write
+  int counter_count [COUNTERS];
+
+  // Descriptors in posting order
+  logic [255:0] desc_data     [POOL_SIZE];
+  longint       desc_posted   [POOL_SIZE];
+  longint       desc_released [POOL_SIZE];
+  int           desc_count  = 0;
+  int           outstanding [COUNTERS][$];
+  int           unreleased  = 0;
+  longint       settle_cycle = 0;
+
+  // Arrivals
+  logic [ARR_W-1:0] arr_queue [$];
+  int               arr_gap   [$];
+  int               arr_gap_left = -1;
+  bit               arr_offering = 1'b0;
+  bit               arr_watch    = 1'b0;
+  longint           arr_start    = -1;
+  longint           arr_edges [$];
+  int               arr_ctr   [$];
+
+  // Posts
+  logic [POST_W-1:0] post_queue [$];
+  bit                post_offering = 1'b0;
+
+  // Completions and releases
+  logic [63:0] expected_cpl [$];
+  longint      rel_edges    [$];
+  int          rel_index    [$];
+  bit          outputs_seen = 1'b0;
+
+  // AHB-Lite master, one transfer at a time
+  bit          ahb_request  = 1'b0;
+  logic [15:0] ahb_req_addr = '0;
+  logic        ahb_req_write = 1'b0;
+  logic [31:0] ahb_req_wdata = '0;
+  int          ahb_phase    = 0;
+  int          ahb_waits    = 0;
+  bit          ahb_done     = 1'b0;
+  bit          ahb_error    = 1'b0;
+  logic [31:0] ahb_data     = '0;
+  realtime     ahb_start    = 0.0;
+  realtime     ahb_end      = 0.0;
+
+  // ==========================================================================
+  // Testbench procedures
+  // ==========================================================================
+  class Bench;
+
+    // ========================================================================
+    // Random numbers and reporting
+    // ========================================================================
+    function automatic logic [31:0] random32();
+      rng_state = rng_state ^ (rng_state << 13);
+      rng_state = rng_state ^ (rng_state >> 7);
+      rng_state = rng_state ^ (rng_state << 17);
+      return rng_state[63:32];
+    endfunction
+
+    function automatic logic [255:0] random256();
+      logic [255:0] value;
+      for (int i = 0; i < 8; i++)
+        value[32*i +: 32] = random32();
+      return value;
+    endfunction
+
+    function automatic void fail(input string reason);
+      case_failed  = 1'b1;
+      bench_failed = 1'b1;
+      if (case_notes < 10)
+        $display("CASE %s FAIL %s", case_name, reason);
+      case_notes++;
+    endfunction
+
+    // ========================================================================
+    // Words
+    // ========================================================================
+    function automatic logic [ARR_W-1:0] arrival(input int slot, input int gen, input int ctr, input int tag);
+      logic [255:0] word;
+      word        = random256();
+      word[9:0]   = {2'd0, slot[7:0]};
+      word[17:10] = gen[7:0];
+      word[25:18] = 8'd0;
+      word[34:26] = 9'd1;
+      word[42:35] = ctr[7:0];
+      word[58:43] = tag[15:0];
+      return word[ARR_W-1:0];
+    endfunction
+
+    function automatic logic [POST_W-1:0] descriptor(input int ctr, input int threshold);
+      logic [255:0] word;
+      word        = random256();
+      word[9:0]   = {2'd0, ctr[7:0]};
+      word[29:10] = threshold[19:0];
+      return word;
+    endfunction
+
+    function automatic logic [63:0] completion(input logic [ARR_W-1:0] word);
+      logic [63:0] event_word;
+      event_word        = '0;
+      event_word[9:0]   = word[9:0];
+      event_word[17:10] = word[17:10];
+      event_word[27:18] = {word[9:8], word[42:35]};
+      event_word[43:28] = word[58:43];
+      event_word[52:44] = 9'd1;
+      event_word[62:54] = 9'd1;
+      return event_word;
+    endfunction
+
+    // ========================================================================
+    // Reference
+    // ========================================================================
+    function automatic void model_reset();
+      for (int ctr = 0; ctr < COUNTERS; ctr++) begin
+        counter_count[ctr] = 0;
+        outstanding[ctr].delete();
+      end
+      for (int slot = 0; slot < MSG_SLOTS; slot++)
+        slot_gen[slot] = int'(random32() % 256);
+      next_slot  = 0;
+      desc_count = 0;
+      unreleased = 0;
+      expected_cpl.delete();
+      arr_queue.delete();
+      arr_gap.delete();
+      arr_gap_left = -1;
+      post_queue.delete();
+      arr_offering  = 1'b0;
+      post_offering = 1'b0;
+    endfunction
+
+    function automatic void model_arrival(input logic [ARR_W-1:0] word);
+      expected_cpl.push_back(completion(word));
+      counter_count[int'(word[42:35])]++;
+      arr_edges.push_back(cycle);
+      arr_ctr.push_back(int'(word[42:35]));
+    endfunction
+
+    function automatic void model_post(input logic [POST_W-1:0] word);
+      int index;
+      if (desc_count == POOL_SIZE) begin
+        fail("more posts than the bench can track");
+        return;
+      end
+      index = desc_count++;
+      desc_data[index]     = word;
+      desc_posted[index]   = cycle;
+      desc_released[index] = -1;
+      outstanding[int'(word[7:0])].push_back(index);
+      unreleased++;
+    endfunction
+
+    // Threshold order, with posting order among equal thresholds
+    function automatic bit ahead_of(input int first, input int second);
+      logic [19:0] first_threshold;
+      logic [19:0] second_threshold;
+      first_threshold  = desc_data[first][29:10];
+      second_threshold = desc_data[second][29:10];
+      return (first_threshold < second_threshold) || (first_threshold == second_threshold && first < second);
+    endfunction
+
+    function automatic void model_release(input logic [REL_W-1:0] word);
+      int ctr;
+      int found;
+      int index;
+      if (word[9:8] != 2'd0) begin
+        fail($sformatf("release %h of slice %0d, which has no posts", word[63:0], word[9:8]));
+        return;
+      end
+      ctr   = int'(word[7:0]);
+      found = -1;
+      for (int i = 0; i < outstanding[ctr].size(); i++)
+        if (desc_data[outstanding[ctr][i]] === word) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        fail($sformatf("release %h on counter %0d is not an unreleased post", word[63:0], ctr));
+        return;
+      end
+      index = outstanding[ctr][found];
+
+      if (int'(word[29:10]) > counter_count[ctr])
+        fail($sformatf("counter %0d released threshold %0d at count %0d", ctr, word[29:10], counter_count[ctr]));
+
+      // A post that is linked and ahead in the order must leave first. Posts
+      // accepted before this one, or before the last settle, are linked.
+      for (int i = 0; i < outstanding[ctr].size(); i++) begin
+        int other;
+        other = outstanding[ctr][i];
+        if (other != index && ahead_of(other, index) && (other < index || desc_posted[other] < settle_cycle))
+          fail($sformatf("counter %0d released post %0d (threshold %0d) ahead of post %0d (threshold %0d)",
+                         ctr, index, word[29:10], other, desc_data[other][29:10]));
+      end
+
+      outstanding[ctr].delete(found);
+      desc_released[index] = cycle;
+      unreleased--;
+      rel_edges.push_back(cycle);
+      rel_index.push_back(index);
+    endfunction
+
+    function automatic int due_count();
+      int due;
+      due = 0;
+      for (int ctr = 0; ctr < COUNTERS; ctr++)
+        for (int i = 0; i < outstanding[ctr].size(); i++)
+          if (int'(desc_data[outstanding[ctr][i]][29:10]) <= counter_count[ctr])
+            due++;
+      return due;
+    endfunction
+
+    // ========================================================================
+    // Engine edge
+    // ========================================================================
+    task automatic engine_edge();
+      cycle++;
+      if (cycle == RUN_LIMIT) begin
+        $display("CASE %s FAIL watchdog at %0d cycles of clk", case_name, cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (!engine_up || rst_n !== 1'b1) begin
+        drive_arr_valid  = 1'b0;
+        drive_post_valid = 1'b0;
+        return;
+      end
+      if ($isunknown({arr_ready, post_ready, cpl_valid, rel_valid}))
+        fail("a valid or ready output is unknown");
+      outputs_seen = (cpl_valid === 1'b1) || (rel_valid === 1'b1);
+
+      // Completions
+      if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
+        if (expected_cpl.size() == 0)
+          fail($sformatf("completion %h was not expected", cpl_data));
+        else if (cpl_data !== expected_cpl[0])
+          fail($sformatf("completion %h, expected %h", cpl_data, expected_cpl[0]));
+        if (expected_cpl.size() > 0)
+          void'(expected_cpl.pop_front());
+      end
+
+      // Releases
+      if (rel_valid === 1'b1 && rel_ready === 1'b1)
+        model_release(rel_data);
+
+      // Arrivals
+      if (arr_valid === 1'b1 && arr_ready === 1'b1) begin
+        model_arrival(arr_data);
+        arr_offering = 1'b0;
+      end
+      if (!arr_offering) begin
+        if (arr_queue.size() > 0 && arr_gap_left < 0)
+          arr_gap_left = arr_gap[0];
+        if (arr_queue.size() > 0 && arr_gap_left == 0) begin
+          drive_arr_valid = 1'b1;
+          drive_arr_data  = arr_queue.pop_front();
+          void'(arr_gap.pop_front());
+          arr_gap_left    = -1;
+          arr_offering    = 1'b1;
+          if (arr_watch && arr_start < 0)
+            arr_start = cycle + 1;
+        end else begin
+          if (arr_gap_left > 0)
+            arr_gap_left--;
+          drive_arr_valid = 1'b0;
+          drive_arr_data  = random256();
+        end
+      end
+
+      // Posts, within the credit of the slice
+      if (post_valid === 1'b1 && post_ready === 1'b1) begin
+        model_post(post_data);
+        post_offering = 1'b0;
+      end
+      if (!post_offering) begin
+        if (post_queue.size() > 0 && unreleased < CREDITS) begin
+          drive_post_valid = 1'b1;
+          drive_post_data  = post_queue.pop_front();
+          post_offering    = 1'b1;
+        end else begin
+          drive_post_valid = 1'b0;
+          drive_post_data  = random256();
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Fabric edge
+    // ========================================================================
+    task automatic fabric_edge();
+      if (hresetn !== 1'b1) begin
+        ahb_phase = 0;
+      end else begin
+        case (ahb_phase)
+          1: begin
+            if (ahb_ready === 1'b1) begin
+              ahb_start = $realtime;
+              ahb_waits = 0;
+              ahb_phase = 2;
+            end
+          end
+          2: begin
+            if (ahb_readyout === 1'b1) begin
+              ahb_error = (ahb_resp !== 1'b0);
+              ahb_data  = ahb_rdata;
+              ahb_end   = $realtime;
+              ahb_done  = 1'b1;
+              ahb_phase = 0;
+            end else if (++ahb_waits == AHB_LIMIT) begin
+              fail($sformatf("access to 0x%h not answered in %0d cycles of hclk", ahb_req_addr, AHB_LIMIT));
+              ahb_error = 1'b1;
+              ahb_done  = 1'b1;
+              ahb_phase = 0;
+            end
+          end
+          default: ;
+        endcase
+        if (ahb_phase == 0 && ahb_request) begin
+          ahb_request = 1'b0;
+          ahb_phase   = 1;
+        end
+      end
+
+      drive_ahb_sel   = (ahb_phase == 1);
+      drive_ahb_trans = (ahb_phase == 1) ? TRANS_NONSEQ : TRANS_IDLE;
+      drive_ahb_addr  = (ahb_phase == 1) ? ahb_req_addr : 16'h0;
+      drive_ahb_write = (ahb_phase == 1) ? ahb_req_write : 1'b0;
+      drive_ahb_wdata = (ahb_phase == 2 && ahb_req_write) ? ahb_req_wdata : random32();
+    endtask
+
+    // ========================================================================
+    // Register access
+    // ========================================================================
+    task automatic bus_access(input logic [15:0] addr, input logic write, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output real wait_ns);
+      ahb_req_addr  = addr;
+      ahb_req_write = write;
+      ahb_req_wdata = wdata;
+      ahb_done      = 1'b0;
+      ahb_request   = 1'b1;
+      while (!ahb_done)
+        @(negedge hclk);
+      rdata   = ahb_data;
+      error   = ahb_error;
+      wait_ns = ahb_end - ahb_start;
+    endtask
+
+    task automatic read_count(input int ctr, output logic [31:0] value, output real wait_ns);
+      bit error;
+      bus_access(ADDR_COUNT_BASE + 16'(8 * ctr), 1'b0, '0, value, error, wait_ns);
+      if (error)
+        fail($sformatf("read of COUNT[%0d] answered ERROR", ctr));
+    endtask
+
+    task automatic write_count(input int ctr, input int value);
+      logic [31:0] rdata;
+      bit          error;
+      real         wait_ns;
+      // Releases that the write makes due may leave before its response
+      counter_count[ctr] = value;
+      bus_access(ADDR_COUNT_BASE + 16'(8 * ctr), 1'b1, 32'(value), rdata, error, wait_ns);
+      if (error)
+        fail($sformatf("write of COUNT[%0d] answered ERROR", ctr));
+    endtask
+
+    task automatic wait_core_ready();
+      logic [31:0] status;
+      bit          error;
+      real         wait_ns;
+      for (int poll = 0; poll < POLL_LIMIT; poll++) begin
+        bus_access(ADDR_STATUS, 1'b0, '0, status, error, wait_ns);
+        if (!error && status[1:0] == 2'b01)
+          return;
+      end
+      fail("STATUS never read CORE_READY with RESYNC clear");
+    endtask
+
+    // ========================================================================
+    // Reset and waits
+    // ========================================================================
+    task automatic reset_engine();
+      int waited;
+      @(negedge clk);
+      engine_up   = 1'b0;
+      drive_rst_n = 1'b0;
+      repeat (6)
+        @(negedge clk);
+      model_reset();
+      drive_rst_n = 1'b1;
+      waited = 0;
+      while (!(arr_ready === 1'b1 && post_ready === 1'b1)) begin
+        @(negedge clk);
+        if (++waited > INIT_BOUND + 8) begin
+          fail("arr_ready and post_ready still low after the core reset");
+          return;
+        end
+      end
+      engine_up = 1'b1;
+      wait_core_ready();
+    endtask
+
+    task automatic wait_cycles(input int cycles);
+      repeat (cycles)
+        @(negedge clk);
+    endtask
+
+    task automatic wait_accepted();
+      int waited;
+      waited = 0;
+      while (arr_queue.size() > 0 || arr_offering || post_queue.size() > 0 || post_offering) begin
+        @(negedge clk);
+        if (++waited == WAIT_LIMIT) begin
+          fail($sformatf("%0d arrivals and %0d posts never accepted", arr_queue.size() + arr_offering,
+                         post_queue.size() + post_offering));
+          arr_queue.delete();
+          arr_gap.delete();
+          arr_gap_left = -1;
+          post_queue.delete();
+          return;
+        end
+      end
+    endtask
+
+    // Posts are linked within a few cycles of their acceptance
+    task automatic settle();
+      wait_accepted();
+      wait_cycles(SETTLE_CYCLES);
+      settle_cycle = cycle;
+    endtask
+
+    // Until every due descriptor and every completion has left, then a quiet
+    // spell in which nothing more may leave
+    task automatic drain(input int limit);
+      int waited;
+      int quiet;
+      wait_accepted();
+      waited = 0;
+      while (due_count() > 0 || expected_cpl.size() > 0) begin
+        @(negedge clk);
+        if (++waited == limit) begin
+          fail($sformatf("%0d due descriptors and %0d completions still waiting after %0d cycles",
+                         due_count(), expected_cpl.size(), limit));
+          break;
+        end
+      end
+      quiet = 0;
+      while (quiet < QUIET_CYCLES) begin
+        @(negedge clk);
+        quiet = outputs_seen ? 0 : quiet + 1;
+      end
+      settle_cycle = cycle;
+    endtask
+
+    // ========================================================================
+    // Stimulus
+    // ========================================================================
+    function automatic void send_arrival(input int ctr, input int gap = 0);
+      int slot;
+      slot           = next_slot;
+      next_slot      = (next_slot + 1) % MSG_SLOTS;
+      slot_gen[slot] = (slot_gen[slot] + 1) % 256;
+      arr_queue.push_back(arrival(slot, slot_gen[slot], ctr, int'(random32() % 65536)));
+      arr_gap.push_back(gap);
+    endfunction
+
+    function automatic void send_post(input int ctr, input int threshold);
+      post_queue.push_back(descriptor(ctr, threshold));
+    endfunction
+
+    function automatic void send_stream(input int length);
+      for (int i = 0; i < length; i++)
+        send_arrival(STREAM_BASE + i % STREAM_SPREAD);
+    endfunction
+
+    function automatic void watch_stream();
+      arr_watch = 1'b1;
+      arr_start = -1;
+      arr_edges.delete();
+      arr_ctr.delete();
+    endfunction
+
+    function automatic void watch_arrivals();
+      watch_stream();
+      rel_edges.delete();
+      rel_index.delete();
+    endfunction
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    // N arrivals of different messages of one slice within 2N + 16 cycles,
+    // over the whole stream and over every part of it
+    function automatic void check_arrival_rule(output int span, output int worst);
+      int number;
+      number = arr_edges.size();
+      span   = 0;
+      worst  = -STREAM_EXTRA;
+      if (number == 0)
+        return;
+      span = int'(arr_edges[number - 1] - arr_start + 1);
+      if (span > 2 * number + STREAM_EXTRA)
+        fail($sformatf("%0d arrivals took %0d cycles, bound %0d", number, span, 2 * number + STREAM_EXTRA));
+      for (int first = 0; first < number; first++)
+        for (int last = first + 1; last < number; last++) begin
+          int excess;
+          excess = int'(arr_edges[last] - arr_edges[first]) - (2 * (last - first + 1) + STREAM_EXTRA);
+          if (excess > worst)
+            worst = excess;
+          if (excess > 0 && worst == excess)
+            fail($sformatf("arrivals %0d to %0d took %0d cycles, bound %0d", first, last,
+                           arr_edges[last] - arr_edges[first], 2 * (last - first + 1) + STREAM_EXTRA));
+        end
+    endfunction
+
+    // At most two releases in any three cycles, the rate of the store's port
+    function automatic void check_store_rate();
+      for (int i = 2; i < rel_edges.size(); i++)
+        if (rel_edges[i] - rel_edges[i - 2] < 3)
+          fail($sformatf("three releases within %0d cycles", rel_edges[i] - rel_edges[i - 2] + 1));
+    endfunction
+
+    function automatic int released_on(input int ctr);
+      int released;
+      released = 0;
+      foreach (rel_index[i])
+        if (int'(desc_data[rel_index[i]][7:0]) == ctr)
+          released++;
+      return released;
+    endfunction
+
+    function automatic void check_released(input int ctr, input int expected);
+      int released;
+      released = released_on(ctr);
+      if (released != expected)
+        fail($sformatf("counter %0d released %0d descriptors, expected %0d", ctr, released, expected));
+    endfunction
+
+    function automatic longint first_edge_of(input int ctr);
+      foreach (arr_edges[i])
+        if (arr_ctr[i] == ctr)
+          return arr_edges[i];
+      return -1;
+    endfunction
+
+    function automatic int accepted_after(input longint from_edge);
+      int number;
+      number = 0;
+      foreach (arr_edges[i])
+        if (arr_edges[i] > from_edge)
+          number++;
+      return number;
+    endfunction
+
+    // ========================================================================
+    // Case framing
+    // ========================================================================
+    task automatic begin_case(input string name);
+      case_name   = name;
+      case_failed = 1'b0;
+      case_notes  = 0;
+      reset_engine();
+    endtask
+
+    task automatic end_case();
+      if (!case_failed) begin
+        $display("CASE %s PASS", case_name);
+        cases_passed++;
+      end
+    endtask
+
+    // ========================================================================
+    // Bursts while arrivals stream
+    // ========================================================================
+    // Every bursting counter gets DEPTH descriptors of threshold 1, posted in
+    // turn. The stream opens with one message on each bursting counter, so
+    // that the bursts become due together, and goes on with STREAM_LENGTH
+    // messages on the stream's counters. Every fourth of the first SHARED
+    // messages of the stream completes on a bursting counter instead, while
+    // most of those wait for their turn.
+    task automatic run_bursts(input string name, input int counters [$], input int depth, input int shared,
+                              input bit sweep);
+      int     number;
+      int     span;
+      int     worst;
+      int     bound;
+      longint due_edge;
+      longint last_release;
+      int     later;
+
+      begin_case(name);
+      for (int i = 0; i < counters.size() * depth; i++)
+        send_post(counters[i % counters.size()], 1);
+      settle();
+
+      watch_arrivals();
+      foreach (counters[i])
+        send_arrival(counters[i]);
+      for (int i = 0; i < STREAM_LENGTH; i++)
+        if (i < shared && i % 4 == 0)
+          send_arrival(counters[(i / 4) % counters.size()]);
+        else
+          send_arrival(STREAM_BASE + i % STREAM_SPREAD);
+      drain(WAIT_LIMIT);
+      arr_watch = 1'b0;
+
+      foreach (counters[i])
+        check_released(counters[i], depth);
+      check_arrival_rule(span, worst);
+      check_store_rate();
+
+      // The bursts release one descriptor every two cycles from the first
+      // one's latency on, and a sweep adds its 512 cycles with those in
+      // which other changes wait, at most two for each later arrival
+      number       = counters.size() * depth;
+      due_edge     = first_edge_of(counters[0]);
+      last_release = rel_edges.size() > 0 ? rel_edges[rel_edges.size() - 1] : cycle;
+      later        = accepted_after(due_edge);
+      bound        = REL_BOUND + BURST_CYCLES * (number - 1);
+      if (sweep)
+        bound += SWEEP_BOUND + 2 * later;
+      if (rel_edges.size() > 0 && rel_edges[0] - due_edge > REL_BOUND)
+        fail($sformatf("first release %0d cycles after the first due arrival, bound %0d",
+                       rel_edges[0] - due_edge, REL_BOUND));
+      if (last_release - due_edge > bound)
+        fail($sformatf("%0d releases took %0d cycles from the first due arrival, bound %0d",
+                       number, last_release - due_edge, bound));
+      $display("%s: %0d arrivals in %0d cycles (bound %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d)",
+               name, arr_edges.size(), span, 2 * arr_edges.size() + STREAM_EXTRA, -worst,
+               number, last_release - due_edge, bound);
+      end_case();
+    endtask
+
+    task automatic run_rate();
+      run_bursts("one", '{8}, 30, 0, 1'b0);
+      run_bursts("two", '{8, 9}, 30, 0, 1'b0);
+      run_bursts("three", '{8, 9, 10}, 20, 0, 1'b0);
+      run_bursts("four", '{8, 9, 10, 11}, 15, 0, 1'b0);
+      run_bursts("four_shared", '{8, 9, 10, 11}, 15, STREAM_LENGTH, 1'b0);
+      run_bursts("four_spread", '{8, 72, 136, 200}, 15, 32, 1'b0);
+      run_bursts("five_spread", '{8, 60, 112, 164, 216}, 12, 32, 1'b0);
+    endtask
+
+    task automatic run_sweep();
+      run_bursts("eight", '{4, 5, 6, 7, 8, 9, 10, 11}, 7, 0, 1'b1);
+      run_bursts("eight_spread", '{4, 60, 120, 180, 250, 5, 61, 121}, 7, 0, 1'b1);
+      run_bursts("twelve_spread", '{2, 3, 50, 51, 90, 110, 150, 151, 200, 201, 240, 255}, 5, STREAM_LENGTH, 1'b1);
+    endtask
+
+    // ========================================================================
+    // Posts into bursts and walks
+    // ========================================================================
+    // A post below the head's threshold joins a running burst at the head,
+    // and the burst goes on afterwards beside another one. The stream's
+    // messages are spaced by 4 to 6 cycles in the rounds, so that its
+    // increments meet the bursts' two-cycle turns in both phases.
+    task automatic case_join_head();
+      begin_case("join_head");
+      for (int round = 0; round < 3; round++) begin
+        int joining;
+        int other;
+        int joined;
+        joining = 100 + 2 * round;
+        other   = joining + 1;
+        for (int i = 0; i < 24; i++)
+          send_post(joining, 3);
+        for (int i = 0; i < 24; i++)
+          send_post(other, 1);
+        settle();
+
+        watch_arrivals();
+        for (int i = 0; i < 3; i++)
+          send_arrival(joining);
+        send_arrival(other);
+        for (int i = 0; i < 50; i++)
+          send_arrival(STREAM_BASE + i % STREAM_SPREAD, 3 + round);
+        while (counter_count[joining] < 3 || rel_edges.size() < 4)
+          @(negedge clk);
+        joined = desc_count;
+        send_post(joining, 2);
+        drain(WAIT_LIMIT);
+        arr_watch = 1'b0;
+
+        check_released(joining, 25);
+        check_released(other, 24);
+        if (desc_released[joined] < 0)
+          fail($sformatf("round %0d: the post that joined at the head was never released", round));
+      end
+      end_case();
+    endtask
+
+    // A post between the head and the tail of a due counter is sent back and
+    // walks once the burst has passed its threshold
+    task automatic case_walk_back();
+      int walker;
+      int span;
+      int worst;
+      begin_case("walk_back");
+      for (int i = 0; i < 20; i++)
+        send_post(110, 3);
+      for (int i = 0; i < 4; i++)
+        send_post(110, 6);
+      for (int i = 0; i < 12; i++)
+        send_post(111, 1);
+      settle();
+
+      watch_arrivals();
+      for (int i = 0; i < 3; i++)
+        send_arrival(110);
+      send_arrival(111);
+      send_stream(60);
+      while (counter_count[110] < 3 || rel_edges.size() < 4)
+        @(negedge clk);
+      walker = desc_count;
+      send_post(110, 4);
+      drain(WAIT_LIMIT);
+
+      check_arrival_rule(span, worst);
+      check_released(110, 20);
+      if (desc_released[walker] >= 0)
+        fail("the post of threshold 4 left at count 3");
+
+      // Three more messages bring the count to 6
+      watch_stream();
+      for (int i = 0; i < 3; i++)
+        send_arrival(110);
+      send_stream(20);
+      drain(WAIT_LIMIT);
+      arr_watch = 1'b0;
+      check_arrival_rule(span, worst);
+      check_released(110, 25);
+      end_case();
+    endtask
+
+    // A long walk on one counter while two others burst. The message that
+    // meets the walking counter's threshold lands at a different point of
+    // the walk in each round, so that some rounds meet it while the releases
+    // of that counter wait for the link and the compare after the walk.
+    task automatic case_walk_met();
+      int span;
+      int worst;
+      begin_case("walk_met");
+      for (int round = 0; round < 12; round++) begin
+        int walking;
+        int first;
+        int second;
+        int walker;
+        int last;
+        walking = 120 + 3 * round;
+        first   = walking + 1;
+        second  = walking + 2;
+        last = desc_count + 19;
+        for (int threshold = 1; threshold <= 20; threshold++)
+          send_post(walking, threshold);
+        for (int i = 0; i < 12; i++) begin
+          send_post(first, 1);
+          send_post(second, 1);
+        end
+        settle();
+
+        watch_arrivals();
+        send_arrival(first);
+        send_arrival(second);
+        for (int i = 0; i < round; i++)
+          send_arrival(STREAM_BASE + i % STREAM_SPREAD);
+        send_arrival(walking);
+        send_stream(30);
+        walker = desc_count;
+        send_post(walking, 19);
+        drain(WAIT_LIMIT);
+        arr_watch = 1'b0;
+        check_arrival_rule(span, worst);
+
+        check_released(walking, 1);
+        check_released(first, 12);
+        check_released(second, 12);
+
+        // The rest of the list, in threshold order with the walker after
+        // the entry of equal threshold
+        write_count(walking, 100);
+        drain(WAIT_LIMIT);
+        if (desc_released[walker] < 0)
+          fail($sformatf("round %0d: the walking post was never released", round));
+        if (desc_released[walker] > desc_released[last])
+          fail($sformatf("round %0d: threshold 20 left ahead of the walking post of 19", round));
+      end
+      end_case();
+    endtask
+
+    task automatic run_walks();
+      case_join_head();
+      case_walk_back();
+      case_walk_met();
+    endtask
+
+    // ========================================================================
+    // Counter reads during bursts
+    // ========================================================================
+    // The crossing of the fabric bridge is measured on a quiet engine, and a
+    // read during the bursts may take the slice's 72 cycles on top of it, with
+    // one cycle of each clock for the phase of the crossing.
+    task automatic case_reads();
+      logic [31:0] value;
+      real         wait_ns;
+      real         quiet_ns;
+      real         bound_ns;
+      real         worst_ns;
+      int          reads;
+      int          bursting [3] = '{8, 9, 10};
+      begin_case("reads");
+      write_count(60, 32'h321);
+      quiet_ns = 0.0;
+      for (int i = 0; i < 6; i++) begin
+        read_count(60, value, wait_ns);
+        if (wait_ns > quiet_ns)
+          quiet_ns = wait_ns;
+        wait_cycles(1 + i);
+      end
+      bound_ns = quiet_ns + CFG_BOUND * clk_period_ns + clk_period_ns + 2.0 * HCLK_HALF_NS;
+
+      for (int i = 0; i < 60; i++)
+        send_post(bursting[i % 3], 1);
+      settle();
+      watch_arrivals();
+      foreach (bursting[i])
+        send_arrival(bursting[i]);
+      send_stream(STREAM_LENGTH);
+      while (rel_edges.size() == 0)
+        @(negedge clk);
+
+      // Each bursting counter holds 1 from its first release on
+      worst_ns = 0.0;
+      reads    = 0;
+      while (unreleased > 0) begin
+        int          ctr;
+        logic [31:0] expected;
+        ctr = bursting[reads % 3];
+        if (reads % 4 == 3 || released_on(ctr) == 0)
+          ctr = 60;
+        expected = (ctr == 60) ? 32'h321 : 32'h1;
+        read_count(ctr, value, wait_ns);
+        if (value !== expected)
+          fail($sformatf("COUNT[%0d] reads 0x%h during the bursts, expected 0x%h", ctr, value, expected));
+        if (wait_ns > worst_ns)
+          worst_ns = wait_ns;
+        reads++;
+      end
+      drain(WAIT_LIMIT);
+      arr_watch = 1'b0;
+      if (reads < 3)
+        fail($sformatf("only %0d reads during the bursts", reads));
+      if (worst_ns > bound_ns)
+        fail($sformatf("a read took %0.2f ns during the bursts, bound %0.2f ns", worst_ns, bound_ns));
+      $display("reads: %0d during the bursts, longest %0.2f ns, quiet %0.2f ns, bound %0.2f ns",
+               reads, worst_ns, quiet_ns, bound_ns);
+      end_case();
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+    task automatic main();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "rate";
+      model_reset();
+      case (test_name)
+        "rate":  run_rate();
+        "sweep": run_sweep();
+        "walks": run_walks();
+        "reads": case_reads();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("FIGURE cycles %0d", cycle);
+      if (bench_failed || cases_passed == 0)
+        $display("BENCH FAIL");
+      else
+        $display("BENCH PASS");
+      $finish;
+    endtask
+
+  endclass
+
+  Bench bench = new;
+
+  // ==========================================================================
+  // Processes
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.25;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(0.37);
+    forever begin
+      #(HCLK_HALF_NS);
+      hclk = ~hclk;
+    end
+  end
+
+  // Fabric reset for the first four hclk edges
+  initial begin
+    repeat (4)
+      @(posedge hclk);
+    drive_hresetn = 1'b1;
+  end
+
+  assign rst_n = drive_rst_n;
+
+  always @(posedge clk) begin : engine_domain
+    bench.engine_edge();
+    #(clk_period_ns / 5.0);
+    arr_valid  = drive_arr_valid;
+    arr_data   = drive_arr_data;
+    post_valid = drive_post_valid;
+    post_data  = drive_post_data;
+  end
+
+  always @(posedge hclk) begin : fabric_domain
+    bench.fabric_edge();
+    #(HCLK_HALF_NS / 2.5);
+    hresetn   = drive_hresetn;
+    ahb_sel   = drive_ahb_sel;
+    ahb_addr  = drive_ahb_addr;
+    ahb_trans = drive_ahb_trans;
+    ahb_write = drive_ahb_write;
+    ahb_wdata = drive_ahb_wdata;
+  end
+
+  initial bench.main();
+
+endmodule
