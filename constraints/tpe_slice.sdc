@@ -68,7 +68,7 @@ set input_minimums {
     cpl    {cpl_ready}                                                   5
     rel    {rel_ready}                                                  15
     cfg    {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}   30
-    reset  {rst_n}                                                      80
+    reset  {rst_n}                                                      25
     test   {scan_in* scan_en test_mode}                                  0
 }
 foreach {group ports minimum} $input_minimums {

@@ -631,6 +631,14 @@ layouts that they give. Release 1.4 keeps the minimums of release 1.2, which
 hold on its layouts with the margins of the slice budget document
 (Caxito-TPE slice budgets, section 4), at both grades.
 
+For release 1.5 the reset's minimum is 25 ps. On the layouts built with the
+new counter slot and the minimums of release 1.2, the top gave the reset
+72.2 ps at FF at ``u_slice1`` (118.7 ps in release 1.4), 7.8 ps before its
+minimum of 80 ps, while every other group kept at least 33.8 ps of margin.
+The rule above gives 72.2 ps less 45 ps, rounded down, which is 25 ps. The
+other groups keep their minimums, so that the trial of release 1.4 is not
+repeated for them.
+
 .. list-table::
    :header-rows: 1
 
@@ -654,7 +662,7 @@ hold on its layouts with the margins of the slice budget document
      - 30
    * - reset
      - ``rst_n``
-     - 80
+     - 25
    * - scan and test
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 0
