@@ -490,3 +490,73 @@ report lines, cause and fix.
      - 0, not run
      - 3,163.2 um2 slice cells, 53.2%
      - ``whatif_1ghz.rst``
+   * - release 1.4 recorded run
+     - 2215078
+     - sign-off of all four configurations with ``--record``, both PASS
+       at each grade
+     - +57.3 ps slice, +280.0 ps top, +252.6 ps flat at 800 MHz; +54.3,
+       +133.9 and +51.0 ps at 1 GHz
+     - 0
+     - +6.8 ps slice, +9.9 ps top, +7.4 ps flat
+     - 0
+     - 0, 0
+     - 16,958 um2 slice die, 53.2%; 88,376 um2 die
+     - ``release14.rst``
+   * - release 1.4 release run
+     - 5a067d4
+     - sign-off of all four configurations, all PASS with ``--release``,
+       and the hand-off
+     - as the recorded run
+     - 0
+     - as the recorded run
+     - 0
+     - 0, 0
+     - as the recorded run
+     - ``release14.rst``
+   * - counter slot change, first layouts
+     - a759e52
+     - sign-off of both slice configurations (record check failing, as
+       expected before a recorded run) and the targets check
+     - +49.8 ps slice (flow, 1 GHz)
+     - 0
+     - +12.4 ps slice (flow)
+     - 0
+     - 0, not run
+     - 3,245.2 um2 slice cells, 53.7% (target check FAIL)
+     - ``release15.rst``
+   * - slice clock tree trials on the same netlist
+     - a759e52 with the flow changed in a scratch checkout
+     - final stage of the slice, then the top and the targets check
+     - +30.9 ps (span 30 um), +32.5 ps (double-cell gates barred), +28.6 ps
+       (both), slice flow at 1 GHz
+     - 0
+     - +11.0, +11.7 and +7.6 ps slice (flow)
+     - 0
+     - 0, not run
+     - 53.6%, 53.5% and 53.4%; boundary skew 20.2 ps at SS with both
+     - ``release15.rst``
+   * - release 1.5 recorded run, first attempt
+     - 14eb54f
+     - sign-off of all four configurations with ``--record``, all PASS;
+       the slice budget check then FAIL
+     - +60.0 ps slice, +252.6 ps top at 800 MHz; +49.6 and +112.6 ps at
+       1 GHz
+     - 0
+     - +8.7 ps slice, +7.7 ps top
+     - 0
+     - 0, 0
+     - 3,207.1 um2 slice cells, 53.4%; the reset reached ``u_slice1`` at
+       72.2 ps at FF against its minimum of 80 ps
+     - ``release15.rst``
+   * - reset minimum of 25 ps, trial on a copy of that build
+     - 915795f before its commit, in a scratch checkout
+     - final stage of both levels, flat timing, the slice budgets and the
+       targets
+     - flow figures only
+     - 0
+     - not judged by sign-off
+     - 0
+     - 0, not run
+     - 3,210.9 um2 slice cells, 53.5%; reset 119.2 ps at FF (margin
+       94.2 ps), least group margin 39.9 ps, targets PASS
+     - ``release15.rst``
