@@ -560,3 +560,16 @@ report lines, cause and fix.
      - 3,210.9 um2 slice cells, 53.5%; reset 119.2 ps at FF (margin
        94.2 ps), least group margin 39.9 ps, targets PASS
      - ``release15.rst``
+   * - 1.5 recorded run
+     - 915795f
+     - sign-off of all four configurations with ``--record``, all PASS;
+       every project check passed, then the baseline's skew report FAIL on
+       its agreement with flat timing
+     - +60.9 ps slice, +260.2 ps top, +232.6 ps flat at 800 MHz; +60.9,
+       +115.3 and +60.4 ps at 1 GHz
+     - 0
+     - +13.6 ps slice, +7.8 ps top, +5.7 ps flat
+     - 0
+     - 0, 0
+     - 3,210.9 um2 slice cells, 53.5%; 88,376 um2 die
+     - ``release15.rst``
