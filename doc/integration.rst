@@ -14,37 +14,45 @@ port. It is delivered as the hard block ``tpe_top`` in ASAP7, closed for
 800 MHz at the slow corner (SS, 0.63 V, 100 C) and, on the same layouts, for
 a 1 GHz speed grade (section 8.1). The block holds the spine, an AHB-Lite
 slave on the 400 MHz fabric clock, and four placements of the hardened
-partition ``tpe_slice``. This datasheet describes release 1.4, whose ID
-register reads 0x54504504: the function of release 1.3 built anew from the
-RTL. Both levels sign off at both grades, and the RTL is frozen. Ports, data
+partition ``tpe_slice``. This datasheet describes release 1.5, whose ID
+register reads 0x54504505: the function of release 1.4 with a new counter
+slot (section 2). Both levels sign off at both grades. Ports, data
 formats, registers, resets and ordering are given in the interface
 specification (Caxito-TPE interface), and the design itself in the
 specification (Caxito-TPE specification). This datasheet gives what is
 needed to place, supply, clock, constrain and test the block.
 
-Every figure measured on a layout comes from the release run of release
-1.4, ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.4 run'`` followed by
-``make handoff RELEASE_RUN=1``, from a clean checkout of commit 5a067d4
-with an empty build folder, unless a section names another run. Its
-layouts, sign-off figures and tables equal those of the release's recorded
-run at 2215078 (run record "Release 1.4 at two speed grades"). Each section
-or table names the reports of that run that it was read from, with paths
-inside its build folder. Figures that rest on the SRAMs' typical-only views
-are estimates (section 9).
+Every figure measured on a layout comes from the recorded run "release 1.5
+run", ``make signoff SIGNOFF_ARGS=--record RUN_NAME='release 1.5 run'``
+with its hand-off, from a clean checkout of commit 915795f with an empty
+build folder, unless a section names another run. No release run of
+release 1.5 has been made. In the recorded run all four sign-off
+configurations gave ``SIGNOFF PASS`` and every project check passed except
+the boundary skew report of the baseline, the last step of ``make
+signoff``, which failed its agreement with flat timing (section 5), so
+``make signoff`` stopped there. Each section or table names the reports of
+that run that it was read from, with paths inside its build folder.
+Figures that rest on the SRAMs' typical-only views are estimates
+(section 9).
 
 2 Deliverables
 ==============
 
-Release 1.4 has the function of release 1.3 at every port (Caxito-TPE
-interface, section 13) in a new implementation at the same outlines, pins,
-clocks and modes as release 1.2, closed for 1 GHz as well as 800 MHz, with
-the slice budgets of section 10. Each of the 28 SRAMs is clocked through a
+Release 1.5 has the function of release 1.4 at every port except in the
+counter slot of each slice. A release gives the next cycle to a waiting
+increment, post or configuration access, counters whose release bursts
+wait are kept in a park of 4, and a counter that finds the park full is
+found again by a sweep of the slice's counters (Caxito-TPE interface,
+sections 7.4 and 11). It is built anew from the RTL at the same outlines,
+pins, clocks and modes as release 1.2, closed for 1 GHz as well as
+800 MHz, with the slice budgets of section 10. Each of the 28 SRAMs is clocked through a
 clock gate that its chip enable opens (section 7), and each word of a
 slice's release queue through a clock gate of its own. Both levels hold
 spare cells (section 3.4), and ID bits 7:0 come from tie cells that a via
 change can set (section 3.5). Releases 1.0 to 1.3 are described by this
-datasheet at their own commits, f10114b, 43c0332, 6b52776 and 652141d, from
-which their views are rebuilt (README, section 3). ``make handoff`` collects
+datasheet at their own commits, f10114b, 43c0332, 6b52776 and 652141d, and
+release 1.4 at 5a067d4, from which their views are rebuilt (README,
+section 3). ``make handoff`` collects
 the views of each level, ``tpe_slice`` and ``tpe_top``, in
 ``build/handoff/tpe_slice`` and ``build/handoff/tpe_top``. Each folder holds
 the views listed below, every file named after its level (``tpe_top.gds``,
@@ -99,8 +107,10 @@ cell, on any warning of the session, on a driver with loads but without
 parasitics, and on more unloaded drivers without parasitics than the
 release 1.0 layouts had (17 in the slice, 4 at the top). The outputs of the
 spare cells and of the unused tie cell of each ID bit drive nothing and are
-counted apart. The read-back of the release run is listed below, at SS, from
-the flow's SPEF (sign-off extracts its own).
+counted apart. The read-back of the recorded run at 915795f is listed
+below, at SS, from the flow's SPEF (sign-off extracts its own), as
+``build/handoff/readback/tpe_slice/report.txt`` and
+``build/handoff/readback/tpe_top/report.txt`` give it.
 
 .. list-table::
    :header-rows: 1
@@ -113,31 +123,35 @@ the flow's SPEF (sign-off extracts its own).
      - Unloaded drivers, spare outputs
    * - ``tpe_slice``
      - ``func``, 800 MHz / 1 GHz
-     - +57.0 / +48.1 ps
-     - +6.6 ps
-     - 19,264
-     - 10, 224
+     - +59.7 / +57.7 ps
+     - +22.3 ps
+     - 18,858
+     - 14, 224
    * - ``tpe_slice``
      - ``shift``, both grades
-     - +6,705.9 ps
-     - +28.1 ps
-     - 19,264
-     - 10, 224
+     - +6,711.8 ps
+     - +26.3 ps
+     - 18,858
+     - 14, 224
    * - ``tpe_top``
      - ``func``, 800 MHz / 1 GHz
-     - +286.6 / +137.3 ps
-     - +42.1 ps
-     - 19,625
+     - +257.8 / +117.8 ps
+     - +35.2 ps
+     - 19,643
      - 4, 120
    * - ``tpe_top``
      - ``shift``, 800 MHz / 1 GHz
-     - +544.2 / +294.2 ps
-     - +53.9 ps
-     - 19,625
+     - +593.7 / +343.7 ps
+     - +47.0 ps
+     - 19,643
      - 4, 120
 
 The GDS handed over is byte for byte the GDS that sign-off read, at both
-levels, and every manifest row names commit 5a067d4.
+levels (SHA-256 of ``build/handoff/tpe_*/tpe_*.gds`` against the inputs of
+each ``report.json``). Every manifest row names ``915795f-dirty``, since a
+recorded run writes its rows of ``runs/signoff.csv`` and the generated
+tables into its checkout before the hand-off. A release run's manifests
+must name a clean commit (README, section 3).
 
 3 Outline and pins
 ==================
@@ -150,8 +164,13 @@ pairs of slices stand either side of a vertical spine 48.384 um wide, with
 a plain channel of 9.99 um between the near and the far pair. Each slice
 is 89.856 x 188.73 um (16,958.5 um2) and keeps a halo of 1.08 um. The sizes
 follow from the slice's outline (Caxito-TPE specification, section 5.1),
-and the release run measured the same outlines and channel (both levels'
-``report.json`` and ``build/checks/targets.log``). The floorplan stage
+and the recorded run at 915795f measured the same outlines and channel
+(both levels' ``report.json`` and ``build/checks/targets.log``). In that
+run the slice's cells, spare cells included, take 3,210.9 um2, a
+utilization of 53.5% against the target of 53% (``targets.log``), and its
+placed layout holds 18,851 cells against 19,639 at the top
+(``report.json``). Synthesis gives 16,240 cells in the slice and 12,236 at
+the top. The floorplan stage
 places the slice instances at the origins listed below and stops if one
 lands elsewhere. MY is written as FN in the DEF.
 
@@ -219,8 +238,8 @@ below the far pair, and alternate between the two layers.
 The floorplan stage of each level places every signal pin from its settings
 and the port list, so no pin moves with the netlist or the layout. The pin
 spans of the top are listed below. The south span is read from the routed
-top of the recorded run at 2215078 (section 3.3), and the mouths' spans
-follow from the floorplan stage's settings at 5a067d4. Every signal pin of
+top of the recorded run at 915795f (section 3.3), and the mouths' spans
+follow from the floorplan stage's settings at 915795f. Every signal pin of
 both levels stands where it stood in release 1.0, on the same layer.
 
 .. list-table::
@@ -247,7 +266,7 @@ not show.
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
 straps. The slice's pin groups, as its floorplan stage places them at
-5a067d4 (slice coordinates with R0), are listed below from south to north.
+915795f (slice coordinates with R0), are listed below from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +346,9 @@ cells' power of section 4.
 The clusters stand as listed below. The flow puts each cluster at a point of
 its grid or line, and legalization then moves its cells to free sites
 nearby, so the cell origins are given by the spare lists of each run
-(``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``). In the release
-run the lists found every cell on its master and every input on its
-cluster's TIELO. No spare cell is used in release 1.4, and the read-back of
+(``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``). In the recorded
+run at 915795f the lists found every cell on its master and every input on
+its cluster's TIELO. No spare cell is used in release 1.5, and the read-back of
 section 2 counts every spare output as open: 224 in the slice, and 120 at
 the top with the unused tie cell of each ID bit.
 
@@ -364,9 +383,10 @@ open. Each bit is set by the V1 via (``VIA12``) on the output pin of the
 cell that drives the mux, so a revision moves that via, with the short wire
 at it, to the pin of the other cell of the pair.
 
-The bits of release 1.4 are listed below. In the release run the spare list
-of the top (``build/handoff/spares/tpe_top.csv``) read 0x04 from the tie
-cells (ID 0x54504504), and it gives the place of each bit's cells and via.
+The bits of release 1.5 are listed below. In the recorded run at 915795f
+the spare list of the top (``build/handoff/spares/tpe_top.csv``) read 0x05
+from the tie cells (ID 0x54504505), and it gives the place of each bit's
+cells and the V1 via at the pin that drives the mux, in top coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -374,30 +394,39 @@ cells (ID 0x54504504), and it gives the place of each bit's cells and via.
    * - Bit
      - Value
      - Cell driving the read mux
+     - V1 via (um)
    * - 0
-     - 0
-     - ``g_bit[0].u_low``
+     - 1
+     - ``g_bit[0].u_high``
+     - 131.463, 196.137
    * - 1
      - 0
      - ``g_bit[1].u_low``
+     - 131.841, 195.903
    * - 2
      - 1
      - ``g_bit[2].u_high``
+     - 128.925, 199.989
    * - 3
      - 0
      - ``g_bit[3].u_low``
+     - 129.195, 198.099
    * - 4
      - 0
      - ``g_bit[4].u_low``
+     - 128.979, 200.529
    * - 5
      - 0
      - ``g_bit[5].u_low``
+     - 129.195, 202.851
    * - 6
      - 0
      - ``g_bit[6].u_low``
+     - 129.141, 202.149
    * - 7
      - 0
      - ``g_bit[7].u_low``
+     - 129.195, 201.609
 
 4 Power
 =======
@@ -435,8 +464,8 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the release run at both
-grades are listed below, from the ``ir`` and ``power`` checks of each
+to the slice pins. The drops and the power of the recorded run at 915795f
+at both grades are listed below, from the ``ir`` and ``power`` checks of each
 configuration's sign-off (``build/signoff/CONFIG/report.json``, with CONFIG
 one of ``tpe_slice``, ``tpe_top``, ``tpe_slice_1ghz`` and ``tpe_top_1ghz``)
 and the targets of each grade (``build/checks/targets.log`` and
@@ -458,32 +487,32 @@ typical only.
      - 0.72%
      - 0.84%
    * - static drop, VSS, 800 MHz
-     - 0.13%
-     - 0.75%
-     - 0.88%
+     - 0.15%
+     - 0.76%
+     - 0.91%
    * - static drop, VDD, 1 GHz
      - 0.16%
      - 0.88%
      - 1.04%
    * - static drop, VSS, 1 GHz
-     - 0.16%
+     - 0.19%
      - 0.93%
-     - 1.09%
+     - 1.13%
    * - power, TT, 800 MHz
-     - 24.35 mW
-     - 99.22 mW, the four slices included
+     - 24.38 mW
+     - 99.44 mW, the four slices included
      -
    * - power, TT, 1 GHz
-     - 30.08 mW
-     - 122.51 mW, the four slices included
+     - 30.12 mW
+     - 122.80 mW, the four slices included
      -
 
 The power of each level by cell group at 800 MHz, from ``make power-groups``
 on the same sign-off runs (``build/checks/baseline/power_tpe_slice.txt`` and
 ``power_tpe_top.txt``), is listed below in mW. The top counts each slice at
-the 24.35 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
-1.425 mW and the top's 2.189 mW, of which the top's clock tree takes
-0.849 mW (run record "Release 1.4 at two speed grades", section 5).
+the 24.38 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
+1.460 mW and the top's 2.336 mW, of which the top's clock tree takes
+0.977 mW (``power_tpe_slice_1ghz.txt`` and ``power_tpe_top_1ghz.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -492,32 +521,32 @@ the 24.35 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
      - Slice
      - Top
    * - clock tree
-     - 0.577
-     - 0.693
+     - 0.585
+     - 0.798
    * - registers
-     - 0.337
-     - 0.423
+     - 0.393
+     - 0.422
    * - clock gates
-     - 0.105
-     - 0.037
+     - 0.076
+     - 0.047
    * - hold cells
-     - 0.007
-     - 0.068
+     - 0.002
+     - 0.076
    * - spare cells
-     - 0.032
+     - 0.031
      - 0.016
    * - port buffers
-     - 0.008
-     - 0.040
+     - 0.005
+     - 0.119
    * - other buffers and inverters
-     - 0.039
-     - 0.437
+     - 0.034
+     - 0.354
    * - other logic
-     - 0.056
-     - 0.098
+     - 0.059
+     - 0.099
    * - the level's own cells
-     - 1.160
-     - 1.811
+     - 1.186
+     - 1.931
    * - seven SRAMs, Liberty power
      - 2.192
      -
@@ -526,10 +555,10 @@ the 24.35 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
      -
    * - four slices
      -
-     - 97.409
+     - 97.513
    * - total
-     - 24.352
-     - 99.220
+     - 24.378
+     - 99.444
 
 5 Clocks
 ========
@@ -556,8 +585,10 @@ in scan shift (section 7).
 The ``clk`` tree runs from its pin up the spine to the south I/O registers,
 the egress stations, the mid stations and the four slice clock pins, which
 sit near the middle of each slice's spine edge. Each slice's own tree
-reaches its registers some time after its clock pin, and the slice's
-Liberty view gives that insertion delay. The top therefore feeds each slice
+gathers its registers into leaf clusters that span at most 30 um, and it
+uses no double-cell clock gate (``ICGx*DC``). The tree reaches the
+registers some time after the slice's clock pin, and the slice's Liberty
+view gives that insertion delay. The top therefore feeds each slice
 pin early by about that delay, so that the slice's port registers and the
 spine registers that face them are clocked within 30 ps of each other. The
 tree builder balances each slice pin against the view's insertion delay,
@@ -569,28 +600,74 @@ and FF, with the slice's side taken 5 ps later for the route.
 
 The clock gates of the south post and arrival stations hang on two taps of
 their own, ``BUFx8`` cells on nets further up the tree, which lead the
-gates' own leaves by about 25 ps at FF. The south inputs have a minimum
+gates' own leaves. The south inputs have a minimum
 input delay of 0 from the mean ``clk`` arrival, and the earlier clock
 shortens the hold chains that those stations' registers need (section 8.4).
 
-The limit on the boundary skew is 30 ps between facing registers, and the
-worst pair of the flat runs is the boundary skew that the targets check
-reports. Both grades have the same clock trees and the same pairs. The
-release run's worst pairs, from the targets check of each grade
-(``build/checks/targets.log`` and ``targets_1ghz.log``), are listed below.
+The mean ``clk`` arrival at each level's registers, and the mean ``hclk``
+arrival at the top, are listed below from the sign-off of each level
+(``build/signoff/tpe_slice/report.json`` and ``tpe_top/report.json``) in
+the recorded run at 915795f. The arrivals are the same at both grades and
+in both modes. The slice's arrival counts from its own clock pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Worst facing pair, flat
-     - Margin to 30 ps
-   * - SS
-     - 26.6 ps (``u_slice1``)
-     - 3.4 ps
-   * - FF
-     - 19.6 ps
-     - 10.4 ps
+   * - Clock, level
+     - SS
+     - TT
+     - FF
+   * - ``clk``, ``tpe_slice``
+     - 203.2 ps
+     - 146.2 ps
+     - 114.3 ps
+   * - ``clk``, ``tpe_top``
+     - 336.3 ps
+     - 263.5 ps
+     - 225.6 ps
+   * - ``hclk``, ``tpe_top``
+     - 151.5 ps
+     - 113.2 ps
+     - 94.0 ps
+
+The limit on the boundary skew is 30 ps between facing registers, and the
+worst pair of the flat runs is the boundary skew that the targets check
+reports. Both grades have the same clock trees and the same pairs. The
+pairs of each slice in the recorded run at 915795f, from the targets check
+of each grade (``build/checks/targets.log`` and ``targets_1ghz.log``), are
+listed below. The worst is 23.8 ps at SS, 6.2 ps inside the limit, and
+22.9 ps at FF, 7.1 ps inside it, both at ``u_slice2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Pair skew, SS
+     - Pair skew, FF
+     - Insertion at SS, slice / spine
+   * - ``u_slice0``
+     - 16.8 ps
+     - 11.8 ps
+     - 343.0 / 334.6 ps
+   * - ``u_slice1``
+     - 17.0 ps
+     - 12.0 ps
+     - 343.1 / 334.5 ps
+   * - ``u_slice2``
+     - 23.8 ps
+     - 22.9 ps
+     - 320.3 / 330.8 ps
+   * - ``u_slice3``
+     - 19.2 ps
+     - 20.8 ps
+     - 324.7 / 332.1 ps
+
+The baseline's boundary skew report (``build/checks/baseline/skew.txt``)
+estimates the same pairs from the clock arrivals at the ports and must
+agree with flat timing within 3 ps. In the recorded run its estimate for
+``u_slice2`` at SS, 20.8 ps, is 3.0 ps under flat timing's 23.8 ps, so the
+report failed and ``make signoff`` stopped at it. The skew stated here is
+that of flat timing.
 
 Inside each slice the seven SRAM clock pins hang on a branch of their own,
 with each SRAM's clock gate (section 7) on the branch ahead of the SRAM's
@@ -693,8 +770,8 @@ test ports are listed below.
      - chain ``5s`` to ``5s+4`` in slice ``s``, chains 20 to 24 the top's
        ``clk`` chains, chain 25 the top's ``hclk`` chain
 
-Both clocks shift at 100 MHz (10 ns). The scan shift check of the release
-run traced all 26 chains in the final netlists and shifted through each,
+Both clocks shift at 100 MHz (10 ns). The scan shift check of the recorded
+run at 915795f traced all 26 chains in the final netlists and shifted through each,
 and its log (``build/checks/scan/tpe_top/check.log``) gives each chain's
 flop count and whether it inverts.
 
@@ -888,7 +965,8 @@ The bounds hold in shift too, where they are far shorter than the period.
 8.3 Timing results
 ------------------
 
-The worst slacks of the release run are listed below, from the sign-off of
+The worst slacks of the recorded run at 915795f are listed below, from the
+sign-off of
 each configuration (``build/signoff/CONFIG/report.json`` and the path
 reports under ``timing``) and from flat timing of the top with its four
 slices at each grade (``build/checks/flat/*/figures.txt`` and
@@ -904,37 +982,41 @@ grades, since no hold check depends on the period.
      - Top
      - Flat
    * - setup, ``func``, SS
-     - +57.3 / +54.3 ps
-     - +280.0 / +133.9 ps
-     - +252.6 / +51.0 ps
+     - +60.9 ps at both grades
+     - +260.2 / +115.3 ps
+     - +232.6 / +60.4 ps
    * - setup, ``shift``, SS
-     - +6.71 ns at both grades
-     - +550.0 ps at 800 MHz
-     - +543.6 / +293.6 ps
+     - +6.69 ns at both grades
+     - +606.6 / +356.6 ps
+     - +584.1 / +334.1 ps
    * - hold, FF
-     - +6.8 ps
-     - +9.9 ps
-     - +7.4 ps, ``func``
+     - +13.6 ps
+     - +7.8 ps
+     - +5.7 ps, both modes
    * - hold, worst corner
-     - +4.7 ps, at SS
-     - +9.9 ps, at FF
+     - +13.6 ps, at FF
+     - +7.8 ps, at FF
      -
    * - TNS, setup
      - 0
      - 0
      - 0
 
-The slice's worst ``func`` setup path at 800 MHz is one of its port paths,
-which keep the same time inside the slice at both grades, so its slack is
-only 3 ps above that at 1 GHz. In flat timing the worst ``func`` setup path
-at 800 MHz ends at the output ``scan_out[14]``, and at 1 GHz it runs from
-the counter table's SRAM in a slice to the clock gate enable of
-``u_defer.g_entry[11]``.
+The slice's worst ``func`` setup path at both grades is a port path, from
+``cpl_ready`` to the enable of the clock gate ``u_egress.u_cpl_skid_gate``.
+Its ports keep the same time inside the slice at both grades, so its slack
+does not change with the period. In flat timing the worst ``func`` setup
+path at 800 MHz runs from a threshold register of ``u_slice1`` to the
+output ``scan_out[7]``, and at 1 GHz from the counter table's SRAM in
+``u_slice3`` to the threshold register ``u_defer.g_entry[12]``. The worst
+flat hold path runs from ``post_data[27]`` to its south station register
+at FF.
 
 8.4 Hold cells
 --------------
 
-The hold cells of the release run are listed below by path class, from the
+The hold cells of the recorded run at 915795f are listed below by path
+class, from the
 hold tables of both levels (``build/checks/baseline/hold_tpe_slice.txt`` and
 ``hold_tpe_top.txt``). Both grades share them, since they share the
 layouts. The tables judge each chain against a hold margin of 15 ps in the
@@ -947,24 +1029,23 @@ slice, 10 ps at the top and 10 ps in shift at both levels.
      - Slice
      - Top
    * - scan shift
-     - 82
-     - 63
-   * - south inputs to registers
-     -
-     - 407
+     - 118
+     - 45
+   * - inputs to registers (south inputs at the top)
+     - 38
+     - 489
    * - registers to SRAM inputs
-     - 494
+     - 225
      -
-   * - other
-     - 8
+   * - registers to registers
      - 0
+     - 1
    * - all
-     - 584
-     - 470
+     - 381
+     - 535
 
-Of the top's 407 south input cells, 339 stand on chains that would fail
-hold without them, and of the slice's 494 SRAM input cells, 197
-(section 11).
+Of the top's 489 input cells, 363 stand on chains that would fail hold
+without them, and of the slice's 225 SRAM input cells, 6 (section 11).
 
 9 SRAM views
 ============
@@ -987,7 +1068,7 @@ layouts of the SRAMs are at hand.
      - the slice's sign-off, with the SRAM derate set for the new views
    * - SRAM input hold
      - 55 ps of hold at every corner, met by the SRAM clock branch's lead,
-       aimed at 64 ps at SS, and by 494 hold cells
+       aimed at 64 ps at SS, and by 225 hold cells
      - the slice's clock tree and hold repair, if the real hold differs
    * - slice timing views
      - the slice's Liberty views at SS, TT and FF, and so the top's
@@ -1036,25 +1117,26 @@ below.
    * - ``cfg_req_*``
      - 30 ps
    * - ``rst_n``
-     - 80 ps
+     - 25 ps
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - 0
 
 One set of budgets must hold in all four placed contexts at each grade. The
-slice budget check of the release run (``build/checks/slice_budgets.log``
-and ``slice_budgets_1ghz.log``) found each of the 208 group slacks of the
-two modes at 0 ps or more at each grade, the least being 16.1 ps
-(``u_slice1``, release outputs, hold at FF). The top gave every input group
-at least its least input delay, with 27.9 ps of margin at the least
-(arrivals). Section 12 gives the slack of each port group of each slice in
+slice budget check of the recorded run at 915795f
+(``build/checks/slice_budgets.log`` and ``slice_budgets_1ghz.log``) found
+each of the 208 group slacks of the two modes at 0 ps or more at each
+grade, the least being 22.3 ps (``u_slice2``, release outputs, ``func`` at
+FF). The top gave every input group at least its least input delay, with
+36.4 ps of margin at the least (scan and test). The reset arrives at
+158.0 ps at FF at the earliest (``u_slice0``), 133.0 ps more than its
+least input delay of 25 ps. Section 12 gives the slack of each port group of each slice in
 the flat runs of both grades.
 
 11 Known weaknesses
 ===================
 
-The weaknesses that remain in release 1.4 are listed below, as in the
-README. The figures are those of the release run, at both grades unless a
-row names one.
+The weaknesses that remain in release 1.5 are listed below. The figures are
+those of the recorded run at 915795f, at both grades unless a row names one.
 
 .. list-table::
    :header-rows: 1
@@ -1062,29 +1144,51 @@ row names one.
    * - Item
      - Figure
      - Cause
-   * - boundary skew margin
-     - 26.6 ps at SS against 30 ps (section 5)
-     - the clock stage of release 1.2 is kept, and it was not tuned for
-       the 1 GHz slice tree
+   * - a mutant of the bridge survives the locked bench at 1 GHz
+     - ``tpe_top_1ghz`` catches 29 of 30 mutants (bar 26), missing the
+       core reset left out of ``resync_ack``
+     - the bench's case counts ``clk`` edges, and at 1.0 ns the fault ends
+       before ``hresetn`` is sampled high. The top unit bench catches it at
+       both periods (``make bridge-mutant-test``), and the locked bench
+       can't change.
+   * - the counter slot's logic rests on the extra benches
+     - by the main bench alone the slice catches 28 of 30 mutants and 17 of
+       20 control mutants, with 98.8% of lines and branches, and that is
+       what binds at a release. With the burst and queue benches it
+       catches 29 of 30 and 19 of 20, with 100% of both, and misses bit 1
+       of the sweep's count (``sweep_left``) and the park's compare
+       (``park_hit``) stuck at 0.
+     - the main bench is locked, so the slot's bursts, park and sweep and a
+       branch of the release queue are reached only by the extra benches,
+       which do not count at a release. Both checks pass within their bars
+       (85% and 70%).
+   * - posts to several counters slow an arrival stream
+     - 60 posts on 16 counters beside 120 arrivals take 334 cycles, where
+       the rate of 2N + 16 gives 256
+     - a post to a counter that is not among the slot's two newest words
+       takes a read and a write of the counter table, as an increment does
+       (Caxito-TPE interface, section 11)
+   * - a counter that finds the park full waits for the stream to pause
+     - its due descriptors wait for the sweep, which needs up to 512 cycles
+       with no other change waiting
+     - the sweep takes only cycles in which no increment, post or
+       configuration access waits, and a steady stream of arrivals of
+       different messages leaves none (Caxito-TPE interface, section 7.4)
    * - hold chains at the south inputs
-     - 407 cells, 339 of them needed
-     - the taps of the south stations (section 5) lead by about 25 ps at
-       FF, and a lead of about 45 ps would be needed to clear the chains
+     - 489 cells, 363 of them needed
+     - the taps of the south stations (section 5) do not lead far enough
+       to clear the chains
    * - hold chains at the SRAM inputs
-     - 494 cells in each slice, 197 of them needed
-     - the SRAM clock gates stand in the SRAM branch, and the cause of the
-       rise from 276 cells in release 1.2 was not traced
+     - 225 cells in each slice, 6 of them needed
+     - the SRAM clock gates stand in the SRAM branch, and 219 of the cells
+       are placed by the clock tree stage, ahead of routing
    * - ``rst_n`` to the slices
      - no constraint holds it to the slices' input budget of 900 ps at
        800 MHz and 650 ps at 1 GHz
      - a setup repair may size its chain down. Flat timing and the slice
        budget check judge it in every run, and both pass, with at least
-       327.3 ps of setup slack at 1 GHz and 38.7 ps above its least input
+       359.6 ps of setup slack at 1 GHz and 133.0 ps above its least input
        delay.
-   * - slice minimum input delays
-     - the set of release 1.2
-     - the set that the specification's rule gave did not hold on the
-       layouts built with it (Caxito-TPE specification, section 7.1)
    * - release stations kept from their pins
      - about a third of the wires across the foot's top edge
      - the foot and mid regions keep other cells out, so the near pair's
@@ -1095,13 +1199,6 @@ row names one.
      - typical only
      - the kit ships abstract SRAM views, so SRAM paths, power and drop
        are estimates, and the SRAMs are empty cells in the GDS (section 9)
-   * - a mutant of the bridge survives the locked bench at 1 GHz
-     - ``tpe_top_1ghz`` catches 29 of 30 mutants (bar 26), missing the
-       core reset left out of ``resync_ack``
-     - the bench's case counts ``clk`` edges, and at 1.0 ns the fault ends
-       before ``hresetn`` is sampled high. The top unit bench catches it at
-       both periods (``make bridge-mutant-test``), and the locked bench
-       can't change.
    * - a control mutant of the top survives
      - 19 of 20 control mutants caught, ``post_held`` reset value stuck
        at 1 left
