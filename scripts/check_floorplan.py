@@ -498,6 +498,31 @@ def check_scan(report, design, masters, settings, chains, spare_names):
         check_chains(report, design, flops, pin_net)
 
 
+# Scan inputs reached from a net through buffers and inverters alone. A
+# flop's QN net can also feed its function through an inverter, so every
+# buffer and inverter is followed, a few cells deep.
+SCAN_PATH_DEPTH = 4
+
+
+def scan_inputs_reached(design, flops, pin_net, net):
+    reached = []
+    nets = [net]
+    for _ in range(SCAN_PATH_DEPTH + 1):
+        following = []
+        for current in nets:
+            for instance, pin in design["nets"][current]:
+                if instance in flops and pin == "SI":
+                    reached.append(instance)
+                elif instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", design["components"][instance]["master"]):
+                    output = pin_net.get((instance, "Y"))
+                    if output is not None:
+                        following.append(output)
+        if reached:
+            return reached
+        nets = following
+    return reached
+
+
 def check_chains(report, design, flops, pin_net):
     # Follow each chain from its scan_in port through SI and QN
     lengths = []
@@ -507,20 +532,13 @@ def check_chains(report, design, flops, pin_net):
         net = next((net for net, connections in design["nets"].items() if ("PIN", port) in connections), None)
         length = 0
         while net is not None:
-            following = [(instance, pin) for instance, pin in design["nets"][net] if instance in flops and pin == "SI"]
-            buffers = [(instance, pin) for instance, pin in design["nets"][net]
-                       if instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", design["components"][instance]["master"])]
-            if following:
-                instance = following[0][0]
-                if instance in on_chain:
-                    break
-                on_chain.add(instance)
-                length += 1
-                net = pin_net.get((instance, "QN"))
-            elif len(buffers) == 1:
-                net = pin_net.get((buffers[0][0], "Y"))
-            else:
-                net = None
+            following = scan_inputs_reached(design, flops, pin_net, net)
+            if len(following) != 1 or following[0] in on_chain:
+                break
+            instance = following[0]
+            on_chain.add(instance)
+            length += 1
+            net = pin_net.get((instance, "QN"))
         lengths.append(length)
     unchained = len(flops) - len(on_chain)
     longest = max(lengths) if lengths else 0
