@@ -208,3 +208,10 @@ The main figures of each grade are listed below beside release 1.4's.
   not count, the slice configurations catch 28 of 30 mutants and 17 of 20
   control mutants (bars 26 and 14), and the release queue's full branch and
   the park and sweep lines are left to the extra benches.
+* The first CI run after the recorded run failed the floorplan check: a
+  flop's QN net on the placed slice fed both an inverter of its function and
+  the repair buffer in front of the next scan input, and the check, which
+  followed a single buffer only, ended chain 4 after 379 of its 914 flops.
+  The check now follows every buffer and inverter a few cells deep, finds
+  the five chains whole, and still fails on a copy of the DEF with one scan
+  input taken off its net. The layouts did not change.
