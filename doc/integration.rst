@@ -383,7 +383,7 @@ open. Each bit is set by the V1 via (``VIA12``) on the output pin of the
 cell that drives the mux, so a revision moves that via, with the short wire
 at it, to the pin of the other cell of the pair.
 
-The bits of release 1.5 are listed below. In the recorded run at 915795f
+The bits of the 1.5 design are listed below. In the recorded run at 915795f
 the spare list of the top (``build/handoff/spares/tpe_top.csv``) read 0x05
 from the tie cells (ID 0x54504505), and it gives the place of each bit's
 cells and the V1 via at the pin that drives the mux, in top coordinates.

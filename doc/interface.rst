@@ -546,17 +546,16 @@ cycles for each post that joins it or is sent back. Bursts on different
 counters of a slice leave at up to two releases in three cycles, the rate of
 the store's port, while no increment, post or configuration access of the
 slice waits. While one waits, releases and other changes take turns in the
-counter's slot. The bursts then run one at a time at one release every two
-cycles, and the counters whose bursts wait are kept in a park of 4, served
-first in, first out. A post to a parked counter waits until the park has
-released it. A counter whose burst is due while the park is full is found
-again by a sweep of all 256 counters of the slice. The sweep takes one
-counter in each cycle in which no increment, post or configuration access of
-the slice waits and no other release is due, and two cycles for each
-counter, so it takes 512 such cycles at most. A steady stream of arrivals of
-different messages on the slice (one every two cycles) leaves no such cycle,
-so the due descriptors of a counter that the park could not hold wait until
-the stream pauses.
+counter's slot, and the bursts run one at a time at one release every two
+cycles. The counters whose bursts wait are kept in a park of 4 and served
+first in, first out. A counter whose burst is due while the park is full is
+marked in a map of the slice's 256 counters, and the park takes the marked
+counters in turn as it frees. N descriptors that become due on a slice
+together, on any number of its counters, therefore all leave within
+15 + 2(N - 1) cycles of the first due arrival, plus the 2 cycles of each
+post that joins them, however long the arrivals go on. A post to a parked
+counter waits until the park has released it. A post to a marked counter is
+sent back at most once and then waits in the same way.
 
 8 Registers
 ===========
@@ -598,9 +597,9 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504504 in release 1.4 (0x54504503 in release 1.3, 0x54504502
-       in release 1.2, 0x54504501 in release 1.1, 0x54504500 in release
-       1.0). Bits 7:0 give the release's revision.
+     - 0x54504505 in the 1.5 design (0x54504504 in release 1.4,
+       0x54504503 in release 1.3, 0x54504502 in release 1.2, 0x54504501 in
+       release 1.1, 0x54504500 in release 1.0). Bits 7:0 give the revision.
    * - 0x0004
      - STATUS
      - RO
@@ -909,6 +908,9 @@ release 1.3, and the only change seen at the ports or registers is the
 revision byte. At 1 GHz the south-edge budgets are 400 ps in and 440 ps out
 (Caxito-TPE specification, section 2.2).
 
+The 1.5 design, not yet a release, has the ports, clocks, resets and modes
+of release 1.4 and the new counter slot below.
+
 The changes of each release are listed below with their sections.
 
 .. list-table::
@@ -985,3 +987,10 @@ The changes of each release are listed below with their sections.
        layouts found every failing path closed by sizing and threshold
        voltage (run record "1 GHz what-if on release 1.3").
      - 8.2
+   * - 1.5 design
+     - 0x54504505
+     - after a release the counter slot gives the next cycle to a waiting
+       increment, post or configuration access. The counters whose bursts
+       wait are served in turn from a park of 4, which takes the counters
+       that it could not hold from a map of all 256 as it frees.
+     - 7.1, 7.4, 8.3, 11

@@ -219,18 +219,19 @@ run one after another. A parked release reads its word from the table, and
 the repeated releases that follow it come from the result register again.
 Every change on a counter that is not in the result or pending register
 takes a read and a write-back of the table, so a steady stream of increments
-on different counters, one every two cycles, fills the table's port. A
-parked release or a sweep step then costs the increments a turn, and the
-sweep therefore runs only in cycles in which no other change waits.
+on different counters, one every two cycles, fills the table's port, and a
+parked release then takes the increments' turn.
 
-A counter that finds the park full is dropped, and the slot starts a sweep:
-a release on each of the 256 counters, from the dropped counter downwards, in
-cycles in which no other change waits. Each later drop restarts it. A release
-on a counter that is not due changes nothing, so the sweep finds every due
-head that the park could not hold.
+A counter that finds the park full is marked in a map of the slice's 256
+counters. Whenever the park has room and no counter enters it from the
+slot, the park takes one marked counter, the next one above the counter that
+it took last, and clears its mark. A counter is therefore never both parked
+and marked, and a marked counter costs the slot what a parked one costs. The
+map is 256 flops and two priority encoders, off the grant path.
 
 A post waits while K1 holds a repeated or parked release of its own counter,
-and while its counter is parked.
+and while its counter is parked or marked. The mark is looked up a cycle
+ahead, so a new post to a marked counter can be sent back once.
 It goes ahead of that release and joins at the head when its threshold is
 below the head's, which keeps threshold order without a walk, and a post that
 would walk while its counter's head is due is sent back to wait. A

@@ -180,7 +180,6 @@ module tpe_slice_counter
   logic       post_parked;
   logic       post_ahead;
   logic       post_turn;
-  logic       other_waiting;
   logic       release_yields;
   logic       park_empty;
   logic       held_valid;
@@ -248,7 +247,6 @@ module tpe_slice_counter
   // configuration access, a post or an increment can go. Bursts of two
   // counters would otherwise alternate in K1 and hold the slot for as long
   // as both last.
-  assign other_waiting  = cfg_valid || request[3] || inc_pending;
   assign release_yields = k1_valid && k1_release && (eligible[2] || eligible[3] || eligible[4]);
 
   // Posts and increments take turns below the other sources, except a post
@@ -317,22 +315,27 @@ module tpe_slice_counter
   // ==========================================================================
   // A repeated release that yields the slot is parked by its counter and
   // taken again, after the compare of a walk, when no repeated release is
-  // due. A counter that finds the park full is dropped, and a sweep then
-  // releases on all 256 counters in cycles that nothing else wants, so
-  // that no due head is left behind.
-  logic [7:0] park [PARK_DEPTH];
-  logic [1:0] park_read_ptr;
-  logic [1:0] park_write_ptr;
-  logic [2:0] park_fill;
-  logic       park_full;
-  logic       park_hit;
-  logic       park_offer;
-  logic       park_push;
-  logic       park_pop;
-  logic       park_overflow;
-  logic [8:0] sweep_left;
-  logic [7:0] sweep_ctr;
-  logic       sweep_step;
+  // due. A counter that finds the park full is marked in the dropped map,
+  // and the park takes marked counters in turn whenever it has room, so a
+  // due head never waits for the slot to fall idle.
+  logic [7:0]   park [PARK_DEPTH];
+  logic [1:0]   park_read_ptr;
+  logic [1:0]   park_write_ptr;
+  logic [2:0]   park_fill;
+  logic         park_full;
+  logic         park_hit;
+  logic         park_offer;
+  logic         park_push;
+  logic         park_pop;
+  logic         park_overflow;
+  logic [255:0] dropped;
+  logic [255:0] dropped_above;
+  logic [7:0]   refill_ctr;
+  logic [7:0]   refill_last;
+  logic         refill;
+  logic [7:0]   park_write_ctr;
+  logic         post_dropped;
+  logic [7:0]   post_dropped_ctr;
 
   assign park_empty = (park_fill == 3'd0);
   assign park_full  = (park_fill == 3'(PARK_DEPTH));
@@ -346,10 +349,13 @@ module tpe_slice_counter
     end
   end
 
-  // A post to a parked counter would only be sent back, in a cycle that an
-  // increment needs, so it waits until the park has released that counter
+  // A post to a waiting counter would only be sent back, in a cycle that an
+  // increment needs, so it waits until the park has released that counter.
+  // The dropped map is looked up a cycle ahead, off the grant path, so a
+  // post to a dropped counter can still be sent back once in its first
+  // cycle.
   always_comb begin
-    post_parked = 1'b0;
+    post_parked = post_dropped && (post_dropped_ctr == post_ctr);
     for (int slot = 0; slot < PARK_DEPTH; slot++) begin
       if ((3'(slot) < park_fill) && (park[2'(park_read_ptr + 2'(slot))] == post_ctr)) begin
         post_parked = 1'b1;
@@ -361,22 +367,40 @@ module tpe_slice_counter
   assign park_push     = park_offer && !park_full;
   assign park_overflow = park_offer && park_full;
   assign park_pop      = grant[1] && !recheck_valid && !park_empty;
-  assign sweep_step    = grant[1] && !recheck_valid && park_empty;
 
-  // The sweep starts at the dropped counter and goes down through all 256
+  // Refill in turn, starting above the counter taken last
   always_comb begin
-    held_valid = recheck_valid || !park_empty || ((sweep_left != 9'd0) && !other_waiting);
-    held_ctr   = sweep_ctr;
-    if (recheck_valid) begin
-      held_ctr = recheck_ctr;
-    end else if (!park_empty) begin
-      held_ctr = park[park_read_ptr];
+    dropped_above = '0;
+    for (int ctr = 0; ctr < 256; ctr++) begin
+      dropped_above[ctr] = dropped[ctr] && (8'(ctr) > refill_last);
     end
   end
 
+  always_comb begin
+    refill_ctr = 8'd0;
+    if (|dropped_above) begin
+      for (int ctr = 255; ctr >= 0; ctr--) begin
+        if (dropped_above[ctr]) begin
+          refill_ctr = 8'(ctr);
+        end
+      end
+    end else begin
+      for (int ctr = 255; ctr >= 0; ctr--) begin
+        if (dropped[ctr]) begin
+          refill_ctr = 8'(ctr);
+        end
+      end
+    end
+  end
+
+  assign refill         = (|dropped) && !park_full && !park_push;
+  assign park_write_ctr = park_push ? result_ctr : refill_ctr;
+  assign held_valid     = recheck_valid || !park_empty;
+  assign held_ctr       = recheck_valid ? recheck_ctr : park[park_read_ptr];
+
   always_ff @(posedge clk) begin
-    if (park_push) begin
-      park[park_write_ptr] <= result_ctr;
+    if (park_push || refill) begin
+      park[park_write_ptr] <= park_write_ctr;
     end
   end
 
@@ -385,23 +409,45 @@ module tpe_slice_counter
       park_read_ptr  <= 2'd0;
       park_write_ptr <= 2'd0;
       park_fill      <= 3'd0;
-      sweep_left     <= 9'd0;
-      sweep_ctr      <= 8'd0;
+      refill_last    <= 8'd0;
     end else begin
       if (park_pop) begin
         park_read_ptr <= park_read_ptr + 2'd1;
       end
-      if (park_push) begin
+      if (park_push || refill) begin
         park_write_ptr <= park_write_ptr + 2'd1;
       end
-      park_fill <= park_fill + 3'(park_push) - 3'(park_pop);
-      if (park_overflow) begin
-        sweep_left <= 9'd256;
-        sweep_ctr  <= result_ctr;
-      end else if (sweep_step) begin
-        sweep_left <= sweep_left - 9'd1;
-        sweep_ctr  <= sweep_ctr - 8'd1;
+      park_fill <= park_fill + 3'(park_push || refill) - 3'(park_pop);
+      if (refill) begin
+        refill_last <= refill_ctr;
       end
+    end
+  end
+
+  // Dropped map
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else begin
+      if (park_overflow) begin
+        dropped[result_ctr] <= 1'b1;
+      end
+      if (park_push) begin
+        dropped[result_ctr] <= 1'b0;
+      end else if (refill) begin
+        dropped[refill_ctr] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_dropped     <= 1'b0;
+      post_dropped_ctr <= 8'd0;
+    end else begin
+      post_dropped     <= (dropped[post_ctr] && !(refill && (refill_ctr == post_ctr)))
+                       || (park_overflow && (result_ctr == post_ctr));
+      post_dropped_ctr <= post_ctr;
     end
   end
 
