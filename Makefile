@@ -197,7 +197,7 @@ $(eval $(call unit_run,queue_random_1ghz,$(QUEUE_FILES),tpe_queue_tb,+ready=rand
 # arrival streams, posts and COUNT reads, at the clk period of each grade
 BURST_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) $(wildcard rtl/macros/*.sv) $(TOP_FILES) \
                tests/bursts/tpe_burst_tb.sv
-BURST_TESTS := rate sweep walks reads
+BURST_TESTS := rate overflow stream walks reads
 BURST_RUNS  := $(BURST_TESTS:%=burst_%) $(BURST_TESTS:%=burst_%_1ghz)
 
 $(foreach test,$(BURST_TESTS),$(eval $(call unit_run,burst_$(test),$(BURST_FILES),tpe_burst_tb,+test=$(test) +period_ns=1.25,BENCH PASS)))

@@ -204,7 +204,7 @@ files    = [
   "rtl/tpe_merge.sv", "rtl/tpe_revision.sv", "rtl/tpe_ahb_slave.sv", "rtl/tpe_cdc_bridge.sv", "rtl/tpe_cfg.sv",
   "rtl/tpe_top.sv", "tests/bursts/tpe_burst_tb.sv",
 ]
-plusargs = ["+test=rate", "+test=sweep", "+test=walks", "+test=reads"]
+plusargs = ["+test=rate", "+test=overflow", "+test=stream", "+test=walks", "+test=reads"]
 
 # ----------------------------------------------------------------------------
 # Coverage

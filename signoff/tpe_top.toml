@@ -178,7 +178,7 @@ plusargs = ["+ready=steady", "+ready=random +seed=1"]
 [[extra_bench]]
 top      = "tpe_burst_tb"
 files    = ["tests/bursts/tpe_burst_tb.sv"]
-plusargs = ["+test=rate", "+test=sweep", "+test=walks", "+test=reads"]
+plusargs = ["+test=rate", "+test=overflow", "+test=stream", "+test=walks", "+test=reads"]
 
 # ----------------------------------------------------------------------------
 # Coverage

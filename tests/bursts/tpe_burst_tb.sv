@@ -14,7 +14,6 @@ module tpe_burst_tb;
   localparam int     INIT_BOUND     = 300;
   localparam int     REL_BOUND      = 15;
   localparam int     CFG_BOUND      = 72;
-  localparam int     SWEEP_BOUND    = 512;
   localparam int     BURST_CYCLES   = 2;
   localparam int     STREAM_EXTRA   = 16;
   localparam int     SETTLE_CYCLES  = 40;
@@ -31,6 +30,17 @@ module tpe_burst_tb;
   localparam int STREAM_BASE   = 16;
   localparam int STREAM_SPREAD = 32;
   localparam int STREAM_LENGTH = 120;
+
+  // Long streams: ten bursting counters three apart, and 100 stream counters
+  // above them that hold no descriptor
+  localparam int          LONG_BURST_BASE    = 'h010;
+  localparam int          LONG_BURST_STEP    = 3;
+  localparam int          LONG_BURST_COUNT   = 10;
+  localparam int          LONG_BURST_DEPTH   = 6;
+  localparam int          LONG_STREAM_BASE   = 'h08C;
+  localparam int          LONG_STREAM_SPREAD = 100;
+  localparam int          LONG_STREAM_LENGTH = 2000;
+  localparam logic [63:0] DRAW_SEED          = 64'h2545_F491_4F6C_DD1D;
 
   localparam logic [15:0] ADDR_STATUS     = 16'h0004;
   localparam logic [15:0] ADDR_COUNT_BASE = 16'h2000;
@@ -128,7 +138,8 @@ module tpe_burst_tb;
   // ==========================================================================
   // Bench state
   // ==========================================================================
-  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] rng_state  = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] draw_state = DRAW_SEED;
 
   string test_name    = "";
   string case_name    = "setup";
@@ -197,11 +208,21 @@ module tpe_burst_tb;
     // ========================================================================
     // Random numbers and reporting
     // ========================================================================
+    function automatic logic [31:0] xorshift(inout logic [63:0] state);
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
     function automatic logic [31:0] random32();
-      rng_state = rng_state ^ (rng_state << 13);
-      rng_state = rng_state ^ (rng_state >> 7);
-      rng_state = rng_state ^ (rng_state << 17);
-      return rng_state[63:32];
+      return xorshift(rng_state);
+    endfunction
+
+    // Stream counters come from a sequence of their own, so that the draw
+    // does not depend on how many cycles the engine took before the stream
+    function automatic logic [31:0] draw32();
+      return xorshift(draw_state);
     endfunction
 
     function automatic logic [255:0] random256();
@@ -551,12 +572,12 @@ module tpe_burst_tb;
         @(negedge clk);
     endtask
 
-    task automatic wait_accepted();
+    task automatic wait_accepted(input int limit = WAIT_LIMIT);
       int waited;
       waited = 0;
       while (arr_queue.size() > 0 || arr_offering || post_queue.size() > 0 || post_offering) begin
         @(negedge clk);
-        if (++waited == WAIT_LIMIT) begin
+        if (++waited == limit) begin
           fail($sformatf("%0d arrivals and %0d posts never accepted", arr_queue.size() + arr_offering,
                          post_queue.size() + post_offering));
           arr_queue.delete();
@@ -580,7 +601,7 @@ module tpe_burst_tb;
     task automatic drain(input int limit);
       int waited;
       int quiet;
-      wait_accepted();
+      wait_accepted(limit);
       waited = 0;
       while (due_count() > 0 || expected_cpl.size() > 0) begin
         @(negedge clk);
@@ -690,15 +711,6 @@ module tpe_burst_tb;
       return -1;
     endfunction
 
-    function automatic int accepted_after(input longint from_edge);
-      int number;
-      number = 0;
-      foreach (arr_edges[i])
-        if (arr_edges[i] > from_edge)
-          number++;
-      return number;
-    endfunction
-
     // ========================================================================
     // Case framing
     // ========================================================================
@@ -725,15 +737,13 @@ module tpe_burst_tb;
     // messages on the stream's counters. Every fourth of the first SHARED
     // messages of the stream completes on a bursting counter instead, while
     // most of those wait for their turn.
-    task automatic run_bursts(input string name, input int counters [$], input int depth, input int shared,
-                              input bit sweep);
+    task automatic run_bursts(input string name, input int counters [$], input int depth, input int shared);
       int     number;
       int     span;
       int     worst;
       int     bound;
       longint due_edge;
       longint last_release;
-      int     later;
 
       begin_case(name);
       for (int i = 0; i < counters.size() * depth; i++)
@@ -756,16 +766,12 @@ module tpe_burst_tb;
       check_arrival_rule(span, worst);
       check_store_rate();
 
-      // The bursts release one descriptor every two cycles from the first
-      // one's latency on, and a sweep adds its 512 cycles with those in
-      // which other changes wait, at most two for each later arrival
+      // One release every two cycles from the first one's latency on,
+      // however many counters the park could not hold
       number       = counters.size() * depth;
       due_edge     = first_edge_of(counters[0]);
       last_release = rel_edges.size() > 0 ? rel_edges[rel_edges.size() - 1] : cycle;
-      later        = accepted_after(due_edge);
       bound        = REL_BOUND + BURST_CYCLES * (number - 1);
-      if (sweep)
-        bound += SWEEP_BOUND + 2 * later;
       if (rel_edges.size() > 0 && rel_edges[0] - due_edge > REL_BOUND)
         fail($sformatf("first release %0d cycles after the first due arrival, bound %0d",
                        rel_edges[0] - due_edge, REL_BOUND));
@@ -779,19 +785,97 @@ module tpe_burst_tb;
     endtask
 
     task automatic run_rate();
-      run_bursts("one", '{8}, 30, 0, 1'b0);
-      run_bursts("two", '{8, 9}, 30, 0, 1'b0);
-      run_bursts("three", '{8, 9, 10}, 20, 0, 1'b0);
-      run_bursts("four", '{8, 9, 10, 11}, 15, 0, 1'b0);
-      run_bursts("four_shared", '{8, 9, 10, 11}, 15, STREAM_LENGTH, 1'b0);
-      run_bursts("four_spread", '{8, 72, 136, 200}, 15, 32, 1'b0);
-      run_bursts("five_spread", '{8, 60, 112, 164, 216}, 12, 32, 1'b0);
+      run_bursts("one", '{8}, 30, 0);
+      run_bursts("two", '{8, 9}, 30, 0);
+      run_bursts("three", '{8, 9, 10}, 20, 0);
+      run_bursts("four", '{8, 9, 10, 11}, 15, 0);
+      run_bursts("four_shared", '{8, 9, 10, 11}, 15, STREAM_LENGTH);
+      run_bursts("four_spread", '{8, 72, 136, 200}, 15, 32);
+      run_bursts("five_spread", '{8, 60, 112, 164, 216}, 12, 32);
     endtask
 
-    task automatic run_sweep();
-      run_bursts("eight", '{4, 5, 6, 7, 8, 9, 10, 11}, 7, 0, 1'b1);
-      run_bursts("eight_spread", '{4, 60, 120, 180, 250, 5, 61, 121}, 7, 0, 1'b1);
-      run_bursts("twelve_spread", '{2, 3, 50, 51, 90, 110, 150, 151, 200, 201, 240, 255}, 5, STREAM_LENGTH, 1'b1);
+    task automatic run_overflow();
+      run_bursts("eight", '{4, 5, 6, 7, 8, 9, 10, 11}, 7, 0);
+      run_bursts("eight_spread", '{4, 60, 120, 180, 250, 5, 61, 121}, 7, 0);
+      run_bursts("twelve_spread", '{2, 3, 50, 51, 90, 110, 150, 151, 200, 201, 240, 255}, 5, STREAM_LENGTH);
+    endtask
+
+    // ========================================================================
+    // Bursts beside a long stream
+    // ========================================================================
+    // Ten counters become due together, more than the park holds, and a
+    // stream of LONG_STREAM_LENGTH messages follows at once on counters that
+    // hold no descriptor. Every burst must finish while the stream still
+    // runs, since the stream leaves the slot no idle cycle.
+    task automatic run_long_stream(input string name, input bit random_counters);
+      int     bursting [LONG_BURST_COUNT];
+      int     number;
+      int     span;
+      int     worst;
+      int     bound;
+      int     late;
+      int     limit;
+      longint due_edge;
+      longint last_release;
+      longint last_arrival;
+
+      begin_case(name);
+      foreach (bursting[i])
+        bursting[i] = LONG_BURST_BASE + LONG_BURST_STEP * i;
+      for (int round = 0; round < LONG_BURST_DEPTH; round++)
+        foreach (bursting[i])
+          send_post(bursting[i], 1);
+      settle();
+
+      watch_arrivals();
+      foreach (bursting[i])
+        send_arrival(bursting[i]);
+      draw_state = DRAW_SEED;
+      for (int i = 0; i < LONG_STREAM_LENGTH; i++)
+        if (random_counters)
+          send_arrival(LONG_STREAM_BASE + int'(draw32() % LONG_STREAM_SPREAD));
+        else
+          send_arrival(LONG_STREAM_BASE + i % LONG_STREAM_SPREAD);
+      limit = 2 * (LONG_BURST_COUNT + LONG_STREAM_LENGTH) + STREAM_EXTRA + WAIT_LIMIT;
+      drain(limit);
+      arr_watch = 1'b0;
+
+      foreach (bursting[i])
+        check_released(bursting[i], LONG_BURST_DEPTH);
+      for (int index = 0; index < desc_count; index++)
+        if (desc_released[index] < 0)
+          fail($sformatf("post %0d on counter %0d was never released", index, desc_data[index][7:0]));
+      check_arrival_rule(span, worst);
+      check_store_rate();
+
+      number       = LONG_BURST_COUNT * LONG_BURST_DEPTH;
+      due_edge     = first_edge_of(bursting[0]);
+      last_release = rel_edges.size() > 0 ? rel_edges[rel_edges.size() - 1] : cycle;
+      last_arrival = arr_edges.size() > 0 ? arr_edges[arr_edges.size() - 1] : cycle;
+      bound        = REL_BOUND + BURST_CYCLES * (number - 1);
+      late         = 0;
+      foreach (rel_edges[i])
+        if (rel_edges[i] - due_edge > bound)
+          late++;
+      if (rel_edges.size() > 0 && rel_edges[0] - due_edge > REL_BOUND)
+        fail($sformatf("first release %0d cycles after the first due arrival, bound %0d",
+                       rel_edges[0] - due_edge, REL_BOUND));
+      if (last_release - due_edge > bound)
+        fail($sformatf("%0d releases took %0d cycles from the first due arrival, bound %0d, %0d of them late",
+                       number, last_release - due_edge, bound, late));
+      if (last_release >= last_arrival)
+        fail($sformatf("last release %0d cycles after the stream's last arrival", last_release - last_arrival));
+      $display("%s: %0d arrivals in %0d cycles (bound %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d), %0d late, last release %0d cycles %s the last arrival",
+               name, arr_edges.size(), span, 2 * arr_edges.size() + STREAM_EXTRA, -worst,
+               number, last_release - due_edge, bound, late,
+               last_release < last_arrival ? last_arrival - last_release : last_release - last_arrival,
+               last_release < last_arrival ? "before" : "after");
+      end_case();
+    endtask
+
+    task automatic run_stream();
+      run_long_stream("ten_in_turn", 1'b0);
+      run_long_stream("ten_random", 1'b1);
     endtask
 
     // ========================================================================
@@ -1011,11 +1095,12 @@ module tpe_burst_tb;
         test_name = "rate";
       model_reset();
       case (test_name)
-        "rate":  run_rate();
-        "sweep": run_sweep();
-        "walks": run_walks();
-        "reads": case_reads();
-        default: fail($sformatf("unknown test %s", test_name));
+        "rate":     run_rate();
+        "overflow": run_overflow();
+        "stream":   run_stream();
+        "walks":    run_walks();
+        "reads":    case_reads();
+        default:    fail($sformatf("unknown test %s", test_name));
       endcase
       $display("FIGURE cycles %0d", cycle);
       if (bench_failed || cases_passed == 0)
