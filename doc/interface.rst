@@ -547,15 +547,15 @@ counters of a slice leave at up to two releases in three cycles, the rate of
 the store's port, while no increment, post or configuration access of the
 slice waits. While one waits, releases and other changes take turns in the
 counter's slot, and the bursts run one at a time at one release every two
-cycles. The counters whose bursts wait are kept in a park of 4 and served
-first in, first out. A counter whose burst is due while the park is full is
-marked in a map of the slice's 256 counters, and the park takes the marked
-counters in turn as it frees. N descriptors that become due on a slice
-together, on any number of its counters, therefore all leave within
-15 + 2(N - 1) cycles of the first due arrival, plus the 2 cycles of each
-post that joins them, however long the arrivals go on. A post to a parked
-counter waits until the park has released it. A post to a marked counter is
-sent back at most once and then waits in the same way.
+cycles. A counter whose burst waits for its turn is put on a waiting list.
+The lists are served in rounds, newest counter first, and a counter that
+starts to wait joins the next round, so every waiting counter gets its turn
+within two rounds. N descriptors that become due on a slice together, on any
+number of its counters, therefore all leave within 15 + 2(N - 1) cycles of
+the first due arrival, plus the 2 cycles of each post that joins them,
+however long the arrivals go on. A post that would walk into the due burst
+of a waiting counter is sent back and then waits until that counter's turn
+has come.
 
 8 Registers
 ===========
@@ -832,9 +832,12 @@ A slice accepts one arrival a cycle for packets of one message and one every
 two cycles for different messages. N arrivals of one message are therefore
 accepted within N + 16 cycles, and N arrivals of different messages of one
 slice within 2N + 16 cycles, while the outputs are ready. The rate holds over
-any part of a stream, once the input buffers are full, whatever the slice's
-counters are doing, including release bursts on any number of counters, while
-the slice takes no post. A post to a counter that is not among the slot's two
+any part of a stream, once the input buffers are full, while the slice takes
+no post and its due release bursts are on at most 8 counters at a time. A
+counter whose burst waits for its turn costs a read and a write of the
+counter table, so while bursts are due on K counters of the slice at a time,
+K above 8, the arrivals take up to 2(K - 8) cycles more (at most 112, since
+a slice stores 64 descriptors). A post to a counter that is not among the slot's two
 newest words takes a read and a write of the counter table, as an increment
 does, so posts to several counters during such a stream slow it (60 posts on
 16 counters beside 120 arrivals took 334 cycles, where the rule gives 256).
@@ -990,7 +993,6 @@ The changes of each release are listed below with their sections.
    * - 1.5 design
      - 0x54504505
      - after a release the counter slot gives the next cycle to a waiting
-       increment, post or configuration access. The counters whose bursts
-       wait are served in turn from a park of 4, which takes the counters
-       that it could not hold from a map of all 256 as it frees.
+       increment, post or configuration access, and the counters whose
+       bursts wait are served in rounds from waiting lists
      - 7.1, 7.4, 8.3, 11

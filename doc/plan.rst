@@ -205,36 +205,45 @@ is still due after a change asks for a repeated release in the next cycle but
 one, so a burst on one counter releases one descriptor every two cycles.
 
 Releases come first: a repeated release, then a held release, which is the
-compare after a walk or a parked counter. Below them come a configuration
-access, and then posts and increments in turn. A release never takes the
-cycle after another release while a configuration access, a post or an
-increment can go, so these get at least every other cycle whatever the
+compare after a walk or a waiting counter's turn. Below them come a
+configuration access, and then posts and increments in turn. A release never
+takes the cycle after another release while a configuration access, a post
+or an increment can go, so these get at least every other cycle whatever the
 counters are doing. Without that rule two counters whose bursts are due
 together alternate in K1, since each result is still due, and hold the
-increment queue full for as long as both bursts last. A repeated release that
-yields this way is parked: its counter enters a park of 4 counters unless it
-is already there. Parked counters are taken in order in release cycles that
-no repeated release wants, so while other changes wait the bursts of a slice
-run one after another. A parked release reads its word from the table, and
-the repeated releases that follow it come from the result register again.
-Every change on a counter that is not in the result or pending register
-takes a read and a write-back of the table, so a steady stream of increments
-on different counters, one every two cycles, fills the table's port, and a
-parked release then takes the increments' turn.
+increment queue full for as long as both bursts last. A repeated release
+that yields this way puts its counter on a waiting list, unless it is
+already on one. Waiting counters are taken in release cycles that no
+repeated release wants, so while other changes wait the bursts of a slice
+run one after another. A waiting counter's release reads its word from the
+table, and the repeated releases that follow it come from the result
+register again. Every change on a counter that is not in the result or
+pending register takes a read and a write-back of the table, so a steady
+stream of increments on different counters, one every two cycles, fills the
+table's port, and each waiting counter's turn costs the increments a read
+and a write. Bursts due on more than 8 counters at a time therefore slow
+the arrivals by up to 2 cycles a counter (interface, section 11).
 
-A counter that finds the park full is marked in a map of the slice's 256
-counters. Whenever the park has room and no counter enters it from the
-slot, the park takes one marked counter, the next one above the counter that
-it took last, and clears its mark. A counter is therefore never both parked
-and marked, and a marked counter costs the slot what a parked one costs. The
-map is 256 flops and two priority encoders, off the grant path.
+The waiting lists are linked through the counter words, in bits that the
+count, threshold and list fields leave free: a mark says that the counter is
+on a list, and a link and an end bit name the counter below it. A counter
+joins a list as its word moves from the result to the pending register,
+which is always the case in the cycle of the yield, so joining writes
+only that copy, which is then kept dirty. Two lists take turns: a counter
+joins the list of the next round, and the slot takes counters from the list
+of this round, newest first, until it is empty. The word of a taken counter
+gives the next one in the cycle after, which the turn of the increments
+leaves free, and the taken counter's release clears its mark. A counter is
+taken within two rounds, whatever else joins. The lists cost the slice 20
+flops, where a map of all 256 counters would cost 256 flops and its search.
 
-A post waits while K1 holds a repeated or parked release of its own counter,
-and while its counter is parked or marked. The mark is looked up a cycle
-ahead, so a new post to a marked counter can be sent back once.
-It goes ahead of that release and joins at the head when its threshold is
-below the head's, which keeps threshold order without a walk, and a post that
-would walk while its counter's head is due is sent back to wait. A
+A post waits while K1 holds a repeated release or a turn of its own
+counter. It goes ahead of that release and joins at the head when its
+threshold is below the head's, which keeps threshold order without a walk,
+and a post that would walk while its counter's head is due is sent back to
+wait. When that counter is waiting, the post then waits until the counter's
+turn has come, so that it does not take every other turn of the increments
+meanwhile. A
 configuration access therefore waits for at most one release and for
 write-backs of the table, well within 72 cycles of its request. The increment
 queue between the completion register and the slot holds 4, and the

@@ -64,6 +64,9 @@ package tpe_pkg;
   localparam int CW_ARMED_BIT   = 41;
   localparam int CW_HEAD_LSB    = 42;   // 6 bits
   localparam int CW_TAIL_LSB    = 48;   // 6 bits
+  localparam int CW_MARK_BIT    = 54;   // on a waiting list
+  localparam int CW_LINK_LSB    = 55;   // 8 bits, next counter on the list
+  localparam int CW_END_BIT     = 63;   // last on its list
 
   // Slice configuration address
   localparam int CFG_ADDR_W     = 10;   // [9] status, else [8:1] counter and [0] word

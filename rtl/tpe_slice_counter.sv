@@ -67,7 +67,6 @@ module tpe_slice_counter
   localparam logic [2:0] OP_READ    = 3'd4;
 
   localparam int INC_DEPTH  = 4;
-  localparam int PARK_DEPTH = 4;
 
   // ==========================================================================
   // Initialization
@@ -152,6 +151,7 @@ module tpe_slice_counter
   logic        result_moves;
   logic        pending_lost;
   logic [63:0] new_word;
+  logic [63:0] word;
 
   // K1's source flags already tell whether its counter is the one in the
   // result or the pending register
@@ -177,11 +177,10 @@ module tpe_slice_counter
   // ==========================================================================
   logic       continue_valid;
   logic       post_behind_release;
-  logic       post_parked;
+  logic       post_held;
   logic       post_ahead;
   logic       post_turn;
   logic       release_yields;
-  logic       park_empty;
   logic       held_valid;
   logic [7:0] held_ctr;
   logic [4:0] request;
@@ -206,7 +205,7 @@ module tpe_slice_counter
   // holds a repeated release of its counter, and it goes ahead of the next
   // one once the head's threshold is above its own, so that it joins at the
   // head in threshold order.
-  assign post_behind_release = (k1_valid && k1_repeat && (k1_ctr == post_ctr)) || post_parked;
+  assign post_behind_release = (k1_valid && k1_repeat && (k1_ctr == post_ctr)) || post_held;
 
   assign post_ahead = continue_valid
                    && (post_ctr == result_ctr)
@@ -311,145 +310,85 @@ module tpe_slice_counter
   end
 
   // ==========================================================================
-  // Held releases
+  // Waiting releases
   // ==========================================================================
-  // A repeated release that yields the slot is parked by its counter and
-  // taken again, after the compare of a walk, when no repeated release is
-  // due. A counter that finds the park full is marked in the dropped map,
-  // and the park takes marked counters in turn whenever it has room, so a
-  // due head never waits for the slot to fall idle.
-  logic [7:0]   park [PARK_DEPTH];
-  logic [1:0]   park_read_ptr;
-  logic [1:0]   park_write_ptr;
-  logic [2:0]   park_fill;
-  logic         park_full;
-  logic         park_hit;
-  logic         park_offer;
-  logic         park_push;
-  logic         park_pop;
-  logic         park_overflow;
-  logic [255:0] dropped;
-  logic [255:0] dropped_above;
-  logic [7:0]   refill_ctr;
-  logic [7:0]   refill_last;
-  logic         refill;
-  logic [7:0]   park_write_ctr;
-  logic         post_dropped;
-  logic [7:0]   post_dropped_ctr;
+  // A repeated release that yields the slot puts its counter on a waiting
+  // list, linked through the counter's own word: the mark says that the
+  // counter is on a list and the link names the counter below it. New
+  // counters join the list of the next round, and the slot takes counters
+  // from the list of this round, newest first, so every waiting counter is
+  // taken within two rounds. The word of a taken counter gives the next one
+  // a cycle later.
+  logic        wait_join;
+  logic        join_list;
+  logic [63:0] joined_word;
+  logic [1:0]  list_filled;
+  logic [7:0]  list_top [2];
+  logic        list_round;
+  logic        list_reading;
+  logic        list_ready;
+  logic        list_take;
+  logic        k1_take;
 
-  assign park_empty = (park_fill == 3'd0);
-  assign park_full  = (park_fill == 3'(PARK_DEPTH));
+  assign wait_join = continue_valid && release_yields && !(request[3] && post_ahead)
+                  && !result_word[CW_MARK_BIT];
+  assign join_list = !list_round;
 
   always_comb begin
-    park_hit = 1'b0;
-    for (int slot = 0; slot < PARK_DEPTH; slot++) begin
-      if ((3'(slot) < park_fill) && (park[2'(park_read_ptr + 2'(slot))] == result_ctr)) begin
-        park_hit = 1'b1;
+    joined_word                   = result_word;
+    joined_word[CW_MARK_BIT]      = 1'b1;
+    joined_word[CW_LINK_LSB +: 8] = list_top[join_list];
+    joined_word[CW_END_BIT]       = !list_filled[join_list];
+  end
+
+  assign list_ready = list_filled[list_round] && !list_reading;
+  assign list_take  = grant[1] && !recheck_valid;
+  assign held_valid = recheck_valid || list_ready;
+  assign held_ctr   = recheck_valid ? recheck_ctr : list_top[list_round];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_filled  <= 2'b00;
+      list_round   <= 1'b0;
+      list_reading <= 1'b0;
+    end else begin
+      if (wait_join) begin
+        list_top[join_list]    <= result_ctr;
+        list_filled[join_list] <= 1'b1;
       end
-    end
-  end
-
-  // A post to a waiting counter would only be sent back, in a cycle that an
-  // increment needs, so it waits until the park has released that counter.
-  // The dropped map is looked up a cycle ahead, off the grant path, so a
-  // post to a dropped counter can still be sent back once in its first
-  // cycle.
-  always_comb begin
-    post_parked = post_dropped && (post_dropped_ctr == post_ctr);
-    for (int slot = 0; slot < PARK_DEPTH; slot++) begin
-      if ((3'(slot) < park_fill) && (park[2'(park_read_ptr + 2'(slot))] == post_ctr)) begin
-        post_parked = 1'b1;
-      end
-    end
-  end
-
-  assign park_offer    = continue_valid && release_yields && !(request[3] && post_ahead) && !park_hit;
-  assign park_push     = park_offer && !park_full;
-  assign park_overflow = park_offer && park_full;
-  assign park_pop      = grant[1] && !recheck_valid && !park_empty;
-
-  // Refill in turn, starting above the counter taken last
-  always_comb begin
-    dropped_above = '0;
-    for (int ctr = 0; ctr < 256; ctr++) begin
-      dropped_above[ctr] = dropped[ctr] && (8'(ctr) > refill_last);
-    end
-  end
-
-  always_comb begin
-    refill_ctr = 8'd0;
-    if (|dropped_above) begin
-      for (int ctr = 255; ctr >= 0; ctr--) begin
-        if (dropped_above[ctr]) begin
-          refill_ctr = 8'(ctr);
+      if (list_take) begin
+        list_reading <= 1'b1;
+      end else if (k1_valid && k1_take) begin
+        list_reading <= 1'b0;
+        if (word[CW_END_BIT]) begin
+          list_filled[list_round] <= 1'b0;
+        end else begin
+          list_top[list_round] <= word[CW_LINK_LSB +: 8];
         end
       end
-    end else begin
-      for (int ctr = 255; ctr >= 0; ctr--) begin
-        if (dropped[ctr]) begin
-          refill_ctr = 8'(ctr);
-        end
+      if (!list_filled[list_round] && !list_reading && list_filled[join_list]) begin
+        list_round <= join_list;
       end
     end
   end
 
-  assign refill         = (|dropped) && !park_full && !park_push;
-  assign park_write_ctr = park_push ? result_ctr : refill_ctr;
-  assign held_valid     = recheck_valid || !park_empty;
-  assign held_ctr       = recheck_valid ? recheck_ctr : park[park_read_ptr];
-
-  always_ff @(posedge clk) begin
-    if (park_push || refill) begin
-      park[park_write_ptr] <= park_write_ctr;
-    end
-  end
-
+  // A post that would walk into a burst of a waiting counter is sent back
+  // once and then waits until the counter is taken, so that it does not
+  // take every other turn of the increments meanwhile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_read_ptr  <= 2'd0;
-      park_write_ptr <= 2'd0;
-      park_fill      <= 3'd0;
-      refill_last    <= 8'd0;
-    end else begin
-      if (park_pop) begin
-        park_read_ptr <= park_read_ptr + 2'd1;
-      end
-      if (park_push || refill) begin
-        park_write_ptr <= park_write_ptr + 2'd1;
-      end
-      park_fill <= park_fill + 3'(park_push || refill) - 3'(park_pop);
-      if (refill) begin
-        refill_last <= refill_ctr;
-      end
+      post_held <= 1'b0;
+    end else if (post_resolve && post_retry && !post_at_head && !post_at_tail && word[CW_MARK_BIT]) begin
+      post_held <= 1'b1;
+    end else if (k1_valid && k1_take && (k1_ctr == post_ctr)) begin
+      post_held <= 1'b0;
     end
   end
 
-  // Dropped map
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropped <= '0;
-    end else begin
-      if (park_overflow) begin
-        dropped[result_ctr] <= 1'b1;
-      end
-      if (park_push) begin
-        dropped[result_ctr] <= 1'b0;
-      end else if (refill) begin
-        dropped[refill_ctr] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      post_dropped     <= 1'b0;
-      post_dropped_ctr <= 8'd0;
-    end else begin
-      post_dropped     <= (dropped[post_ctr] && !(refill && (refill_ctr == post_ctr)))
-                       || (park_overflow && (result_ctr == post_ctr));
-      post_dropped_ctr <= post_ctr;
-    end
-  end
+  // A counter joins a list only as its word moves to the pending register,
+  // and it is taken only while marked
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wait_join || result_moves);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(k1_valid && k1_take) || word[CW_MARK_BIT]);
 
   // ==========================================================================
   // Counter table port
@@ -513,6 +452,7 @@ module tpe_slice_counter
       k1_from_pending <= issue_hit_pending && !issue_hit_result;
       k1_repeat       <= grant[0] || (grant[1] && !recheck_valid);
       k1_release      <= grant[0] || grant[1];
+      k1_take         <= list_take;
     end
   end
 
@@ -524,7 +464,6 @@ module tpe_slice_counter
   // ==========================================================================
   // K2
   // ==========================================================================
-  logic [63:0] word;
   logic [19:0] count;
   logic        overflow;
   logic [19:0] threshold;
@@ -630,6 +569,9 @@ module tpe_slice_counter
     new_word = word;
     new_word[CW_COUNT_LSB +: 20] = new_count;
     new_word[CW_OVF_BIT]         = new_overflow;
+    if (k1_take) begin
+      new_word[CW_MARK_BIT] = 1'b0;
+    end
     if (release_now) begin
       if (head == tail) begin
         new_word[CW_ARMED_BIT]     = 1'b0;
@@ -685,7 +627,7 @@ module tpe_slice_counter
 
   always_ff @(posedge pending_clk) begin
     pending_ctr  <= result_ctr;
-    pending_word <= result_word;
+    pending_word <= wait_join ? joined_word : result_word;
   end
 
   always_ff @(posedge clk) begin
@@ -701,7 +643,7 @@ module tpe_slice_counter
       result_dirty   <= update || (result_dirty && !write_result);
       if (result_moves) begin
         pending_present <= 1'b1;
-        pending_dirty   <= result_dirty && !write_result;
+        pending_dirty   <= (result_dirty && !write_result) || wait_join;
       end else if (write_pending) begin
         pending_dirty <= 1'b0;
       end
