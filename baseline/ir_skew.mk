@@ -48,8 +48,9 @@ baseline-ir: $(BASELINE)/ir_map.png
 # ----------------------------------------------------------------------------
 # Boundary skew
 # ----------------------------------------------------------------------------
-# One corner a session. The slice's session takes its clock slew from the
-# top's session of the same corner.
+# One corner a session. The slice's session times its port registers once
+# for each slice, behind the early and late clock slews that the top's session
+# of the same corner finds at that slice's pin.
 $(BASELINE_CLOCKS)/clocks_tpe_top_%.txt: FORCE
 	mkdir -p $(@D)
 	rm -f $@
@@ -79,7 +80,8 @@ baseline-skew: $(BASELINE_SESSIONS)
 # Own test
 # ----------------------------------------------------------------------------
 # A voltage file with one unreadable line and a top session without its end
-# line must each fail, with the reader's message.
+# line must each fail, with the reader's message, and so must flat figures
+# with u_slice2's SS pair skew 5 ps over the recorded one, with its miss.
 baseline-test: baseline-ir baseline-skew
 	rm -rf $(BASELINE_TEST)
 	mkdir -p $(BASELINE_TEST)/ir $(BASELINE_TEST)/clocks
@@ -94,3 +96,11 @@ baseline-test: baseline-ir baseline-skew
 	    --out $(BASELINE_TEST)/skew_out > $(BASELINE_TEST)/skew.log 2>&1; then \
 	  echo "boundary_skew.py read a session without its end line"; exit 1; fi
 	grep -m 1 'has no end line' $(BASELINE_TEST)/skew.log | tee -a $(BASELINE_TEST)/judge.txt
+	mkdir -p $(BASELINE_TEST)/flat/func_SS $(BASELINE_TEST)/flat/func_FF
+	cp $(FLAT)/func_FF/figures.txt $(BASELINE_TEST)/flat/func_FF/
+	awk '$$1 == "skew.u_slice2.pair_ps" {$$2 += 5} {print}' $(FLAT)/func_SS/figures.txt \
+	    > $(BASELINE_TEST)/flat/func_SS/figures.txt
+	if python3 scripts/boundary_skew.py --clocks $(BASELINE_CLOCKS) $(SKEW_INPUTS:$(FLAT)=$(BASELINE_TEST)/flat) \
+	    --out $(BASELINE_TEST)/flat_out > $(BASELINE_TEST)/flat.log 2>&1; then \
+	  echo "boundary_skew.py agreed with a flat pair skew 5 ps off"; exit 1; fi
+	grep -m 1 'miss: SS u_slice2' $(BASELINE_TEST)/flat.log | tee -a $(BASELINE_TEST)/judge.txt

@@ -55,22 +55,33 @@ read_spef $spef_file
 read_sdc constraints/$design_name.func.sdc
 set_propagated_clock [all_clocks]
 
-# The slice's clock port takes the mean slew that the top's session found
-# at the four slice pins
+# The slice's clock port takes, for each slice in turn, the slews that the
+# top's session finds at that slice's own pin: early and late, rising and
+# falling, as the flat timing sees them there. (One mean late slew for all
+# four pins put u_slice2's port registers 2.4 ps late at SS: 1.9 ps from the
+# mean, 36.2 ps against its own 30.0, and 0.6 ps from timing its early
+# arrivals behind the late slew.) The port has no driver, so the tool adds
+# the Elmore delay of the slice's clock net times ln 9 to the slew at its
+# loads, 3.3 ps early and 3.8 ps late at SS, where the flat's driven net adds
+# under 1 ps; that leaves the slice's registers up to about 0.8 ps late
+# against the flat timing (0.3 ps of arrival for each ps of slew at the
+# first clock buffers).
+set slew_corners {min_rise max_rise min_fall max_fall}
 if {$level eq "tpe_slice"} {
   set top_file [env_or CLOCK_TOP_SESSION ""]
   if {![file exists $top_file]} {
-    error "no top session '$top_file' to take the clock pin slew from"
+    error "no top session '$top_file' to take the clock pin slews from"
   }
   set handle [open $top_file]
-  set slews [regexp -all -inline -line {^pin \S+ \S+ \S+ (\S+)$} [read $handle]]
+  set found [regexp -all -inline -line {^slew (\S+) (\S+) (\S+) (\S+) (\S+)$} [read $handle]]
   close $handle
-  set slews [lmap {line slew} $slews {set slew}]
-  if {![llength $slews]} {
-    error "$top_file names no slice pin"
+  set pin_slews [dict create]
+  foreach {line slice min_rise max_rise min_fall max_fall} $found {
+    dict set pin_slews $slice [list $min_rise $max_rise $min_fall $max_fall]
   }
-  set pin_slew [expr {[tcl::mathop::+ {*}$slews] / double([llength $slews])}]
-  set_input_transition $pin_slew [get_ports clk]
+  if {![dict size $pin_slews]} {
+    error "$top_file names no slice pin slew"
+  }
 }
 read_spef $spef_file
 
@@ -127,16 +138,14 @@ puts $report "level $level"
 puts $report "corner $corner"
 puts $report "layout $def_file"
 puts $report "parasitics $spef_file"
-if {$level eq "tpe_slice"} {
-  puts $report [format "clock slew %.2f" $pin_slew]
-}
 
 # ----------------------------------------------------------------------------
 # Slice port registers
 # ----------------------------------------------------------------------------
-# Arrivals count from the slice's clock pin. Inputs name the registers that
-# capture them, outputs those that launch them.
+# Arrivals count from the slice's clock pin, once for each slice's pin slews.
+# Inputs name the registers that capture them, outputs those that launch them.
 if {$level eq "tpe_slice"} {
+  set port_pins {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {![regexp $boundary_pattern $name]} {
@@ -148,7 +157,21 @@ if {$level eq "tpe_slice"} {
     } else {
       set cells [get_fanin -to $port -startpoints_only -only_cells]
     }
-    puts $report [register_line "port $name" $direction [register_clock_pins $cells]]
+    lappend port_pins [list $name $direction [register_clock_pins $cells]]
+  }
+  set clock_port [get_ports clk]
+  foreach slice [lsort [dict keys $pin_slews]] {
+    lassign [dict get $pin_slews $slice] min_rise max_rise min_fall max_fall
+    set_input_transition -rise -min $min_rise $clock_port
+    set_input_transition -rise -max $max_rise $clock_port
+    set_input_transition -fall -min $min_fall $clock_port
+    set_input_transition -fall -max $max_fall $clock_port
+    set ::arrivals [dict create]
+    puts $report [format "clock slew %s %.4f %.4f %.4f %.4f" $slice $min_rise $max_rise $min_fall $max_fall]
+    foreach item $port_pins {
+      lassign $item name direction pins
+      puts $report [register_line "port $slice $name" $direction $pins]
+    }
   }
 }
 
@@ -169,6 +192,8 @@ if {$level eq "tpe_top"} {
       error "no clk arrival at $slice/clk"
     }
     puts $report [format "pin %s %.2f %.2f %.2f" $slice {*}$pair [get_property $clock_pin slew_max_rise]]
+    puts $report [format "slew %s %.4f %.4f %.4f %.4f" $slice \
+                    {*}[lmap name $slew_corners {get_property $clock_pin slew_$name}]]
     foreach pin [get_pins $slice/*] {
       set port [string range [get_full_name $pin] [string length $slice/] end]
       if {![regexp $boundary_pattern $port]} {

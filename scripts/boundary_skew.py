@@ -36,7 +36,7 @@ class CheckError(Exception):
 def read_session(path, level, corner):
     if not os.path.isfile(path):
         raise CheckError(f"no boundary clock session {path}")
-    session = {"ports": {}, "pins": {}, "spine": {}, "steps": {}, "header": {}}
+    session = {"ports": {}, "pins": {}, "slews": {}, "spine": {}, "steps": {}, "header": {}}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
@@ -45,11 +45,17 @@ def read_session(path, level, corner):
                 if words[0] in ("level", "corner", "layout", "parasitics"):
                     session["header"][words[0]] = words[1]
                 elif words[:2] == ["clock", "slew"]:
-                    session["header"]["slew"] = float(words[2])
+                    if len(words) != 7:
+                        raise ValueError
+                    session["slews"][words[2]] = tuple(float(value) for value in words[3:7])
                 elif words[0] == "port":
-                    session["ports"][words[1]] = register_record(words[2:])
+                    session["ports"].setdefault(words[1], {})[words[2]] = register_record(words[3:])
                 elif words[0] == "pin":
                     session["pins"][words[1]] = tuple(float(value) for value in words[2:5])
+                elif words[0] == "slew":
+                    if len(words) != 6:
+                        raise ValueError
+                    session["slews"][words[1]] = tuple(float(value) for value in words[2:6])
                 elif words[0] == "spine":
                     session["spine"].setdefault(words[1], {})[words[2]] = register_record(words[3:])
                 elif words[0] == "step":
@@ -115,13 +121,19 @@ def read_pin_cap(path):
 # Pair skew
 # ----------------------------------------------------------------------------
 # As the flat timing takes it: for each port, the larger gap between the
-# latest register on one side and the earliest on the other
+# latest register on one side and the earliest on the other. The slice's
+# registers are timed behind that slice's own early and late pin slews, which
+# must be the ones that the top session gives.
 def port_pairs(slice_session, top_session, slice_name):
     pin = top_session["pins"][slice_name]
     pin_arrival = (pin[0] + pin[1]) / 2.0
+    if slice_name not in slice_session["ports"]:
+        raise CheckError(f"the slice session has no port registers behind the pin of {slice_name}")
+    if slice_session["slews"].get(slice_name) != top_session["slews"].get(slice_name):
+        raise CheckError(f"the slice session's clock slews for {slice_name} are not the top session's")
     pairs = []
     for port, spine in top_session["spine"][slice_name].items():
-        inside = slice_session["ports"].get(port)
+        inside = slice_session["ports"][slice_name].get(port)
         if inside is None:
             raise CheckError(f"the slice session has no port {port}")
         if spine[1] == 0 or inside[1] == 0:
@@ -210,8 +222,8 @@ def main():
     failed = False
     for corner in CORNERS:
         top = sessions["tpe_top", corner]
-        inside = [record for record in sessions["tpe_slice", corner]["ports"].values() if record[1]]
         for slice_name in slices:
+            inside = [record for record in sessions["tpe_slice", corner]["ports"][slice_name].values() if record[1]]
             early, late, slew = top["pins"][slice_name]
             pin = (early + late) / 2.0
             slice_mean = sum(record[4] * record[1] for record in inside) / sum(record[1] for record in inside)
@@ -269,8 +281,10 @@ def main():
     # the slice's own FF/SS ratio at FF. The top answers with k of its steps,
     # or with a wire of any length. A change is met when both corners keep
     # every slice within the limit.
-    slice_ratio = (sum(record[4] for record in sessions["tpe_slice", "FF"]["ports"].values() if record[1]) /
-                   sum(record[4] for record in sessions["tpe_slice", "SS"]["ports"].values() if record[1]))
+    slice_ratio = (sum(record[4] for slice_name in slices
+                       for record in sessions["tpe_slice", "FF"]["ports"][slice_name].values() if record[1]) /
+                   sum(record[4] for slice_name in slices
+                       for record in sessions["tpe_slice", "SS"]["ports"][slice_name].values() if record[1]))
     step_ss, step_ff = steps["SS"][options.step_cell][0], steps["FF"][options.step_cell][0]
 
     def met(change, shift_ss, shift_ff):
