@@ -195,7 +195,7 @@ files    = [
 ]
 plusargs = ["+ready=steady", "+ready=random +seed=1"]
 
-# Release bursts on up to twelve counters of slice 0 beside arrival streams,
+# Release bursts on up to 64 counters of slice 0 beside arrival streams,
 # posts that join or walk, and COUNT reads, which the main bench never makes
 [[extra_bench]]
 top      = "tpe_burst_tb"

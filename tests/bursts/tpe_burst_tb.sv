@@ -31,6 +31,18 @@ module tpe_burst_tb;
   localparam int STREAM_SPREAD = 32;
   localparam int STREAM_LENGTH = 120;
 
+  // Wide bursts start at the first counter above the stream's
+  localparam int SPREAD_BASE = STREAM_BASE + STREAM_SPREAD;
+
+  // Walks into waiting bursts
+  localparam int WAIT_BURST_COUNT = 12;
+  localparam int WAIT_BURST_STEP  = 16;
+  localparam int WAIT_BURST_DEPTH = 3;
+  localparam int WAIT_TAIL        = 6;
+  localparam int WAIT_WALKER      = 3;
+  localparam int WAIT_ROUNDS      = 6;
+  localparam int WAIT_POST_STEP   = 4;
+
   // Long streams: ten bursting counters three apart, and 100 stream counters
   // above them that hold no descriptor
   localparam int          LONG_BURST_BASE    = 'h010;
@@ -147,6 +159,10 @@ module tpe_burst_tb;
   int    case_notes   = 0;
   bit    bench_failed = 1'b0;
   int    cases_passed = 0;
+
+  // The arrival rule without the allowance for bursts on more than eight
+  // counters, for a run that must fail on the cases that need it
+  bit strict_arrivals = 1'b0;
 
   longint cycle     = 0;
   bit     engine_up = 1'b0;
@@ -657,27 +673,37 @@ module tpe_burst_tb;
     // Checks
     // ========================================================================
 
-    // N arrivals of different messages of one slice within 2N + 16 cycles,
-    // over the whole stream and over every part of it
-    function automatic void check_arrival_rule(output int span, output int worst);
+    // Extra cycles of the arrival rule while bursts are due on more than
+    // eight counters at a time, two for each counter above eight
+    function automatic int arrival_allowance(input int counters);
+      if (strict_arrivals || counters <= 8)
+        return 0;
+      return 2 * (counters - 8);
+    endfunction
+
+    // N arrivals of different messages of one slice within 2N + 16 cycles and
+    // the allowance, over the whole stream and over every part of it
+    function automatic void check_arrival_rule(input int counters, output int span, output int worst);
       int number;
+      int extra;
       number = arr_edges.size();
+      extra  = STREAM_EXTRA + arrival_allowance(counters);
       span   = 0;
-      worst  = -STREAM_EXTRA;
+      worst  = -extra;
       if (number == 0)
         return;
       span = int'(arr_edges[number - 1] - arr_start + 1);
-      if (span > 2 * number + STREAM_EXTRA)
-        fail($sformatf("%0d arrivals took %0d cycles, bound %0d", number, span, 2 * number + STREAM_EXTRA));
+      if (span > 2 * number + extra)
+        fail($sformatf("%0d arrivals took %0d cycles, bound %0d", number, span, 2 * number + extra));
       for (int first = 0; first < number; first++)
         for (int last = first + 1; last < number; last++) begin
           int excess;
-          excess = int'(arr_edges[last] - arr_edges[first]) - (2 * (last - first + 1) + STREAM_EXTRA);
+          excess = int'(arr_edges[last] - arr_edges[first]) - (2 * (last - first + 1) + extra);
           if (excess > worst)
             worst = excess;
           if (excess > 0 && worst == excess)
             fail($sformatf("arrivals %0d to %0d took %0d cycles, bound %0d", first, last,
-                           arr_edges[last] - arr_edges[first], 2 * (last - first + 1) + STREAM_EXTRA));
+                           arr_edges[last] - arr_edges[first], 2 * (last - first + 1) + extra));
         end
     endfunction
 
@@ -763,7 +789,7 @@ module tpe_burst_tb;
 
       foreach (counters[i])
         check_released(counters[i], depth);
-      check_arrival_rule(span, worst);
+      check_arrival_rule(counters.size(), span, worst);
       check_store_rate();
 
       // One release every two cycles from the first one's latency on,
@@ -778,9 +804,9 @@ module tpe_burst_tb;
       if (last_release - due_edge > bound)
         fail($sformatf("%0d releases took %0d cycles from the first due arrival, bound %0d",
                        number, last_release - due_edge, bound));
-      $display("%s: %0d arrivals in %0d cycles (bound %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d)",
-               name, arr_edges.size(), span, 2 * arr_edges.size() + STREAM_EXTRA, -worst,
-               number, last_release - due_edge, bound);
+      $display("%s: %0d arrivals in %0d cycles (bound %0d with allowance %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d)",
+               name, arr_edges.size(), span, 2 * arr_edges.size() + STREAM_EXTRA + arrival_allowance(counters.size()),
+               arrival_allowance(counters.size()), -worst, number, last_release - due_edge, bound);
       end_case();
     endtask
 
@@ -798,6 +824,26 @@ module tpe_burst_tb;
       run_bursts("eight", '{4, 5, 6, 7, 8, 9, 10, 11}, 7, 0);
       run_bursts("eight_spread", '{4, 60, 120, 180, 250, 5, 61, 121}, 7, 0);
       run_bursts("twelve_spread", '{2, 3, 50, 51, 90, 110, 150, 151, 200, 201, 240, 255}, 5, STREAM_LENGTH);
+      run_spread(12, 5);
+      run_spread(16, 4);
+      run_spread(21, 3);
+      run_spread(32, 2);
+      run_spread(64, 1);
+    endtask
+
+    // COUNT counters from SPREAD_BASE to the top of the slice, DEPTH
+    // descriptors each, once beside the plain stream and once with every
+    // fourth stream message on a bursting counter
+    task automatic run_spread(input int count, input int depth);
+      int    counters [$];
+      int    step;
+      string name;
+      step = (COUNTERS - SPREAD_BASE) / count;
+      for (int i = 0; i < count; i++)
+        counters.push_back(SPREAD_BASE + step * i);
+      name = $sformatf("spread_%0dx%0d", count, depth);
+      run_bursts(name, counters, depth, 0);
+      run_bursts({name, "_shared"}, counters, depth, STREAM_LENGTH);
     endtask
 
     // ========================================================================
@@ -845,7 +891,7 @@ module tpe_burst_tb;
       for (int index = 0; index < desc_count; index++)
         if (desc_released[index] < 0)
           fail($sformatf("post %0d on counter %0d was never released", index, desc_data[index][7:0]));
-      check_arrival_rule(span, worst);
+      check_arrival_rule(LONG_BURST_COUNT, span, worst);
       check_store_rate();
 
       number       = LONG_BURST_COUNT * LONG_BURST_DEPTH;
@@ -865,8 +911,9 @@ module tpe_burst_tb;
                        number, last_release - due_edge, bound, late));
       if (last_release >= last_arrival)
         fail($sformatf("last release %0d cycles after the stream's last arrival", last_release - last_arrival));
-      $display("%s: %0d arrivals in %0d cycles (bound %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d), %0d late, last release %0d cycles %s the last arrival",
-               name, arr_edges.size(), span, 2 * arr_edges.size() + STREAM_EXTRA, -worst,
+      $display("%s: %0d arrivals in %0d cycles (bound %0d with allowance %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d), %0d late, last release %0d cycles %s the last arrival",
+               name, arr_edges.size(), span, 2 * arr_edges.size() + STREAM_EXTRA + arrival_allowance(LONG_BURST_COUNT),
+               arrival_allowance(LONG_BURST_COUNT), -worst,
                number, last_release - due_edge, bound, late,
                last_release < last_arrival ? last_arrival - last_release : last_release - last_arrival,
                last_release < last_arrival ? "before" : "after");
@@ -946,7 +993,7 @@ module tpe_burst_tb;
       send_post(110, 4);
       drain(WAIT_LIMIT);
 
-      check_arrival_rule(span, worst);
+      check_arrival_rule(2, span, worst);
       check_released(110, 20);
       if (desc_released[walker] >= 0)
         fail("the post of threshold 4 left at count 3");
@@ -958,7 +1005,7 @@ module tpe_burst_tb;
       send_stream(20);
       drain(WAIT_LIMIT);
       arr_watch = 1'b0;
-      check_arrival_rule(span, worst);
+      check_arrival_rule(1, span, worst);
       check_released(110, 25);
       end_case();
     endtask
@@ -1000,7 +1047,7 @@ module tpe_burst_tb;
         send_post(walking, 19);
         drain(WAIT_LIMIT);
         arr_watch = 1'b0;
-        check_arrival_rule(span, worst);
+        check_arrival_rule(3, span, worst);
 
         check_released(walking, 1);
         check_released(first, 12);
@@ -1018,10 +1065,106 @@ module tpe_burst_tb;
       end_case();
     endtask
 
+    // Twelve counters burst beside a stream, each with three descriptors of
+    // threshold 1 ahead of a tail of threshold 6. Each round posts once a
+    // given number of releases has left, to the counter whose burst has
+    // begun and has the most descriptors left, as that burst most likely
+    // waits for its turn. The post lies between the head's threshold and the
+    // tail's, so it is sent back, links once the burst has passed, and
+    // leaves only when a write brings the count to the tail's threshold.
+    task automatic case_walk_waiting();
+      int span;
+      int worst;
+      begin_case("walk_waiting");
+      for (int round = 0; round < WAIT_ROUNDS; round++) begin
+        int     bursting [WAIT_BURST_COUNT];
+        int     target;
+        int     walker;
+        int     tail;
+        int     number;
+        int     bound;
+        int     fewest;
+        longint due_edge;
+        longint last_release;
+
+        foreach (bursting[i])
+          bursting[i] = SPREAD_BASE + WAIT_BURST_STEP * i + round;
+        for (int depth = 0; depth < WAIT_BURST_DEPTH; depth++)
+          foreach (bursting[i])
+            send_post(bursting[i], 1);
+        foreach (bursting[i])
+          send_post(bursting[i], WAIT_TAIL);
+        settle();
+
+        watch_arrivals();
+        foreach (bursting[i])
+          send_arrival(bursting[i]);
+        send_stream(STREAM_LENGTH);
+        while (rel_edges.size() < 1 + WAIT_POST_STEP * round)
+          @(negedge clk);
+        target = -1;
+        fewest = WAIT_BURST_DEPTH;
+        foreach (bursting[i])
+          if (released_on(bursting[i]) > 0 && released_on(bursting[i]) < fewest) begin
+            target = bursting[i];
+            fewest = released_on(bursting[i]);
+          end
+        if (target < 0) begin
+          fail($sformatf("round %0d: no burst in progress after %0d releases", round, rel_edges.size()));
+          target = bursting[0];
+        end
+        walker = desc_count;
+        send_post(target, WAIT_WALKER);
+        drain(WAIT_LIMIT);
+        arr_watch = 1'b0;
+
+        check_arrival_rule(WAIT_BURST_COUNT, span, worst);
+        check_store_rate();
+        foreach (bursting[i])
+          check_released(bursting[i], WAIT_BURST_DEPTH);
+        if (walker >= desc_count)
+          fail($sformatf("round %0d: the post to counter %0d was never accepted", round, target));
+        else if (desc_released[walker] >= 0)
+          fail($sformatf("round %0d: the post of threshold %0d left at count 1", round, WAIT_WALKER));
+
+        // The due descriptors and the one post that joined them
+        number       = WAIT_BURST_COUNT * WAIT_BURST_DEPTH;
+        due_edge     = first_edge_of(bursting[0]);
+        last_release = rel_edges.size() > 0 ? rel_edges[rel_edges.size() - 1] : cycle;
+        bound        = REL_BOUND + BURST_CYCLES * (number - 1) + BURST_CYCLES;
+        if (last_release - due_edge > bound)
+          fail($sformatf("round %0d: %0d releases took %0d cycles from the first due arrival, bound %0d",
+                         round, number, last_release - due_edge, bound));
+        $display("walk_waiting round %0d: post to counter %0d after %0d of its releases, %0d arrivals in %0d cycles (bound %0d with allowance %0d), tightest part %0d cycles inside its bound, %0d releases in %0d cycles (bound %0d)",
+                 round, target, fewest, arr_edges.size(), span,
+                 2 * arr_edges.size() + STREAM_EXTRA + arrival_allowance(WAIT_BURST_COUNT),
+                 arrival_allowance(WAIT_BURST_COUNT), -worst, number, last_release - due_edge, bound);
+
+        // The tails, with the post ahead of its own counter's
+        tail = -1;
+        foreach (outstanding[target][i])
+          if (int'(desc_data[outstanding[target][i]][29:10]) == WAIT_TAIL)
+            tail = outstanding[target][i];
+        foreach (bursting[i])
+          write_count(bursting[i], WAIT_TAIL);
+        drain(WAIT_LIMIT);
+        foreach (bursting[i])
+          check_released(bursting[i], WAIT_BURST_DEPTH + 1 + (bursting[i] == target));
+        if (walker < desc_count && desc_released[walker] < 0)
+          fail($sformatf("round %0d: the post to counter %0d was never released", round, target));
+        if (tail < 0)
+          fail($sformatf("round %0d: the tail of counter %0d left with the burst", round, target));
+        else if (walker < desc_count && desc_released[walker] > desc_released[tail])
+          fail($sformatf("round %0d: threshold %0d left ahead of the post of %0d", round, WAIT_TAIL, WAIT_WALKER));
+      end
+      end_case();
+    endtask
+
     task automatic run_walks();
       case_join_head();
       case_walk_back();
       case_walk_met();
+      case_walk_waiting();
     endtask
 
     // ========================================================================
@@ -1093,6 +1236,7 @@ module tpe_burst_tb;
     task automatic main();
       if (!$value$plusargs("test=%s", test_name))
         test_name = "rate";
+      strict_arrivals = $test$plusargs("strict_arrivals");
       model_reset();
       case (test_name)
         "rate":     run_rate();
