@@ -41,6 +41,13 @@ the next cycle to a waiting increment, post or configuration access, with a
 park of 4 counters and a sweep, was reviewed once against the requirements,
 the specification and the RTL, with cases run in a copy of the slice's unit
 bench, which raised SL-01 to SL-05.
+Its successor, which serves the counters that the park could not hold at
+the turn rate instead of in idle cycles, was reviewed twice against the
+requirements, the plan, the specification and the RTL, with cases run in
+copies of the burst bench. The first review, of a map of all 256 counters
+beside the park, raised RV-01 to RV-04, and the map gave way to waiting
+lists linked through the counter words, whose review raised the RW
+findings.
 Tests are named by their
 bench run and case (run ``arrivals``, case ``aba_state_gap0``), by a model in
 ``model/`` or by a flow check.
@@ -677,7 +684,8 @@ or run that covers it.
        counter 10 cycles into the stream: the post is sent back 14 times,
        each time in the cycle after a release, which is the increments'
        turn, and 20 arrivals take 58 cycles against 56.
-     - A post to a parked counter waits until the park has released it.
+     - A post that would walk into a waiting counter's due burst is sent
+       back and then waits until that counter's turn has come.
      - Slice unit bench, case ``arrival_rate_walker`` (234 cycles for 122
        arrivals; fails on the slot without the fix)
    * - SL-03
@@ -686,24 +694,69 @@ or run that covers it.
        messages: two counters find the park full, and the sweep never takes
        a step while increments wait, so their due descriptors wait for as
        long as the stream lasts (4,044 cycles with 2,000 arrivals).
-     - No change of the design: under that stream the table's port is full
-       with increments, so a sweep step would break the arrival rule. The
-       interface, section 7.4, states the wait.
-     - Slice unit bench, cases ``arrival_rate_eight`` and
-       ``arrival_rate_spread`` (every descriptor released once, in order)
+     - The park and the sweep gave way to waiting lists that are served at
+       the turn rate, so the descriptors leave within 15 + 2(N - 1) cycles
+       while the stream runs (interface, section 7.4), and each waiting
+       counter costs the arrivals a read and a write of the table
+       (section 11, RV-01).
+     - Burst bench, groups ``stream`` (2,000 arrivals) and ``overflow``;
+       slice unit bench, cases ``arrival_rate_eight`` and
+       ``arrival_rate_spread``
    * - SL-04
      - low
      - A sweep step on a counter that is not due still writes its unchanged
        word back, so each step takes two cycles of the table's port and the
        sweep 512 cycles.
-     - No change; the interface gives 512 cycles.
-     - Slice unit bench, case ``arrival_rate_spread``
+     - The sweep is gone with the waiting lists.
+     - Burst bench, group ``overflow``
    * - SL-05
      - low
      - The interface said "up to 5 counters" are served without a sweep, and
        did not say that the park is first in, first out or when the sweep
        runs, so the text could not be verified from.
-     - The interface, section 7.4, states the park of 4, its order, the
-       posts that wait for it and the sweep's cycles.
+     - The interface, section 7.4, states the waiting lists, their rounds,
+       the bound on a burst's releases and the posts that wait.
      - Slice unit bench, cases ``arrival_rate_two`` to
        ``arrival_rate_walker``
+   * - RV-01
+     - medium
+     - Sixteen counters with four descriptors each bursting beside a
+       stream of 120 arrivals of different messages: arrivals 3 to 61 take
+       135 cycles against 2N + 16 = 134, and the tightest part is 11 cycles
+       over. Each counter that the park takes costs the stream a read and a
+       write of the table, so the release bound of section 7.4 and the
+       arrival rule of section 11 cannot both hold for any number of
+       counters with one table port. Twelve, fourteen, twenty and
+       twenty-one counters give 3, 5, 4 and 6 cycles over.
+     - No change of the design. The interface, section 11, gives the
+       arrivals 2(K - 8) more cycles while bursts are due on K > 8
+       counters. The waiting lists give the same figures as the map.
+     - Burst bench, group ``overflow``, the cases of 12 to 64 counters
+   * - RV-02
+     - low
+     - Ten counters bursting and a post that walks into marked counter 94:
+       the post is sent back in its first cycle, then again once the park
+       has taken 94 and its repeated release yields, against the
+       interface's "at most once".
+     - The interface, section 7.4, says that such a post is sent back and
+       then waits for the counter's turn, and the cost of each send-back
+       (2 cycles) is given with the burst rate.
+     - Burst bench, group ``walks``, case ``walk_waiting`` (the ports show
+       only the release bound; a send-back is not counted)
+   * - RV-03
+     - high
+     - The map's search for the next marked counter above the last one
+       was a ripple of about 70 cells and missed 1 GHz by 1.2 ns in the
+       synthesis estimate (slack -1,228 ps), with the late ``park_push``
+       fanning out to all 256 flops.
+     - The map gave way to waiting lists of 20 flops, with no search.
+     - Slice trial at afc84e4 (setup +52.2 ps at SS, 1 GHz); the sign-off
+       runs
+   * - RV-04
+     - high
+     - The map took the counter unit from 2,104 to 4,518 cells and the
+       slice's cells from 9,041.6 to 9,466.9 um2, 56.0% of the fixed
+       outline against 53% within 0.51.
+     - The waiting lists: the counter unit has 1,862 cells and the slice
+       trial places at 53.1%.
+     - ``make targets`` (slice utilization)

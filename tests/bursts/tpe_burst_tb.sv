@@ -793,7 +793,7 @@ module tpe_burst_tb;
       check_store_rate();
 
       // One release every two cycles from the first one's latency on,
-      // however many counters the park could not hold
+      // however many counters wait for their turn
       number       = counters.size() * depth;
       due_edge     = first_edge_of(counters[0]);
       last_release = rel_edges.size() > 0 ? rel_edges[rel_edges.size() - 1] : cycle;
@@ -849,7 +849,7 @@ module tpe_burst_tb;
     // ========================================================================
     // Bursts beside a long stream
     // ========================================================================
-    // Ten counters become due together, more than the park holds, and a
+    // Ten counters become due together, more than 8 at a time, and a
     // stream of LONG_STREAM_LENGTH messages follows at once on counters that
     // hold no descriptor. Every burst must finish while the stream still
     // runs, since the stream leaves the slot no idle cycle.

@@ -1276,15 +1276,16 @@ module tb;
   // of them, so all the bursts start together, and 120 new messages follow
   // back to back on counters without descriptors. With SHARED every third
   // of those completes on a bursting counter instead. STRIDE spaces the
-  // bursting counters, and the wait for the last releases allows the slot's
-  // sweep of all 256 counters (Caxito-TPE interface, section 7.4).
+  // bursting counters. The burst bench holds the releases to their bound
+  // (Caxito-TPE interface, section 7.4), so the wait for the last ones here
+  // is only a limit.
   task automatic case_arrival_rate(string name, int bursting, int depth, bit shared, int stride = 1,
                                    bit walker = 1'b0);
     localparam int FIRST     = 8;
     localparam int OTHERS    = 64;
     localparam int SPREAD    = 32;
     localparam int FOLLOWING = 120;
-    localparam int SWEEP     = 512;
+    localparam int SETTLE    = 512;
     int ids [8][$];
     int id;
     int number;
@@ -1342,7 +1343,7 @@ module tb;
       tick();
     end
     rate_watch = 1'b0;
-    drain(SWEEP);
+    drain(SETTLE);
 
     // The tails and the walking post leave once the counts reach 9
     if (walker) begin
