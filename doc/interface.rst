@@ -529,7 +529,9 @@ input is held from the edge that accepts a post until the post is linked,
 which takes 3 cycles for an append and one more cycle for each list entry at
 or below its threshold, the head included. A post to a counter whose release
 burst is in progress waits until the burst has passed its threshold. A post
-beyond the credit is not lost: it waits at its full slice, holding the posts
+that follows one that walked waits until the slot has compared the walked
+counter again, and that compare waits for any release burst that is running
+on the slice. A post beyond the credit is not lost: it waits at its full slice, holding the posts
 behind it, until an entry frees.
 
 7.4 Release order

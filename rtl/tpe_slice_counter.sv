@@ -204,8 +204,9 @@ module tpe_slice_counter
   // because the walk would hold the rest of the burst. It waits while K1
   // holds a repeated release of its counter, and it goes ahead of the next
   // one once the head's threshold is above its own, so that it joins at the
-  // head in threshold order.
-  assign post_behind_release = (k1_valid && k1_repeat && (k1_ctr == post_ctr)) || post_held;
+  // head in threshold order. Every post waits while the compare after a
+  // walk is due, since a second walk would overwrite its counter.
+  assign post_behind_release = (k1_valid && k1_repeat && (k1_ctr == post_ctr)) || post_held || recheck_valid;
 
   assign post_ahead = continue_valid
                    && (post_ctr == result_ctr)
