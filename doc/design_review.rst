@@ -760,3 +760,22 @@ or run that covers it.
      - The waiting lists: the counter unit has 1,862 cells and the slice
        trial places at 53.1%.
      - ``make targets`` (slice utilization)
+   * - RW-01
+     - high
+     - A 30-descriptor burst on counter 8 beside 60 arrivals, a post that
+       walks counter W while an arrival on W makes W's head due, and a
+       second walking post on W + 1: the running burst holds W's compare
+       out of the slot, the second walk overwrites it, and W's head is
+       never released (19 of 160 trials on the 1.5 slot, with the park and
+       with the lists; none on release 1.4, whose bursts never yield).
+     - Every post waits while the compare after a walk is due (interface,
+       section 7.3).
+     - Burst bench, group ``walks``, case ``walk_recheck``
+   * - RW-02
+     - medium
+     - The burst bench held twelve counters bursting to 2N + 16, which the
+       interface, section 11, no longer gives, so ``make burst-bench``
+       failed on a design that meets the specification.
+     - The bench's arrival rule takes the allowance of 2(K - 8) cycles.
+     - Burst bench, group ``overflow`` (run with ``+strict_arrivals``,
+       which takes the allowance away, ``twelve_spread`` fails)
