@@ -43,6 +43,16 @@ module tpe_burst_tb;
   localparam int WAIT_ROUNDS      = 6;
   localparam int WAIT_POST_STEP   = 4;
 
+  // Walks beside a burst, and the compare after them
+  localparam int RECHECK_TRIALS  = 96;
+  localparam int RECHECK_BURST   = 8;
+  localparam int RECHECK_DEPTH   = 30;
+  localparam int RECHECK_BASE    = 100;
+  localparam int RECHECK_HEAD    = 6;
+  localparam int RECHECK_STREAM  = 60;
+  localparam int RECHECK_WALKER  = 5;
+  localparam int RECHECK_TAIL    = 9;
+
   // Long streams: ten bursting counters three apart, and 100 stream counters
   // above them that hold no descriptor
   localparam int          LONG_BURST_BASE    = 'h010;
@@ -737,6 +747,17 @@ module tpe_burst_tb;
       return -1;
     endfunction
 
+    function automatic longint last_release_of(input int ctr);
+      for (int i = rel_index.size() - 1; i >= 0; i--)
+        if (int'(desc_data[rel_index[i]][7:0]) == ctr)
+          return rel_edges[i];
+      return -1;
+    endfunction
+
+    function automatic int max_of(input int first, input int second);
+      return first > second ? first : second;
+    endfunction
+
     // ========================================================================
     // Case framing
     // ========================================================================
@@ -1160,11 +1181,132 @@ module tpe_burst_tb;
       end_case();
     endtask
 
+    // Counter W holds two messages and a head of threshold 3 while counter 8
+    // bursts beside a stream. One stream message lands on W, and posts of
+    // threshold 5 to W and W + 1 both walk, so that in some trials W becomes
+    // due while its own walk holds its releases and the compare after that
+    // walk waits for the burst on counter 8. The trials step the message
+    // through the stream and the posts behind the stream's start.
+    task automatic case_walk_recheck();
+      int failed;
+      int first_failed;
+      int burst_bound;
+      int burst_worst;
+      int walking_worst;
+      int last_worst;
+      begin_case("walk_recheck");
+      failed        = 0;
+      first_failed  = -1;
+      burst_bound   = REL_BOUND + BURST_CYCLES * (RECHECK_DEPTH - 1);
+      burst_worst   = 0;
+      walking_worst = 0;
+      last_worst    = 0;
+      for (int trial = 0; trial < RECHECK_TRIALS; trial++) begin
+        int     offset;
+        int     delay;
+        int     walking;
+        int     behind;
+        int     head;
+        int     tail;
+        int     walker;
+        int     behind_tail;
+        int     behind_walker;
+        int     notes;
+        longint due_edge;
+        longint walking_edge;
+
+        offset  = trial % 16;
+        delay   = 2 * (trial / 16);
+        walking = RECHECK_BASE + 4 * (trial % 8);
+        behind  = walking + 1;
+        notes   = case_notes;
+        if (trial > 0)
+          reset_engine();
+
+        // Lists
+        for (int i = 0; i < RECHECK_DEPTH; i++)
+          send_post(RECHECK_BURST, 1);
+        for (int i = 0; i < RECHECK_HEAD; i++)
+          send_post(walking, 3);
+        send_post(walking, RECHECK_TAIL);
+        for (int i = 0; i < RECHECK_HEAD; i++)
+          send_post(behind, 3);
+        send_post(behind, RECHECK_TAIL);
+        head          = RECHECK_DEPTH;
+        tail          = head + RECHECK_HEAD;
+        behind_tail   = tail + 1 + RECHECK_HEAD;
+        walker        = behind_tail + 1;
+        behind_walker = walker + 1;
+        send_arrival(walking);
+        send_arrival(walking);
+        settle();
+
+        // Burst, stream and walks
+        watch_arrivals();
+        send_arrival(RECHECK_BURST);
+        for (int i = 0; i < RECHECK_STREAM; i++)
+          if (i == offset)
+            send_arrival(walking);
+          else
+            send_arrival(STREAM_BASE + i % STREAM_SPREAD);
+        wait_cycles(delay);
+        send_post(walking, RECHECK_WALKER);
+        send_post(behind, RECHECK_WALKER);
+        drain(WAIT_LIMIT);
+        arr_watch = 1'b0;
+
+        check_released(RECHECK_BURST, RECHECK_DEPTH);
+        check_released(walking, RECHECK_HEAD);
+        check_released(behind, 0);
+        if (desc_released[head] < 0)
+          fail($sformatf("trial %0d: counter %0d at count %0d never released its head of threshold 3",
+                         trial, walking, counter_count[walking]));
+
+        // The burst's own descriptors became due together
+        due_edge = first_edge_of(RECHECK_BURST);
+        if (last_release_of(RECHECK_BURST) - due_edge > burst_bound)
+          fail($sformatf("trial %0d: %0d releases of counter %0d took %0d cycles from its due arrival, bound %0d",
+                         trial, RECHECK_DEPTH, RECHECK_BURST, last_release_of(RECHECK_BURST) - due_edge, burst_bound));
+        walking_edge = first_edge_of(walking);
+        if (desc_released[head] >= 0) begin
+          burst_worst   = max_of(burst_worst, int'(last_release_of(RECHECK_BURST) - due_edge));
+          walking_worst = max_of(walking_worst, int'(last_release_of(walking) - walking_edge));
+          last_worst    = max_of(last_worst, int'(last_release_of(walking) - due_edge));
+        end
+
+        // Both counters to the tails' threshold, with each walker ahead of
+        // its own counter's tail
+        write_count(walking, RECHECK_TAIL);
+        write_count(behind, RECHECK_TAIL);
+        drain(WAIT_LIMIT);
+        check_released(walking, RECHECK_HEAD + 2);
+        check_released(behind, RECHECK_HEAD + 2);
+        for (int index = 0; index < desc_count; index++)
+          if (desc_released[index] < 0)
+            fail($sformatf("trial %0d: post %0d on counter %0d was never released", trial, index, desc_data[index][7:0]));
+        if (desc_released[walker] > desc_released[tail])
+          fail($sformatf("trial %0d: threshold %0d left ahead of the walker on counter %0d", trial, RECHECK_TAIL, walking));
+        if (desc_released[behind_walker] > desc_released[behind_tail])
+          fail($sformatf("trial %0d: threshold %0d left ahead of the walker on counter %0d", trial, RECHECK_TAIL, behind));
+
+        if (case_notes > notes) begin
+          failed++;
+          if (first_failed < 0)
+            first_failed = trial;
+        end
+      end
+      $display("walk_recheck: %0d trials, %0d failed%s, burst of %0d within %0d cycles (bound %0d), W's %0d due within %0d cycles of its message and %0d of the burst's",
+               RECHECK_TRIALS, failed, failed > 0 ? $sformatf(" (first %0d)", first_failed) : "",
+               RECHECK_DEPTH, burst_worst, burst_bound, RECHECK_HEAD, walking_worst, last_worst);
+      end_case();
+    endtask
+
     task automatic run_walks();
       case_join_head();
       case_walk_back();
       case_walk_met();
       case_walk_waiting();
+      case_walk_recheck();
     endtask
 
     // ========================================================================
