@@ -53,6 +53,18 @@ module tpe_burst_tb;
   localparam int RECHECK_WALKER  = 5;
   localparam int RECHECK_TAIL    = 9;
 
+  // Head joins on waiting bursts, with a post to an idle counter behind them
+  localparam int JOIN_TRIALS        = 16;
+  localparam int JOIN_BURST_COUNT   = 12;
+  localparam int JOIN_BURST_STEP    = 16;
+  localparam int JOIN_BURST_DEPTH   = 4;
+  localparam int JOIN_HEAD          = 2;
+  localparam int JOIN_THRESHOLD     = 1;
+  localparam int JOIN_IDLE_BASE     = 8;
+  localparam int JOIN_IDLE          = 2;
+  localparam int JOIN_RELEASE_STEP  = 2;
+  localparam int JOIN_OFFSET_STEP   = 6;
+
   // Long streams: ten bursting counters three apart, and 100 stream counters
   // above them that hold no descriptor
   localparam int          LONG_BURST_BASE    = 'h010;
@@ -655,6 +667,18 @@ module tpe_burst_tb;
       slot_gen[slot] = (slot_gen[slot] + 1) % 256;
       arr_queue.push_back(arrival(slot, slot_gen[slot], ctr, int'(random32() % 65536)));
       arr_gap.push_back(gap);
+    endfunction
+
+    // An arrival placed at a given position of the queue, ahead of the rest
+    function automatic void send_arrival_at(input int ctr, input int position);
+      int slot;
+      slot           = next_slot;
+      next_slot      = (next_slot + 1) % MSG_SLOTS;
+      slot_gen[slot] = (slot_gen[slot] + 1) % 256;
+      if (position > arr_queue.size())
+        position = arr_queue.size();
+      arr_queue.insert(position, arrival(slot, slot_gen[slot], ctr, int'(random32() % 65536)));
+      arr_gap.insert(position, 0);
     endfunction
 
     function automatic void send_post(input int ctr, input int threshold);
@@ -1301,12 +1325,161 @@ module tpe_burst_tb;
       end_case();
     endtask
 
+    // Twelve counters burst beside a stream, each with four descriptors of
+    // threshold 2 and two messages. Once a given number of releases has left,
+    // a post of threshold 1 goes to the bursting counter with the most left,
+    // which most likely waits for its turn, so it joins at the due head. A
+    // post of threshold 2 to an idle counter follows at once, and its two
+    // messages are placed into the stream once both posts are accepted.
+    // Nothing may hold the idle counter's post until a burst's turn.
+    task automatic case_head_join_waiting();
+      int failed;
+      int first_failed;
+      int worst;
+      int tightest;
+      int most_due;
+      begin_case("head_join_waiting");
+      failed       = 0;
+      first_failed = -1;
+      worst        = 0;
+      tightest     = -1;
+      most_due     = 0;
+      for (int trial = 0; trial < JOIN_TRIALS; trial++) begin
+        int     bursting [JOIN_BURST_COUNT];
+        int     releases;
+        int     offset;
+        int     idle;
+        int     target;
+        int     fewest;
+        int     joined;
+        int     behind;
+        int     due;
+        int     bound;
+        int     latency;
+        int     waited;
+        int     notes;
+        longint due_edge;
+
+        releases = 1 + JOIN_RELEASE_STEP * (trial % 8);
+        offset   = JOIN_OFFSET_STEP * (trial / 8);
+        idle     = JOIN_IDLE_BASE + trial % 8;
+        notes    = case_notes;
+        if (trial > 0)
+          reset_engine();
+
+        foreach (bursting[i])
+          bursting[i] = SPREAD_BASE + JOIN_BURST_STEP * i + trial;
+        for (int depth = 0; depth < JOIN_BURST_DEPTH; depth++)
+          foreach (bursting[i])
+            send_post(bursting[i], JOIN_HEAD);
+        settle();
+
+        // Bursts and stream
+        watch_arrivals();
+        for (int message = 0; message < JOIN_HEAD; message++)
+          foreach (bursting[i])
+            send_arrival(bursting[i]);
+        send_stream(STREAM_LENGTH);
+        waited = 0;
+        while (rel_edges.size() < releases || counter_count[bursting[JOIN_BURST_COUNT - 1]] < JOIN_HEAD) begin
+          @(negedge clk);
+          if (++waited == WAIT_LIMIT) begin
+            fail($sformatf("trial %0d: only %0d releases after %0d cycles", trial, rel_edges.size(), waited));
+            break;
+          end
+        end
+
+        // Head join, and the post behind it
+        target = -1;
+        fewest = JOIN_BURST_DEPTH;
+        foreach (bursting[i])
+          if (released_on(bursting[i]) > 0 && released_on(bursting[i]) < fewest) begin
+            target = bursting[i];
+            fewest = released_on(bursting[i]);
+          end
+        if (target < 0) begin
+          fail($sformatf("trial %0d: no burst in progress after %0d releases", trial, rel_edges.size()));
+          target = bursting[0];
+        end
+        joined = desc_count;
+        behind = joined + 1;
+        send_post(target, JOIN_THRESHOLD);
+        send_post(idle, JOIN_IDLE);
+        waited = 0;
+        while (desc_count <= behind) begin
+          @(negedge clk);
+          if (++waited == WAIT_LIMIT) begin
+            fail($sformatf("trial %0d: the posts to counters %0d and %0d were not accepted", trial, target, idle));
+            break;
+          end
+        end
+
+        // Messages that make the idle counter due
+        for (int message = 0; message < JOIN_IDLE; message++)
+          send_arrival_at(idle, offset + message);
+        waited = 0;
+        while (counter_count[idle] < JOIN_IDLE) begin
+          @(negedge clk);
+          if (++waited == WAIT_LIMIT) begin
+            fail($sformatf("trial %0d: the messages on counter %0d were not accepted", trial, idle));
+            break;
+          end
+        end
+        due_edge = cycle;
+        due      = due_count();
+        drain(WAIT_LIMIT);
+        arr_watch = 1'b0;
+
+        foreach (bursting[i])
+          check_released(bursting[i], JOIN_BURST_DEPTH + (bursting[i] == target));
+        check_released(idle, int'(behind < desc_count));
+        check_store_rate();
+        for (int index = 0; index < desc_count; index++)
+          if (desc_released[index] < 0)
+            fail($sformatf("trial %0d: post %0d on counter %0d was never released", trial, index,
+                           desc_data[index][7:0]));
+
+        // The idle counter's descriptor is one of the due ones on the slice at its
+        // due message, so it leaves within 15 + 2(due - 1) cycles, plus 2 for the head join
+        bound = REL_BOUND + BURST_CYCLES * (due - 1) + BURST_CYCLES;
+        if (behind < desc_count && desc_released[behind] >= 0) begin
+          latency = int'(desc_released[behind] - due_edge);
+          if (latency > bound)
+            fail($sformatf("trial %0d: counter %0d released %0d cycles after its due message, bound %0d with %0d due",
+                           trial, idle, latency, bound, due));
+          worst    = max_of(worst, latency);
+          most_due = max_of(most_due, due);
+          if (tightest < 0 || bound - latency < tightest)
+            tightest = bound - latency;
+
+          // Both posts were linked once the idle counter's descriptor left,
+          // so the head join leaves ahead of every later release of its counter
+          foreach (rel_index[i])
+            if (int'(desc_data[rel_index[i]][7:0]) == target && rel_edges[i] > desc_released[behind]
+                && desc_released[rel_index[i]] < desc_released[joined])
+              fail($sformatf("trial %0d: counter %0d released threshold %0d ahead of the head join of %0d",
+                             trial, target, JOIN_HEAD, JOIN_THRESHOLD));
+        end
+
+        if (case_notes > notes) begin
+          failed++;
+          if (first_failed < 0)
+            first_failed = trial;
+        end
+      end
+      $display("head_join_waiting: %0d trials, %0d failed%s, idle counter's descriptor within %0d cycles of its due message, tightest %0d cycles inside its bound, at most %0d due",
+               JOIN_TRIALS, failed, failed > 0 ? $sformatf(" (first %0d)", first_failed) : "",
+               worst, tightest, most_due);
+      end_case();
+    endtask
+
     task automatic run_walks();
       case_join_head();
       case_walk_back();
       case_walk_met();
       case_walk_waiting();
       case_walk_recheck();
+      case_head_join_waiting();
     endtask
 
     // ========================================================================
