@@ -1,0 +1,155 @@
+.. ============================================================================
+.. release15_lists.rst : release 1.5, the slot's waiting lists
+.. ============================================================================
+
+=====================================
+Release 1.5 and the waiting lists
+=====================================
+
+1 Cause
+=======
+
+In the 1.5 design at 915795f a repeated release that yielded the counter slot
+was parked in a park of 4 counters, and a counter that found the park full
+was found again only by a sweep of all 256 counters. The sweep asked for the
+slot only while no increment, post or configuration access waited, and under
+a steady stream of arrivals of different messages an increment waits in
+nearly every cycle. Ten counters with six descriptors each, made due together
+beside 2,000 arrivals, showed it: 40 of the 60 descriptors left within about
+110 cycles and the other 20 only after the stream had ended (burst bench,
+case ``ten_in_turn``, on the counter slot of ab6ad05).
+
+.. code-block:: text
+
+    ten_in_turn: 2010 arrivals in 4011 cycles (bound 4036), ... 60 releases in 4079 cycles (bound 133), 20 late
+
+2 Map of dropped counters
+=========================
+
+The first fix kept the park and marked each counter that found it full in a
+map of all 256 counters, from which the park took the next marked counter
+above the last one whenever it had room (ba09afc). Its first slice trial
+stopped at global route: the search for the next marked counter had been
+written as a loop, which synthesis built as a chain of 256 muxes.
+
+.. code-block:: text
+
+    The worst path runs from u_counter.dropped\[254\]$_SDFFE_PP0P_/CLK to u_counter.dropped\[16\]$_SDFFE_PP0P_/D, with slack -1095.880.
+    Error: groute.tcl, 87 setup misses by 1100.3 ps at global route, more than the limit of 10.0 ps
+
+With the search as a tree of halves the slice closed (+30.5 ps setup at SS at
+1 GHz), but the map's 256 flops, its two searches and the posts' lookup took
+the counter unit from 2,104 to 4,518 cells, and the slice's cells from
+9,041.6 to 9,466.9 um2, 56.0% of the fixed outline against 53% within 0.51.
+The review of the map raised RV-01 to RV-04 (Caxito-TPE plan review).
+
+3 Waiting lists
+===============
+
+The slot now keeps the waiting counters in two lists linked through the
+counter words themselves (afc84e4). Bits 54 to 63 of a word, free before,
+hold a mark, the next counter's number and an end bit. A counter joins the
+next round's list in the cycle in which it yields, which is always a cycle in
+which its word moves from the result to the pending register, so only that
+copy is written, and it is kept dirty. The slot takes the counters of this
+round's list newest first, and the word of each taken counter gives the next
+one a cycle later. The park and the sweep are gone, and the lists cost 20
+flops. A post that would walk into the due burst of a waiting counter is
+sent back and then waits until that counter's turn.
+
+The review of the lists raised RW-01: a second walk could overwrite the
+compare after an earlier walk while a running burst held that compare out of
+the slot, so the first walk's counter never released its due head (19 of 160
+trials on the 1.5 slot, with the park and with the lists, none on release
+1.4). Every post now waits while that compare is due (4dc2c05).
+
+Each waiting counter's turn costs the table a read and a write, as an
+increment does, so with bursts due on many counters the stream of arrivals
+loses up to 2 cycles a counter (RV-01). The interface, section 11, gives the
+arrivals 2(K - 8) more cycles for bursts due on K > 8 counters, and the burst
+bench's cases of 12 to 64 counters hold it.
+
+The slice trial at afc84e4 (``make final-slice``, 8 threads) gave these
+figures beside those of the 1.5 recorded run at 915795f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 915795f
+     - Map (tree search)
+     - Waiting lists, afc84e4
+   * - counter unit, cells / flops (synthesis)
+     - 2,104 / 271
+     - 4,518 / 527
+     - 1,862 / 237
+   * - slice cells and macros, placed area
+     - 9,041.6 um2, 53.5%
+     - 9,466.9 um2, 56.0%
+     - 8,974.9 um2, 53.1%
+   * - slice setup at SS, 1 GHz (flow)
+     - +54.4 ps
+     - +30.5 ps
+     - +52.2 ps
+   * - ``ten_in_turn``, releases
+     - 60 in 4,079 cycles, 20 after the stream
+     - 60 in 121 cycles
+     - 60 in 121 cycles
+
+4 Boundary skew report
+======================
+
+The recorded run at 915795f stopped at the baseline's boundary skew report,
+whose own estimate of ``u_slice2``'s pair skew at SS was 20.8 ps against
+flat timing's 23.8 ps. The slice's session put one slew on its clock port,
+the mean of the late rising slews at the four slice pins (36.2 ps at SS), for
+early and late arrivals alike, while flat timing sees each slice behind its
+own pin. ``u_slice2`` hangs on a leaf with a 30.0 ps late and 26.1 ps early
+slew, so its port registers were timed 3.0 ps late. The slice's session now
+times each slice's port registers behind that slice's own slews from the
+top's session (a48b8c4), and the report agrees with flat timing within
+0.8 ps in all eight rows, with its agreement still 3 ps. On the layouts of
+915795f it gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, slice
+     - Before
+     - After
+     - Flat
+   * - SS ``u_slice0``
+     - 17.7 ps
+     - 17.6 ps
+     - 16.8 ps
+   * - SS ``u_slice1``
+     - 17.9 ps
+     - 17.8 ps
+     - 17.0 ps
+   * - SS ``u_slice2``
+     - 20.8 ps
+     - 23.2 ps
+     - 23.8 ps
+   * - SS ``u_slice3``
+     - 18.1 ps
+     - 18.6 ps
+     - 19.2 ps
+   * - FF ``u_slice0``
+     - 10.7 ps
+     - 11.2 ps
+     - 11.8 ps
+   * - FF ``u_slice1``
+     - 10.9 ps
+     - 11.4 ps
+     - 12.0 ps
+   * - FF ``u_slice2``
+     - 22.3 ps
+     - 22.6 ps
+     - 22.9 ps
+   * - FF ``u_slice3``
+     - 20.9 ps
+     - 20.6 ps
+     - 20.8 ps
+
+``make baseline-test`` now also raises ``u_slice2``'s flat pair skew at SS by
+5 ps in a copy, and the report fails on it as it must.
