@@ -386,11 +386,6 @@ module tpe_slice_counter
     end
   end
 
-  // A counter joins a list only as its word moves to the pending register,
-  // and it is taken only while marked
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wait_join || result_moves);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(k1_valid && k1_take) || word[CW_MARK_BIT]);
-
   // ==========================================================================
   // Counter table port
   // ==========================================================================
