@@ -179,7 +179,7 @@ dict for {leaf_name iterms} $gates {
     set miss [expr {abs([lindex $lead end] - $south_tap_lead)}]
     puts [format "south tap %d on %s: gates lead by %s ps" $tap_index [$net getName] \
             [join [lmap value $lead {format %.1f $value}] /]]
-    if {$best eq {} || $miss < [lindex $best 0]} {
+    if {[lindex $lead 0] <= $south_tap_lead_most && ($best eq {} || $miss < [lindex $best 0])} {
       set best [list $miss $net $lead]
     }
     [$tap findITerm A] disconnect

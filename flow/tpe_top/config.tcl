@@ -211,10 +211,14 @@ set slice_pin_slew     31
 set boundary_ports     {^(arr|post|cpl|rel|cfg|rst)_}
 
 # The post and arrival stations' clock gates move to taps of their own,
-# which clock the stations' registers about 25 ps earlier at FF (ps).
-set south_tap_gates    {u_io_south.u_post_station.g_gated.* u_io_south.u_arr_station.g_gated.*}
-set south_tap_buffer   BUFx8_ASAP7_75t_SL
-set south_tap_lead     25
+# which clock the stations' registers about 25 ps earlier at FF (ps). A
+# tap may lead by at most south_tap_lead_most at SS, since the stations'
+# registers must stay within 50 ps of the mean arrival of the port
+# registers at 1 GHz; a lead of 63.8 ps put them 51.2 ps early.
+set south_tap_gates     {u_io_south.u_post_station.g_gated.* u_io_south.u_arr_station.g_gated.*}
+set south_tap_buffer    BUFx8_ASAP7_75t_SL
+set south_tap_lead      25
+set south_tap_lead_most 45
 
 # After the tree each chain keeps its flops and is stitched again in order
 # of clock arrival at FF, latest first, in steps of this many ps, each step
