@@ -573,3 +573,55 @@ report lines, cause and fix.
      - 0, 0
      - 3,210.9 um2 slice cells, 53.5%; 88,376 um2 die
      - ``release15.rst``
+   * - slice with the map of dropped counters, first trial
+     - ba09afc
+     - global route FAIL (87 setup misses)
+     - -1,100.3 ps at global route
+     - not recorded
+     - not judged
+     - 0
+     - not run
+     - the map's search built as a chain of 256 muxes
+     - ``release15_lists.rst``
+   * - slice with the map, search as a tree
+     - ba09afc with the tree, in the working tree
+     - final stage of the slice
+     - +30.5 ps slice (flow, 1 GHz)
+     - 0
+     - +10.6 ps slice (flow)
+     - 0
+     - 0, not run
+     - 9,466.9 um2 of cells and macros, 56.0% against 53% within 0.51
+     - ``release15_lists.rst``
+   * - slice with the waiting lists
+     - afc84e4
+     - final stage of the slice
+     - +52.2 ps slice (flow, 1 GHz)
+     - 0
+     - +7.6 ps slice (flow)
+     - 0
+     - 0, not run
+     - 8,974.9 um2 of cells and macros, 53.1%
+     - ``release15_lists.rst``
+   * - release 1.5 recorded run with the waiting lists, first attempt
+     - b13ed74
+     - sign-off of the slice configurations PASS; the top's FAIL on
+       ``gatesim`` (a list assertion before the first reset) and, at 1 GHz,
+       on ``clocks`` (port skew)
+     - flow figures only
+     - 0
+     - not judged
+     - 0
+     - not judged
+     - port registers 51.3 ps from the mean at 1 GHz against 50 ps
+     - ``release15_lists.rst``
+   * - top with the south taps' lead bounded, on a copy of that build
+     - 70ef94c, in a scratch checkout
+     - top layout, sign-off ``clocks`` and ``slack`` of ``tpe_top_1ghz``
+     - +120.9 ps top at 1 GHz (sign-off)
+     - 0
+     - +10.0 ps top
+     - 0
+     - not run
+     - port skew 36.8 ps at 1 GHz (limit 50)
+     - ``release15_lists.rst``
