@@ -24,14 +24,15 @@ needed to place, supply, clock, constrain and test the block.
 
 Every figure measured on a layout comes from the recorded run "release 1.5
 run", ``make signoff SIGNOFF_ARGS=--record RUN_NAME='release 1.5 run'``
-with its hand-off, from a clean checkout of commit 915795f with an empty
-build folder, unless a section names another run. No release run of
-release 1.5 has been made. In the recorded run all four sign-off
-configurations gave ``SIGNOFF PASS`` and every project check passed except
-the boundary skew report of the baseline, the last step of ``make
-signoff``, which failed its agreement with flat timing (section 5), so
-``make signoff`` stopped there. Each section or table names the reports of
-that run that it was read from, with paths inside its build folder.
+with its hand-off (``make handoff``), from a clean checkout of commit
+70ef94c with an empty build folder, unless a section names another run. In
+that run all four sign-off configurations gave ``SIGNOFF PASS``
+(``tpe_slice`` and ``tpe_slice_1ghz`` with 28 checks each, ``tpe_top`` and
+``tpe_top_1ghz`` with 29 each), and every project check passed, the
+baseline included, so ``make signoff`` ran to its end. Release 1.5 is
+commit ed36572, whose release run is described in the README, section 3.
+Each section or table names the reports of the recorded run that it was
+read from, with paths inside its build folder.
 Figures that rest on the SRAMs' typical-only views are estimates
 (section 9).
 
@@ -40,11 +41,14 @@ Figures that rest on the SRAMs' typical-only views are estimates
 
 Release 1.5 has the function of release 1.4 at every port except in the
 counter slot of each slice. A release gives the next cycle to a waiting
-increment, post or configuration access, counters whose release bursts
-wait are kept in a park of 4, and a counter that finds the park full is
-found again by a sweep of the slice's counters (Caxito-TPE interface,
-sections 7.4 and 11). It is built anew from the RTL at the same outlines,
-pins, clocks and modes as release 1.2, closed for 1 GHz as well as
+increment, post or configuration access. A counter whose release burst
+waits for its turn joins a waiting list that is linked through the free
+bits of the counter words, and the lists are served in rounds, so N
+descriptors that become due together leave within 15 + 2(N - 1) cycles
+however long the arrivals go on. Every post waits while the compare after
+a walk is due (Caxito-TPE interface, sections 7.3, 7.4 and 11). It is
+built anew from the RTL at the same outlines, pins, clocks and modes as
+release 1.2, closed for 1 GHz as well as
 800 MHz, with the slice budgets of section 10. Each of the 28 SRAMs is clocked through a
 clock gate that its chip enable opens (section 7), and each word of a
 slice's release queue through a clock gate of its own. Both levels hold
@@ -107,7 +111,7 @@ cell, on any warning of the session, on a driver with loads but without
 parasitics, and on more unloaded drivers without parasitics than the
 release 1.0 layouts had (17 in the slice, 4 at the top). The outputs of the
 spare cells and of the unused tie cell of each ID bit drive nothing and are
-counted apart. The read-back of the recorded run at 915795f is listed
+counted apart. The read-back of the recorded run at 70ef94c is listed
 below, at SS, from the flow's SPEF (sign-off extracts its own), as
 ``build/handoff/readback/tpe_slice/report.txt`` and
 ``build/handoff/readback/tpe_top/report.txt`` give it.
@@ -123,32 +127,32 @@ below, at SS, from the flow's SPEF (sign-off extracts its own), as
      - Unloaded drivers, spare outputs
    * - ``tpe_slice``
      - ``func``, 800 MHz / 1 GHz
-     - +59.7 / +57.7 ps
-     - +22.3 ps
-     - 18,858
+     - +52.9 / +50.9 ps
+     - +14.8 ps
+     - 18,346
      - 14, 224
    * - ``tpe_slice``
      - ``shift``, both grades
-     - +6,711.8 ps
-     - +26.3 ps
-     - 18,858
+     - +6,706.3 ps
+     - +24.5 ps
+     - 18,346
      - 14, 224
    * - ``tpe_top``
      - ``func``, 800 MHz / 1 GHz
-     - +257.8 / +117.8 ps
-     - +35.2 ps
-     - 19,643
+     - +276.9 / +126.9 ps
+     - +42.3 ps
+     - 19,679
      - 4, 120
    * - ``tpe_top``
      - ``shift``, 800 MHz / 1 GHz
-     - +593.7 / +343.7 ps
-     - +47.0 ps
-     - 19,643
+     - +457.7 / +207.7 ps
+     - +47.9 ps
+     - 19,679
      - 4, 120
 
 The GDS handed over is byte for byte the GDS that sign-off read, at both
 levels (SHA-256 of ``build/handoff/tpe_*/tpe_*.gds`` against the inputs of
-each ``report.json``). Every manifest row names ``915795f-dirty``, since a
+each ``report.json``). Every manifest row names ``70ef94c-dirty``, since a
 recorded run writes its rows of ``runs/signoff.csv`` and the generated
 tables into its checkout before the hand-off. A release run's manifests
 must name a clean commit (README, section 3).
@@ -164,12 +168,12 @@ pairs of slices stand either side of a vertical spine 48.384 um wide, with
 a plain channel of 9.99 um between the near and the far pair. Each slice
 is 89.856 x 188.73 um (16,958.5 um2) and keeps a halo of 1.08 um. The sizes
 follow from the slice's outline (Caxito-TPE specification, section 5.1),
-and the recorded run at 915795f measured the same outlines and channel
+and the recorded run at 70ef94c measured the same outlines and channel
 (both levels' ``report.json`` and ``build/checks/targets.log``). In that
-run the slice's cells, spare cells included, take 3,210.9 um2, a
-utilization of 53.5% against the target of 53% (``targets.log``), and its
-placed layout holds 18,851 cells against 19,639 at the top
-(``report.json``). Synthesis gives 16,240 cells in the slice and 12,236 at
+run the slice's cells, spare cells included, take 3,141.6 um2, a
+utilization of 53.1% against the target of 53% (``targets.log``), and its
+placed layout holds 18,339 cells against 19,675 at the top
+(``report.json``). Synthesis gives 15,561 cells in the slice and 12,232 at
 the top. The floorplan stage
 places the slice instances at the origins listed below and stops if one
 lands elsewhere. MY is written as FN in the DEF.
@@ -238,8 +242,8 @@ below the far pair, and alternate between the two layers.
 The floorplan stage of each level places every signal pin from its settings
 and the port list, so no pin moves with the netlist or the layout. The pin
 spans of the top are listed below. The south span is read from the routed
-top of the recorded run at 915795f (section 3.3), and the mouths' spans
-follow from the floorplan stage's settings at 915795f. Every signal pin of
+top of the recorded run at 70ef94c (section 3.3), and the mouths' spans
+follow from the floorplan stage's settings at 70ef94c. Every signal pin of
 both levels stands where it stood in release 1.0, on the same layer.
 
 .. list-table::
@@ -266,7 +270,7 @@ not show.
 Inside the top each slice has its pins on M6 along its spine edge, on every
 second M6 track clear of the straps, and its supply pins are its own M6
 straps. The slice's pin groups, as its floorplan stage places them at
-915795f (slice coordinates with R0), are listed below from south to north.
+70ef94c (slice coordinates with R0), are listed below from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +351,7 @@ The clusters stand as listed below. The flow puts each cluster at a point of
 its grid or line, and legalization then moves its cells to free sites
 nearby, so the cell origins are given by the spare lists of each run
 (``build/handoff/spares/tpe_slice.csv`` and ``tpe_top.csv``). In the recorded
-run at 915795f the lists found every cell on its master and every input on
+run at 70ef94c the lists found every cell on its master and every input on
 its cluster's TIELO. No spare cell is used in release 1.5, and the read-back of
 section 2 counts every spare output as open: 224 in the slice, and 120 at
 the top with the unused tie cell of each ID bit.
@@ -383,7 +387,7 @@ open. Each bit is set by the V1 via (``VIA12``) on the output pin of the
 cell that drives the mux, so a revision moves that via, with the short wire
 at it, to the pin of the other cell of the pair.
 
-The bits of the 1.5 design are listed below. In the recorded run at 915795f
+The bits of release 1.5 are listed below. In the recorded run at 70ef94c
 the spare list of the top (``build/handoff/spares/tpe_top.csv``) read 0x05
 from the tie cells (ID 0x54504505), and it gives the place of each bit's
 cells and the V1 via at the pin that drives the mux, in top coordinates.
@@ -398,35 +402,35 @@ cells and the V1 via at the pin that drives the mux, in top coordinates.
    * - 0
      - 1
      - ``g_bit[0].u_high``
-     - 131.463, 196.137
+     - 132.111, 196.209
    * - 1
      - 0
      - ``g_bit[1].u_low``
-     - 131.841, 195.903
+     - 132.651, 196.065
    * - 2
      - 1
      - ``g_bit[2].u_high``
-     - 128.925, 199.989
+     - 131.031, 197.019
    * - 3
      - 0
      - ``g_bit[3].u_low``
-     - 129.195, 198.099
+     - 131.517, 196.713
    * - 4
      - 0
      - ``g_bit[4].u_low``
-     - 128.979, 200.529
+     - 130.977, 199.989
    * - 5
      - 0
      - ``g_bit[5].u_low``
-     - 129.195, 202.851
+     - 130.707, 201.339
    * - 6
      - 0
      - ``g_bit[6].u_low``
-     - 129.141, 202.149
+     - 131.031, 198.531
    * - 7
      - 0
      - ``g_bit[7].u_low``
-     - 129.195, 201.609
+     - 130.869, 200.529
 
 4 Power
 =======
@@ -464,7 +468,7 @@ points, as listed below.
 
 The limit of 3% static drop per rail is split between the levels, with
 1.0% inside a slice, from its M6 pins, and 2.0% at the top, from the bumps
-to the slice pins. The drops and the power of the recorded run at 915795f
+to the slice pins. The drops and the power of the recorded run at 70ef94c
 at both grades are listed below, from the ``ir`` and ``power`` checks of each
 configuration's sign-off (``build/signoff/CONFIG/report.json``, with CONFIG
 one of ``tpe_slice``, ``tpe_top``, ``tpe_slice_1ghz`` and ``tpe_top_1ghz``)
@@ -483,36 +487,36 @@ typical only.
      - Top (limit 2.0%)
      - Sum (limit 3%)
    * - static drop, VDD, 800 MHz
-     - 0.13%
-     - 0.72%
-     - 0.84%
-   * - static drop, VSS, 800 MHz
-     - 0.15%
-     - 0.76%
-     - 0.91%
-   * - static drop, VDD, 1 GHz
      - 0.16%
+     - 0.71%
+     - 0.87%
+   * - static drop, VSS, 800 MHz
+     - 0.13%
+     - 0.75%
      - 0.88%
-     - 1.04%
+   * - static drop, VDD, 1 GHz
+     - 0.20%
+     - 0.88%
+     - 1.08%
    * - static drop, VSS, 1 GHz
-     - 0.19%
+     - 0.16%
      - 0.93%
-     - 1.13%
+     - 1.09%
    * - power, TT, 800 MHz
-     - 24.38 mW
-     - 99.44 mW, the four slices included
+     - 24.32 mW
+     - 99.15 mW, the four slices included
      -
    * - power, TT, 1 GHz
-     - 30.12 mW
-     - 122.80 mW, the four slices included
+     - 30.04 mW
+     - 122.43 mW, the four slices included
      -
 
 The power of each level by cell group at 800 MHz, from ``make power-groups``
 on the same sign-off runs (``build/checks/baseline/power_tpe_slice.txt`` and
 ``power_tpe_top.txt``), is listed below in mW. The top counts each slice at
-the 24.38 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
-1.460 mW and the top's 2.336 mW, of which the top's clock tree takes
-0.977 mW (``power_tpe_slice_1ghz.txt`` and ``power_tpe_top_1ghz.txt``).
+the 24.32 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
+1.387 mW and the top's 2.265 mW, of which the top's clock tree takes
+0.926 mW (``power_tpe_slice_1ghz.txt`` and ``power_tpe_top_1ghz.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -521,32 +525,32 @@ the 24.38 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
      - Slice
      - Top
    * - clock tree
-     - 0.585
-     - 0.798
+     - 0.555
+     - 0.754
    * - registers
-     - 0.393
-     - 0.422
+     - 0.359
+     - 0.420
    * - clock gates
-     - 0.076
-     - 0.047
+     - 0.082
+     - 0.044
    * - hold cells
-     - 0.002
-     - 0.076
+     - 0.004
+     - 0.063
    * - spare cells
      - 0.031
      - 0.016
    * - port buffers
      - 0.005
-     - 0.119
+     - 0.042
    * - other buffers and inverters
-     - 0.034
-     - 0.354
+     - 0.037
+     - 0.437
    * - other logic
-     - 0.059
-     - 0.099
+     - 0.055
+     - 0.097
    * - the level's own cells
-     - 1.186
-     - 1.931
+     - 1.128
+     - 1.872
    * - seven SRAMs, Liberty power
      - 2.192
      -
@@ -555,10 +559,10 @@ the 24.38 mW of the slice's own sign-off. At 1 GHz the slice's own cells draw
      -
    * - four slices
      -
-     - 97.513
+     - 97.280
    * - total
-     - 24.378
-     - 99.444
+     - 24.320
+     - 99.152
 
 5 Clocks
 ========
@@ -603,11 +607,20 @@ their own, ``BUFx8`` cells on nets further up the tree, which lead the
 gates' own leaves. The south inputs have a minimum
 input delay of 0 from the mean ``clk`` arrival, and the earlier clock
 shortens the hold chains that those stations' registers need (section 8.4).
+The clock stage puts each tap on the net whose lead at FF comes nearest
+25 ps, among the nets that lead by at most 45 ps at SS. The bound keeps the
+stations' registers within the 50 ps that the top's port registers may
+stand from their mean arrival at 1 GHz. In the recorded run the two taps
+lead by 41.5 and 31.2 ps at SS (24.2 and 14.3 ps at FF), as the top's clock
+log gives them (``build/tpe_top/clock/clock.log``). The top's port
+registers then stand at most 36.8 ps from their mean arrival at SS, the
+worst being a register of the south arrival station
+(``build/signoff/tpe_top_1ghz/report.json``).
 
 The mean ``clk`` arrival at each level's registers, and the mean ``hclk``
 arrival at the top, are listed below from the sign-off of each level
 (``build/signoff/tpe_slice/report.json`` and ``tpe_top/report.json``) in
-the recorded run at 915795f. The arrivals are the same at both grades and
+the recorded run at 70ef94c. The arrivals are the same at both grades and
 in both modes. The slice's arrival counts from its own clock pin.
 
 .. list-table::
@@ -618,25 +631,25 @@ in both modes. The slice's arrival counts from its own clock pin.
      - TT
      - FF
    * - ``clk``, ``tpe_slice``
-     - 203.2 ps
-     - 146.2 ps
-     - 114.3 ps
+     - 196.0 ps
+     - 141.3 ps
+     - 111.0 ps
    * - ``clk``, ``tpe_top``
-     - 336.3 ps
-     - 263.5 ps
-     - 225.6 ps
+     - 364.1 ps
+     - 283.1 ps
+     - 239.9 ps
    * - ``hclk``, ``tpe_top``
-     - 151.5 ps
-     - 113.2 ps
-     - 94.0 ps
+     - 125.9 ps
+     - 94.4 ps
+     - 77.8 ps
 
 The limit on the boundary skew is 30 ps between facing registers, and the
 worst pair of the flat runs is the boundary skew that the targets check
 reports. Both grades have the same clock trees and the same pairs. The
-pairs of each slice in the recorded run at 915795f, from the targets check
+pairs of each slice in the recorded run at 70ef94c, from the targets check
 of each grade (``build/checks/targets.log`` and ``targets_1ghz.log``), are
-listed below. The worst is 23.8 ps at SS, 6.2 ps inside the limit, and
-22.9 ps at FF, 7.1 ps inside it, both at ``u_slice2``.
+listed below. The worst is 20.3 ps at SS, 9.7 ps inside the limit, and
+23.7 ps at FF, 6.3 ps inside it, both at ``u_slice3``.
 
 .. list-table::
    :header-rows: 1
@@ -646,28 +659,30 @@ listed below. The worst is 23.8 ps at SS, 6.2 ps inside the limit, and
      - Pair skew, FF
      - Insertion at SS, slice / spine
    * - ``u_slice0``
-     - 16.8 ps
+     - 12.3 ps
      - 11.8 ps
-     - 343.0 / 334.6 ps
+     - 369.6 / 363.4 ps
    * - ``u_slice1``
-     - 17.0 ps
-     - 12.0 ps
-     - 343.1 / 334.5 ps
+     - 12.1 ps
+     - 12.4 ps
+     - 369.4 / 363.7 ps
    * - ``u_slice2``
-     - 23.8 ps
-     - 22.9 ps
-     - 320.3 / 330.8 ps
+     - 12.0 ps
+     - 12.4 ps
+     - 369.3 / 363.1 ps
    * - ``u_slice3``
-     - 19.2 ps
-     - 20.8 ps
-     - 324.7 / 332.1 ps
+     - 20.3 ps
+     - 23.7 ps
+     - 347.6 / 363.5 ps
 
 The baseline's boundary skew report (``build/checks/baseline/skew.txt``)
 estimates the same pairs from the clock arrivals at the ports and must
-agree with flat timing within 3 ps. In the recorded run its estimate for
-``u_slice2`` at SS, 20.8 ps, is 3.0 ps under flat timing's 23.8 ps, so the
-report failed and ``make signoff`` stopped at it. The skew stated here is
-that of flat timing.
+agree with flat timing within 3 ps. It now times each slice's port
+registers behind that slice's own early and late clock pin slews from the
+top. In the recorded run its estimates agree with flat timing within
+0.9 ps on all eight rows, and its worst pair is 23.5 ps at FF
+(``u_slice3``, 23.7 ps in flat timing), so the report passes. The skew
+stated here is that of flat timing.
 
 Inside each slice the seven SRAM clock pins hang on a branch of their own,
 with each SRAM's clock gate (section 7) on the branch ahead of the SRAM's
@@ -771,7 +786,7 @@ test ports are listed below.
        ``clk`` chains, chain 25 the top's ``hclk`` chain
 
 Both clocks shift at 100 MHz (10 ns). The scan shift check of the recorded
-run at 915795f traced all 26 chains in the final netlists and shifted through each,
+run at 70ef94c traced all 26 chains in the final netlists and shifted through each,
 and its log (``build/checks/scan/tpe_top/check.log``) gives each chain's
 flop count and whether it inverts.
 
@@ -965,7 +980,7 @@ The bounds hold in shift too, where they are far shorter than the period.
 8.3 Timing results
 ------------------
 
-The worst slacks of the recorded run at 915795f are listed below, from the
+The worst slacks of the recorded run at 70ef94c are listed below, from the
 sign-off of
 each configuration (``build/signoff/CONFIG/report.json`` and the path
 reports under ``timing``) and from flat timing of the top with its four
@@ -982,40 +997,45 @@ grades, since no hold check depends on the period.
      - Top
      - Flat
    * - setup, ``func``, SS
-     - +60.9 ps at both grades
-     - +260.2 / +115.3 ps
-     - +232.6 / +60.4 ps
+     - +58.2 / +55.3 ps
+     - +270.9 / +120.9 ps
+     - +246.4 / +56.3 ps
    * - setup, ``shift``, SS
-     - +6.69 ns at both grades
-     - +606.6 / +356.6 ps
-     - +584.1 / +334.1 ps
+     - +6.71 ns at both grades
+     - +454.9 / +204.9 ps
+     - +457.5 / +207.5 ps
    * - hold, FF
-     - +13.6 ps
-     - +7.8 ps
-     - +5.7 ps, both modes
+     - +5.8 ps
+     - +10.0 ps
+     - +9.95 ps, both modes
    * - hold, worst corner
-     - +13.6 ps, at FF
-     - +7.8 ps, at FF
+     - +5.8 ps, at FF
+     - +10.0 ps, at FF
      -
    * - TNS, setup
      - 0
      - 0
      - 0
 
-The slice's worst ``func`` setup path at both grades is a port path, from
-``cpl_ready`` to the enable of the clock gate ``u_egress.u_cpl_skid_gate``.
-Its ports keep the same time inside the slice at both grades, so its slack
-does not change with the period. In flat timing the worst ``func`` setup
-path at 800 MHz runs from a threshold register of ``u_slice1`` to the
-output ``scan_out[7]``, and at 1 GHz from the counter table's SRAM in
-``u_slice3`` to the threshold register ``u_defer.g_entry[12]``. The worst
-flat hold path runs from ``post_data[27]`` to its south station register
-at FF.
+The slice's worst ``func`` setup path at 800 MHz is a port path, from
+``post_valid`` to the register ``u_defer.post_ready``. Its ports keep the
+same time inside the slice at both grades, so its slack does not change
+with the period. At 1 GHz a path from the counter table's SRAM to the
+enable of the clock gate ``u_defer.g_entry[10].u_entry_gate`` is worse.
+The slice's worst hold path runs from ``scan_in[2]`` to the scan input of
+the register ``u_defer.g_entry[54].entry_next[4]`` at FF. In flat timing the
+worst ``func`` setup path at 800 MHz runs from a threshold register of
+``u_slice2`` to the output ``scan_out[11]``, and at 1 GHz from the counter
+table's SRAM in ``u_slice3`` to the enable of the clock gate
+``u_defer.g_entry[10].u_entry_gate``. The worst ``shift`` setup path, at
+the top and in flat timing, runs from ``rst_n`` to a completion egress
+station (``g_egress[2].u_cpl_station``). The worst flat hold path runs
+from ``post_valid`` to its south station register at FF.
 
 8.4 Hold cells
 --------------
 
-The hold cells of the recorded run at 915795f are listed below by path
+The hold cells of the recorded run at 70ef94c are listed below by path
 class, from the
 hold tables of both levels (``build/checks/baseline/hold_tpe_slice.txt`` and
 ``hold_tpe_top.txt``). Both grades share them, since they share the
@@ -1029,23 +1049,23 @@ slice, 10 ps at the top and 10 ps in shift at both levels.
      - Slice
      - Top
    * - scan shift
-     - 118
-     - 45
+     - 43
+     - 89
    * - inputs to registers (south inputs at the top)
-     - 38
-     - 489
+     - 3
+     - 366
    * - registers to SRAM inputs
-     - 225
+     - 317
      -
    * - registers to registers
      - 0
-     - 1
+     - 0
    * - all
-     - 381
-     - 535
+     - 363
+     - 455
 
-Of the top's 489 input cells, 363 stand on chains that would fail hold
-without them, and of the slice's 225 SRAM input cells, 6 (section 11).
+Of the top's 366 input cells, 362 stand on chains that would fail hold
+without them, and of the slice's 317 SRAM input cells, 106 (section 11).
 
 9 SRAM views
 ============
@@ -1068,7 +1088,7 @@ layouts of the SRAMs are at hand.
      - the slice's sign-off, with the SRAM derate set for the new views
    * - SRAM input hold
      - 55 ps of hold at every corner, met by the SRAM clock branch's lead,
-       aimed at 64 ps at SS, and by 225 hold cells
+       aimed at 64 ps at SS, and by 317 hold cells
      - the slice's clock tree and hold repair, if the real hold differs
    * - slice timing views
      - the slice's Liberty views at SS, TT and FF, and so the top's
@@ -1122,21 +1142,24 @@ below.
      - 0
 
 One set of budgets must hold in all four placed contexts at each grade. The
-slice budget check of the recorded run at 915795f
+slice budget check of the recorded run at 70ef94c
 (``build/checks/slice_budgets.log`` and ``slice_budgets_1ghz.log``) found
 each of the 208 group slacks of the two modes at 0 ps or more at each
-grade, the least being 22.3 ps (``u_slice2``, release outputs, ``func`` at
+grade, the least being 19.7 ps (``u_slice3``, release outputs, ``func`` at
 FF). The top gave every input group at least its least input delay, with
-36.4 ps of margin at the least (scan and test). The reset arrives at
-158.0 ps at FF at the earliest (``u_slice0``), 133.0 ps more than its
-least input delay of 25 ps. Section 12 gives the slack of each port group of each slice in
+38.3 ps of margin at the least (posts). The reset arrives at 123.0 ps at
+FF at the earliest (``u_slice0``), 98.0 ps more than its least input delay
+of 25 ps. Section 12 gives the slack of each port group of each slice in
 the flat runs of both grades.
 
 11 Known weaknesses
 ===================
 
 The weaknesses that remain in release 1.5 are listed below. The figures are
-those of the recorded run at 915795f, at both grades unless a row names one.
+those of the recorded run at 70ef94c, at both grades unless a row names one.
+The mutant and coverage figures come from each configuration's sign-off
+(``build/signoff/CONFIG/report.json`` and ``mutants/mutants.csv``), and the
+cycle counts from the burst bench's logs (``build/unit/burst_*.log``).
 
 .. list-table::
    :header-rows: 1
@@ -1148,46 +1171,70 @@ those of the recorded run at 915795f, at both grades unless a row names one.
      - ``tpe_top_1ghz`` catches 29 of 30 mutants (bar 26), missing the
        core reset left out of ``resync_ack``
      - the bench's case counts ``clk`` edges, and at 1.0 ns the fault ends
-       before ``hresetn`` is sampled high. The top unit bench catches it at
-       both periods (``make bridge-mutant-test``), and the locked bench
-       can't change.
+       before ``hresetn`` is sampled high. The locked bench catches it at
+       800 MHz and the top unit bench at 1 GHz (``make
+       bridge-mutant-test``), and the locked bench can't change.
    * - the counter slot's logic rests on the extra benches
-     - by the main bench alone the slice catches 28 of 30 mutants and 17 of
-       20 control mutants, with 98.8% of lines and branches, and that is
-       what binds at a release. With the burst and queue benches it
-       catches 29 of 30 and 19 of 20, with 100% of both, and misses bit 1
-       of the sweep's count (``sweep_left``) and the park's compare
-       (``park_hit``) stuck at 0.
-     - the main bench is locked, so the slot's bursts, park and sweep and a
-       branch of the release queue are reached only by the extra benches,
-       which do not count at a release. Both checks pass within their bars
-       (85% and 70%).
+     - by the main bench alone the slice catches 28 of 30 mutants and 19 of
+       20 control mutants, with 99.6% of lines and 99.2% of branches, and
+       that is what binds at a release. It misses ``post_at_head`` stuck
+       at 1 (``u_counter.post_held``), ``grant[0]`` inverted
+       (``u_counter.k1_release``) and the control mutant ``grant[1]`` stuck
+       at 1 (``u_counter.recheck_taken``), which the burst bench catches.
+       With the burst and queue benches the slice catches 30 of 30 and 20
+       of 20, with 100% of both. At the top the main bench alone also
+       misses a mutant of the waiting lists (``u_counter.list_top``), so it
+       catches 29 of 30 at 800 MHz and 28 of 30 at 1 GHz.
+     - the main bench is locked, so the slot's bursts, waiting lists and
+       walks are reached in full only by the extra benches, which do not
+       count at a release. The two lines that the main bench leaves hold a
+       post that walks into a waiting counter's burst. Both checks pass
+       within their bars (85% and 70%).
    * - posts to several counters slow an arrival stream
-     - 60 posts on 16 counters beside 120 arrivals take 334 cycles, where
-       the rate of 2N + 16 gives 256
+     - not measured in this run, since none of its benches holds the case.
+       In the plan review's case 60 posts on 16 counters beside 120
+       arrivals took 334 cycles, where the rate of 2N + 16 gives 256, on
+       release 1.4 and on an earlier 1.5 slot (Caxito-TPE plan review,
+       SL-01).
      - a post to a counter that is not among the slot's two newest words
        takes a read and a write of the counter table, as an increment does
        (Caxito-TPE interface, section 11)
-   * - a counter that finds the park full waits for the stream to pause
-     - its due descriptors wait for the sweep, which needs up to 512 cycles
-       with no other change waiting
-     - the sweep takes only cycles in which no increment, post or
-       configuration access waits, and a steady stream of arrivals of
-       different messages leaves none (Caxito-TPE interface, section 7.4)
+   * - bursts due on more than 8 counters slow the arrivals
+     - up to 2(K - 8) cycles more than 2N + 16 while bursts are due on K
+       counters of a slice. With 12 counters the tightest part of the
+       stream kept 6 cycles inside its bound with 8 cycles of allowance,
+       and with 64 counters 184 arrivals took 354 cycles against 496 with
+       112 of allowance, while the 64 releases left within 137 cycles
+       (bound 141), as ``burst_overflow.log`` gives them
+     - a counter whose burst waits for its turn costs a read and a write of
+       the counter table, which the arrivals' increments also need
+       (Caxito-TPE interface, section 11)
+   * - posts wait behind the compare after a walk
+     - a post that follows one that walked waits until the walked counter
+       has been compared again, and that compare waits for any release
+       burst running on the slice. In the case ``walk_recheck`` (96 trials,
+       none failed) a burst of 30 left within 70 cycles (bound 73) and the
+       walked counter's 6 due descriptors within 82 cycles of their
+       message, as ``burst_walks.log`` gives them. The posts' own wait is
+       not measured in this run.
+     - without the wait a second walk overwrote the compare that a running
+       burst held out of the slot, and that counter's due head was never
+       released (Caxito-TPE interface, section 7.3, and Caxito-TPE plan
+       review, RW-01)
    * - hold chains at the south inputs
-     - 489 cells, 363 of them needed
+     - 366 cells, 362 of them needed
      - the taps of the south stations (section 5) do not lead far enough
-       to clear the chains
+       to clear the chains, and may lead by at most 45 ps at SS
    * - hold chains at the SRAM inputs
-     - 225 cells in each slice, 6 of them needed
-     - the SRAM clock gates stand in the SRAM branch, and 219 of the cells
+     - 317 cells in each slice, 106 of them needed
+     - the SRAM clock gates stand in the SRAM branch, and 316 of the cells
        are placed by the clock tree stage, ahead of routing
    * - ``rst_n`` to the slices
      - no constraint holds it to the slices' input budget of 900 ps at
        800 MHz and 650 ps at 1 GHz
      - a setup repair may size its chain down. Flat timing and the slice
        budget check judge it in every run, and both pass, with at least
-       359.6 ps of setup slack at 1 GHz and 133.0 ps above its least input
+       263.8 ps of setup slack at 1 GHz and 98.0 ps above its least input
        delay.
    * - release stations kept from their pins
      - about a third of the wires across the foot's top edge
