@@ -599,7 +599,7 @@ The registers are listed below by byte address.
      - ID
      - RO
      - fabric
-     - 0x54504505 in the 1.5 design (0x54504504 in release 1.4,
+     - 0x54504505 in release 1.5 (0x54504504 in release 1.4,
        0x54504503 in release 1.3, 0x54504502 in release 1.2, 0x54504501 in
        release 1.1, 0x54504500 in release 1.0). Bits 7:0 give the revision.
    * - 0x0004
@@ -913,8 +913,8 @@ release 1.3, and the only change seen at the ports or registers is the
 revision byte. At 1 GHz the south-edge budgets are 400 ps in and 440 ps out
 (Caxito-TPE specification, section 2.2).
 
-The 1.5 design, not yet a release, has the ports, clocks, resets and modes
-of release 1.4 and the new counter slot below.
+Release 1.5 has the ports, clocks, resets and modes of release 1.4 and
+the new counter slot below.
 
 The changes of each release are listed below with their sections.
 
@@ -992,7 +992,7 @@ The changes of each release are listed below with their sections.
        layouts found every failing path closed by sizing and threshold
        voltage (run record "1 GHz what-if on release 1.3").
      - 8.2
-   * - 1.5 design
+   * - 1.5
      - 0x54504505
      - after a release the counter slot gives the next cycle to a waiting
        increment, post or configuration access, and the counters whose
