@@ -625,3 +625,26 @@ report lines, cause and fix.
      - not run
      - port skew 36.8 ps at 1 GHz (limit 50)
      - ``release15_lists.rst``
+   * - release 1.5 recorded run
+     - 70ef94c
+     - sign-off of all four configurations with ``--record``, all PASS,
+       and the hand-off
+     - +58.2 ps slice, +270.9 ps top, +246.4 ps flat at 800 MHz; +55.3,
+       +120.9 and +56.3 ps at 1 GHz
+     - 0
+     - +5.8 ps slice, +10.0 ps top, +10.0 ps flat
+     - 0
+     - 0, 0
+     - 3,141.6 um2 slice cells, 53.1%; 88,376 um2 die
+     - ``release15_lists.rst``
+   * - release 1.5 release run
+     - ed36572
+     - sign-off of all four configurations, all PASS with ``--release``,
+       and the hand-off
+     - as the recorded run
+     - 0
+     - as the recorded run
+     - 0
+     - 0, 0
+     - as the recorded run
+     - ``release15_lists.rst``

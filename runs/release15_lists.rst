@@ -192,6 +192,22 @@ Its rows and tables were committed at ed36572.
     worst pair skew 23.5 ps (limit 30, within)
     agreement with flat timing within 3 ps PASS
 
+The release run was ``make signoff RELEASE_RUN=1 RUN_NAME='release 1.5
+run'`` from a clean checkout of ed36572 with an empty build folder, in 54 min
+18 s, followed by ``make handoff RELEASE_RUN=1`` in 5 min 26 s. The record
+check passed, so its figures equal those of the recorded run.
+
+.. code-block:: text
+
+    SIGNOFF PASS tpe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tpe_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tpe_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    documents PASS: 4 compared
+
+Both manifests name ed36572 without a mark of uncommitted changes, and
+``git status`` was clean at the end.
+
 6 Figures
 =========
 
