@@ -695,8 +695,8 @@ or run that covers it.
        a step while increments wait, so their due descriptors wait for as
        long as the stream lasts (4,044 cycles with 2,000 arrivals).
      - The park and the sweep gave way to waiting lists that are served at
-       the turn rate, so the descriptors leave within 15 + 2(N - 1) cycles
-       while the stream runs (interface, section 7.4), and each waiting
+       the turn rate, so the descriptors leave within the bound of the
+       interface, section 7.4, while the stream runs, and each waiting
        counter costs the arrivals a read and a write of the table
        (section 11, RV-01).
      - Burst bench, groups ``stream`` (2,000 arrivals) and ``overflow``;

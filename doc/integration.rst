@@ -44,8 +44,10 @@ counter slot of each slice. A release gives the next cycle to a waiting
 increment, post or configuration access. A counter whose release burst
 waits for its turn joins a waiting list that is linked through the free
 bits of the counter words, and the lists are served in rounds, so N
-descriptors that become due together leave within 15 + 2(N - 1) cycles
-however long the arrivals go on. Every post waits while the compare after
+descriptors that become due together leave within 15 + 2(N - 1) cycles of
+the first due arrival, plus its wait in the input buffers (at most 16
+cycles) and 2 cycles for each post that joins them, however long the
+arrivals go on. Every post waits while the compare after
 a walk is due (Caxito-TPE interface, sections 7.3, 7.4 and 11). It is
 built anew from the RTL at the same outlines, pins, clocks and modes as
 release 1.2, closed for 1 GHz as well as

@@ -554,10 +554,13 @@ The lists are served in rounds, newest counter first, and a counter that
 starts to wait joins the next round, so every waiting counter gets its turn
 within two rounds. N descriptors that become due on a slice together, on any
 number of its counters, therefore all leave within 15 + 2(N - 1) cycles of
-the first due arrival, plus the 2 cycles of each post that joins them,
-however long the arrivals go on. A post that would walk into the due burst
-of a waiting counter is sent back and then waits until that counter's turn
-has come.
+the first due arrival, plus 2 cycles for each arrival still ahead of that
+arrival in the input buffers (at most 8, so at most 16 cycles), plus the 2
+cycles of each post that joins them, however long the arrivals go on. The
+input buffers are the south input station, the mid station and the slice's
+port register and four-entry FIFO, which hold 9 arrivals between them. A
+post that would walk into the due burst of a waiting counter is sent back and
+then waits until that counter's turn has come.
 
 8 Registers
 ===========

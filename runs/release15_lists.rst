@@ -305,3 +305,24 @@ leave in plenty.
   states both.
 * Posts to several counters during an arrival stream slow it (SL-01), as in
   release 1.4; the case is not in CI.
+
+8 Release bound and the input buffers
+=====================================
+
+The release bound of the interface, section 7.4, was counted from the edge
+that accepts the first due arrival at the south edge, and left out that
+arrival's wait in the input buffers. A stream of arrivals of different
+messages keeps those buffers full, and the due arrival then reaches the
+scoreboard only after the arrivals accepted before it, each of which takes
+2 cycles there (interface, section 11). The design is unchanged; the bound now adds 2
+cycles for each arrival still ahead of the due arrival in the buffers. The
+south input station and the mid station hold two arrivals each and the
+slice's port register and FIFO five, so at most 8 arrivals are ahead of the
+due one, and the wait adds at most 16 cycles. The integration datasheet,
+section 2, gives the same bound.
+
+The limit of 8 arrivals is counted from the RTL (``tpe_station``,
+``tpe_slice_ingress``). No bench case fills the buffers ahead of a due
+arrival. The burst bench times each burst from its first due arrival, which
+opens its stream with nothing ahead of it, and holds it to 15 + 2(N - 1)
+cycles, so the largest wait of 16 cycles is not measured in CI.
